@@ -1,0 +1,299 @@
+Interface
+=========
+
+This page specifies what is seen at the ports of ``sru_top`` and ``sru_module`` and in the ring registers, fully enough to verify the block from. Cycle ``c`` is the time between rising edges ``c`` and ``c+1`` of ``clk``. A value driven in cycle ``c`` is sampled by its receiver at edge ``c+1``. Every output is driven from a register, except where a table says otherwise.
+
+Constants
+---------
+
+========================  ===========  ==============================================
+name                      value        meaning
+========================  ===========  ==============================================
+``NUM_MODULES``           6            partitions in the row (parameter, 6 to 8)
+flit                      256 bits     bits 255 to 240 hold the CRC-16
+beat                      128 bits     a flit crosses a module as beat 0 (bits 127:0), then beat 1
+row slot                  2 cycles     one flit on every module
+marker period             1,025 slots  1,024 rows, then one marker slot
+``C0``                    42           credit pool
+``R_MAX``                 4            longest fabric reaction time, in cycles
+``MIN_ACTIVE``            5            fewest active modules that a mask may hold
+skew buffer               128 beats    per module
+staging                   see below    flits per module, ``STAGE_DEPTH``
+========================  ===========  ==============================================
+
+``C0`` and ``STAGE_DEPTH`` are derived in the specification (Credit pool and staging) from the reference model. The RTL reads them from ``rtl/sru_params.vh``.
+
+Top ports
+---------
+
+Fabric transmit
+~~~~~~~~~~~~~~~
+
+==================  =====  =====  ===========================================================
+port                dir    bits   meaning
+==================  =====  =====  ===========================================================
+``fab_tx_valid``    in     3      slot ``s`` holds a flit this cycle
+``fab_tx_flit``     in     768    slot ``s`` is bits ``256s+255`` to ``256s``; slot 0 is the oldest
+``fab_tx_ready``    out    1      the transmit path accepts flits
+``fab_tx_credit``   out    2      credits returned this cycle, 0 to 3
+==================  =====  =====  ===========================================================
+
+The fabric holds a credit count ``F``. In a cycle with ``fab_tx_ready`` low, the fabric sets ``F`` to zero and the SRU ignores ``fab_tx_valid``. In a cycle with ``fab_tx_ready`` high, the fabric adds ``fab_tx_credit`` to ``F``, and may use each credit from the next cycle on. Each valid slot uses one credit, so the number of valid slots in a cycle is at most the credits received in earlier cycles and not yet used. The valid slots of one cycle need not be contiguous. They are taken in slot order, slot 0 first, and their flits travel and return in that order. Bits 255 to 240 of each slot are ignored.
+
+The SRU never returns a credit while ``fab_tx_ready`` is low, so ``fab_tx_credit`` is zero in any cycle in which ``fab_tx_ready`` is zero, including the cycle of a reset. From ready's rise it returns the pool of ``C0`` credits, up to three a cycle, and then one credit for every flit that it releases to the link. The credits held by the fabric plus the flits accepted and not yet released never exceed ``C0``. A flit is released in the cycle in which its row command reaches the partitions, which is the cycle before its first beat leaves the PHY port. Its credit is on ``fab_tx_credit`` in that same cycle.
+
+Full throughput needs a fabric that uses a credit at most ``R_MAX`` cycles after it could first use it: a credit on ``fab_tx_credit`` in cycle ``c`` is used by a flit in cycle ``c+1+R`` with ``0 <= R <= R_MAX``. A slower fabric loses throughput, never data.
+
+Fabric receive
+~~~~~~~~~~~~~~
+
+==================  =====  =====  ===========================================================
+port                dir    bits   meaning
+==================  =====  =====  ===========================================================
+``fab_rx_valid``    out    3      slot ``s`` holds a data flit this cycle
+``fab_rx_flit``     out    768    slot layout as for transmit; bits 255 to 240 of each slot are zero
+``fab_rx_error``    out    3      the flit in slot ``s`` failed its CRC check
+==================  =====  =====  ===========================================================
+
+There is no back pressure. Flits arrive in the order in which the far transmitter accepted them. A flit whose CRC fails is delivered with ``fab_rx_error`` set, and ``fab_rx_error`` is never set on an invalid slot. All three valids are low while the core is in reset and while the receive path is not aligned.
+
+PHY
+~~~
+
+=================  =====  ================  ==========================================
+port               dir    bits              meaning
+=================  =====  ================  ==========================================
+``phy_tx_valid``   out    ``NUM_MODULES``   bit ``m``: module ``m`` sends a data beat
+``phy_tx_data``    out    128 x modules     module ``m`` is bits ``128m+127`` to ``128m``
+``phy_rx_valid``   in     ``NUM_MODULES``   bit ``m``: module ``m`` received a data beat
+``phy_rx_data``    in     128 x modules
+=================  =====  ================  ==========================================
+
+Every module sends one beat in every cycle once the core is out of reset. ``phy_tx_valid`` is high on both beats of a data flit and low on idle and marker flits. While the core is in reset, ``phy_tx_valid`` and ``phy_tx_data`` are zero and ``phy_rx_*`` is ignored.
+
+Ring
+~~~~
+
+====================  =====  =====  ===========================================
+port                  dir    bits   meaning
+====================  =====  =====  ===========================================
+``ring_clk``          in     1      200 MHz, asynchronous to ``clk``
+``ring_rst_n``        in     1      ring reset, active low, asynchronous
+``ring_in_valid``     in     1      a frame is on ``ring_in_data``
+``ring_in_data``      in     48
+``ring_out_valid``    out    1
+``ring_out_data``     out    48
+====================  =====  =====  ===========================================
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  =====  ==================================================
+port              dir    bits   meaning
+================  =====  =====  ==================================================
+``clk``           in     1      core clock, 1.0625 GHz
+``rst_n``         in     1      core reset, active low, asynchronous
+``scan_en``       in     1      shift enable
+``test_mode``     in     1      bypasses the reset synchronizers; low in function
+``scan_in``       in     10     chains 0 to 3 ``clk``, 4 ``ring_clk`` (top's own), 5 to 9 through the partitions
+``scan_out``      out    10
+================  =====  =====  ==================================================
+
+Chain ``5+c`` enters partition 0's chain ``c`` and passes every partition in order before it leaves at ``scan_out[5+c]``. Chains 8 and 9 hold ``ring_clk`` flip-flops; the rest hold ``clk`` flip-flops. In the RTL the scan outputs are driven low; the chains are stitched in the layout.
+
+Flit formats
+------------
+
+CRC
+~~~
+
+The CRC-16 has the polynomial ``0x1021``, starts at ``0xFFFF``, and takes the 240 bits 239 to 0 of the flit, bit 239 first, with no reflection and no final inversion. Shifting in a bit ``d`` takes ``f = crc[15] ^ d`` and then ``crc = (crc << 1) ^ (f ? 0x1021 : 0)``. The result goes into bits 255 to 240. Two checks: an all-zero payload gives ``0x2A45``, and the payload whose byte ``i`` (bit 239 in byte 0) is ``i`` for ``i`` from 0 to 29 gives ``0x3554``.
+
+Scrambler
+~~~~~~~~~
+
+Data and idle beats are scrambled by an additive scrambler. The key sequence is ``b[n]``, with ``b[n] = 1`` for ``n`` from 0 to 30 and ``b[n] = b[n-28] ^ b[n-31]`` after that. Beat ``k`` after a marker, counted from zero at the first beat of the first row after it, is XORed with the 128 bits ``b[128k]`` (into bit 0) to ``b[128k+127]`` (into bit 127). Beat 0 therefore takes ``0x0e3800001f800000380000007fffffff`` and beat 1 ``0x80e38e3801f81f800380380007ff8000``. The count restarts after every marker on every module and runs over data and idle beats alike. Marker beats are not scrambled.
+
+Flit kinds
+~~~~~~~~~~
+
+======  ==============  ====================================================================
+kind    valid on PHY    content before scrambling
+======  ==============  ====================================================================
+data    1, 1            bits 239 to 0 from the fabric, CRC in 255 to 240
+idle    0, 0            all zero, scrambled
+marker  0, 0            below, not scrambled
+======  ==============  ====================================================================
+
+Marker
+~~~~~~
+
+=============  ==========================================================
+bits           content
+=============  ==========================================================
+7 to 0         mask in use from the next row (bit ``m`` for module ``m``)
+15 to 8        complement of bits 7 to 0
+127 to 16      the pattern ``0x5352552d524f572d4d41524b4552`` (ASCII ``SRU-ROW-MARKER``)
+135 to 128     the sender's own mask register
+143 to 136     complement of bits 135 to 128
+159 to 144     marker sequence number, from 0 after a core reset, one more at each marker
+239 to 160     zero
+255 to 240     CRC-16 of bits 239 to 0
+=============  ==========================================================
+
+A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but its own-mask field is not taken, and the CRC error counter counts it.
+
+Transmit
+--------
+
+Rows and slots
+~~~~~~~~~~~~~~
+
+The link runs in row slots of two cycles on every module at once. Every slot carries a data row, an idle row or, in every 1,025th slot, a marker row. A marker goes out on every module, active or not, so markers stand at the same row on every module. A row's index ``r`` is its slot's count since the last marker, from 0 to 1023, idle rows included. The core's first row after a reset is a marker.
+
+The active mask holds ``A`` modules. A data row has ``K = min(A, 6)`` positions. Position ``j`` of row ``r`` goes to the ``((K*r + j) mod A)``-th active module, counting active modules upward from module 0. A module without a position in a row sends an idle flit. Modules outside the mask send idle flits and markers.
+
+Each cycle, the valid slots of the fabric fill the next positions of the open row and then open the next row. A row opened by a flit in cycle ``t`` gets the first slot that starts at edge ``t+4`` or later, is not a marker slot, and is not already given to a row. The row stays open to flits of later cycles ``t'`` while its slot starts at edge ``t'+4`` or later, and closes when it is full or when it can take no more. Its unused positions carry idle flits. A lone flit presented in cycle ``t`` therefore has its first beat on the PHY port in cycle ``t+4`` or ``t+5``, or two cycles later when a marker holds its slot.
+
+Transmit latency is the cycle in which the flit's second beat is on the PHY port less the cycle in which the fabric presents the flit. It is 5 or 6 for a lone flit, by slot phase, and 7 or 8 when a marker holds its slot. The edges below are for the favourable phase, with the flit presented in cycle 0.
+
+=====  ==========  =============================================================
+edge   level       stage
+=====  ==========  =============================================================
+1      top         fabric input register, slot-to-module selects
+2      partition   staging register
+3      partition   row command register; CRC of the staging flit registered
+4      partition   beat 0 in the PHY output register (from staging or the FIFO)
+5      partition   beat 1 in the PHY output register
+=====  ==========  =============================================================
+
+Masks
+~~~~~
+
+The transmitter uses its own mask register (ring register ``TX_MASK``) ANDed with the far end's own mask register, as last received in a marker's beat 1. A mask change takes effect only at one of its own markers. The transmitter samples the combined mask in the slot with index 992 of each period and sends it in the next marker as the mask in use. Rows after that marker use it, and no row striped under the old mask leaves after the marker. A combined mask with fewer than ``MIN_ACTIVE`` modules is not used, and the previous one stays.
+
+Receive
+-------
+
+Each module registers every beat, detects markers on the port bits, descrambles, checks the CRC over both halves, and writes every beat, data or control, into its skew buffer, the kind of flit and its CRC result in place of the CRC field. Each module predicts its next marker 2,050 beats after its last. The descrambler restarts at every predicted marker, even where the marker is not seen.
+
+Alignment
+~~~~~~~~~
+
+While not aligned, the aligner takes the mask in use from the first marker to land, waits for the markers of every module in that mask, and starts the reads. The start reaches every partition exactly 3 cycles after the last marker detect. All modules in the mask then read one beat per cycle from the marker's row on, and the merge returns the rows. The receive mask is the mask in use of each marker, from the row after it.
+
+========  ==========  ============================================================
+edge      level       stage, after the last module's first marker beat in cycle 0
+========  ==========  ============================================================
+1         partition   PHY input register, marker detect
+2         top         aligner register
+3         top         distribution register beside each partition
+4         partition   start register (``rx_align_run`` registered)
+5, 6      partition   skew-buffer reads of beats 0 and 1
+7         partition   output register
+8, 9      top         fabric output register, positions 0 to 2 then 3 to 5
+========  ==========  ============================================================
+
+Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle in which the last module's second beat of its row is on the PHY port. It is 7 for positions 0 to 2 and 8 for positions 3 to 5.
+
+A missing or damaged marker on one module, where the previous one was seen, is counted and the reads go on. The aligner realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, the lost rows are counted, and alignment starts again from the next marker. The aligner also restarts when the last marker of the mask has not landed within 120 cycles of the first.
+
+When a marker adds modules to the receive mask, the added modules start at that marker. If their markers were detected in time, they start in step with the others and nothing is lost or delayed. Otherwise the reads of every module pause at that marker and restart 3 cycles after the last of its markers lands.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
+
+A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only. ``fab_tx_ready`` rises in the cycle after a marker goes out that carries the combined mask, once the core's copy of ``TX_MASK`` has been loaded and a marker from the far end has been received since the reset. The first credits come in the cycle in which ready rises.
+
+A ring reset alone returns the ring's registers to their reset values and leaves the core running. Frames in the ring's pipeline are lost, and ``ring_out_valid`` is low during the reset. A mask change that it causes takes effect at the next marker as any other does.
+
+Control ring
+------------
+
+Frames
+~~~~~~
+
+A frame takes one ``ring_clk`` cycle and passes each node in one cycle: the top's node first, then partitions 0 to ``NUM_MODULES-1``.
+
+=========  ==========  =========================================================
+bits       field       meaning
+=========  ==========  =========================================================
+31 to 0    data        write data, or read data once served
+39 to 32   register    register index
+43 to 40   node        0 for the next node; each node passes ``node-1`` (mod 16) on
+44         write       1 write, 0 read
+45         done        set by the node that served the frame
+47 to 46   reserved    passed on unchanged
+=========  ==========  =========================================================
+
+A node serves a valid frame whose ``done`` is 0 and whose ``node`` is 0. It sets ``done``, performs a write or puts the register's value into ``data`` for a read, and passes the rest unchanged. Reads of an unused index return zero and writes to it, or to a read-only register, are ignored, and both are still marked done. A frame that no node serves leaves with ``done`` at 0. Ring frames that meet a node on the same cycle as a core event are served with the snapshot that the node holds, so the order between a counter update and a read is free within the snapshot delay of 64 ``ring_clk`` cycles.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======  =================  ======  ==============  ======================================================
+index    name               access  reset           meaning
+=======  =================  ======  ==============  ======================================================
+0        ``ID``             RO      ``0x53520006``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
+1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
+2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far end's own mask
+3        ``REALIGNS``       RO      0               realignments started after the first alignment
+4        ``LOST_ROWS``      RO      0               row slots spent unaligned after a realignment
+=======  =================  ======  ==============  ======================================================
+
+Partition registers (node ``1+m``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ===================  ======  ======  ==============================================
+index    name                 access  reset   meaning
+=======  ===================  ======  ======  ==============================================
+0        ``CRC_ERRORS``       RO      0       data flits and markers that failed the CRC
+1        ``MARKERS``          RO      0       markers detected
+2        ``MARKERS_MISSED``   RO      0       predicted markers that were not detected
+=======  ===================  ======  ======  ==============================================
+
+Counters are 32 bits, wrap, live in the core domain and are cleared by a core reset. The ring holds a snapshot of each that is at most 64 ``ring_clk`` cycles old. ``TX_MASK`` reaches the core within 64 ``ring_clk`` cycles of its write through a request and acknowledge handshake whose data is held stable. A ``TX_MASK`` write that reaches the core after the sample slot of a period takes effect at the following marker.
+
+Partition ports
+---------------
+
+The partition is hardened once and placed ``NUM_MODULES`` times. All its inputs are driven from top registers, except ``tx_in_*``, which comes from the top's fabric input register through the dispatch mux, and ``phy_rx_*``, which comes from the port.
+
+==================  =====  =====  ======  ==============================================================
+port                dir    bits   edge    meaning
+==================  =====  =====  ======  ==============================================================
+``clk``             in     1      north
+``rst_n``           in     1      north   synchronous, from the top's reset pipeline
+``scan_en``         in     1      north
+``test_mode``       in     1      north
+``scan_in``         in     5      north   chains 0 to 3 ``clk``, 4 ``ring_clk``
+``scan_out``        out    5      north
+``tx_in_valid``     in     1      north   a flit for this module's staging
+``tx_in_flit``      in     240    north   its bits 239 to 0
+``tx_row_start``    in     1      north   the command below is for the slot that starts next cycle
+``tx_row_kind``     in     2      north   0 idle, 1 data (the oldest queued flit), 2 marker
+``tx_row_mask``     in     8      north   marker bits 7 to 0
+``tx_row_own``      in     8      north   marker bits 135 to 128
+``tx_row_seq``      in     16     north   marker bits 159 to 144
+``rx_out_valid``    out    1      north   the output register holds a data flit
+``rx_out_error``    out    1      north   and it failed its CRC
+``rx_out_flit``     out    240    north   its bits 239 to 0
+``rx_align_marker`` out    1      north   a marker was detected on this cycle's beat
+``rx_align_mask``   out    8      north   its mask in use
+``rx_align_error``  out    1      north   two missed markers, a misplaced marker, or an overrun
+``rx_align_run``    in     1      north   read the skew buffer; a rise starts at the last detected marker
+``phy_tx_valid``    out    1      south
+``phy_tx_data``     out    128    south
+``phy_rx_valid``    in     1      south
+``phy_rx_data``     in     128    south
+``ring_clk``        in     1      west
+``ring_rst_n``      in     1      west    synchronous to ``ring_clk``
+``ring_in_valid``   in     1      west
+``ring_in_data``    in     48     west
+``ring_out_valid``  out    1      east
+``ring_out_data``   out    48     east
+==================  =====  =====  ======  ==============================================================
+
+``tx_row_start`` is high every other cycle, in the cycle whose ending edge registers the command. A data command always finds a flit queued, because the top opens rows only for flits that have reached staging at least two cycles before the slot. ``rx_out_*`` changes only at a row boundary and holds for the two cycles of the row. ``rx_align_run`` rises in the cycle before the partition reads the marker's beat 0.
