@@ -55,7 +55,7 @@ port                dir    bits   meaning
 ``fab_rx_error``    out    3      the flit in slot ``s`` failed its CRC check
 ==================  =====  =====  ===========================================================
 
-There is no back pressure. Flits arrive in the order in which the far transmitter accepted them. A flit whose CRC fails is delivered with ``fab_rx_error`` set, and ``fab_rx_error`` is never set on an invalid slot. All three valids are low while the core is in reset and while the receive path is not aligned.
+There is no back pressure. Flits arrive in the order in which the far transmitter accepted them. A flit whose CRC fails is delivered with ``fab_rx_error`` set. In a slot whose valid is low, ``fab_rx_error`` and the slot's 256 bits of ``fab_rx_flit`` are zero. All three valids are low while the core is in reset and while the receive path is not aligned.
 
 PHY
 ~~~
