@@ -40,7 +40,7 @@ port                dir    bits   meaning
 
 The fabric holds a credit count ``F``. In a cycle with ``fab_tx_ready`` low, the fabric sets ``F`` to zero and the SRU ignores ``fab_tx_valid``. In a cycle with ``fab_tx_ready`` high, the fabric adds ``fab_tx_credit`` to ``F``, and may use each credit from the next cycle on. Each valid slot uses one credit, so the number of valid slots in a cycle is at most the credits received in earlier cycles and not yet used. The valid slots of one cycle need not be contiguous. They are taken in slot order, slot 0 first, and their flits travel and return in that order. Bits 255 to 240 of each slot are ignored.
 
-The SRU never returns a credit while ``fab_tx_ready`` is low, so ``fab_tx_credit`` is zero in any cycle in which ``fab_tx_ready`` is zero, including the cycle of a reset. From ready's rise it returns the pool of ``C0`` credits, up to three a cycle, and then one credit for every flit that it releases to the link. The credits held by the fabric plus the flits accepted and not yet released never exceed ``C0``. A flit is released in the cycle in which its row command reaches the partitions, which is the cycle before its first beat leaves the PHY port. Its credit is on ``fab_tx_credit`` in that same cycle.
+The SRU never returns a credit while ``fab_tx_ready`` is low, so ``fab_tx_credit`` is zero in any cycle in which ``fab_tx_ready`` is zero, including the cycle of a reset. Let ``H`` be the credits held by the fabric plus the flits accepted and not yet released. In every cycle with ready high the SRU returns ``min(3, C0 - H)`` credits, so from ready's rise it returns the pool of ``C0`` credits, three a cycle, and then a credit for every flit that it releases. A flit is released in the cycle in which its row command reaches the partitions, which is the cycle before its first beat is on the PHY port.
 
 Full throughput needs a fabric that uses a credit at most ``R_MAX`` cycles after it could first use it: a credit on ``fab_tx_credit`` in cycle ``c`` is used by a flit in cycle ``c+1+R`` with ``0 <= R <= R_MAX``. A slower fabric loses throughput, never data.
 
@@ -261,39 +261,41 @@ Partition ports
 
 The partition is hardened once and placed ``NUM_MODULES`` times. All its inputs are driven from top registers, except ``tx_in_*``, which comes from the top's fabric input register through the dispatch mux, and ``phy_rx_*``, which comes from the port.
 
-==================  =====  =====  ======  ==============================================================
-port                dir    bits   edge    meaning
-==================  =====  =====  ======  ==============================================================
-``clk``             in     1      north
-``rst_n``           in     1      north   synchronous, from the top's reset pipeline
-``scan_en``         in     1      north
-``test_mode``       in     1      north
-``scan_in``         in     5      north   chains 0 to 3 ``clk``, 4 ``ring_clk``
-``scan_out``        out    5      north
-``tx_in_valid``     in     1      north   a flit for this module's staging
-``tx_in_flit``      in     240    north   its bits 239 to 0
-``tx_row_start``    in     1      north   the command below is for the slot that starts next cycle
-``tx_row_kind``     in     2      north   0 idle, 1 data (the oldest queued flit), 2 marker
-``tx_row_mask``     in     8      north   marker bits 7 to 0
-``tx_row_own``      in     8      north   marker bits 135 to 128
-``tx_row_seq``      in     16     north   marker bits 159 to 144
-``rx_out_valid``    out    1      north   the output register holds a data flit
-``rx_out_error``    out    1      north   and it failed its CRC
-``rx_out_flit``     out    240    north   its bits 239 to 0
-``rx_align_marker`` out    1      north   a marker was detected on this cycle's beat
-``rx_align_mask``   out    8      north   its mask in use
-``rx_align_error``  out    1      north   two missed markers, a misplaced marker, or an overrun
-``rx_align_run``    in     1      north   read the skew buffer; a rise starts at the last detected marker
-``phy_tx_valid``    out    1      south
-``phy_tx_data``     out    128    south
-``phy_rx_valid``    in     1      south
-``phy_rx_data``     in     128    south
-``ring_clk``        in     1      west
-``ring_rst_n``      in     1      west    synchronous to ``ring_clk``
-``ring_in_valid``   in     1      west
-``ring_in_data``    in     48     west
-``ring_out_valid``  out    1      east
-``ring_out_data``   out    48     east
-==================  =====  =====  ======  ==============================================================
+========================  =====  ======  =======  ======================================================================
+port                      dir    bits    edge     meaning
+========================  =====  ======  =======  ======================================================================
+``clk``                   in     1       north
+``rst_n``                 in     1       north    synchronous, from the top's reset pipeline
+``scan_en``               in     1       north
+``test_mode``             in     1       north
+``scan_in``               in     5       north    chains 0 to 3 ``clk``, 4 ``ring_clk``
+``scan_out``              out    5       north
+``tx_in_valid``           in     1       north    a flit for this module's staging
+``tx_in_flit``            in     240     north    its bits 239 to 0
+``tx_row_start``          in     1       north    the command below is for the slot that starts next cycle
+``tx_row_kind``           in     2       north    0 idle, 1 data (the oldest queued flit), 2 marker
+``tx_row_mask``           in     8       north    marker bits 7 to 0
+``tx_row_own``            in     8       north    marker bits 135 to 128
+``tx_row_seq``            in     16      north    marker bits 159 to 144
+``rx_out_valid``          out    1       north    the output register holds a data flit
+``rx_out_error``          out    1       north    and it failed its CRC
+``rx_out_flit``           out    240     north    its bits 239 to 0
+``rx_align_marker``       out    1       north    a marker was detected on this cycle's beat
+``rx_align_mask``         out    8       north    its mask in use
+``rx_align_own``          out    8       north    the own-mask field of a marker's beat 1
+``rx_align_own_valid``    out    1       north    beat 1 passed its checks this cycle
+``rx_align_error``        out    1       north    two missed markers, a misplaced marker, or an overrun
+``rx_align_run``          in     1       north    read the skew buffer; a rise starts at the last detected marker
+``phy_tx_valid``          out    1       south
+``phy_tx_data``           out    128     south
+``phy_rx_valid``          in     1       south
+``phy_rx_data``           in     128     south
+``ring_clk``              in     1       west
+``ring_rst_n``            in     1       west     synchronous to ``ring_clk``
+``ring_in_valid``         in     1       west
+``ring_in_data``          in     48      west
+``ring_out_valid``        out    1       east
+``ring_out_data``         out    48      east
+========================  =====  ======  =======  ======================================================================
 
 ``tx_row_start`` is high every other cycle, in the cycle whose ending edge registers the command. A data command always finds a flit queued, because the top opens rows only for flits that have reached staging at least two cycles before the slot. ``rx_out_*`` changes only at a row boundary and holds for the two cycles of the row. ``rx_align_run`` rises in the cycle before the partition reads the marker's beat 0.

@@ -19,6 +19,8 @@ module sru_module (
   output wire [239:0] rx_out_flit,
   output wire         rx_align_marker,
   output wire [7:0]   rx_align_mask,
+  output wire [7:0]   rx_align_own,
+  output wire         rx_align_own_valid,
   output wire         rx_align_error,
   input  wire         rx_align_run,
 
