@@ -99,7 +99,7 @@ port              dir    bits   meaning
 ``scan_out``      out    10
 ================  =====  =====  ==================================================
 
-Chain ``5+c`` enters partition 0's chain ``c`` and passes every partition in order before it leaves at ``scan_out[5+c]``. Chains 8 and 9 hold ``ring_clk`` flip-flops; the rest hold ``clk`` flip-flops. In the RTL the scan outputs are driven low; the chains are stitched in the layout.
+Chain ``5+c`` enters partition 0's chain ``c`` and passes every partition in order before it leaves at ``scan_out[5+c]``. Chains 4 and 9 hold ``ring_clk`` flip-flops and the rest ``clk`` flip-flops. In the RTL the scan outputs are driven low; the chains are stitched in the layout.
 
 Flit formats
 ------------
