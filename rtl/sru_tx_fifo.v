@@ -1,0 +1,68 @@
+module sru_tx_fifo (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         stage_full,
+  input  wire         move_blocked,
+  input  wire [127:0] stage_word,
+  output reg          move_half,
+  output wire         move_done,
+  input  wire         read_advance,
+  output wire         fifo_empty,
+  output wire [127:0] read_data
+);
+
+  reg  [6:0] tail;
+  reg  [6:0] head;
+  wire       move_write;
+  wire       fifo_full;
+
+  // pointers carry a wrap bit above the 64 flit index
+  assign fifo_empty = tail == head;
+  assign fifo_full = (tail[5:0] == head[5:0]) && (tail[6] != head[6]);
+
+  // mover, one word per cycle from the staging head
+  assign move_write = stage_full && !move_blocked;
+  assign move_done = move_write && move_half;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 7'd0;
+      head <= 7'd0;
+      move_half <= 1'b0;
+    end else begin
+      if (move_done) begin
+        tail <= tail + 7'd1;
+      end
+      if (read_advance) begin
+        head <= head + 7'd1;
+      end
+
+      // a bypass of the staging head drops a half written copy
+      if (move_blocked) begin
+        move_half <= 1'b0;
+      end else if (move_write) begin
+        move_half <= !move_half;
+      end
+    end
+  end
+
+  // memory, flit i in words 2i and 2i+1
+  // The head's first word is read every cycle, so its data waits at the output when a command takes it.
+  sru_sram_128x64 u_memory (
+    .clk           (clk),
+    .read_enable   (rst_n),
+    .read_address  ({head[5:0], read_advance}),
+    .read_data     (read_data),
+    .write_enable  (move_write),
+    .write_address ({tail[5:0], move_half}),
+    .write_data    (stage_word)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(move_write && fifo_full));
+      assert (!(read_advance && fifo_empty));
+    end
+  end
+
+endmodule

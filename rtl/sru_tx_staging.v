@@ -1,0 +1,128 @@
+module sru_tx_staging (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         load_valid,
+  input  wire [239:0] load_flit,
+  input  wire         release_head,
+  input  wire         head_half,
+  output wire         head_full,
+  output wire         spare_full,
+  output wire [127:0] head_word
+);
+
+  `include "sru_params.vh"
+
+  reg  [STAGE_DEPTH-1:0] write_select;
+  reg  [STAGE_DEPTH-1:0] head_select;
+  reg  [STAGE_DEPTH-1:0] entry_full;
+  reg  [STAGE_DEPTH-1:0] crc_select;
+  reg                    crc_pending;
+  reg  [DATA_BITS-1:0]   newest_flit;
+  wire [15:0]            newest_crc;
+  wire                   newest_clk;
+  wire [FLIT_BITS-1:0]   entry_flit [0:STAGE_DEPTH-1];
+  reg  [FLIT_BITS-1:0]   head_flit;
+  wire [STAGE_DEPTH-1:0] load_select;
+  wire [STAGE_DEPTH-1:0] release_select;
+  integer                entry_index;
+
+  assign load_select = load_valid ? write_select : {STAGE_DEPTH{1'b0}};
+  assign release_select = release_head ? head_select : {STAGE_DEPTH{1'b0}};
+
+  // ring pointers and occupancy
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
+      head_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
+      entry_full <= {STAGE_DEPTH{1'b0}};
+      crc_pending <= 1'b0;
+    end else begin
+      if (load_valid) begin
+        write_select <= {write_select[STAGE_DEPTH-2:0], write_select[STAGE_DEPTH-1]};
+      end
+      if (release_head) begin
+        head_select <= {head_select[STAGE_DEPTH-2:0], head_select[STAGE_DEPTH-1]};
+      end
+      entry_full <= (entry_full | load_select) & ~release_select;
+      crc_pending <= load_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    crc_select <= write_select;
+  end
+
+  // copy of the newest flit for the crc
+  // The copy keeps the crc input off the entry select, so the crc has the whole next cycle.
+  sru_clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clk)
+  );
+
+  always @(posedge newest_clk) begin
+    newest_flit <= load_flit;
+  end
+
+  sru_crc16 u_crc (
+    .data (newest_flit),
+    .crc  (newest_crc)
+  );
+
+  // entries
+  genvar index;
+  generate
+    for (index = 0; index < STAGE_DEPTH; index = index + 1) begin : entry
+      wire                 data_clk;
+      wire                 crc_clk;
+      reg  [DATA_BITS-1:0] data;
+      reg  [15:0]          crc;
+
+      sru_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (load_select[index]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      sru_clock_gate u_crc_gate (
+        .clk         (clk),
+        .enable      (crc_pending && crc_select[index]),
+        .test_enable (scan_en),
+        .gated_clk   (crc_clk)
+      );
+
+      always @(posedge data_clk) begin
+        data <= load_flit;
+      end
+
+      always @(posedge crc_clk) begin
+        crc <= newest_crc;
+      end
+
+      assign entry_flit[index] = {crc, data};
+    end
+  endgenerate
+
+  // head select
+  always @* begin
+    head_flit = {FLIT_BITS{1'b0}};
+    for (entry_index = 0; entry_index < STAGE_DEPTH; entry_index = entry_index + 1) begin
+      head_flit = head_flit | ({FLIT_BITS{head_select[entry_index]}} & entry_flit[entry_index]);
+    end
+  end
+
+  assign head_word = head_half ? head_flit[255:128] : head_flit[127:0];
+  assign head_full = |(entry_full & head_select);
+  assign spare_full = |(entry_full & ~head_select);
+
+  // a load into a full entry loses a flit
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(load_select & entry_full)));
+    end
+  end
+
+endmodule
