@@ -1,0 +1,215 @@
+module sru_rx_deframer (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         phy_rx_valid,
+  input  wire [127:0] phy_rx_data,
+  input  wire         overrun,
+  output reg          align_marker,
+  output wire [7:0]   align_mask,
+  output reg  [7:0]   align_own,
+  output reg          align_own_valid,
+  output reg          align_error,
+  output wire [127:0] write_data,
+  output wire         write_marker,
+  output wire         marker_missed,
+  output reg          crc_failed
+);
+
+  `include "sru_params.vh"
+
+  reg  [127:0] beat_data;
+  reg          beat_valid;
+  reg          beat_predicted;
+  reg          beat_misplaced;
+  reg          beat_locked;
+  reg  [11:0]  beat_index;
+  reg          locked;
+  reg          missed_once;
+  reg          marker_second;
+  wire         port_detect;
+  wire         period_end;
+  wire         marker_first;
+  wire         marker_beat;
+  wire         two_missed;
+  wire [127:0] keystream;
+
+  reg  [127:0] plain_data;
+  reg          plain_second;
+  reg  [1:0]   plain_kind;
+  reg          plain_detect;
+  reg          plain_locked;
+
+  reg  [15:0]  partial_crc;
+  reg  [1:0]   flit_kind;
+  reg          flit_detect;
+  reg          flit_locked;
+  wire [15:0]  low_crc;
+  wire [15:0]  zero_crc;
+  wire [15:0]  high_crc;
+  wire         crc_mismatch;
+  wire         crc_bad;
+  wire [15:0]  status;
+  wire         complement_good;
+  wire         own_good;
+
+  // marker detect on the port bits
+  assign port_detect = !phy_rx_valid
+                    && (phy_rx_data[127:16] == MARKER_PATTERN)
+                    && (phy_rx_data[15:8] == ~phy_rx_data[7:0]);
+
+  // beat index from the last detected marker
+  assign period_end = beat_index == (BEATS_PER_PERIOD - 1);
+
+  // phy input register
+  always @(posedge clk) begin
+    beat_data <= phy_rx_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      align_marker <= 1'b0;
+      beat_predicted <= 1'b0;
+      beat_misplaced <= 1'b0;
+      beat_locked <= 1'b0;
+      beat_index <= 12'd0;
+      locked <= 1'b0;
+    end else begin
+      beat_valid <= phy_rx_valid;
+      align_marker <= port_detect;
+      beat_predicted <= locked && period_end;
+      beat_misplaced <= port_detect && locked && !period_end;
+      beat_locked <= locked || port_detect;
+      if (port_detect || period_end) begin
+        beat_index <= 12'd0;
+      end else begin
+        beat_index <= beat_index + 12'd1;
+      end
+      if (port_detect) begin
+        locked <= 1'b1;
+      end else if (two_missed) begin
+        locked <= 1'b0;
+      end
+    end
+  end
+
+  assign align_mask = beat_data[7:0];
+
+  // predicted markers
+  // A predicted marker that is not seen is still taken as a marker, so the descrambler keeps step.
+  assign marker_first = align_marker || beat_predicted;
+  assign marker_beat = marker_first || marker_second;
+  assign marker_missed = beat_predicted && !align_marker;
+  assign two_missed = marker_missed && missed_once;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      marker_second <= 1'b0;
+      missed_once <= 1'b0;
+      align_error <= 1'b0;
+    end else begin
+      marker_second <= marker_first;
+      if (align_marker) begin
+        missed_once <= 1'b0;
+      end else if (marker_missed) begin
+        missed_once <= 1'b1;
+      end
+      align_error <= beat_misplaced || two_missed || overrun;
+    end
+  end
+
+  // descrambler
+  sru_scrambler u_descrambler (
+    .clk       (clk),
+    .reset_n   (rst_n),
+    .restart   (marker_beat),
+    .keystream (keystream)
+  );
+
+  always @(posedge clk) begin
+    if (marker_beat) begin
+      plain_data <= beat_data;
+    end else begin
+      plain_data <= beat_data ^ keystream;
+    end
+    plain_second <= beat_index[0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      plain_kind <= KIND_IDLE;
+      plain_detect <= 1'b0;
+      plain_locked <= 1'b0;
+    end else begin
+      if (marker_beat) begin
+        plain_kind <= KIND_MARKER;
+      end else if (beat_valid) begin
+        plain_kind <= KIND_DATA;
+      end else begin
+        plain_kind <= KIND_IDLE;
+      end
+      plain_detect <= align_marker;
+      plain_locked <= beat_locked;
+    end
+  end
+
+  // crc check, first half a cycle ahead
+  // The crc is affine, so the two halves are checked apart and the constant of the all-zero flit joins them.
+  sru_crc16 u_low_crc (
+    .data ({112'd0, plain_data}),
+    .crc  (low_crc)
+  );
+
+  sru_crc16 u_zero_crc (
+    .data (240'd0),
+    .crc  (zero_crc)
+  );
+
+  sru_crc16 u_high_crc (
+    .data ({plain_data[111:0], 128'd0}),
+    .crc  (high_crc)
+  );
+
+  always @(posedge clk) begin
+    partial_crc <= low_crc ^ zero_crc;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flit_kind <= KIND_IDLE;
+      flit_detect <= 1'b0;
+      flit_locked <= 1'b0;
+    end else begin
+      flit_kind <= plain_kind;
+      flit_detect <= plain_detect;
+      flit_locked <= plain_locked;
+    end
+  end
+
+  assign crc_mismatch = (high_crc ^ partial_crc) != plain_data[127:112];
+  assign crc_bad = crc_mismatch && (flit_kind != KIND_IDLE);
+
+  // skew buffer word, kind and crc result in place of the crc field
+  assign status = {13'd0, crc_bad, flit_kind};
+  assign write_data = plain_second ? {status, plain_data[111:0]} : plain_data;
+  assign write_marker = plain_detect && !plain_second;
+
+  // far end's own mask from a checked marker
+  assign complement_good = plain_data[15:8] == ~plain_data[7:0];
+  assign own_good = plain_second && flit_detect && complement_good && !crc_mismatch;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      align_own_valid <= 1'b0;
+      align_own <= 8'd0;
+      crc_failed <= 1'b0;
+    end else begin
+      align_own_valid <= own_good;
+      if (own_good) begin
+        align_own <= plain_data[7:0];
+      end
+      crc_failed <= plain_second && flit_locked && crc_bad;
+    end
+  end
+
+endmodule
