@@ -37,4 +37,121 @@ module sru_module (
   output wire [47:0]  ring_out_data
 );
 
+  wire         stage_head_full;
+  wire         stage_spare_full;
+  wire [127:0] stage_word;
+  wire         stage_release;
+  wire         stage_half;
+  wire         move_half;
+  wire         move_done;
+  wire         fifo_empty;
+  wire [127:0] fifo_word;
+  wire         read_advance;
+  wire         bypass_first;
+  wire         bypass_second;
+  wire [127:0] skew_write_data;
+  wire         skew_write_marker;
+  wire         overrun;
+  wire         marker_missed;
+  wire         crc_failed;
+
+  // scan chains are stitched in the layout
+  assign scan_out = 5'd0;
+
+  // transmit
+  assign stage_release = move_done || bypass_second;
+  assign stage_half = bypass_second || (!bypass_first && move_half);
+
+  sru_tx_staging u_tx_staging (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .load_valid   (tx_in_valid),
+    .load_flit    (tx_in_flit),
+    .release_head (stage_release),
+    .head_half    (stage_half),
+    .head_full    (stage_head_full),
+    .spare_full   (stage_spare_full),
+    .head_word    (stage_word)
+  );
+
+  sru_tx_fifo u_tx_fifo (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stage_full   (stage_head_full),
+    .move_blocked (bypass_first || bypass_second),
+    .stage_word   (stage_word),
+    .move_half    (move_half),
+    .move_done    (move_done),
+    .read_advance (read_advance),
+    .fifo_empty   (fifo_empty),
+    .read_data    (fifo_word)
+  );
+
+  sru_tx_framer u_tx_framer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .row_start        (tx_row_start),
+    .row_kind         (tx_row_kind),
+    .row_mask         (tx_row_mask),
+    .row_own          (tx_row_own),
+    .row_seq          (tx_row_seq),
+    .fifo_empty       (fifo_empty),
+    .fifo_word        (fifo_word),
+    .stage_head_full  (stage_head_full),
+    .stage_spare_full (stage_spare_full),
+    .stage_word       (stage_word),
+    .read_advance     (read_advance),
+    .bypass_first     (bypass_first),
+    .bypass_second    (bypass_second),
+    .phy_valid        (phy_tx_valid),
+    .phy_data         (phy_tx_data)
+  );
+
+  // receive
+  sru_rx_deframer u_rx_deframer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .phy_rx_valid    (phy_rx_valid),
+    .phy_rx_data     (phy_rx_data),
+    .overrun         (overrun),
+    .align_marker    (rx_align_marker),
+    .align_mask      (rx_align_mask),
+    .align_own       (rx_align_own),
+    .align_own_valid (rx_align_own_valid),
+    .align_error     (rx_align_error),
+    .write_data      (skew_write_data),
+    .write_marker    (skew_write_marker),
+    .marker_missed   (marker_missed),
+    .crc_failed      (crc_failed)
+  );
+
+  sru_skew_buffer u_skew_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_data   (skew_write_data),
+    .write_marker (skew_write_marker),
+    .align_run    (rx_align_run),
+    .out_valid    (rx_out_valid),
+    .out_error    (rx_out_error),
+    .out_flit     (rx_out_flit),
+    .overrun      (overrun)
+  );
+
+  // ring registers
+  sru_module_registers u_registers (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .crc_failed      (crc_failed),
+    .marker_detected (rx_align_marker),
+    .marker_missed   (marker_missed),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
 endmodule
