@@ -255,7 +255,7 @@ On the receive side, the last module's beats pass the PHY input register, the de
 Skew
 ~~~~
 
-The earliest module's marker beat must still be in its skew buffer when the reads start. With skew ``S`` cycles between the earliest and the last module, the earliest module writes its marker beat ``S`` cycles before the last module does. The last module's beat is written 2 cycles before the read of the marker row, so by that read the earliest buffer has taken ``S + 3`` beats, the one written at the read edge included. The buffer holds 128 beats, so the skew may reach 128 - 3 = 125 cycles. The aligner's window in Interface, Alignment lies below that, which leaves a few beats of margin before the overrun check stops the reads.
+The earliest module's marker beat must still be in its skew buffer when the reads start. With skew ``S`` cycles between the earliest and the last module, the earliest module writes its marker beat ``S`` cycles before the last module does. The last module's beat is written 2 cycles before the read of the marker row, so by that read the earliest buffer has taken ``S + 3`` beats, the one written at the read edge included. The buffer holds 128 beats, so the skew may reach 128 - 3 = 125 cycles without relying on the macro returning the old word when a read and a write meet at one address. The aligner's window in Interface, Alignment lies below that, which leaves a few beats of margin before the overrun check stops the reads.
 
 Credit loop
 ~~~~~~~~~~~
