@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. This page tells the chip team how to place the block, what it needs at its boundary, and which views it hands over. Its ports and their behaviour are specified in Interface. Its structure, floorplan and budgets are in the specification.
+``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. This page tells the chip team how to place the block, what it needs at its boundary, and which views it hands over. Its ports and their behaviour are specified in Interface. Its structure, floorplan and budgets are in Specification.
 
 Placement in the die
 --------------------
 
 The block stands at the die edge with its south edge against the PHY row. Its PHY ports lie straight below each partition's PHY pins, so the PHY modules abut the block with no routing between them. The fabric port is in the middle of the north edge, which faces the die's fabric. The control ring enters on the west edge of the block's upper strip and leaves on its east edge.
 
-The block's size follows from the first synthesis through the formulas in the specification (Floorplan, Top). At six modules it is estimated at 418 um wide and 206 um tall. The size and the pin positions are final only once the LEF view has been built. The views are made for the ``R0`` orientation only. Another orientation of the whole block needs the PHY abutment and the supply checked again.
+The block's size follows from the first synthesis through the formulas in Specification, Floorplan. At six modules it is estimated at 418 um wide and 206 um tall. The size and the pin positions are final only once the LEF view has been built. The views are made for the ``R0`` orientation only. Another orientation of the whole block needs the PHY abutment and the supply checked again.
 
 The block routes signals on M1 to M7. M8 and M9 carry its supply mesh over its whole area, so the die cannot route signals over the block. All signal pins are on the block's edges.
 
@@ -17,7 +17,7 @@ Supplies
 
 The block has one supply domain, VDD and VSS, with no power switches or level shifters. Supply enters through the die's bumps, which are taken as a 40 um checkerboard of VDD and VSS over the whole block, each modelled as a 16 um feed on M9. The block's static IR drop is checked against bumps at those positions, so the die must keep that bump pattern over the block and place the block on the bump grid as the check assumed. A shift against the grid needs the top's IR check run again.
 
-The drop inside the block is held to 2.5% of the supply per rail, shared between its levels as the specification derives (Power). The package's drop and the die's drop outside the block are not part of it. The block's power is estimated from 2 mW for each of its 24 SRAM macros and the logic power from the testbench's workload activity. The logic figure is pending until that run has passed, and both rest on estimates.
+The drop inside the block is limited to 2.5% of the supply per rail, shared between its levels as Specification, Power derives. The package's drop and the die's drop outside the block are not part of it. The block's power is estimated from 2 mW for each of its 24 SRAM macros and the logic power from the testbench's workload activity. The logic figure is pending until that run has passed, and both rest on estimates.
 
 Clocks
 ------

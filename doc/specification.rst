@@ -27,7 +27,7 @@ The port prefixes are ``fab_tx_``, ``fab_rx_``, ``phy_tx_``, ``phy_rx_``, ``ring
 Link format
 -----------
 
-A flit is 256 bits and crosses a module in two 128-bit beats. Bits 255 to 240 hold a CRC-16 over the 240 payload bits, which the transmitter fills and the receiver checks. The link runs in row slots of two cycles. Each slot carries one row on every module at once, which is a data row, an idle row or a marker row. One slot in 1,025 is a marker row, so markers stand at the same row on all modules and fall once in 1,024 rows.
+A flit is 256 bits and crosses a module in two 128-bit beats. Bits 255 to 240 hold a CRC-16 over the 240 payload bits, which the transmitter fills and the receiver checks. The link runs in row slots of two cycles. Each slot carries one row on every module at once, which is a data row, an idle row or a marker row. One slot in 1,025 is a marker row, so markers stand at the same row on all modules and follow every 1,024 rows.
 
 Data and idle beats are scrambled by an additive scrambler of the x^31 type that restarts after every marker. Idle flits are all zero before scrambling. Markers are sent unscrambled. A marker's beat 0 carries a fixed pattern, the mask in use from the next row and its complement, so a receiver can detect a marker and take its mask from one beat. Beat 1 carries the sender's own mask register with its complement, a sequence number and the CRC. ``phy_tx_valid`` is high on both beats of a data flit and low on control flits, so a data flit cannot be taken for a marker. The polynomial, the scrambler's key sequence and the bit layout of the marker are given in Interface, Flit formats.
 
@@ -73,7 +73,7 @@ The aligner at the top takes the mask from the first marker to land and waits fo
 Merge
 ~~~~~
 
-Each partition assembles a row's two beats into its output register, which holds for the two cycles of the row. The merge at the centre fills the three fabric slots from positions 0 to 2 in the first cycle and 3 to 5 in the second. Each slot has an ``NUM_MODULES``:1 select, computed one cycle ahead by a top register from the row index and the mask. Idle positions and markers leave their slot's valid low. The path from the partition's output register through the select to the fabric output register is one cycle and has no timing exception.
+Each partition assembles a row's two beats into its output register, which holds for the two cycles of the row. The merge at the centre fills the three fabric slots from positions 0 to 2 in the first cycle and 3 to 5 in the second. Each slot has a ``NUM_MODULES``:1 select, computed one cycle ahead by a top register from the row index and the mask. Idle positions and markers leave their slot's valid low. The path from the partition's output register through the select to the fabric output register is one cycle and has no timing exception.
 
 Masks and module changes
 ------------------------
@@ -126,7 +126,7 @@ The partition is a rectangle twice as tall as it is wide, sized from its first s
    W      = sqrt(A_core / 2)
    H      = 2 * W
 
-``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the first synthesis. The plan's estimate of 58 by 116 um corresponds to 2,510 um2 of cells, or 0.13 um2 a cell at 19,000 cells. The size is pending until the first synthesis, and the figures below that rest on it are estimates.
+``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the first synthesis. The first estimate of 58 by 116 um corresponds to 2,510 um2 of cells, or 0.13 um2 a cell at 19,000 cells. The size is pending until the first synthesis, and the figures below that rest on it are estimates.
 
 Data enters at the north and leaves at the south, so the logic runs in three bands:
 
@@ -248,7 +248,7 @@ Six modules carry 6 x 128 = 768 bits per cycle, which equals the fabric's three 
 Latency
 ~~~~~~~
 
-A lone transmit flit passes five register stages, from the fabric input register to beat 1 in the PHY output register (Interface, Rows and slots). Slots start on every second edge, so the slot phase adds up to one cycle, and a marker in the first free slot adds one slot of two cycles. The worst case, behind a marker in the unfavourable phase, equals the requirement's limit of 8 cycles. The transmit path has no spare stage, and any stage added to it breaks the target.
+A lone transmit flit passes five register stages, from the fabric input register to beat 1 in the PHY output register (Interface, Rows and slots), which sets its latency in the favourable slot phase. Slots start on every second edge, so the slot phase adds up to one cycle, and a marker in the first free slot adds one slot of two cycles. The worst case, behind a marker in the unfavourable phase, equals the requirement's limit of 8 cycles. The transmit path has no spare stage, and any stage added to it breaks the target.
 
 On the receive side, the last module's beats pass the PHY input register, the descrambler, the skew-buffer write and read, and the output register before the merge (Interface, Alignment). The merge sends positions 3 to 5 one cycle after positions 0 to 2, so the worst case is one cycle below the requirement's limit of 9.
 
@@ -288,6 +288,6 @@ Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone
 Verification
 ------------
 
-The specification and a Python reference model come before the RTL. Two Murphi models check the ordering protocol before the RTL of the row scheduler and aligner. The first covers rows, markers, mask changes and credits with skewed modules, and the second covers the alignment loop cycle by cycle. What they check, what they leave out and what they found is recorded in Protocol models.
+A Python reference model follows this specification and Interface, and the testbench checks against it. Two Murphi models check the ordering protocol ahead of the RTL of the row scheduler and aligner. The first covers rows, markers, mask changes and credits with skewed modules, and the second covers the alignment loop cycle by cycle. What they check, what they leave out and what they found is recorded in Protocol models.
 
 The self-checking top-level testbench drives the fabric, loops each PHY back with a skew of its own, and checks every returned flit against the reference model. Its runs are ``workload``, ``latency``, ``mask``, ``five``, ``errors``, ``skew``, ``core_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Design review lists which run covers each finding.
