@@ -198,12 +198,12 @@ Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle
 
 A missing or damaged marker on one module, where the previous one was seen, is counted and the reads go on. The aligner realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, the lost rows are counted, and alignment starts again from the next marker. The aligner also restarts when the last marker of the mask has not landed within 120 cycles of the first.
 
-When a marker adds modules to the receive mask, the added modules start at that marker. If their markers were detected in time, they start in step with the others and nothing is lost or delayed. Otherwise the reads of every module pause at that marker and restart 3 cycles after the last of its markers lands.
+When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect is registered at least 4 edges before the edge at which the running modules read that marker's beat 0, which is the lead that a start has after the last detect. Added modules in time start in step with the others and nothing is lost or delayed. Otherwise the reads of every module pause at that marker and restart 3 cycles after the last of its markers lands.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
+``rst_n`` must be low for at least 2 ``clk`` edges and ``ring_rst_n`` for at least 2 ``ring_clk`` edges, with the clock running. ``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
 
 A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only. ``fab_tx_ready`` rises in the cycle after a marker goes out that carries the combined mask, once the core's copy of ``TX_MASK`` has been loaded and a marker from the far end has been received since the reset. The first credits come in the cycle in which ready rises.
 
