@@ -33,19 +33,18 @@ module sru_rx_deframer (
   wire         two_missed;
   wire [127:0] keystream;
 
+  wire [127:0] plain_next;
   reg  [127:0] plain_data;
   reg          plain_second;
   reg  [1:0]   plain_kind;
   reg          plain_detect;
   reg          plain_locked;
 
-  reg  [15:0]  partial_crc;
+  wire [15:0]  flit_crc;
+  reg  [15:0]  computed_crc;
   reg  [1:0]   flit_kind;
   reg          flit_detect;
   reg          flit_locked;
-  wire [15:0]  low_crc;
-  wire [15:0]  zero_crc;
-  wire [15:0]  high_crc;
   wire         crc_mismatch;
   wire         crc_bad;
   wire [15:0]  status;
@@ -126,12 +125,10 @@ module sru_rx_deframer (
     .keystream (keystream)
   );
 
+  assign plain_next = marker_beat ? beat_data : beat_data ^ keystream;
+
   always @(posedge clk) begin
-    if (marker_beat) begin
-      plain_data <= beat_data;
-    end else begin
-      plain_data <= beat_data ^ keystream;
-    end
+    plain_data <= plain_next;
     plain_second <= beat_index[0];
   end
 
@@ -153,25 +150,16 @@ module sru_rx_deframer (
     end
   end
 
-  // crc check, first half a cycle ahead
-  // The crc is affine, so the two halves are checked apart and the constant of the all-zero flit joins them.
-  sru_crc16 u_low_crc (
-    .data ({112'd0, plain_data}),
-    .crc  (low_crc)
-  );
-
-  sru_crc16 u_zero_crc (
-    .data (240'd0),
-    .crc  (zero_crc)
-  );
-
-  sru_crc16 u_high_crc (
-    .data ({plain_data[111:0], 128'd0}),
-    .crc  (high_crc)
+  // crc check
+  // The crc is taken over the first half in the plain register and the second half at its input,
+  // so only the compare is left in the cycle that writes the second half.
+  sru_crc16 u_crc (
+    .data ({plain_next[111:0], plain_data}),
+    .crc  (flit_crc)
   );
 
   always @(posedge clk) begin
-    partial_crc <= low_crc ^ zero_crc;
+    computed_crc <= flit_crc;
   end
 
   always @(posedge clk) begin
@@ -186,7 +174,7 @@ module sru_rx_deframer (
     end
   end
 
-  assign crc_mismatch = (high_crc ^ partial_crc) != plain_data[127:112];
+  assign crc_mismatch = computed_crc != plain_data[127:112];
   assign crc_bad = crc_mismatch && (flit_kind != KIND_IDLE);
 
   // skew buffer word, kind and crc result in place of the crc field
