@@ -77,10 +77,11 @@ module sru_skew_buffer (
 
   // unread beats from the oldest one still wanted
   // Tracking starts at a marker written while no read runs, since a later start reads from it.
-  // A read and a write of one word at the same edge return the old word, so 128 unread beats are still whole.
+  // A write onto the oldest unread beat counts as an overrun even when that beat is read at the
+  // same edge, so the check does not rest on the memory returning the old word.
   assign track_start = write_marker && !run_registered;
   assign track_stop = reading && !run_registered;
-  assign overrun = tracking && (unread == 8'd128) && !run_registered;
+  assign overrun = tracking && (unread == 8'd128);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -120,10 +121,11 @@ module sru_skew_buffer (
     first_beat <= read_data;
   end
 
-  // output register, loaded at each row boundary and cleared while no read runs
+  // output register, loaded at each row boundary and cleared once when the reads stop
+  // The flit is zero whenever valid is low, so a cleared register needs no further clock.
   assign row_load = data_valid && data_second;
   assign row_data = rst_n && row_load && (read_data[113:112] == KIND_DATA);
-  assign out_enable = row_load || !data_valid || !rst_n;
+  assign out_enable = row_load || (!data_valid && out_valid) || !rst_n;
 
   sru_clock_gate u_out_gate (
     .clk         (clk),

@@ -47,10 +47,11 @@ module sru_tx_fifo (
   end
 
   // memory, flit i in words 2i and 2i+1
-  // The head's first word is read every cycle, so its data waits at the output when a command takes it.
+  // The head's first word is read whenever the fifo holds a flit or gains one at this edge,
+  // so its data waits at the output when a command takes it.
   sru_sram_128x64 u_memory (
     .clk           (clk),
-    .read_enable   (rst_n),
+    .read_enable   (!fifo_empty || move_done),
     .read_address  ({head[5:0], read_advance}),
     .read_data     (read_data),
     .write_enable  (move_write),
