@@ -21,14 +21,11 @@ module sru_skew_buffer (
   reg          last_second;
   reg          data_valid;
   reg          data_second;
-  reg          tracking;
-  reg  [7:0]   unread;
+  reg  [7:0]   marker_age;
   reg  [127:0] first_beat;
   wire         start;
   wire [6:0]   read_address;
   wire         issue_second;
-  wire         track_start;
-  wire         track_stop;
   wire [127:0] read_data;
   wire         first_load;
   wire         row_load;
@@ -75,25 +72,20 @@ module sru_skew_buffer (
     end
   end
 
-  // unread beats from the oldest one still wanted
-  // Tracking starts at a marker written while no read runs, since a later start reads from it.
-  // A write onto the oldest unread beat counts as an overrun even when that beat is read at the
-  // same edge, so the check does not rest on the memory returning the old word.
-  assign track_start = write_marker && !run_registered;
-  assign track_stop = reading && !run_registered;
-  assign overrun = tracking && (unread == 8'd128);
+  // beats written since the last detected marker, held at 129 once the marker is overwritten
+  // A start reads from that marker, so the marker must not be overwritten before its read.
+  // Once reads run, both pointers move every cycle and the lag cannot grow.
+  // The write onto the marker counts as an overrun even when the marker is read at the same
+  // edge, so the check does not rest on the memory returning the old word.
+  assign overrun = (marker_age == 8'd128) && !reading;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      tracking <= 1'b0;
-      unread <= 8'd0;
-    end else if (track_start) begin
-      tracking <= 1'b1;
-      unread <= 8'd1;
-    end else if (overrun || track_stop) begin
-      tracking <= 1'b0;
-    end else if (tracking && !run_registered) begin
-      unread <= unread + 8'd1;
+      marker_age <= 8'd129;
+    end else if (write_marker) begin
+      marker_age <= 8'd1;
+    end else if (marker_age != 8'd129) begin
+      marker_age <= marker_age + 8'd1;
     end
   end
 
