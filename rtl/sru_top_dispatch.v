@@ -1,0 +1,89 @@
+module sru_top_dispatch #(
+  parameter NUM_MODULES = 6
+) (
+  input  wire                       clk,
+  input  wire                       reset_n,
+  input  wire                       scan_en,
+  input  wire                       ready,
+  input  wire [2:0]                 fabric_valid,
+  input  wire [767:0]               fabric_flit,
+  input  wire [3*NUM_MODULES-1:0]   target,
+  output reg  [NUM_MODULES-1:0]     module_valid,
+  output wire [240*NUM_MODULES-1:0] module_flit
+);
+
+  `include "sru_params.vh"
+
+  wire [2:0]               accepted;
+  wire [NUM_MODULES-1:0]   first_target;
+  wire [NUM_MODULES-1:0]   second_target;
+  wire [NUM_MODULES-1:0]   third_target;
+  wire [NUM_MODULES-1:0]   slot_1_target;
+  wire [NUM_MODULES-1:0]   slot_2_target;
+  wire [3*NUM_MODULES-1:0] select_next;
+  wire [NUM_MODULES-1:0]   valid_next;
+  reg  [3*NUM_MODULES-1:0] select;
+  wire [DATA_BITS-1:0]     slot_flit [0:2];
+
+  assign accepted = fabric_valid & {3{ready}};
+
+  // slot to module, through the flit's place among this cycle's flits
+  assign first_target = target[0 +: NUM_MODULES];
+  assign second_target = target[NUM_MODULES +: NUM_MODULES];
+  assign third_target = target[2*NUM_MODULES +: NUM_MODULES];
+  assign slot_1_target = accepted[0] ? second_target : first_target;
+  assign slot_2_target = (accepted[0] && accepted[1]) ? third_target : ((accepted[0] || accepted[1]) ? second_target : first_target);
+
+  genvar module_index;
+  genvar slot;
+  generate
+    for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : module_select
+      assign select_next[3*module_index] = accepted[0] && first_target[module_index];
+      assign select_next[3*module_index+1] = accepted[1] && slot_1_target[module_index];
+      assign select_next[3*module_index+2] = accepted[2] && slot_2_target[module_index];
+      assign valid_next[module_index] = |select_next[3*module_index +: 3];
+    end
+  endgenerate
+
+  // one-hot selects and the staging valids
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      select <= {3*NUM_MODULES{1'b0}};
+      module_valid <= {NUM_MODULES{1'b0}};
+    end else begin
+      select <= select_next;
+      module_valid <= valid_next;
+    end
+  end
+
+  // fabric input register, clocked only for a slot that carries a flit
+  generate
+    for (slot = 0; slot < 3; slot = slot + 1) begin : input_slot
+      wire                 slot_clk;
+      reg  [DATA_BITS-1:0] flit;
+
+      sru_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (accepted[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        flit <= fabric_flit[FLIT_BITS*slot +: DATA_BITS];
+      end
+
+      assign slot_flit[slot] = flit;
+    end
+  endgenerate
+
+  // dispatch mux, at most one slot per partition
+  generate
+    for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : module_mux
+      assign module_flit[DATA_BITS*module_index +: DATA_BITS] = ({DATA_BITS{select[3*module_index]}} & slot_flit[0])
+                                                              | ({DATA_BITS{select[3*module_index+1]}} & slot_flit[1])
+                                                              | ({DATA_BITS{select[3*module_index+2]}} & slot_flit[2]);
+    end
+  endgenerate
+
+endmodule
