@@ -1,0 +1,42 @@
+export DESIGN_NAME = sru_top
+export PLATFORM = asap7
+
+# sources and constraints
+# The partition is read as a library cell from its own views.
+export VERILOG_FILES = $(wildcard rtl/sru_top*.v) rtl/sru_ring_node.v rtl/sru_cdc_word.v \
+  rtl/sru_sync.v rtl/sru_reset_sync.v rtl/sru_clock_gate.v
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = constraints/sru_top/func.sdc
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+SRU_MODULE_VIEWS ?= build/sru_module/views
+export ADDITIONAL_LEFS = $(SRU_MODULE_VIEWS)/sru_module.lef
+export ADDITIONAL_LIBS = $(SRU_MODULE_VIEWS)/sru_module_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+# The die follows from the partition's abstract, the least channel between
+# partitions and the strip's height, which the horizontal buses set.
+export SRU_CHANNEL_WIDTH = 3.456
+export SRU_SOUTH_GAP = 8.64
+export SRU_STRIP_HALO = 2.16
+export SRU_STRIP_HEIGHT = 84.24
+export SRU_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = flow/sru_top/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = flow/sru_top/floorplan.tcl
+export IO_CONSTRAINTS = flow/sru_top/pins.tcl
+export PRE_IO_PLACEMENT_TCL = flow/sru_top/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+
+# power grid
+export PDN_TCL = flow/sru_top/pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60

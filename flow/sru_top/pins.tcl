@@ -1,0 +1,36 @@
+# PHY ports straight below the partition pins they join
+set block [ord::get_db_block]
+set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+foreach port [$block getBTerms] {
+  if {![string match phy_* [$port getName]]} continue
+  set pins [lmap pin [[$port getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] getName] ne "sru_module"} continue
+    set pin
+  }]
+  if {[llength $pins] != 1} {
+    error "[$port getName] joins [llength $pins] partition pins"
+  }
+  lassign [lindex [[lindex $pins 0] getGeometries] 0] layer shape
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $microns}]
+  set width [expr {([$shape xMax] - [$shape xMin]) / $microns}]
+  place_pin -pin_name [$port getName] -layer [$layer getName] -location [list $x 0.1] -pin_size [list $width 0.2] -force_to_die_boundary
+}
+
+# clock at the middle of the north edge
+set north [expr {[$die yMax] / $microns}]
+set middle [expr {[$die xMax] / 2.0 / $microns}]
+place_pin -pin_name clk -layer M5 -location [list $middle [expr {$north - 0.1}]] -pin_size {0.024 0.2} -force_to_die_boundary
+
+# fabric in the middle of the north edge, controls beside it
+set fabric_half_width 64
+set west_fabric [expr {$middle - $fabric_half_width}]
+set east_fabric [expr {$middle + $fabric_half_width}]
+set_io_pin_constraint -pin_names [get_ports fab_*] -region top:$west_fabric-$east_fabric
+set controls [get_ports {rst_n scan_en test_mode scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $controls -region top:[expr {$east_fabric + 2}]-[expr {$east_fabric + 20}]
+
+# ring on the strip's west and east edges
+set strip_south [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]] / $microns}]
+set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in_*}] -region left:$strip_south-$north
+set_io_pin_constraint -pin_names [get_ports ring_out_*] -region right:$strip_south-$north
