@@ -1,0 +1,80 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+EQCHECK_WALL ?= 900
+
+FLOW_DESIGNS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+FLOW_RTL := $(wildcard rtl/*.v rtl/*.vh)
+
+# hook scripts of a design that the variables matching $(2) name
+flow_hooks = $(wildcard $(filter flow/$(1)/%.tcl,$(shell sed -n -E 's/^export ($(2)) *= *//p' flow/$(1)/config.mk)))
+
+# targets of each design that has flow/NAME/config.mk
+define flow_design
+$(1)_platform := $$(shell sed -n 's/^export PLATFORM *= *//p' flow/$(1)/config.mk)
+$(1)_work := $$(BUILD)/$(1)/flow
+$(1)_results := $$($(1)_work)/results/$$($(1)_platform)/$(1)/base
+$(1)_logs := $$($(1)_work)/logs/$$($(1)_platform)/$(1)/base
+$(1)_reports := $$($(1)_work)/reports/$$($(1)_platform)/$(1)/base
+$(1)_eqcheck := $$(BUILD)/$(1)/eqcheck
+$(1)_orfs := $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_work) \
+  NUM_CORES=$$(FLOW_CORES) OPENROAD_EXE=$$(shell command -v $$(LAYPNR)) YOSYS_EXE=$$(shell command -v $$(GATESYN))
+$(1)_floorplan_hooks := $$(call flow_hooks,$(1),FOOTPRINT_TCL|MACRO_PLACEMENT_TCL|PDN_TCL|TAPCELL_TCL|[A-Z]+_(FLOORPLAN|MACRO_PLACE|TAPCELL|PDN)_TCL)
+$(1)_global_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(GLOBAL_PLACE_SKIP_IO|IO_PLACEMENT|GLOBAL_PLACE)_TCL)
+$(1)_detail_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(RESIZE|DETAIL_PLACE)_TCL)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck
+
+$(1)-synth: $$($(1)_results)/1_2_yosys.v
+$(1)-floorplan: $$($(1)_results)/2_floorplan.odb
+$(1)-place-gp: $$($(1)_results)/3_3_place_gp.def
+$(1)-place: $$($(1)_results)/3_place.def
+$(1)-eqcheck: $$($(1)_eqcheck)/eqcheck.log
+
+# synthesis
+$$($(1)_results)/1_2_yosys.v: $$(FLOW_RTL) $$(wildcard constraints/$(1)/*.sdc) flow/$(1)/config.mk tools/synth.tcl
+	mkdir -p $$($(1)_results) $$($(1)_logs) $$($(1)_reports)
+	TMPDIR=/tmp $$($(1)_orfs) RUN_YOSYS_ARGS=$$(CURDIR)/tools/synth.tcl run-yosys > $$($(1)_logs)/1_2_yosys.log 2>&1 \
+	  || { tail -20 $$($(1)_logs)/1_2_yosys.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $$($(1)_logs)/1_2_yosys.log
+
+# floorplan, macro placement, taps and power grid
+$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_2_yosys.v $$($(1)_floorplan_hooks)
+	$$($(1)_orfs) do-1_synth do-floorplan
+
+# global placement, then its DEF for sign-off and its netlist for eqcheck
+$$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/2_floorplan.odb $$($(1)_global_place_hooks)
+	$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$($(1)_results)/3_3_place_gp.def: $$($(1)_results)/3_3_place_gp.odb tools/write_views.tcl
+	VIEW_STAGE=3_3_place_gp EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
+	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_3_views run
+
+# resizing and detailed placement
+$$($(1)_results)/3_place.odb: $$($(1)_results)/3_3_place_gp.odb $$($(1)_detail_place_hooks)
+	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_results)/3_place.def: $$($(1)_results)/3_place.odb tools/write_views.tcl
+	VIEW_STAGE=3_place EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
+	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_views run
+
+# eqcheck refuses links in its paths and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below. The ports that the
+# layout adds or rewires (NAME_EQCHECK_REMOVE) are taken off both sides, and
+# the inputs in NAME_EQCHECK_HOLD are held at their functional values.
+$$($(1)_eqcheck)/eqcheck.log: $$($(1)_results)/3_3_place_gp.def tools/reference.tcl
+	rm -rf $$($(1)_eqcheck) && mkdir -p $$($(1)_eqcheck)/inputs
+	cp $$($(1)_results)/3_3_place_gp.eqcheck.v $$($(1)_eqcheck)/inputs/netlist.v
+	cp -r $$($(1)_results)/1_2_stages $$($(1)_eqcheck)/inputs/stages
+	EQCHECK_DIR=$$$$(realpath $$($(1)_eqcheck)) EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
+	  EQCHECK_HOLD="$$($(1)_EQCHECK_HOLD)" EQCHECK_WALL=$$(EQCHECK_WALL) \
+	  $$($(1)_orfs) RUN_YOSYS_ARGS=$$(CURDIR)/tools/reference.tcl run-yosys > $$($(1)_eqcheck)/reference.log 2>&1 \
+	  || { tail -20 $$($(1)_eqcheck)/reference.log; exit 1; }
+	cd $$$$(realpath $$($(1)_eqcheck)) && $$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$$$?; tail -5 eqcheck.out; [ $$$$status = 0 ] && mv eqcheck.out eqcheck.log; exit $$$$status
+endef
+
+$(foreach design,$(FLOW_DESIGNS),$(eval $(call flow_design,$(design))))
