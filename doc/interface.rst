@@ -141,7 +141,7 @@ bits           content
 255 to 240     CRC-16 of bits 239 to 0
 =============  ==========================================================
 
-A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but its own-mask field is not taken, and the CRC error counter counts it.
+A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but its own-mask field is not taken. A marker that fails its CRC is counted in ``CRC_ERRORS``. A predicted marker that is not detected is counted in ``MARKERS_MISSED`` and is stored as a marker, and since its CRC is checked as for any flit it is usually counted in ``CRC_ERRORS`` too.
 
 Transmit
 --------
@@ -196,7 +196,7 @@ edge      level       stage, after the last module's first marker beat in cycle 
 
 Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle in which the last module's second beat of its row is on the PHY port. It is 7 for positions 0 to 2 and 8 for positions 3 to 5.
 
-A missing or damaged marker on one module, where the previous one was seen, is counted and the reads go on. The aligner realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, the lost rows are counted, and alignment starts again from the next marker. The aligner also restarts when the last marker of the mask has not landed within 120 cycles of the first.
+A missing or damaged marker on one module, where the previous one was seen, is counted and the reads go on. A module outside the receive mask is not read, so it reports an overrun about 128 cycles after each of its markers. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, the lost rows are counted, and alignment starts again from the next marker. The aligner also restarts when the last marker of the mask has not landed within 120 cycles of the first.
 
 When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect is registered at least 4 edges before the edge at which the running modules read that marker's beat 0, which is the lead that a start has after the last detect. Added modules in time start in step with the others and nothing is lost or delayed. Otherwise the reads of every module pause at that marker and restart 3 cycles after the last of its markers lands.
 
@@ -272,7 +272,7 @@ port                      dir    bits    edge     meaning
 ``scan_out``              out    5       north
 ``tx_in_valid``           in     1       north    a flit for this module's staging
 ``tx_in_flit``            in     240     north    its bits 239 to 0
-``tx_row_start``          in     1       north    the command below is for the slot that starts next cycle
+``tx_row_start``          in     1       north    the command below is for the slot whose beat 0 is on the PHY port two cycles later
 ``tx_row_kind``           in     2       north    0 idle, 1 data (the oldest queued flit), 2 marker
 ``tx_row_mask``           in     8       north    marker bits 7 to 0
 ``tx_row_own``            in     8       north    marker bits 135 to 128
