@@ -65,9 +65,9 @@ $$($(1)_results)/3_place.def: $$($(1)_results)/3_place.odb tools/write_views.tcl
 # in the real folder with its inputs one level below. The ports that the
 # layout adds or rewires (NAME_EQCHECK_REMOVE) are taken off both sides, and
 # the inputs in NAME_EQCHECK_HOLD are held at their functional values.
-$$($(1)_eqcheck)/eqcheck.log: $$($(1)_results)/3_3_place_gp.def tools/reference.tcl
+$$($(1)_eqcheck)/eqcheck.log: $$($(1)_results)/3_place.def tools/reference.tcl
 	rm -rf $$($(1)_eqcheck) && mkdir -p $$($(1)_eqcheck)/inputs
-	cp $$($(1)_results)/3_3_place_gp.eqcheck.v $$($(1)_eqcheck)/inputs/netlist.v
+	cp $$($(1)_results)/3_place.eqcheck.v $$($(1)_eqcheck)/inputs/netlist.v
 	cp -r $$($(1)_results)/1_2_stages $$($(1)_eqcheck)/inputs/stages
 	EQCHECK_DIR=$$$$(realpath $$($(1)_eqcheck)) EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
 	  EQCHECK_HOLD="$$($(1)_EQCHECK_HOLD)" EQCHECK_WALL=$$(EQCHECK_WALL) \
