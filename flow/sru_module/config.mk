@@ -1,0 +1,44 @@
+export DESIGN_NAME = sru_module
+export PLATFORM = asap7
+
+# sources and constraints
+export VERILOG_FILES = $(filter-out rtl/sru_top%,$(wildcard rtl/*.v))
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = constraints/sru_module/func.sdc
+
+# libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+# The platform assigns this list after the design's settings are read, so the
+# override is needed to add DFFHQx4, which has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+# The die is twice as tall as wide, sized from the first synthesis for 54%
+# utilization of the core by cells and SRAMs, and kept fixed from then on.
+export DIE_AREA = 0 0 57.24 114.48
+export CORE_AREA = 1.08 1.08 56.16 113.40
+export FOOTPRINT_TCL = flow/sru_module/pins.tcl
+export POST_FLOORPLAN_TCL = flow/sru_module/scan_swap.tcl
+
+# macros
+export TRANSMIT_MEMORY = u_tx_fifo.u_memory
+export RECEIVE_MEMORY = u_skew_buffer.u_memory
+export MACRO_PLACEMENT_TCL = flow/sru_module/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = flow/sru_module/pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/sru_module/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R

@@ -1,0 +1,27 @@
+include = ["signoff/sru_module.limits.toml", "signoff/budgets/sru_module_v1.toml"]
+design = "designs/sru_module.json"
+
+[files]
+synth = "build/sru_module/flow/results/asap7/sru_module/base/1_2_yosys.v"
+def = "build/sru_module/flow/results/asap7/sru_module/base/6_final.def"
+gds = "build/sru_module/flow/results/asap7/sru_module/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sru_module/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sru_module/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops and chains are added by the layout flow after synthesis"
