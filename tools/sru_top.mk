@@ -1,0 +1,31 @@
+sru_top_box := $(BUILD)/sru_top/box
+sru_top_results := $(BUILD)/sru_top/flow/results/asap7/sru_top/base
+sru_top_ir := $(BUILD)/sru_top/ir
+
+.PHONY: sru_top-box sru_top-ir sru_top-bumps
+
+# synthesis with the partition as a black box, for the early check
+sru_top-box: $(sru_top_box)/sru_top.v
+
+$(sru_top_box)/sru_top.v: $(FLOW_RTL) constraints/sru_top/func.sdc flow/sru_top/config.mk tools/synth.tcl tools/sru_top_box.tcl
+	rm -rf $(sru_top_box)
+	mkdir -p $(foreach folder,results reports logs,$(sru_top_box)/flow/$(folder)/asap7/sru_top/base)
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/sru_top/config.mk WORK_HOME=$(CURDIR)/$(sru_top_box)/flow \
+	  NUM_CORES=$(FLOW_CORES) YOSYS_EXE=$(shell command -v $(GATESYN)) SRU_TOP_BOX=1 \
+	  RUN_YOSYS_ARGS=$(CURDIR)/tools/sru_top_box.tcl run-yosys > $(sru_top_box)/synth.log 2>&1 \
+	  || { tail -20 $(sru_top_box)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(sru_top_box)/synth.log
+	cp $(sru_top_box)/flow/results/asap7/sru_top/base/1_2_yosys.v $@
+
+# static IR drop on the floorplan's grid, fed at the bumps, at the planning
+# power density of 1.8 W/mm2
+sru_top-ir: $(sru_top_results)/2_floorplan.odb scripts/ir_floorplan.tcl
+	mkdir -p $(sru_top_ir)
+	IR_DATABASE=$< IR_OUTPUT=$(sru_top_ir) IR_POWER_DENSITY=1.8 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit scripts/ir_floorplan.tcl > $(sru_top_ir)/ir_floorplan.log 2>&1; \
+	  status=$$?; cat $(sru_top_ir)/ir_floorplan.rpt; exit $$status
+
+# the feed points that sign-off takes, from the same run
+sru_top-bumps: sru_top-ir
+	cp $(sru_top_ir)/bumps.toml signoff/sru_top.bumps.toml
