@@ -49,6 +49,16 @@ set_input_delay {*}$core -min 0 [get_ports {phy_rx_valid[*] phy_rx_data[*]}]
 set_output_delay {*}$core -max 330 [get_ports {phy_tx_valid[*] phy_tx_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {phy_tx_valid[*] phy_tx_data[*]}]
 
+# core scan ports
+# The chains through the partitions join the end partitions' scan pins
+# directly, so these budgets lie inside the partitions' own 400 ps.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 200 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 200 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
 # core reset
 # rst_n is asynchronous and reaches only the first stage of its synchronizer,
 # so it is bounded to one period and has no hold check.
@@ -62,6 +72,13 @@ set_input_delay {*}$ring -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# ring scan ports
+# inside the partitions' own 2.5 ns at their ring scan pins
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[4] scan_in[9]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[4] scan_in[9]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[4] scan_out[9]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4] scan_out[9]}]
 
 # ring reset
 # ring_rst_n is asynchronous and reaches only the first stage of its

@@ -11,9 +11,16 @@ export SDC_FILE = constraints/sru_top/func.sdc
 # libraries
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-SRU_MODULE_VIEWS ?= build/sru_module/views
+SRU_MODULE_VIEWS ?= build/sru_module/flow/results/asap7/sru_module/base
+ifeq ($(SRU_TOP_BOX),1)
+# The early check synthesizes the top before any partition view exists, with
+# the partition's RTL ports alone.
+export VERILOG_FILES += rtl/sru_module.v
+export SYNTH_BLACKBOXES = sru_module
+else
 export ADDITIONAL_LEFS = $(SRU_MODULE_VIEWS)/sru_module.lef
 export ADDITIONAL_LIBS = $(SRU_MODULE_VIEWS)/sru_module_slow.lib
+endif
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
