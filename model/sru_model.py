@@ -572,7 +572,10 @@ class ModuleDecoder:
                 break
             marker = self.marker_at(predicted)
             if marker is None:
+                # a missed marker is still stored and checked as a flit
                 self.markers_missed += 1
+                if not crc_ok(stream[predicted][1] | (stream[predicted + 1][1] << BEAT_BITS)):
+                    self.crc_errors += 1
                 missed += 1
                 self.markers.append({"beat": predicted, "cycle": predicted, "seen": False})
                 if missed == 2:

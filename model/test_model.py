@@ -186,8 +186,9 @@ class Link(unittest.TestCase):
         received = [flit["payload"] for flit in receiver.delivered]
         self.assertEqual(received, sent_payloads(transmitter)[:len(received)])
         self.assertGreater(len(received), 2 * 6144)
-        self.assertEqual(receiver.counters(4)["MARKERS_MISSED"], 1)
-        self.assertEqual(receiver.counters(1)["CRC_ERRORS"], 1)
+        self.assertEqual(receiver.counters(4), {"CRC_ERRORS": 1, "MARKERS": 3, "MARKERS_MISSED": 1})
+        self.assertEqual(receiver.counters(1), {"CRC_ERRORS": 1, "MARKERS": 4, "MARKERS_MISSED": 0})
+        self.assertEqual(receiver.far_own, SIX)
         self.assertEqual(receiver.realigns, 0)
 
     def test_no_loss_across_mask_change(self):
