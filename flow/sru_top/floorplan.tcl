@@ -34,3 +34,6 @@ foreach row [$block getRows] {
 set die [$block getDieArea]
 set blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_south]
 puts "[llength $partitions] partitions placed, [llength [$block getRows]] rows in the strip"
+
+# scan flip-flops
+source flow/sru_top/scan_swap.tcl
