@@ -26,7 +26,7 @@ $(1)_floorplan_hooks := $$(call flow_hooks,$(1),FOOTPRINT_TCL|MACRO_PLACEMENT_TC
 $(1)_global_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(GLOBAL_PLACE_SKIP_IO|IO_PLACEMENT|GLOBAL_PLACE)_TCL)
 $(1)_detail_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(RESIZE|DETAIL_PLACE)_TCL)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck $(1)-run
 
 $(1)-synth: $$($(1)_results)/1_2_yosys.v
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
@@ -60,6 +60,12 @@ $$($(1)_results)/3_place.odb: $$($(1)_results)/3_3_place_gp.odb $$($(1)_detail_p
 $$($(1)_results)/3_place.def: $$($(1)_results)/3_place.odb tools/write_views.tcl
 	VIEW_STAGE=3_place EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
 	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_views run
+
+# a script of the design's own on one stage's database, by the router:
+# make NAME-run SCRIPT=flow/NAME/report.tcl STAGE=3_place
+$(1)-run:
+	VIEW_STAGE=$$(STAGE) $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/$$(SCRIPT) \
+	  RUN_LOG_NAME_STEM=$$(basename $$(notdir $$(SCRIPT))) run
 
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs
 # in the real folder with its inputs one level below. The ports that the
