@@ -64,7 +64,7 @@ $$($(1)_results)/3_place.def: $$($(1)_results)/3_place.odb tools/write_views.tcl
 # a script of the design's own on one stage's database, by the router:
 # make NAME-run SCRIPT=flow/NAME/report.tcl STAGE=3_place
 $(1)-run:
-	VIEW_STAGE=$$(STAGE) $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/$$(SCRIPT) \
+	VIEW_STAGE=$$(STAGE) $$($(1)_orfs) RUN_SCRIPT=$$(abspath $$(SCRIPT)) \
 	  RUN_LOG_NAME_STEM=$$(basename $$(notdir $$(SCRIPT))) run
 
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs
