@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup uncertainty and the 5% derates of the constraints. Before the clock tree they use ideal clocks and placement wire estimates, and paths through an SRAM rest on its typical-only view with a 10% derate, so they are estimates.
+
+=====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
+run                                    stage reached        WNS          TNS       hold         overflow         DRC        area
+=====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
+`sru_module first synthesis`_          synthesis            +3 ps        none      not timed    not routed       not run    3,298 um2, 11,315 cells
+`sru_module trial placement`_          detailed placement   +64.0 ps     0         +15.7 ps     0 (trial route)  not run    3,851 um2, 13,221 cells, 62%
+=====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
+
+.. _sru_module first synthesis: sru_module_first_synthesis.rst
+.. _sru_module trial placement: sru_module_trial_placement.rst
+
+The synthesis slack is gatesyn's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
