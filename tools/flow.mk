@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 EQCHECK_WALL ?= 900
+ABSTRACT_STAGE ?= 3_place
 
 FLOW_DESIGNS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 FLOW_RTL := $(wildcard rtl/*.v rtl/*.vh)
@@ -26,7 +27,7 @@ $(1)_floorplan_hooks := $$(call flow_hooks,$(1),FOOTPRINT_TCL|MACRO_PLACEMENT_TC
 $(1)_global_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(GLOBAL_PLACE_SKIP_IO|IO_PLACEMENT|GLOBAL_PLACE)_TCL)
 $(1)_detail_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(RESIZE|DETAIL_PLACE)_TCL)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck $(1)-run
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck $(1)-run $(1)-abstract
 
 $(1)-synth: $$($(1)_results)/1_2_yosys.v
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
@@ -60,6 +61,10 @@ $$($(1)_results)/3_place.odb: $$($(1)_results)/3_3_place_gp.odb $$($(1)_detail_p
 $$($(1)_results)/3_place.def: $$($(1)_results)/3_place.odb tools/write_views.tcl
 	VIEW_STAGE=3_place EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
 	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_views run
+
+# LEF and timing view of a hardened block, from the stage ABSTRACT_STAGE
+$(1)-abstract: $$($(1)_results)/$$(ABSTRACT_STAGE).odb
+	$$($(1)_orfs) ABSTRACT_SOURCE=$$(ABSTRACT_STAGE) do-generate_abstract
 
 # a script of the design's own on one stage's database, by the router:
 # make NAME-run SCRIPT=flow/NAME/report.tcl STAGE=3_place
