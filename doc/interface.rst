@@ -14,11 +14,11 @@ flit                      256 bits     bits 255 to 240 hold the CRC-16
 beat                      128 bits     a flit crosses a module as beat 0 (bits 127:0), then beat 1
 row slot                  2 cycles     one flit on every module
 marker period             1,025 slots  1,024 rows, then one marker slot
-``C0``                    42           credit pool
+``C0``                    27           credit pool
 ``R_MAX``                 4            longest fabric reaction time, in cycles
 ``MIN_ACTIVE``            5            fewest active modules that a mask may hold
 skew buffer               128 beats    per module
-staging                   see below    flits per module, ``STAGE_DEPTH``
+staging                   4            flits per module, ``STAGE_DEPTH``
 ========================  ===========  ==============================================
 
 ``C0`` and ``STAGE_DEPTH`` are derived in the specification (Credit pool and staging) from the reference model. The RTL reads them from ``rtl/sru_params.vh``.
