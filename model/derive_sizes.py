@@ -169,10 +169,41 @@ def throughput_cases(pool):
     print("for every R up to R_MAX.  R = 8 is beyond R_MAX: throughput falls, and no flit is lost.")
 
 
+def variants(pool):
+    section("Variants, cycle model only")
+    rows = []
+    for lag in (1, 2):
+        candidate = pool
+        while True:
+            results = []
+            for offset in (0, 1):
+                transmitter = model.Transmitter(candidate, ready_cycle=4 + offset, credit_lag=lag)
+                transmitter.run(model.Fabric(reaction=model.R_MAX), (MEASURED_PERIODS + 1) * model.PERIOD_CYCLES + 40)
+                results.append(transmitter.empty_slots(1, MEASURED_PERIODS, 6) == 0)
+            if all(results):
+                break
+            candidate += 1
+        rows.append(("credit %d cycle%s after release, R = %d" % (lag, "s" if lag > 1 else "", model.R_MAX),
+                     "smallest pool %d" % candidate))
+    for modules in (7, 8):
+        for reaction in range(model.R_MAX + 1):
+            for start in (0, 40):
+                transmitter = model.Transmitter(pool, num_modules=modules, ready_cycle=4)
+                transmitter.run(model.Fabric(reaction=reaction, start=start),
+                                (MEASURED_PERIODS + 1) * model.PERIOD_CYCLES + 40)
+                rows.append(("%d modules, R = %d, full rate from cycle %d" % (modules, reaction, start),
+                             "%.4f bits/cycle, %d short slots, staging %d, fifo %d"
+                             % (transmitter.period_throughput(1, MEASURED_PERIODS),
+                                transmitter.empty_slots(1, MEASURED_PERIODS, 6),
+                                max(staging.peak for staging in transmitter.staging),
+                                max(staging.fifo_peak for staging in transmitter.staging))))
+    table(("case", "result"), rows)
+
+
 # staging
 
 def search_case(arguments):
-    name, pool, masks, options = arguments
+    name, pool, masks, options, sets_depth = arguments
     start = time.time()
     search = model.StagingSearch(pool, masks, **options)
     (peak, state, count, marker), fifo, states = search.explore()
@@ -180,28 +211,31 @@ def search_case(arguments):
     final = search.replay(steps, parity=search.initial()[4])[-1][0]
     outside = final[0] + final[1]
     queued = sum(fill for _, fill, _ in final[2])
-    return name, peak, fifo, states, run_length(steps), len(steps), time.time() - start, outside, queued
+    return (name, peak, fifo, states, run_length(steps), len(steps), time.time() - start, outside, queued,
+            sets_depth)
 
 
 def staging_cases(pool, full):
     cases = [
-        ("six modules", pool, [SIX], {}),
-        ("five modules", pool, [FIVE], {}),
-        ("six to five (module 3 out)", pool, [SIX, FIVE], {}),
-        ("five to six (module 3 in)", pool, [FIVE, SIX], {}),
+        ("six modules", pool, [SIX], {}, True),
+        ("five modules", pool, [FIVE], {}, True),
+        ("six to five (module 3 out)", pool, [SIX, FIVE], {}, True),
+        ("five to six (module 3 in)", pool, [FIVE, SIX], {}, True),
     ]
     if full:
+        interface_pool = model.PARAMS["CREDIT_POOL"]
         cases += [
-            ("six to five (module 0 out)", pool, [SIX, 0x3E], {}),
-            ("six to five (module 5 out)", pool, [SIX, 0x1F], {}),
-            ("five to six (module 0 in)", pool, [0x3E, SIX], {}),
-            ("six, five, six", pool, [SIX, FIVE, SIX], {}),
-            ("five, six, five", pool, [FIVE, SIX, FIVE], {}),
-            ("five, beat 1 held 1 edge", pool, [FIVE], {"bypass_hold": 1}),
-            ("five, look-ahead mover", pool, [FIVE], {"lookahead": True}),
-            ("five, markers 16 slots apart", pool, [FIVE], {"marker_spacing": 16}),
-            ("five, markers 64 slots apart", pool, [FIVE], {"marker_spacing": 64}),
-            ("six, look-ahead mover", pool, [SIX], {"lookahead": True}),
+            ("six to five (module 0 out)", pool, [SIX, 0x3E], {}, True),
+            ("six to five (module 5 out)", pool, [SIX, 0x1F], {}, True),
+            ("five to six (module 0 in)", pool, [0x3E, SIX], {}, True),
+            ("six, five, six", pool, [SIX, FIVE, SIX], {}, True),
+            ("five, six, five", pool, [FIVE, SIX, FIVE], {}, True),
+            ("five, markers 16 slots apart", pool, [FIVE], {"marker_spacing": 16}, True),
+            ("five, markers 64 slots apart", pool, [FIVE], {"marker_spacing": 64}, True),
+            ("five, bypassed flit leaves at S", pool, [FIVE], {"bypass_hold": 1}, False),
+            ("five, look-ahead mover", pool, [FIVE], {"lookahead": True}, False),
+            ("six, look-ahead mover", pool, [SIX], {"lookahead": True}, False),
+            ("five, pool of %d" % interface_pool, interface_pool, [FIVE], {}, False),
         ]
     return cases
 
@@ -240,9 +274,10 @@ def derive_staging(pool, full):
     context = multiprocessing.get_context("fork")
     with context.Pool(2) as workers:
         results = workers.map(search_case, staging_cases(pool, full))
-    rows = [(result[0], result[1], result[2], result[3], "%.0f s" % result[6]) for result in results]
-    table(("case", "staging", "fifo", "states", "time"), rows)
-    worst = max(results, key=lambda result: result[1])
+    rows = [(result[0], result[1], result[2], result[3], "yes" if result[9] else "no", "%.0f s" % result[6])
+            for result in results]
+    table(("case", "staging", "fifo", "states", "sets depth", "time"), rows)
+    worst = max((result for result in results if result[9]), key=lambda result: result[1])
     print()
     print("Setting case: %s, %d flits, first reached %d cycles after ready's rise." % (worst[0], worst[1], worst[5]))
     print("Valid slots per cycle on the way (m: a marker takes the row's slot): %s" % worst[4])
@@ -255,7 +290,7 @@ def derive_staging(pool, full):
         bound = searched["six modules"] if label.startswith("6") else searched["five modules"]
         if peak > bound:
             raise DerivationError("pattern '%s' reaches %d, above the search's %d" % (label, peak, bound))
-    depth = max(result[1] for result in results if "look-ahead" not in result[0])
+    depth = max(result[1] for result in results if result[9])
     print()
     print("STAGE_DEPTH = %d flits per module." % depth)
     print()
@@ -362,6 +397,8 @@ def main():
         loop_trace(pool)
         check_pool(pool)
         throughput_cases(pool)
+        if arguments.full:
+            variants(pool)
         depth = derive_staging(pool, arguments.full)
         latencies = latency_cases(pool)
         bench_figures(pool, latencies)

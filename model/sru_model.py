@@ -294,7 +294,7 @@ class Row:
 
 class Transmitter:
     def __init__(self, pool, num_modules=6, own_mask=None, far_mask=None, first_edge=2,
-                 ready_cycle=None, bypass_hold=2, lookahead=False, record_beats=False):
+                 ready_cycle=None, bypass_hold=2, lookahead=False, credit_lag=0, record_beats=False):
         full = (1 << num_modules) - 1
         self.pool = pool
         self.num_modules = num_modules
@@ -310,6 +310,8 @@ class Transmitter:
         self.open_row = None
         self.rows = {}
         self.pending = 0
+        self.credit_lag = credit_lag
+        self.lagged = {}
         self.released = 0
         self.returned = 0
         self.accepted = 0
@@ -399,7 +401,8 @@ class Transmitter:
         if ready:
             if cycle == self.ready_cycle:
                 self.pending = self.pool
-            self.pending += released
+            self.lagged[cycle + self.credit_lag] = self.lagged.get(cycle + self.credit_lag, 0) + released
+            self.pending += self.lagged.pop(cycle, 0)
             credit = min(CREDITS_PER_CYCLE, self.pending)
             self.pending -= credit
         self.released += released
