@@ -1,0 +1,145 @@
+# Result lines go to the log and to report.txt, which holds nothing else.
+proc report {line} {
+  puts $line
+  puts $::report_file $line
+  flush $::report_file
+}
+
+proc fail {message} {
+  if {![info exists ::report_file]} {
+    set ::report_file stdout
+  }
+  report "error: $message"
+  report FAIL
+  exit 1
+}
+
+proc given {name} {
+  expr {[info exists ::env($name)] && $::env($name) ne ""}
+}
+
+proc setting {name {default ""}} {
+  if {[given $name]} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc readable {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+set output [setting CHECK_OUTPUT]
+file mkdir $output
+set report_file [open [file join $output report.txt] w]
+
+# libraries
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set corner [setting CHECK_CORNER]
+if {![dict exists {slow SS fast FF} $corner]} {
+  fail "corner $corner is neither slow nor fast"
+}
+set process [dict get {slow SS fast FF} $corner]
+
+read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  read_lef [readable $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+}
+read_lef [readable $platform/lef/fakeregfile_128x64.lef]
+
+foreach flavour {RVT LVT SLVT} {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $process]]
+  }
+}
+# The SRAM has a typical view only, which serves at both corners with the
+# SDC's larger derate.
+read_liberty [readable $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+# design
+set top [setting CHECK_TOP]
+if {[given CHECK_DEF]} {
+  read_def [readable $::env(CHECK_DEF)]
+} else {
+  foreach netlist [setting CHECK_NETLISTS] {
+    read_verilog [readable $netlist]
+  }
+  # Partitions keep their hierarchy, so that their pins and parasitics can be
+  # named; without them the design is linked flat.
+  if {[given CHECK_PARTITION]} {
+    link_design -hier $top
+  } else {
+    link_design $top
+  }
+}
+
+# partitions, where the level holds them as netlists
+# The linker gives every copy of a module after the first a name of its own,
+# made from the module's name and the instance's.
+set partitions {}
+if {[given CHECK_PARTITION]} {
+  foreach cell [get_cells -hierarchical *] {
+    set reference [get_property $cell ref_name]
+    if {[get_property $cell is_hierarchical]
+        && ($reference eq $::env(CHECK_PARTITION) || [string match $::env(CHECK_PARTITION)_* $reference])} {
+      lappend partitions [get_full_name $cell]
+    }
+  }
+  if {$partitions eq {}} {
+    fail "no instance of $::env(CHECK_PARTITION) in $top"
+  }
+}
+
+# parasitics
+proc read_parasitics {} {
+  global partitions platform
+  if {[given CHECK_SPEF]} {
+    read_spef [readable $::env(CHECK_SPEF)]
+  } elseif {[given CHECK_DEF]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+  if {[given CHECK_PARTITION_SPEF]} {
+    foreach instance $partitions {
+      read_spef -path $instance [readable $::env(CHECK_PARTITION_SPEF)]
+    }
+  }
+}
+
+if {[given CHECK_SPEF]} {
+  set parasitics "extracted, $::env(CHECK_SPEF)"
+} elseif {[given CHECK_DEF]} {
+  set parasitics "estimated from placement"
+} else {
+  set parasitics "none, wire delays left out"
+}
+if {$partitions ne {}} {
+  if {[given CHECK_PARTITION_SPEF]} {
+    append parasitics "; partitions extracted, $::env(CHECK_PARTITION_SPEF)"
+  } else {
+    append parasitics "; partitions none, wire delays left out"
+  }
+}
+read_parasitics
+
+# constraints
+# The SDC places its port delays at the mean clock arrival, which it finds only
+# once the tree is marked built. Loads that it sets after the parasitics are
+# timed wrongly until they are read again.
+set ::clock_tree_built [setting CHECK_CLOCK_TREE 1]
+foreach sdc [setting CHECK_SDC] {
+  read_sdc [readable $sdc]
+}
+set_propagated_clock [all_clocks]
+read_parasitics
+
+report "design: $top at the $corner corner, [llength [get_cells -hierarchical *]] instances"
+report "parasitics: $parasitics"
+report "clock tree: [expr {$::clock_tree_built ? "built, port delays at the mean arrival" : "not built, port delays at the clock edge"}]"
