@@ -1,0 +1,164 @@
+-include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SRAM_MODEL := rtl/models/fakeregfile_128x64.v
+CORNERS := slow fast
+MODES := func shift
+
+# final views of each level, as the sign-off run writes them
+NETLIST_sru_module ?= $(BUILD)/signoff/sru_module/layout/final.v
+NETLIST_sru_top ?= $(BUILD)/signoff/sru_top/layout/final.v
+SPEF_sru_module_slow ?= $(BUILD)/signoff/sru_module/parasitics/SS.spef
+SPEF_sru_module_fast ?= $(BUILD)/signoff/sru_module/parasitics/FF.spef
+SPEF_sru_top_slow ?= $(BUILD)/signoff/sru_top/parasitics/SS.spef
+SPEF_sru_top_fast ?= $(BUILD)/signoff/sru_top/parasitics/FF.spef
+MODULE_LEF ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
+
+# synthesized netlists
+SYNTH_sru_module ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/1_2_yosys.v
+SYNTH_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v
+
+# Views from before the clock tree and routing can stand in while those are
+# built: CHECK_CLOCK_TREE=0 times the ports from the clock edge, a DEF in
+# DEF_sru_module replaces the partition's netlist and its parasitics with
+# estimates from placement, and empty SPEF variables leave wires out.
+CHECK_CLOCK_TREE ?= 1
+DEF_sru_module ?=
+
+# the top is linked with the partition's netlist in every instance
+linked_sru_module = $(NETLIST_sru_module)
+linked_sru_top = $(NETLIST_sru_top) $(NETLIST_sru_module)
+synth_linked_sru_module = $(SYNTH_sru_module)
+synth_linked_sru_top = $(SYNTH_sru_top) $(SYNTH_sru_module)
+partition_sru_top = sru_module
+observe_sru_module = rx_out_valid rx_out_error rx_align_marker rx_align_error rx_align_own_valid phy_tx_valid ring_out_valid
+observe_sru_top = fab_tx_ready fab_tx_credit fab_rx_valid fab_rx_error phy_tx_valid ring_out_valid
+slvt_blocks_sru_top = --lef $(MODULE_LEF)
+
+# A timer check keeps its result lines in report.txt. It passes only on exit
+# status 0 with PASS as the report's last line, so a crash or a report that
+# stops early fails.
+timer_check = rm -rf $(2) && mkdir -p $(2) && \
+  { env $(3) CHECK_OUTPUT=$(2) $(CHECK_TIMER) scripts/$(1) > $(2)/log 2>&1; status=$$?; }; \
+  cat $(2)/report.txt 2>/dev/null || echo "error: no report, see $(2)/log"; \
+  [ $$status = 0 ] && [ "$$(tail -1 $(2)/report.txt)" = PASS ]
+
+LEVELS := sru_module sru_top
+CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
+  $(foreach level,$(LEVELS),$(CORNERS:%=checks-clocks-$(level)-%)) \
+  $(LEVELS:%=checks-scan-%) \
+  $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
+  $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
+  checks-cases
+
+# The check targets are patterns, which make never applies to phony targets.
+.PHONY: checks checks-cases
+
+# Every check runs, whatever the others give.
+checks:
+	@$(MAKE) -k --no-print-directory $(CHECK_TARGETS) && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
+
+# SLVT share of each level's own cells
+checks-slvt-%:
+	python3 scripts/slvt_share.py $(NETLIST_$*) --top $* $(CHECK_LEFS:%=--lef %) $(slvt_blocks_$*)
+
+# clock arrivals at registers, SRAMs and partitions
+checks-clocks-sru_module-%:
+	@$(call timer_check,clock_arrival.tcl,$(CHECKS)/clocks/sru_module/$*, \
+	  CHECK_TOP=sru_module CHECK_CORNER=$* CHECK_NETLISTS="$(linked_sru_module)" CHECK_DEF="$(DEF_sru_module)" \
+	  CHECK_SPEF="$(if $(DEF_sru_module),,$(SPEF_sru_module_$*))" CHECK_SDC=constraints/sru_module/func.sdc \
+	  CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
+
+checks-clocks-sru_top-%:
+	@$(call timer_check,clock_arrival.tcl,$(CHECKS)/clocks/sru_top/$*, \
+	  CHECK_TOP=sru_top CHECK_CORNER=$* CHECK_NETLISTS="$(linked_sru_top)" CHECK_PARTITION=sru_module \
+	  CHECK_SPEF="$(SPEF_sru_top_$*)" CHECK_PARTITION_SPEF="$(SPEF_sru_module_$*)" \
+	  CHECK_SDC=constraints/sru_top/func.sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
+
+# scan chains traced in the netlist, then shifted in simulation
+checks-scan-%:
+	@$(call timer_check,scan_chains.tcl,$(CHECKS)/scan/$*/trace, \
+	  CHECK_TOP=$* CHECK_CORNER=slow CHECK_NETLISTS="$(linked_$*)" CHECK_SDC=constraints/$*/shift.sdc \
+	  CHECK_CLOCK_TREE=0); \
+	traced=$$?; \
+	python3 scripts/scan_shift.py $(CHECKS)/scan/$*/trace/chains.tsv $(linked_$*:%=--netlist %) --top $* \
+	  --model $(SRAM_MODEL) --output $(CHECKS)/scan/$*/shift --simulate "$(CHECK_SIMULATE)" \
+	  && [ $$traced = 0 ]
+
+# control outputs known after reset, from an all-X start
+checks-four-state-%-synth:
+	python3 scripts/four_state.py $(synth_linked_$*:%=--netlist %) --top $* --model $(SRAM_MODEL) \
+	  --clock clk=0.941 --clock ring_clk=5.0 --reset rst_n=clk --reset ring_rst_n=ring_clk \
+	  --observe $(observe_$*) --output $(CHECKS)/four_state/$*/synth --simulate "$(CHECK_SIMULATE)"
+
+checks-four-state-%-final:
+	python3 scripts/four_state.py $(linked_$*:%=--netlist %) --top $* --model $(SRAM_MODEL) \
+	  --clock clk=0.941 --clock ring_clk=5.0 --reset rst_n=clk --reset ring_rst_n=ring_clk \
+	  --observe $(observe_$*) --output $(CHECKS)/four_state/$*/final --simulate "$(CHECK_SIMULATE)"
+
+# flat timing of the top with the partition in every instance
+checks-flat-%:
+	@$(call timer_check,flat_timing.tcl,$(CHECKS)/flat/$(subst -,/,$*), \
+	  CHECK_TOP=sru_top CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_NETLISTS="$(linked_sru_top)" CHECK_PARTITION=sru_module \
+	  CHECK_SPEF="$(SPEF_sru_top_$(word 2,$(subst -, ,$*)))" \
+	  CHECK_PARTITION_SPEF="$(SPEF_sru_module_$(word 2,$(subst -, ,$*)))" \
+	  CHECK_SDC=constraints/sru_top/$(word 1,$(subst -, ,$*)).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
+
+# Each check must fail on its bad case in tests/cases, and for the reason that
+# the case was made for.
+cases := $(CHECKS)/cases
+CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state
+expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
+  && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
+
+checks-cases: $(CASES:%=checks-case-%)
+
+$(CASES:%=checks-case-%): | $(cases)
+
+$(cases):
+	mkdir -p $@
+
+checks-case-slvt_share:
+	! python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.v $(CHECK_LEFS:%=--lef %) > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^slvt_share_slvt_heavy  50.0% against 35%')
+
+checks-case-slvt_share_unknown:
+	! python3 scripts/slvt_share.py tests/cases/slvt_share/unknown_cell.v $(CHECK_LEFS:%=--lef %) > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^error: unparsed statement or unknown cell: MYSTERY')
+
+checks-case-clock_arrival:
+	! env CHECK_TOP=late_sram_clock CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
+	  CHECK_NETLISTS=tests/cases/clock_arrival/late_sram_clock.v CHECK_SDC=tests/cases/clock_arrival/late_sram_clock.sdc \
+	  $(CHECK_TIMER) scripts/clock_arrival.tcl > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'u_memory/wclk: .* miss$$')
+
+checks-case-flat_timing:
+	! env CHECK_TOP=slow_boundary CHECK_MODE=func CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
+	  CHECK_NETLISTS=tests/cases/flat_timing/slow_boundary.v CHECK_PARTITION=slow_part \
+	  CHECK_SDC=tests/cases/flat_timing/slow_boundary.sdc $(CHECK_TIMER) scripts/flat_timing.tcl > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^flat_setup_slow_boundary_func_slow  .* missed$$')
+
+checks-case-scan_chains:
+	! env CHECK_TOP=mixed_clocks CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
+	  CHECK_NETLISTS=tests/cases/scan_chains/mixed_clocks.v CHECK_SDC=tests/cases/scan_chains/mixed_clocks.sdc \
+	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'holds flip-flops of .* and .*  miss$$')
+
+# The chain is whole in the netlist, so the trace passes and only the shift fails.
+checks-case-scan_shift:
+	env CHECK_TOP=scan_enable_open CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@_trace \
+	  CHECK_NETLISTS=tests/cases/scan_shift/scan_enable_open.v CHECK_SDC=tests/cases/scan_shift/scan_enable_open.sdc \
+	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@_trace.log 2>&1
+	! python3 scripts/scan_shift.py $(cases)/$@_trace/chains.tsv --netlist tests/cases/scan_shift/scan_enable_open.v \
+	  --top scan_enable_open --output $(cases)/$@ --simulate "$(CHECK_SIMULATE)" > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^scan_out\[0\] on clk: 3 flip-flops.* miss$$')
+
+checks-case-four_state:
+	! python3 scripts/four_state.py --netlist tests/cases/four_state/unreset_valid.v --top unreset_valid \
+	  --clock clk=0.941 --clock ring_clk=5.0 --reset rst_n=clk --reset ring_rst_n=ring_clk \
+	  --observe phy_tx_valid ring_out_valid --output $(cases)/$@ --simulate "$(CHECK_SIMULATE)" > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^phy_tx_valid: .* miss$$')
