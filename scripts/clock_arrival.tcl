@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
+# Arrivals are taken through the wires and cells of the clock network even
+# before the tree is built, where they show the unbuffered nets.
+set_propagated_clock [all_clocks]
 set bar [setting CHECK_CLOCK_BAR 30]
 
 # clock pins of the SRAM and the inputs that each of them clocks

@@ -125,7 +125,7 @@ def main():
 
     print(f"{args.top}: resets held for {args.hold_edges} edges of their clocks, outputs sampled for "
           f"{args.cycles} cycles of {next(iter(clocks))} from {args.settle_edges} edges after the last release")
-    failed = False
+    unknown = []
     for name in args.observe:
         found = re.search(rf"^output {re.escape(name)} first_unknown (-?\d+) start_unknown ([01])$", text, re.M)
         if not found:
@@ -135,10 +135,10 @@ def main():
         if cycle < 0:
             print(f"{name}: {start} at the start, known in every sampled cycle  ok")
         else:
-            failed = True
+            unknown.append(name)
             print(f"{name}: {start} at the start, unknown in sampled cycle {cycle}  miss")
-    if failed:
-        print(f"four_state_{args.top}  control outputs unknown after reset")
+    if unknown:
+        print(f"four_state_{args.top}  {' '.join(unknown)} unknown after reset")
         print("FAIL")
         sys.exit(1)
     print("PASS")

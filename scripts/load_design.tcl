@@ -137,9 +137,11 @@ set ::clock_tree_built [setting CHECK_CLOCK_TREE 1]
 foreach sdc [setting CHECK_SDC] {
   read_sdc [readable $sdc]
 }
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 read_parasitics
 
 report "design: $top at the $corner corner, [llength [get_cells -hierarchical *]] instances"
 report "parasitics: $parasitics"
-report "clock tree: [expr {$::clock_tree_built ? "built, port delays at the mean arrival" : "not built, port delays at the clock edge"}]"
+report "clock tree: [expr {$::clock_tree_built ? "built, clocks propagated, port delays at the mean arrival" : "not built, clocks ideal, port delays at the clock edge"}]"

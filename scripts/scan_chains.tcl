@@ -54,17 +54,17 @@ proc trace {port} {
 set on_chain [dict create]
 set table [open [file join $output chains.tsv] w]
 puts $table "output\tinput\tclock\tlength\tinversions"
-set failed 0
+set broken 0
 foreach port [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]] {
   if {[catch {trace [get_ports $port]} chain]} {
     report "$port: $chain  miss"
-    set failed 1
+    incr broken
     continue
   }
   lassign $chain input clocks length inversions
   if {[llength $clocks] != 1} {
     report "$port from $input holds flip-flops of [expr {$clocks eq {} ? "no clock" : [join $clocks " and "]}]  miss"
-    set failed 1
+    incr broken
     continue
   }
   puts $table "$port\t$input\t$clocks\t$length\t$inversions"
@@ -83,11 +83,20 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 report "[dict size $on_chain] of $scan_flops scan flip-flops lie on the chains"
+
+# Flip-flops without a scan input should be synchronizer stages alone; they
+# are counted but not judged here.
+set plain 0
+foreach cell [all_registers -edge_triggered -cells] {
+  if {[get_property $cell is_macro] || [get_pins -quiet [get_full_name $cell]/SI] ne ""} continue
+  incr plain
+}
+report "$plain flip-flops have no scan input"
 if {$missing ne {}} {
   report "[llength $missing] scan flip-flops lie on no chain, first [lindex $missing 0]  miss"
-  set failed 1
 }
-if {$failed} {
+if {$broken || $missing ne {}} {
+  report "scan_chains_$top  $broken of [llength [get_ports scan_out*]] chains broken or of mixed clocks, [llength $missing] scan flip-flops on no chain"
   report FAIL
   exit 1
 }

@@ -141,27 +141,28 @@ def main():
     except RuntimeError as error:
         fail(str(error))
 
-    failed = False
+    misses = []
+    outputs = [(name, bit) for name, (direction, size) in ports.items()
+               if direction == "output" and name.startswith("scan_out") for bit in range(size)]
     traced = {chain["output"] for chain in chains}
-    for name, (direction, size) in ports.items():
-        if direction != "output" or not name.startswith("scan_out"):
-            continue
-        for bit in range(size):
-            if (name, bit) not in traced:
-                print(f"{name}[{bit}]: no chain traced to a scan input  miss")
-                failed = True
+    for name, bit in outputs:
+        if (name, bit) not in traced:
+            print(f"{name}[{bit}]: no chain traced to a scan input  miss")
+            misses.append(f"{name}[{bit}]")
     for index, chain in enumerate(chains):
         found = re.search(rf"^chain {index} first_known (-?\d+) compared (\d+) matched (\d+)$", text, re.M)
         if not found:
             fail(f"no result for chain {index} in {log}")
         first_known, compared, matched = (int(number) for number in found.groups())
         good = first_known == chain["length"] and compared >= EXTRA_BITS and matched == compared
-        failed |= not good
+        if not good:
+            misses.append(chain["name"])
         print(f"{chain['name']} on {chain['clock']}: {chain['length']} flip-flops, output known from edge {first_known}, "
               f"{matched} of {compared} bits as shifted in{'' if chain['inversions'] % 2 == 0 else ' inverted'}  "
               f"{'ok' if good else 'miss'}")
-    if failed:
-        print(f"scan_shift_{args.top}  chains that do not shift their length")
+    if misses:
+        print(f"scan_shift_{args.top}  {len(misses)} of {max(len(outputs), len(chains))} chains do not shift "
+              f"their length, first {misses[0]}")
         print("FAIL")
         sys.exit(1)
     print("PASS")
