@@ -59,7 +59,7 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
 
 # Every check runs, whatever the others give.
 checks:
-	@$(MAKE) -k --no-print-directory $(CHECK_TARGETS) && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(CHECK_TARGETS) && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
 
 # SLVT share of each level's own cells
 checks-slvt-%:
