@@ -12,6 +12,9 @@ SIX = 0x3F
 FIVE = 0x37
 MEASURED_PERIODS = 2
 
+# a pool well above C0, to show how staging grows with the pool
+LARGER_POOL = 42
+
 
 class DerivationError(Exception):
     pass
@@ -223,7 +226,6 @@ def staging_cases(pool, full):
         ("five to six (module 3 in)", pool, [FIVE, SIX], {}, True),
     ]
     if full:
-        interface_pool = model.PARAMS["CREDIT_POOL"]
         cases += [
             ("six to five (module 0 out)", pool, [SIX, 0x3E], {}, True),
             ("six to five (module 5 out)", pool, [SIX, 0x1F], {}, True),
@@ -235,7 +237,7 @@ def staging_cases(pool, full):
             ("five, bypassed flit leaves at S", pool, [FIVE], {"bypass_hold": 1}, False),
             ("five, look-ahead mover", pool, [FIVE], {"lookahead": True}, False),
             ("six, look-ahead mover", pool, [SIX], {"lookahead": True}, False),
-            ("five, pool of %d" % interface_pool, interface_pool, [FIVE], {}, False),
+            ("five, pool of %d" % LARGER_POOL, LARGER_POOL, [FIVE], {}, False),
         ]
     return cases
 

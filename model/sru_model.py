@@ -170,10 +170,7 @@ class Staging:
         self.fifo = deque()
         self.target = None
         self.peak = 0
-        self.peak_edge = None
         self.fifo_peak = 0
-        self.bypasses = 0
-        self.dropped_words = 0
 
     def edge(self, edge, command, arrivals, next_command=False):
         # mover write decided in the cycle before this edge
@@ -199,8 +196,6 @@ class Staging:
                 if entry is None:
                     raise AssertionError("row command at edge %d finds no flit queued" % edge)
                 entry[2] = edge + self.bypass_hold
-                self.bypasses += 1
-                self.dropped_words += entry[1]
                 flit = entry[0]
             if flit != command:
                 raise AssertionError("row command at edge %d sends flit %d, expected %d" % (edge, flit, command))
@@ -212,7 +207,6 @@ class Staging:
             self.staged = [entry for entry in self.staged if entry[2] != edge]
         if len(self.staged) > self.peak:
             self.peak = len(self.staged)
-            self.peak_edge = edge
 
         # mover works oldest first and may start on a flit that is about to be bypassed
         self.target = None
@@ -281,13 +275,11 @@ class Fabric:
 # transmit direction, cycle by cycle
 
 class Row:
-    __slots__ = ("slot", "edge", "index", "mask", "modules", "flits")
+    __slots__ = ("slot", "edge", "modules", "flits")
 
-    def __init__(self, slot, edge, index, mask, modules):
+    def __init__(self, slot, edge, modules):
         self.slot = slot
         self.edge = edge
-        self.index = index
-        self.mask = mask
         self.modules = modules
         self.flits = []
 
@@ -313,7 +305,6 @@ class Transmitter:
         self.credit_lag = credit_lag
         self.lagged = {}
         self.released = 0
-        self.returned = 0
         self.accepted = 0
         self.next_flit = 0
         self.flit_cycle = {}
@@ -362,7 +353,7 @@ class Transmitter:
         self.next_slot = slot + 1
         mask = self.mask_for_slot(slot)
         index = slot % SLOTS_PER_PERIOD - 1
-        row = Row(slot, self.slot_edge(slot), index, mask, row_modules(mask, self.num_modules, index))
+        row = Row(slot, self.slot_edge(slot), row_modules(mask, self.num_modules, index))
         self.rows[row.edge] = row
         return row
 
@@ -406,7 +397,6 @@ class Transmitter:
             credit = min(CREDITS_PER_CYCLE, self.pending)
             self.pending -= credit
         self.released += released
-        self.returned += credit
         self.credit_log.append(credit)
         fabric.credit(cycle, credit, ready)
 
