@@ -154,8 +154,6 @@ rx_latency_cycles  largest over positions 0 to 5 of lone rows                   
 Open points
 -----------
 
-``rtl/sru_params.vh`` holds ``CREDIT_POOL`` = 42 and ``STAGE_DEPTH`` = 12, and Interface (Constants) lists ``C0`` as 42. The derived values are 27 and 4.
-
 The interface states the credit rule as a formula per cycle. The model reads it so that a flit's credit can leave in its release cycle. The RTL must do the same, or the pool must grow to 30.
 
 The targets quote 767.25 bits per cycle, which is 767.2507 rounded down, so a testbench check against 767.25 passes at full rate.
