@@ -1,7 +1,7 @@
 Credit pool and staging
 =======================
 
-The transmit path's credit pool ``C0`` and each partition's staging depth ``STAGE_DEPTH`` are derived from the reference model in ``model/``. The model follows Interface (Fabric transmit, Rows and slots, Masks, Receive) and reads the shared constants from ``rtl/sru_params.vh``. It runs the top's row scheduler, the credit loop and every partition's staging, mover and FIFO cycle by cycle, and the receive path flit by flit. The derivation gives ``C0`` = 27 and ``STAGE_DEPTH`` = 4.
+The transmit path's credit pool ``C0`` and each partition's staging depth ``STAGE_DEPTH`` are derived from the reference model in ``model/``. The model follows Interface (Fabric transmit, Rows and slots, Masks, Receive) and reads the common constants from ``rtl/sru_params.vh``. It runs the top's row scheduler, the credit loop and every partition's staging, mover and FIFO cycle by cycle, and the receive path flit by flit. The derivation gives ``C0`` = 27 and ``STAGE_DEPTH`` = 4.
 
 Every figure on this page was printed by ``python3 model/derive_sizes.py``, which takes about 80 seconds, unless it is marked ``--full``. Those come from ``python3 model/derive_sizes.py --full``, which takes about three minutes and adds more mask changes and variants. The unit tests, ``python3 -m unittest model/test_model.py``, check the model against the interface's CRC and scrambler values and against the figures that set the sizes.
 
