@@ -4,6 +4,9 @@ sru_top_ir := $(BUILD)/sru_top/ir
 
 .PHONY: sru_top-box sru_top-ir sru_top-bumps
 
+# floorplan hooks that the shared targets do not find by their variable
+$(sru_top_results)/2_floorplan.odb: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl
+
 # synthesis with the partition as a black box, for the early check
 sru_top-box: $(sru_top_box)/sru_top.v
 
@@ -29,3 +32,10 @@ sru_top-ir: $(sru_top_results)/2_floorplan.odb scripts/ir_floorplan.tcl
 # the feed points that sign-off takes, from the same run
 sru_top-bumps: sru_top-ir
 	cp $(sru_top_ir)/bumps.toml signoff/sru_top.bumps.toml
+
+# timing repair after detailed placement, the stock flow's optional step
+.PHONY: sru_top-place-repair
+sru_top-place-repair: $(sru_top_results)/3_6_place_repair_timing.odb
+
+$(sru_top_results)/3_6_place_repair_timing.odb: $(sru_top_results)/3_place.odb
+	$(sru_top_orfs) do-3_6_place_repair_timing
