@@ -2,7 +2,7 @@
 
 SRU_MODULE_LEF ?= build/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
-.PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check
+.PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check sru_top-picture
 
 ci: sru_top-floorplan-test sru_top-early
 
@@ -24,3 +24,10 @@ sru_top-floorplan-test:
 # the placed top against its floorplan, outside CI
 sru_top-floorplan-check: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 	python3 scripts/check_top_floorplan.py $< --lef $(SRU_MODULE_LEF) --config flow/sru_top/config.mk
+
+# picture of the placed top, by the open OpenROAD, with the partition's drawing script
+sru_top-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/sru_top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/sru_top/flow \
+	  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_module/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_top_placed.png run

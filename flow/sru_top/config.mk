@@ -34,7 +34,6 @@ export SRU_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = flow/sru_top/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = flow/sru_top/floorplan.tcl
 export IO_CONSTRAINTS = flow/sru_top/pins.tcl
-export PRE_IO_PLACEMENT_TCL = flow/sru_top/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 

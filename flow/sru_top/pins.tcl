@@ -27,8 +27,16 @@ set fabric_half_width 64
 set west_fabric [expr {$middle - $fabric_half_width}]
 set east_fabric [expr {$middle + $fabric_half_width}]
 set_io_pin_constraint -pin_names [get_ports fab_*] -region top:$west_fabric-$east_fabric
-set controls [get_ports {rst_n scan_en test_mode scan_in* scan_out*}]
+set controls [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_io_pin_constraint -pin_names $controls -region top:[expr {$east_fabric + 2}]-[expr {$east_fabric + 20}]
+
+# The chains through the partitions enter partition 0 and leave the last one,
+# so their ports stand above the two ends of the row.
+set east [expr {[$die xMax] / $microns}]
+set_io_pin_constraint -pin_names [get_ports {scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}] -region top:10-30
+set_io_pin_constraint -pin_names [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}] \
+  -region top:[expr {$east - 30}]-[expr {$east - 10}]
 
 # ring on the strip's west and east edges
 set strip_south [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]] / $microns}]
