@@ -1,0 +1,50 @@
+Floorplan, grid and IR drop of the top
+======================================
+
+The top's floorplan, pins and power grid were built by ``make sru_top-floorplan`` and checked by ``make sru_top-ir``, which solves the static drop of the grid on the floorplan with the bumps as the only sources. The partition's own abstract did not exist yet, so the run used a stand-in under the build folder: a LEF of the partition's fixed die (57.24 by 114.48 um) with its pins on the edges that the interface specification gives and its supply pins as M6 straps at the partition grid's pitch, and a timing view made from the partition's first port budgets. Four threads.
+
+Floorplan
+---------
+
+==================================  ==========================================================
+item                                value
+==================================  ==========================================================
+die                                 375.192 by 210.600 um
+partition pitch                     62.208 um (36 steps of 1.728 um)
+channels between partitions         4.968 um, five of them
+west and east margins               3.456 um
+partition row                       from y = 8.64 um to 123.12 um, all R0
+strip                               y = 125.28 to 209.52 um, 312 rows, full width
+core margin                         1.08 um
+taps                                2,198 taps and 624 end caps, in the strip only
+==================================  ==========================================================
+
+Partition origins lie on a 1.728 um grid in x and an 8.64 um grid in y, the least common multiples of the site width and the track pitches of M2 to M7, so every partition pin falls on a track of the top. The PHY ports were placed straight below their partition pins, and none needed moving to a track. Rows exist only in the strip; the band below it and the channels hold a placement blockage and no rows, because a channel row of 5 um would carry no tap.
+
+Strip height
+------------
+
+About 1,536 signals cross the strip's middle: the three 256-bit input slots on their way to every partition, and the merge's two halves on their way to the centre. M2 is left to the cells' pins and local wiring. M4 and M6, the other horizontal layers up to M7, give 1/0.048 + 1/0.064 = 36.5 tracks per um of height. With half of them for the crossing buses, the rest going to local wiring, the grid's via stacks and the global router's reserve, the strip needs 1,536 / (36.5 x 0.5) = 84.2 um, which is 312 rows of 0.27 um (84.24 um). A share of 40% would give 105 um and a share of 60% 70 um.
+
+Power grid
+----------
+
+The strip has M1 and M2 rails, joined by via stacks to M7 straps of 0.544 um at 5.4 um pitch for each net pair. M8 and M9 carry straps of 1.6 um at 1.0 um spacing, a pair every 5.2 um, over the whole die. Over each partition a macro grid joins its M6 supply pins to the M7 straps (cut pitch 0.078 um), and M8 to M9 vias use a cut pitch of 0.114 um.
+
+The bumps stand on a 40 um checkerboard centred on the die, 23 for VDD and 22 for VSS. Each 16 um pad feeds the M8 and M9 crossings of its own net below it, 213 and 210 points. The same points are the sources of sign-off's IR check (``signoff/sru_top.bumps.toml``, which ``make sru_top-bumps`` writes). The load is a planning density of 1.8 W/mm2, the measured ASAP7 case that the design review scaled from: 11.80 mW at each partition's pins and 56.56 mW spread over the strip's 2,198 taps, 127 mW in all. The partitions' own runs will replace this figure.
+
+=================================================  ===============  ==============
+run                                                VDD worst drop   VSS worst drop
+=================================================  ===============  ==============
+strip 1.08 um above the partitions                 7.32%            2.02%
+strip 2.16 um above the partitions                 2.63%            1.81%
+strip load on the taps alone, not the end caps     1.40%            0.89%
+partition of the final width, tracks aligned       0.76% (5.29 mV)  0.66% (4.63 mV)
+=================================================  ===============  ==============
+
+The first run failed on VDD. Its worst points were the end caps of the strip's lowest rows, whose rails had no via stacks: the grid keeps the core's vias about 2 um clear of a macro, and the strip started 1.08 um above the partitions. The strip now starts 2.16 um above them. The second run put a share of the strip's power on every end cap at the die's west and east edges, which overloaded the rails there, so the load now goes on the taps alone. The first three runs used an earlier stand-in 58.32 um wide, on a die of 377.1 um. The last one, on the final floorplan, meets the top's share of 2.0% with a margin of 1.2 points. Most of the strip reads 2 to 5 mV.
+
+Not yet checked
+---------------
+
+The figure rests on a planning power density, not on the partitions' and the top's own power. Current density, the DRC of the grid's via arrays (V6 spacing, M8 and M9 widths) and sign-off's own IR check have not been run.
