@@ -29,7 +29,7 @@ About 1,536 signals cross the strip's middle: the three 256-bit input slots on t
 Power grid
 ----------
 
-The strip has M1 and M2 rails, joined by via stacks to M7 straps of 0.544 um at 5.4 um pitch for each net pair. M8 and M9 carry straps of 1.6 um at 1.0 um spacing, a pair every 5.2 um, over the whole die. Over each partition a macro grid joins its M6 supply pins to the M7 straps (cut pitch 0.078 um), and M8 to M9 vias use a cut pitch of 0.114 um.
+The strip has M1 and M2 rails, joined by via stacks to M7 straps of 0.544 um, a pair every 10.8 um. The IR figures below were taken with a pair every 5.4 um; the trial placement then halved them to free horizontal tracks, and the drop stayed at 5.29 and 4.63 mV. M8 and M9 carry straps of 1.6 um at 1.0 um spacing, a pair every 5.2 um, over the whole die. Over each partition a macro grid joins its M6 supply pins to the M7 straps (cut pitch 0.078 um), and M8 to M9 vias use a cut pitch of 0.114 um.
 
 The bumps stand on a 40 um checkerboard centred on the die, 23 for VDD and 22 for VSS. Each 16 um pad feeds the M8 and M9 crossings of its own net below it, 213 and 210 points. The same points are the sources of sign-off's IR check (``signoff/sru_top.bumps.toml``, which ``make sru_top-bumps`` writes). The load is a planning density of 1.8 W/mm2, the measured ASAP7 case that the design review scaled from: 11.80 mW at each partition's pins and 56.56 mW spread over the strip's 2,198 taps, 127 mW in all. The partitions' own runs will replace this figure.
 

@@ -8,10 +8,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip rails up to the bump mesh
+# An M7 strap pair every 10.8 um keeps the rails' via stacks, which block
+# the strip's horizontal M4 and M6 tracks, to half of the usual count.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
