@@ -25,9 +25,9 @@ sru_top-floorplan-test:
 sru_top-floorplan-check: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 	python3 scripts/check_top_floorplan.py $< --lef $(SRU_MODULE_LEF) --config flow/sru_top/config.mk
 
-# picture of the placed top, by the open OpenROAD, with the partition's drawing script
+# picture of the placed top, by the open OpenROAD
 sru_top-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/sru_top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/sru_top/flow \
-	  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_module/picture.tcl \
+	  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_top/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_top_placed.png run
