@@ -45,7 +45,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# The partition's stitch serves the top's own chains 0 to 4 unchanged; chains
+# The partition's stitch serves the top's own chains 0 to 4 unchanged. Chains
 # 5 to 9 run through the partitions as the RTL joins them.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/sru_module/scan_stitch.tcl

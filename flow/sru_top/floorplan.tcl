@@ -32,7 +32,7 @@ foreach row [$block getRows] {
 # Channels and the band below the strip take no cells: the channels are
 # narrower than the tap distance, and the band carries only partition wiring.
 set die [$block getDieArea]
-set blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_south]
+odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_south
 puts "[llength $partitions] partitions placed, [llength [$block getRows]] rows in the strip"
 
 # scan flip-flops

@@ -19,8 +19,11 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
+# the default via arrays between M8 and M9 break the kit's cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins on M6 reach the M7 straps
+# The halo is zero so that the core grid's M7 to M9 straps run on across the
+# partitions, and the V6 cuts need a wider pitch than the default.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells sru_module -grid_over_boundary -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
