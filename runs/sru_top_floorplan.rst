@@ -29,20 +29,24 @@ About 1,536 signals cross the strip's middle: the three 256-bit input slots on t
 Power grid
 ----------
 
-The strip has M1 and M2 rails, joined by via stacks to M7 straps of 0.544 um, a pair every 10.8 um. The IR figures below were taken with a pair every 5.4 um; the trial placement then halved them to free horizontal tracks, and the drop stayed at 5.29 and 4.63 mV. M8 and M9 carry straps of 1.6 um at 1.0 um spacing, a pair every 5.2 um, over the whole die. Over each partition a macro grid joins its M6 supply pins to the M7 straps (cut pitch 0.078 um), and M8 to M9 vias use a cut pitch of 0.114 um.
+The strip has M1 and M2 rails, joined by via stacks to M7 straps of 0.544 um, a pair every 10.8 um. M8 and M9 carry straps of 1.6 um at 1.0 um spacing, a pair every 5.2 um, over the whole die. Over each partition a macro grid joins its M6 supply pins to the M7 straps (cut pitch 0.078 um), and M8 to M9 vias use a cut pitch of 0.114 um.
 
-The bumps stand on a 40 um checkerboard centred on the die, 23 for VDD and 22 for VSS. Each 16 um pad feeds the M8 and M9 crossings of its own net below it, 213 and 210 points. The same points are the sources of sign-off's IR check (``signoff/sru_top.bumps.toml``, which ``make sru_top-bumps`` writes). The load is a planning density of 1.8 W/mm2, the measured ASAP7 case that the design review scaled from: 11.80 mW at each partition's pins and 56.56 mW spread over the strip's 2,198 taps, 127 mW in all. The partitions' own runs will replace this figure.
+The bumps stand on a 40 um checkerboard centred on the die, 23 for VDD and 22 for VSS. Each 16 um pad feeds the M8 and M9 crossings of its own net below it, 213 and 210 points. The same points are the sources of sign-off's IR check (``signoff/sru_top.bumps.toml``, which ``make sru_top-bumps`` writes). The load is a planning density of 1.8 W/mm2, the measured ASAP7 case that the design review scaled from: 11.80 mW at each partition's pins and 56.56 mW over the strip, 127 mW in all. The partitions' own runs will replace this figure. The strip's cells are not placed at the floorplan, so for the solve alone its 12,232 cells are set down evenly along the rows, each with an equal share.
 
 =================================================  ===============  ==============
 run                                                VDD worst drop   VSS worst drop
 =================================================  ===============  ==============
-strip 1.08 um above the partitions                 7.32%            2.02%
-strip 2.16 um above the partitions                 2.63%            1.81%
-strip load on the taps alone, not the end caps     1.40%            0.89%
-partition of the final width, tracks aligned       0.76% (5.29 mV)  0.66% (4.63 mV)
+strip 1.08 um above the partitions, load on taps   7.32%            2.02%
+strip 2.16 um above the partitions, load on taps   2.63%            1.81%
+load on the taps alone, not the end caps           1.40%            0.89%
+final partition width, tracks aligned, on taps     0.76%            0.66%
+cells spread evenly, M7 pair every 5.4 um          0.44% (3.08 mV)  0.76% (5.29 mV)
+cells spread evenly, M7 pair every 10.8 um         0.91% (6.39 mV)  0.81% (5.66 mV)
 =================================================  ===============  ==============
 
-The first run failed on VDD. Its worst points were the end caps of the strip's lowest rows, whose rails had no via stacks: the grid keeps the core's vias about 2 um clear of a macro, and the strip started 1.08 um above the partitions. The strip now starts 2.16 um above them. The second run put a share of the strip's power on every end cap at the die's west and east edges, which overloaded the rails there, so the load now goes on the taps alone. The first three runs used an earlier stand-in 58.32 um wide, on a die of 377.1 um. The last one, on the final floorplan, meets the top's share of 2.0% with a margin of 1.2 points. Most of the strip reads 2 to 5 mV.
+The first run failed on VDD. Its worst points were the end caps of the strip's lowest rows, whose rails had no via stacks: the grid keeps the core's vias about 2 um clear of a macro, and the strip started 1.08 um above the partitions. The strip now starts 2.16 um above them. The first runs hung the strip's power on its well taps, the only cells placed then. The second put a share on every end cap at the die's west and east edges and overloaded the rails there, so the end caps were left out, but even a tap carries the load of 25 um of row at one point. The last two runs spread the strip's own cells evenly instead, which is nearer to a placement. The first three runs used an earlier stand-in 58.32 um wide, on a die of 377.1 um.
+
+The M7 straps were halved after the trial placement, to free horizontal tracks (``sru_top_trial_placement.rst``). That doubled the VDD drop, whose worst points now lie at the die's east edge, 7 um past the last VDD strap, and it still meets the top's share of 2.0% with a margin of 1.1 points. Most of the strip reads 2.3 to 3.3 mV, and the partitions' pins 2.0 to 2.5 mV.
 
 Not yet checked
 ---------------

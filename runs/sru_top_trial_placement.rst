@@ -79,7 +79,7 @@ Congestion
 
 The trial global route carried 17% of the tracks overall, but the horizontal layers of the strip's lower centre went past the 25% reserve (M6 on 2,928 edges, M4 on 1,697, M2 on 674), above partitions 2 and 3 and the inner half of 1. At the cut through the die's middle, 1,806 horizontal guides on M2, M4 and M6 share the lowest 51 um of the strip, 57% of those tracks, and the upper 40 um carries almost none: the buses turn along the strip's bottom, near the partition pins, and the global router did not lift them.
 
-The grid's via stacks, from the strip's rails up to each M7 strap, take a share of the M4 and M6 tracks. Halving the M7 straps, to a pair every 10.8 um, lowered the excess to 4,203 tracks on 3,826 edges, moved trunks from M2 to M6 at the middle cut (about 60 guides a band on M6 in place of 44), and left the floorplan's IR drop at 5.29 mV. The top's own worst path read -26.0 ps after it, with 20 failing endpoints, and the grid keeps the wider pitch.
+The grid's via stacks, from the strip's rails up to each M7 strap, take a share of the M4 and M6 tracks. Halving the M7 straps, to a pair every 10.8 um, lowered the excess to 4,203 tracks on 3,826 edges, moved trunks from M2 to M6 at the middle cut (about 60 guides a band on M6 in place of 44), and raised the floorplan's worst VDD drop from 0.44% to 0.91%, within the 2.0% limit (``sru_top_floorplan.rst``). The top's own worst path read -26.0 ps after it, with 20 failing endpoints, and the grid keeps the wider pitch.
 
 Spreading the cells did not help. A run with the placement density at 0.40 in place of 0.60 raised the excess to 7,026 tracks on 6,566 edges, in the same place, and the row scheduler's paths stayed near -42 ps (26 failing endpoints of the top's own in place of 16). The density stays at 0.60.
 

@@ -69,38 +69,59 @@ foreach net {VDD VSS} {
   }
 }
 
-# Partitions draw at their pins and the strip's logic evenly over its well
-# taps, the only cells placed yet. The end caps, also well taps, would load
-# the die's edges and are left out.
-set core [$block getCoreArea]
+# partitions and the strip's cells
 set partitions {}
-set taps {}
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set box [$inst getBBox]
   if {[$master getName] eq "sru_module"} {
     lappend partitions $inst
-  } elseif {[$master getType] eq "CORE_WELLTAP" && [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
-    lappend taps $inst
+  } elseif {[$master getType] eq "CORE" && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend cells $inst
   }
 }
 
+# The strip's cells are not placed yet. For this solve alone they are set
+# down evenly along the rows, the database is not written back, and each
+# draws an equal share of the strip's power.
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
+set length 0
+foreach entry $rows {
+  incr length [[[lindex $entry 0] getBBox] dx]
+}
+set step [expr {double($length) / [llength $cells]}]
+set site [[[lindex $rows 0 0] getSite] getWidth]
+set position [expr {$step / 2}]
+set entry 0
+foreach inst $cells {
+  while {$position >= [[[lindex $rows $entry 0] getBBox] dx]} {
+    set position [expr {$position - [[[lindex $rows $entry 0] getBBox] dx]}]
+    incr entry
+  }
+  set row [lindex $rows $entry 0]
+  set box [$row getBBox]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + int($position / $site) * $site}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set position [expr {$position + $step}]
+}
+
 # Both draw the planning density in W/mm2 over their own area, the strip
-# over the core rows.
+# over its rows.
 set partition_box [[lindex $partitions 0] getBBox]
 set partition_mw [expr {$density * [$partition_box dx] * [$partition_box dy] / $microns / $microns / 1000.0}]
 set strip_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
+foreach entry $rows {
+  set box [[lindex $entry 0] getBBox]
   set strip_area [expr {$strip_area + [$box dx] * [$box dy] / $microns / $microns}]
 }
 set strip_mw [expr {$density * $strip_area / 1000.0}]
 foreach inst $partitions {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw / 1000.0}]
 }
-set tap_power [expr {$strip_mw / 1000.0 / [llength $taps]}]
-foreach inst $taps {
-  set_pdnsim_inst_power -inst [$inst getName] -power $tap_power
+set cell_power [expr {$strip_mw / 1000.0 / [llength $cells]}]
+foreach inst $cells {
+  set_pdnsim_inst_power -inst [$inst getName] -power $cell_power
 }
 
 # solve each net
@@ -130,8 +151,8 @@ foreach net {VDD VSS} level [list $supply 0.0] {
   puts $report [format "%s  bumps %d  feed points %d  worst drop %.2f mV  %.2f%%" \
     $net [dict get $bumps $net] [llength [dict get $sources $net]] [expr {1000 * $worst}] $pct]
 }
-puts $report [format "load  %.2f W/mm2, %d partitions at %.2f mW, strip %.2f mW over %d taps" \
-  $density [llength $partitions] $partition_mw $strip_mw [llength $taps]]
+puts $report [format "load  %.2f W/mm2, %d partitions at %.2f mW, strip %.2f mW over %d cells" \
+  $density [llength $partitions] $partition_mw $strip_mw [llength $cells]]
 puts $report [format "limit %.2f%%  result %s" $limit_pct [expr {$worst_pct <= $limit_pct ? "pass" : "fail"}]]
 close $report
 puts [read [open $output/ir_floorplan.rpt]]
