@@ -22,12 +22,16 @@ $(sru_top_box)/sru_top.v: $(FLOW_RTL) constraints/sru_top/func.sdc flow/sru_top/
 	cp $(sru_top_box)/flow/results/asap7/sru_top/base/1_2_yosys.v $@
 
 # static IR drop on the floorplan's grid, fed at the bumps, at the planning
-# power density of 1.8 W/mm2
-sru_top-ir: $(sru_top_results)/2_floorplan.odb scripts/ir_floorplan.tcl
+# power density of 1.8 W/mm2; placement waits for it to pass
+sru_top-ir: $(sru_top_ir)/ir_floorplan.rpt
+
+$(sru_top_ir)/ir_floorplan.rpt: $(sru_top_results)/2_floorplan.odb scripts/ir_floorplan.tcl
 	mkdir -p $(sru_top_ir)
 	IR_DATABASE=$< IR_OUTPUT=$(sru_top_ir) IR_POWER_DENSITY=1.8 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYPNR) -threads $(FLOW_CORES) -exit scripts/ir_floorplan.tcl > $(sru_top_ir)/ir_floorplan.log 2>&1; \
-	  status=$$?; cat $(sru_top_ir)/ir_floorplan.rpt; exit $$status
+	  status=$$?; cat $@; [ $$status = 0 ] || { rm -f $@; exit 1; }
+
+$(sru_top_results)/3_3_place_gp.odb: $(sru_top_ir)/ir_floorplan.rpt
 
 # the feed points that sign-off takes, from the same run
 sru_top-bumps: sru_top-ir
