@@ -24,6 +24,7 @@ module sru_top_dispatch #(
   wire [NUM_MODULES-1:0]   valid_next;
   reg  [3*NUM_MODULES-1:0] select;
   wire [DATA_BITS-1:0]     slot_flit [0:2];
+  integer                  check_index;
 
   assign accepted = fabric_valid & {3{ready}};
 
@@ -44,6 +45,15 @@ module sru_top_dispatch #(
       assign valid_next[module_index] = |select_next[3*module_index +: 3];
     end
   endgenerate
+
+  // a partition takes at most one flit a cycle
+  always @(posedge clk) begin
+    if (reset_n) begin
+      for (check_index = 0; check_index < NUM_MODULES; check_index = check_index + 1) begin
+        assert ((select_next[3*check_index +: 3] & (select_next[3*check_index +: 3] - 3'd1)) == 3'd0);
+      end
+    end
+  end
 
   // one-hot selects and the staging valids
   always @(posedge clk) begin

@@ -7,7 +7,7 @@ module sru_top_reset #(
   input  wire                   ring_rst_n,
   input  wire                   test_mode,
   output reg  [NUM_MODULES-1:0] module_reset_n,
-  output reg                    top_reset_n,
+  output reg  [3:0]             top_reset_n,
   output reg  [NUM_MODULES-1:0] module_ring_reset_n,
   output reg                    top_ring_reset_n
 );
@@ -25,11 +25,12 @@ module sru_top_reset #(
   );
 
   // One register at the strip centre and one beside each destination, so
-  // every partition and the top leave reset at the same edge.
+  // every partition and the top leave reset at the same edge. The top's own
+  // logic takes four copies: transmit, receive, merge and ring crossings.
   always @(posedge clk) begin
     core_centre_n <= core_synchronized_n;
     module_reset_n <= {NUM_MODULES{core_centre_n}};
-    top_reset_n <= core_centre_n;
+    top_reset_n <= {4{core_centre_n}};
   end
 
   // ring reset
