@@ -1,0 +1,103 @@
+module sru_top_mask_control #(
+  parameter NUM_MODULES = 6
+) (
+  input  wire                     clk,
+  input  wire                     reset_n,
+  input  wire [7:0]               tx_mask_core,
+  input  wire                     tx_mask_loaded,
+  input  wire [NUM_MODULES-1:0]   far_own_valid,
+  input  wire [8*NUM_MODULES-1:0] far_own,
+  input  wire                     sample_command,
+  input  wire                     marker_command,
+  output reg  [7:0]               next_mask,
+  output reg  [7:0]               far_mask,
+  output reg  [15:0]              marker_seq,
+  output wire                     ready_next,
+  output reg                      ready
+);
+
+  `include "sru_params.vh"
+
+  localparam [8:0] MODULE_LIMIT = 9'd1 << NUM_MODULES;
+  localparam [7:0] ALL_MODULES = MODULE_LIMIT[7:0] - 8'd1;
+
+  reg  [7:0] far_choice;
+  reg        far_seen;
+  wire [7:0] combined;
+  wire [3:0] combined_count;
+  reg  [1:0] sample_delay;
+  reg        sample_qualified;
+  reg  [2:0] ready_delay;
+  integer    module_index;
+
+  // far end's own mask, from the lowest partition that checked a marker
+  always @* begin
+    far_choice = far_mask;
+    for (module_index = NUM_MODULES - 1; module_index >= 0; module_index = module_index - 1) begin
+      if (far_own_valid[module_index]) begin
+        far_choice = far_own[8*module_index +: 8];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      far_mask <= 8'd0;
+      far_seen <= 1'b0;
+    end else begin
+      far_mask <= far_choice;
+      far_seen <= far_seen || (|far_own_valid);
+    end
+  end
+
+  // combined mask
+  assign combined = tx_mask_core & far_mask & ALL_MODULES;
+
+  assign combined_count = {3'd0, combined[0]} + {3'd0, combined[1]} + {3'd0, combined[2]} + {3'd0, combined[3]}
+                        + {3'd0, combined[4]} + {3'd0, combined[5]} + {3'd0, combined[6]} + {3'd0, combined[7]};
+
+  // The row command for slot index 992 is loaded two cycles before the slot
+  // starts, and the mask is sampled as the slot starts on the link.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      sample_delay <= 2'd0;
+      next_mask <= ALL_MODULES;
+      sample_qualified <= 1'b0;
+    end else begin
+      sample_delay <= {sample_delay[0], sample_command};
+      if (sample_delay[1]) begin
+        sample_qualified <= tx_mask_loaded && far_seen && (combined_count >= MIN_ACTIVE);
+        if (combined_count >= MIN_ACTIVE) begin
+          next_mask <= combined;
+        end
+      end
+    end
+  end
+
+  // The partitions send the first marker after a reset from their own reset
+  // state with sequence number 0, so the first one commanded here is 1.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      marker_seq <= 16'd1;
+    end else if (marker_command) begin
+      marker_seq <= marker_seq + 16'd1;
+    end
+  end
+
+  // ready rises in the cycle after the second beat of the first marker that
+  // carries a combined mask
+  // A far marker sent before the far end's copy of its own mask was loaded
+  // carries an own mask of zero, so a sample taken from it does not count.
+  assign ready_next = ready || ready_delay[2];
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      ready_delay <= 3'd0;
+      ready <= 1'b0;
+    end else begin
+      ready_delay <= {ready_delay[1:0], marker_command && sample_qualified};
+      ready <= ready_next;
+    end
+  end
+
+endmodule
