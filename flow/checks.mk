@@ -38,13 +38,19 @@ observe_sru_module = rx_out_valid rx_out_error rx_align_marker rx_align_error rx
 observe_sru_top = fab_tx_ready fab_tx_credit fab_rx_valid fab_rx_error phy_tx_valid ring_out_valid
 slvt_blocks_sru_top = --lef $(MODULE_LEF)
 
+# The stand-alone timer reads each partition's parasitics by instance, which
+# the layout's timer refuses for instance names that hold brackets. It times
+# the top with its partitions.
+FLAT_TIMER ?= sta -no_init -exit
+
 # A timer check keeps its result lines in report.txt. It passes only on exit
 # status 0 with PASS as the report's last line, so a crash or a report that
 # stops early fails.
-timer_check = rm -rf $(2) && mkdir -p $(2) && \
-  { env $(3) CHECK_OUTPUT=$(2) $(CHECK_TIMER) scripts/$(1) > $(2)/log 2>&1; status=$$?; }; \
-  cat $(2)/report.txt 2>/dev/null || echo "error: no report, see $(2)/log"; \
-  [ $$status = 0 ] && [ "$$(tail -1 $(2)/report.txt)" = PASS ]
+timer_check = rm -rf $(3) && mkdir -p $(3) && \
+  { env $(4) CHECK_OUTPUT=$(3) $(1) scripts/$(2) > $(3)/log 2>&1; status=$$?; }; \
+  cat $(3)/report.txt 2>/dev/null; \
+  tail -1 $(3)/report.txt 2>/dev/null | grep -qx 'PASS\|FAIL' || { echo "error: the run stopped early, see $(3)/log"; false; } \
+  && [ $$status = 0 ] && [ "$$(tail -1 $(3)/report.txt)" = PASS ]
 
 LEVELS := sru_module sru_top
 CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
@@ -67,20 +73,20 @@ checks-slvt-%:
 
 # clock arrivals at registers, SRAMs and partitions
 checks-clocks-sru_module-%:
-	@$(call timer_check,clock_arrival.tcl,$(CHECKS)/clocks/sru_module/$*, \
+	@$(call timer_check,$(CHECK_TIMER),clock_arrival.tcl,$(CHECKS)/clocks/sru_module/$*, \
 	  CHECK_TOP=sru_module CHECK_CORNER=$* CHECK_NETLISTS="$(linked_sru_module)" CHECK_DEF="$(DEF_sru_module)" \
 	  CHECK_SPEF="$(if $(DEF_sru_module),,$(SPEF_sru_module_$*))" CHECK_SDC=constraints/sru_module/func.sdc \
 	  CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
 
 checks-clocks-sru_top-%:
-	@$(call timer_check,clock_arrival.tcl,$(CHECKS)/clocks/sru_top/$*, \
+	@$(call timer_check,$(FLAT_TIMER),clock_arrival.tcl,$(CHECKS)/clocks/sru_top/$*, \
 	  CHECK_TOP=sru_top CHECK_CORNER=$* CHECK_NETLISTS="$(linked_sru_top)" CHECK_PARTITION=sru_module \
 	  CHECK_SPEF="$(SPEF_sru_top_$*)" CHECK_PARTITION_SPEF="$(SPEF_sru_module_$*)" \
 	  CHECK_SDC=constraints/sru_top/func.sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
 
 # scan chains traced in the netlist, then shifted in simulation
 checks-scan-%:
-	@$(call timer_check,scan_chains.tcl,$(CHECKS)/scan/$*/trace, \
+	@$(call timer_check,$(CHECK_TIMER),scan_chains.tcl,$(CHECKS)/scan/$*/trace, \
 	  CHECK_TOP=$* CHECK_CORNER=slow CHECK_NETLISTS="$(linked_$*)" CHECK_SDC=constraints/$*/shift.sdc \
 	  CHECK_CLOCK_TREE=0); \
 	traced=$$?; \
@@ -101,7 +107,7 @@ checks-four-state-%-final:
 
 # flat timing of the top with the partition in every instance
 checks-flat-%:
-	@$(call timer_check,flat_timing.tcl,$(CHECKS)/flat/$(subst -,/,$*), \
+	@$(call timer_check,$(FLAT_TIMER),flat_timing.tcl,$(CHECKS)/flat/$(subst -,/,$*), \
 	  CHECK_TOP=sru_top CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_NETLISTS="$(linked_sru_top)" CHECK_PARTITION=sru_module \
 	  CHECK_SPEF="$(SPEF_sru_top_$(word 2,$(subst -, ,$*)))" \
@@ -139,7 +145,7 @@ checks-case-clock_arrival:
 checks-case-flat_timing:
 	! env CHECK_TOP=slow_boundary CHECK_MODE=func CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
 	  CHECK_NETLISTS=tests/cases/flat_timing/slow_boundary.v CHECK_PARTITION=slow_part \
-	  CHECK_SDC=tests/cases/flat_timing/slow_boundary.sdc $(CHECK_TIMER) scripts/flat_timing.tcl > $(cases)/$@.log 2>&1
+	  CHECK_SDC=tests/cases/flat_timing/slow_boundary.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^flat_setup_slow_boundary_func_slow  .* missed$$')
 
 checks-case-scan_chains:

@@ -22,17 +22,29 @@ proc arrival {pin} {
 }
 
 # A partition's clock pin is taken at the driver of the level's net that
-# reaches it, because the timer keeps no arrival at a hierarchical pin. The
+# reaches it, because the timers keep no arrival at a hierarchical pin. The
 # wire from there to the partition's edge counts into its insertion delay.
+# Where a port drives the net, the clock starts there at zero.
 proc pin_arrival {pin} {
   set net [get_nets -of_objects $pin]
-  foreach driver [concat [get_pins -quiet -of_objects $net -filter "direction == output"] [get_ports -quiet -of_objects $net]] {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set time [get_property $driver arrival_max_rise]
     if {[string is double -strict $time]} {
       return $time
     }
   }
+  if {[get_ports -quiet -of_objects $net] ne ""} {
+    return 0.0
+  }
   fail "no clock arrives at the driver of [get_full_name $pin]"
+}
+
+# register clock pins and input ports that feed the pins, in either timer
+proc sources_of {pins} {
+  if {[info commands get_fanin] ne ""} {
+    return [get_fanin -to $pins -flat -startpoints_only]
+  }
+  all_fanin -to $pins -flat -startpoints_only
 }
 
 proc mean {values} {
@@ -104,7 +116,7 @@ foreach clock [all_clocks] {
   # partitions against the level's own registers
   foreach instance $partitions {
     if {![dict exists $groups $instance]} continue
-    set pin [get_pins -quiet $instance/$name]
+    set pin [pin_of [dict get $partition_cells $instance] $name]
     if {$pin eq ""} {
       fail "$instance has no pin $name"
     }
@@ -121,13 +133,20 @@ foreach clock [all_clocks] {
   # SRAMs against the registers that feed them
   foreach cell $srams {
     dict for {clock_pin inputs} [dict get $sram_inputs [get_property $cell ref_name]] {
-      set pin [get_pins [get_full_name $cell]/$clock_pin]
+      set pin [pin_of $cell $clock_pin]
       if {[get_name $clock] ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
       set time [arrival $pin]
       puts $table "$name\t[get_full_name $pin]\t[format %.2f $time]"
       set feeding {}
-      set data [get_pins [lmap input $inputs {string cat [get_full_name $cell]/$input}]]
-      foreach source [get_fanin -to $data -flat -startpoints_only] {
+      set data {}
+      foreach data_pin [get_pins -of_objects $cell] {
+        foreach input $inputs {
+          if {[string match $input [get_name $data_pin]]} {
+            lappend data $data_pin
+          }
+        }
+      }
+      foreach source [sources_of $data] {
         set source_name [get_full_name $source]
         if {[dict exists $arrivals $source_name]} {
           lappend feeding $source_name

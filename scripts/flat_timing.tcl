@@ -20,6 +20,23 @@ proc worst {values} {
   tcl::mathfunc::min {*}$numbers
 }
 
+# The slack of a partition port is taken at the partition's own leaf pins on
+# the port's net, its loads for an input and its driver for an output,
+# because the timers keep no slack at a hierarchical pin.
+proc port_slack {instance pin side} {
+  set net [get_nets -quiet "[escaped $instance]/[get_name $pin]"]
+  if {$net eq ""} {
+    fail "no net inside $instance for its pin [get_name $pin]"
+  }
+  set direction [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+  set slacks {}
+  foreach leaf [get_pins -quiet -of_objects $net] {
+    if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
+    lappend slacks [slack_text [get_property $leaf slack_$side]]
+  }
+  worst $slacks
+}
+
 # slack at the partition ports
 # Bits of one bus are joined under the bus's name with their worst slack.
 # Clock pins are left out, since their paths start at the clock's source.
@@ -30,11 +47,11 @@ report [format "%-24s %-20s %10s %10s" instance port "setup ps" "hold ps"]
 foreach instance $partitions {
   set setup [dict create]
   set hold [dict create]
-  foreach pin [get_pins $instance/*] {
+  foreach pin [get_pins -of_objects [dict get $partition_cells $instance]] {
     set port [regsub {\[\d+\]$} [get_name $pin] ""]
     if {$port in $clock_pins} continue
-    dict lappend setup $port [slack_text [get_property $pin slack_max]]
-    dict lappend hold $port [slack_text [get_property $pin slack_min]]
+    dict lappend setup $port [port_slack $instance $pin max]
+    dict lappend hold $port [port_slack $instance $pin min]
   }
   if {[dict size $setup] == 0} {
     fail "$instance shows no ports"

@@ -47,11 +47,17 @@ if {![dict exists {slow SS fast FF} $corner]} {
 }
 set process [dict get {slow SS fast FF} $corner]
 
-read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
-foreach flavour {R L SL} {
-  read_lef [readable $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+# The layout's timer keeps a database of LEF cells and links a hierarchy on
+# request. The stand-alone timer reads no LEF and keeps the netlist's
+# hierarchy as it is.
+set layout_timer [expr {[info commands read_lef] ne ""}]
+if {$layout_timer} {
+  read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavour {R L SL} {
+    read_lef [readable $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+  }
+  read_lef [readable $platform/lef/fakeregfile_128x64.lef]
 }
-read_lef [readable $platform/lef/fakeregfile_128x64.lef]
 
 foreach flavour {RVT LVT SLVT} {
   foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
@@ -66,6 +72,9 @@ read_liberty [readable $platform/lib/NLDM/fakeregfile_128x64.lib]
 # design
 set top [setting CHECK_TOP]
 if {[given CHECK_DEF]} {
+  if {!$layout_timer} {
+    fail "a DEF needs the layout's timer"
+  }
   read_def [readable $::env(CHECK_DEF)]
 } else {
   foreach netlist [setting CHECK_NETLISTS] {
@@ -73,23 +82,40 @@ if {[given CHECK_DEF]} {
   }
   # Partitions keep their hierarchy, so that their pins and parasitics can be
   # named; without them the design is linked flat.
-  if {[given CHECK_PARTITION]} {
+  if {$layout_timer && [given CHECK_PARTITION]} {
     link_design -hier $top
   } else {
     link_design $top
   }
 }
 
+proc pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_name $pin] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Instance names such as partition[0].u_module hold brackets, which a search
+# pattern would take for a set of characters.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # partitions, where the level holds them as netlists
 # The linker gives every copy of a module after the first a name of its own,
 # made from the module's name and the instance's.
 set partitions {}
+set partition_cells [dict create]
 if {[given CHECK_PARTITION]} {
   foreach cell [get_cells -hierarchical *] {
     set reference [get_property $cell ref_name]
     if {[get_property $cell is_hierarchical]
         && ($reference eq $::env(CHECK_PARTITION) || [string match $::env(CHECK_PARTITION)_* $reference])} {
       lappend partitions [get_full_name $cell]
+      dict set partition_cells [get_full_name $cell] $cell
     }
   }
   if {$partitions eq {}} {
@@ -114,7 +140,7 @@ proc read_parasitics {} {
 }
 
 if {[given CHECK_SPEF]} {
-  set parasitics "extracted, $::env(CHECK_SPEF)"
+  set parasitics "from $::env(CHECK_SPEF)"
 } elseif {[given CHECK_DEF]} {
   set parasitics "estimated from placement"
 } else {
@@ -122,7 +148,7 @@ if {[given CHECK_SPEF]} {
 }
 if {$partitions ne {}} {
   if {[given CHECK_PARTITION_SPEF]} {
-    append parasitics "; partitions extracted, $::env(CHECK_PARTITION_SPEF)"
+    append parasitics "; partitions from $::env(CHECK_PARTITION_SPEF)"
   } else {
     append parasitics "; partitions none, wire delays left out"
   }
