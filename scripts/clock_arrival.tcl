@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] load_design.tcl]
 # Arrivals are taken through the wires and cells of the clock network even
 # before the tree is built, where they show the unbuffered nets.
 set_propagated_clock [all_clocks]
+
+# The bar is the stricter of the sign-off's two ASAP7 figures for registers
+# on port paths (5% of the period or 30 ps from the mean). It is applied to
+# the SRAMs and the partitions, which are balanced to the registers around
+# them.
 set bar [setting CHECK_CLOCK_BAR 30]
 
 # clock pins of the SRAM and the inputs that each of them clocks
@@ -10,15 +15,23 @@ set sram_inputs {
   fakeregfile_128x64 {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in* wmask_in*}}
 }
 
-# The arrival is taken midway between the early and the late edge, so that the
-# SDC's derates move no register against another.
-proc arrival {pin} {
+# The arrival is taken midway between the early and the late edge, where the
+# SDC's early and late derates cancel.
+proc midway {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
-    fail "no clock arrives at [get_full_name $pin]"
+    return ""
   }
   expr {($early + $late) / 2.0}
+}
+
+proc arrival {pin} {
+  set time [midway $pin]
+  if {$time eq ""} {
+    fail "no clock arrives at [get_full_name $pin]"
+  }
+  return $time
 }
 
 # A partition's clock pin is taken at the driver of the level's net that
@@ -28,8 +41,8 @@ proc arrival {pin} {
 proc pin_arrival {pin} {
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set time [get_property $driver arrival_max_rise]
-    if {[string is double -strict $time]} {
+    set time [midway $driver]
+    if {$time ne ""} {
       return $time
     }
   }
