@@ -1,7 +1,7 @@
 Trial placement of the top on budget views
 ==========================================
 
-The top's RTL, as it stood in the checkout at 11:34 before its first commit (the ``sru_top*.v`` files, SHA-1 ``12916f8d1cb7`` of their concatenation), went through ``make sru_top-place`` and ``make sru_top-place-repair`` on the designed floorplan, with scan flip-flops and stitched chains. The partition's abstract did not exist yet, so the partitions were stand-ins under the build folder: the LEF of the floorplan run (``sru_top_floorplan.rst``) and a timing view made from the partition's first port budgets, in which each input's setup time is the period less the uncertainty and its budget, and each output's delay from the clock pin is the same share. A path through a partition pin therefore passes exactly when the top keeps to the partition's budget. The figures come from ``make sru_top-run SCRIPT=flow/sru_top/budget_report.tcl STAGE=3_6_place_repair_timing`` and from the partition's ``placed_report.tcl`` run on the top's database, with the flow at commit 1b35620 and four threads.
+The top's RTL at commit 68e2de5 (its ``sru_top*.v`` files were synthesized from the checkout just before that commit, and are the same) went through ``make sru_top-place`` and ``make sru_top-place-repair`` on the designed floorplan, with scan flip-flops and stitched chains. The partition's abstract did not exist yet, so the partitions were stand-ins under the build folder: the LEF of the floorplan run (``sru_top_floorplan.rst``) and a timing view made from the partition's first port budgets, in which each input's setup time is the period less the uncertainty and its budget, and each output's delay from the clock pin is the same share. A path through a partition pin therefore passes exactly when the top keeps to the partition's budget. The figures come from ``make sru_top-run SCRIPT=flow/sru_top/budget_report.tcl STAGE=3_6_place_repair_timing`` and from the partition's ``placed_report.tcl`` run on the top's database, with the flow at commit 1b35620 and four threads.
 
 Result
 ------
