@@ -24,7 +24,7 @@ def read_classes(paths):
         master = None
         with open(path) as lef:
             for line in lef:
-                words = line.split()
+                words = line.replace(";", " ; ").split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
