@@ -22,9 +22,10 @@ SYNTH_sru_module ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/1_2_y
 SYNTH_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v
 
 # Views from before the clock tree and routing can stand in while those are
-# built: CHECK_CLOCK_TREE=0 times the ports from the clock edge, a DEF in
-# DEF_sru_module replaces the partition's netlist and its parasitics with
-# estimates from placement, and empty SPEF variables leave wires out.
+# built: CHECK_CLOCK_TREE=0 keeps the clocks ideal in flat timing and times
+# the ports from the clock edge, a DEF in DEF_sru_module replaces the
+# partition's netlist and its parasitics with estimates from placement, and
+# empty SPEF variables leave wires out.
 CHECK_CLOCK_TREE ?= 1
 DEF_sru_module ?=
 
@@ -33,7 +34,6 @@ linked_sru_module = $(NETLIST_sru_module)
 linked_sru_top = $(NETLIST_sru_top) $(NETLIST_sru_module)
 synth_linked_sru_module = $(SYNTH_sru_module)
 synth_linked_sru_top = $(SYNTH_sru_top) $(SYNTH_sru_module)
-partition_sru_top = sru_module
 observe_sru_module = rx_out_valid rx_out_error rx_align_marker rx_align_error rx_align_own_valid phy_tx_valid ring_out_valid
 observe_sru_top = fab_tx_ready fab_tx_credit fab_rx_valid fab_rx_error phy_tx_valid ring_out_valid
 slvt_blocks_sru_top = --lef $(MODULE_LEF)
