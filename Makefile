@@ -10,6 +10,7 @@ all: ci
 -include flow/sru_module/ci.mk
 -include flow/sru_top/ci.mk
 -include murphi/model.mk
+-include flow/checks.mk
 
 lock:
 	signoff lock
