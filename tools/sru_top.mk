@@ -41,5 +41,5 @@ sru_top-bumps: sru_top-ir
 .PHONY: sru_top-place-repair
 sru_top-place-repair: $(sru_top_results)/3_6_place_repair_timing.odb
 
-$(sru_top_results)/3_6_place_repair_timing.odb: $(sru_top_results)/3_place.odb flow/sru_top/partition_latency.tcl
+$(sru_top_results)/3_6_place_repair_timing.odb: $(sru_top_results)/3_place.odb
 	$(sru_top_orfs) do-3_6_place_repair_timing
