@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VIEW_STAGE).odb 2_floorplan.sdc
-source flow/sru_top/partition_latency.tcl
 estimate_parasitics -placement
 
 # worst setup slack at each partition's pins, by interface
