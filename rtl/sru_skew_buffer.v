@@ -31,6 +31,7 @@ module sru_skew_buffer (
   wire         row_load;
   wire         row_data;
   wire         out_enable;
+  reg          row_loaded;
   wire         first_clk;
   wire         out_clk;
 
@@ -113,11 +114,19 @@ module sru_skew_buffer (
     first_beat <= read_data;
   end
 
-  // output register, loaded at each row boundary and cleared once when the reads stop
+  // output register, loaded at each row boundary and cleared once a row has had its two cycles
   // The flit is zero whenever valid is low, so a cleared register needs no further clock.
   assign row_load = data_valid && data_second;
   assign row_data = rst_n && row_load && (read_data[113:112] == KIND_DATA);
-  assign out_enable = row_load || (!data_valid && out_valid) || !rst_n;
+  assign out_enable = row_load || (out_valid && !row_loaded) || !rst_n;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_loaded <= 1'b0;
+    end else begin
+      row_loaded <= row_load;
+    end
+  end
 
   sru_clock_gate u_out_gate (
     .clk         (clk),

@@ -41,8 +41,8 @@ module sru_tx_framer (
   // row command register
   always @(posedge clk) begin
     if (!rst_n) begin
-      command_fresh <= 1'b0;
-      command_kind <= KIND_IDLE;
+      command_fresh <= 1'b1;
+      command_kind <= KIND_MARKER;
     end else begin
       command_fresh <= row_start;
       if (row_start) begin
@@ -51,8 +51,9 @@ module sru_tx_framer (
     end
   end
 
+  // the fields load during reset too, so the first beat out of reset is a marker's
   always @(posedge clk) begin
-    if (row_start) begin
+    if (row_start || !rst_n) begin
       command_mask <= row_mask;
       command_own <= row_own;
       command_seq <= row_seq;
