@@ -10,13 +10,15 @@ run                                    stage reached        WNS          TNS    
 `sru_module trial placement`_          detailed placement   +64.0 ps     0         +15.7 ps     0 (trial route)  not run    3,851 um2, 13,221 cells, 62%
 `sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 375.2 x 210.6 um
 `sru_top trial placement`_             placement, repair    -123.8 ps    -11,037   -1.6 ps      5,405 (trial)    not run    2,337 um2, 17,152 cells
+`sru_top placement`_                   placement, repair    +58.0 ps     0         +30.1 ps     2,494 (trial)    not run    2,588 um2, 19,377 cells
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
 .. _sru_module trial placement: sru_module_trial_placement.rst
 .. _sru_top floorplan: sru_top_floorplan.rst
 .. _sru_top trial placement: sru_top_trial_placement.rst
+.. _sru_top placement: sru_top_placement.rst
 
 The synthesis slack is gatesyn's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
-The top's trial placement used stand-in partition views made from the partition's port budgets, and its overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.
+The top's trial placement used stand-in partition views made from the partition's port budgets, and its placement the partition's own abstract. Their overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.

@@ -1,7 +1,7 @@
 Floorplan, grid and IR drop of the top
 ======================================
 
-The top's floorplan, pins and power grid were built by ``make sru_top-floorplan`` and checked by ``make sru_top-ir``, which solves the static drop of the grid on the floorplan with the bumps as the only sources. The partition's own abstract did not exist yet, so the run used a stand-in under the build folder: a LEF of the partition's fixed die (57.24 by 114.48 um) with its pins on the edges that the interface specification gives and its supply pins as M6 straps at the partition grid's pitch, and a timing view made from the partition's first port budgets. Four threads.
+The top's floorplan, pins and power grid were built by ``make sru_top-floorplan`` and checked by ``make sru_top-ir``, which solves the static drop of the grid on the floorplan with the bumps as the only sources. The partition's own abstract did not exist yet, so the runs used a stand-in under the build folder, and only the last one the partition's own LEF: a LEF of the partition's fixed die (57.24 by 114.48 um) with its pins on the edges that the interface specification gives and its supply pins as M6 straps at the partition grid's pitch, and a timing view made from the partition's first port budgets. Four threads.
 
 Floorplan
 ---------
@@ -42,6 +42,7 @@ load on the taps alone, not the end caps           1.40%            0.89%
 final partition width, tracks aligned, on taps     0.76%            0.66%
 cells spread evenly, M7 pair every 5.4 um          0.44% (3.08 mV)  0.76% (5.29 mV)
 cells spread evenly, M7 pair every 10.8 um         0.91% (6.39 mV)  0.81% (5.66 mV)
+the same on the partition's own LEF                0.89% (6.23 mV)  0.77% (5.38 mV)
 =================================================  ===============  ==============
 
 The first run failed on VDD. Its worst points were the end caps of the strip's lowest rows, whose rails had no via stacks: the grid keeps the core's vias about 2 um clear of a macro, and the strip started 1.08 um above the partitions. The strip now starts 2.16 um above them. The first runs hung the strip's power on its well taps, the only cells placed then. The second put a share on every end cap at the die's west and east edges and overloaded the rails there, so the end caps were left out, but even a tap carries the load of 25 um of row at one point. The last two runs spread the strip's own cells evenly instead, which is nearer to a placement. The first three runs used an earlier stand-in 58.32 um wide, on a die of 377.1 um.
