@@ -3,9 +3,9 @@ load_design $::env(VIEW_STAGE).odb 2_floorplan.sdc
 estimate_parasitics -placement
 
 # worst setup slack at each partition's pins, by interface
-# An input's slack is its budget less the top's arrival at the pin, and an
-# output's is what the top leaves of the budget behind the pin, so the end
-# instances show where each budget stands.
+# An input's slack is what the partition's view leaves before the pin less
+# the top's arrival there, and an output's is what the top leaves behind the
+# pin, so the end instances show where each interface stands.
 set inputs {tx_in_* tx_row_* rx_align_run rst_n scan_in* phy_rx_* ring_in_* ring_rst_n}
 set outputs {rx_out_* rx_align_* scan_out* phy_tx_* ring_out_*}
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == sru_module" *] {get_full_name $cell}]]
