@@ -44,6 +44,23 @@ output_ns = [0.0, 0.2]
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_snapshot_crossing.acknowledge", "u_ring.u_snapshot_crossing.request", "u_ring.u_tx_mask_crossing.acknowledge", "u_ring.u_tx_mask_crossing.request"]
+reason = "request and acknowledge of the ring's held-data handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_tx_mask_crossing.held_data", "u_ring.u_snapshot_crossing.held_data"]
+reason = "held data, taken on the synchronized request while the source holds it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous and enter through their synchronizers; test mode bypasses them"
+
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
