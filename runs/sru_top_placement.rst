@@ -52,6 +52,11 @@ Congestion
 
 The trial global route put 16.2% of all tracks to use. The tightest area, (190.4, 134.5) to (192.7, 136.8) um in the strip's lower centre above partition 3, reached 103% of what detailed routing can fill, and 0.1% of the die lies above 100%. The excess over the reserve is on M6 (1,407 edges), M4 (710) and M2 (349).
 
+Rerun on newer views
+--------------------
+
+The partition's flow wrote its views again at 12:40, from a newer partition netlist. A run from an empty build folder on those views synthesized 12,223 cells and placed 19,956, with 260 SLVT (1.3%). It reached +49.3 ps of worst setup slack after the repair (TNS 0), on the aligner's realignment counter (22 cells), and -31.8 ps with the trial route's wires. The trial route's excess fell to 2,126 tracks on 2,069 edges, with the tightest area at 101%, and the floorplan's drop read 0.91% on VDD and 0.79% on VSS. The slack at every partition pin stays positive, from +73.8 ps on partition 0's marker report and +84.4 ps on the PHY inputs upwards. So the result holds on the current views with some 9 ps less margin.
+
 Not yet checked
 ---------------
 
