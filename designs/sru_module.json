@@ -89,7 +89,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sru_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/sru_module/config.mk",

@@ -88,7 +88,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sru_model.py",
-  "macros": [],
+  "macros": [
+    "sru_module",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/sru_top/config.mk",
