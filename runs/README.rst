@@ -8,9 +8,9 @@ run                                    stage reached        WNS          TNS    
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 `sru_module first synthesis`_          synthesis            +3 ps        none      not timed    not routed       not run    3,298 um2, 11,315 cells
 `sru_module trial placement`_          detailed placement   +64.0 ps     0         +15.7 ps     0 (trial route)  not run    3,851 um2, 13,221 cells, 62%
-`sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 375.2 x 210.6 um
+`sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 334.2 x 197.6 um
 `sru_top trial placement`_             placement, repair    -123.8 ps    -11,037   -1.6 ps      5,405 (trial)    not run    2,337 um2, 17,152 cells
-`sru_top placement`_                   placement, repair    +58.0 ps     0         +30.1 ps     2,494 (trial)    not run    2,588 um2, 19,377 cells
+`sru_top placement`_                   placement, repair    +59.6 ps     0         +30.5 ps     813 (trial)      not run    2,658 um2, 20,381 cells
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst

@@ -52,10 +52,27 @@ Congestion
 
 The trial global route put 16.2% of all tracks to use. The tightest area, (190.4, 134.5) to (192.7, 136.8) um in the strip's lower centre above partition 3, reached 103% of what detailed routing can fill, and 0.1% of the die lies above 100%. The excess over the reserve is on M6 (1,407 edges), M4 (710) and M2 (349).
 
-Rerun on newer views
---------------------
+Rerun on the smaller partition
+------------------------------
 
-The partition's flow wrote its views again at 12:40, from a newer partition netlist. A run from an empty build folder on those views synthesized 12,223 cells and placed 19,956, with 260 SLVT (1.3%). It reached +49.3 ps of worst setup slack after the repair (TNS 0), on the aligner's realignment counter (22 cells), and -31.8 ps with the trial route's wires. The trial route's excess fell to 2,126 tracks on 2,069 edges, with the tightest area at 101%, and the floorplan's drop read 0.91% on VDD and 0.79% on VSS. The slack at every partition pin stays positive, from +73.8 ps on partition 0's marker report and +84.4 ps on the PHY inputs upwards. So the result holds on the current views with some 9 ps less margin.
+The partition's flow wrote its views again at 12:40, for a partition shrunk to 50.76 by 101.52 um. A first rerun overlapped that writing, so its synthesis and floorplan saw different views, and it is not counted. A second run, from an empty build folder on the settled views, reached these figures:
+
+====================================  =============================================================
+figure                                value
+====================================  =============================================================
+floorplan                             die 334.152 by 197.640 um, channels 4.536 um (``sru_top_floorplan.rst``)
+synthesis                             12,305 cells, 2,438 flip-flops
+floorplan IR drop                     0.90% on VDD (6.28 mV), 1.01% on VSS (7.03 mV)
+placed cells                          20,381 (taps aside), 757 SLVT (3.7%), 2,658 um2
+worst setup slack, after repair       +59.6 ps (TNS 0), placement wires
+worst hold slack                      +30.5 ps, slow corner, ideal clocks
+worst setup slack, trial route wires  +14.7 ps
+trial global route                    813 tracks over the 25% reserve on 810 edges, tightest area 101%
+floorplan check                       all 8 items pass
+early sign-off                        SIGNOFF PARTIAL: lock, placement, sdc, constrained, exceptions pass
+====================================  =============================================================
+
+The worst paths run from ``fab_tx_valid`` into the row scheduler (8 to 10 cells, +59.6 ps). Every partition pin keeps positive slack, the least being +84.4 ps on the PHY inputs, +86.2 ps on the dispatch into partition 5 and +93.3 ps on partition 0's marker report. The narrower row brings each end instance about 20 um nearer the strip's centre, and the trial route's excess fell to a third.
 
 Not yet checked
 ---------------
