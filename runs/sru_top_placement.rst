@@ -72,7 +72,7 @@ floorplan check                       all 8 items pass
 early sign-off                        SIGNOFF PARTIAL: lock, placement, sdc, constrained, exceptions pass
 ====================================  =============================================================
 
-The worst paths run from ``fab_tx_valid`` into the row scheduler (8 to 10 cells, +59.6 ps). Every partition pin keeps positive slack, the least being +84.4 ps on the PHY inputs, +86.2 ps on the dispatch into partition 5 and +93.3 ps on partition 0's marker report. The narrower row brings each end instance about 20 um nearer the strip's centre, and the trial route's excess fell to a third.
+The worst paths run from ``fab_tx_valid`` into the row scheduler (8 to 10 cells, +59.6 ps). Every partition pin keeps positive slack, the least being +84.4 ps on the PHY inputs, +86.2 ps on the dispatch into partition 5 and +93.3 ps on partition 0's marker report. The narrower row brings each end instance about 20 um nearer the strip's centre, and the trial route's excess fell to a third. The new view's clock insertion is 200 ps at the earliest and 260 ps at the latest on ``clk`` (75 and 81 ps on ``ring_clk``), at a sharp input slew.
 
 Not yet checked
 ---------------
