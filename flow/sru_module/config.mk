@@ -17,10 +17,11 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-# The die is twice as tall as wide, sized from the first synthesis for 54%
-# utilization of the core by cells and SRAMs, and kept fixed from then on.
-export DIE_AREA = 0 0 57.24 114.48
-export CORE_AREA = 1.08 1.08 56.16 113.40
+# The die is twice as tall as wide and sized for 54% utilization of the core
+# by cells and SRAMs at synthesis. It was resized once, when the staging
+# depth of 4 cut the netlist from 11,307 to 8,475 cells.
+export DIE_AREA = 0 0 50.76 101.52
+export CORE_AREA = 1.08 1.08 49.68 100.44
 export FOOTPRINT_TCL = flow/sru_module/pins.tcl
 export POST_FLOORPLAN_TCL = flow/sru_module/scan_swap.tcl
 

@@ -23,8 +23,9 @@ set west_end [expr {$clock_x - 0.5}]
 set transmit_pins [concat tx_in_valid [bus tx_in_flit 240] tx_row_start [bus tx_row_kind 2] \
   [bus tx_row_mask 8] [bus tx_row_own 8] [bus tx_row_seq 16]]
 set test_pins [concat rst_n test_mode scan_en [bus scan_in 5] [bus scan_out 5]]
-set_io_pin_constraint -pin_names $transmit_pins -region top:2-[expr {$west_end - 4}] -group -order
-set_io_pin_constraint -pin_names $test_pins -region top:[expr {$west_end - 3.5}]-$west_end -group -order
+# The transmit group takes 276 pins on one layer, about 20 um of the edge.
+set_io_pin_constraint -pin_names $transmit_pins -region top:2-[expr {$west_end - 2.5}] -group -order
+set_io_pin_constraint -pin_names $test_pins -region top:[expr {$west_end - 2}]-$west_end -group -order
 
 # north edge, east of the clock: alignment report and receive output
 set east_start [expr {$clock_x + 0.5}]
