@@ -15,6 +15,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # The platform assigns this list after the design's settings are read, so the
 # override is needed to add DFFHQx4, which has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Layout repairs setup at the slow corner and hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The die is twice as tall as wide and sized for 54% utilization of the core

@@ -82,3 +82,8 @@ foreach cell $flops {
   incr swapped
 }
 utl::info FLW 913 "$swapped flip-flops swapped to scan flip-flops"
+
+# shift paths
+# The layout leaves the scan enable free from here on, so that the paths along
+# the chains get hold repair too. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
