@@ -48,3 +48,15 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/sru_module/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree
+# Timing repair waits for the constraints to be read again after the tree.
+# Hold is repaired to 8 ps, so that sign-off reads at least the 6 ps that flat
+# timing across both levels takes back; with a margin of 6 it read 5.2 ps. The
+# routed design is repaired to the same margin.
+export PRE_CTS_TCL = flow/sru_module/clock_tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/sru_module/clock_tree_finish.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 8
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
