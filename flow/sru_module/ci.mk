@@ -13,7 +13,8 @@ sru_module_check = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CHECK_SYNTH_AREA=$(CURDIR)/$(sru_module_reports)/synth_area.txt \
   CHECK_SPEC=$(CURDIR)/doc/interface.rst CHECK_SDC=$(CURDIR)/constraints/sru_module/func.sdc
 
-.PHONY: sru_module-ci sru_module-early sru_module-check-floorplan sru_module-check-floorplan-case sru_module-picture
+.PHONY: sru_module-ci sru_module-early sru_module-check-floorplan sru_module-check-floorplan-case sru_module-picture \
+  sru_module-routed-picture
 
 ci: sru_module-ci
 
@@ -39,9 +40,15 @@ sru_module-check-floorplan-case: $(sru_module_results)/3_place.def
 	grep -q '^FAIL transmit_orientation' $(sru_module_logs)/check_floorplan_case.out
 	grep -q '^FAIL die_area' $(sru_module_logs)/check_floorplan_case.out
 
-# picture of the placed partition, by the open OpenROAD
+# pictures of the placed and the routed partition, by the open OpenROAD
+sru_module_picture = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sru_module/config.mk WORK_HOME=$(CURDIR)/$(sru_module_work) \
+  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_module/picture.tcl
+
 sru_module-picture: $(sru_module_results)/3_place.def
-	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/sru_module/config.mk WORK_HOME=$(CURDIR)/$(sru_module_work) \
-	  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_module/picture.tcl \
-	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_module_placed.png run
+	$(sru_module_picture) RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< \
+	  PICTURE_FILE=$(CURDIR)/runs/sru_module_placed.png run
+
+sru_module-routed-picture: $(sru_module_results)/6_final.def
+	$(sru_module_picture) RUN_LOG_NAME_STEM=routed_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_WIRES=1 \
+	  PICTURE_FILE=$(CURDIR)/runs/sru_module_routed.png run

@@ -4,8 +4,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# placed cells and SRAMs, without wires
-save_image -resolution 0.2 \
-  -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
+# cells and SRAMs, with the signal and clock wires once they are routed
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+save_image -resolution 0.1 \
+  -display_option [list Nets/Signal $wires] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option [list Nets/Clock $wires] \
   $::env(PICTURE_FILE)
