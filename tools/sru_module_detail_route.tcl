@@ -1,0 +1,2 @@
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
