@@ -25,3 +25,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and chains are added by the layout flow after synthesis"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_snapshot.request", "u_registers.u_snapshot.acknowledge"]
+reason = "request and acknowledge of the counter snapshot's handshake, each through two flip-flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_snapshot.held_data"]
+to = ["u_registers.u_snapshot.destination_data"]
+reason = "the snapshot word is held while the request is high, and the ring side loads it only on the synchronized request"
