@@ -13,7 +13,11 @@ module sru_reset_sync (
     stage_2 <= stage_1;
   end
 
-  // test mode hands the reset pin straight to the logic
-  assign reset_out_n = test_mode ? reset_in_n : stage_2;
+  // Test mode hands the reset pin straight to the logic. The bypass is a
+  // gate of its own that synthesis keeps: folded into one gate with the last
+  // stage as a select, the raw reset took a redundant term and stayed joined
+  // to the reset registers with test mode off.
+  (* keep *) wire bypass_n = test_mode & reset_in_n;
+  assign reset_out_n = bypass_n | (!test_mode & stage_2);
 
 endmodule
