@@ -32,6 +32,15 @@ proc inversions_to_port {net port} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq $port ? $count : -1}]
 }
 
+# late arrival of the clock's rising edge at a pin, at the slow corner
+proc late_rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    utl::error FLW 935 "no rising clock arrival at $pin"
+  }
+  return $late
+}
+
 # leaves of the ungated tree: nets that clock scan registers and reach the
 # clock port through buffers alone, not inverted
 set leaves {}
@@ -51,10 +60,10 @@ foreach net [$block getNets] {
 
 # SRAMs onto the register tree
 # Each SRAM takes a copy of the leaf buffer that stands nearest to its clock
-# pins, driven from the same net as that leaf and placed beside the pins, so
-# the SRAM is clocked with the registers around it. Its two pins would slow
-# the edges of a leaf that they joined.
+# pins, driven from the same net as that leaf and placed beside the pins. Its
+# two pins would slow the edges of a leaf that they joined.
 set index 0
+set copies {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin_box [[$inst findITerm rclk] getBBox]
@@ -88,6 +97,7 @@ foreach inst [$block getInsts] {
   }
   utl::info FLW 933 [format "%s clocked by a copy of %s, which stands %.1f um from its pins" \
     [$inst getName] [$leaf_buffer getName] [ord::dbu_to_microns $nearest_distance]]
+  lappend copies [list $buffer [$inst getName]/rclk]
   incr index
 }
 detailed_placement
@@ -101,6 +111,37 @@ source $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clock arrival
+# Driven from the leaf's parent, a copy reached the SRAM about 40 ps after the
+# registers' mean arrival, since that net has to be carried to the SRAM's pin
+# edge. Each copy's input climbs the tree through buffers for as long as that
+# brings the SRAM's late arrival at the slow corner nearer the registers'
+# mean arrival.
+set target [mean_clock_arrival clk slow]
+foreach copy $copies {
+  lassign $copy buffer pin
+  set input [$buffer findITerm A]
+  set arrival [late_rise_arrival $pin]
+  while {1} {
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set higher [late_rise_arrival $pin]
+    if {abs($higher - $target) >= abs($arrival - $target)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $higher
+  }
+  utl::info FLW 934 [format "%s: late clock arrival %.1f ps at the slow corner, registers' mean %.1f ps" \
+    $pin $arrival $target]
+}
 
 # setup and hold repair
 # The platform bars the delay cells with the other weak cells. Hold repair
