@@ -28,12 +28,7 @@ module sru_top_merge_select #(
   reg  [2:0]               width;
   reg  [2:0]               offset;
   wire [3:0]               offset_sum;
-  reg  [3*NUM_MODULES-1:0] select_next;
-  reg  [3:0]               position;
-  reg  [3:0]               position_sum;
-  reg  [2:0]               position_rank;
-  integer                  slot;
-  integer                  module_index;
+  wire [3*NUM_MODULES-1:0] select_next;
 
   // A read beat of the aligner reaches the partition output registers five
   // cycles later, and the select register is loaded at the same edge.
@@ -89,25 +84,24 @@ module sru_top_merge_select #(
   end
 
   // position 3h+s of the row goes to fabric slot s in half h
-  always @* begin
-    select_next = {3*NUM_MODULES{1'b0}};
-    position = 4'd0;
-    position_sum = 4'd0;
-    position_rank = 3'd0;
-    for (slot = 0; slot < 3; slot = slot + 1) begin
-      position = row_second ? slot[3:0] + 4'd3 : slot[3:0];
-      position_sum = {1'b0, offset} + position;
-      if (position_sum >= count) begin
-        position_rank = position_sum[2:0] - count[2:0];
-      end else begin
-        position_rank = position_sum[2:0];
-      end
-      for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin
-        select_next[NUM_MODULES*slot+module_index] = row_run && !row_marker && (position < {1'b0, width})
-                                                  && active[module_index] && (rank[3*module_index +: 3] == position_rank);
+  genvar slot;
+  genvar module_index;
+  generate
+    for (slot = 0; slot < 3; slot = slot + 1) begin : fabric_slot
+      wire [3:0] position;
+      wire [3:0] position_sum;
+      wire [2:0] position_rank;
+
+      assign position = row_second ? slot + 3 : slot;
+      assign position_sum = {1'b0, offset} + position;
+      assign position_rank = (position_sum >= count) ? position_sum[2:0] - count[2:0] : position_sum[2:0];
+
+      for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : source
+        assign select_next[NUM_MODULES*slot+module_index] = row_run && !row_marker && (position < {1'b0, width})
+                                                         && active[module_index] && (rank[3*module_index +: 3] == position_rank);
       end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!reset_n) begin

@@ -103,6 +103,7 @@ module sru_top_row_scheduler #(
   // slot timing and the command side
   reg                      load_phase;
   reg  [SLOT_BITS-1:0]     command_slot;
+  wire [SLOT_BITS-1:0]     command_successor;
   wire [INDEX_BITS-1:0]    command_index;
   wire [SERIAL_BITS-1:0]   command_serial;
   wire [2:0]               command_offset;
@@ -232,6 +233,7 @@ module sru_top_row_scheduler #(
   assign tail_count = tail_beyond ? upcoming_count : current_count;
   assign new_row_width = new_row[BEYOND_BIT] ? upcoming_width : current_width;
   assign new_row_count = new_row[BEYOND_BIT] ? upcoming_count : current_count;
+  assign command_successor = following_slot(command_slot, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
   assign tail_successor = following_slot(tail, 1'b1, current_width, current_count, upcoming_width, upcoming_count);
   assign new_row_successor = following_slot(new_row, 1'b1, current_width, current_count, upcoming_width, upcoming_count);
   assign earliest_after = load_phase ? earliest : following_slot(earliest, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
@@ -360,7 +362,7 @@ module sru_top_row_scheduler #(
     end else begin
       load_phase <= !load_phase;
       if (load_phase) begin
-        command_slot <= following_slot(command_slot, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
+        command_slot <= command_successor;
         command_slot[BEYOND_BIT] <= 1'b0;
         row_start <= {NUM_MODULES{1'b1}};
         row_kind <= command_kind;
