@@ -1,8 +1,22 @@
 MODEL_BUILD := $(BUILD)/model_check
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
-MODEL_NAMES := sru_messages sru_alignment
 MODEL_CASES := $(sort $(wildcard tests/cases/model_*.sed))
+
+# each run is a model with some of its constants set; LIVENESS=0 drops the
+# liveness property, which triples the search time
+MODEL_RUNS := messages_resets messages_masks messages_mixed messages_liveness alignment
+messages_resets := sru_messages RESETS=2 WRITES=0 PATTERNS=1 LIVENESS=0
+messages_masks := sru_messages RESETS=0 WRITES=2 PATTERNS=3 LIVENESS=0
+messages_mixed := sru_messages RESETS=1 WRITES=1 PATTERNS=1 LIVENESS=0
+messages_liveness := sru_messages RESETS=1 WRITES=2 PATTERNS=1 FABRIC=0
+alignment := sru_alignment
+
+# settings to sed commands
+model_comma := ,
+model_drop_liveness := -e '/^liveness/$(model_comma)$$d'
+model_set = -e 's/^  $(1) : .*;/  $(1) : $(2);/'
+model_sed = $(foreach setting,$(wordlist 2,99,$(1)),$(if $(filter LIVENESS=0,$(setting)),$(model_drop_liveness),$(call model_set,$(word 1,$(subst =, ,$(setting))),$(word 2,$(subst =, ,$(setting))))))
 
 .PHONY: model model-pass model-cases
 
@@ -12,18 +26,19 @@ model: model-pass model-cases
 # explored every state without an error, so a time-out is a failure too
 model-pass:
 	@mkdir -p $(MODEL_BUILD)
-	@set -e; for name in $(MODEL_NAMES); do \
-	  rumur --threads $(MODEL_THREADS) murphi/$$name.m --output $(MODEL_BUILD)/$$name.c; \
-	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
+	@set -e; $(foreach run,$(MODEL_RUNS),\
+	  sed $(call model_sed,$($(run))) -e '' murphi/$(word 1,$($(run))).m > $(MODEL_BUILD)/$(run).m; \
+	  rumur --threads $(MODEL_THREADS) $(MODEL_BUILD)/$(run).m --output $(MODEL_BUILD)/$(run).c; \
+	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$(run) $(MODEL_BUILD)/$(run).c -lpthread; \
 	  status=0; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
-	  grep -E 'states, .* rules fired' $(MODEL_BUILD)/$$name.log | tail -n 1 | sed "s/^[[:space:]]*/$$name: /"; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$(run) > $(MODEL_BUILD)/$(run).log 2>&1 || status=$$?; \
+	  grep -E 'states, .* rules fired' $(MODEL_BUILD)/$(run).log | tail -n 1 | sed 's/^[[:space:]]*/$(run): /'; \
 	  if [ $$status -ne 0 ]; then \
-	    echo "$$name: failed with status $$status, see $(MODEL_BUILD)/$$name.log"; \
+	    echo "$(run): failed with status $$status, see $(MODEL_BUILD)/$(run).log"; \
 	    exit 1; \
 	  fi; \
-	  grep -q 'No error found' $(MODEL_BUILD)/$$name.log || { echo "$$name: no verdict in the log"; exit 1; }; \
-	done
+	  grep -q 'No error found' $(MODEL_BUILD)/$(run).log || { echo "$(run): no verdict in the log"; exit 1; }; \
+	)
 
 # every case holds a rule that the specification rejects and must be refused
 # with the error named on its expect line

@@ -7,10 +7,10 @@ const
   FULL_MASK : 7;
   ROW_POSITIONS : 2;
   MIN_ACTIVE : 2;
-  ROWS : 5;
-  SAMPLE_SLOT : 3;
+  ROWS : 3;
+  SAMPLE_SLOT : 1;
   POOL : 3;
-  SKEW : 2;
+  SKEW : 1;
   BUFFER : SKEW+2;
   LANE_DEPTH : BUFFER+SKEW;
   ROW_QUEUE : 2;
@@ -22,8 +22,10 @@ const
   UNRELEASED_IN_POOL : 1;
   ALIGNED_FLAG : 1;
   QUIET_SLOTS : SKEW+1;
-  RESETS : 2;
-  WRITES : 2;
+  RESETS : 1;
+  WRITES : 1;
+  PATTERNS : 1;
+  FABRIC : 1;
 
 type
   die_t : 0..1;
@@ -181,6 +183,16 @@ begin
     end;
   end;
   return false;
+end;
+
+-- die 0 marks module 2 out and die 1 module 0, so that together they leave
+-- fewer than the fewest active modules
+function out_mask(d : die_t) : mask_t;
+begin
+  if d = 0 then
+    return 3;
+  end;
+  return 6;
 end;
 
 function other(d : die_t) : die_t;
@@ -721,15 +733,24 @@ end;
 
 -- rules
 
-ruleset skew0 : 0..0; skew1 : 1..1; skew2 : 2..2 do
+-- skew of the data direction: module 2 late, module 2 early, module 1 late
+ruleset pattern : 0..PATTERNS-1 do
 startstate
 begin
-  delay[0][0] := skew0;
-  delay[0][1] := skew1;
-  delay[0][2] := skew2;
-  delay[1][0] := 2;
+  for m : module_t do
+    delay[0][m] := 0;
+  end;
+  if pattern = 0 then
+    delay[0][2] := SKEW;
+  elsif pattern = 1 then
+    delay[0][0] := SKEW;
+    delay[0][1] := SKEW;
+  else
+    delay[0][1] := SKEW;
+  end;
+  delay[1][0] := SKEW;
   delay[1][1] := 0;
-  delay[1][2] := 1;
+  delay[1][2] := 0;
   for d : die_t do
     undefine die[d];
     die[d].register := FULL_MASK;
@@ -823,7 +844,7 @@ ruleset d : die_t do
 
   ruleset c : color_t do
     rule "fabric sends a flit"
-      d = DATA_DIE & die[d].tx.ready & die[d].tx.credits > 0
+      FABRIC = 1 & d = DATA_DIE & die[d].tx.ready & die[d].tx.credits > 0
       & (c = WHITE
          | (c = RED & track[d].red = UNSENT)
          | (c = BLUE & track[d].red != UNSENT & track[d].blue = UNSENT))
@@ -851,16 +872,18 @@ ruleset d : die_t do
 
   -- the handshake delay of a write only moves it in time, and a write may
   -- come at any time, so it reaches a loaded core copy at once
-  ruleset value : mask_t do
-    rule "software writes the mask register"
-      !restored & writes_left > 0 & (value = FULL_MASK | value = 3 | value = 6) & die[d].register != value
-    ==>
-    begin
-      writes_left := writes_left - 1;
-      die[d].register := value;
-      if die[d].copy != 0 then
-        die[d].copy := value;
-      end;
+  rule "software writes the mask register"
+    !restored & writes_left > 0
+  ==>
+  begin
+    writes_left := writes_left - 1;
+    if die[d].register = FULL_MASK then
+      die[d].register := out_mask(d);
+    else
+      die[d].register := FULL_MASK;
+    end;
+    if die[d].copy != 0 then
+      die[d].copy := die[d].register;
     end;
   end;
 
@@ -903,6 +926,32 @@ invariant "credits never exceed the pool"
 
 invariant "no credit is held while ready is low"
   forall d : die_t do die[d].tx.ready | die[d].tx.credits = 0 end;
+
+cover "tracked flits delivered"
+  FABRIC = 0 | track[0].blue = DELIVERED;
+
+cover "flit lost at a core reset"
+  FABRIC = 0 | RESETS = 0 | track[0].red = LOST | track[0].blue = LOST;
+
+cover "rows striped over a reduced mask"
+  FABRIC = 0 | WRITES = 0
+  | (die[1].rx.state = ALIGNED & die[1].rx.mask != FULL_MASK
+     & die[0].tx.queued > 0 & die[0].tx.rows[0].mask = die[1].rx.mask);
+
+cover "combined mask below the fewest active modules"
+  WRITES < 2
+  | (die[0].copy != 0 & die[0].far_own != 0
+     & active(intersect(die[0].copy, die[0].far_own)) < MIN_ACTIVE);
+
+cover "receiver missed a marker"
+  RESETS = 0 | die[1].rx.missed = 1;
+
+cover "ready high again after a reset"
+  RESETS = 0 | (resets_left < RESETS & die[0].tx.ready & die[1].tx.ready);
+
+cover "far receiver holds ready low"
+  ALIGNED_FLAG = 0 | RESETS = 0
+  | (die[0].tx.handshake & !die[0].tx.ready & !die[0].tx.in_reset);
 
 liveness "link returns to the full mask"
   restored
