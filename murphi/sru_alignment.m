@@ -11,7 +11,7 @@ const
   TIME_SPAN : 2*PERIOD;
   BUFFER : 8;
   WINDOW : 5;
-  MAX_DELAY : 6;
+  MAX_DELAY : 7;
   AGE_LIMIT : BUFFER+3;
   DAMAGE : 2;
 
@@ -48,6 +48,7 @@ type
     sequence : 0..1;
     timer : 0..WINDOW;
     seen : array [module_t] of boolean;
+    seen_sequence : array [module_t] of 0..1;
     phase : phase_t;
     next_mask : mask_t;
     next_sequence : 0..1;
@@ -248,6 +249,7 @@ begin
     if aligner.phase = PERIOD - BUFFER then
       for m : module_t do
         aligner.seen[m] := false;
+        undefine aligner.seen_sequence[m];
       end;
       undefine aligner.next_mask;
       undefine aligner.next_sequence;
@@ -255,6 +257,7 @@ begin
     for m : module_t do
       if part[m].detect then
         aligner.seen[m] := true;
+        aligner.seen_sequence[m] := part[m].detect_sequence;
         if has(aligner.mask, m) then
           aligner.next_mask := part[m].detect_mask;
           aligner.next_sequence := part[m].detect_sequence;
@@ -272,18 +275,23 @@ begin
         clear_aligner();
         return;
       end;
+      for m : module_t do
+        if has(new, m) & !has(aligner.mask, m) then
+          if aligner.seen[m] & SEQUENCE_CHECK = 1 then
+            aligner.seen[m] := aligner.seen_sequence[m] = aligner.next_sequence;
+          end;
+        end;
+      end;
       late := exists m : module_t do has(new, m) & !has(aligner.mask, m) & !aligner.seen[m] end;
       aligner.mask := new;
       if late & PAUSE_AT_JOIN = 1 then
         for m : module_t do
           aligner.request[m] := false;
+          aligner.seen[m] := aligner.seen[m] & has(new, m);
         end;
         aligner.state := PAUSED;
         aligner.sequence := aligner.next_sequence;
         aligner.timer := 0;
-        for m : module_t do
-          aligner.seen[m] := aligner.seen[m] & has(new, m);
-        end;
       else
         for m : module_t do
           aligner.request[m] := has(new, m);
