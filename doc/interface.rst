@@ -9,7 +9,7 @@ Constants
 ========================  ===========  ==============================================
 name                      value        meaning
 ========================  ===========  ==============================================
-``NUM_MODULES``           6            partitions in the row (parameter, 6 to 8)
+``NUM_MODULES``           8            partitions in the row (parameter, 6 to 8)
 flit                      256 bits     bits 255 to 240 hold the CRC-16
 beat                      128 bits     a flit crosses a module as beat 0 (bits 127:0), then beat 1
 row slot                  2 cycles     one flit on every module
@@ -236,7 +236,7 @@ Top registers (node 0)
 =======  =================  ======  ==============  ======================================================
 index    name               access  reset           meaning
 =======  =================  ======  ==============  ======================================================
-0        ``ID``             RO      ``0x53520006``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
+0        ``ID``             RO      ``0x53520008``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
 1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
 2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far end's own mask
 3        ``REALIGNS``       RO      0               realignments started after the first alignment

@@ -1,5 +1,5 @@
 module sru_top_mask_control #(
-  parameter NUM_MODULES = 6
+  parameter NUM_MODULES = 8
 ) (
   input  wire                     clk,
   input  wire                     reset_n,

@@ -1,5 +1,5 @@
 module sru_top_mask_ranks #(
-  parameter NUM_MODULES = 6
+  parameter NUM_MODULES = 8
 ) (
   input  wire [7:0]               mask,
   output wire [NUM_MODULES-1:0]   active,

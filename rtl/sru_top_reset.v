@@ -1,5 +1,5 @@
 module sru_top_reset #(
-  parameter NUM_MODULES = 6
+  parameter NUM_MODULES = 8
 ) (
   input  wire                   clk,
   input  wire                   rst_n,

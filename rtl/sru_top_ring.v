@@ -1,5 +1,5 @@
 module sru_top_ring #(
-  parameter NUM_MODULES = 6
+  parameter NUM_MODULES = 8
 ) (
   input  wire        ring_clk,
   input  wire        ring_reset_n,
