@@ -20,6 +20,14 @@ export SYNTH_BLACKBOXES = sru_module
 else
 export ADDITIONAL_LEFS = $(SRU_MODULE_VIEWS)/sru_module.lef
 export ADDITIONAL_LIBS = $(SRU_MODULE_VIEWS)/sru_module_slow.lib
+# Layout repairs setup at the slow corner and hold at the fast one, each
+# with the partition's view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRU_MODULE_VIEWS)/sru_module_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRU_MODULE_VIEWS)/sru_module_fast.lib
+export ADDITIONAL_GDS = $(SRU_MODULE_VIEWS)/6_final.gds
+# the partition's SRAMs have no layout
+export GDS_ALLOW_EMPTY = fake.*
 endif
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -50,3 +58,21 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/sru_module/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree
+# The tree reaches every partition's clock pin early by the insertion delay
+# of the partition's view, so that the partition's registers are clocked with
+# the strip's. Timing repair waits for the constraints to be read again after
+# the tree.
+export PRE_CTS_TCL = flow/sru_top/clock_tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/sru_top/clock_tree_finish.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+# Sign-off and the floorplan's own check solve the drop from the bumps. The
+# flow's analysis would feed the grid over all its top straps, and it stops on
+# M8 and M9, which the platform leaves without resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

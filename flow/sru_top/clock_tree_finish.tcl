@@ -1,0 +1,180 @@
+set block [ord::get_db_block]
+
+# port budgets after the tree
+# The constraints are read again with the tree built, so that the port delays
+# count from the registers' mean clock arrival. The scan enable stays free, so
+# that the shift paths along the chains get hold repair too.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the clock tree paths of a partition's clock pin in its view of a corner, to
+# the earliest and the latest register inside, at an input slew
+proc view_insertion {master pin corner slew} {
+  set path [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) "*/${master}_*.lib"]
+  if {$path eq ""} {
+    utl::error FLW 941 "no $corner view of $master"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set body [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {$start < 0 || ![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]+)\"" $body -> template values]
+        || ![regexp "lu_table_template\\($template\\) .\[^\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index]} {
+      utl::error FLW 942 "no $type for $master/$pin in $path"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set last [expr {[llength $slews] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $slews $i [expr {$i + 1}]] low high
+    lassign [lrange $delays $i [expr {$i + 1}]] early late
+    lappend times [expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}]
+  }
+  return $times
+}
+
+# midway arrival of a clock's rising edge at a pin, at a corner
+proc midway_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    utl::error FLW 943 "no rising $clock arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# The partition's registers, taken midway in its view's insertion, against
+# the strip's mean, the worse of the two corners.
+proc partition_offset {pin clock means} {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $inst ref_name]
+  set offsets {}
+  foreach corner {slow fast} side {max min} {
+    set slew [get_property [get_pins $pin] slew_${side}_rise]
+    set inside [tcl::mathop::+ {*}[view_insertion $master [get_name [get_pins $pin]] $corner $slew]]
+    lappend offsets [expr {[midway_arrival $pin $clock $corner] + $inside / 2.0 - [dict get $means $corner]}]
+  }
+  return $offsets
+}
+
+# the tree's own buffer on a net, or a plain one where the port drives it
+proc driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  [ord::get_db] findMaster BUFx4_ASAP7_75t_R
+}
+
+proc worse {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+# the worst setup or hold slack at a partition's PHY pins
+proc phy_slack {inst} {
+  set slacks {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins "[$inst getName]/clk"]]] {
+    if {[string match phy_* [get_name $pin]]} {
+      lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+    }
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+# one buffer in front of a partition's clock pin, a copy of the net's driver
+proc add_clock_buffer {iterm index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [driver_master $net] "partition_clock_buffer_$index"]
+  set buffered [odb::dbNet_create $block "partition_clock_$index"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $iterm disconnect
+  $iterm connect $buffered
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc remove_clock_buffer {iterm buffer} {
+  set buffered [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered
+  estimate_parasitics -placement
+}
+
+# partition clock pins
+# The tree builder meets a partition's clock pin by the latest insertion delay
+# of its view, which the partition's SRAMs set, so that its registers come
+# ahead of the strip's. Each pin takes copies of its driver in front of it,
+# one at a time, for as long as a copy gains. On clk a copy gains where it
+# raises the worst setup or hold slack at the partition's PHY pins, whose nets
+# are plain wires that no repair can mend, and leaves the partition's
+# registers within 30 ps of the strip's mean at both corners, the bar of the
+# clock balance check. On ring_clk it gains where it brings the registers
+# nearer that mean.
+set bar 30.0
+set index 0
+foreach clock {clk ring_clk} {
+  set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $clock]
+    set pin "[$inst getName]/$clock"
+    set offsets [partition_offset $pin $clock $means]
+    set slack [phy_slack $inst]
+    set added 0
+    while {1} {
+      set buffer [add_clock_buffer $iterm $index]
+      set later [partition_offset $pin $clock $means]
+      if {$clock eq "clk"} {
+        set later_slack [phy_slack $inst]
+        set gains [expr {$later_slack > $slack && [worse $later] <= $bar}]
+      } else {
+        set later_slack $slack
+        set gains [expr {[worse $later] < [worse $offsets]}]
+      }
+      if {!$gains} {
+        remove_clock_buffer $iterm $buffer
+        break
+      }
+      set offsets $later
+      set slack $later_slack
+      incr added
+      incr index
+    }
+    utl::info FLW 944 [format "%s: %d buffers, registers %+.1f ps at the slow corner and %+.1f at the fast against the strip's mean, PHY pins' worst slack %.1f ps" \
+      $pin $added {*}$offsets $slack]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# tree figures before repair
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# setup and hold repair
+# The platform bars the delay cells with the other weak cells. Hold repair
+# takes the RVT ones here, which pad a path in fewer cells than buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# tree figures
+report_worst_slack -max
+report_worst_slack -min
+report_tns
