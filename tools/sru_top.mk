@@ -43,3 +43,6 @@ sru_top-place-repair: $(sru_top_results)/3_6_place_repair_timing.odb
 
 $(sru_top_results)/3_6_place_repair_timing.odb: $(sru_top_results)/3_place.odb
 	$(sru_top_orfs) do-3_6_place_repair_timing
+
+# the router's own settings that the floorplan keeps in the database
+$(sru_top_stamps)/floorplan.sum: tools/sru_top_layout.tcl

@@ -1,0 +1,8 @@
+# the router's own settings for the top, on top of its flow settings
+
+# clock tree
+# The router's tree builder spends skew on timing unless -max_skew bounds it.
+sru_top_ROUTER_SETTINGS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30"
+
+# repairs
+sru_top_ROUTER_SETTINGS += POST_PDN_TCL=$(CURDIR)/tools/sru_top_layout.tcl
