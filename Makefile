@@ -15,9 +15,16 @@ all: ci
 lock:
 	signoff lock
 
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function-sru_module function-sru_top
+
+# both levels at once, since each mutant run is mostly simulation
 function:
-	signoff run signoff/sru_module.toml --only lock,design,bench --out $(BUILD)/signoff/sru_module.function
-	signoff run signoff/sru_top.toml --only lock,design,bench --out $(BUILD)/signoff/sru_top.function
+	$(MAKE) --no-print-directory -j 2 function-sru_module function-sru_top
+
+function-sru_module function-sru_top: function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/$*.function
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
