@@ -18,6 +18,18 @@ module sru_top_dispatch #(
   wire [NUM_MODULES-1:0]   first_target;
   wire [NUM_MODULES-1:0]   second_target;
   wire [NUM_MODULES-1:0]   third_target;
+  wire                     second_collides;
+  wire                     third_collides;
+  wire [NUM_MODULES-1:0]   second_kept;
+  wire [NUM_MODULES-1:0]   third_kept;
+  wire [2:1]               defer_slot_next;
+  wire [NUM_MODULES-1:0]   defer_module_next;
+  reg  [2:1]               defer_slot;
+  reg  [NUM_MODULES-1:0]   defer_module;
+  wire                     defer_pending;
+  reg  [NUM_MODULES-1:0]   hold_select;
+  wire                     hold_clk;
+  reg  [DATA_BITS-1:0]     hold_flit;
   wire [NUM_MODULES-1:0]   slot_1_target;
   wire [NUM_MODULES-1:0]   slot_2_target;
   wire [3*NUM_MODULES-1:0] select_next;
@@ -32,8 +44,24 @@ module sru_top_dispatch #(
   assign first_target = target[0 +: NUM_MODULES];
   assign second_target = target[NUM_MODULES +: NUM_MODULES];
   assign third_target = target[2*NUM_MODULES +: NUM_MODULES];
-  assign slot_1_target = accepted[0] ? second_target : first_target;
-  assign slot_2_target = (accepted[0] && accepted[1]) ? third_target : ((accepted[0] || accepted[1]) ? second_target : first_target);
+
+  // A cycle whose flits close the last row before a marker and open row 0
+  // under a new mask can give one partition two flits. The later of the two
+  // is held here for one cycle and reaches staging a cycle late, which its
+  // row's slot, at least eight edges away, allows. Only the targets enter
+  // the compare, so it runs beside the late fabric valids.
+  assign second_collides = |(second_target & first_target);
+  assign third_collides = |(third_target & (first_target | second_target));
+  assign second_kept = second_collides ? {NUM_MODULES{1'b0}} : second_target;
+  assign third_kept = third_collides ? {NUM_MODULES{1'b0}} : third_target;
+  assign slot_1_target = accepted[0] ? second_kept : first_target;
+  assign slot_2_target = (accepted[0] && accepted[1]) ? third_kept : ((accepted[0] || accepted[1]) ? second_kept : first_target);
+
+  // held flit's slot and partition
+  assign defer_slot_next[1] = accepted[0] && accepted[1] && second_collides;
+  assign defer_slot_next[2] = accepted[2] && ((accepted[0] ^ accepted[1]) ? second_collides : (accepted[0] && third_collides));
+  assign defer_module_next = second_collides ? second_target : third_target;
+  assign defer_pending = |defer_slot;
 
   genvar module_index;
   genvar slot;
@@ -52,6 +80,8 @@ module sru_top_dispatch #(
       for (check_index = 0; check_index < NUM_MODULES; check_index = check_index + 1) begin
         assert ((select_next[3*check_index +: 3] & (select_next[3*check_index +: 3] - 3'd1)) == 3'd0);
       end
+      assert (!((&accepted) && second_collides && third_collides));
+      assert (!(defer_pending && (|(defer_module & valid_next))));
     end
   end
 
@@ -60,9 +90,15 @@ module sru_top_dispatch #(
     if (!reset_n) begin
       select <= {3*NUM_MODULES{1'b0}};
       module_valid <= {NUM_MODULES{1'b0}};
+      defer_slot <= 2'd0;
+      defer_module <= {NUM_MODULES{1'b0}};
+      hold_select <= {NUM_MODULES{1'b0}};
     end else begin
       select <= select_next;
-      module_valid <= valid_next;
+      module_valid <= valid_next | (defer_pending ? defer_module : {NUM_MODULES{1'b0}});
+      defer_slot <= defer_slot_next;
+      defer_module <= defer_module_next;
+      hold_select <= defer_pending ? defer_module : {NUM_MODULES{1'b0}};
     end
   end
 
@@ -87,12 +123,25 @@ module sru_top_dispatch #(
     end
   endgenerate
 
-  // dispatch mux, at most one slot per partition
+  // held flit, copied from its input register before the next flit of its slot
+  sru_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (defer_pending),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_flit <= defer_slot[1] ? slot_flit[1] : slot_flit[2];
+  end
+
+  // dispatch mux, at most one slot or the held flit per partition
   generate
     for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : module_mux
       assign module_flit[DATA_BITS*module_index +: DATA_BITS] = ({DATA_BITS{select[3*module_index]}} & slot_flit[0])
                                                               | ({DATA_BITS{select[3*module_index+1]}} & slot_flit[1])
-                                                              | ({DATA_BITS{select[3*module_index+2]}} & slot_flit[2]);
+                                                              | ({DATA_BITS{select[3*module_index+2]}} & slot_flit[2])
+                                                              | ({DATA_BITS{hold_select[module_index]}} & hold_flit);
     end
   endgenerate
 
