@@ -45,7 +45,6 @@ module sru_top_row_scheduler #(
   localparam [2:0] MODULE_WIDTH = (NUM_MODULES > 6) ? 3'd6 : NUM_MODULES[2:0];
   localparam [3:0] SECOND_OFFSET_WIDE = {1'b0, MODULE_WIDTH} % MODULE_COUNT;
   localparam [2:0] SECOND_OFFSET = SECOND_OFFSET_WIDE[2:0];
-  localparam CLOSE_BEFORE_CHANGE = (NUM_MODULES >= 8) ? 1 : 0;
 
   // value plus increment, modulo the active count
   function [2:0] add_modulo;
@@ -128,7 +127,6 @@ module sru_top_row_scheduler #(
   wire [3*NUM_MODULES-1:0] next_rank;
   wire [3:0]               next_count;
   wire [2:0]               next_width;
-  wire                     mask_changes;
 
   // newest row, earliest slot and the slot of the next new row
   reg  [SLOT_BITS-1:0]     earliest;
@@ -182,7 +180,6 @@ module sru_top_row_scheduler #(
   reg  [2:0]               candidate_room [0:3];
   reg  [8:0]               candidate_tail_steps [0:3];
   reg                      candidate_future [0:3];
-  reg                      candidate_closed;
   reg  [2:0]               candidate_open_room [0:3];
   reg  [SLOT_BITS-1:0]     candidate_new_row [0:3];
   reg  [8:0]               candidate_new_row_steps [0:3];
@@ -229,7 +226,6 @@ module sru_top_row_scheduler #(
   // A row takes a cycle's flits while its slot starts four or more edges
   // later. room is what the open row takes this cycle, and new_row is the
   // slot that a row opened this cycle gets. Both are registered a cycle ahead.
-  assign mask_changes = next_mask != current_mask;
   assign tail_count = tail_beyond ? upcoming_count : current_count;
   assign new_row_width = new_row[BEYOND_BIT] ? upcoming_width : current_width;
   assign new_row_count = new_row[BEYOND_BIT] ? upcoming_count : current_count;
@@ -307,12 +303,7 @@ module sru_top_row_scheduler #(
         end
         candidate_future[choice] = tail_future_after;
       end
-
-      // At eight modules the last row before a marker that changes the mask
-      // takes only the flits of the cycle that opens it; otherwise a cycle's
-      // flits could reach one module in both rows.
-      candidate_closed = CLOSE_BEFORE_CHANGE && (candidate_tail[choice][INDEX_BITS-1:0] == LAST_ROW) && !candidate_tail[choice][BEYOND_BIT] && mask_changes;
-      candidate_open_room[choice] = (candidate_future[choice] && !candidate_closed) ? candidate_room[choice] : 3'd0;
+      candidate_open_room[choice] = candidate_future[choice] ? candidate_room[choice] : 3'd0;
       if (!candidate_future[choice]) begin
         candidate_new_row[choice] = earliest_after_row;
         candidate_new_row_steps[choice] = earliest_row_steps;
