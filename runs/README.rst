@@ -8,6 +8,8 @@ run                                    stage reached        WNS          TNS    
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 `sru_module first synthesis`_          synthesis            +3 ps        none      not timed    not routed       not run    3,298 um2, 11,315 cells
 `sru_module trial placement`_          detailed placement   +64.0 ps     0         +15.7 ps     0 (trial route)  not run    3,851 um2, 13,221 cells, 62%
+`sru_module first route`_              GDS                  +55.8 ps     0         +5.2 ps      0                0          1,932 um2 of cells, 57.24 x 114.48
+`sru_module sign-off`_                 GDS and views        +56.7 ps     0         +9.3 ps      0                0          1,899 um2 of cells, 11,587 cells
 `sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 334.2 x 197.6 um
 `sru_top trial placement`_             placement, repair    -123.8 ps    -11,037   -1.6 ps      5,405 (trial)    not run    2,337 um2, 17,152 cells
 `sru_top placement`_                   placement, repair    +59.6 ps     0         +30.5 ps     813 (trial)      not run    2,658 um2, 20,381 cells
@@ -15,10 +17,14 @@ run                                    stage reached        WNS          TNS    
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
 .. _sru_module trial placement: sru_module_trial_placement.rst
+.. _sru_module first route: sru_module_first_route.rst
+.. _sru_module sign-off: sru_module_signoff.rst
 .. _sru_top floorplan: sru_top_floorplan.rst
 .. _sru_top trial placement: sru_top_trial_placement.rst
 .. _sru_top placement: sru_top_placement.rst
 
 The synthesis slack is gatesyn's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
+
+The routed rows of the partition give sign-off's figures on its own extraction, with hold at the fast corner and DRC by the kit's deck.
 
 The top's trial placement used stand-in partition views made from the partition's port budgets, and its placement the partition's own abstract. Their overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.

@@ -1,0 +1,69 @@
+Sign-off of the partition
+=========================
+
+The partition was built from a clean stage history to GDS and its hand-off views with ``make sru_module-final`` (flow at commit c5cce5d, RTL at commit 7a36508, four threads, about two minutes), and judged by ``signoff run signoff/sru_module.toml -j 4 --out build/signoff/sru_module --record``, which took 23 minutes. The picture of the routed partition is ``sru_module_routed.png``.
+
+Layout
+------
+
+The die is 50.76 by 101.52 um, sized for 53.5% start utilization of the 8,475-cell netlist. The grid has M5 straps of 0.216 um and M6 straps of 0.288 um, both every 2.7 um, and the M6 straps are the supply pins. The clock tree is built with the SRAM clock pins disconnected, and each SRAM then takes a copy of its nearest leaf buffer, whose input climbs the tree until the SRAM's late arrival at the slow corner is nearest the registers' mean arrival. The constraints are read again after the tree, so that the port budgets count from that mean, and hold is repaired to 8 ps after the tree, at global route and on the routed wires.
+
+The slacks below are the flow's own, from ``make sru_module-run SCRIPT=flow/sru_module/stage_report.tcl STAGE=...``, setup over both corners and hold at the fast corner. Placement uses ideal clocks.
+
+======================  ===========  ======  ==========  ==========  =====================================
+stage                   WNS          TNS     hold        cells       wires
+======================  ===========  ======  ==========  ==========  =====================================
+detailed placement      +86.2 ps     0       -5.5 ps     9,994       placement estimate
+clock tree              +27.5 ps     0       +8.0 ps     10,894      placement estimate, M5 clock wires
+global route            +20.0 ps     0       +8.4 ps     11,276      global routes, no overflow
+final                   +37.2 ps     0       +9.9 ps     11,591      extracted, no router violation
+======================  ===========  ======  ==========  ==========  =====================================
+
+The tree builder gave ``clk`` 254.9 to 259.6 ps of insertion at the slow corner with 4.7 ps of skew, and ``ring_clk`` 106.6 to 107.8 ps. Its hold repair inserted 730 buffers and delay cells, global route 382 and the routed repair 315. The SRAMs' late arrivals at the tree stage were 245.2 to 253.2 ps against a mean of 250.3 ps. On the extracted wires they lie 16 to 23 ps before the registers' mean at the slow corner (243.3 ps) and 12 to 15 ps before it at the fast corner (127.9 ps), by the midpoints of their early and late arrivals. The tightest spot of the global route (37.6 to 39.9 um, 59.3 to 61.6 um) is in front of the skew buffer's pins, at 100% of what detailed routing can fill, and detailed routing ended with no violation.
+
+Sign-off figures
+----------------
+
+All slacks are from sign-off's own extraction. Paths into and out of the SRAMs, and the SRAMs' power, rest on their typical-only view, so those figures are estimates.
+
+=========================  ===============================================================
+figure                     value
+=========================  ===============================================================
+setup                      +56.7 ps (func, SS), +152.2 ps (TT), +199.2 ps (FF)
+hold                       +9.3 ps (FF), +12.3 ps (TT), +13.9 ps (SS), both modes
+clock arrival (clk)        239.9 ps at SS, 167.6 ps at TT, 126.7 ps at FF
+clock skew, port skew      20.2 ps, 14.1 ps
+clock slew                 26.5 ps at TT, the largest at a register
+power                      38.03 mW, of which 31.50 mW the four SRAMs (Liberty and 2 mW each)
+static IR drop             0.428% (3.0 mV), limit 0.5%
+DRC                        0 violations, 24,128 markers in rules that stock blocks break
+router violations, LVS     0, pass
+cells, area                11,587 placed, 1,899 um2 of cells, 63.2% of the core
+wire                       87,889 um, 107,672 vias
+=========================  ===============================================================
+
+The verdict was ``SIGNOFF FAIL``, with 24 checks passed and three failed. None of the three is a layout fault, and each stands in ``signoff/pending``.
+
+::
+
+    FAIL  structure    5 of 6 items passed, 83 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    ERROR mutants      0 of 1 items passed, 1122 s
+            error run: with no mutant on, run test=mask,load=full of sru_tb does not pass on the RTL as Yosys reads it:
+            BENCH FAIL cycle 6186: row 1023 (cycle 6184) carries 3 of 6 flits, but flit 6117 accepted in cycle 6180 could have used it
+    FAIL  gatesim      0 of 22 items passed, 1305 s
+            fail synth/test=workload: fails from ones: %Error: sru_top_row_scheduler.v:486: Assertion failed in sru_tb.dut.u_row_scheduler
+            fail synth/test=mask,load=full: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 6186: row 1023 (cycle 6184) carries 3 of 6 flits
+            fail synth/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 5064: ring read of node 0 register 1 gave 0000007f, expected 000000ff
+
+``test_mode`` is a port of the partition that nothing inside it reads, since the partition holds no reset synchronizer. The mutants' clean run and the gate-level runs fail in the top's row scheduler and the bench, which were being changed during the run. The bench itself passed all 15 items on the RTL, and the run before this one, on the earlier row scheduler, passed mutants. The equivalence of the final netlist with both the synthesized netlist and the RTL was proved (``equiv`` and ``rtl`` passed), so the gate-level failures do not come from the layout.
+
+Hand-off views
+--------------
+
+``make sru_module-abstract`` writes the views beside the stage results in ``build/sru_module/flow/results/asap7/sru_module/base``: ``sru_module.lef`` and ``sru_module_slow.lib``, ``sru_module_typical.lib`` and ``sru_module_fast.lib``, each corner by a session of its own from the constraints without their driving cells. The clock-to-output of ``rx_out_valid`` at the smallest load reads 320 ps in the slow view, 223 ps in the typical view and 168 ps in the fast view. The GDS is ``6_final.gds``, with the SRAMs as empty cells, and sign-off's DRC passed on it without copying the pin shapes to another datatype.
+
+Not checked
+-----------
+
+Flat timing across both levels, the scan shift simulation through the chains and the four-state simulation were not run on this layout. The IR drop has 14% of margin to its limit. Its worst points are two of the SRAM clock buffers, which stand at the ends of rows beside the skew buffer, where the nearest M5 strap lies 2.4 um inside the row.
