@@ -14,6 +14,10 @@ module sru_top_dispatch #(
 
   `include "sru_params.vh"
 
+  localparam [8:0] HOLD_LIMIT = (9'd1 << (NUM_MODULES - 3)) - 9'd1;
+  localparam [7:0] HOLD_RANGE = HOLD_LIMIT[7:0] & 8'hf8;
+  localparam [NUM_MODULES-1:0] HOLD_MODULES = HOLD_RANGE[NUM_MODULES-1:0];
+
   wire [2:0]               accepted;
   wire [NUM_MODULES-1:0]   first_target;
   wire [NUM_MODULES-1:0]   second_target;
@@ -50,8 +54,11 @@ module sru_top_dispatch #(
   // is held here for one cycle and reaches staging a cycle late, which its
   // row's slot, at least eight edges away, allows. Only the targets enter
   // the compare, so it runs beside the late fabric valids.
-  assign second_collides = |(second_target & first_target);
-  assign third_collides = |(third_target & (first_target | second_target));
+  // Only modules 3 to NUM_MODULES-4 can meet two flits: the old row's last
+  // positions sit on module 3 or above, and the new row's first two on module
+  // NUM_MODULES-4 or below. The one-flit assertion below guards the rest.
+  assign second_collides = |(second_target & first_target & HOLD_MODULES);
+  assign third_collides = |(third_target & (first_target | second_target) & HOLD_MODULES);
   assign second_kept = second_collides ? {NUM_MODULES{1'b0}} : second_target;
   assign third_kept = third_collides ? {NUM_MODULES{1'b0}} : third_target;
   assign slot_1_target = accepted[0] ? second_kept : first_target;
@@ -141,7 +148,7 @@ module sru_top_dispatch #(
       assign module_flit[DATA_BITS*module_index +: DATA_BITS] = ({DATA_BITS{select[3*module_index]}} & slot_flit[0])
                                                               | ({DATA_BITS{select[3*module_index+1]}} & slot_flit[1])
                                                               | ({DATA_BITS{select[3*module_index+2]}} & slot_flit[2])
-                                                              | ({DATA_BITS{hold_select[module_index]}} & hold_flit);
+                                                              | ({DATA_BITS{hold_select[module_index] && HOLD_MODULES[module_index]}} & hold_flit);
     end
   endgenerate
 
