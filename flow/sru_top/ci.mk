@@ -2,32 +2,51 @@
 
 SRU_MODULE_LEF ?= build/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
-.PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check sru_top-picture
+.PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check sru_top-port-buffers-test \
+  sru_top-port-buffers sru_top-picture sru_top-routed-picture
 
-ci: sru_top-floorplan-test sru_top-early
+ci: sru_top-floorplan-test sru_top-port-buffers-test sru_top-early
 
 # the top's constraints and their limits, on the netlist of its black-box synthesis
 sru_top-early: $(BUILD)/sru_top/box/sru_top.v
 	signoff run signoff/sru_top.toml --early $<
 
-# the floorplan check must report every fault of its bad case
+# A check of the top's own must fail on its bad case and report every fault
+# that the case lists: $(1) is the command, $(2) the list and $(3) the log.
+sru_top_bad_case = mkdir -p $(BUILD)/sru_top && ! $(1) > $(3) && \
+  while read -r fault; do \
+    grep -qxF "$$fault" $(3) || { echo "missed: $$fault"; exit 1; }; \
+  done < $(2) && echo "$(notdir $(3)): $$(wc -l < $(2)) faults of the bad case reported"
+
 sru_top-floorplan-test:
-	mkdir -p $(BUILD)/sru_top
-	! python3 scripts/check_top_floorplan.py tests/cases/top_floorplan_bad.def \
-	  --lef tests/cases/top_floorplan_bad.lef --config tests/cases/top_floorplan_bad.mk \
-	  > $(BUILD)/sru_top/floorplan_test.log
-	while read -r fault; do \
-	  grep -qxF "$$fault" $(BUILD)/sru_top/floorplan_test.log || { echo "missed: $$fault"; exit 1; }; \
-	done < tests/cases/top_floorplan_bad.expected
-	@echo "top floorplan check: $$(wc -l < tests/cases/top_floorplan_bad.expected) faults of the bad case reported"
+	@$(call sru_top_bad_case,python3 scripts/check_top_floorplan.py tests/cases/top_floorplan_bad.def \
+	  --lef tests/cases/top_floorplan_bad.lef --config tests/cases/top_floorplan_bad.mk, \
+	  tests/cases/top_floorplan_bad.expected,$(BUILD)/sru_top/floorplan_test.log)
+
+sru_top-port-buffers-test:
+	@$(call sru_top_bad_case,python3 scripts/check_port_buffers.py tests/cases/port_buffers/top.v --top bad_top \
+	  --partition-netlist tests/cases/port_buffers/partition.v --partition bad_part --ports 'phy_*', \
+	  tests/cases/port_buffers/expected,$(BUILD)/sru_top/port_buffers_test.log)
+
+# The PHY ports join the partitions' pins as plain wires, so the buffer that
+# sign-off asks for at each port stands inside the partition. This check
+# finds it, in the final netlists of both levels' sign-off runs.
+sru_top-port-buffers:
+	python3 scripts/check_port_buffers.py $(BUILD)/signoff/sru_top/layout/final.v --top sru_top \
+	  --partition-netlist $(BUILD)/signoff/sru_module/layout/final.v --partition sru_module --ports 'phy_*'
 
 # the placed top against its floorplan, outside CI
 sru_top-floorplan-check: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 	python3 scripts/check_top_floorplan.py $< --lef $(SRU_MODULE_LEF) --config flow/sru_top/config.mk
 
-# picture of the placed top, by the open OpenROAD
+# pictures of the placed and the routed top, by the open OpenROAD
+sru_top_picture = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sru_top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/sru_top/flow \
+  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_top/picture.tcl
+
 sru_top-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
-	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/sru_top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/sru_top/flow \
-	  OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/sru_top/picture.tcl \
-	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_top_placed.png run
+	$(sru_top_picture) RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_top_placed.png run
+
+sru_top-routed-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/6_final.def
+	$(sru_top_picture) RUN_LOG_NAME_STEM=routed_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_WIRES=1 \
+	  PICTURE_FILE=$(CURDIR)/runs/sru_top_routed.png run
