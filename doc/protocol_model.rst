@@ -36,9 +36,10 @@ data and order                 Two flits chosen anywhere in the stream are track
                                accepted before the second, among untracked ones. Delivering one
                                twice, the second before the first, or losing one is an error,
                                unless the loss is one that a core reset allows (below).
-unexpected rows                A data flit on a module without a position in its row, a marker
-                               out of place or missing, and markers that disagree on the mask are
-                               errors unless the far die was reset since the receiver aligned.
+unexpected rows                A data flit on a module without a position in its row and markers
+                               that disagree on the mask are errors. A marker out of place or
+                               missing is an error unless the far die was reset since the
+                               receiver aligned.
 old-mask rows                  The transmitter asserts at each release that the row was striped
                                under the mask in use, which changes only at its own markers.
 credits                        The credits held by the fabric plus the flits accepted and not
@@ -55,7 +56,7 @@ The liveness property is Rumur's, which requires that a state with the property 
 The model leaves out the following, to keep each run under five minutes.
 
 * Both dies run on one slot clock. The phase between their marker periods is set by the slot in which each leaves reset, and it does not drift.
-* The skew of each lane is fixed for a run. The data direction runs three skew patterns (module 2 late, module 2 early, module 1 late), and the other direction has module 0 one row late.
+* The skew of each lane is fixed for a run. The data direction runs three skew patterns (module 2 late, module 2 early, module 1 late), and the other direction has module 2 one row late. Rows that reach the receiver in one slot are taken in module order, so a late module's row is taken last.
 * Only die A's fabric sends flits. The model is symmetric in the dies, so this covers the other direction.
 * The receiver keeps up with the link, the fabric's credits are refilled at each slot, and a row takes no more flits once its slot is next.
 * A mask write reaches a loaded core copy at once, because the handshake delay only moves a write in time and a write may come at any time. After a core reset the copy is loaded at any later point.
@@ -87,24 +88,26 @@ The model leaves out a reset or restart of the far transmitter (the message mode
 Results
 -------
 
-The figures below come from ``make model`` on this machine at two threads.
+The figures below come from one run of ``make model`` on this machine at two threads, which took 13 minutes and 45 seconds with the cases.
 
 =====================  ===========================================  ===========  ==========  ======
 run                    budgets                                      states       seconds     result
 =====================  ===========================================  ===========  ==========  ======
-``messages_resets``    2 core resets, no writes, 1 skew pattern     1,520,796    58          pass
-``messages_masks``     no resets, 2 writes, 3 skew patterns         1,406,287    79          pass
-``messages_mixed``     1 core reset, 1 write, 1 skew pattern        2,763,828    142         pass
-``messages_liveness``  1 core reset, 2 writes, no flits, liveness   318,430      41          pass
-``alignment``          skew 0 to 7 beats, 2 damaged markers         127,335      2           pass
+``messages_resets``    2 core resets, no writes, 1 skew pattern     1,520,796    66          pass
+``messages_masks``     no resets, 2 writes, 3 skew patterns         1,431,179    80          pass
+``messages_mixed``     1 core reset, 1 write, 1 skew pattern        2,780,085    137         pass
+``messages_liveness``  1 core reset, 2 writes, no flits, liveness   319,206      43          pass
+``alignment``          skew 0 to 7 beats, 2 damaged markers         127,335      1           pass
 =====================  ===========================================  ===========  ==========  ======
+
+Every case in ``tests/cases`` was refused with its expected error in the same run.
 
 Findings and rules
 ------------------
 
 Each finding below was a counterexample of a model written to the specification as it stands, except where it is called a choice. The rules are those that the models now use. They are proposed for Interface, which does not state them yet.
 
-**A core reset of one die loses the other die's traffic without notice.** In the trace, die B's core is reset while die A sends. B's first marker after the reset reaches A, A's fabric keeps its credits and presents a flit, A releases it, and B's receiver, which waits for A's next marker, drops it. Nothing tells A that B cannot receive, so up to a marker period of A's flits is lost. Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker arrives with bit 160 clear, and rises again when one arrives with it set, once the reset conditions are met. The flits that A accepted before it could know are still lost. Case ``model_messages_far_reset_loss``.
+**A core reset of one die loses the other die's traffic without notice.** In the trace, die B's core is reset while die A sends. B's first marker after the reset reaches A, A's fabric keeps its credits and presents a flit, A releases it, and B's receiver, which has not aligned again, drops it. Nothing tells A that B cannot receive, so up to a marker period of A's flits is lost. Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker arrives with bit 160 clear, and rises again when one arrives with it set, once the reset conditions are met. The flits that A accepted before it could know are still lost. Case ``model_messages_far_reset_loss``.
 
 **A marker sent before a short core reset can land after the first one sent after it.** In the trace, die B is reset for less than the skew. Its first marker after the reset reaches die A on an early module while the last marker before the reset is still on the way to a late one, and that older marker, which reports B's receiver aligned, raises A's ready again before B has aligned. Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window, before its first marker. The model uses two slots. Case ``model_messages_short_reset``.
 

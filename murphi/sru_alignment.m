@@ -1,8 +1,5 @@
--- the receive side of one die, cycle by cycle: marker detect registered with
--- the beat, aligner register, distribution register, partition start
--- register, skew buffer reads and the merge
-
 const
+  -- sizes
   MODULES : 3;
   FULL_MASK : 7;
   JOIN_MASK : 3;
@@ -15,9 +12,11 @@ const
   AGE_LIMIT : BUFFER+3;
   DAMAGE : 2;
 
-  -- rule switches, 1 is the rule as specified
+  -- rules as specified, 0 removes one
   OVERRUN_CHECK : 1;
   PAUSE_AT_JOIN : 1;
+
+  -- rules this model adds, 0 removes one
   SEQUENCE_CHECK : 1;
   ALL_MISSED_REALIGN : 1;
 

@@ -1,8 +1,5 @@
--- two dies joined by one link, each with a transmitter, a receiver and a
--- fabric with credits, at the smallest size at which rows, markers, mask
--- changes and resets collide
-
 const
+  -- sizes
   MODULES : 3;
   FULL_MASK : 7;
   ROW_POSITIONS : 2;
@@ -16,12 +13,16 @@ const
   ROW_QUEUE : 2;
   DATA_DIE : 0;
 
-  -- rule switches, 1 is the rule as specified
+  -- rules as specified, 0 removes one
   FAR_OWN_FIELD : 1;
   IDLE_ROWS_COUNTED : 1;
   UNRELEASED_IN_POOL : 1;
+
+  -- rules this model adds, 0 removes one
   ALIGNED_FLAG : 1;
   QUIET_SLOTS : SKEW+1;
+
+  -- budgets of one run
   RESETS : 1;
   WRITES : 1;
   PATTERNS : 1;
@@ -289,11 +290,6 @@ begin
   return item;
 end;
 
-
-function wire(s : die_t; m : module_t) : depth_t;
-begin
-  return lanes[s][m].length - lanes[s][m].arrived;
-end;
 
 function head_arrived(s : die_t; m : module_t) : boolean;
 begin
@@ -748,9 +744,11 @@ begin
   else
     delay[0][1] := SKEW;
   end;
-  delay[1][0] := SKEW;
+  -- arrivals of one slot are taken in module order, so the late module of
+  -- the other direction is the last, where a stale marker does most harm
+  delay[1][0] := 0;
   delay[1][1] := 0;
-  delay[1][2] := 0;
+  delay[1][2] := SKEW;
   for d : die_t do
     undefine die[d];
     die[d].register := FULL_MASK;
