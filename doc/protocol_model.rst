@@ -123,7 +123,7 @@ Each finding below was a counterexample of a model written to the specification 
 
 **An overrun is reported after the read that it spoils.** A write that overruns unread data is flagged with that write, so the aligner sees it in the cycle of the next read. Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost. Cases ``model_alignment_error_row_kept`` and ``model_alignment_no_overrun_check``.
 
-**A late joining module needs a pause that is decided three cycles ahead.** The start pipeline is three registers long, so the aligner decides in the cycle in which the reads are three cycles before the marker's beat 0. A module added by that marker joins in step if its detect was seen by then, which is the lead of 4 edges that Interface (Alignment) states, and otherwise every read stops before the marker and starts again 3 cycles after the last detect. A module that leaves the mask stops reading at the marker row, which the merge does not deliver. Without the pause a late module's first beats are not yet written. Case ``model_alignment_no_pause``.
+**A late joining module needs a pause that is decided three cycles ahead.** The start pipeline is three registers long, so the aligner decides in the cycle in which the reads are three cycles before the marker's beat 0. A module added by that marker joins in step if its detect was seen by then, which is the margin of 4 edges that Interface (Alignment) states, and otherwise every read stops before the marker and starts again 3 cycles after the last detect. A module that leaves the mask stops reading at the marker row, which the merge does not deliver. Without the pause a late module's first beats are not yet written. Case ``model_alignment_no_pause``.
 
 The following were choices, and the models use them.
 
