@@ -2,6 +2,7 @@
   "top": "sru_module",
   "files": [
     "rtl/sru_cdc_word.v",
+    "rtl/sru_check_enable.v",
     "rtl/sru_clock_gate.v",
     "rtl/sru_crc16.v",
     "rtl/sru_module.v",
@@ -47,6 +48,7 @@
   "bench": {
     "top": "sru_tb",
     "files": [
+      "rtl/sru_check_enable.v",
       "rtl/sru_reset_sync.v",
       "rtl/sru_top.v",
       "rtl/sru_top_aligner.v",

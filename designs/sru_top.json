@@ -2,6 +2,7 @@
   "top": "sru_top",
   "files": [
     "rtl/sru_cdc_word.v",
+    "rtl/sru_check_enable.v",
     "rtl/sru_clock_gate.v",
     "rtl/sru_crc16.v",
     "rtl/sru_module.v",

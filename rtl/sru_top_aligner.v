@@ -254,8 +254,16 @@ module sru_top_aligner #(
                  || ((state == PAUSED) && !wanted_error && wanted_complete);
   assign starting_mask = (state == WAITING) ? first_mask : wanted;
 
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (reset_n && starting) begin
+    if (check_enabled && starting) begin
       assert (((starting_mask & detect) != {NUM_MODULES{1'b0}}) && ((starting_mask & ~seen_now) == {NUM_MODULES{1'b0}}) && (run == {NUM_MODULES{1'b0}}));
     end
   end

@@ -82,8 +82,16 @@ module sru_top_dispatch #(
   endgenerate
 
   // a partition takes at most one flit a cycle
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enabled) begin
       for (check_index = 0; check_index < NUM_MODULES; check_index = check_index + 1) begin
         assert ((select_next[3*check_index +: 3] & (select_next[3*check_index +: 3] - 3'd1)) == 3'd0);
       end

@@ -472,8 +472,16 @@ module sru_top_row_scheduler #(
   // the newest row stays inside the table
   assign window_lead = tail_serial - command_serial;
 
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (reset_n && tail_valid) begin
+    if (check_enabled && tail_valid) begin
       assert (window_lead[SERIAL_BITS-1] == 1'b0);
     end
   end

@@ -59,8 +59,16 @@ module sru_tx_fifo (
     .write_data    (stage_word)
   );
 
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enabled) begin
       assert (!(move_write && fifo_full));
       assert (!(read_advance && fifo_empty));
     end

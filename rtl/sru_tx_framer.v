@@ -126,8 +126,16 @@ module sru_tx_framer (
   // a data command needs a queued flit that no earlier row has taken
   assign queue_ready = !fifo_empty || (bypass_second ? stage_spare_full : stage_head_full);
 
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (rst_n && row_start && (row_kind == KIND_DATA)) begin
+    if (check_enabled && row_start && (row_kind == KIND_DATA)) begin
       assert (queue_ready);
     end
   end

@@ -119,8 +119,16 @@ module sru_tx_staging (
   assign spare_full = |(entry_full & ~head_select);
 
   // a load into a full entry loses a flit
+  wire check_enabled;
+
+  sru_check_enable u_check_enable (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .enabled (check_enabled)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enabled) begin
       assert (!(|(load_select & entry_full)));
     end
   end
