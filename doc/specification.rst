@@ -13,7 +13,7 @@ item                       name
 =========================  ==========================================================
 top level                  ``sru_top``
 partition                  ``sru_module``, ``NUM_MODULES`` instances from a generate loop
-module count               ``NUM_MODULES``, 6 now, 6 to 8 allowed
+module count               ``NUM_MODULES``, 8, from 6 to 8 allowed
 core clock and reset       ``clk`` (1.0625 GHz, 0.941 ns), ``rst_n``
 ring clock and reset       ``ring_clk`` (200 MHz, 5 ns), ``ring_rst_n``
 modes                      ``func``, and ``shift`` with both clocks at 100 MHz
@@ -43,17 +43,24 @@ The fabric's valid flits of one cycle fill the next positions of the open row in
 
 The fabric input register sits at the top's centre, below the fabric port. In the next cycle each flit is dispatched through a 3:1 slot select beside its partition into that partition's staging register. The top keeps a dispatch record of each partition's staging writes, so it knows without status from the partitions that all flits of a row have arrived before the row's command is sent.
 
+Dispatch hold
+~~~~~~~~~~~~~
+
+A partition's staging takes one flit a cycle. At eight modules one cycle's flits can finish row 1023 under the old mask and open row 0 under a new mask, and the two rows can then give one partition two flits in that cycle. With mask ``0x7f`` in use, for example, row 1023 puts positions 4 and 5 on modules 3 and 4, and under ``0xf8`` row 0 puts position 0 on module 3. Closing the last row early would avoid the case but break the row rule, which keeps a row open while a later flit can still make its slot.
+
+The dispatch therefore holds the later of the two flits in a hold register for one cycle and writes it into staging a cycle late. Its row is row 0, whose slot follows the marker slot and starts at least eight edges after the flit was presented, so the late write still meets the row command. The collision compare uses only the flits' targets, which come from registered state, so it runs in parallel with the late fabric valids. An enumeration of every pair of masks with at least ``MIN_ACTIVE`` modules and every split of a cycle's flits between row 1023 and row 0 found the case only on modules 3 and 4 at eight modules, and never at six or seven. The hold is therefore built for modules 3 to ``NUM_MODULES-4`` only, and an assertion checks that every other partition takes at most one flit a cycle.
+
 Staging, FIFO and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition computes the CRC from staging and writes each flit into its FIFO as two 128-bit words in two cycles, one flit after another in arrival order. A partition can receive flits in consecutive cycles at any module count, because the last position of one row and the first of the next can fall on the same module. With five active modules a burst does so repeatedly. The staging register is therefore more than one flit deep at any count, and deep enough for the backlog that the credit pool allows with five modules.
+The partition computes the CRC from staging and writes each flit into its FIFO as two 128-bit words in two cycles, one flit after another in arrival order. A partition can receive flits in consecutive cycles at any module count, because the last position of one row and the first of the next can fall on the same module. With five active modules a burst does so repeatedly. The staging register is therefore more than one flit deep at any count. It holds ``STAGE_DEPTH`` = 4 flits, the backlog that the credit pool allows with five modules.
 
 A flit whose FIFO is empty when its row command arrives leaves from staging through the bypass. The bypass is timed so that the row command is registered at edge 3 and beat 0 reaches the PHY output register at edge 4 (Interface, Rows and slots). A flit presented in cycle ``t`` can then take a slot that starts at edge ``t+4``, which keeps the transmit latency within its limit in both slot phases (Design review, S4).
 
 Credits
 ~~~~~~~
 
-The fabric may send a flit only against a credit. After a core reset the top issues the pool of ``C0`` credits and then returns a credit for each flit that it releases. The pool covers the credit loop at full rate for a fabric that reacts within ``R_MAX`` cycles, and it is held down by the staging depth that a five-module burst needs, so the FIFO does not fill. The FIFO's depth also absorbs the marker rows. ``C0`` and the staging depth are derived from the reference model in Credit pool and staging. The values in Interface, Constants are provisional until that derivation is complete. The credit rules at the port are in Interface, Fabric transmit.
+The fabric may send a flit only against a credit. After a core reset the top issues the pool of ``C0`` credits and then returns a credit for each flit that it releases. The pool covers the credit loop at full rate for a fabric that reacts within ``R_MAX`` cycles, and it is held down by the staging depth that a five-module burst needs, so the FIFO does not fill. The FIFO's depth also absorbs the marker rows. The pool is ``C0`` = 27 credits for ``R_MAX`` = 4, and both it and the staging depth are derived from the reference model in Credit pool and staging. The credit rules at the port are in Interface, Fabric transmit.
 
 Receive
 -------
@@ -89,7 +96,7 @@ Resets
 
 Each of ``rst_n`` and ``ring_rst_n`` is synchronized once at the top by ``sru_reset_sync`` and then reaches each partition and the rest of the top through pipelines of equal depth, so that all of them leave reset in the same cycle. The last register of each pipeline sits beside its partition. In test mode the reset synchronizers are bypassed and the resets come straight from the ports. All resets in the logic are synchronous, because the kit's scan flip-flops have no reset. The release delays are in Interface, Resets.
 
-Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends markers and idle rows only, and ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded, a marker from the far end has arrived, and a marker that carries the combined mask has gone out. No data row is therefore sent under a mask that is not yet known, and the far receiver can realign within a few rows because markers go out from the first row. A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
+Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends markers and idle rows only, and ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded, a marker from the far end has arrived, and a marker that carries the combined mask has gone out. No data row is therefore sent under a mask that is not yet known, and the far receiver can realign within a few rows because markers go out from the first row. The protocol model proposes to delay that first marker and to carry the receive state in it (Open findings, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
 
 Control ring
 ------------
@@ -108,7 +115,7 @@ Clock gates sit behind ``sru_clock_gate`` at both levels, with the test enable f
 Memories
 --------
 
-Each partition holds four ``fakeregfile_128x64`` macros (one read and one write port, 128 words of 64 bits), 24 in all at six modules. Two form the transmit FIFO and two the skew buffer. ``sru_sram_128x64`` joins a pair into 128 words of 128 bits, so each memory holds 64 flits or 128 beats. The kit ships no usable model of the macro, so the project models it behind the wrapper. A read of the word written on the same edge returns the old contents.
+Each partition holds four ``fakeregfile_128x64`` macros (one read and one write port, 128 words of 64 bits), 32 in all at eight modules. Two form the transmit FIFO and two the skew buffer. ``sru_sram_128x64`` joins a pair into 128 words of 128 bits, so each memory holds 64 flits or 128 beats. The kit ships no usable model of the macro, so the project models it behind the wrapper. A read of the word written on the same edge returns the old contents.
 
 The macro's Liberty is a typical view only. Its timing gets the 10% derate and all figures that rest on it are estimates. Its clock-to-output is 218 ps and its setup 50 ps in that view, or about 240 and 55 ps with the derate (estimates), so an SRAM read leaves about 670 ps of the cycle for the logic after it. Its power is taken as 2 mW a macro (estimate).
 
@@ -118,7 +125,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle twice as tall as it is wide, sized from its first synthesis at 54% utilization. Utilization counts the standard cells and the macros against the core area, as the flow does:
+The partition is a rectangle twice as tall as it is wide, sized for about 54% utilization at the start of placement. Utilization counts the standard cells and the macros against the core area, as the flow does:
 
 ::
 
@@ -126,7 +133,7 @@ The partition is a rectangle twice as tall as it is wide, sized from its first s
    W      = sqrt(A_core / 2)
    H      = 2 * W
 
-``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the first synthesis. The first estimate of 58 by 116 um corresponds to 2,510 um2 of cells, or 0.13 um2 a cell at 19,000 cells. The size is pending until the first synthesis, and the figures below that rest on it are estimates.
+``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the partition's synthesis. The die width is rounded to a multiple of 0.54 um and the core keeps a margin of 1.08 um all round, so that both the site width and the row height divide the core. The first synthesis, with a staging depth of 12, gave a die of 57.24 by 114.48 um (Runs, First synthesis of the partition). After the staging depth fell to 4, the 8,475-cell netlist gave the partition's present die of 50.76 by 101.52 um at 53.5% start utilization (Runs, Sign-off of the partition). Its core is 48.6 by 99.36 um.
 
 Data enters at the north and leaves at the south, so the logic runs in three bands:
 
@@ -138,62 +145,50 @@ middle   the four SRAMs and a logic column between them
 south    scrambler, PHY output register, PHY input register, marker detect, descrambler, CRC check
 =======  ======================================================================
 
-The transmit pair is stacked against the west edge and mirrored about its vertical axis (``MY``), so that its pins, which lie on the macro's west side in ``R0``, face east. The receive pair is stacked against the east edge in ``R0`` with its pins facing west. Each macro has a keep-out of 2 um. Two stacked macros are 67.2 um tall, which at the estimated size leaves about 22 um each for the north and south bands. The logic column is about 37 um wide.
+The transmit pair is stacked against the west edge of the core and mirrored about its vertical axis (``MY``), so that its pins, which lie on the macro's west side in ``R0``, face east. The receive pair is stacked against the east edge in ``R0`` with its pins facing west. Each pair is centred on the core's height. Two stacked macros are 67.2 um tall, which leaves 16.08 um each for the north and south bands, and the logic column between the pairs is 31.88 um wide.
 
-The partition routes M1 to M6 and its supply pins are on M6. The macros' blockages end at M4, so M5 carries the north-to-south buses over them and M3 and M5 carry them in the logic column. At most about 700 signals run through the middle band: the bypass beat, the FIFO write and read words, the skew buffer's write and read words (128 bits each), the row command and the marker report. M5 has 174 tracks over each macro stack and the logic column about 1,800 on M3 and M5 together, so the buses take about a third of the tracks.
+The partition routes M1 to M6 and its supply pins are on M6. The macros' blockages end at M4, so M5 carries the north-to-south buses over them and M3 and M5 carry them in the logic column. At most about 700 signals run through the middle band: the bypass beat, the FIFO write and read words, the skew buffer's write and read words (128 bits each), the row command and the marker report.
 
 Pins are placed by edge and grouped by data flow:
 
 =======  ==========================================================================  =======
 edge     pins                                                                        layer
 =======  ==========================================================================  =======
-north    ``tx_in_*`` and ``tx_row_*`` over the west half, ``rx_out_*`` and           M5
+north    ``tx_in_*`` and ``tx_row_*`` over the west half, ``rx_out_*`` and           M3, M5
          ``rx_align_*`` over the east half, ``clk``, ``rst_n`` and test ports at
          the middle
-south    ``phy_tx_*`` under the west half, ``phy_rx_*`` under the east half          M5
+south    ``phy_tx_*`` under the west half, ``phy_rx_*`` under the east half          M3, M5
 west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``                                 M4
 east     ``ring_out_*``, at the same height as ``ring_in_*``                         M4
 =======  ==========================================================================  =======
 
-Each half of the north edge carries about 270 pins. At one pin every two M5 tracks (0.096 um) a half takes 26 um of its 29 um. If the first synthesis gives a narrower partition, M3 takes a share of the north pins. Because the instances are unmirrored and the ring pins face each other at one height, the ring hop between neighbours runs straight across the channel on M4.
+Each half of the north edge carries about 270 pins. At one pin every two M5 tracks (0.096 um) a half would need 26 um of its 25.4 um, so the pins share M3 and M5. Because the instances are unmirrored and the ring pins face each other at one height, the ring hop between neighbours runs straight across the channel on M4.
 
 Top
 ~~~
 
-The partitions stand unmirrored in one row along the top's south edge. The top's PHY ports lie straight below each partition's PHY pins, where the PHYs abut. Plain channels of width ``c`` separate the partitions, and a margin of the same width lies at the west and east ends for the ring's entry and exit. The channels hold no cells. They carry the ring hops, and ``ring_clk`` and ``ring_rst_n`` down to each partition's west pins. The scan hops run from one partition's north edge to the next along the bottom of the strip.
+The partitions stand unmirrored in one row along the top's south edge. The top's PHY ports lie straight below each partition's PHY pins, where the PHYs abut. Plain channels of width ``c`` separate the partitions, and margins of width ``m`` lie at the west and east ends for the ring's entry and exit. The channels hold no cells and no rows. They carry the ring hops, and ``ring_clk`` and ``ring_rst_n`` down to each partition's west pins. The scan hops run from one partition's north edge to the next along the bottom of the strip.
 
-``c`` is 10 um, below the requirement's ceiling of 12 um. The channel adds ``(N-1) c / 2`` to the half-row wire of the end partitions, which is 25 um or about 15 ps at six modules, so a wider channel gains nothing. The top's size is then:
+Partition origins lie on a 1.728 um grid in x and an 8.64 um grid in y, the least common multiples of the site width and the track pitches of M2 to M7, so every partition pin falls on a track of the top. The partition pitch is therefore 55.296 um, which gives ``c`` = 4.536 um, below the requirement's ceiling of 12 um, and ``m`` is 3.456 um. The channels add ``(N-1) c / 2`` to the half-row wire of the end partitions, or 15.9 um at eight modules. The top's size is:
 
 ::
 
-   width  = N * W + (N + 1) * c
-   height = H + H_strip
+   width  = N * W + (N - 1) * c + 2 * m
+   height = 8.64 + H + 2.16 + H_strip + 1.08
 
-With the estimated partition this is 418 by 206 um at six modules (estimate).
+The partition row starts at 8.64 um, the first point of its grid above the core margin. The strip starts 2.16 um above the partitions, which keeps its lowest rails within reach of the grid's via stacks, and the core margin above it is 1.08 um (Runs, Floorplan, grid and IR drop of the top). The floorplan run was made at six modules, on the partition's own abstract, and gave a die of 334.152 by 197.640 um. At eight modules the formula gives a width of 444.744 um (estimate, no floorplan run yet at that count).
 
-The strip above the row is full width. Its height is set by horizontal wiring, not by cell area. The largest count of signals crosses a vertical cut beside the fabric port:
-
-===========================================================  =======
-signals                                                      count
-===========================================================  =======
-dispatch, three slots without their CRC fields               720
-merge, output registers of the three partitions on one side  726
-row commands, marker reports, read starts and resets         about 100
-total                                                        about 1,550
-===========================================================  =======
-
-The top routes M1 to M7, and M8 and M9 carry only supply. The horizontal layers below M8 give these tracks:
+The strip above the row is full width, with 312 rows. Its height is set by horizontal wiring, not by cell area. About 1,536 signals cross the strip's middle, the three 256-bit input slots on their way to every partition and the merge's two halves on their way to the centre. M2 is left to the cells' pins and local wiring. M4 and M6, the other horizontal layers up to M7, give these tracks:
 
 =======  ==============  ===============
 layer    pitch (um)      tracks per um
 =======  ==============  ===============
-M2       0.270 / 7       25.9
 M4       0.048           20.8
 M6       0.064           15.6
-total                    62.3
+total                    36.5
 =======  ==============  ===============
 
-M2 serves mostly the cells' pins and rails, and the strip's logic, its clock tree and the vias down to the cells take much of M4 and M6. A routing share of 30% of the summed tracks is allowed for the long buses, so the strip needs ``1,550 / (62.3 * 0.3)``, or about 83 um. The strip starts at 90 um, and the top's first global route confirms it by its overflow. The top's logic of about 16,000 cells (estimate) fills less than a tenth of that area, so cell area does not bind. At eight modules the merge half grows to four partitions, and the count rises to about 1,810.
+Half of these tracks are given to the crossing buses, and the rest to local wiring, the grid's via stacks and the global router's reserve. The strip then needs ``1,536 / (36.5 x 0.5)``, or 84.2 um, which is 312 rows of 0.27 um (84.24 um). The top's logic fills less than a tenth of that area, so cell area does not bind. At eight modules each merge half carries the outputs of four partitions instead of three, which adds about 240 signals at the middle cut. At the same share the strip would need about 97 um, an estimate that the floorplan run at eight modules must confirm by its global route.
 
 The fabric port lies in the middle of the north edge, with the fabric input and output registers, the row scheduler, the merge selects and the aligner below it. ``clk`` is beside the fabric port. ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` are on the west edge of the strip and ``ring_out_*`` on its east edge. ``rst_n`` and the test ports are on the north edge beside ``clk``.
 
@@ -202,7 +197,7 @@ Cross-boundary paths
 
 The paths that set the floorplan each cross up to half the row in one cycle: the dispatch, the row command, the marker report, the read start and the merge. The end partitions see the longest wire, and the partition's port budgets are set for them, so that one constraint set holds in every position.
 
-From the fabric registers to the far corner of an end partition's pin group is about 200 um across and 80 um down, or about 280 um. A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 170 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 116 um more.
+At eight modules, from the fabric registers to the far corner of an end partition's pin group is about 220 um across and 80 um down, or about 300 um (estimate from the size formula). A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 180 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 116 um more.
 
 The first budgets give each path the following share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it.
 
@@ -219,12 +214,12 @@ port group              dir     outside (ps)     inside (ps)      outside path
 ``ring_*``              both    2,500            2,470            neighbouring node's register across the channel
 ======================  ======  ===============  ===============  ===================================================
 
-The ring's inside share is on the 5 ns ring clock. The PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short. After the first flat timing run with extracted parasitics, the budgets are set once more from the measured slack of the end and centre instances. Both versions are kept, each with the slack at every port.
+The ring's inside share is on the 5 ns ring clock. The PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short. These budgets were set for six modules. The partition itself uses much less than them, and at six modules every partition pin kept positive slack in the top's placement on the partition's own views (Runs, Placement of the top on the partition's abstract). They have not been timed at eight modules. After the first flat timing run with extracted parasitics, the budgets are set once more from the measured slack of the end and centre instances. Both versions are kept, each with the slack at every port.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. The top's tree drives the partition pins earlier by that delay, so the partition's registers are clocked with the top's and the budgets above stay valid in every position.
+``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. In the partition's sign-off the clock reaches its registers 239.9 ps after the pin at the slow corner (Runs, Sign-off of the partition). The top's tree drives the partition pins earlier by that delay, so the partition's registers are clocked with the top's and the budgets above stay valid in every position.
 
 Inside the partition, the SRAM clock pins are balanced with the registers that feed them, rather than placed on a separate macro tree, because the macros' inputs need 50 ps of hold in their typical view (estimate). The port registers are kept near the mean clock arrival of the partition, since the budgets count from it.
 
@@ -235,7 +230,7 @@ Power
 
 Supply enters through bumps on a 40 um checkerboard of VDD and VSS over the whole die, so each rail has one bump per 3,200 um2. Each bump is modelled as a 16 um feed on M9. The top's mesh on M8 and M9 reaches the partitions' M6 pins and the strip's grid through M7 straps. There is one supply domain.
 
-The static IR drop is limited to 2.5% of the supply per rail. A partition draws its current through the top's mesh, so the two drops add, and the limit is shared out as 2.0% for the top and 0.5% for a partition. The split follows the first review's estimate (Design review, R10), which found most of the drop in the top's thin M9 and little inside a block. The top's drop is checked with the real bump sources on the floorplan's grid before placement. Both checks use 2 mW per SRAM macro (estimate) and the logic power from the workload run's activity.
+The static IR drop is limited to 2.5% of the supply per rail. A partition draws its current through the top's mesh, so the two drops add, and the limit is shared out as 2.0% for the top and 0.5% for a partition. The split follows the first review's estimate (Design review, R10), which found most of the drop in the top's thin M9 and little inside a block. The top's drop is checked with the real bump sources on the floorplan's grid before placement, and the floorplan run placed 16 bumps of each rail over the six-module die. That check loads the grid with a planning density of 1.8 W/mm2 until the partitions' and the top's own power replace it. The partition's sign-off takes 2 mW per SRAM macro (estimate) and the logic power from the workload run's activity. The results of both checks are in Design review, R10.
 
 Derived figures
 ---------------
@@ -243,7 +238,7 @@ Derived figures
 Throughput
 ~~~~~~~~~~
 
-Six modules carry 6 x 128 = 768 bits per cycle, which equals the fabric's three 256-bit slots. One slot in 1,025 is a marker, so the data rate is 768 x 1024 / 1025 = 767.25 bits per cycle each way (767.2507 before rounding), and that is the throughput target. At seven or eight modules a row still has six positions, so the data rate is the same and the link runs faster than the fabric. With five active modules the rate falls to 640 x 1024 / 1025, or about 639.4 bits per cycle.
+Six modules carry 6 x 128 = 768 bits per cycle, which equals the fabric's three 256-bit slots. One slot in 1,025 is a marker, so the data rate is 768 x 1024 / 1025 = 767.25 bits per cycle each way (767.2507 before rounding), and that is the throughput target. At eight modules a row still has six positions, so six of the eight modules carry each row, the data rate is the same and the link runs faster than the fabric. With five active modules the rate falls to 640 x 1024 / 1025, or about 639.4 bits per cycle.
 
 Latency
 ~~~~~~~
@@ -265,7 +260,21 @@ A credit returned in one cycle comes back as a flit after the fabric's reaction 
 Module count
 ------------
 
-``NUM_MODULES`` is set once from the first synthesis, to the value from 6 to 8 whose total comes nearest 130,000 cells. The estimates give 6 x 19,000 + 16,000 = 130,000 cells at six modules, and about 19,000 more for each further module. The row rule already covers seven and eight modules. The floorplan scales with the count through the formulas above. The half-row wire and the partition's port budgets must then be derived again for the new end instances.
+``NUM_MODULES`` was set once from the first synthesis, to the value from 6 to 8 whose total came nearest the planned 130,000 cells. That synthesis gave 11,315 cells a partition and 12,239 of the top's own, so six modules came to about 80,000 cells and eight to about 103,000, and ``NUM_MODULES`` is 8. The planned figures, 19,000 cells a partition and 16,000 of the top's own, were estimates made before any synthesis and are not used.
+
+The design is smaller than planned at every stage so far. The partition has since shrunk with its staging depth, and the top's own counts come from runs at six modules, before the count was raised:
+
+===========================  ===========  ===========================================================
+count                        cells        run
+===========================  ===========  ===========================================================
+partition, synthesis         8,475        layout netlist of Sign-off of the partition
+partition, placement         9,994        detailed placement in Sign-off of the partition
+partition, final             11,587       placed cells in Sign-off of the partition
+top's own, synthesis         12,305       rerun at six modules in Placement of the top
+top's own, placement         20,381       same rerun, taps aside
+===========================  ===========  ===========================================================
+
+Eight partitions at their final count and the top's own at its placement at six modules give about 113,000 cells, which still falls short of 130,000. No cell is added to close the gap. The top's own count at eight modules is known only once the top is synthesized and placed at that count. The floorplan scales with the count through the formulas above, and the half-row wire and the partition's port budgets are derived again for the new end instances.
 
 Targets
 -------
@@ -277,7 +286,7 @@ setup                   0.941 ns at SS 0.63 V 100 C, 30 ps uncertainty, 5% derat
 hold                    8 ps uncertainty at the fast corner, partition repaired to 6 ps more
 SLVT                    at most 35% of cells at each level
 static IR drop          2.0% top, 0.5% partition, per rail
-cells (estimate)        partition 19,000, top 16,000 of its own, about 130,000 in all
+cells                   about 130,000 in all as placed (plan), within the specification's limits per level
 throughput              767.25 bits per cycle each way
 transmit latency        at most 8 cycles
 receive latency         at most 9 cycles
@@ -288,6 +297,53 @@ Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone
 Verification
 ------------
 
-A Python reference model follows this specification and Interface, and the testbench checks against it. Two Murphi models check the ordering protocol ahead of the RTL of the row scheduler and aligner. The first covers rows, markers, mask changes and credits with skewed modules, and the second covers the alignment loop cycle by cycle. What they check, what they leave out and what they found is recorded in Protocol models.
+A Python reference model follows this specification and Interface, and the testbench checks against it. Two Murphi models check the ordering protocol ahead of the RTL of the row scheduler and aligner. The first covers rows, markers, mask changes and credits with skewed modules, and the second covers the alignment loop cycle by cycle. What they check, what they leave out and what they found is recorded in Protocol model.
 
-The self-checking top-level testbench drives the fabric, loops each PHY back with a skew of its own, and checks every returned flit against the reference model. Its runs are ``workload``, ``latency``, ``mask``, ``five``, ``errors``, ``skew``, ``core_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Design review lists which run covers each finding.
+The self-checking top-level testbench drives the fabric, loops each PHY back with a skew of its own, and checks every returned flit against the reference model. Its eleven runs are ``workload``, ``latency``, ``mask`` at full and at light load, ``five``, ``errors``, ``skew``, ``core_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Design review lists which run covers each finding and what it gave.
+
+Open findings
+-------------
+
+The protocol models found six rules that Interface does not state and this version of the RTL does not implement. They were found after the RTL was written and are open. Each stands in Design review as P1 to P6, and each has a case in the models that removes the rule and fails (Protocol model, Findings and rules). Bit 160 and the sequence number come from a marker's beat 1, which only the partition sees, so the rules that need them need a new partition port and with it a new partition netlist.
+
+Receive state in the marker (P1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker arrives with bit 160 clear, and rises again when one arrives with it set, once the reset conditions are met.
+
+When the far die's core is reset during traffic, its first marker after the reset reaches this die, which keeps sending. The far receiver has not aligned again and drops every flit, so up to a marker period of flits is lost without notice. The flits accepted before the first such marker arrives are still lost under the rule. The cost is a new partition input for the bit in the transmitted beat 1, a new partition output for the received bit, a change to the top's ready logic and a new partition netlist.
+
+Quiet slots after a core reset (P2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window, before its first marker.
+
+When the far die is reset for less than the skew, its first marker after the reset can land on an early module while its last marker before the reset is still on its way to a late one. That older marker reports the far receiver aligned and raises ready before the far end has aligned. The rule matters only once P1 is in place. It conflicts with the fix of R14 and with Interface, Rows and slots, which make the first row after a reset a marker, and it delays the far receiver's first alignment by 64 slots. The change lies in the top's row scheduler alone.
+
+Age of a marker detect (P3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: the aligner counts a module's detect for the next marker only if it comes less than 128 cycles, the buffer depth, before the reads reach that marker.
+
+A module outside the mask whose marker lands after the aligner has decided on that marker still has its detect recorded at the next marker. It then joins in step from the wrong marker and reads beats not yet written. In another form, a marker damaged on every module of the mask is replaced by the detects of the period before, and a period is merged under the old mask. Both deliver wrong rows. The aligner sees every detect and knows when the reads reach a marker, so the rule is expected to need an age count per module in the aligner and no new partition port.
+
+Sequence number in alignment and joins (P4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: the aligner counts only markers that carry the sequence number of the first marker of the alignment, and a joining module's marker must carry the sequence number of the marker that the others read.
+
+With one module late by most of a marker period and a marker damaged on another, the markers of two periods can fall inside one alignment window, and a merged row then holds beats of two periods. In the design this needs about 1,930 cycles of skew, which a marked-out or faulty module can have. The sequence number is in beat 1, so each partition needs a new output for it, or for its comparison, and a new netlist. It arrives a cycle after the detect, and the effect of that cycle on the start pipeline of Interface, Alignment has not been worked out.
+
+Marker missed on every module (P5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: a marker that is missed on every module of the receive mask causes a realignment.
+
+When the marker that puts a module back in is damaged on every module of the mask, the receiver keeps the old mask and merges a period of rows under it while the transmitter stripes them over the new mask. A partition only counts a single missed marker and does not report it to the aligner. The rule needs either a new partition output for a missed marker, with a new netlist, or a marker period count in the aligner.
+
+Error report during a row (P6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost.
+
+A write that overruns unread data is flagged with that write, so the aligner sees it in the cycle of the next read, after the spoilt row has been read. That row is delivered with the overwritten beat. The change lies in the top, between the marker reports and the merge's valids, and its timing on the merge path is not yet known.
