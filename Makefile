@@ -15,7 +15,7 @@ all: ci
 lock:
 	signoff lock
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-sru_module function-sru_top
 
