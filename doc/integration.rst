@@ -8,16 +8,16 @@ Placement in the die
 
 The block stands at the die edge with its south edge against the PHY row. Its PHY ports lie straight below each partition's PHY pins, so the PHY modules abut the block with no routing between them. The fabric port is in the middle of the north edge, which faces the die's fabric. The control ring enters on the west edge of the block's upper strip and leaves on its east edge.
 
-The block's size follows from the first synthesis through the formulas in Specification, Floorplan. At six modules it is estimated at 418 um wide and 206 um tall. The size and the pin positions are final only once the LEF view has been built. The views are made for the ``R0`` orientation only. Another orientation of the whole block needs the PHY abutment and the supply checked again.
+The block holds eight partitions. Its size follows from the partition's die and the strip's height through the formulas in Specification, Floorplan. The floorplan has so far been run at six modules only, where the die is 334.152 by 197.640 um. At eight modules the formula gives a width of 444.744 um (estimate), and the height waits for a floorplan run at that count, since the strip may grow. The size and the pin positions are final only once the LEF view has been built. The views are made for the ``R0`` orientation only. Another orientation of the whole block needs the PHY abutment and the supply checked again.
 
 The block routes signals on M1 to M7. M8 and M9 carry its supply mesh over its whole area, so the die cannot route signals over the block. All signal pins are on the block's edges.
 
 Supplies
 --------
 
-The block has one supply domain, VDD and VSS, with no power switches or level shifters. Supply enters through the die's bumps, which are taken as a 40 um checkerboard of VDD and VSS over the whole block, each modelled as a 16 um feed on M9. The block's static IR drop is checked against bumps at those positions, so the die must keep that bump pattern over the block and place the block on the bump grid as the check assumed. A shift against the grid needs the top's IR check run again.
+The block has one supply domain, VDD and VSS, with no power switches or level shifters. Supply enters through the die's bumps, which are taken as a 40 um checkerboard of VDD and VSS over the whole block, each modelled as a 16 um feed on M9. The block's static IR drop is checked against bumps at those positions, with the checkerboard centred on the block, so the die must keep that bump pattern over the block and place the block on the bump grid as the check assumed. A shift against the grid needs the top's IR check run again.
 
-The drop inside the block is limited to 2.5% of the supply per rail, shared between its levels as Specification, Power derives. The package's drop and the die's drop outside the block are not part of it. The block's power is estimated from 2 mW for each of its 24 SRAM macros and the logic power from the testbench's workload activity. The logic figure is pending until that run has passed, and both rest on estimates.
+The drop inside the block is limited to 2.5% of the supply per rail, shared between its levels as Specification, Power derives. The package's drop and the die's drop outside the block are not part of it. The partition's sign-off puts one partition at 38.03 mW with the workload run's activity, of which 31.50 mW is its four SRAM macros (Runs, Sign-off of the partition). That figure is an estimate, since the macros have a typical view only. The top's own power has not been measured, so the block's total is pending.
 
 Clocks
 ------
@@ -36,7 +36,7 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous to their clocks. The block synchronizes each once and releases its logic a fixed number of edges later (Interface, Resets). Every reset inside the block is synchronous, so a domain's clock must run while its reset is asserted. A reset must be low across at least two rising edges of its clock to be captured. Either reset can be asserted alone at any time.
 
-After a core reset the block sends markers and idle rows only, and ``fab_tx_ready`` rises after a marker from the far end has arrived (Interface, Resets). Transmit therefore waits for the far die's SRU to leave its core reset and send markers. When both ends are reset together, both send markers and both become ready. ``test_mode`` must be low in function, because it bypasses the reset synchronizers.
+After a core reset the block sends markers and idle rows only, and ``fab_tx_ready`` rises after a marker from the far end has arrived (Interface, Resets). Transmit therefore waits for the far die's SRU to leave its core reset and send markers. When both ends are reset together, both send markers and both become ready. In this version a core reset of the far die alone, during traffic, loses up to a marker period of this die's flits without notice (Specification, Open findings, P1), so the chip's software should stop the fabric's traffic on both dies before it resets one core. ``test_mode`` must be low in function, because it bypasses the reset synchronizers.
 
 Boundary timing
 ---------------
@@ -76,7 +76,7 @@ supply                      the bump pattern above over the whole block         
 
 A fabric that reacts more slowly than ``R_MAX`` cycles loses throughput and never data. A mask with fewer than ``MIN_ACTIVE`` modules is ignored and the previous one stays in use.
 
-The ring's node field is four bits wide, so one ring reaches 16 nodes. The block holds ``NUM_MODULES + 1`` nodes, the top first and then the partitions from module 0 upward. One ring can therefore pass two blocks in series at six or seven modules, and one block at eight. A frame takes one ``ring_clk`` cycle for each node that it passes.
+The ring's node field is four bits wide, so one ring reaches 16 nodes. The block holds ``NUM_MODULES + 1`` nodes, nine at eight modules, the top first and then the partitions from module 0 upward. One ring therefore serves one block. A frame takes one ``ring_clk`` cycle for each node that it passes.
 
 Scan
 ----
@@ -99,12 +99,12 @@ In the RTL the scan outputs are driven low, and the chains exist only in the net
 Hand-off views
 --------------
 
-The Makefile builds every view from the project's own checkout. None has been built yet.
+The Makefile builds every view from the project's own checkout. The partition's GDS, LEF and Liberty views have been built for its sign-off (Runs, Sign-off of the partition). None of the block's own views has been built yet.
 
 ==========  ==============================================================================  =========
 view        content                                                                         state
 ==========  ==============================================================================  =========
-GDS         ``sru_top`` with its partitions merged, and ``sru_module`` alone                pending
+GDS         ``sru_top`` with its partitions merged, and ``sru_module`` alone                partition built
 LEF         abstract of ``sru_top`` with pins, obstructions and supply pins                 pending
 Liberty     timing model of ``sru_top`` at SS 0.63 V 100 C and at FF 0.77 V 0 C             pending
 netlist     Verilog of both levels after routing, with the scan chains stitched             pending
