@@ -197,7 +197,7 @@ Cross-boundary paths
 
 The paths that set the floorplan each cross up to half the row in one cycle: the dispatch, the row command, the marker report, the read start and the merge. The end partitions see the longest wire, and the partition's port budgets are set for them, so that one constraint set holds in every position.
 
-At eight modules, from the fabric registers to the far corner of an end partition's pin group is about 220 um across and 80 um down, or about 300 um (estimate from the size formula). A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 180 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 116 um more.
+At eight modules, from the fabric registers to the far corner of an end partition's pin group is about 220 um across and 80 um down, or about 300 um (estimate from the size formula). A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 180 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 100 um more.
 
 The first budgets give each path the following share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it.
 
