@@ -21,7 +21,7 @@ skew buffer               128 beats    per module
 staging                   4            flits per module, ``STAGE_DEPTH``
 ========================  ===========  ==============================================
 
-``C0`` and ``STAGE_DEPTH`` are derived in the specification (Credit pool and staging) from the reference model. The RTL reads them from ``rtl/sru_params.vh``.
+``C0`` and ``STAGE_DEPTH`` are derived from the reference model in Credit pool and staging. The RTL reads them from ``rtl/sru_params.vh``.
 
 Top ports
 ---------
@@ -259,7 +259,7 @@ Counters are 32 bits, wrap, live in the core domain and are cleared by a core re
 Partition ports
 ---------------
 
-The partition is hardened once and placed ``NUM_MODULES`` times. All its inputs are driven from top registers, except ``tx_in_*``, which comes from the top's fabric input register through the dispatch mux, and ``phy_rx_*``, which comes from the port.
+The partition is hardened once and placed ``NUM_MODULES`` times. All its inputs are driven from top registers, except ``tx_in_*``, which comes from the top's fabric input register, or for modules 3 and 4 from the dispatch's hold register, through the dispatch mux, and ``phy_rx_*``, which comes from the port.
 
 ========================  =====  ======  =======  ======================================================================
 port                      dir    bits    edge     meaning

@@ -10,20 +10,20 @@ Message model
 
 The model (``murphi/sru_messages.m``) holds dies A and B. Each die has a transmitter with its fabric and credit count, a receiver with its aligner, the ring's ``TX_MASK`` register, the core's copy of it and the far end's own mask as last received. Rows travel on one lane per module, in order on each lane and skewed between lanes. Software may change either register, and either core may be reset, at any point between two row slots.
 
-=============================  ===================  ===========================
-item                           design               model
-=============================  ===================  ===========================
-modules                        8                    3
-positions in a row             ``min(A, 6)``        ``min(A, 2)``
-fewest active modules          5                    2
-rows in a marker period        1,024                3
-mask sample slot               992                  1
-credit pool                    27                   3
-rows opened ahead of the link  set by the pool      up to 2
-skew between modules           up to 120 cycles     0 or 1 row
-alignment window               120 cycles           1 row slot
-quiet slots after a reset      64                   2
-=============================  ===================  ===========================
+===============================  ====================  ===============
+item                             design                model
+===============================  ====================  ===============
+modules                          8                     3
+positions in a row               ``min(A, 6)``         ``min(A, 2)``
+fewest active modules            5                     2
+rows in a marker period          1,024                 3
+mask sample slot                 992                   1
+credit pool                      27                    3
+rows opened ahead of the link    set by the pool       up to 2
+skew between modules             up to 120 cycles      0 or 1 row
+alignment window                 120 cycles            1 row slot
+quiet slots after a reset        none (64 proposed)    2
+===============================  ====================  ===============
 
 With two positions on three modules, rows rotate over the modules as they do at 7 and 8 modules in the design. The period must stay longer than twice the skew plus the window, as it is in the design. A shorter period lets a marker of one period land on a late module while the marker of the next lands on an early one, which the design cannot see.
 
