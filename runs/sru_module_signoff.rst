@@ -56,6 +56,8 @@ The verdict was ``SIGNOFF FAIL``, with 24 checks passed and three failed. None o
             fail synth/test=mask,load=full: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 6186: row 1023 (cycle 6184) carries 3 of 6 flits
             fail synth/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 5064: ring read of node 0 register 1 gave 0000007f, expected 000000ff
 
+A later run of the function checks alone (``--only design,bench,gatesim,mutants,structure``), on the same netlists and the RTL and bench of commit 1c90521, passed mutants. Gate-level simulation then failed in all 22 runs from the all-ones start, at the row scheduler's assertion (``sru_top_row_scheduler.v:477``), and the skew run failed from every start with ``REALIGNS with 120 cycles of skew reads 00000001, expected 00000000`` at cycle 5426, on both netlists alike.
+
 ``test_mode`` is a port of the partition that nothing inside it reads, since the partition holds no reset synchronizer. The mutants' clean run and the gate-level runs fail in the top's row scheduler and the bench, which were being changed during the run. The bench itself passed all 15 items on the RTL, and the run before this one, on the earlier row scheduler, passed mutants. The equivalence of the final netlist with both the synthesized netlist and the RTL was proved (``equiv`` and ``rtl`` passed), so the gate-level failures do not come from the layout.
 
 Hand-off views
