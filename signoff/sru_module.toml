@@ -20,6 +20,11 @@ sdc = ["constraints/sru_module/func.sdc"]
 name = "shift"
 sdc = ["constraints/sru_module/shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition carries the test ports of the interface at every level, but holds no reset synchronizer, so nothing inside it reads test_mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
