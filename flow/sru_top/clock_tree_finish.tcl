@@ -8,6 +8,15 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# reset pins
+# Shift mode times hold from the reset pins, which the tester drives with the
+# clocks, while function mode cuts it. The layout repairs it as shift mode
+# times it, from the registers' mean arrival.
+unset_path_exceptions -hold -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports ring_rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
 estimate_parasitics -placement
 
 # the clock tree paths of a partition's clock pin in its view of a corner, to
@@ -76,16 +85,7 @@ proc worse {offsets} {
   tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
 
-# the worst setup or hold slack at a partition's PHY pins
-proc phy_slack {inst} {
-  set slacks {}
-  foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins "[$inst getName]/clk"]]] {
-    if {[string match phy_* [get_name $pin]]} {
-      lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
-    }
-  }
-  tcl::mathfunc::min {*}$slacks
-}
+source [file join [file dirname [info script]] phy_slack.tcl]
 
 # one buffer in front of a partition's clock pin, a copy of the net's driver
 proc add_clock_buffer {iterm index} {

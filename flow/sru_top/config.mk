@@ -3,7 +3,7 @@ export PLATFORM = asap7
 
 # sources and constraints
 # The partition is read as a library cell from its own views.
-export VERILOG_FILES = $(wildcard rtl/sru_top*.v) rtl/sru_ring_node.v rtl/sru_cdc_word.v \
+export VERILOG_FILES = $(wildcard rtl/sru_top*.v) rtl/sru_ring_node.v rtl/sru_cdc_word.v rtl/sru_check_enable.v \
   rtl/sru_sync.v rtl/sru_reset_sync.v rtl/sru_clock_gate.v
 export VERILOG_INCLUDE_DIRS = rtl
 export SDC_FILE = constraints/sru_top/func.sdc

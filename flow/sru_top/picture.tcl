@@ -4,8 +4,10 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# partitions and the strip's cells, without wires
+# partitions and the strip's cells, with the signal and clock wires once
+# they are routed
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -resolution 0.25 \
-  -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option [list Nets/Clock $wires] \
   $::env(PICTURE_FILE)
