@@ -46,3 +46,23 @@ $(sru_top_results)/3_6_place_repair_timing.odb: $(sru_top_results)/3_place.odb
 
 # the router's own settings that the floorplan keeps in the database
 $(sru_top_stamps)/floorplan.sum: tools/sru_top_layout.tcl
+
+# shared procedures of the clock tree hook
+$(sru_top_stamps)/cts.sum: flow/sru_top/phy_slack.tcl
+
+# ECO on the routed top
+# The final database, constraints and parasitics of the routed top go into a
+# flow variant of their own, where the ECO script writes the fill stage; the
+# stock flow then writes the final views, parasitics and GDS from it.
+sru_top_eco := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
+.PHONY: sru_top-eco
+sru_top-eco: $(sru_top_eco)/6_final.gds
+
+$(sru_top_stamps)/eco.sum: FORCE $(sru_top_results)/6_final.def flow/sru_top/eco.tcl flow/sru_top/phy_slack.tcl $(sru_top_settings)
+	$(call flow_stamp,$(sru_top_results)/6_final.odb $(sru_top_results)/6_final.spef)
+
+$(sru_top_eco)/6_final.gds: $(sru_top_stamps)/eco.sum
+	mkdir -p $(sru_top_eco)
+	cp $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(sru_top_results)/$(file)) $(sru_top_eco)/
+	$(sru_top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(sru_top_orfs) FLOW_VARIANT=eco do-6_report do-gds
