@@ -5,7 +5,7 @@ sru_top_ir := $(BUILD)/sru_top/ir
 .PHONY: sru_top-box sru_top-ir sru_top-bumps
 
 # floorplan hooks that the shared targets do not find by their variable
-$(sru_top_results)/2_floorplan.odb: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl
+$(sru_top_stamps)/floorplan.sum: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl
 
 # synthesis with the partition as a black box, for the early check
 sru_top-box: $(sru_top_box)/sru_top.v
@@ -31,7 +31,7 @@ $(sru_top_ir)/ir_floorplan.rpt: $(sru_top_results)/2_floorplan.odb scripts/ir_fl
 	  $(LAYPNR) -threads $(FLOW_CORES) -exit scripts/ir_floorplan.tcl > $(sru_top_ir)/ir_floorplan.log 2>&1; \
 	  status=$$?; cat $@; [ $$status = 0 ] || { rm -f $@; exit 1; }
 
-$(sru_top_results)/3_3_place_gp.odb: $(sru_top_ir)/ir_floorplan.rpt
+$(sru_top_stamps)/place_gp.sum: $(sru_top_ir)/ir_floorplan.rpt
 
 # the feed points that sign-off takes, from the same run
 sru_top-bumps: sru_top-ir
