@@ -53,14 +53,14 @@ $(1)_global_route_hooks := $$(call flow_hooks,$(1),[A-Z]+_GLOBAL_ROUTE_TCL)
 $(1)_detail_route_hooks := $$(call flow_hooks,$(1),[A-Z]+_DETAIL_ROUTE_TCL) $$(wildcard tools/$(1)_detail_route.tcl)
 $(1)_finish_hooks := $$(call flow_hooks,$(1),[A-Z]+_(FILLCELL|DENSITY_FILL|FINAL_REPORT)_TCL)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-eqcheck $(1)-cts $(1)-grt $(1)-route \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-equivalence $(1)-cts $(1)-grt $(1)-route \
   $(1)-finish $(1)-gds $(1)-abstract $(1)-final $(1)-run
 
 $(1)-synth: $$($(1)_results)/1_2_yosys.v
 $(1)-floorplan: $$($(1)_results)/2_floorplan.odb
 $(1)-place-gp: $$($(1)_results)/3_3_place_gp.def
 $(1)-place: $$($(1)_results)/3_place.def
-$(1)-eqcheck: $$($(1)_eqcheck)/eqcheck.log
+$(1)-equivalence: $$($(1)_eqcheck)/eqcheck.log
 $(1)-cts: $$($(1)_results)/4_cts.odb
 $(1)-grt: $$($(1)_results)/5_1_grt.odb
 $(1)-route: $$($(1)_results)/5_2_route.odb
@@ -101,7 +101,7 @@ $$($(1)_stamps)/place_gp_views.sum: FORCE $$($(1)_results)/3_3_place_gp.odb tool
 	$$(call flow_stamp)
 
 $$($(1)_results)/3_3_place_gp.def: $$($(1)_stamps)/place_gp_views.sum
-	VIEW_STAGE=3_3_place_gp EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
+	VIEW_STAGE=3_3_place_gp EQCHECK_REMOVE="$$($(1)_EQUIVALENCE_REMOVE)" \
 	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_3_views run
 
 # resizing and detailed placement
@@ -115,7 +115,7 @@ $$($(1)_stamps)/place_views.sum: FORCE $$($(1)_results)/3_place.odb tools/write_
 	$$(call flow_stamp)
 
 $$($(1)_results)/3_place.def: $$($(1)_stamps)/place_views.sum
-	VIEW_STAGE=3_place EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
+	VIEW_STAGE=3_place EQCHECK_REMOVE="$$($(1)_EQUIVALENCE_REMOVE)" \
 	  $$($(1)_orfs) RUN_SCRIPT=$$(CURDIR)/tools/write_views.tcl RUN_LOG_NAME_STEM=3_views run
 
 # clock tree, with the design's own repair after it
@@ -174,8 +174,8 @@ $(1)-run:
 
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs
 # in the real folder with its inputs one level below. The ports that the
-# layout adds or rewires (NAME_EQCHECK_REMOVE) are taken off both sides, and
-# the inputs in NAME_EQCHECK_HOLD are held at their functional values.
+# layout adds or rewires (NAME_EQUIVALENCE_REMOVE) are taken off both sides, and
+# the inputs in NAME_EQUIVALENCE_HOLD are held at their functional values.
 $$($(1)_stamps)/eqcheck.sum: FORCE $$($(1)_results)/3_place.def tools/reference.tcl
 	$$(call flow_stamp,$$($(1)_results)/3_place.eqcheck.v $$($(1)_results)/1_2_yosys.v)
 
@@ -183,8 +183,8 @@ $$($(1)_eqcheck)/eqcheck.log: $$($(1)_stamps)/eqcheck.sum
 	rm -rf $$($(1)_eqcheck) && mkdir -p $$($(1)_eqcheck)/inputs
 	cp $$($(1)_results)/3_place.eqcheck.v $$($(1)_eqcheck)/inputs/netlist.v
 	cp -r $$($(1)_results)/1_2_stages $$($(1)_eqcheck)/inputs/stages
-	EQCHECK_DIR=$$$$(realpath $$($(1)_eqcheck)) EQCHECK_REMOVE="$$($(1)_EQCHECK_REMOVE)" \
-	  EQCHECK_HOLD="$$($(1)_EQCHECK_HOLD)" EQCHECK_WALL=$$(EQCHECK_WALL) \
+	EQCHECK_DIR=$$$$(realpath $$($(1)_eqcheck)) EQCHECK_REMOVE="$$($(1)_EQUIVALENCE_REMOVE)" \
+	  EQCHECK_HOLD="$$($(1)_EQUIVALENCE_HOLD)" EQCHECK_WALL=$$(EQCHECK_WALL) \
 	  $$($(1)_orfs) RUN_YOSYS_ARGS=$$(CURDIR)/tools/reference.tcl run-yosys > $$($(1)_eqcheck)/reference.log 2>&1 \
 	  || { tail -20 $$($(1)_eqcheck)/reference.log; exit 1; }
 	cd $$$$(realpath $$($(1)_eqcheck)) && $$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
