@@ -23,7 +23,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top trial placement: sru_top_trial_placement.rst
 .. _sru_top placement: sru_top_placement.rst
 
-The synthesis slack is gatesyn's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
+The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
 The routed rows of the partition give sign-off's figures on its own extraction, with hold at the fast corner and DRC by the kit's deck.
 

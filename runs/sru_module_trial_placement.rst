@@ -17,7 +17,7 @@ worst hold slack                      +15.7 ps, slow corner, ideal clocks
 trial global route                    0 overflow, 29.4% of the M2 to M6 tracks, 148.6 mm of wire
 scan chains                           1,192, 1,192, 1,192 and 1,193 flip-flops on ``clk``, 146 on ``ring_clk``
 scan enable                           buffer tree of 234 cells to 4,942 SE pins, 2 loads on the port's net
-equivalence                           placed netlist equal to the RTL (eqcheck, scan_en held at 0)
+equivalence                           placed netlist equal to the RTL (equivalence check, scan_en held at 0)
 early sign-off                        SIGNOFF PARTIAL, lock, placement, sdc, constrained and exceptions pass
 floorplan check                       all 23 items pass
 ====================================  =============================================================

@@ -1,5 +1,5 @@
-sru_module_EQCHECK_REMOVE = scan_out
-sru_module_EQCHECK_HOLD = scan_en=0
+sru_module_EQUIVALENCE_REMOVE = scan_out
+sru_module_EQUIVALENCE_HOLD = scan_en=0
 sru_module_early := $(BUILD)/signoff/sru_module.early
 
 # floorplan check
@@ -20,7 +20,7 @@ ci: sru_module-ci
 
 # the partition's part of CI, in this order
 sru_module-ci:
-	$(MAKE) --no-print-directory sru_module-eqcheck
+	$(MAKE) --no-print-directory sru_module-equivalence
 	$(MAKE) --no-print-directory sru_module-early
 	$(MAKE) --no-print-directory sru_module-check-floorplan
 	$(MAKE) --no-print-directory sru_module-check-floorplan-case
