@@ -11,7 +11,7 @@ sru_module,exceptions,12
 sru_module,hold_slack_ns,0.009261
 sru_module,max_delays_ns,10.941
 sru_module,period_ns,0.941
-sru_module,power_mw,38.0308
+sru_module,power_mw,37.4836
 sru_module,setup_slack_ns,0.056673
 sru_module,synth_cells,8471
 sru_module,timed_endpoints,12902
