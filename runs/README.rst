@@ -10,6 +10,7 @@ run                                    stage reached        WNS          TNS    
 `sru_module trial placement`_          detailed placement   +64.0 ps     0         +15.7 ps     0 (trial route)  not run    3,851 um2, 13,221 cells, 62%
 `sru_module first route`_              GDS                  +55.8 ps     0         +5.2 ps      0                0          1,932 um2 of cells, 57.24 x 114.48
 `sru_module sign-off`_                 GDS and views        +56.7 ps     0         +9.3 ps      0                0          1,899 um2 of cells, 11,587 cells
+`sru_module sign-off`_, second run     SIGNOFF PASS         +56.7 ps     0         +9.3 ps      0                0          1,899 um2 of cells, 11,587 cells
 `sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 334.2 x 197.6 um
 `sru_top trial placement`_             placement, repair    -123.8 ps    -11,037   -1.6 ps      5,405 (trial)    not run    2,337 um2, 17,152 cells
 `sru_top placement`_                   placement, repair    +59.6 ps     0         +30.5 ps     813 (trial)      not run    2,658 um2, 20,381 cells

@@ -60,6 +60,20 @@ A later run of the function checks alone (``--only design,bench,gatesim,mutants,
 
 ``test_mode`` is a port of the partition that nothing inside it reads, since the partition holds no reset synchronizer. The mutants' clean run and the gate-level runs fail in the top's row scheduler and the bench, which were being changed during the run. The bench itself passed all 15 items on the RTL, and the run before this one, on the earlier row scheduler, passed mutants. The equivalence of the final netlist with both the synthesized netlist and the RTL was proved (``equiv`` and ``rtl`` passed), so the gate-level failures do not come from the layout.
 
+Second run
+----------
+
+After the RTL assertions were made to wait for a reset (commit f2186c5), the partition's unread ``test_mode`` input was allowed with its reason (commit fc82817) and the testbench stopped replaying beats sent before the reset had acted (commit 2ca9846), ``make sru_module-final`` rebuilt the partition with a byte-identical netlist and layout, and ``signoff run signoff/sru_module.toml -j 4 --out build/signoff/sru_module --record`` at commit 5795cba gave the verdict below, in 37 minutes.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 1875 s
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  mutants      2 of 2 items passed, 2227 s
+    SIGNOFF PASS sru_module: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's within the record check's 2%: setup +56.7 ps, hold +9.3 ps, IR drop 0.428%, 11,587 placed cells, lines and branches 100% covered. Five mutants survive among those drawn (``sru_tx_fifo.v`` line 54, ``sru_tx_framer.v`` line 56, ``sru_cdc_word.v`` line 44, ``sru_skew_buffer.v`` lines 88 and 89), within the check's bars. The last two need a skew-buffer overrun, which no run reaches because the alignment window acts first.
+
 Hand-off views
 --------------
 
