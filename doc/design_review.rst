@@ -19,13 +19,13 @@ models            ``make model`` (Protocol model, Results)                      
                                                                                        and every case is refused
 reference model   ``python3 model/derive_sizes.py`` (Credit pool and staging)          full rate at five and six modules for reaction times up to
                                                                                        ``R_MAX``, ``C0`` = 27, ``STAGE_DEPTH`` = 4
-partition         the partition's sign-off (Runs, Sign-off of the partition)           setup +56.7 ps, hold +9.3 ps, static IR drop 0.428% against 0.5%
+partition         the partition's sign-off (Runs, Sign-off of the partition)           SIGNOFF PASS, setup +56.7 ps, hold +9.3 ps, IR drop 0.428% of 0.5%
                                                                                        (SRAM paths and power are estimates)
 top floorplan     ``make sru_top-ir`` at six modules on the partition's own abstract   worst static IR drop 1.01% (VSS) against 2.0%, on a planning
                   (Runs, Floorplan, grid and IR drop of the top)                       power density
 ================  ===================================================================  ==================================================================
 
-The partition's sign-off ended in a fail on three checks that stand as pending items, an unread test input and the mutant and gate-level runs, which failed on a row scheduler that was being changed at the time. The bench and model results cover the RTL and the models as they are. They do not cover the rules of P1 to P6, which the RTL does not implement. No flat timing, top-level sign-off or gate-level run of the top has passed yet.
+The partition's first sign-off run failed on three checks, an unread test input and the mutant and gate-level runs. Its second run, at commit 5795cba, passed every check (Runs, Sign-off of the partition). The bench and model results cover the RTL and the models as they are. They do not cover the rules of P1 to P6, which the RTL does not implement. No flat timing, top-level sign-off or gate-level run of the top has passed yet.
 
 First review
 ------------
