@@ -31,5 +31,36 @@ model-test:
 
 ci: lock model-test function
 
+# every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks; -k lets a failing level leave the others running
+.PHONY: signoff-sru_module signoff-sru_top
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-sru_module signoff-sru_top checks
+
+signoff-sru_module: sru_module-final
+	signoff run signoff/sru_module.toml -j $(JOBS) --out $(BUILD)/signoff/sru_module
+
+signoff-sru_top: sru_top-eco
+	signoff run signoff/sru_top.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top
+
+# hand-off views of both levels, from the signed-off layouts
+MODULE_RESULTS := $(BUILD)/sru_module/flow/results/asap7/sru_module/base
+TOP_RESULTS := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sru_module $(HANDOFF)/sru_top
+	cp $(MODULE_RESULTS)/6_final.gds $(HANDOFF)/sru_module/sru_module.gds
+	cp $(MODULE_RESULTS)/sru_module.lef $(MODULE_RESULTS)/sru_module_*.lib $(HANDOFF)/sru_module/
+	cp $(BUILD)/signoff/sru_module/layout/final.v $(HANDOFF)/sru_module/sru_module.v
+	cp $(BUILD)/signoff/sru_module/parasitics/*.spef $(HANDOFF)/sru_module/
+	cp constraints/sru_module/*.sdc signoff/budgets/sru_module_*.toml $(HANDOFF)/sru_module/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/sru_top/sru_top.gds
+	cp $(BUILD)/signoff/sru_top/layout/final.v $(HANDOFF)/sru_top/sru_top.v
+	cp $(BUILD)/signoff/sru_top/parasitics/*.spef $(HANDOFF)/sru_top/
+	cp constraints/sru_top/*.sdc $(HANDOFF)/sru_top/
+
 clean:
 	rm -rf $(BUILD)/*
