@@ -52,7 +52,7 @@ $(sru_top_stamps)/cts.sum: flow/sru_top/phy_slack.tcl
 
 # ECO on the routed top
 # The final database, constraints and parasitics of the routed top go into a
-# flow variant of their own, where the ECO script writes the fill stage; the
+# flow variant of their own, where the ECO scripts write the fill stage; the
 # stock flow then writes the final views, parasitics and GDS from it.
 sru_top_eco := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
 .PHONY: sru_top-eco
@@ -63,12 +63,14 @@ sru_top-eco: $(sru_top_eco)/6_final.gds
 SRU_TOP_ECO_PARASITICS ?= $(BUILD)/signoff/sru_top/parasitics
 sru_top_eco_spef := $(wildcard $(SRU_TOP_ECO_PARASITICS)/SS.spef $(SRU_TOP_ECO_PARASITICS)/FF.spef)
 
-$(sru_top_stamps)/eco.sum: FORCE $(sru_top_results)/6_final.def flow/sru_top/eco.tcl flow/sru_top/phy_slack.tcl $(sru_top_settings)
+$(sru_top_stamps)/eco.sum: FORCE $(sru_top_results)/6_final.def flow/sru_top/eco_clock_leaves.tcl flow/sru_top/eco.tcl \
+  flow/sru_top/phy_slack.tcl $(sru_top_settings)
 	$(call flow_stamp,$(sru_top_results)/6_final.odb $(sru_top_results)/6_final.spef $(sru_top_eco_spef))
 
 $(sru_top_eco)/6_final.gds: $(sru_top_stamps)/eco.sum
 	mkdir -p $(sru_top_eco)
 	cp $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(sru_top_results)/$(file)) $(sru_top_eco)/
-	$(sru_top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(sru_top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco_clock_leaves.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(sru_top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup \
 	  ECO_PARASITICS=$(if $(word 2,$(sru_top_eco_spef)),$(CURDIR)/$(SRU_TOP_ECO_PARASITICS)) run
 	$(sru_top_orfs) FLOW_VARIANT=eco do-6_report do-gds
