@@ -51,6 +51,31 @@ The first run failed on VDD. Its worst points were the end caps of the strip's l
 
 The M7 straps were halved after the trial placement, to free horizontal tracks (``sru_top_trial_placement.rst``). That doubled the VDD drop, whose worst points lay at the die's east edge, 7 um past the last VDD strap, and it still met the top's share of 2.0% with a margin of 1.1 points. On the final die the worst drop is on VSS, 1.01%, with the smaller die's 32 bumps. Most of the strip reads 2.3 to 3.3 mV, and the partitions' pins 2.0 to 2.5 mV.
 
+Eight partitions
+----------------
+
+The module count went from six to eight, the count whose total comes nearest the planned 130,000 cells, and the floorplan was made again from the same scripts, which find the partitions by query and size the die from their count. ``make sru_top-place`` built it from a clean checkout of commit 6c7a2bd (RTL at commit db537a7) with the partition's views of 13:15, and ``make sru_top-floorplan-check`` passed all 8 items on the placement.
+
+==================================  ==============================
+item                                eight partitions
+==================================  ==============================
+die                                 444.744 by 197.640 um
+partition pitch                     55.296 um (32 steps)
+channels between partitions         4.536 um, seven of them
+west and east margins               3.456 um
+partition row                       y = 8.64 to 110.16 um, all R0
+strip                               y = 112.32 to 196.56 um
+taps in the strip                   2,669 taps, 624 end caps
+bumps, VDD and VSS                  22 and 22
+feed points, VDD and VSS            204 and 198
+==================================  ==============================
+
+The strip keeps its height of 84.24 um. The signals that cross its middle are the three input slots and the merge's two halves, whose widths do not follow the module count, so the derivation above holds for eight partitions as for six. The row grows by two pitches, which puts each end instance 55 um further from the strip's centre than at six.
+
+The bump sources in ``signoff/sru_top.bumps.toml`` were written again from this run's grid. On the floorplan grid, with 9.28 mW at each partition's pins and 67.11 mW spread over the strip's 14,891 cells, the worst drop is 0.87% (6.12 mV) on VDD and 0.89% (6.24 mV) on VSS, against the top's share of 2.0%.
+
+The worst setup slack at each partition's pins after detailed placement, from ``make sru_top-run SCRIPT=flow/sru_top/budget_report.tcl STAGE=3_place`` with ideal clocks and placement wires, is lowest at the two end instances. The marker report ``rx_align_*`` keeps +12.4 ps at m0 and +15.4 ps at m7 against +40 to +117 ps in between, and the dispatch ``tx_in_*`` +54.8 to +94.0 ps at m5 to m7 and m0. Every other interface keeps over +100 ps. The routed slacks at the pins are those of flat timing (``sru_top_flat_timing.rst``).
+
 Not yet checked
 ---------------
 
