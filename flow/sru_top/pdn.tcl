@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 cuts of the rails' via stacks stand 34 nm apart, and the
+# deck wants 45: the stacks take the macro grid's wider cut pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # the default via arrays between M8 and M9 break the kit's cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
