@@ -54,7 +54,7 @@ The M7 straps were halved after the trial placement, to free horizontal tracks (
 Eight partitions
 ----------------
 
-The module count went from six to eight, the count whose total comes nearest the planned 130,000 cells, and the floorplan was made again from the same scripts, which find the partitions by query and size the die from their count. ``make sru_top-place`` built it from a clean checkout of commit 6c7a2bd (RTL at commit db537a7) with the partition's views of 13:15, and ``make sru_top-floorplan-check`` passed all 8 items on the placement.
+The module count went from six to eight, the count whose total comes nearest the planned 130,000 cells, and the floorplan was made again from the same scripts, which find the partitions by query and size the die from their count. ``make sru_top-place`` built it from a clean checkout of commit 6c7a2bd (RTL at commit db537a7) with the partition's views of 13:15, and again at commit bf917cf, whose rails' via stacks take a wider V6 cut pitch. ``make sru_top-floorplan-check`` passed all 8 items on both placements.
 
 ==================================  ==============================
 item                                eight partitions
@@ -72,11 +72,11 @@ feed points, VDD and VSS            204 and 198
 
 The strip keeps its height of 84.24 um. The signals that cross its middle are the three input slots and the merge's two halves, whose widths do not follow the module count, so the derivation above holds for eight partitions as for six. The row grows by two pitches, which puts each end instance 55 um further from the strip's centre than at six.
 
-The bump sources in ``signoff/sru_top.bumps.toml`` were written again from this run's grid. On the floorplan grid, with 9.28 mW at each partition's pins and 67.11 mW spread over the strip's 14,891 cells, the worst drop is 0.87% (6.12 mV) on VDD and 0.89% (6.24 mV) on VSS, against the top's share of 2.0%.
+The bump sources in ``signoff/sru_top.bumps.toml`` were written again from this run's grid. On the floorplan grid, with 9.28 mW at each partition's pins and 67.11 mW spread over the strip's 14,891 cells, the worst drop is 0.87% (6.12 mV) on VDD and 0.89% (6.24 mV) on VSS, against the top's share of 2.0%. With the wider V6 cut pitch it is 0.88% (6.17 mV) and 0.90% (6.30 mV). Sign-off's own check, at the workload's power of 318.6 mW with the partitions' own runs, read 1.65% (11.6 mV) on the layout before that (``sru_top_signoff.rst``).
 
 The worst setup slack at each partition's pins after detailed placement, from ``make sru_top-run SCRIPT=flow/sru_top/budget_report.tcl STAGE=3_place`` with ideal clocks and placement wires, is lowest at the two end instances. The marker report ``rx_align_*`` keeps +12.4 ps at m0 and +15.4 ps at m7 against +40 to +117 ps in between, and the dispatch ``tx_in_*`` +54.8 to +94.0 ps at m5 to m7 and m0. Every other interface keeps over +100 ps. The routed slacks at the pins are those of flat timing (``sru_top_flat_timing.rst``).
 
 Not yet checked
 ---------------
 
-The figure rests on a planning power density, not on the partitions' and the top's own power. Current density, the DRC of the grid's via arrays (V6 spacing, M8 and M9 widths) and sign-off's own IR check have not been run.
+The floorplan figures rest on a planning power density. Current density has not been judged.
