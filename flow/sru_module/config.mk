@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # power grid
 export PDN_TCL = flow/sru_module/pdn.tcl
+export POST_PDN_TCL = flow/sru_module/pdn_sram_vias.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
