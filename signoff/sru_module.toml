@@ -1,4 +1,4 @@
-include = ["signoff/sru_module.limits.toml", "signoff/budgets/sru_module_v1.toml"]
+include = ["signoff/sru_module.limits.toml", "signoff/budgets/sru_module_v2.toml"]
 design = "designs/sru_module.json"
 
 [files]

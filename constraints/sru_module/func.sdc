@@ -62,7 +62,7 @@ set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # phy
-set_input_delay {*}$core -max 330 [get_ports {phy_rx_valid phy_rx_data[*]}]
+set_input_delay {*}$core -max 410 [get_ports {phy_rx_valid phy_rx_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {phy_rx_valid phy_rx_data[*]}]
 set_output_delay {*}$core -max 330 [get_ports {phy_tx_valid phy_tx_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {phy_tx_valid phy_tx_data[*]}]

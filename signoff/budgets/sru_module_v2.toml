@@ -1,0 +1,85 @@
+# Second port budgets of the partition, set from the top's timing with eight
+# partitions. Each delay counts from the mean clock arrival at the partition's
+# registers. The PHY inputs take 80 ps more outside the partition than in the
+# first set: the top's port buffer and its clock tree, 2.5 times deeper than
+# the partition's, took 73 ps of the partition's slack there. Every other
+# port kept at least 60 ps of setup slack in flat timing and keeps its budget.
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tx_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tx_row_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rx_align_run"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rx_out_*", "rx_align_marker", "rx_align_mask*", "rx_align_own*", "rx_align_error"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["phy_rx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["phy_tx_*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "ring_out_*", "scan_in[4]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
