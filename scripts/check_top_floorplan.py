@@ -135,10 +135,12 @@ def check(arguments):
             faults.append(("channels", "partitions %s and %s overlap" % (name1, name2)))
         elif gap > CHANNEL_LIMIT_UM:
             faults.append(("channels", "channel between %s and %s is %.3f um, over %.1f" % (name1, name2, gap, CHANNEL_LIMIT_UM)))
-    cells_below = [name for name, (master, placement) in design["components"].items()
-                   if master != PARTITION and placement and placement[2] / units < row_top]
-    if cells_below:
-        faults.append(("channel_cells", "%d cells lie in the partition row or its channels, first %s" % (len(cells_below), cells_below[0])))
+    # the band below the row holds the PHY ports' buffers
+    row_south = min(y for x, y, name in partitions)
+    cells_beside = [name for name, (master, placement) in design["components"].items()
+                    if master != PARTITION and placement and row_south <= placement[2] / units < row_top]
+    if cells_beside:
+        faults.append(("channel_cells", "%d cells lie in the partition row or its channels, first %s" % (len(cells_beside), cells_beside[0])))
 
     # pin sides
     partition_pins = {}
@@ -212,7 +214,7 @@ def check(arguments):
         "orientation": "all unmirrored (N)",
         "row": "one row, %.3f um above the south edge" % south,
         "channels": "%s um" % " ".join("%.3f" % (b - a) for a, b in channels),
-        "channel_cells": "no cell below the strip",
+        "channel_cells": "no cell in the partition row or its channels",
         "pin_layers": "every port on %s to %s" % (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
         "pin_sides": "%d ports on their edges" % len(design["pins"]),
         "routing_layers": "signals on %s to %s, %s supply only" % (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1], " and ".join(SUPPLY_LAYERS)),

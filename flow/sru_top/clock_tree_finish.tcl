@@ -114,16 +114,48 @@ proc remove_clock_buffer {iterm buffer} {
   estimate_parasitics -placement
 }
 
+# A partition's clock pin that shares its net with the strip's registers
+# takes a copy of the net's driver, driven from the driver's own input and
+# placed beside the pin, so that it reaches the pin at the same depth of the
+# tree and the ECO can trim it alone.
+proc own_leaf {iterm index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  if {[llength [$net getITerms]] <= 2} {
+    return
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {![info exists driver] || [[$driver findITerm A] getNet] eq "NULL"} {
+    return
+  }
+  set leaf [odb::dbInst_create $block [$driver getMaster] "partition_clock_leaf_$index"]
+  set leaf_net [odb::dbNet_create $block "partition_clock_leaf_net_$index"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm disconnect
+  $iterm connect $leaf_net
+  set box [$iterm getBBox]
+  $leaf setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
+  $leaf setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
 # partition clock pins
 # The tree builder meets a partition's clock pin by the latest insertion delay
 # of its view, which the partition's SRAMs set, so that its registers come
-# ahead of the strip's. Each pin takes copies of its driver in front of it,
-# one at a time, for as long as a copy gains. On clk a copy gains where it
-# raises the worst setup or hold slack at the partition's PHY pins, whose nets
-# are plain wires that no repair can mend, and leaves the partition's
-# registers within 30 ps of the strip's mean at both corners, the bar of the
-# clock balance check. On ring_clk it gains where it brings the registers
-# nearer that mean.
+# ahead of the strip's. A clk pin that shares its net with the strip's
+# registers first takes a leaf of its own. Each pin then takes copies of its
+# driver in front of it, one at a time, for as long as a copy gains. On clk a
+# copy gains where it raises the worst setup or hold slack at the partition's
+# PHY pins, which hold the least margin of the interface, and leaves the
+# partition's registers within 30 ps of the strip's mean at both corners, the
+# bar of the clock balance check. On ring_clk it gains where it brings the
+# registers nearer that mean.
 set bar 30.0
 set index 0
 foreach clock {clk ring_clk} {
@@ -131,6 +163,10 @@ foreach clock {clk ring_clk} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $clock]
+    if {$clock eq "clk"} {
+      own_leaf $iterm $index
+      incr index
+    }
     set pin "[$inst getName]/$clock"
     set offsets [partition_offset $pin $clock $means]
     set slack [phy_slack $inst]

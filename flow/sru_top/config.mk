@@ -36,6 +36,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # partitions and the strip's height, which the horizontal buses set.
 export SRU_CHANNEL_WIDTH = 3.456
 export SRU_SOUTH_GAP = 8.64
+export SRU_BAND_HALO = 1.08
 export SRU_STRIP_HALO = 2.16
 export SRU_STRIP_HEIGHT = 84.24
 export SRU_CORE_MARGIN = 1.08

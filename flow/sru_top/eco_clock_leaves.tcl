@@ -7,15 +7,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # partition clock leaves
-# On the extracted wires the partitions' PHY inputs keep the least hold
-# slack, and flat timing across both levels reads it up to 9 ps worse than
-# the partitions' views do. The leaf buffer that drives a partition's clock
-# pin alone takes the threshold flavour of its cell that gives the best worst
-# slack at the partition's PHY pins. The flavours share one footprint, so
+# The leaf buffer that drives a partition's clock pin alone keeps the
+# flavour that the tree stage gave it, which balances the partition's
+# registers with the strip's. Only where the PHY pins' worst slack on the
+# extracted wires is negative does it take the threshold flavour of its cell
+# that gives the best worst slack there. The flavours share one footprint, so
 # placement and wires stay as they are. The leaves are timed with the flow's
-# own constraints and extraction: sign-off's budgets, from the mean of the
-# strip's registers alone, read the PHY inputs' hold some 20 ps better still
-# than flat timing, whose mean takes in the partitions' registers.
+# own constraints and extraction, whose port budgets count from the mean of
+# all registers, the partitions' included, as flat timing does.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set net [[$inst findITerm clk] getNet]
@@ -32,6 +31,10 @@ foreach inst [$block getInsts] {
   set best $start
   set best_slack [phy_slack $inst]
   set slacks [list $start [format %.1f $best_slack]]
+  if {$best_slack >= 0} {
+    utl::info FLW 952 [format "%s: %s%s kept, worst PHY slack %.1f ps" [$inst getName] $cell $start $best_slack]
+    continue
+  }
   foreach flavour {R L SL} {
     if {$flavour eq $start} continue
     $leaf swapMaster [$db findMaster $cell$flavour]

@@ -16,24 +16,22 @@ foreach entry $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# PHY ports join the partition pins straight above them. A port buffer or a
-# repair buffer in the strip would take them up and back, so their nets stay
-# plain wires.
-set_dont_touch [get_nets -of_objects [get_ports {phy_tx_* phy_rx_*}]]
-
-# no rows below the strip
+# rows of the PHY band and the strip
+# The band between the south edge and the partition row holds the PHY ports'
+# buffers, each between its port and the partition pin straight above it.
+# The partition row and its channels hold no cells: the channels are
+# narrower than the tap distance.
+set band_north [expr {round(($::env(SRU_ROW_SOUTH) - $::env(SRU_BAND_HALO)) * $microns)}]
 set strip_south [expr {round($::env(SRU_STRIP_SOUTH) * $microns)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $strip_south} {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_north && [$box yMin] < $strip_south} {
     odb::dbRow_destroy $row
   }
 }
-
-# Channels and the band below the strip take no cells: the channels are
-# narrower than the tap distance, and the band carries only partition wiring.
 set die [$block getDieArea]
-odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_south
-puts "[llength $partitions] partitions placed, [llength [$block getRows]] rows in the strip"
+odb::dbBlockage_create $block [$die xMin] $band_north [$die xMax] $strip_south
+puts "[llength $partitions] partitions placed, [llength [$block getRows]] rows in the PHY band and the strip"
 
 # scan flip-flops
 source flow/sru_top/scan_swap.tcl
