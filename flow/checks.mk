@@ -39,9 +39,10 @@ observe_sru_top = fab_tx_ready fab_tx_credit fab_rx_valid fab_rx_error phy_tx_va
 slvt_blocks_sru_top = --lef $(MODULE_LEF)
 
 # The stand-alone timer reads each partition's parasitics by instance, which
-# the layout's timer refuses for instance names that hold brackets. It times
-# the top with its partitions.
-FLAT_TIMER ?= sta -no_init -exit
+# the layout's timer still refuses for instance names that hold brackets, such
+# as partition[0].u_module, while it reads them for a bare name. It times the
+# top with its partitions, on as many threads as the flow.
+FLAT_TIMER ?= sta -threads $(FLOW_CORES) -no_init -exit
 
 # A timer check keeps its result lines in report.txt. It passes only on exit
 # status 0 with PASS as the report's last line, so a crash or a report that

@@ -44,6 +44,8 @@ set clock_pins [lmap clock [all_clocks] {get_name $clock}]
 set table [open [file join $output ports_${mode}_$corner.tsv] w]
 puts $table "instance\tport\tsetup_ps\thold_ps"
 report [format "%-24s %-20s %10s %10s" instance port "setup ps" "hold ps"]
+set group_setup [dict create]
+set group_hold [dict create]
 foreach instance $partitions {
   set setup [dict create]
   set hold [dict create]
@@ -60,11 +62,48 @@ foreach instance $partitions {
     set row [list $instance $port [worst [dict get $setup $port]] [worst [dict get $hold $port]]]
     puts $table [join $row \t]
     report [format "%-24s %-20s %10s %10s" {*}$row]
+    regexp {^[[:alnum:]]+(_[[:alnum:]]+)?} $port group
+    dict lappend group_setup $group [list [lindex $row 2] $instance]
+    dict lappend group_hold $group [list [lindex $row 3] $instance]
   }
 }
 close $table
 
+# worst port slack of each interface group
+# A group is named by the first two words of its ports, such as phy_rx or
+# tx_row, and its worst slack is given with the instance that has it.
+proc worst_of {entries} {
+  set timed [lsearch -all -inline -not -index 0 $entries none]
+  if {$timed eq {}} {
+    return "none"
+  }
+  lassign [lindex [lsort -real -index 0 $timed] 0] value instance
+  return "$value ($instance)"
+}
+
+set table [open [file join $output groups_${mode}_$corner.tsv] w]
+puts $table "group\tinstances\tsetup_ps\thold_ps"
+report [format "%-12s %9s  %-34s %s" group instances "worst setup ps" "worst hold ps"]
+foreach group [lsort [dict keys $group_setup]] {
+  set count [llength [lsort -unique [lmap entry [dict get $group_setup $group] {lindex $entry 1}]]]
+  set row [list $group $count [worst_of [dict get $group_setup $group]] [worst_of [dict get $group_hold $group]]]
+  puts $table [join $row \t]
+  report [format "%-12s %9d  %-34s %s" {*}$row]
+}
+close $table
+
 # worst paths
+# The SDC places the port delays at the mean arrival of every register that
+# the linked design holds, the partitions' included, whereas sign-off of the
+# top counts the top's own registers alone. Paths from and to the top's ports
+# shift by the difference between the two means, which the clock balance
+# check shows.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set comma [string first , $key]
+    report "port delays of [string range $key 0 $comma-1] at the arrival of [string range $key $comma+1 end]"
+  }
+}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > [file join $output setup_${mode}_$corner.rpt]
@@ -73,14 +112,24 @@ if {![string is double -strict $setup_slack] || ![string is double -strict $hold
   fail "no worst slack, the design has no timed path"
 }
 
+proc worst_path {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    return "no path"
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return "from $start to $end"
+}
+
 set failed 0
-foreach {kind value} [list setup $setup_slack hold $hold_slack] {
+foreach {kind side value} [list setup max $setup_slack hold min $hold_slack] {
   set verdict met
   if {$value < 0} {
     set verdict missed
     set failed 1
   }
-  report [format "flat_%s_%s_%s_%s  %.1f ps, %s" $kind $top $mode $corner $value $verdict]
+  report [format "flat_%s_%s_%s_%s  %.1f ps %s, %s" $kind $top $mode $corner $value [worst_path $side] $verdict]
 }
 if {$failed} {
   report FAIL
