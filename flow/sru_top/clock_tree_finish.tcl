@@ -150,13 +150,10 @@ proc own_leaf {iterm index} {
 # of its view, which the partition's SRAMs set, so that its registers come
 # ahead of the strip's. A clk pin that shares its net with the strip's
 # registers first takes a leaf of its own. Each pin then takes copies of its
-# driver in front of it, one at a time, for as long as a copy gains. On clk a
-# copy gains where it raises the worst setup or hold slack at the partition's
-# PHY pins, which hold the least margin of the interface, and leaves the
-# partition's registers within 30 ps of the strip's mean at both corners, the
-# bar of the clock balance check. On ring_clk it gains where it brings the
-# registers nearer that mean.
-set bar 30.0
+# driver in front of it, one at a time, for as long as a copy brings the
+# partition's registers nearer the strip's mean at the worse corner. The
+# hold at the PHY inputs that this takes is left to the repair below, which
+# pads them in the band.
 set index 0
 foreach clock {clk ring_clk} {
   set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
@@ -169,27 +166,19 @@ foreach clock {clk ring_clk} {
     }
     set pin "[$inst getName]/$clock"
     set offsets [partition_offset $pin $clock $means]
-    set slack [phy_slack $inst]
     set added 0
     while {1} {
       set buffer [add_clock_buffer $iterm $index]
       set later [partition_offset $pin $clock $means]
-      if {$clock eq "clk"} {
-        set later_slack [phy_slack $inst]
-        set gains [expr {$later_slack > $slack && [worse $later] <= $bar}]
-      } else {
-        set later_slack $slack
-        set gains [expr {[worse $later] < [worse $offsets]}]
-      }
-      if {!$gains} {
+      if {[worse $later] >= [worse $offsets]} {
         remove_clock_buffer $iterm $buffer
         break
       }
       set offsets $later
-      set slack $later_slack
       incr added
       incr index
     }
+    set slack [phy_slack $inst]
     utl::info FLW 944 [format "%s: %d buffers, registers %+.1f ps at the slow corner and %+.1f at the fast against the strip's mean, PHY pins' worst slack %.1f ps" \
       $pin $added {*}$offsets $slack]
   }

@@ -57,7 +57,7 @@ export MAX_ROUTING_LAYER = M7
 # The partition's stitch serves the top's own chains 0 to 4 unchanged. Chains
 # 5 to 9 run through the partitions as the RTL joins them.
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/sru_module/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sru_top/global_place_finish.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
