@@ -4,8 +4,9 @@ sru_top_ir := $(BUILD)/sru_top/ir
 
 .PHONY: sru_top-box sru_top-ir sru_top-bumps
 
-# floorplan hooks that the shared targets do not find by their variable
+# hooks and scripts that the shared targets do not find by their variable
 $(sru_top_stamps)/floorplan.sum: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl
+$(sru_top_stamps)/place_gp.sum: flow/sru_module/scan_stitch.tcl
 
 # synthesis with the partition as a black box, for the early check
 sru_top-box: $(sru_top_box)/sru_top.v
@@ -58,9 +59,10 @@ sru_top_eco := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
 .PHONY: sru_top-eco
 sru_top-eco: $(sru_top_eco)/6_final.gds
 
-# Sign-off's parasitics of the last ECO layout, where a run has left them,
-# time the ECO; its wires are those of the routed database.
-SRU_TOP_ECO_PARASITICS ?= $(BUILD)/signoff/sru_top/parasitics
+# The ECO times with the flow's own extraction, so that a clean checkout and
+# a rebuild give the same layout. Sign-off's parasitics of the same layout can
+# be given by hand as SRU_TOP_ECO_PARASITICS=build/signoff/sru_top/parasitics.
+SRU_TOP_ECO_PARASITICS ?=
 sru_top_eco_spef := $(wildcard $(SRU_TOP_ECO_PARASITICS)/SS.spef $(SRU_TOP_ECO_PARASITICS)/FF.spef)
 
 $(sru_top_stamps)/eco.sum: FORCE $(sru_top_results)/6_final.def flow/sru_top/eco_clock_leaves.tcl flow/sru_top/eco.tcl \
