@@ -74,6 +74,31 @@ After the RTL assertions were made to wait for a reset (commit f2186c5), the par
 
 Its figures equal the first run's within the record check's 2%: setup +56.7 ps, hold +9.3 ps, IR drop 0.428%, 11,587 placed cells, lines and branches 100% covered. Five mutants survive among those drawn (``sru_tx_fifo.v`` line 54, ``sru_tx_framer.v`` line 56, ``sru_cdc_word.v`` line 44, ``sru_skew_buffer.v`` lines 88 and 89), within the check's bars. The last two need a skew-buffer overrun, which no run reaches because the alignment window acts first.
 
+Third run, with the second budgets and the SRAM vias
+----------------------------------------------------
+
+The top's sign-off DRC found 1,203 M4.W.3 markers on the partitions' SRAMs, which the partition's own DRC had not drawn among its windows (``sru_top_signoff.rst``). They were the M4 pads of the grid's vias onto the SRAMs' supply bars, 0.096 um tall, four times the layer's minimum width. A hook after the grid now gives each of the 1,056 vias one row of cuts under a 0.072 um pad (commit 792b325). The PHY inputs then took their second budget of 410 ps (commit 1c30765, ``signoff/budgets/sru_module_v2.toml``), because the top's port buffers and clock tree take 73 ps of the partition's slack there. ``make sru_module-final`` rebuilt the partition from synthesis in two minutes, and ``signoff run signoff/sru_module.toml -j 4 --out build/signoff/sru_module --record`` at commit 1c30765 gave:
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 1128 s
+    PASS  drc          3 of 3 items passed, 1278 s
+    PASS  mutants      2 of 2 items passed, 1598 s
+    SIGNOFF PASS sru_module: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ==================  ==================
+figure                 second run          third run
+=====================  ==================  ==================
+setup, SS              +56.7 ps            +61.1 ps
+hold, FF               +9.3 ps             +11.1 ps
+cell area              1,899.0 um2         1,927.1 um2
+synthesized cells      8,471               8,487
+wire                   87,889 um           87,921 um
+power (estimate)       37.48 mW            37.42 mW
+=====================  ==================  ==================
+
+The partition's repair met the tighter PHY budget by shortening the path from ``phy_rx_data`` into the deframer's beat counter, which keeps +66.3 ps at the slow corner in the flow's own timing at 410 ps. The DRC again drew 36 of the die's 66 windows. A run of the DRC alone with another draw, ``signoff run signoff/sru_module.toml --only drc --seed 2``, covers others (below).
+
 Hand-off views
 --------------
 

@@ -1,7 +1,7 @@
 # Second port budgets of the partition, set from the top's timing with eight
 # partitions. Each delay counts from the mean clock arrival at the partition's
 # registers. The PHY inputs take 80 ps more outside the partition than in the
-# first set: the top's port buffer and its clock tree, 2.5 times deeper than
+# first set: the top's port buffer and its clock tree, about twice as deep as
 # the partition's, took 73 ps of the partition's slack there. Every other
 # port kept at least 60 ps of setup slack in flat timing and keeps its budget.
 
