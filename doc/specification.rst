@@ -167,7 +167,7 @@ Each half of the north edge carries about 270 pins. At one pin every two M5 trac
 Top
 ~~~
 
-The partitions stand unmirrored in one row along the top's south edge. The top's PHY ports lie straight below each partition's PHY pins, where the PHYs abut. Plain channels of width ``c`` separate the partitions, and margins of width ``m`` lie at the west and east ends for the ring's entry and exit. The channels hold no cells and no rows. They carry the ring hops, and ``ring_clk`` and ``ring_rst_n`` down to each partition's west pins. The scan hops run from one partition's north edge to the next along the bottom of the strip.
+The partitions stand unmirrored in one row along the top's south edge. The top's PHY ports lie straight below each partition's PHY pins, where the PHYs abut. Each PHY port has a buffer of the top's own, placed in the band of rows between the south edge and the partition row, straight between the port and its pin. Plain channels of width ``c`` separate the partitions, and margins of width ``m`` lie at the west and east ends for the ring's entry and exit. The channels hold no cells and no rows. They carry the ring hops, and ``ring_clk`` and ``ring_rst_n`` down to each partition's west pins. The scan hops run from one partition's north edge to the next along the bottom of the strip.
 
 Partition origins lie on a 1.728 um grid in x and an 8.64 um grid in y, the least common multiples of the site width and the track pitches of M2 to M7, so every partition pin falls on a track of the top. The partition pitch is therefore 55.296 um, which gives ``c`` = 4.536 um, below the requirement's ceiling of 12 um, and ``m`` is 3.456 um. The channels add ``(N-1) c / 2`` to the half-row wire of the end partitions, or 15.9 um at eight modules. The top's size is:
 
@@ -176,7 +176,7 @@ Partition origins lie on a 1.728 um grid in x and an 8.64 um grid in y, the leas
    width  = N * W + (N - 1) * c + 2 * m
    height = 8.64 + H + 2.16 + H_strip + 1.08
 
-The partition row starts at 8.64 um, the first point of its grid above the core margin. The strip starts 2.16 um above the partitions, which keeps its lowest rails within reach of the grid's via stacks, and the core margin above it is 1.08 um (Runs, Floorplan, grid and IR drop of the top). The floorplan run was made at six modules, on the partition's own abstract, and gave a die of 334.152 by 197.640 um. At eight modules the formula gives a width of 444.744 um (estimate, no floorplan run yet at that count).
+The partition row starts at 8.64 um, the first point of its grid above the core margin. The band below it keeps its rows up to 1.08 um below the partitions, 24 rows in all, for the 2,064 PHY port buffers and the hold padding on their nets. The strip starts 2.16 um above the partitions, which keeps its lowest rails within reach of the grid's via stacks, and the core margin above it is 1.08 um (Runs, Floorplan, grid and IR drop of the top). The floorplan run was made at six modules, on the partition's own abstract, and gave a die of 334.152 by 197.640 um. At eight modules the die is 444.744 by 197.640 um (Runs, Clock tree, routing and ECO of the top).
 
 The strip above the row is full width, with 312 rows. Its height is set by horizontal wiring, not by cell area. About 1,536 signals cross the strip's middle, the three 256-bit input slots on their way to every partition and the merge's two halves on their way to the centre. M2 is left to the cells' pins and local wiring. M4 and M6, the other horizontal layers up to M7, give these tracks:
 
@@ -199,27 +199,31 @@ The paths that set the floorplan each cross up to half the row in one cycle: the
 
 At eight modules, from the fabric registers to the far corner of an end partition's pin group is about 220 um across and 80 um down, or about 300 um (estimate from the size formula). A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 180 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 100 um more.
 
-The first budgets give each path the following share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it.
+The budgets give each path the following share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it. The first set was derived from the floorplan before layout. The second set was derived once more from the routed top, as described below.
 
-======================  ======  ===============  ===============  ===================================================
-port group              dir     outside (ps)     inside (ps)      outside path
-======================  ======  ===============  ===============  ===================================================
-``tx_in_*``             in      560              351              fabric input register, slot select, half-row wire
-``tx_row_*``            in      400              511              row scheduler register, half-row wire
-``rx_align_run``        in      300              611              distribution register beside the partition
-``rst_n``               in      350              561              reset pipeline register beside the partition
-``rx_out_*``            out     560              351              half-row wire, merge select, fabric output register
-``rx_align_*``          out     560              351              half-row wire, aligner logic and register
-``phy_*``               both    330              581              top's PHY port, straight below the pin
-``ring_*``              both    2,500            2,470            neighbouring node's register across the channel
-======================  ======  ===============  ===============  ===================================================
+======================  ======  ============  ============  ============  ===================================================
+port group              dir     outside,      outside,      inside,       outside path
+                                first (ps)    second (ps)   second (ps)
+======================  ======  ============  ============  ============  ===================================================
+``tx_in_*``             in      560           560           351           fabric input register, slot select, half-row wire
+``tx_row_*``            in      400           400           511           row scheduler register, half-row wire
+``rx_align_run``        in      300           300           611           distribution register beside the partition
+``rst_n``               in      350           350           561           reset pipeline register beside the partition
+``rx_out_*``            out     560           560           351           half-row wire, merge select, fabric output register
+``rx_align_*``          out     560           560           351           half-row wire, aligner logic and register
+``phy_rx_*``            in      330           410           501           top's PHY port and its buffer, below the pin
+``phy_tx_*``            out     330           330           581           top's PHY port buffer and port, below the pin
+``ring_*``              both    2,500         2,500         2,470         neighbouring node's register across the channel
+======================  ======  ============  ============  ============  ===================================================
 
-The ring's inside share is on the 5 ns ring clock. The PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short. These budgets were set for six modules. The partition itself uses much less than them, and at six modules every partition pin kept positive slack in the top's placement on the partition's own views (Runs, Placement of the top on the partition's abstract). They have not been timed at eight modules. After the first flat timing run with extracted parasitics, the budgets are set once more from the measured slack of the end and centre instances. Both versions are kept, each with the slack at every port.
+The ring's inside share is on the 5 ns ring clock. In the first set the PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short.
+
+The second set follows the routed top at eight modules, with a buffer at each PHY port. The top's own timing of that layout with the committed constraints read -34.5 ps at the PHY inputs of partition 3, where the partition alone kept +38.6 ps under the first set. The port buffer and the top's clock tree, about twice as deep as the partition's, so take 73 ps of the partition's share there, and the second set gives the PHY inputs 410 ps outside the partition. Every other port kept 60 ps or more of setup slack in flat timing of the first routed top and keeps its budget. The partition meets the second set (Runs, Sign-off of the partition). Both sets are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the slack at every port of every instance under the second is in Runs, Flat timing of the top.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. In the partition's sign-off the clock reaches its registers 239.9 ps after the pin at the slow corner (Runs, Sign-off of the partition). The top's tree drives the partition pins earlier by that delay, so the partition's registers are clocked with the top's and the budgets above stay valid in every position.
+``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. In the partition's sign-off the clock reaches its registers about 240 ps after the pin at the slow corner (Runs, Sign-off of the partition). The tree builder meets each partition's pin by the latest insertion delay of the partition's view, which leaves the partition's registers ahead of the strip's. Each ``clk`` pin therefore gets a leaf buffer of its own, and the tree stage then adds copies of that leaf in front of the pin for as long as they bring the partition's registers nearer the mean of the strip's, so that the budgets above hold in every position. The clock balance check takes a partition's registers as balanced within 30 ps of the strip's mean at both corners.
 
 Inside the partition, the SRAM clock pins are balanced with the registers that feed them, rather than placed on a separate macro tree, because the macros' inputs need 50 ps of hold in their typical view (estimate). The port registers are kept near the mean clock arrival of the partition, since the budgets count from it.
 
