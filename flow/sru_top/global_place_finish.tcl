@@ -1,10 +1,28 @@
 source flow/sru_module/scan_stitch.tcl
 
+# inputs left unbuffered
+# The stock port buffering leaves out the inputs under case analysis and the
+# two resets, which then drive their logic directly. Each input with loads
+# and no buffer of its own gets one beside its port.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || $name in $clock_ports} continue
+  set iterms [[$port getNet] getITerms]
+  if {$iterms eq {}} continue
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set box [$port getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(SCAN_PORT_BUFFER) -location $location \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 # port buffers
 # Timing repair removes buffers it finds of no use, port buffers among them,
 # and on one layout left ring_rst_n driving its logic directly. Each buffer
 # that stands alone between a port and the logic is kept from then on.
-set block [ord::get_db_block]
 set kept 0
 set port_buffers [dict create]
 foreach port [$block getBTerms] {
