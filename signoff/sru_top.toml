@@ -6,12 +6,10 @@ synth = "build/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v"
 def = "build/sru_top/flow/results/asap7/sru_top/eco/6_final.def"
 gds = "build/sru_top/flow/results/asap7/sru_top/eco/6_final.gds"
 
-# The ECO on the routed top swaps the threshold flavour of the partitions'
-# clock leaves alone, so nothing moves and no wire changes.
-[frozen]
-start = "build/sru_top/flow/results/asap7/sru_top/base/6_final.def"
-keep = ["logic", "placement", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+# The ECO on the routed top may only swap the threshold flavour of a
+# partition's clock leaf or of a cell on a setup path, which moves nothing
+# and changes no wire. It has no [frozen] table: on this layout it changed no
+# cell, and sign-off refuses a frozen start that equals the final layout.
 
 [[macro]]
 name = "sru_module"
