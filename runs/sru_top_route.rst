@@ -1,55 +1,59 @@
 Clock tree, routing and ECO of the top
 ======================================
 
-The top with eight partitions goes from synthesis through the clock tree, global and detailed routing, fill, GDS and the ECO with ``make sru_top-eco``. The signed-off layout was built so in a clean checkout of commit bf917cf (RTL at commit db537a7), with the partition's views and GDS of 13:15, on four threads, in 6.0 minutes from the floorplan. Its only change from the layout before it (commit 0623288) is the cut pitch of the strip's rail via stacks, which sign-off's DRC asked for. Both layouts are described below, the signed-off one first.
+The top with eight partitions goes from synthesis through the clock tree, global and detailed routing, fill, GDS and the ECO with ``make sru_top-eco``. The layout judged by sign-off was built at commit 0696b08 (RTL at commit f2186c5), with the partition's views and GDS of its third sign-off run (``sru_module_signoff.rst``), on four threads, in about seven minutes from synthesis. The die is 444.744 by 197.640 um.
 
-The slacks are the flow's own, from ``make sru_top-run SCRIPT=flow/sru_module/stage_report.tcl STAGE=...``, over both corners, but for the ECO, whose own report times as sign-off does. Cells count the partitions as eight and leave out taps and fill, and the area holds the partitions' 41,225 um2.
+The slacks are the flow's own, from ``make sru_top-run SCRIPT=flow/sru_module/stage_report.tcl STAGE=...``, over both corners with the partitions timed by their views. Cells leave out taps, fill and decap, count the partitions as eight, and the area holds the partitions' 41,225 um2.
 
-Stages of the signed-off layout
--------------------------------
+Stages
+------
 
 ===================  =========  =======  =========  ==========  ==========  ======================================
 stage                WNS        TNS      hold       cells       area        wires
 ===================  =========  =======  =========  ==========  ==========  ======================================
-clock tree           +32.1 ps   0        -1.5 ps    26,894      44,541 um2  placement estimate, M5 clock wires
-global route         -14.1 ps   -20 ps   -7.7 ps    28,996      44,803 um2  global routes
-detailed route       +18.6 ps   0        +9.1 ps    28,996      44,803 um2  extracted, no router violation
-ECO                  +25.9 ps   0        +8.3 ps    28,996      44,803 um2  the ECO's own report, no wire changed
+clock tree           +40.4 ps   0        +10.0 ps   27,946      44,652 um2  placement estimate, M5 clock wires
+global route         +31.1 ps   0        +10.3 ps   31,013      44,946 um2  global routes
+detailed route       +36.2 ps   0        +11.1 ps   31,013      44,946 um2  extracted, no router violation
+ECO                  +35.5 ps   0        +11.1 ps   31,013      44,946 um2  the ECO's own report, no cell changed
 ===================  =========  =======  =========  ==========  ==========  ======================================
 
-The hold that the tree stage leaves is at the PHY inputs, whose nets are plain wires that no repair can mend. Hold repair inserted 1,464 buffers and delay cells after the tree and 1,840 at global route. The global route ended with 1,940 gcell edges over the router's 25% reserve by 1,944 tracks in all, none over the tracks themselves, with the tightest area at (259.9, 110.6) to (262.2, 112.9) um, at 101% of what detailed routing can fill. Detailed routing took 30 seconds and ended with no violation. Signal wires use M2 to M7.
+Global routing ended with 1,353 gcell edges over the router's 25% reserve by 1,353 tracks, two of them over the tracks themselves, and detailed routing ended with no violation. Hold repair inserted 1,569 buffers and delay cells after the tree and 2,663 at global route. SLVT cells are 6.0% of the top's own.
+
+PHY ports
+---------
+
+Sign-off asks for a buffer or pad at every digital port. The 2,064 PHY ports had joined the partition pins straight above them as plain wires, which failed its electrical check on the layout before (``sru_top_signoff.rst``). The band between the south edge and the partition row now keeps 24 rows, and each PHY port has a buffer there. The buffered layout took these steps:
+
+=====================================================  =============  ===========  ====================================================
+layout                                                 setup          hold         what it showed
+=====================================================  =============  ===========  ====================================================
+buffers from the stock port buffering, first budgets   -34.5 ps       +8.6 ps      the PHY inputs of partition 3 miss by 34.5 ps
+same, partition on its second budgets                  +20.1 ps       +11.6 ps     sign-off's timing passes, ``ring_rst_n`` has no buffer
+port buffers kept by the placement hook                -49.8 ps       +10.1 ps     476 PHY buffers left in the strip, 100 um away
+PHY buffers moved into the band                        +47.6 ps       +10.3 ps     partitions 30 to 42 ps ahead of the strip at SS
+partition clocks delayed to the strip's mean           +41.6 ps       +10.4 ps     ``ring_rst_n`` and three more inputs unbuffered
+every input with loads buffered at its port            +35.5 ps       +11.1 ps     the layout judged by sign-off
+=====================================================  =============  ===========  ====================================================
+
+These slacks are the ECO's, with the committed constraints read after the flow's extraction. The first row led to the partition's second budgets (Specification, Cross-boundary paths): with the port buffer and the top's tree the PHY inputs lose 73 ps against the partition alone. Sign-off's ``--only slack,electrical,clocks,sdc,parasitics`` run on the second layout passed its timing and found ``ring_rst_n`` on its logic. A hook after global placement then kept every port's own buffer, since timing repair removes buffers that it finds of no use. With the buffers kept, global placement left some of them in the strip above the partition row, which it cannot cross, so the hook also moves each PHY buffer to the middle of the band straight above its port. Sign-off's whole run on the fifth layout still found ``ring_rst_n`` on its logic. The stock port buffering had left it out, with ``rst_n`` and the two inputs under case analysis, and only ``ring_rst_n`` had no inverter of the repair's in front of its logic. The hook now gives each such input a buffer beside its port and keeps it.
 
 Clock tree
 ----------
 
-The tree builder is bounded to 30 ps of skew, and it meets each partition's clock pin by the latest insertion delay of the partition's view. It built 143 buffers on ``clk`` and 36 on ``ring_clk``. After the tree the constraints are read again, so that the port budgets count from the registers' mean arrival, and the hook may delay each partition's clock pin by copies of its leaf buffer while that raises the worst slack at its PHY pins. On this layout no copy gained. Taken midway in the view's insertion, the partitions' registers stood 10 to 23 ps ahead of the strip's mean at the slow corner and within 15 ps of it at the fast one, where the strip's mean was 459.2 and 253.7 ps. The routed balance is that of ``scripts/clock_arrival.tcl`` in ``sru_top_flat_timing.rst``.
+The tree builder is bounded to 30 ps of skew and meets each partition's clock pin by the latest insertion delay of the partition's view. It built 188 buffers on ``clk`` and 30 on ``ring_clk``. Each partition's ``clk`` pin then takes a leaf buffer of its own and copies of it in front for as long as they bring the partition's registers nearer the strip's mean, taken midway in the view's insertion. Each partition took one copy. After the tree the partitions stood 11 ps before to 1 ps after the strip's mean at the slow corner and within 5 ps of it at the fast one.
 
-The shift mode times hold from ``rst_n`` and ``ring_rst_n`` into the first synchronizer stages, which the function mode cuts. A first routed layout missed it there by up to 31 ps in sign-off, so the layout now repairs it as the shift mode times it.
+On the routed wires, by the same measure, they stand 12 ps before to 1 ps before the strip's mean of 423.0 ps at the slow corner, and within 4 ps of it at the fast one (230.8 ps). A layout whose tree delayed a partition's clock only where that raised the PHY pins' worst slack left them 30 to 42 ps ahead at the slow corner, outside the 30 ps bar of the clock balance check. The hold that the later partition clocks take at the PHY inputs is padded in the band by the repair after the tree.
 
-The router's repairs also buffer nets into and over the partitions against crosstalk, which no limit of the specification asks for. On the six-partition bring-up that put 14,995 buffers into the top at global route and left 2,860 gcell edges over the reserve; with that off, in the database from the floorplan on, repair design put 38 buffers in.
+The shift mode times hold from ``rst_n`` and ``ring_rst_n`` into the first synchronizer stages, which the function mode cuts. The layout repairs it as the shift mode times it.
 
 ECO
 ---
 
-The ECO runs on the final database as a flow variant of its own, in two scripts, and changes no placement and no wire. The first (``flow/sru_top/eco_clock_leaves.tcl``) gives each partition's clock leaf, the buffer that drives its clock pin alone, the threshold flavour of its cell that gives the best worst slack at the partition's PHY pins. The flavours share one footprint. It times with the flow's own constraints and extraction, because sign-off's port budgets count from the mean of the strip's registers alone and read the PHY inputs' hold some 20 ps better than flat timing, whose mean takes in the partitions' registers. The second (``flow/sru_top/eco.tcl``) times as sign-off does, with the committed constraints read after the parasitics, and mends setup by threshold swaps alone with 5 ps in hand.
+The ECO runs on the final database as a flow variant of its own, in two scripts, and changes no placement and no wire. The first (``flow/sru_top/eco_clock_leaves.tcl``) keeps each partition's clock leaf as the tree stage left it unless the PHY pins' worst slack is negative, when it takes the threshold flavour with the best slack there. The second (``flow/sru_top/eco.tcl``) mends setup by threshold swaps alone, with 5 ps in hand. It times with the committed constraints after the flow's extraction, or after sign-off's parasitics where ``SRU_TOP_ECO_PARASITICS`` names them. On this layout every leaf kept its flavour, with 11.4 to 19.3 ps at its PHY pins, and setup needed no swap, so the ECO's layout equals the routed one.
 
-On the signed-off layout only partitions 2 and 5 have a clock leaf of their own; the tree drives the other six pins from nets that also clock the strip's registers. Partition 2's leaf took the LVT flavour (worst PHY slack 18.4 ps as built, 22.5 ps), partition 5's kept the RVT one (18.3 ps), and setup needed no swap.
+The picture of the routed top is ``sru_top_routed.png``, drawn by ``make sru_top-routed-picture`` from the routed database. The PHY band is the strip of cells along the south edge.
 
-On the layout before it, every partition had a leaf of its own. The leaves took the SLVT flavour in six partitions and the LVT one in partitions 2 and 3, which took their worst PHY slack from 8.7 to 18.9 ps to 16.4 to 21.4 ps by the views:
+The layout before these changes
+-------------------------------
 
-=============  ==================  ==================  ==================
-partition      RVT (as built)      LVT                 SLVT
-=============  ==================  ==================  ==================
-0              10.5 ps             16.0 ps             18.5 ps, chosen
-1              10.8 ps             16.4 ps             19.2 ps, chosen
-2              18.9 ps             21.4 ps, chosen     19.5 ps
-3              18.5 ps             21.3 ps, chosen     19.1 ps
-4              11.6 ps             16.6 ps             19.5 ps, chosen
-5              12.1 ps             16.9 ps             19.7 ps, chosen
-6              9.5 ps              14.8 ps             17.6 ps, chosen
-7              8.7 ps              13.9 ps             16.4 ps, chosen
-=============  ==================  ==================  ==================
-
-A sign-off run of that layout with these leaves read one setup miss, -3.6 ps from ``fab_tx_valid[0]`` into ``u_dispatch.module_valid[4]``, where the flow's timing read +5.1 ps, because the flow's constraints keep the reference register that the clock tree stage chose for the port budgets. Reading that run's parasitics (copied to ``build/sru_top/eco_parasitics`` and given by ``SRU_TOP_ECO_PARASITICS``) and the committed constraints after them, the setup script found that one endpoint and mended it with one swap. Before that layout's ECO, flat timing read the PHY inputs' hold at -2.2 ps in partition 0, and after it at +2.9 ps.
-
-Sign-off reads the ECO variant's DEF and GDS and holds them to the routed database by placement, logic and every wire and via (``[frozen]``). The picture of the routed top is ``sru_top_routed.png``, drawn by ``make sru_top-routed-picture`` from the signed-off layout's routed database before the ECO, which moves nothing.
+The layout of commit bf917cf, which the second and third sign-off runs read, had no port buffers and a tree that delayed a partition's clock only where that raised the PHY pins' worst slack. Its flow timing read +18.6 ps setup and +9.1 ps hold after detailed routing, and +25.9 ps and +8.3 ps after an ECO that gave the clock leaves of partitions 2 and 5 their best flavour.
