@@ -97,7 +97,7 @@ wire                   87,889 um           87,921 um
 power (estimate)       37.48 mW            37.42 mW
 =====================  ==================  ==================
 
-The partition's repair met the tighter PHY budget by shortening the path from ``phy_rx_data`` into the deframer's beat counter, which keeps +66.3 ps at the slow corner in the flow's own timing at 410 ps. The DRC again drew 36 of the die's 66 windows. A run of the DRC alone with another draw, ``signoff run signoff/sru_module.toml --only drc --seed 2``, covers others (below).
+The partition's repair met the tighter PHY budget by shortening the path from ``phy_rx_data`` into the deframer's beat counter, which keeps +66.3 ps at the slow corner in the flow's own timing at 410 ps. The DRC again drew 36 of the die's 66 windows. A run of the DRC alone with another draw, ``signoff run signoff/sru_module.toml --only drc --seed 2 --out build/signoff/sru_module.drc_seed2``, passed its 3 items in 611 s on the same layout.
 
 Hand-off views
 --------------

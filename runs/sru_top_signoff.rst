@@ -1,0 +1,95 @@
+Sign-off of the top
+===================
+
+The top with eight partitions was judged by ``signoff run signoff/sru_top.toml -j 4 --out build/signoff/sru_top --record``, whole, in both modes. Each run read the ECO layout of its commit (``sru_top_route.rst``) and the partition's views, GDS and passing run of that time (``sru_module_signoff.rst``). The picture of the routed top is ``sru_top_routed.png``.
+
+Runs
+----
+
+=====  ===============================================================  =================================================================
+run    layout                                                           verdict
+=====  ===============================================================  =================================================================
+1      no port buffers, ECO with the clock leaves only, commit 6c7a2bd  stopped after 40 minutes, with one setup miss of -3.6 ps
+2      same, ECO with the setup swap, commit 0623288                    SIGNOFF FAIL in 110 minutes: drc and electrical fail
+3      V6 cut pitch of the rails, commit bf917cf                        stopped before its DRC when the machine's session ended
+4      PHY port buffers in the band, commit bb24053                     stopped at its start: frozen could not run
+5      same, without the frozen table                                   stopped after 15 minutes: electrical fails on ``ring_rst_n``
+6      every input buffered, commit 6c13b36                             SIGNOFF PASS in 101 minutes, 29 checks
+=====  ===============================================================  =================================================================
+
+The lock check had nothing to compare in the checkout, which has no copy of the locked limits beside it. The committed limits file is the locked one.
+
+Second run
+----------
+
+The second run passed 27 checks and failed two:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 781 s
+            fail port_buffers: 2064 ports meet logic with no buffer or pad between: phy_rx_data[0], ...
+    FAIL  drc          3 of 5 items passed, 6582 s
+            fail rule/M4.W.3: 1203 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+              at (106.43, 64.56) in sru_top, ...; stock blocks have none
+            fail rule/V6.S.1-2-3: 32661 of 'Min. spacing between V6 : 45nm' at (126.48, 124.47) in sru_top, ...;
+              stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+
+``electrical:port_buffers``. The 2,064 PHY port bits joined the partitions' pins as plain wires, because the floorplan placed each PHY port straight below the partition pin that it joins and kept the nets free of buffers. Sign-off asks for a buffer or pad at every digital port of the level it judges. The top now buffers each PHY port in a band of rows below the partition row (commit 0003428, ``sru_top_route.rst``).
+
+``drc:V6.S.1-2-3``. All 32,661 markers lay in the strip, at the via stacks from the M2 rails to the M7 straps, whose V6 cuts kept the grid generator's default spacing of 34 nm where the deck wants 45. The rails' stacks now take the macro grid's cut pitch of 0.078 um (commit bf917cf).
+
+``drc:M4.W.3``. The 1,203 markers lay inside the partitions, on the SRAMs. They were the M4 pads of the partition grid's M4 to M5 vias on the SRAMs' M4 supply bars, 0.096 um tall, four times the minimum width of M4, which the rule forbids. The partition's own DRC drew 36 of its 66 windows and did not meet them, and the top's, on 180 windows of the whole die, did. The partition now replaces those vias with one row of cuts under a 0.072 um pad (commit 792b325), and a partition DRC with another draw of windows passed (``sru_module_signoff.rst``).
+
+Runs four and five
+------------------
+
+The fourth run stopped at once with ``error run: frozen.start is the final layout itself``. The ECO had changed no cell on that layout, so its final layout equalled the routed one named as the frozen start. The frozen table was taken off (commit 48ba2fd), since the ECO can only swap threshold flavours. The fifth run then passed every check that it reached in 15 minutes but one:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 588 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+
+The stock port buffering leaves out the inputs under case analysis and the two resets. A hook after global placement now buffers every input that has loads and no buffer of its own (commit 0696b08).
+
+Sixth run
+---------
+
+The sixth run, on the layout of commit 0696b08 with the configuration of commit 6c13b36, passed every check:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1224 s
+    PASS  slack        36 of 36 items passed, 1225 s
+    PASS  ir           2 of 2 items passed, 2278 s
+    PASS  clocks       16 of 16 items passed, 2310 s
+    PASS  gatesim      22 of 22 items passed, 2552 s
+    PASS  mutants      2 of 2 items passed, 4852 s
+    PASS  drc          3 of 3 items passed, 6083 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS sru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are sign-off's own, from its extraction, with the partitions timed by their views of the partition's third run. Power rests on the SRAMs' typical-only view inside the partitions, so it is an estimate.
+
+=========================  ===============================================================
+figure                     value
+=========================  ===============================================================
+setup                      +40.5 ps (func, SS), +174.6 ps (TT), +239.5 ps (FF)
+hold                       +9.7 ps (FF), +17.5 ps (TT), +28.2 ps (SS), both modes
+shift mode                 setup +5,171.7 ps (SS)
+worst setup path           ``fab_tx_valid[2]`` to ``u_row_scheduler.new_row[1]``
+worst hold path            ``phy_rx_data[516]`` to partition 4's ``phy_rx_data[4]`` at FF
+port skew                  8.1 ps on ``clk`` at SS, mean register arrival 426.1 ps
+clock slew                 26.9 ps at TT, the largest at a register
+power                      318.1 mW, of which 299.4 mW the eight partitions' own runs
+static IR drop             1.65% on VDD and 1.62% on VSS (limit 2.0%), worst inside partition 4's footprint
+DRC                        no marker in a rule that stock blocks keep, on 180 of the die's 900 windows
+router violations, LVS     0, pass
+coverage, mutants          lines 98.7%, branches 97.6%, mutants 26 of 30 and 19 of 20 caught
+cells, area                14,878 at synthesis, 3,616.5 um2 of cells; die 444.744 by 197.640 um
+wire                       854,170 um
+bench figures              767.25 bits per cycle each way, latency 8 cycles each way
+=========================  ===============================================================
+
+The partition's own drop in its third run is 0.479% on VDD, so the two levels together drop at most 2.13% against the 2.5% of the requirement (Design review, R10). The DRC check draws 180 of the die's 900 windows and passed on them. Other draws (``--seed``) were not run. The clock figures count the top's own registers. The balance of the partitions' registers against them, and the flat timing across both levels, are in ``sru_top_flat_timing.rst``.
