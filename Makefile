@@ -61,6 +61,8 @@ handoff:
 	cp $(BUILD)/signoff/sru_top/layout/final.v $(HANDOFF)/sru_top/sru_top.v
 	cp $(BUILD)/signoff/sru_top/parasitics/*.spef $(HANDOFF)/sru_top/
 	cp constraints/sru_top/*.sdc $(HANDOFF)/sru_top/
+	mkdir -p $(HANDOFF)/flat_timing
+	for report in $(CHECKS)/flat/*/*/ports_*.tsv; do cp $$report $(HANDOFF)/flat_timing/; done
 
 clean:
 	rm -rf $(BUILD)/*

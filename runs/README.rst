@@ -14,6 +14,11 @@ run                                    stage reached        WNS          TNS    
 `sru_top floorplan`_                   floorplan and grid   not timed    none      not timed    not routed       not run    die 334.2 x 197.6 um
 `sru_top trial placement`_             placement, repair    -123.8 ps    -11,037   -1.6 ps      5,405 (trial)    not run    2,337 um2, 17,152 cells
 `sru_top placement`_                   placement, repair    +59.6 ps     0         +30.5 ps     813 (trial)      not run    2,658 um2, 20,381 cells
+`sru_module sign-off`_, third run      SIGNOFF PASS         +61.1 ps     0         +11.1 ps     0                0          1,927 um2 of cells, 8,487 synth
+`sru_top route`_, eight partitions     GDS after ECO        +35.5 ps     0         +11.1 ps     1,353 (reserve)  0          44,946 um2, 31,013 cells
+`sru_top sign-off`_, second run        SIGNOFF FAIL         +7.8 ps      0         +10.6 ps     0                33,864     3,714 um2 of cells
+`sru_top sign-off`_, sixth run         SIGNOFF PASS         +40.5 ps     0         +9.7 ps      0                0          3,617 um2 of cells, 14,878 synth
+`sru_top flat timing`_                 flat, both levels    +33.9 ps     0         +10.7 ps     none             none       eight partitions as netlists
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -23,9 +28,14 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top floorplan: sru_top_floorplan.rst
 .. _sru_top trial placement: sru_top_trial_placement.rst
 .. _sru_top placement: sru_top_placement.rst
+.. _sru_top route: sru_top_route.rst
+.. _sru_top sign-off: sru_top_signoff.rst
+.. _sru_top flat timing: sru_top_flat_timing.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
 The routed rows of the partition give sign-off's figures on its own extraction, with hold at the fast corner and DRC by the kit's deck.
 
 The top's trial placement used stand-in partition views made from the partition's port budgets, and its placement the partition's own abstract. Their overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.
+
+The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places.
