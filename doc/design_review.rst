@@ -99,13 +99,13 @@ First review
      - serious
      - The limit is split as 2.0% top and 0.5% partition, and the top's drop is checked with the real bumps before placement.
      - IR check at the top's floorplan stage. Sign-off IR check at both levels.
-     - pass at the top's floorplan and in the partition's sign-off. The top's sign-off IR check is pending
+     - pass at the top's floorplan and in both sign-off runs: 0.479% in the partition and 1.654% in the top, 2.13% in all (Runs, Sign-off of the top)
    * - R11
      - Hold inside a block reads 4 to 6 ps worse in flat timing, so a partition path repaired to 3 ps fails flat and only a new partition netlist mends it.
      - moderate
      - The partition repairs hold to 6 ps beyond the hold uncertainty.
      - Flat timing at the fast corner with the partition in every position.
-     - pending, flat timing not run. The partition's own hold is +9.3 ps
+     - pass in flat timing at the fast corner with the partition in all eight positions: worst hold +10.7 ps, at a partition port +15.9 ps, against the partition's own +11.1 ps (Runs, Flat timing of the top)
    * - R12
      - The locked cell ceilings are twice the estimates, so a design 1.5 times the estimate passes the size check. The throughput goal lay below the data rate.
      - moderate

@@ -218,7 +218,7 @@ port group              dir     outside,      outside,      inside,       outsid
 
 The ring's inside share is on the 5 ns ring clock. In the first set the PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short.
 
-The second set follows the routed top at eight modules, with a buffer at each PHY port. The top's own timing of that layout with the committed constraints read -34.5 ps at the PHY inputs of partition 3, where the partition alone kept +38.6 ps under the first set. The port buffer and the top's clock tree, about twice as deep as the partition's, so take 73 ps of the partition's share there, and the second set gives the PHY inputs 410 ps outside the partition. Every other port kept 60 ps or more of setup slack in flat timing of the first routed top and keeps its budget. The partition meets the second set (Runs, Sign-off of the partition). Both sets are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the slack at every port of every instance under the second is in Runs, Flat timing of the top.
+The second set follows the routed top at eight modules, with a buffer at each PHY port. The top's own timing of that layout with the committed constraints read -34.5 ps at the PHY inputs of partition 3, where the partition alone kept +38.6 ps under the first set. The port buffer and the top's clock tree, about twice as deep as the partition's, therefore take 73 ps of the partition's share there, and the second set gives the PHY inputs 410 ps outside the partition. Every other port kept 60 ps or more of setup slack in flat timing of the first routed top and keeps its budget. The partition meets the second set (Runs, Sign-off of the partition). Both sets are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the slack at every port of every instance under the second is in Runs, Flat timing of the top.
 
 Clocks
 ------

@@ -104,7 +104,7 @@ Hand-off views
 
 ``make sru_module-abstract`` writes the views beside the stage results in ``build/sru_module/flow/results/asap7/sru_module/base``: ``sru_module.lef`` and ``sru_module_slow.lib``, ``sru_module_typical.lib`` and ``sru_module_fast.lib``, each corner by a session of its own from the constraints without their driving cells. The clock-to-output of ``rx_out_valid`` at the smallest load reads 320 ps in the slow view, 223 ps in the typical view and 168 ps in the fast view. The GDS is ``6_final.gds``, with the SRAMs as empty cells, and sign-off's DRC passed on it without copying the pin shapes to another datatype.
 
-Not checked
------------
+Project checks
+--------------
 
-Flat timing across both levels, the scan shift simulation through the chains and the four-state simulation were not run on this layout. The IR drop has 14% of margin to its limit. Its worst points are two of the SRAM clock buffers, which stand at the ends of rows beside the skew buffer, where the nearest M5 strap lies 2.4 um inside the row.
+Flat timing across both levels, the scan shift through the chains, the four-state reset check, the clock check and the SLVT share ran on the third run's views (``sru_top_flat_timing.rst``). The scan chains (672, 673, 672 and 673 flip-flops on ``clk``, 146 on ``ring_clk``) shift their lengths, no control output is unknown after reset, and SLVT cells are 2.0% of 11,790. The clock check fails 2 of its 8 items at the slow corner: the transmit FIFO's SRAM write clocks arrive 41.1 and 47.6 ps ahead of the 539 staging registers that feed them, against its bar of 30 ps. The IR drop has 4% of margin to its limit. Its worst points are two of the SRAM clock buffers, which stand at the ends of rows beside the skew buffer.

@@ -6,43 +6,50 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Figures are from commit 5795cba for the partition and from the top's route and ECO at commit 0623288, and name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Both levels are signed off: `signoff run` gave SIGNOFF PASS on the partition `sru_module` (27 checks, layout of commit 1c30765) and on the top `sru_top` (29 checks, layout of commit 0696b08, run at commit 6c13b36), in both modes and at every corner. The figures below come from those runs and from the project's own checks on the same views (`make checks`), and name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +56.7 ps | partition sign-off, commit 5795cba (`runs/sru_module_signoff.rst`) |
-| setup, top | 0 ps | +5.1 ps by the flow's own timing on extracted wires; sign-off pending | top route and ECO (`runs/sru_top_route.rst`) |
-| hold, FF, 8 ps uncertainty, partition | 0 ps | +9.3 ps | partition sign-off, commit 5795cba (`runs/sru_module_signoff.rst`) |
-| hold, top | 0 ps | +10.9 ps by the flow's own timing; sign-off pending | top route and ECO (`runs/sru_top_route.rst`) |
-| flat timing, one partition netlist in all eight places | 0 ps | not run on the final views | open |
-| SLVT share, partition and top | 35% | 1.7% and 5.8% | `make checks-slvt-sru_module checks-slvt-sru_top` on the final netlists |
-| static IR drop, partition and top | 0.5% and 2.0% (2.5% in all) | 0.428% (sign-off) and 0.89% (floorplan grid, estimate) | partition sign-off; top floorplan IR run (`runs/sru_top_floorplan.rst`) |
-| transmit throughput | 767.25 bits/cycle | 767.25 | bench `workload` |
+| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +61.1 ps | partition sign-off, third run (`runs/sru_module_signoff.rst`) |
+| setup, top | 0 ps | +40.5 ps | top sign-off, sixth run (`runs/sru_top_signoff.rst`) |
+| hold, FF, 8 ps uncertainty, partition | 0 ps | +11.1 ps | partition sign-off, third run |
+| hold, top | 0 ps | +9.7 ps | top sign-off, sixth run |
+| flat timing, one partition netlist in all eight places | 0 ps | setup +33.9 ps (SS), hold +10.7 ps (FF), both modes; worst partition port +68.7 ps setup, +15.9 ps hold | `make checks-flat-*` on the signed-off views (`runs/sru_top_flat_timing.rst`) |
+| SLVT share, partition and top | 35% | 2.0% and 6.0% | `make checks-slvt-sru_module checks-slvt-sru_top` on the final netlists |
+| static IR drop, partition and top | 0.5% and 2.0% (2.5% in all) | 0.479% and 1.654%, 2.13% in all | both sign-off runs (Design review, R10) |
+| partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.5%, 101.52 by 50.76 um | floorplan check in CI |
+| channels between partitions | 12 um | 4.536 um | top floorplan check |
+| transmit throughput | 767.25 bits/cycle | 767.25 | bench `workload`, both sign-off runs |
 | receive throughput | 767.25 bits/cycle | 767.25 | bench `workload` |
 | transmit latency, fabric to PHY | 8 cycles | 8 | bench `latency` |
 | receive latency, last PHY to fabric | 9 cycles | 8 | bench `latency` |
 | aligner start at every partition after the last marker detect | 3 cycles | 3, by an RTL assertion that never fired | gate-level runs of the partition sign-off, where the top runs as RTL |
-| merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | partition sign-off, commit 5795cba (`runs/sru_module_signoff.rst`), top route (`runs/sru_top_route.rst`) |
-| cells, all levels | about 130,000 | 125,133 placed (8 x 11,587 in the partitions, 32,437 of the top) | final netlists of both levels |
+| merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | both sign-off runs and flat timing |
+| cells, all levels | about 130,000 | about 125,000 placed (8 x 11,790 in the partitions, 31,005 of the top) | final netlists of both levels, `make checks-slvt-*` |
+| scan shift through every chain | every chain | 5 partition chains and 10 top chains shift their lengths | `make checks-scan-sru_module checks-scan-sru_top` |
+| control outputs known after reset, four-state | none unknown | none unknown in 300 cycles at both levels | `make checks-four-state-*-final` |
+| clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 11.6 ps of the strip; two SRAM write clocks 41.1 and 47.6 ps early | `make checks-clocks-*`, pending |
 
 ## Status
 
-The RTL is frozen at commit f2186c5. After it, an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit f2186c5. After it, an RTL change needs a reason from a report, a review or a failing test. None was made.
 
 Closed:
 
-- The partition `sru_module` is signed off: `signoff run signoff/sru_module.toml` gave SIGNOFF PASS with all 27 applicable checks at commit 5795cba, in both modes and at every corner (`runs/sru_module_signoff.rst`).
+- The partition `sru_module` is signed off: SIGNOFF PASS with all 27 applicable checks on its layout with the second port budgets and the SRAM via fix (`runs/sru_module_signoff.rst`).
+- The top `sru_top` is signed off: SIGNOFF PASS with all 29 applicable checks, on the layout with buffered PHY ports and balanced partition clocks, in 101 minutes (`runs/sru_top_signoff.rst`). Its DRC ran on 180 of the die's 900 windows, the command's own draw.
+- Flat timing across both levels with the partition's netlist and parasitics in all eight places passes in both modes at both corners, and the slack at every partition port of every instance is recorded (`runs/sru_top_flat_timing.rst`). This covers review finding R11.
+- The partition's port budgets have both versions: the first from the floorplan and the second from the routed top (`signoff/budgets/sru_module_v1.toml`, `sru_module_v2.toml`, Specification, Cross-boundary paths).
+- The scan shift through every chain, the four-state reset check and the SLVT shares pass at both levels on the final netlists.
 - The testbench's eleven runs, coverage (lines and branches 98.7% and 97.6% at the top, 100% in the partition) and mutants pass at both levels, in CI.
 - Both Murphi models pass (`make model`, `doc/protocol_model.rst`), and the reference model derives the credit pool (27) and the staging depth (4) (`doc/credit_pool.rst`).
-- The first review's serious findings R1 to R10 and the second review's cases are covered as `doc/design_review.rst` records.
 
 Open:
 
-- The top `sru_top` is routed and has GDS after a scripted ECO (setup +5.1 ps and hold +10.9 ps by the flow's own timing, `runs/sru_top_route.rst`). Its whole sign-off run had not finished at this commit, so the top is not signed off, and its verdict and pending rows are not recorded yet.
-- Flat timing across both levels with the partition in all eight places, and with it review finding R11, has not been run on the final views (`scripts/flat_timing.tcl`, `make checks`).
-- The protocol models found six rules that the RTL does not implement yet (P1 to P6 in `doc/specification.rst`, Open findings), among them a marker bit that reports the far receiver's alignment and a sequence check in alignment. Two of them need new partition ports.
-- The partition's port budgets have their first version only (`signoff/budgets/sru_module_v1.toml`). The rebudget from flat timing, and with it the second version, is not done.
-- The design totals 125,133 placed cells at eight modules against the planned 130,000, and eight is the most that the architecture allows.
+- The clock balance check misses on the transmit FIFO's SRAM write clocks, which arrive 41.1 and 47.6 ps ahead of the staging registers that feed them at the slow corner, against the check's bar of 30 ps (`signoff/pending`). Sign-off's timing passes those paths.
+- The protocol models found six rules that the RTL does not implement (P1 to P6 in `doc/specification.rst`, Open findings), among them a marker bit that reports the far receiver's alignment and a sequence check in alignment. Two of them need new partition ports.
+- The design totals about 125,000 placed cells at eight modules against the planned 130,000, and eight is the most that the architecture allows.
+- The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
 
 ## Building and testing
 
@@ -55,6 +62,7 @@ Other targets:
 | `make model` | the two Murphi models of the link protocol (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, both budget sets, flat slack per port) into `build/handoff` |
 
 The project needs these installed tools: the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` holds every result and is not committed.
 
