@@ -78,3 +78,5 @@ verdict                             FAIL, 16 of 80 items off       PASS, 80 item
 ==================================  =============================  =============================
 
 The partitions' registers are balanced with the strip's at both corners. The 16 misses are two SRAM pins of the partition, repeated in its eight instances: the write clocks of the transmit FIFO's two SRAMs (``u_tx_fifo.u_memory.u_high/wclk`` at -41.1 ps and ``u_low/wclk`` at -47.6 ps), which arrive ahead of the 539 staging registers that feed them. The partition's own clock check fails on the same two pins (2 of 8 items at the slow corner). The tree stage had moved one leaf copy for both clock pins of an SRAM to the mean of all the partition's registers, and the staging registers behind their clock gate are clocked some 40 ps after that mean. Sign-off's timing of the partition passes these paths, with +61.1 ps of setup at the slow corner, so the miss costs margin and not function. The miss stands in ``signoff/pending`` as ``clock_balance_sru_module`` and ``clock_balance_sru_top``.
+
+A trial partition that clocked each SRAM pin by a leaf copy of its own, moved to the mean late arrival of that pin's feeding registers, passed the partition's clock check at both corners. Its top left partitions 1 and 7 without a delaying copy, 37.5 and 32.2 ps ahead of the strip's mean at the slow corner, and its sign-off failed on a DRC marker, so it was not landed (``sru_top_signoff.rst``, seventh run).

@@ -15,6 +15,7 @@ run    layout                                                           verdict
 4      PHY port buffers in the band, commit bb24053                     stopped at its start: frozen could not run
 5      same, without the frozen table                                   stopped after 15 minutes: electrical fails on ``ring_rst_n``
 6      every input buffered, commit 6c13b36                             SIGNOFF PASS in 101 minutes, 29 checks
+7      trial: each SRAM clock pin at its feeding registers              SIGNOFF FAIL: drc fails on one marker
 =====  ===============================================================  =================================================================
 
 The lock check had nothing to compare in the checkout, which has no copy of the locked limits beside it. The committed limits file is the locked one.
@@ -93,3 +94,19 @@ bench figures              767.25 bits per cycle each way, latency 8 cycles each
 =========================  ===============================================================
 
 The partition's own drop in its third run is 0.479% on VDD, so the two levels together drop at most 2.13% against the 2.5% of the requirement (Design review, R10). The DRC check draws 180 of the die's 900 windows and passed on them. Other draws (``--seed``) were not run. The clock figures count the top's own registers. The balance of the partitions' registers against them, and the flat timing across both levels, are in ``sru_top_flat_timing.rst``.
+
+Seventh run, a trial layout
+---------------------------
+
+The clock check on the sixth run's views found the transmit FIFO's SRAM write clocks ahead of their feeding registers (``sru_top_flat_timing.rst``). A trial partition clocked each SRAM clock pin by a leaf copy of its own, moved to the mean late arrival of the registers that feed that pin. It was built from an empty build folder with its own top, and gave SIGNOFF PASS at the partition (26 checks, setup +61.6 ps, hold +10.0 ps, IR drop 0.252% and 0.421%), with every SRAM pin within the clock check's bar at both corners. Its top gave:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 5244 s
+            fail rule/V7.M7.EN.1: 1 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+              at (1.30, 8.06) in sru_top; stock blocks have none
+    SIGNOFF FAIL sru_top (not signed off): 27 passed; failed: drc
+
+Its other checks passed, with setup +23.3 ps and hold +8.8 ps. On that top the tree stage left partitions 1 and 7 without a delaying copy, and the clock check read their registers 37.5 and 32.2 ps ahead of the strip's at the slow corner, 2 of its 80 items. The trial was not landed, so the signed-off layout stays the sixth run's.
+
+The DRC marker lies outside the windows that the sixth run drew, and the signed-off layout holds the same shapes. The grid holds five M7 stripes 32 nm wide at the top of the PHY band, beside the die's west and east edges and in the first channel, which came with the band's rails. Two of them carry M7 to M8 via arrays, at (1.296, 7.280) and (443.536, 7.280) um, whose cuts have no M7 enclosure at the stripes' sides, and the west stripe ends at the top cut. Where they come from in the grid generator was not traced. The sixth run's draw did not include either place, so its verdict stands for its windows only. The fix, taking the stubs and their via arrays off or ending the band's rails short of the die's edges, is open, with a top run of another draw to follow.

@@ -37,7 +37,7 @@ The RTL is frozen at commit f2186c5. After it, an RTL change needs a reason from
 Closed:
 
 - The partition `sru_module` is signed off: SIGNOFF PASS with all 27 applicable checks on its layout with the second port budgets and the SRAM via fix (`runs/sru_module_signoff.rst`).
-- The top `sru_top` is signed off: SIGNOFF PASS with all 29 applicable checks, on the layout with buffered PHY ports and balanced partition clocks, in 101 minutes (`runs/sru_top_signoff.rst`). Its DRC ran on 180 of the die's 900 windows, the command's own draw.
+- The top `sru_top` is signed off: SIGNOFF PASS with all 29 applicable checks, on the layout with buffered PHY ports and balanced partition clocks, in 101 minutes (`runs/sru_top_signoff.rst`). Its DRC ran on 180 of the die's 900 windows, the command's own draw, and a DRC marker outside them is open (below).
 - Flat timing across both levels with the partition's netlist and parasitics in all eight places passes in both modes at both corners, and the slack at every partition port of every instance is recorded (`runs/sru_top_flat_timing.rst`). This covers review finding R11.
 - The partition's port budgets have both versions: the first from the floorplan and the second from the routed top (`signoff/budgets/sru_module_v1.toml`, `sru_module_v2.toml`, Specification, Cross-boundary paths).
 - The scan shift through every chain, the four-state reset check and the SLVT shares pass at both levels on the final netlists.
@@ -46,7 +46,8 @@ Closed:
 
 Open:
 
-- The clock balance check misses on the transmit FIFO's SRAM write clocks, which arrive 41.1 and 47.6 ps ahead of the staging registers that feed them at the slow corner, against the check's bar of 30 ps (`signoff/pending`). Sign-off's timing passes those paths.
+- The signed-off layout has two M7 to M8 via arrays on 32 nm M7 stripes of the grid at the top of the PHY band, at (1.296, 7.280) and (443.536, 7.280) um, whose cuts lack the M7 enclosure of rule V7.M7.EN.1. The sign-off run's draw of DRC windows did not include them, and a trial layout's run with the same stripes found one marker (`runs/sru_top_signoff.rst`, seventh run, `signoff/pending`). The fix and a top run with another draw are open.
+- The clock balance check misses on the transmit FIFO's SRAM write clocks, which arrive 41.1 and 47.6 ps ahead of the staging registers that feed them at the slow corner, against the check's bar of 30 ps (`signoff/pending`). Sign-off's timing passes those paths. A trial that clocked each SRAM pin at its own feeding registers passed the partition's check but left two partitions 32 to 38 ps early at the top, and was not landed.
 - The protocol models found six rules that the RTL does not implement (P1 to P6 in `doc/specification.rst`, Open findings), among them a marker bit that reports the far receiver's alignment and a sequence check in alignment. Two of them need new partition ports.
 - The design totals about 125,000 placed cells at eight modules against the planned 130,000, and eight is the most that the architecture allows.
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
