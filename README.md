@@ -65,6 +65,8 @@ Other targets:
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, both budget sets, flat slack per port) into `build/handoff` |
 
+`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on each and then `make checks`. It was not run as one command from a clean checkout at this commit. The signed-off layouts were built by its targets in a working checkout, where each stage runs again when the content of its inputs changes, and the trial layout of the top's seventh sign-off run by the same steps from an empty build folder (`runs/sru_top_signoff.rst`). `make signoff` runs the sign-off command without `--record`, so its record check compares with `runs/signoff.csv`.
+
 The project needs these installed tools: the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` holds every result and is not committed.
 
 ## Contents
