@@ -63,6 +63,7 @@
       "tb/sru_tb_pkg.sv",
       "tb/sru_tb_fabric.sv",
       "tb/sru_tb_loopback.sv",
+      "tb/sru_tb_far_end.sv",
       "tb/sru_tb_phy_monitor.sv",
       "tb/sru_tb_scoreboard.sv",
       "tb/sru_tb_ring.sv",
@@ -84,6 +85,7 @@
       "+test=errors",
       "+test=skew",
       "+test=core_reset",
+      "+test=far_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=dead_lane"

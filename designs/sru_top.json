@@ -62,6 +62,7 @@
       "tb/sru_tb_pkg.sv",
       "tb/sru_tb_fabric.sv",
       "tb/sru_tb_loopback.sv",
+      "tb/sru_tb_far_end.sv",
       "tb/sru_tb_phy_monitor.sv",
       "tb/sru_tb_scoreboard.sv",
       "tb/sru_tb_ring.sv",
@@ -82,6 +83,7 @@
       "+test=errors",
       "+test=skew",
       "+test=core_reset",
+      "+test=far_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=dead_lane"
