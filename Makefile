@@ -32,17 +32,20 @@ model-test:
 ci: lock model-test function
 
 # every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; -k lets a failing level leave the others running
+# project's own checks; -k lets a failing level leave the others running.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 .PHONY: signoff-sru_module signoff-sru_top
+
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-sru_module signoff-sru_top checks
 
 signoff-sru_module: sru_module-final
-	signoff run signoff/sru_module.toml -j $(JOBS) --out $(BUILD)/signoff/sru_module
+	signoff run signoff/sru_module.toml -j $(JOBS) --out $(BUILD)/signoff/sru_module $(SIGNOFF_ARGS)
 
 signoff-sru_top: sru_top-eco
-	signoff run signoff/sru_top.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top
+	signoff run signoff/sru_top.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top $(SIGNOFF_ARGS)
 
 # hand-off views of both levels, from the signed-off layouts
 MODULE_RESULTS := $(BUILD)/sru_module/flow/results/asap7/sru_module/base
