@@ -137,11 +137,14 @@ bits           content
 135 to 128     the sender's own mask register
 143 to 136     complement of bits 135 to 128
 159 to 144     marker sequence number, from 0 after a core reset, one more at each marker
-239 to 160     zero
+160            1 while the sender's receive path is aligned
+239 to 161     zero
 255 to 240     CRC-16 of bits 239 to 0
 =============  ==========================================================
 
-A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but its own-mask field is not taken. A marker that fails its CRC is counted in ``CRC_ERRORS``. A predicted marker that is not detected is counted in ``MARKERS_MISSED`` and is stored as a marker, and since its CRC is checked as for any flit it is usually counted in ``CRC_ERRORS`` too.
+A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but none of the fields of its beat 1 is taken. A marker that fails its CRC is counted in ``CRC_ERRORS``. A predicted marker that is not detected is counted in ``MARKERS_MISSED`` and is stored as a marker, and since its CRC is checked as for any flit it is usually counted in ``CRC_ERRORS`` too.
+
+Bit 160 is the sender's receive state (``STATUS`` bit 0) in the cycle in which the marker's command is loaded, which is 3 cycles before the marker's beat 0 is on the sender's PHY port. The receive path counts as aligned while its reads run or are paused for a joining module.
 
 Transmit
 --------
@@ -149,7 +152,9 @@ Transmit
 Rows and slots
 ~~~~~~~~~~~~~~
 
-The link runs in row slots of two cycles on every module at once. Every slot carries a data row, an idle row or, in every 1,025th slot, a marker row. A marker goes out on every module, active or not, so markers stand at the same row on every module. A row's index ``r`` is its slot's count since the last marker, from 0 to 1023, idle rows included. The core's first row after a reset is a marker.
+The link runs in row slots of two cycles on every module at once. Every slot carries a data row, an idle row or, in every 1,025th slot, a marker row. A marker goes out on every module, active or not, so markers stand at the same row on every module. A row's index ``r`` is its slot's count since the last marker, from 0 to 1023, idle rows included.
+
+After a core reset the first 64 slots carry idle rows on every module, and the slot after them carries the first marker. The PHY output register takes its first beat at the edge at which the core leaves reset (Resets). With that beat in cycle 0, the quiet slots take cycles 0 to 127, the first marker's beats are on the port in cycles 128 and 129, row 0 follows in cycles 130 and 131, and the second marker's beat 0 is in cycle 2,178. The quiet beats have ``phy_tx_valid`` low and carry scrambled idle flits, quiet beat ``k`` taking the key bits ``b[128k]`` to ``b[128k+127]`` as if a marker had gone just before cycle 0. The quiet slots have no row index and hold no data row and no mask sample.
 
 The active mask holds ``A`` modules. A data row has ``K = min(A, 6)`` positions. Position ``j`` of row ``r`` goes to the ``((K*r + j) mod A)``-th active module, counting active modules upward from module 0. A module without a position in a row sends an idle flit. Modules outside the mask send idle flits and markers.
 
@@ -205,7 +210,14 @@ Resets
 
 ``rst_n`` must be low for at least 2 ``clk`` edges and ``ring_rst_n`` for at least 2 ``ring_clk`` edges, with the clock running. ``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
 
-A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only. ``fab_tx_ready`` rises in the cycle after a marker goes out that carries the combined mask, once the core's copy of ``TX_MASK`` has been loaded and a marker from the far end has been received since the reset. The first credits come in the cycle in which ready rises.
+A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only, beginning with the 64 quiet slots of Rows and slots. The quiet slots take 128 cycles, more than the alignment window of 120, so a marker sent before the reset has landed on every far module before the first marker sent after it lands on any.
+
+``fab_tx_ready`` is high in a cycle when both of the following hold, and low otherwise.
+
+* Since the reset a marker that carries the combined mask has gone out, its beat 1 was on the PHY port in an earlier cycle, and the mask was sampled after the core's copy of ``TX_MASK`` had been loaded and a marker from the far end had been received.
+* The far end's receive path is aligned, as the last far marker whose beat 1 passed its checks reported in bit 160. Such a beat 1 on ``phy_rx_data`` in cycle ``f`` sets or clears this state for cycle ``f+5`` on. When beats with the bit set and clear pass their checks on different modules in the same cycle, the clear one counts. The state is clear after a core reset.
+
+Ready therefore rises in the cycle after beat 1 of the marker that meets the first condition, or 5 cycles after beat 1 of a far marker with bit 160 set if that comes later, and it falls 5 cycles after beat 1 of a far marker with bit 160 clear. The far state can take ready low outside a reset too, for example while the far receiver realigns. The first credits come in the cycle in which ready rises. When ready falls, the credits that the fabric holds lapse (Fabric transmit) and the flits already accepted are still sent, so from the next rise the SRU returns the pool less the flits accepted and not yet released.
 
 A ring reset alone returns the ring's registers to their reset values and leaves the core running. Frames in the ring's pipeline are lost, and ``ring_out_valid`` is low during the reset. A mask change that it causes takes effect at the next marker as any other does.
 
@@ -277,6 +289,7 @@ port                      dir    bits    edge     meaning
 ``tx_row_mask``           in     8       north    marker bits 7 to 0
 ``tx_row_own``            in     8       north    marker bits 135 to 128
 ``tx_row_seq``            in     16      north    marker bits 159 to 144
+``tx_row_aligned``        in     1       north    marker bit 160
 ``rx_out_valid``          out    1       north    the output register holds a data flit
 ``rx_out_error``          out    1       north    and it failed its CRC
 ``rx_out_flit``           out    240     north    its bits 239 to 0
@@ -284,6 +297,9 @@ port                      dir    bits    edge     meaning
 ``rx_align_mask``         out    8       north    its mask in use
 ``rx_align_own``          out    8       north    the own-mask field of a marker's beat 1
 ``rx_align_own_valid``    out    1       north    beat 1 passed its checks this cycle
+``rx_align_seq``          out    16      north    bits 159 to 144 of that beat 1
+``rx_align_far_aligned``  out    1       north    bit 160 of that beat 1
+``rx_align_missed``       out    1       north    a predicted marker was not detected on this cycle's beat
 ``rx_align_error``        out    1       north    two missed markers, a misplaced marker, or an overrun
 ``rx_align_run``          in     1       north    read the skew buffer; a rise starts at the last detected marker
 ``phy_tx_valid``          out    1       south
@@ -299,3 +315,5 @@ port                      dir    bits    edge     meaning
 ========================  =====  ======  =======  ======================================================================
 
 ``tx_row_start`` is high every other cycle, in the cycle whose ending edge registers the command. A data command always finds a flit queued, because the top opens rows only for flits that have reached staging at least two cycles before the slot. ``rx_out_*`` changes only at a row boundary and holds for the two cycles of the row. ``rx_align_run`` rises in the cycle before the partition reads the marker's beat 0.
+
+For a marker whose beat 0 is on ``phy_rx_data`` in cycle ``b``, ``rx_align_marker`` and ``rx_align_mask`` are valid in cycle ``b+1``. If its beat 1 passes its checks, ``rx_align_own_valid`` is high in cycle ``b+4``, and ``rx_align_own``, ``rx_align_seq`` and ``rx_align_far_aligned`` hold that beat's fields from cycle ``b+4`` until the next beat 1 that passes. ``rx_align_missed`` is high in cycle ``b+1`` when the partition predicted a marker at beat ``b`` and did not detect one there, and it is the event that ``MARKERS_MISSED`` counts.

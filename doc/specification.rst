@@ -96,7 +96,7 @@ Resets
 
 Each of ``rst_n`` and ``ring_rst_n`` is synchronized once at the top by ``sru_reset_sync`` and then reaches each partition and the rest of the top through pipelines of equal depth, so that all of them leave reset in the same cycle. The last register of each pipeline sits beside its partition. In test mode the reset synchronizers are bypassed and the resets come straight from the ports. All resets in the logic are synchronous, because the kit's scan flip-flops have no reset. The release delays are in Interface, Resets.
 
-Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends markers and idle rows only, and ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded, a marker from the far end has arrived, and a marker that carries the combined mask has gone out. No data row is therefore sent under a mask that is not yet known, and the far receiver can realign within a few rows because markers go out from the first row. The protocol model proposes to delay that first marker and to carry the receive state in it (Open findings, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
+Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends idle rows for 64 slots and then markers and idle rows only, and ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded, a marker from the far end has arrived, a marker that carries the combined mask has gone out, and the far end's markers report its receiver aligned. No data row is therefore sent under a mask that is not yet known or to a far receiver that reports itself unaligned, and the markers sent before a reset cannot land after the first one sent after it (Open findings, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
 
 Control ring
 ------------
@@ -313,16 +313,24 @@ The protocol models found six rules that Interface does not state and this versi
 Receive state in the marker (P1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker arrives with bit 160 clear, and rises again when one arrives with it set, once the reset conditions are met.
+Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker's beat 1 arrives with bit 160 clear and passes its checks, and rises again when one arrives with it set, once the reset conditions are met. The rule is implemented, and its cycles are given in Interface, Resets.
 
-When the far die's core is reset during traffic, its first marker after the reset reaches this die, which keeps sending. The far receiver has not aligned again and drops every flit, so up to a marker period of flits is lost without notice. The flits accepted before the first such marker arrives are still lost under the rule. The cost is a new partition input for the bit in the transmitted beat 1, a new partition output for the received bit, a change to the top's ready logic and a new partition netlist.
+Without the rule, a core reset of the far die during traffic goes unnoticed here. The far die's first marker after the reset reaches this die, which keeps sending, and the far receiver, which has not aligned again, drops every flit, so up to a marker period of flits is lost without notice (message model case ``model_messages_far_reset_loss``). With the rule, ready falls when that first marker arrives. The flits accepted before then are still lost, as the message model allows.
+
+The row scheduler loads the aligner's receive state into a register with every marker command and sends it to the partitions as ``tx_row_aligned``, and the framer puts it into bit 160. The deframer registers bit 160 of every beat 1 that passes its checks and reports it on ``rx_align_far_aligned`` with ``rx_align_own_valid``. The mask control keeps the far receive state in a register, which a report from any partition sets or clears, and ready is that register ANDed with the reset conditions. The report is registered at the top before it reaches ready, so the credit logic sees no path from a partition. When ready falls, the fabric's credits lapse, so the credit count keeps the flits accepted and not yet released in a counter of their own and drops back to it.
+
+The partition gains the input ``tx_row_aligned`` and the output ``rx_align_far_aligned``, and with the outputs for P4 and P5 (``rx_align_seq``, ``rx_align_missed``) it needs a new netlist. The partition adds 19 flip-flops for the four ports. The top adds one flip-flop per partition for ``tx_row_aligned``, two flags and an 8-bit count in the mask control and the row scheduler. In operation, a far realignment that spans one of the far end's marker commands holds ready low from the arrival of that marker until the next one, about a marker period, and for a period more when the next marker's beat 1 fails its checks on every module.
 
 Quiet slots after a core reset (P2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window, before its first marker.
+Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window of 120 cycles, before its first marker. The rule is implemented, and its cycles are given in Interface, Rows and slots.
 
-When the far die is reset for less than the skew, its first marker after the reset can land on an early module while its last marker before the reset is still on its way to a late one. That older marker reports the far receiver aligned and raises ready before the far end has aligned. The rule matters only once P1 is in place. It conflicts with the fix of R14 and with Interface, Rows and slots, which make the first row after a reset a marker, and it delays the far receiver's first alignment by 64 slots. The change lies in the top's row scheduler alone.
+With P1 in place, a far reset shorter than the skew could otherwise raise ready too early. The far die's first marker after the reset lands on an early module while its last marker before the reset is still on its way to a late one, and that older marker, which reports the far receiver aligned, raises ready before the far end has aligned (message model case ``model_messages_short_reset``). The 64 quiet slots take 128 cycles, more than any skew that the aligner accepts, so every older marker has landed before the first new one.
+
+The rule replaces the fix of review finding R14, which made the first row after a reset a marker so that the far receiver need not wait a whole marker period to align. The first row after a reset is now the first of the 64 idle slots, and the marker follows them. R14's aim still holds, with the far receiver able to align 128 cycles later than under that fix.
+
+The row scheduler leaves reset at the marker slot of period 0 and holds its slot count there for 63 slots, in which it commands idle rows. The partitions send slot 0 from their reset state, which is now an idle row. The scheduler then commands the first marker, with sequence number 0, and runs as before. The rule costs a 6-bit count and a flag in the row scheduler and a new reset state of the framer, but no partition port. After every core reset the far receiver's first alignment comes 128 cycles later, and with it the first rise of ready at both ends.
 
 Age of a marker detect (P3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
