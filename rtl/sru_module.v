@@ -13,6 +13,7 @@ module sru_module (
   input  wire [7:0]   tx_row_mask,
   input  wire [7:0]   tx_row_own,
   input  wire [15:0]  tx_row_seq,
+  input  wire         tx_row_aligned,
 
   output wire         rx_out_valid,
   output wire         rx_out_error,
@@ -21,6 +22,9 @@ module sru_module (
   output wire [7:0]   rx_align_mask,
   output wire [7:0]   rx_align_own,
   output wire         rx_align_own_valid,
+  output wire [15:0]  rx_align_seq,
+  output wire         rx_align_far_aligned,
+  output wire         rx_align_missed,
   output wire         rx_align_error,
   input  wire         rx_align_run,
 
@@ -96,6 +100,7 @@ module sru_module (
     .row_mask         (tx_row_mask),
     .row_own          (tx_row_own),
     .row_seq          (tx_row_seq),
+    .row_aligned      (tx_row_aligned),
     .fifo_empty       (fifo_empty),
     .fifo_word        (fifo_word),
     .stage_head_full  (stage_head_full),
@@ -110,20 +115,23 @@ module sru_module (
 
   // receive
   sru_rx_deframer u_rx_deframer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .phy_rx_valid    (phy_rx_valid),
-    .phy_rx_data     (phy_rx_data),
-    .overrun         (overrun),
-    .align_marker    (rx_align_marker),
-    .align_mask      (rx_align_mask),
-    .align_own       (rx_align_own),
-    .align_own_valid (rx_align_own_valid),
-    .align_error     (rx_align_error),
-    .write_data      (skew_write_data),
-    .write_marker    (skew_write_marker),
-    .marker_missed   (marker_missed),
-    .crc_failed      (crc_failed)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .phy_rx_valid      (phy_rx_valid),
+    .phy_rx_data       (phy_rx_data),
+    .overrun           (overrun),
+    .align_marker      (rx_align_marker),
+    .align_mask        (rx_align_mask),
+    .align_own         (rx_align_own),
+    .align_own_valid   (rx_align_own_valid),
+    .align_seq         (rx_align_seq),
+    .align_far_aligned (rx_align_far_aligned),
+    .align_missed      (rx_align_missed),
+    .align_error       (rx_align_error),
+    .write_data        (skew_write_data),
+    .write_marker      (skew_write_marker),
+    .marker_missed     (marker_missed),
+    .crc_failed        (crc_failed)
   );
 
   sru_skew_buffer u_skew_buffer (

@@ -8,6 +8,9 @@ module sru_rx_deframer (
   output wire [7:0]   align_mask,
   output reg  [7:0]   align_own,
   output reg          align_own_valid,
+  output reg  [15:0]  align_seq,
+  output reg          align_far_aligned,
+  output reg          align_missed,
   output reg          align_error,
   output wire [127:0] write_data,
   output wire         write_marker,
@@ -68,6 +71,7 @@ module sru_rx_deframer (
     if (!rst_n) begin
       beat_valid <= 1'b0;
       align_marker <= 1'b0;
+      align_missed <= 1'b0;
       beat_predicted <= 1'b0;
       beat_misplaced <= 1'b0;
       beat_locked <= 1'b0;
@@ -76,6 +80,7 @@ module sru_rx_deframer (
     end else begin
       beat_valid <= phy_rx_valid;
       align_marker <= port_detect;
+      align_missed <= locked && period_end && !port_detect;
       beat_predicted <= locked && period_end;
       beat_misplaced <= port_detect && locked && !period_end;
       beat_locked <= locked || port_detect;
@@ -98,7 +103,7 @@ module sru_rx_deframer (
   // A predicted marker that is not seen is still taken as a marker, so the descrambler keeps step.
   assign marker_first = align_marker || beat_predicted;
   assign marker_beat = marker_first || marker_second;
-  assign marker_missed = beat_predicted && !align_marker;
+  assign marker_missed = align_missed;
   assign two_missed = marker_missed && missed_once;
 
   always @(posedge clk) begin
@@ -182,7 +187,7 @@ module sru_rx_deframer (
   assign write_data = plain_second ? {status, plain_data[111:0]} : plain_data;
   assign write_marker = plain_detect && !plain_second;
 
-  // far end's own mask from a checked marker
+  // beat 1 fields of a checked marker
   assign complement_good = plain_data[15:8] == ~plain_data[7:0];
   assign own_good = plain_second && flit_detect && complement_good && !crc_mismatch;
 
@@ -190,11 +195,15 @@ module sru_rx_deframer (
     if (!rst_n) begin
       align_own_valid <= 1'b0;
       align_own <= 8'd0;
+      align_seq <= 16'd0;
+      align_far_aligned <= 1'b0;
       crc_failed <= 1'b0;
     end else begin
       align_own_valid <= own_good;
       if (own_good) begin
         align_own <= plain_data[7:0];
+        align_seq <= plain_data[31:16];
+        align_far_aligned <= plain_data[32];
       end
       crc_failed <= plain_second && flit_locked && crc_bad;
     end

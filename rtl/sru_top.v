@@ -57,6 +57,7 @@ module sru_top #(
   wire [8*NUM_MODULES-1:0]    tx_row_mask;
   wire [8*NUM_MODULES-1:0]    tx_row_own;
   wire [16*NUM_MODULES-1:0]   tx_row_seq;
+  wire [NUM_MODULES-1:0]      tx_row_aligned;
 
   wire [NUM_MODULES-1:0]      rx_out_valid;
   wire [NUM_MODULES-1:0]      rx_out_error;
@@ -65,6 +66,9 @@ module sru_top #(
   wire [8*NUM_MODULES-1:0]    rx_align_mask;
   wire [8*NUM_MODULES-1:0]    rx_align_own;
   wire [NUM_MODULES-1:0]      rx_align_own_valid;
+  wire [16*NUM_MODULES-1:0]   rx_align_seq;
+  wire [NUM_MODULES-1:0]      rx_align_far_aligned;
+  wire [NUM_MODULES-1:0]      rx_align_missed;
   wire [NUM_MODULES-1:0]      rx_align_error;
   wire [NUM_MODULES-1:0]      rx_align_run;
 
@@ -128,6 +132,7 @@ module sru_top #(
     .tx_mask_loaded (tx_mask_loaded),
     .far_own_valid  (rx_align_own_valid),
     .far_own        (rx_align_own),
+    .far_aligned    (rx_align_far_aligned),
     .sample_command (sample_command),
     .marker_command (marker_command),
     .next_mask      (next_mask),
@@ -148,12 +153,14 @@ module sru_top #(
     .next_mask      (next_mask),
     .marker_own     (tx_mask_core),
     .marker_seq     (marker_seq),
+    .marker_aligned (aligned),
     .target         (target),
     .row_start      (tx_row_start),
     .row_kind       (tx_row_kind),
     .row_mask       (tx_row_mask),
     .row_own        (tx_row_own),
     .row_seq        (tx_row_seq),
+    .row_aligned    (tx_row_aligned),
     .mask_in_use    (mask_in_use),
     .sample_command (sample_command),
     .marker_command (marker_command),
@@ -185,6 +192,9 @@ module sru_top #(
     .reset_n          (top_reset_n[1]),
     .detect           (rx_align_marker),
     .detect_mask      (rx_align_mask),
+    .beat1_valid      (rx_align_own_valid),
+    .beat1_seq        (rx_align_seq),
+    .missed           (rx_align_missed),
     .error            (rx_align_error),
     .run_distribution (rx_align_run),
     .read_run         (read_run),
@@ -232,38 +242,42 @@ module sru_top #(
   generate
     for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : partition
       sru_module u_module (
-        .clk                (clk),
-        .rst_n              (module_reset_n[module_index]),
-        .scan_en            (scan_en),
-        .test_mode          (test_mode),
-        .scan_in            (scan_chain[5*module_index +: 5]),
-        .scan_out           (scan_chain[5*(module_index+1) +: 5]),
-        .tx_in_valid        (tx_in_valid[module_index]),
-        .tx_in_flit         (tx_in_flit[240*module_index +: 240]),
-        .tx_row_start       (tx_row_start[module_index]),
-        .tx_row_kind        (tx_row_kind[2*module_index +: 2]),
-        .tx_row_mask        (tx_row_mask[8*module_index +: 8]),
-        .tx_row_own         (tx_row_own[8*module_index +: 8]),
-        .tx_row_seq         (tx_row_seq[16*module_index +: 16]),
-        .rx_out_valid       (rx_out_valid[module_index]),
-        .rx_out_error       (rx_out_error[module_index]),
-        .rx_out_flit        (rx_out_flit[240*module_index +: 240]),
-        .rx_align_marker    (rx_align_marker[module_index]),
-        .rx_align_mask      (rx_align_mask[8*module_index +: 8]),
-        .rx_align_own       (rx_align_own[8*module_index +: 8]),
-        .rx_align_own_valid (rx_align_own_valid[module_index]),
-        .rx_align_error     (rx_align_error[module_index]),
-        .rx_align_run       (rx_align_run[module_index]),
-        .phy_tx_valid       (phy_tx_valid[module_index]),
-        .phy_tx_data        (phy_tx_data[128*module_index +: 128]),
-        .phy_rx_valid       (phy_rx_valid[module_index]),
-        .phy_rx_data        (phy_rx_data[128*module_index +: 128]),
-        .ring_clk           (ring_clk),
-        .ring_rst_n         (module_ring_reset_n[module_index]),
-        .ring_in_valid      (ring_valid[module_index]),
-        .ring_in_data       (ring_data[48*module_index +: 48]),
-        .ring_out_valid     (ring_valid[module_index+1]),
-        .ring_out_data      (ring_data[48*(module_index+1) +: 48])
+        .clk                  (clk),
+        .rst_n                (module_reset_n[module_index]),
+        .scan_en              (scan_en),
+        .test_mode            (test_mode),
+        .scan_in              (scan_chain[5*module_index +: 5]),
+        .scan_out             (scan_chain[5*(module_index+1) +: 5]),
+        .tx_in_valid          (tx_in_valid[module_index]),
+        .tx_in_flit           (tx_in_flit[240*module_index +: 240]),
+        .tx_row_start         (tx_row_start[module_index]),
+        .tx_row_kind          (tx_row_kind[2*module_index +: 2]),
+        .tx_row_mask          (tx_row_mask[8*module_index +: 8]),
+        .tx_row_own           (tx_row_own[8*module_index +: 8]),
+        .tx_row_seq           (tx_row_seq[16*module_index +: 16]),
+        .tx_row_aligned       (tx_row_aligned[module_index]),
+        .rx_out_valid         (rx_out_valid[module_index]),
+        .rx_out_error         (rx_out_error[module_index]),
+        .rx_out_flit          (rx_out_flit[240*module_index +: 240]),
+        .rx_align_marker      (rx_align_marker[module_index]),
+        .rx_align_mask        (rx_align_mask[8*module_index +: 8]),
+        .rx_align_own         (rx_align_own[8*module_index +: 8]),
+        .rx_align_own_valid   (rx_align_own_valid[module_index]),
+        .rx_align_seq         (rx_align_seq[16*module_index +: 16]),
+        .rx_align_far_aligned (rx_align_far_aligned[module_index]),
+        .rx_align_missed      (rx_align_missed[module_index]),
+        .rx_align_error       (rx_align_error[module_index]),
+        .rx_align_run         (rx_align_run[module_index]),
+        .phy_tx_valid         (phy_tx_valid[module_index]),
+        .phy_tx_data          (phy_tx_data[128*module_index +: 128]),
+        .phy_rx_valid         (phy_rx_valid[module_index]),
+        .phy_rx_data          (phy_rx_data[128*module_index +: 128]),
+        .ring_clk             (ring_clk),
+        .ring_rst_n           (module_ring_reset_n[module_index]),
+        .ring_in_valid        (ring_valid[module_index]),
+        .ring_in_data         (ring_data[48*module_index +: 48]),
+        .ring_out_valid       (ring_valid[module_index+1]),
+        .ring_out_data        (ring_data[48*(module_index+1) +: 48])
       );
     end
   endgenerate

@@ -7,6 +7,7 @@ module sru_top_mask_control #(
   input  wire                     tx_mask_loaded,
   input  wire [NUM_MODULES-1:0]   far_own_valid,
   input  wire [8*NUM_MODULES-1:0] far_own,
+  input  wire [NUM_MODULES-1:0]   far_aligned,
   input  wire                     sample_command,
   input  wire                     marker_command,
   output reg  [7:0]               next_mask,
@@ -28,6 +29,10 @@ module sru_top_mask_control #(
   reg  [1:0] sample_delay;
   reg        sample_qualified;
   reg  [2:0] ready_delay;
+  reg        handshake;
+  reg        far_receiving;
+  wire       far_clear;
+  wire       far_set;
   integer    module_index;
 
   // far end's own mask, from the lowest partition that checked a marker
@@ -74,28 +79,45 @@ module sru_top_mask_control #(
     end
   end
 
-  // The partitions send the first marker after a reset from their own reset
-  // state with sequence number 0, so the first one commanded here is 1.
+  // marker sequence number
   always @(posedge clk) begin
     if (!reset_n) begin
-      marker_seq <= 16'd1;
+      marker_seq <= 16'd0;
     end else if (marker_command) begin
       marker_seq <= marker_seq + 16'd1;
     end
   end
 
-  // ready rises in the cycle after the second beat of the first marker that
-  // carries a combined mask
+  // far receive state, from bit 160 of checked far markers
+  // A clear bit wins over a set one in the same cycle, so a far receiver that
+  // reports itself unaligned on any module stops the transmit path.
+  assign far_clear = |(far_own_valid & ~far_aligned);
+  assign far_set = |(far_own_valid & far_aligned);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      far_receiving <= 1'b0;
+    end else if (far_clear) begin
+      far_receiving <= 1'b0;
+    end else if (far_set) begin
+      far_receiving <= 1'b1;
+    end
+  end
+
+  // The reset conditions hold from the cycle after the second beat of the
+  // first marker that carries a combined mask.
   // A far marker sent before the far end's copy of its own mask was loaded
   // carries an own mask of zero, so a sample taken from it does not count.
-  assign ready_next = ready || ready_delay[2];
+  assign ready_next = (handshake || ready_delay[2]) && far_receiving;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       ready_delay <= 3'd0;
+      handshake <= 1'b0;
       ready <= 1'b0;
     end else begin
       ready_delay <= {ready_delay[1:0], marker_command && sample_qualified};
+      handshake <= handshake || ready_delay[2];
       ready <= ready_next;
     end
   end

@@ -9,12 +9,14 @@ module sru_top_row_scheduler #(
   input  wire [7:0]                next_mask,
   input  wire [7:0]                marker_own,
   input  wire [15:0]               marker_seq,
+  input  wire                      marker_aligned,
   output reg  [3*NUM_MODULES-1:0]  target,
   output reg  [NUM_MODULES-1:0]    row_start,
   output reg  [2*NUM_MODULES-1:0]  row_kind,
   output reg  [8*NUM_MODULES-1:0]  row_mask,
   output reg  [8*NUM_MODULES-1:0]  row_own,
   output reg  [16*NUM_MODULES-1:0] row_seq,
+  output reg  [NUM_MODULES-1:0]    row_aligned,
   output wire [7:0]                mask_in_use,
   output reg                       sample_command,
   output reg                       marker_command,
@@ -43,8 +45,9 @@ module sru_top_row_scheduler #(
   localparam [7:0] POOL = CREDIT_POOL;
   localparam [3:0] MODULE_COUNT = NUM_MODULES[3:0];
   localparam [2:0] MODULE_WIDTH = (NUM_MODULES > 6) ? 3'd6 : NUM_MODULES[2:0];
-  localparam [3:0] SECOND_OFFSET_WIDE = {1'b0, MODULE_WIDTH} % MODULE_COUNT;
-  localparam [2:0] SECOND_OFFSET = SECOND_OFFSET_WIDE[2:0];
+  localparam QUIET_SLOTS = 64;
+  localparam [6:0] QUIET_COMMANDS_WIDE = QUIET_SLOTS - 1;
+  localparam [5:0] QUIET_COMMANDS = QUIET_COMMANDS_WIDE[5:0];
 
   // value plus increment, modulo the active count
   function [2:0] add_modulo;
@@ -101,6 +104,8 @@ module sru_top_row_scheduler #(
 
   // slot timing and the command side
   reg                      load_phase;
+  reg                      quiet;
+  reg  [5:0]               quiet_left;
   reg  [SLOT_BITS-1:0]     command_slot;
   wire [SLOT_BITS-1:0]     command_successor;
   wire [INDEX_BITS-1:0]    command_index;
@@ -190,6 +195,9 @@ module sru_top_row_scheduler #(
   reg  [2:0]               release_count;
   reg  [7:0]               held;
   wire [7:0]               held_after;
+  reg  [7:0]               unreleased;
+  wire [7:0]               unreleased_kept;
+  wire [7:0]               unreleased_after;
   wire [7:0]               available;
   wire [1:0]               credit_next;
   wire [SERIAL_BITS-1:0]   window_lead;
@@ -216,11 +224,12 @@ module sru_top_row_scheduler #(
     .width  (next_width)
   );
 
-  // Commands are loaded at every second edge, the first of them at the
-  // first edge after reset, for row 0. The partitions send the marker of
-  // slot 0 from their own reset state, with the fields that the command
-  // registers hold in reset.
-  assign marker_load = load_phase && (command_index == MARKER_INDEX);
+  // Commands are loaded at every second edge from the first edge after
+  // reset. The partitions send slot 0 from their own reset state as an idle
+  // row, and the commands of the next 63 slots are idle too, while the slot
+  // count stays at the marker of period 0. Earlier markers then land on every
+  // far module before that one.
+  assign marker_load = load_phase && !quiet && (command_index == MARKER_INDEX);
 
   // open row and the slot of the next new row
   // A row takes a cycle's flits while its slot starts four or more edges
@@ -232,7 +241,7 @@ module sru_top_row_scheduler #(
   assign command_successor = following_slot(command_slot, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
   assign tail_successor = following_slot(tail, 1'b1, current_width, current_count, upcoming_width, upcoming_count);
   assign new_row_successor = following_slot(new_row, 1'b1, current_width, current_count, upcoming_width, upcoming_count);
-  assign earliest_after = load_phase ? earliest : following_slot(earliest, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
+  assign earliest_after = (load_phase || quiet) ? earliest : following_slot(earliest, 1'b0, current_width, current_count, upcoming_width, upcoming_count);
   assign earliest_after_row = (earliest_after[INDEX_BITS-1:0] == MARKER_INDEX) ? following_slot(earliest_after, 1'b1, current_width, current_count, upcoming_width, upcoming_count) : earliest_after;
   assign tail_loaded = load_phase && (tail_serial == command_serial);
   assign tail_future_after = tail_future && (load_phase || (tail_serial != earliest_serial));
@@ -341,18 +350,23 @@ module sru_top_row_scheduler #(
   always @(posedge clk) begin
     if (!reset_n) begin
       load_phase <= 1'b1;
-      command_slot <= {1'b0, 3'd0, {{(SERIAL_BITS-1){1'b0}}, 1'b1}, {INDEX_BITS{1'b0}}};
+      command_slot <= {1'b0, 3'd0, {SERIAL_BITS{1'b0}}, MARKER_INDEX};
       row_start <= {NUM_MODULES{1'b0}};
-      row_kind <= {NUM_MODULES{KIND_MARKER}};
+      row_kind <= {NUM_MODULES{KIND_IDLE}};
       row_mask <= {NUM_MODULES{ALL_MODULES}};
       row_own <= {8*NUM_MODULES{1'b0}};
       row_seq <= {16*NUM_MODULES{1'b0}};
+      row_aligned <= {NUM_MODULES{1'b0}};
       release_count <= 3'd0;
       sample_command <= 1'b0;
       marker_command <= 1'b0;
     end else begin
       load_phase <= !load_phase;
-      if (load_phase) begin
+      if (load_phase && quiet) begin
+        row_start <= {NUM_MODULES{1'b1}};
+        row_kind <= {NUM_MODULES{KIND_IDLE}};
+        release_count <= 3'd0;
+      end else if (load_phase) begin
         command_slot <= command_successor;
         command_slot[BEYOND_BIT] <= 1'b0;
         row_start <= {NUM_MODULES{1'b1}};
@@ -361,6 +375,7 @@ module sru_top_row_scheduler #(
           row_mask <= {NUM_MODULES{next_mask}};
           row_own <= {NUM_MODULES{marker_own}};
           row_seq <= {NUM_MODULES{marker_seq}};
+          row_aligned <= {NUM_MODULES{marker_aligned}};
         end
         release_count <= marker_load ? 3'd0 : command_filled;
       end else begin
@@ -369,6 +384,17 @@ module sru_top_row_scheduler #(
       end
       sample_command <= load_phase && (command_index == SAMPLE_INDEX);
       marker_command <= marker_load;
+    end
+  end
+
+  // quiet slots after reset, counted in the cycles between loads
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      quiet <= 1'b1;
+      quiet_left <= QUIET_COMMANDS;
+    end else if (quiet && !load_phase) begin
+      quiet_left <= quiet_left - 6'd1;
+      quiet <= quiet_left != 6'd1;
     end
   end
 
@@ -406,7 +432,7 @@ module sru_top_row_scheduler #(
   // open row, earliest slot and the next new row
   always @(posedge clk) begin
     if (!reset_n) begin
-      earliest <= {1'b0, SECOND_OFFSET, {{(SERIAL_BITS-2){1'b0}}, 2'd2}, {{(INDEX_BITS-1){1'b0}}, 1'b1}};
+      earliest <= {1'b1, 3'd0, {{(SERIAL_BITS-1){1'b0}}, 1'b1}, {INDEX_BITS{1'b0}}};
       tail_valid <= 1'b0;
       tail <= {SLOT_BITS{1'b0}};
       tail_filled <= 3'd0;
@@ -415,7 +441,7 @@ module sru_top_row_scheduler #(
       new_row_steps <= 9'd0;
       tail_future <= 1'b0;
       room <= 3'd0;
-      new_row <= {1'b0, SECOND_OFFSET, {{(SERIAL_BITS-2){1'b0}}, 2'd2}, {{(INDEX_BITS-1){1'b0}}, 1'b1}};
+      new_row <= {1'b1, 3'd0, {{(SERIAL_BITS-1){1'b0}}, 1'b1}, {INDEX_BITS{1'b0}}};
     end else begin
       earliest <= earliest_after;
       earliest[BEYOND_BIT] <= earliest_after[BEYOND_BIT] && !marker_load;
@@ -454,17 +480,23 @@ module sru_top_row_scheduler #(
 
   // credit pool
   // held counts the fabric's credits and the flits not yet released. A row's
-  // flits are released in the cycle after its command is loaded.
+  // flits are released in the cycle after its command is loaded. The fabric
+  // drops its credits while ready is low, so held falls back to the flits
+  // not yet released.
   assign held_after = held + {6'd0, credit} - {5'd0, release_count};
   assign available = POOL - held_after;
   assign credit_next = !ready_next ? 2'd0 : ((available >= 8'd3) ? 2'd3 : available[1:0]);
+  assign unreleased_kept = unreleased - {5'd0, release_count};
+  assign unreleased_after = unreleased_kept + {6'd0, accepted_count};
 
   always @(posedge clk) begin
     if (!reset_n) begin
       held <= 8'd0;
+      unreleased <= 8'd0;
       credit <= 2'd0;
     end else begin
-      held <= held_after;
+      held <= ready_next ? held_after : unreleased_after;
+      unreleased <= unreleased_after;
       credit <= credit_next;
     end
   end

@@ -6,6 +6,7 @@ module sru_tx_framer (
   input  wire [7:0]   row_mask,
   input  wire [7:0]   row_own,
   input  wire [15:0]  row_seq,
+  input  wire         row_aligned,
   input  wire         fifo_empty,
   input  wire [127:0] fifo_word,
   input  wire         stage_head_full,
@@ -25,6 +26,7 @@ module sru_tx_framer (
   reg  [7:0]   command_mask;
   reg  [7:0]   command_own;
   reg  [15:0]  command_seq;
+  reg          command_aligned;
   reg          fifo_second;
   wire         marker_command;
   wire         data_command;
@@ -41,8 +43,8 @@ module sru_tx_framer (
   // row command register
   always @(posedge clk) begin
     if (!rst_n) begin
-      command_fresh <= 1'b1;
-      command_kind <= KIND_MARKER;
+      command_fresh <= 1'b0;
+      command_kind <= KIND_IDLE;
     end else begin
       command_fresh <= row_start;
       if (row_start) begin
@@ -51,12 +53,13 @@ module sru_tx_framer (
     end
   end
 
-  // the fields load during reset too, so the first beat out of reset is a marker's
+  // the fields load during reset too, so they are known before the first command
   always @(posedge clk) begin
     if (row_start || !rst_n) begin
       command_mask <= row_mask;
       command_own <= row_own;
       command_seq <= row_seq;
+      command_aligned <= row_aligned;
     end
   end
 
@@ -81,7 +84,7 @@ module sru_tx_framer (
   end
 
   // marker content
-  assign marker_flit = {80'd0, command_seq, ~command_own, command_own, MARKER_PATTERN, ~command_mask, command_mask};
+  assign marker_flit = {79'd0, command_aligned, command_seq, ~command_own, command_own, MARKER_PATTERN, ~command_mask, command_mask};
 
   sru_crc16 u_marker_crc (
     .data (marker_flit),
