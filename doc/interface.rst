@@ -177,6 +177,8 @@ Receive
 
 Each module registers every beat, detects markers on the port bits, descrambles, checks the CRC over both halves, and writes every beat, data or control, into its skew buffer, the kind of flit and its CRC result in place of the CRC field. Each module predicts its next marker 2,050 beats after its last. The descrambler restarts at every predicted marker, even where the marker is not seen.
 
+Each module reports to the aligner every marker detect with its mask in use, the fields of that marker's beat 1 three cycles later if the beat passes its checks, every predicted marker that it did not detect, and its errors. The cycles of these reports are given in Partition ports.
+
 Alignment
 ~~~~~~~~~
 
@@ -188,17 +190,46 @@ edge      level       stage, after the last module's first marker beat in cycle 
 1         partition   PHY input register, marker detect
 2         top         aligner register
 3         top         distribution register beside each partition
-4         partition   start register (``rx_align_run`` registered)
+4         partition   start register (``rx_align_run`` registered), beat 1's fields
+5         top         sequence check register
 5, 6      partition   skew-buffer reads of beats 0 and 1
+6         top         start confirmed or withdrawn
 7         partition   output register
 8, 9      top         fabric output register, positions 0 to 2 then 3 to 5
 ========  ==========  ============================================================
 
 Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle in which the last module's second beat of its row is on the PHY port. It is 7 for positions 0 to 2 and 8 for positions 3 to 5.
 
-A missing or damaged marker on one module, where the previous one was seen, is counted and the reads go on. A module outside the receive mask is not read, so it reports an overrun about 128 cycles after each of its markers. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, the lost rows are counted, and alignment starts again from the next marker. The aligner also restarts when the last marker of the mask has not landed within 120 cycles of the first.
+The last marker of the mask may be detected at most 120 cycles after the first. Otherwise alignment starts again with the next detect.
 
-When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect is registered at least 4 edges before the edge at which the running modules read that marker's beat 0, which is the lead that a start has after the last detect. Added modules in time start in step with the others and nothing is lost or delayed. Otherwise the reads of every module pause at that marker and restart 3 cycles after the last of its markers lands.
+Sequence check
+^^^^^^^^^^^^^^
+
+A marker counts for an alignment only if its beat 1 passes its checks and carries the alignment's sequence number, which is that of the first marker. Where several modules of the mask detect the first marker in the same cycle, all of their sequence numbers must be equal. Beat 1's fields of a detect in cycle ``d`` are at the aligner in cycle ``d+3``, on ``rx_align_own_valid`` and ``rx_align_seq``. The aligner compares the sequence number in that cycle and registers the result, so the check of a detect in cycle ``d`` is known in cycle ``d+4``. A check fails when ``rx_align_own_valid`` is low in cycle ``d+3`` or the sequence number differs.
+
+A check of a module of the mask that fails before the start abandons the alignment, and alignment starts again with the next detect. The start is decided in the cycle of the last detect, before the checks of the last 4 cycles' detects are known, so that it keeps its 3 cycles. With the last detect in cycle 1, as in the table, a failed check in cycles 2 to 5 withdraws the start. In the cycle of the failure, the aligner register and every distribution register are cleared at the next edge, and the start registers clear one edge later, at edge 7 at the latest. By then the partitions have read the marker's two beats and the first beat of row 0 at most, so no data row reaches an output register. A failure in cycle 2 clears the distribution registers before they are set, and no partition starts.
+
+A start that no check withdraws is confirmed at edge 6. The receive path counts as aligned (``STATUS`` bit 0 and marker bit 160) from cycle 6 on, and a withdrawn start is never reported as aligned.
+
+Markers while running
+^^^^^^^^^^^^^^^^^^^^^
+
+While the reads run, the aligner decides on each marker in the cycle that begins 4 edges before the edge at which the running modules read that marker's beat 0. A detect counts for that marker only when it is registered between 128 and 4 edges before that edge, a span of 125 edges. An older detect belongs to an earlier marker and is ignored, because the marker that it reports would be overwritten in a skew buffer of 128 beats before it was read.
+
+The mask of the next marker comes from the first detect of a module of the receive mask within the span. Each module reports a predicted marker that it did not detect on ``rx_align_missed``, in the cycle in which its detect would have been registered. When every module of the receive mask reports that marker missed within the span, the aligner realigns at its decision, and the rows read after it are dropped (Dropped rows). A missing or damaged marker on some of the modules, where the previous one was seen, is counted and the reads go on.
+
+When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect counts for the marker by the span above, and its check has not failed by the decision. The sequence number expected from an added module is that of the marker that the running modules reach, which is the first marker's sequence number plus the markers read since. Added modules in time start in step with the others and nothing is lost or delayed. The check of an added module's detect in the last 4 cycles before the decision comes after it, and if it fails, the aligner realigns in the same way as it withdraws a start. The distribution registers clear at the next edge, and the running modules stop after the first beat of the marker's row 0 at the latest.
+
+Otherwise the reads of every module pause at that marker, and restart 3 cycles after the last of its markers lands. A pause ends in a realignment when the last marker has not landed within 120 cycles of the first detect of a running module, when an added module's check fails, or when a module of the new mask reports an error. A restart from a pause is confirmed or withdrawn like a start, and a withdrawn restart realigns.
+
+A module outside the receive mask is not read, so it reports an overrun about 128 cycles after each of its markers. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, and alignment starts again from the next marker.
+
+Dropped rows
+^^^^^^^^^^^^
+
+A row is delivered only if the receive path is aligned and no module of the receive mask has ``rx_align_error`` high in the cycle in which the partitions read the row's second beat, which is 3 cycles before the row's positions 0 to 2 are on ``fab_rx_*``. The partitions read a beat 2 cycles after the aligner issues it, so when the aligner stops the reads for a realignment, the rows whose second beats are read in the next two cycles are dropped, and so is the row whose second beat is read in the cycle of an error. A dropped row leaves the valids, errors and flits of all three fabric slots zero in both of its cycles.
+
+``REALIGNS`` counts each time the receive path stops being aligned for a realignment, so a withdrawn start does not count, and a withdrawn restart or join does. ``LOST_ROWS`` counts, from the first time the path is aligned after a core reset, one row slot for every second cycle in which it is not aligned, and one row for each row that an error drops while it is aligned.
 
 Resets
 ------

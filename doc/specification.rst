@@ -75,7 +75,9 @@ Each partition predicts its next marker one marker period after its last and res
 Alignment
 ~~~~~~~~~
 
-The aligner at the top takes the mask from the first marker to land and waits for the markers of all modules in that mask. The start then reaches every partition 3 cycles after the last marker detect, through the aligner register at the centre, a distribution register beside each partition and the partition's start register. This loop crosses the partition boundary twice in three cycles, and each crossing has a full cycle. All active partitions then read one beat per cycle from the marker's row onward. The pipeline and the realignment rules are in Interface, Alignment.
+The aligner at the top takes the mask from the first marker to land and waits for the markers of all modules in that mask. The start then reaches every partition 3 cycles after the last marker detect, through the aligner register at the centre, a distribution register beside each partition and the partition's start register. This loop crosses the partition boundary twice in three cycles, and each crossing has a full cycle. All active partitions then read one beat per cycle from the marker's row onward.
+
+Every marker that an alignment or a join counts must belong to the right period. A detect counts only if it lands less than 128 cycles, the skew buffer's depth, before the reads reach its marker, and the marker's beat 1 must pass its checks and carry the sequence number expected. Beat 1 reaches the top 3 cycles after the detect, too late for a start that must come 3 cycles after it, so the aligner starts on the last detect and withdraws the start when a check fails in the next 4 cycles, before any data row reaches a partition's output register. The aligner also realigns when a marker is missed on every module of the receive mask. The merge drops every row read while the receive path is not aligned and the row read when a module of the mask reports an error, so nothing read after a fault reaches the fabric. The pipeline, the spans and the realignment rules are in Interface, Alignment.
 
 Merge
 ~~~~~
@@ -327,27 +329,37 @@ When the far die is reset for less than the skew, its first marker after the res
 Age of a marker detect (P3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the aligner counts a module's detect for the next marker only if it comes less than 128 cycles, the buffer depth, before the reads reach that marker.
+Rule: the aligner counts a module's detect for the next marker only if it comes less than 128 cycles, the buffer depth, before the reads reach that marker. The rule is implemented, and its cycles are given in Interface, Alignment.
 
-A module outside the mask whose marker lands after the aligner has decided on that marker still has its detect recorded at the next marker. It then joins in step from the wrong marker and reads beats not yet written. In another form, a marker damaged on every module of the mask is replaced by the detects of the period before, and a period is merged under the old mask. Both deliver wrong rows. The aligner sees every detect and knows when the reads reach a marker, so the rule is expected to need an age count per module in the aligner and no new partition port.
+Without the rule, the alignment model found two faults (case ``model_alignment_stale_detect``). A module outside the mask whose marker landed after the aligner had decided on that marker still had its detect recorded at the next marker, joined in step from the wrong marker and read beats not yet written. And a marker damaged on every module of the mask was replaced by the detects of the period before, so a period was merged under the old mask. The RTL before the rule counted every detect from the second half of the period, up to about 1,025 cycles before the reads reached the marker. An added module whose marker landed more than 124 cycles before the aligner decided on it then joined in step from a marker that its buffer had already overwritten, and its overrun report was ignored because it came while the module was outside the mask.
+
+The aligner's read count tells how far the reads are from the next marker for every module at once, so no count per module is needed. Detects count from read beat 1,925 of the period to its last beat, 2,049, which is 127 to 3 cycles before the running partitions read the marker's beat 0. Before a start, the window of 120 cycles keeps every detect within 123 cycles of the reads. A partition therefore never starts from a marker that is more than 126 beats old, and its overrun check can no longer fire as it starts. The rule costs a new constant in an existing compare of the aligner and no partition port.
 
 Sequence number in alignment and joins (P4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the aligner counts only markers that carry the sequence number of the first marker of the alignment, and a joining module's marker must carry the sequence number of the marker that the others read.
+Rule: the aligner counts only markers that carry the sequence number of the first marker of the alignment, and a joining module's marker must carry the sequence number of the marker that the others read. The rule is implemented, and its cycles are given in Interface, Alignment.
 
-With one module late by most of a marker period and a marker damaged on another, the markers of two periods can fall inside one alignment window, and a merged row then holds beats of two periods. In the design this needs about 1,930 cycles of skew, which a marked-out or faulty module can have. The sequence number is in beat 1, so each partition needs a new output for it, or for its comparison, and a new netlist. It arrives a cycle after the detect, and the effect of that cycle on the start pipeline of Interface, Alignment has not been worked out.
+Without the rule, with one module late by most of a marker period and a marker damaged on another, the markers of two periods could fall inside one alignment window, and a merged row then held beats of two periods (alignment model case ``model_alignment_no_sequence_check``). In the design this needs about 1,930 cycles of skew, which a marked-out or faulty module can have.
+
+Each partition reports the sequence number of every beat 1 that passes its checks on ``rx_align_seq``, with ``rx_align_own_valid`` 3 cycles after the detect. The port comes with those of P1 and P5 in the new partition netlist. The aligner delays each detect by 3 cycles, compares the sequence number in one comparator per module, and registers the results, which keeps the compares off the start path. The number expected is the first marker's, taken as the OR of the numbers of the modules that detected it in its cycle. Where those differ, one of them fails its compare. After each marker that the reads pass, the expected number goes up by one. A start is decided on the last detect, as before, and it stands unconfirmed while the last 4 cycles' detects are checked. A failed check clears the aligner register and, at the same edge, the distribution registers, so a withdrawn start stops one cycle sooner than the aligner register alone would stop it. The receive path is reported as aligned, and marker bit 160 set, only from the confirmation on.
+
+The rule costs 8 comparators of 16 bits, a 16-bit register with its incrementer for the expected number, 24 flip-flops that delay the detects, 8 for the results, 8 for the modules of the first marker, 8 for the modules that a marker adds and 4 for the state of the checks, in all 68 flip-flops in the aligner, and a gate in front of each distribution register. A start reaches the partitions 3 cycles after the last detect as before, and it is confirmed 5 cycles after that detect. A marker whose beat 1 fails its CRC on one module of the mask costs that alignment, which is tried again at the next marker.
 
 Marker missed on every module (P5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: a marker that is missed on every module of the receive mask causes a realignment.
+Rule: a marker that is missed on every module of the receive mask causes a realignment. The rule is implemented, and its cycles are given in Interface, Alignment.
 
-When the marker that puts a module back in is damaged on every module of the mask, the receiver keeps the old mask and merges a period of rows under it while the transmitter stripes them over the new mask. A partition only counts a single missed marker and does not report it to the aligner. The rule needs either a new partition output for a missed marker, with a new netlist, or a marker period count in the aligner.
+Without the rule, when the marker that puts a module back in was damaged on every module of the mask, the receiver kept the old mask and merged a period of rows under it while the transmitter striped them over the new mask (alignment model case ``model_alignment_all_missed_kept``).
+
+Each partition pulses ``rx_align_missed`` at a predicted marker that it did not detect, in the cycle in which the detect would have come. The aligner collects the pulses of the running modules over the span of P3 and realigns at its decision on the marker when every running module has reported it missed. The decision comes 3 cycles before the reads reach the marker, so the last row before the marker is dropped with the rest. The rule costs one partition output, 8 flip-flops and a compare in the aligner.
 
 Error report during a row (P6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost.
+Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost. The rule is implemented, and its cycles are given in Interface, Alignment.
 
-A write that overruns unread data is flagged with that write, so the aligner sees it in the cycle of the next read, after the spoilt row has been read. That row is delivered with the overwritten beat. The change lies in the top, between the marker reports and the merge's valids, and its timing on the merge path is not yet known.
+Without the rule, a write that overran unread data was flagged with that write, so the aligner saw it in the cycle of the next read, after the spoilt beat had been read. On every realignment the partitions also read the two beats that the aligner had already issued, and the merge delivered their rows (alignment model cases ``model_alignment_error_row_kept`` and ``model_alignment_no_overrun_check``).
+
+The aligner follows each second beat that it issues for the 2 cycles until the partitions read it, and in that cycle registers whether the row is kept. It is kept when the receive path is aligned and no module of the receive mask reports an error. The merge's select register takes that flag as one more term, so a dropped row selects no module, and its fabric valids, errors and flits stay zero. The flag is registered before the select register, so the merge path from the partition's output register to the fabric output register is unchanged, one cycle with no timing exception, and the 768-bit data path gains no gate. With P3 in place an overrun no longer reaches a partition that reads, and the rule mainly drops the rows still read after a realignment. The rule costs 3 flip-flops in the aligner and a gate in front of each of the 24 select flip-flops. The dropped rows are counted in ``LOST_ROWS`` as Interface, Alignment gives.
