@@ -24,7 +24,12 @@ module sru_top_aligner #(
   localparam [1:0] PAUSED = 2'd3;
   localparam [11:0] LAST_BEAT = BEATS_PER_PERIOD - 1;
   localparam [6:0] WINDOW_END = ALIGN_WINDOW;
-  localparam [11:0] HALF_PERIOD = BEATS_PER_PERIOD / 2;
+  localparam BUFFER_BEATS = 128;
+  localparam START_LEAD = 3;
+
+  // A detect counts for the next marker only if it lands fewer than BUFFER_BEATS cycles
+  // before the partitions read that marker's beat 0, START_LEAD cycles after the last beat.
+  localparam [11:0] DETECT_OPEN = BEATS_PER_PERIOD - BUFFER_BEATS + START_LEAD;
 
   reg  [1:0]             state;
   reg  [NUM_MODULES-1:0] run;
@@ -47,7 +52,7 @@ module sru_top_aligner #(
   wire [NUM_MODULES-1:0] added;
   wire                   added_in_time;
   wire                   period_end;
-  wire                   marker_near;
+  wire                   detect_open;
   wire                   window_over;
   wire                   wanted_error;
   wire                   running_error;
@@ -86,11 +91,7 @@ module sru_top_aligner #(
   assign added = marker_mask & ~wanted;
   assign added_in_time = (added & ~seen_now) == {NUM_MODULES{1'b0}};
   assign period_end = read_beat == LAST_BEAT;
-
-  // A late module detects the marker just read after the reads have passed
-  // it, so detects count for the next marker only in the second half of the
-  // period.
-  assign marker_near = read_beat >= HALF_PERIOD;
+  assign detect_open = read_beat >= DETECT_OPEN;
 
   // realignment from running or paused reads
   assign realigning = ((state == RUNNING) && running_error)
@@ -151,12 +152,12 @@ module sru_top_aligner #(
         end
 
         RUNNING: begin
-          seen <= marker_near ? seen_now : {NUM_MODULES{1'b0}};
+          seen <= detect_open ? seen_now : {NUM_MODULES{1'b0}};
           read_beat <= read_beat + 12'd1;
-          if (marker_near && ((seen_now & run) != {NUM_MODULES{1'b0}}) && !window_over) begin
+          if (detect_open && ((seen_now & run) != {NUM_MODULES{1'b0}}) && !window_over) begin
             window <= window + 7'd1;
           end
-          if (marker_near && running_detect && !pending_valid) begin
+          if (detect_open && running_detect && !pending_valid) begin
             pending_mask <= running_mask;
             pending_valid <= 1'b1;
           end
