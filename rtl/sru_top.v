@@ -65,6 +65,9 @@ module sru_top #(
   wire [8*NUM_MODULES-1:0]    rx_align_mask;
   wire [8*NUM_MODULES-1:0]    rx_align_own;
   wire [NUM_MODULES-1:0]      rx_align_own_valid;
+  wire [16*NUM_MODULES-1:0]   rx_align_seq;
+  wire [NUM_MODULES-1:0]      rx_align_far_aligned;
+  wire [NUM_MODULES-1:0]      rx_align_missed;
   wire [NUM_MODULES-1:0]      rx_align_error;
   wire [NUM_MODULES-1:0]      rx_align_run;
 
@@ -185,6 +188,7 @@ module sru_top #(
     .reset_n          (top_reset_n[1]),
     .detect           (rx_align_marker),
     .detect_mask      (rx_align_mask),
+    .missed           (rx_align_missed),
     .error            (rx_align_error),
     .run_distribution (rx_align_run),
     .read_run         (read_run),

@@ -5,6 +5,7 @@ module sru_top_aligner #(
   input  wire                     reset_n,
   input  wire [NUM_MODULES-1:0]   detect,
   input  wire [8*NUM_MODULES-1:0] detect_mask,
+  input  wire [NUM_MODULES-1:0]   missed,
   input  wire [NUM_MODULES-1:0]   error,
   output reg  [NUM_MODULES-1:0]   run_distribution,
   output reg                      read_run,
@@ -34,6 +35,7 @@ module sru_top_aligner #(
   reg  [1:0]             state;
   reg  [NUM_MODULES-1:0] run;
   reg  [NUM_MODULES-1:0] seen;
+  reg  [NUM_MODULES-1:0] missed_seen;
   reg  [NUM_MODULES-1:0] wanted;
   reg  [NUM_MODULES-1:0] pending_mask;
   reg                    pending_valid;
@@ -46,11 +48,13 @@ module sru_top_aligner #(
   wire                   detect_any;
   wire                   running_detect;
   wire [NUM_MODULES-1:0] seen_now;
+  wire [NUM_MODULES-1:0] missed_now;
   wire                   first_complete;
   wire                   wanted_complete;
   wire [NUM_MODULES-1:0] marker_mask;
   wire [NUM_MODULES-1:0] added;
   wire                   added_in_time;
+  wire                   all_missed;
   wire                   period_end;
   wire                   detect_open;
   wire                   window_over;
@@ -78,6 +82,7 @@ module sru_top_aligner #(
   assign detect_any = |detect;
   assign running_detect = |(detect & run);
   assign seen_now = seen | detect;
+  assign missed_now = missed_seen | missed;
   assign first_complete = (first_mask != {NUM_MODULES{1'b0}}) && ((first_mask & ~detect) == {NUM_MODULES{1'b0}});
   assign wanted_complete = (wanted & ~seen_now) == {NUM_MODULES{1'b0}};
   assign window_over = window >= WINDOW_END;
@@ -90,11 +95,12 @@ module sru_top_aligner #(
   assign marker_mask = pending_valid ? pending_mask : (running_detect ? running_mask : wanted);
   assign added = marker_mask & ~wanted;
   assign added_in_time = (added & ~seen_now) == {NUM_MODULES{1'b0}};
+  assign all_missed = (run & ~missed_now) == {NUM_MODULES{1'b0}};
   assign period_end = read_beat == LAST_BEAT;
   assign detect_open = read_beat >= DETECT_OPEN;
 
   // realignment from running or paused reads
-  assign realigning = ((state == RUNNING) && running_error)
+  assign realigning = ((state == RUNNING) && (running_error || (period_end && all_missed)))
                    || ((state == PAUSED) && (wanted_error || (window_over && !wanted_complete)));
 
   // alignment state
@@ -202,6 +208,17 @@ module sru_top_aligner #(
           end
         end
       endcase
+    end
+  end
+
+  // markers missed by the running modules, over the detects' span
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      missed_seen <= {NUM_MODULES{1'b0}};
+    end else if ((state == RUNNING) && detect_open && !period_end) begin
+      missed_seen <= missed_now;
+    end else begin
+      missed_seen <= {NUM_MODULES{1'b0}};
     end
   end
 
