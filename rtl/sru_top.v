@@ -188,6 +188,8 @@ module sru_top #(
     .reset_n          (top_reset_n[1]),
     .detect           (rx_align_marker),
     .detect_mask      (rx_align_mask),
+    .beat1_valid      (rx_align_own_valid),
+    .beat1_seq        (rx_align_seq),
     .missed           (rx_align_missed),
     .error            (rx_align_error),
     .run_distribution (rx_align_run),
