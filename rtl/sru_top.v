@@ -74,6 +74,7 @@ module sru_top #(
   wire                        read_run;
   wire                        read_marker_row;
   wire                        read_second;
+  wire                        row_keep;
   wire [7:0]                  receive_mask;
   wire                        aligned;
   wire [31:0]                 realigns;
@@ -196,6 +197,7 @@ module sru_top #(
     .read_run         (read_run),
     .read_marker_row  (read_marker_row),
     .read_second      (read_second),
+    .row_keep         (row_keep),
     .receive_mask     (receive_mask),
     .aligned          (aligned),
     .realigns         (realigns),
@@ -210,6 +212,7 @@ module sru_top #(
     .read_run        (read_run),
     .read_marker_row (read_marker_row),
     .read_second     (read_second),
+    .row_keep        (row_keep),
     .receive_mask    (receive_mask),
     .select          (merge_select)
   );

@@ -13,6 +13,7 @@ module sru_top_aligner #(
   output reg                      read_run,
   output wire                     read_marker_row,
   output wire                     read_second,
+  output reg                      row_keep,
   output wire [7:0]               receive_mask,
   output wire                     aligned,
   output reg  [31:0]              realigns,
@@ -58,6 +59,7 @@ module sru_top_aligner #(
   reg  [NUM_MODULES-1:0]             first_modules;
   reg  [NUM_MODULES-1:0]             check_failed;
   reg  [15:0]                        alignment_sequence;
+  reg  [1:0]                         second_history;
   reg  [NUM_MODULES-1:0]             first_mask;
   reg  [NUM_MODULES-1:0]             running_mask;
   reg  [15:0]                        first_sequence;
@@ -93,6 +95,9 @@ module sru_top_aligner #(
   wire                               first_checked;
   wire [15:0]                        expected_sequence;
   wire [NUM_MODULES-1:0]             check_good;
+  wire                               partition_second;
+  wire                               mask_error;
+  wire                               row_dropped;
   wire                               starting;
   wire [NUM_MODULES-1:0]             starting_mask;
   integer                            module_index;
@@ -351,6 +356,26 @@ module sru_top_aligner #(
     end
   endgenerate
 
+  // rows kept by the merge
+  // The partitions read a beat two cycles after it is issued here. A row is
+  // kept when its second beat is read while aligned and without an error of
+  // a module of the receive mask.
+  assign partition_second = second_history[1];
+  assign mask_error = |(error & wanted);
+  assign row_dropped = partition_second && aligned && mask_error;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      second_history <= 2'd0;
+      row_keep <= 1'b0;
+    end else begin
+      second_history <= {second_history[0], read_run && read_second};
+      if (partition_second) begin
+        row_keep <= aligned && !mask_error;
+      end
+    end
+  end
+
   // realignments and row slots lost to them
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -372,6 +397,9 @@ module sru_top_aligner #(
         end
       end else begin
         lost_half <= 1'b0;
+        if (row_dropped) begin
+          lost_rows <= lost_rows + 32'd1;
+        end
       end
     end
   end

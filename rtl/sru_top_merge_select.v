@@ -6,6 +6,7 @@ module sru_top_merge_select #(
   input  wire                     read_run,
   input  wire                     read_marker_row,
   input  wire                     read_second,
+  input  wire                     row_keep,
   input  wire [7:0]               receive_mask,
   output reg  [3*NUM_MODULES-1:0] select
 );
@@ -84,6 +85,8 @@ module sru_top_merge_select #(
   end
 
   // position 3h+s of the row goes to fabric slot s in half h
+  // A dropped row selects no module in either half, so its slots stay empty
+  // and the merge path itself is unchanged.
   genvar slot;
   genvar module_index;
   generate
@@ -97,7 +100,7 @@ module sru_top_merge_select #(
       assign position_rank = (position_sum >= count) ? position_sum[2:0] - count[2:0] : position_sum[2:0];
 
       for (module_index = 0; module_index < NUM_MODULES; module_index = module_index + 1) begin : source
-        assign select_next[NUM_MODULES*slot+module_index] = row_run && !row_marker && (position < {1'b0, width})
+        assign select_next[NUM_MODULES*slot+module_index] = row_run && row_keep && !row_marker && (position < {1'b0, width})
                                                          && active[module_index] && (rank[3*module_index +: 3] == position_rank);
       end
     end
