@@ -227,6 +227,7 @@ module sru_top_aligner #(
             state <= WAITING;
             run <= {NUM_MODULES{1'b0}};
             wanted <= {NUM_MODULES{1'b0}};
+            pending_valid <= 1'b0;
             read_run <= 1'b0;
             fresh <= 1'b0;
           end else if (period_end && added_in_time) begin
