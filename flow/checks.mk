@@ -34,7 +34,7 @@ linked_sru_module = $(NETLIST_sru_module)
 linked_sru_top = $(NETLIST_sru_top) $(NETLIST_sru_module)
 synth_linked_sru_module = $(SYNTH_sru_module)
 synth_linked_sru_top = $(SYNTH_sru_top) $(SYNTH_sru_module)
-observe_sru_module = rx_out_valid rx_out_error rx_align_marker rx_align_error rx_align_own_valid phy_tx_valid ring_out_valid
+observe_sru_module = rx_out_valid rx_out_error rx_align_marker rx_align_error rx_align_own_valid rx_align_far_aligned rx_align_missed phy_tx_valid ring_out_valid
 observe_sru_top = fab_tx_ready fab_tx_credit fab_rx_valid fab_rx_error phy_tx_valid ring_out_valid
 slvt_blocks_sru_top = --lef $(MODULE_LEF)
 

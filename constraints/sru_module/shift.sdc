@@ -42,7 +42,7 @@ set_load 4 [all_outputs]
 # core ports
 set core [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] tx_in_* tx_row_* rx_align_run phy_rx_*}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] rx_out_* rx_align_marker rx_align_mask[*] rx_align_own[*] rx_align_own_valid rx_align_error phy_tx_*}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] rx_out_* rx_align_marker rx_align_mask[*] rx_align_own[*] rx_align_own_valid rx_align_seq[*] rx_align_far_aligned rx_align_missed rx_align_error phy_tx_*}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

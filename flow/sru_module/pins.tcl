@@ -21,19 +21,19 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -pin_size {0
 # north edge, west of the clock: transmit data, row command and test
 set west_end [expr {$clock_x - 0.5}]
 set transmit_pins [concat tx_in_valid [bus tx_in_flit 240] tx_row_start [bus tx_row_kind 2] \
-  [bus tx_row_mask 8] [bus tx_row_own 8] [bus tx_row_seq 16]]
+  [bus tx_row_mask 8] [bus tx_row_own 8] [bus tx_row_seq 16] tx_row_aligned]
 set test_pins [concat rst_n test_mode scan_en [bus scan_in 5] [bus scan_out 5]]
-# The transmit group takes 276 pins on one layer, about 20 um of the edge.
+# The transmit group takes 277 pins on one layer, about 20 um of the edge.
 set_io_pin_constraint -pin_names $transmit_pins -region top:2-[expr {$west_end - 2.5}] -group -order
 set_io_pin_constraint -pin_names $test_pins -region top:[expr {$west_end - 2}]-$west_end -group -order
 
 # north edge, east of the clock: alignment report and receive output
 set east_start [expr {$clock_x + 0.5}]
 set align_pins [concat rx_align_run rx_align_marker [bus rx_align_mask 8] [bus rx_align_own 8] \
-  rx_align_own_valid rx_align_error]
+  rx_align_own_valid [bus rx_align_seq 16] rx_align_far_aligned rx_align_missed rx_align_error]
 set receive_pins [concat rx_out_valid rx_out_error [bus rx_out_flit 240]]
-set_io_pin_constraint -pin_names $align_pins -region top:$east_start-[expr {$east_start + 2}] -group -order
-set_io_pin_constraint -pin_names $receive_pins -region top:[expr {$east_start + 2.5}]-[expr {$width - 2}] -group -order
+set_io_pin_constraint -pin_names $align_pins -region top:$east_start-[expr {$east_start + 3}] -group -order
+set_io_pin_constraint -pin_names $receive_pins -region top:[expr {$east_start + 3.5}]-[expr {$width - 2}] -group -order
 
 # south edge: transmit beat west, received beat east, under their halves of the logic
 set half [expr {$width / 2}]

@@ -42,7 +42,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["rx_out_*", "rx_align_marker", "rx_align_mask*", "rx_align_own*", "rx_align_error"]
+name = ["rx_out_*", "rx_align_marker", "rx_align_mask*", "rx_align_own*", "rx_align_seq*", "rx_align_far_aligned", "rx_align_missed", "rx_align_error"]
 modes = ["func"]
 output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_L"
