@@ -134,6 +134,8 @@ module sru_top #(
     .far_own_valid  (rx_align_own_valid),
     .far_own        (rx_align_own),
     .far_aligned    (rx_align_far_aligned),
+    .receive_aligned (aligned),
+    .receive_mask   (receive_mask),
     .sample_command (sample_command),
     .marker_command (marker_command),
     .next_mask      (next_mask),

@@ -63,6 +63,7 @@ module sru_top_aligner #(
   reg  [NUM_MODULES-1:0]             first_mask;
   reg  [NUM_MODULES-1:0]             running_mask;
   reg  [15:0]                        first_sequence;
+  wire [NUM_MODULES-1:0]             announced;
   wire                               detect_any;
   wire                               running_detect;
   wire                               taking;
@@ -103,12 +104,23 @@ module sru_top_aligner #(
   integer                            module_index;
   integer                            sequence_index;
 
+  // A module outside the mask that its own marker announces can be far out of
+  // step or carry a damaged beat 1, so only a module inside it starts an
+  // alignment.
+  genvar member_index;
+
+  generate
+    for (member_index = 0; member_index < NUM_MODULES; member_index = member_index + 1) begin : member
+      assign announced[member_index] = detect[member_index] && detect_mask[8*member_index + member_index];
+    end
+  endgenerate
+
   // masks reported with this cycle's detects, lowest module first
   always @* begin
     first_mask = {NUM_MODULES{1'b0}};
     running_mask = {NUM_MODULES{1'b0}};
     for (module_index = NUM_MODULES - 1; module_index >= 0; module_index = module_index - 1) begin
-      if (detect[module_index]) begin
+      if (announced[module_index]) begin
         first_mask = detect_mask[8*module_index +: NUM_MODULES];
       end
       if (detect[module_index] && run[module_index]) begin
@@ -117,7 +129,7 @@ module sru_top_aligner #(
     end
   end
 
-  assign detect_any = |detect;
+  assign detect_any = |announced;
   assign running_detect = |(detect & run);
   assign taking = (state == WAITING) && detect_any && (first_mask != {NUM_MODULES{1'b0}});
   assign first_complete = (first_mask != {NUM_MODULES{1'b0}}) && ((first_mask & ~detect) == {NUM_MODULES{1'b0}});

@@ -8,6 +8,8 @@ module sru_top_mask_control #(
   input  wire [NUM_MODULES-1:0]   far_own_valid,
   input  wire [8*NUM_MODULES-1:0] far_own,
   input  wire [NUM_MODULES-1:0]   far_aligned,
+  input  wire                     receive_aligned,
+  input  wire [7:0]               receive_mask,
   input  wire                     sample_command,
   input  wire                     marker_command,
   output reg  [7:0]               next_mask,
@@ -89,10 +91,13 @@ module sru_top_mask_control #(
   end
 
   // far receive state, from bit 160 of checked far markers
-  // A clear bit wins over a set one in the same cycle, so a far receiver that
-  // reports itself unaligned on any module stops the transmit path.
-  assign far_clear = |(far_own_valid & ~far_aligned);
-  assign far_set = |(far_own_valid & far_aligned);
+  // Only the modules of the receive mask report it, since a module outside it
+  // can be late by more than the quiet slots and bring a report from before a
+  // far reset. The state is clear while this receive path is not aligned,
+  // which also ends it when the far end stops sending markers. A clear bit
+  // wins over a set one in the same cycle.
+  assign far_clear = !receive_aligned || (|(far_own_valid & ~far_aligned & receive_mask[NUM_MODULES-1:0]));
+  assign far_set = |(far_own_valid & far_aligned & receive_mask[NUM_MODULES-1:0]);
 
   always @(posedge clk) begin
     if (!reset_n) begin
