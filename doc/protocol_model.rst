@@ -137,21 +137,44 @@ The following were choices, and the models use them.
 Testbench runs
 --------------
 
-Each counterexample becomes a testbench run, named here by its test plusarg. The runs marked far end need a far end in the testbench that is reset apart from the design, because a PHY looped back on itself resets both ends together.
+Each counterexample is a testbench run, named here by its test plusarg. The runs marked far end use the testbench's model of a second die (Specification, Verification), which is reset apart from the design. The others loop the design's PHY back on itself. A run is expected to fail on the RTL without the rules (commit 7d23624) where its case removes one of P1 to P6, and to pass on the RTL with them. The cases that remove a choice name runs that both versions of the RTL pass, apart from the checks of P1 and P2 that every run makes. The failing lines and the runs' other figures are in Runs, Far end in the testbench.
 
-==========================================  ==========================================================================
-counterexample                              testbench run
-==========================================  ==========================================================================
-``model_messages_far_reset_loss``           ``core_reset``, far end: far core reset alone in mid-traffic, every flit accepted after the far end's first marker arrives
-``model_messages_short_reset``              ``core_reset``, far end: far core reset of 2 cycles with skew near 120 cycles, ready stays low until the far end has aligned
-``model_messages_far_mask_in_use``          ``mask``: module marked out on one die and back in, both directions return to every module
-``model_messages_idle_rows_uncounted``      ``workload`` at 8 modules with an empty row slot before a marker
-``model_messages_pool_without_unreleased``  ``core_reset`` with flits in staging, credits never above the pool
-``model_messages_sample_after_open``        ``mask`` change with rows queued across the marker, at full and at light load
-``model_alignment_stale_detect``            ``mask`` back in with the added module 2 cycles later than the others
-``model_alignment_no_sequence_check``       ``skew`` with one module delayed by the marker period less 100 cycles, no row from two periods
-``model_alignment_all_missed_kept``         ``errors`` with the marker that marks a module back in damaged on every module of the mask
-``model_alignment_error_row_kept``          ``dead_lane`` with the added module's skew beyond the buffer, no row from an overrun
-``model_alignment_no_overrun_check``        ``skew`` beyond the buffer, overrun counted and no row delivered
-``model_alignment_no_pause``                ``dead_lane`` with the added module's marker late, no row lost or repeated
-==========================================  ==========================================================================
+==========================================  ========================================================  ==========================  ====
+counterexample                              testbench run                                             RTL without the rules       with
+==========================================  ========================================================  ==========================  ====
+``model_messages_far_reset_loss``           ``far_reset``, far end: a far core reset of 20 cycles in  flits lost after that       pass
+                                            traffic both ways. No flit may be lost that was accepted  marker
+                                            after a far marker reporting the far receiver unaligned
+                                            reached the design, and ready must not rise again before
+                                            the far receiver has aligned.
+``model_messages_short_reset``              ``core_reset``, far end: a core reset of 2 cycles, 30     first marker in cycle 0,    pass
+                                            cycles after a marker, with one module of the far end's   no quiet slots
+                                            inputs 118 cycles late. The far end must not raise its
+                                            ready on a marker sent before the reset. ``far_reset``
+                                            makes the same short reset on the far end.
+``model_messages_far_mask_in_use``          ``mask``, far end: module 3 out in either die's register  pass                        pass
+                                            alone and back in, and out in both and back in from one.
+``model_messages_idle_rows_uncounted``      ``workload`` at 8 modules with an empty row slot between  pass                        pass
+                                            full rows in front of a marker.
+``model_messages_pool_without_unreleased``  ``core_reset``, far end, with the pool queued in staging  pass                        pass
+                                            at the reset, and every fall of ready without a reset in
+                                            ``far_reset`` and the realigning runs.
+``model_messages_sample_after_open``        ``mask`` at full and at light load, with rows queued      pass                        pass
+                                            across the marker.
+``model_alignment_stale_detect``            ``mask``: module 3 back in two cycles behind the reads,   the join 129 cycles ahead   pass
+                                            and then with its detect 129 cycles ahead of them.        is taken
+                                            ``dead_lane`` joins it 126 and 129 cycles ahead.
+``model_alignment_no_sequence_check``       ``skew``: module 1 a marker period less 100 cycles late   rows from two periods       pass
+                                            and module 4's marker damaged, no row delivered.
+``model_alignment_all_missed_kept``         ``errors``: a marker missed on every module, and the      no realignment, rows        pass
+                                            marker that adds module 3 missed on every module of the   merged under the old mask
+                                            mask.
+``model_alignment_error_row_kept``          ``dead_lane``: module 3 joins 304 cycles ahead of the     a row read from             pass
+                                            reads, beyond the buffer, and joins late while module     overwritten beats
+                                            0's buffer overruns in the pause.
+``model_alignment_no_overrun_check``        ``skew``: module 1 falls to 140 cycles late, beyond the   rows after the marker out   pass
+                                            buffer, and no row may reach ``fab_rx`` after its marker  of place
+                                            lands out of place.
+``model_alignment_no_pause``                ``dead_lane``: module 3's marker 25 cycles late at the    pass                        pass
+                                            marker that adds it, nothing lost.
+==========================================  ========================================================  ==========================  ====
