@@ -63,7 +63,7 @@ runs                               11, loopback only            12, 4 with the f
 simulated, all runs                134 us                       356 us, the longest ``dead_lane`` at 76 us
 processor time, all runs           5.7 s                        18.2 s, ``dead_lane`` 3.8 s
 ``--only design,bench``, top       42 s                         76 s (bench check 74 s)
-``--only design,bench``, module    not measured                 80 s (bench check 78 s)
+``--only design,bench``, module    not measured                 86 s (bench check 83 s)
 figures                            throughput 767.25 both ways  the same, latency 8 and 8, aligner start 3 and 3
 top mutants, all and control       26 and 19 of 30 and 20       27 and 18
 partition mutants                  29 and 16                    29 and 16, both marker age mutants caught
