@@ -125,6 +125,8 @@ idle    0, 0            all zero, scrambled
 marker  0, 0            below, not scrambled
 ======  ==============  ====================================================================
 
+The receiver takes a flit's kind from its beat 0 alone. A flit whose beat 0 has ``phy_rx_valid`` high is a data flit whatever its beat 1 carries, and its CRC is checked as for any data flit. A flit whose beat 0 has it low is never delivered. A data flit cut by the sender's core reset after its beat 0 reaches the receiver with beat 1 all zero and ``phy_rx_valid`` low. Its descrambled beat 1 then holds the receiver's key bits, so its CRC check fails unless those bits happen to match, and it is delivered with ``fab_rx_error`` set and counted in ``CRC_ERRORS`` if its row is kept (Dropped rows).
+
 Marker
 ~~~~~~
 
@@ -142,7 +144,7 @@ bits           content
 255 to 240     CRC-16 of bits 239 to 0
 =============  ==========================================================
 
-A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. A marker whose beat 1 fails either check still counts for alignment and for the mask in use, but none of the fields of its beat 1 is taken. A marker that fails its CRC is counted in ``CRC_ERRORS``. A predicted marker that is not detected is counted in ``MARKERS_MISSED`` and is stored as a marker, and since its CRC is checked as for any flit it is usually counted in ``CRC_ERRORS`` too.
+A receiver detects a marker from beat 0 alone: ``phy_rx_valid`` low, bits 127 to 16 equal to the pattern, and bits 15 to 8 the complement of bits 7 to 0. The detect is registered with the beat. Beat 1 is checked by its complement field and the CRC. On a module whose reads run, including one that waits in a pause, a detected marker whose beat 1 fails either check still gives the mask in use and the marker's place, but none of the fields of its beat 1 is taken. In an alignment, and on a module that the marker adds, such a marker does not count (Sequence check, Markers while running). A marker that fails its CRC is counted in ``CRC_ERRORS``. A predicted marker that is not detected is counted in ``MARKERS_MISSED`` and is stored as a marker, and since its CRC is checked as for any flit it is usually counted in ``CRC_ERRORS`` too.
 
 Bit 160 is the sender's receive state (``STATUS`` bit 0) in the cycle in which the marker's command is loaded, which is 3 cycles before the marker's beat 0 is on the sender's PHY port. The receive path counts as aligned while its reads run or are paused for a joining module.
 
@@ -175,7 +177,13 @@ edge   level       stage
 Masks
 ~~~~~
 
-The transmitter uses its own mask register (ring register ``TX_MASK``) ANDed with the far end's own mask register, as last received in a marker's beat 1. A mask change takes effect only at one of its own markers. The transmitter samples the combined mask in the slot with index 992 of each period and sends it in the next marker as the mask in use. Rows after that marker use it, and no row striped under the old mask leaves after the marker. A combined mask with fewer than ``MIN_ACTIVE`` modules is not used, and the previous one stays.
+The transmitter uses the core's copy of its own mask register (ring register ``TX_MASK``) ANDed with the far own-mask register. A mask change takes effect only at one of its own markers. The transmitter samples the combined mask in the slot with index 992 of each period and sends it in the next marker as the mask in use. Rows after that marker use it, and no row striped under the old mask leaves after the marker. A combined mask with fewer than ``MIN_ACTIVE`` modules is not used, and the previous one stays.
+
+The sample takes both registers as they are in the cycle in which beat 0 of slot 992 is on ``phy_tx_data``, which is cycle 2,114 of period 0 in the timeline of Rows and slots. A far beat 1 that passes its checks on ``phy_rx_data`` in cycle ``f`` is in the far own-mask register from cycle ``f+4``, and a load of the core's copy of ``TX_MASK`` at edge ``t`` counts from cycle ``t``.
+
+The far own-mask register takes bits 135 to 128 of every far beat 1 that passes its checks, on any module, inside the receive mask or not. When beats pass on several modules in one cycle, the lowest-numbered module's field is taken. The register is zero after a core reset, and ``STATUS`` bits 31 to 24 show it.
+
+After a core reset no sample has been used yet, so the first marker and every marker up to the first used sample announce every module (bits ``NUM_MODULES-1`` to 0 set). A transmitter therefore never announces fewer than ``MIN_ACTIVE`` modules. The own-mask field of a marker (bits 135 to 128) is the core's copy of ``TX_MASK`` when the marker's command is loaded, which is zero until the copy has loaded after a core reset (Resets). A far marker sent before the far core's copy loaded therefore leaves a combined mask of no module, which is not used.
 
 Receive
 -------
@@ -187,7 +195,7 @@ Each module reports to the aligner every marker detect with its mask in use, the
 Alignment
 ~~~~~~~~~
 
-While not aligned, the aligner takes the mask in use from the first marker to land, waits for the markers of every module in that mask, and starts the reads. The start reaches every partition exactly 3 cycles after the last marker detect. All modules in the mask then read one beat per cycle from the marker's row on, and the merge returns the rows. The receive mask is the mask in use of each marker, from the row after it.
+While not aligned, the aligner opens an alignment only on the detect of a module whose own bit is set in the mask in use of the marker that it detected (bits 7 to 0). That detect sets the alignment's mask, opens its window and gives the expected sequence number (Sequence check). Detects of modules outside their own marker's mask open nothing. When several such modules detect in one cycle, the lowest-numbered module's mask is taken. The aligner then waits for the markers of every module in that mask and starts the reads. The start reaches every partition exactly 3 cycles after the last marker detect. All modules in the mask then read one beat per cycle from the marker's row on, and the merge returns the rows. The receive mask is the mask in use of each marker, from the row after it.
 
 ========  ==========  ============================================================
 edge      level       stage, after the last module's first marker beat in cycle 0
@@ -205,12 +213,14 @@ edge      level       stage, after the last module's first marker beat in cycle 
 
 Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle in which the last module's second beat of its row is on the PHY port. It is 7 for positions 0 to 2 and 8 for positions 3 to 5.
 
-The last marker of the mask may be detected at most 120 cycles after the first. Otherwise alignment starts again with the next detect.
+The last marker of the mask may be detected at most 120 cycles after the first. Otherwise alignment starts again with the next detect that can open one.
+
+When ``rx_align_run`` rises, a partition starts its reads at the last marker that it detected. A predicted marker that it did not detect does not move that start. The aligner therefore raises ``rx_align_run`` on a module, at a start, a restart or a join, only after that module's detect of the marker has counted.
 
 Sequence check
 ^^^^^^^^^^^^^^
 
-A marker counts for an alignment only if its beat 1 passes its checks and carries the alignment's sequence number, which is that of the first marker. Where several modules of the mask detect the first marker in the same cycle, all of their sequence numbers must be equal. Beat 1's fields of a detect in cycle ``d`` are at the aligner in cycle ``d+3``, on ``rx_align_own_valid`` and ``rx_align_seq``. The aligner compares the sequence number in that cycle and registers the result, so the check of a detect in cycle ``d`` is known in cycle ``d+4``. A check fails when ``rx_align_own_valid`` is low in cycle ``d+3`` or the sequence number differs.
+A marker counts for an alignment only if its beat 1 passes its checks and carries the alignment's sequence number, which is that of the first marker. The number is taken from the modules of the first marker's mask that detect it in the detect's cycle, as the OR of their numbers, so where those differ, at least one of them fails its check. Beat 1's fields of a detect in cycle ``d`` are at the aligner in cycle ``d+3``, on ``rx_align_own_valid`` and ``rx_align_seq``. The aligner compares the sequence number in that cycle and registers the result, so the check of a detect in cycle ``d`` is known in cycle ``d+4``. A check fails when ``rx_align_own_valid`` is low in cycle ``d+3`` or the sequence number differs.
 
 A check of a module of the mask that fails before the start abandons the alignment, and alignment starts again with the next detect. The start is decided in the cycle of the last detect, before the checks of the last 4 cycles' detects are known, so that it keeps its 3 cycles. With the last detect in cycle 1, as in the table, a failed check in cycles 2 to 5 withdraws the start. In the cycle of the failure, the aligner register and every distribution register are cleared at the next edge, and the start registers clear one edge later, at edge 7 at the latest. By then the partitions have read the marker's two beats and the first beat of row 0 at most, so no data row reaches an output register. A failure in cycle 2 clears the distribution registers before they are set, and no partition starts.
 
@@ -221,11 +231,19 @@ Markers while running
 
 While the reads run, the aligner decides on each marker in the cycle that begins 4 edges before the edge at which the running modules read that marker's beat 0. A detect counts for that marker only when it is registered between 128 and 4 edges before that edge, a span of 125 edges. An older detect belongs to an earlier marker and is ignored, because the marker that it reports would be overwritten in a skew buffer of 128 beats before it was read.
 
-The mask of the next marker comes from the first detect of a module of the receive mask within the span. Each module reports a predicted marker that it did not detect on ``rx_align_missed``, in the cycle in which its detect would have been registered. When every module of the receive mask reports that marker missed within the span, the aligner realigns at its decision, and the rows read after it are dropped (Dropped rows). A missing or damaged marker on some of the modules, where the previous one was seen, is counted and the reads go on.
+A start, a join and a restart admit only detects of this span or of the alignment window, so every module of the receive mask has its detects registered between 128 and 4 edges before the reads reach the marker, and the beats 0 of one marker reach the modules of a receive mask at most 124 cycles apart. Resets relies on this bound. A module outside the receive mask can be later by any amount.
 
-When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect counts for the marker by the span above, and its check has not failed by the decision. The sequence number expected from an added module is that of the marker that the running modules reach, which is the first marker's sequence number plus the markers read since. Added modules in time start in step with the others and nothing is lost or delayed. The check of an added module's detect in the last 4 cycles before the decision comes after it, and if it fails, the aligner realigns in the same way as it withdraws a start. The distribution registers clear at the next edge, and the running modules stop after the first beat of the marker's row 0 at the latest.
+The mask of the next marker comes from the first detect of a module of the receive mask within the span, from the lowest-numbered module when several detect in that cycle. Each module reports a predicted marker that it did not detect on ``rx_align_missed``, in the cycle in which its detect would have been registered. When every module of the receive mask reports that marker missed within the span, the aligner realigns at its decision, and the rows read after it are dropped (Dropped rows). A missing or damaged marker on some of the modules, where the previous one was seen, is counted and the reads go on.
 
-Otherwise the reads of every module pause at that marker, and restart 3 cycles after the last of its markers lands. A pause ends in a realignment when the last marker has not landed within 120 cycles of the first detect of a running module, when an added module's check fails, or when a module of the new mask reports an error. A restart from a pause is confirmed or withdrawn like a start, and a withdrawn restart realigns.
+The sequence numbers of the running modules' markers are not compared. The expected number goes up by one at each marker that the reads pass. A far core reset whose first marker lands exactly where this receiver predicts one is neither missed nor misplaced, so the reads go on and the expected number keeps the old count. The next marker that adds a module then fails that module's check and realigns, at the cost of about a marker period of rows. That marker can be the far end's first one, which announces every module.
+
+When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect counts for the marker by the span above, and its check has not failed by the decision. The sequence number expected from an added module is that of the marker that the running modules reach, which is the first marker's sequence number plus the markers read since. Added modules in time start in step with the others and nothing is lost or delayed. The running modules keep reading, so a running module that missed that marker is not restarted and stays in step. The check of an added module's detect in the last 4 cycles before the decision comes after it, and if it fails, the aligner realigns in the same way as it withdraws a start. The distribution registers clear at the next edge, and the running modules stop after the first beat of the marker's row 0 at the latest.
+
+Otherwise the reads of every module pause before that marker's beat 0. The pause waits for a counted detect of that marker from every module of the new mask, running modules and added modules alike, since each restarts at the last marker that it detected. Detects in the span before the decision count, and so do detects during the pause. The restart reaches every partition 3 cycles after the last of these detects, and every module of the new mask then reads from that marker's row on. A pause ends in a realignment when these detects are not complete by the 120th cycle after the first detect of a running module, also when that cycle passed before the pause began, when an added module's check fails, or when a module of the new mask reports an error.
+
+A running module that missed the marker at which a pause is decided therefore ends the pause in a realignment. The reads then resume at the next alignment, from a later marker, so the rows of about a marker period are lost for a single missed marker.
+
+The receive path stays aligned (``STATUS`` bit 0 and marker bit 160) through a pause and its restart. Only the checks of the added modules apply to a restart. A failed check of a detect of the last 4 cycles before the restart comes after it and withdraws the restart in the same way as a start, and the aligner realigns.
 
 A module outside the receive mask is not read, so it reports an overrun about 128 cycles after each of its markers. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, and alignment starts again from the next marker.
 
@@ -234,23 +252,25 @@ Dropped rows
 
 A row is delivered only if the receive path is aligned and no module of the receive mask has ``rx_align_error`` high in the cycle in which the partitions read the row's second beat, which is 3 cycles before the row's positions 0 to 2 are on ``fab_rx_*``. The partitions read a beat 2 cycles after the aligner issues it, so when the aligner stops the reads for a realignment, the rows whose second beats are read in the next two cycles are dropped, and so is the row whose second beat is read in the cycle of an error. A dropped row leaves the valids, errors and flits of all three fabric slots zero in both of its cycles.
 
-``REALIGNS`` counts each time the receive path stops being aligned for a realignment, so a withdrawn start does not count, and a withdrawn restart or join does. ``LOST_ROWS`` counts, from the first time the path is aligned after a core reset, one row slot for every second cycle in which it is not aligned, and one row for each row that an error drops while it is aligned.
+``REALIGNS`` counts each time the receive path stops being aligned, so a withdrawn start does not count, and a withdrawn restart or join and a pause that ends in a realignment do. ``LOST_ROWS`` counts from the first cycle after the first aligned cycle since a core reset. It adds, for each run of ``n`` consecutive cycles in which the path is not aligned, ``n/2`` rounded down, and one for each row that an error drops while the path is aligned. A pause counts as aligned, so its cycles are not counted, also when it ends in a realignment.
 
 Resets
 ------
 
 ``rst_n`` must be low for at least 2 ``clk`` edges and ``ring_rst_n`` for at least 2 ``ring_clk`` edges, with the clock running. ``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
 
-A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only, beginning with the 64 quiet slots of Rows and slots. The quiet slots take 128 cycles, more than the alignment window of 120, so a marker sent before the reset has landed on every far module before the first marker sent after it lands on any.
+A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only, beginning with the 64 quiet slots of Rows and slots. The PHY outputs are zero during the reset and the quiet slots take 128 cycles, so the last marker sent before the reset and the first sent after it are more than 128 cycles apart on the port. One marker's beats 0 reach the modules of a receive mask at most 124 cycles apart (Alignment, Markers while running), so at the far receiver every marker sent before the reset lands on every module of its receive mask before the first marker sent after it lands on any of them. Modules outside that mask can be later, and the far receiver takes no receive state from them.
+
+The handshake that carries ``TX_MASK`` into the core repeats without a write. After a core reset alone the core's copy therefore loads again without any ring access, within 64 ``ring_clk`` cycles of the core leaving reset, provided the ring is out of reset.
 
 ``fab_tx_ready`` is high in a cycle when both of the following hold, and low otherwise.
 
-* Since the reset a marker that carries the combined mask has gone out, its beat 1 was on the PHY port in an earlier cycle, and the mask was sampled after the core's copy of ``TX_MASK`` had been loaded and a marker from the far end had been received.
-* The far end's receive path is aligned, as the last far marker whose beat 1 passed its checks reported in bit 160. Such a beat 1 on ``phy_rx_data`` in cycle ``f`` sets or clears this state for cycle ``f+5`` on. When beats with the bit set and clear pass their checks on different modules in the same cycle, the clear one counts. The state is clear after a core reset.
+* Since the reset a marker has gone out whose mask was sampled (Masks) with the core's copy of ``TX_MASK`` loaded, after a far beat 1 had passed its checks on any module, and with at least ``MIN_ACTIVE`` modules in the combined mask. Its beat 1 was on the PHY port in an earlier cycle.
+* The far receive state is set. A far beat 1 on ``phy_rx_data`` in cycle ``f`` that passes its checks counts only if its module is in the receive mask and this die's receive path is aligned in cycle ``f+3``. It then sets the state with bit 160 set and clears it with bit 160 clear, for cycle ``f+5`` on. When beats with the bit set and clear count on different modules in the same cycle, the clear one wins. The state is clear after a core reset and whenever this die's receive path is not aligned: a cycle ``c`` in which it is not aligned takes ready low in cycle ``c+2``.
 
-Ready therefore rises in the cycle after beat 1 of the marker that meets the first condition, or 5 cycles after beat 1 of a far marker with bit 160 set if that comes later, and it falls 5 cycles after beat 1 of a far marker with bit 160 clear. The far state can take ready low outside a reset too, for example while the far receiver realigns. The first credits come in the cycle in which ready rises. When ready falls, the credits that the fabric holds lapse (Fabric transmit) and the flits already accepted are still sent, so from the next rise the SRU returns the pool less the flits accepted and not yet released.
+Ready therefore rises in the cycle after beat 1 of the marker that meets the first condition, or 5 cycles after beat 1 of a counted far marker with bit 160 set if that comes later. It falls 5 cycles after beat 1 of a counted far marker with bit 160 clear, or 2 cycles after this receive path stops being aligned. The far marker on which this receive path aligns arrives before the path counts as aligned (Sequence check), so it cannot set the state, and the first far marker that can is the next one. After any realignment of this receive path, and after a core reset at either end, ready therefore stays low at least until the far marker that follows the one on which this receive path aligned, about a marker period later. While the far end sends no markers, for example during a far core reset longer than a marker period, this receive path realigns (Alignment, Markers while running) and ready stays low. The first credits come in the cycle in which ready rises. When ready falls, the credits that the fabric holds lapse (Fabric transmit) and the flits already accepted are still sent, so from the next rise the SRU returns the pool less the flits accepted and not yet released.
 
-A ring reset alone returns the ring's registers to their reset values and leaves the core running. Frames in the ring's pipeline are lost, and ``ring_out_valid`` is low during the reset. A mask change that it causes takes effect at the next marker as any other does.
+A ring reset alone returns the ring's registers to their reset values and leaves the core running. The ring logic is in reset at every ``ring_clk`` edge from the third after ``ring_rst_n`` is first sampled low to the second after it is first sampled high. A frame on ``ring_in_*`` in a cycle that ends at one of those edges is dropped, and so are the frames in the ring's pipeline. A frame in the cycle that ends at the third edge after ``ring_rst_n`` is sampled high, or later, is served. ``ring_out_valid`` is low from the first of those edges until the first frame taken after the reset has passed every node. A mask change that the reset causes takes effect at the next marker as any other does.
 
 Control ring
 ------------
@@ -281,9 +301,9 @@ index    name               access  reset           meaning
 =======  =================  ======  ==============  ======================================================
 0        ``ID``             RO      ``0x53520008``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
 1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
-2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far end's own mask
-3        ``REALIGNS``       RO      0               realignments started after the first alignment
-4        ``LOST_ROWS``      RO      0               row slots spent unaligned after a realignment
+2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
+3        ``REALIGNS``       RO      0               times the receive path stopped being aligned (Dropped rows)
+4        ``LOST_ROWS``      RO      0               row slots not aligned since the first alignment, and rows dropped by an error while aligned (Dropped rows)
 =======  =================  ======  ==============  ======================================================
 
 Partition registers (node ``1+m``)
@@ -297,7 +317,7 @@ index    name                 access  reset   meaning
 2        ``MARKERS_MISSED``   RO      0       predicted markers that were not detected
 =======  ===================  ======  ======  ==============================================
 
-Counters are 32 bits, wrap, live in the core domain and are cleared by a core reset. The ring holds a snapshot of each that is at most 64 ``ring_clk`` cycles old. ``TX_MASK`` reaches the core within 64 ``ring_clk`` cycles of its write through a request and acknowledge handshake whose data is held stable. A ``TX_MASK`` write that reaches the core after the sample slot of a period takes effect at the following marker.
+Counters are 32 bits, wrap, live in the core domain and are cleared by a core reset. The ring holds a snapshot of each, and of ``STATUS``, that is at most 64 ``ring_clk`` cycles old. A ring reset clears the snapshots, so every read-only register except ``ID`` reads zero until the next snapshot arrives. After a core reset ``STATUS`` holds every module in bits 15 to 8 and zero in the other bits. ``TX_MASK`` reaches the core within 64 ``ring_clk`` cycles of its write through a request and acknowledge handshake whose data is held stable. A ``TX_MASK`` write that reaches the core after the sample slot of a period takes effect at the following marker.
 
 Partition ports
 ---------------
@@ -332,7 +352,7 @@ port                      dir    bits    edge     meaning
 ``rx_align_far_aligned``  out    1       north    bit 160 of that beat 1
 ``rx_align_missed``       out    1       north    a predicted marker was not detected on this cycle's beat
 ``rx_align_error``        out    1       north    two missed markers, a misplaced marker, or an overrun
-``rx_align_run``          in     1       north    read the skew buffer; a rise starts at the last detected marker
+``rx_align_run``          in     1       north    read the skew buffer; a rise starts at the last marker detected here, not at a predicted one
 ``phy_tx_valid``          out    1       south
 ``phy_tx_data``           out    128     south
 ``phy_rx_valid``          in     1       south

@@ -29,7 +29,7 @@ Link format
 
 A flit is 256 bits and crosses a module in two 128-bit beats. Bits 255 to 240 hold a CRC-16 over the 240 payload bits, which the transmitter fills and the receiver checks. The link runs in row slots of two cycles. Each slot carries one row on every module at once, which is a data row, an idle row or a marker row. One slot in 1,025 is a marker row, so markers stand at the same row on all modules and follow every 1,024 rows.
 
-Data and idle beats are scrambled by an additive scrambler of the x^31 type that restarts after every marker. Idle flits are all zero before scrambling. Markers are sent unscrambled. A marker's beat 0 carries a fixed pattern, the mask in use from the next row and its complement, so a receiver can detect a marker and take its mask from one beat. Beat 1 carries the sender's own mask register with its complement, a sequence number and the CRC. ``phy_tx_valid`` is high on both beats of a data flit and low on control flits, so a data flit cannot be taken for a marker. The polynomial, the scrambler's key sequence and the bit layout of the marker are given in Interface, Flit formats.
+Data and idle beats are scrambled by an additive scrambler of the x^31 type that restarts after every marker. Idle flits are all zero before scrambling. Markers are sent unscrambled. A marker's beat 0 carries a fixed pattern, the mask in use from the next row and its complement, so a receiver can detect a marker and take its mask from one beat. Beat 1 carries the sender's own mask register with its complement, a sequence number, the sender's receive state in bit 160 and the CRC. ``phy_tx_valid`` is high on both beats of a data flit and low on control flits, so a data flit cannot be taken for a marker. The polynomial, the scrambler's key sequence and the bit layout of the marker are given in Interface, Flit formats.
 
 Transmit
 --------
@@ -70,19 +70,19 @@ Detection and skew buffer
 
 Each partition registers every beat at its PHY input and compares the marker pattern on the port bits, so a marker detect is registered with its beat. The beat is then descrambled and the CRC is checked over both halves. Every beat, data or control, is written into the skew buffer with the flit's kind and CRC result in place of the CRC field. Writing all beats keeps the buffers of all modules in step by row, so after alignment the reads run without data-dependent control.
 
-Each partition predicts its next marker one marker period after its last and restarts its descrambler at the predicted row, even when that marker is damaged. A single missing or damaged marker is counted and the reads go on. Two missing markers in a row, a marker out of place, or a write that would overrun the unread part of a skew buffer is reported to the aligner, which stops the reads and aligns again.
+Each partition predicts its next marker one marker period after its last and restarts its descrambler at the predicted row, even when that marker is damaged. A single missing or damaged marker is counted and the reads go on. Two missing markers in a row, a marker out of place, or a write that would overrun the unread part of a skew buffer is reported to the aligner, which stops the reads and aligns again. When its reads start, a partition starts at the last marker that it detected, not at a predicted one, so the aligner starts a module's reads only at a marker whose detect from that module it has counted.
 
 Alignment
 ~~~~~~~~~
 
-The aligner at the top takes the mask from the first marker to land and waits for the markers of all modules in that mask. The start then reaches every partition 3 cycles after the last marker detect, through the aligner register at the centre, a distribution register beside each partition and the partition's start register. This loop crosses the partition boundary twice in three cycles, and each crossing has a full cycle. All active partitions then read one beat per cycle from the marker's row onward.
+The aligner at the top opens an alignment on the first detect of a module that its own marker's mask includes, takes the mask of that marker and waits for the markers of all modules in it. The start then passes three registers, the aligner register at the centre, a distribution register beside each partition and the partition's start register. The loop crosses the partition boundary twice, and each crossing has a full cycle. All active partitions then read one beat per cycle from the marker's row onward.
 
-Every marker that an alignment or a join counts must belong to the right period. A detect counts only if it lands less than 128 cycles, the skew buffer's depth, before the reads reach its marker, and the marker's beat 1 must pass its checks and carry the sequence number expected. Beat 1 reaches the top 3 cycles after the detect, too late for a start that must come 3 cycles after it, so the aligner starts on the last detect and withdraws the start when a check fails in the next 4 cycles, before any data row reaches a partition's output register. The aligner also realigns when a marker is missed on every module of the receive mask. The merge drops every row read while the receive path is not aligned and the row read when a module of the mask reports an error, so nothing read after a fault reaches the fabric. The pipeline, the spans and the realignment rules are in Interface, Alignment.
+Every marker that an alignment or a join counts must belong to the right period. Its detect must fall in a span that ends shortly before the reads reach it and is shorter than the skew buffer's depth (Protocol rules, P3), and its beat 1 must pass its checks and carry the sequence number expected (P4). Beat 1 reaches the top after the detect, too late for the start, so the aligner starts on the last detect and withdraws the start when a check fails, before any data row reaches a partition's output register. The aligner also realigns when a marker is missed on every module of the receive mask (P5). The merge drops every row read while the receive path is not aligned and the row read when a module of the mask reports an error (P6), so nothing read after a fault reaches the fabric. The pipeline, the spans and the realignment rules are given in edges in Interface, Alignment.
 
 Merge
 ~~~~~
 
-Each partition assembles a row's two beats into its output register, which holds for the two cycles of the row. The merge at the centre fills the three fabric slots from positions 0 to 2 in the first cycle and 3 to 5 in the second. Each slot has a ``NUM_MODULES``:1 select, computed one cycle ahead by a top register from the row index and the mask. Idle positions and markers leave their slot's valid low. The path from the partition's output register through the select to the fabric output register is one cycle and has no timing exception.
+Each partition assembles a row's two beats into its output register, which holds for the two cycles of the row. The merge at the centre fills the three fabric slots from positions 0 to 2 in the first cycle and 3 to 5 in the second. Each slot has a ``NUM_MODULES``:1 select, computed one cycle ahead by a top register from the row index, the receive mask and the aligner's flag that keeps or drops the row (Protocol rules, P6). Idle positions and markers leave their slot's valid low, and a dropped row selects no module, so its slots stay empty. The path from the partition's output register through the select to the fabric output register is one cycle and has no timing exception.
 
 Masks and module changes
 ------------------------
@@ -91,14 +91,14 @@ Each direction's mask belongs to its transmitter and travels in its markers. A r
 
 Because a row's mask is fixed by its slot when the row is opened, no row striped under the old mask leaves after the marker that changes it, and no credit stop is needed.
 
-Markers go out on every module, active or not, and marker detection and skew-buffer writes stay clocked on a module that is out. A module added by a marker therefore has its buffer in step when it joins. If its marker landed in time for the reads of that row, it joins at that marker in step with the others and nothing is lost or delayed. Otherwise the reads of all modules pause at that marker and restart 3 cycles after its last detect (Interface, Alignment).
+Markers go out on every module, active or not, and marker detection and skew-buffer writes stay clocked on a module that is out. A module added by a marker therefore has its buffer in step when it joins. If its marker landed in time for the reads of that row and carries the sequence number expected, it joins at that marker in step with the others and nothing is lost or delayed. Otherwise the reads of all modules pause before that marker and restart together once every module of the new mask has detected it. A pause that a missed or damaged marker keeps from completing ends in a realignment. The rules and their limits are in Interface, Alignment.
 
 Resets
 ------
 
 Each of ``rst_n`` and ``ring_rst_n`` is synchronized once at the top by ``sru_reset_sync`` and then reaches each partition and the rest of the top through pipelines of equal depth, so that all of them leave reset in the same cycle. The last register of each pipeline sits beside its partition. In test mode the reset synchronizers are bypassed and the resets come straight from the ports. All resets in the logic are synchronous, because the kit's scan flip-flops have no reset. The release delays are in Interface, Resets.
 
-Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends idle rows for 64 slots and then markers and idle rows only, and ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded, a marker from the far end has arrived, a marker that carries the combined mask has gone out, and the far end's markers report its receiver aligned. No data row is therefore sent under a mask that is not yet known or to a far receiver that reports itself unaligned, and the markers sent before a reset cannot land after the first one sent after it (Open findings, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
+Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends the quiet slots of P2 and then markers and idle rows only. ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded again, a far marker has arrived, a marker that carries the combined mask has gone out, and a far marker that arrives while this die's receive path is aligned reports the far receiver aligned. No data row is therefore sent under a mask that is not yet known or to a far receiver that reports itself unaligned, and a marker sent before a reset cannot land after the first one sent after it on a module from which the far receiver takes its receive state (Protocol rules, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
 
 Control ring
 ------------
@@ -256,7 +256,7 @@ On the receive side, the last module's beats pass the PHY input register, the de
 Skew
 ~~~~
 
-The earliest module's marker beat must still be in its skew buffer when the reads start. With skew ``S`` cycles between the earliest and the last module, the earliest module writes its marker beat ``S`` cycles before the last module does. The last module's beat is written 2 cycles before the read of the marker row, so by that read the earliest buffer has taken ``S + 3`` beats, the one written at the read edge included. The buffer holds 128 beats, so the skew may reach 128 - 3 = 125 cycles without relying on the macro returning the old word when a read and a write meet at one address. The aligner's window in Interface, Alignment lies below that, which leaves a few beats of margin before the overrun check stops the reads.
+The earliest module's marker beat must still be in its skew buffer when the reads start. With skew ``S`` cycles between the earliest and the last module, the earliest module writes its marker beat ``S`` cycles before the last module does. The last module's beat is written 2 cycles before the read of the marker row, so by that read the earliest buffer has taken ``S + 3`` beats, the one written at the read edge included. The buffer holds 128 beats, so the skew may reach 128 - 3 = 125 cycles without relying on the macro returning the old word when a read and a write meet at one address. The aligner's window and spans in Interface, Alignment keep the modules of a receive mask within that skew. A start and a restart from a pause keep 5 beats of margin, since the detects of both lie within the window of 120 cycles, and a join keeps one. The overrun check stops the reads before a marker beyond the buffer is read.
 
 Credit loop
 ~~~~~~~~~~~
@@ -307,67 +307,69 @@ A Python reference model follows this specification and Interface, and the testb
 
 The self-checking top-level testbench drives the fabric, loops each PHY back with a skew of its own, and checks every returned flit against the reference model. Its eleven runs are ``workload``, ``latency``, ``mask`` at full and at light load, ``five``, ``errors``, ``skew``, ``core_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Design review lists which run covers each finding and what it gave.
 
-Open findings
--------------
+Protocol rules
+--------------
 
-The protocol models found six rules that Interface does not state and this version of the RTL does not implement. They were found after the RTL was written and are open. Each stands in Design review as P1 to P6, and each has a case in the models that removes the rule and fails (Protocol model, Findings and rules). Bit 160 and the sequence number come from a marker's beat 1, which only the partition sees, so the rules that need them need a new partition port and with it a new partition netlist.
+The protocol models found six rules that the first version of this specification left out (Protocol model, Findings and rules). All six are now stated in Interface and implemented in the RTL. Each stands in Design review as P1 to P6 with the model case that removes it and fails. A review of the changed specification and interface then found cases that the rules as first written got wrong or left unstated, which stand in Design review as Q1 to Q13, and the rules below include its fixes. Bit 160 and the sequence number come from a marker's beat 1, which only the partition sees, so the rules that need them added partition ports and a new partition netlist.
 
 Receive state in the marker (P1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker's beat 1 arrives with bit 160 clear and passes its checks, and rises again when one arrives with it set, once the reset conditions are met. The rule is implemented, and its cycles are given in Interface, Resets.
+Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker's beat 1 passes its checks on a module of the receive mask with bit 160 clear, and whenever this die's receive path is not aligned. It rises again when such a beat 1 arrives with the bit set while this receive path is aligned, once the reset conditions are met. The rule is implemented, and its cycles are in Interface, Resets.
 
 Without the rule, a core reset of the far die during traffic goes unnoticed here. The far die's first marker after the reset reaches this die, which keeps sending, and the far receiver, which has not aligned again, drops every flit, so up to a marker period of flits is lost without notice (message model case ``model_messages_far_reset_loss``). With the rule, ready falls when that first marker arrives. The flits accepted before then are still lost, as the message model allows.
 
-The row scheduler loads the aligner's receive state into a register with every marker command and sends it to the partitions as ``tx_row_aligned``, and the framer puts it into bit 160. The deframer registers bit 160 of every beat 1 that passes its checks and reports it on ``rx_align_far_aligned`` with ``rx_align_own_valid``. The mask control keeps the far receive state in a register, which a report from any partition sets or clears, and ready is that register ANDed with the reset conditions. The report is registered at the top before it reaches ready, so the credit logic sees no path from a partition. When ready falls, the fabric's credits lapse, so the credit count keeps the flits accepted and not yet released in a counter of their own and drops back to it.
+The rule as first built took bit 160 from every module. A module outside the mask can lag by most of a marker period, and its copy of a marker sent before a short far reset then raised ready again while the far end was unaligned (Design review, Q1). A far reset longer than a marker period sent no marker at all and left ready high (Q4). The state is therefore taken only from the modules of the receive mask, whose skew the quiet slots of P2 cover, and it is clear while this receive path is not aligned, which it stops being when the far markers stop. The far marker on which this die aligns arrives before the alignment is confirmed, so the state can be set only by the next one.
 
-The partition gains the input ``tx_row_aligned`` and the output ``rx_align_far_aligned``, and with the outputs for P4 and P5 (``rx_align_seq``, ``rx_align_missed``) it needs a new netlist. The partition adds 19 flip-flops for the four ports. The top adds one flip-flop per partition for ``tx_row_aligned``, two flags and an 8-bit count in the mask control and the row scheduler. In operation, a far realignment that spans one of the far end's marker commands holds ready low from the arrival of that marker until the next one, about a marker period, and for a period more when the next marker's beat 1 fails its checks on every module.
+The row scheduler loads the aligner's receive state into a register with every marker command and sends it to the partitions as ``tx_row_aligned``, and the framer puts it into bit 160. The deframer registers bit 160 of every beat 1 that passes its checks and reports it on ``rx_align_far_aligned`` with ``rx_align_own_valid``. The mask control keeps the far receive state in a register, which the reports of modules in the receive mask set or clear and which is clear while the receive path is not aligned. Ready is that register ANDed with the reset conditions. The register takes the reports at the top before they reach ready, so the credit logic sees no path from a partition. When ready falls, the fabric's credits lapse, so the credit count keeps the flits accepted and not yet released in a counter of their own and drops back to it.
+
+The partition gains the input ``tx_row_aligned`` and the output ``rx_align_far_aligned``, and with the outputs for P4 and P5 (``rx_align_seq``, ``rx_align_missed``) it needs a new netlist. The partition adds 19 flip-flops for the four ports. The top adds one flip-flop per partition for ``tx_row_aligned``, two flags and an 8-bit count in the mask control and the row scheduler. In operation, a far realignment that spans one of the far end's marker commands holds ready low from the arrival of that marker until the next one, about a marker period, and for a period more when the next marker's beat 1 fails its checks on every module of the receive mask. A realignment of this die's receive path holds ready low from the stop until the far marker after the one on which the path aligns again, one to two marker periods.
 
 Quiet slots after a core reset (P2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window of 120 cycles, before its first marker. The rule is implemented, and its cycles are given in Interface, Rows and slots.
+Rule: after a core reset the transmitter sends idle rows for 64 quiet slots before its first marker. The rule is implemented, and its cycles are in Interface, Rows and slots and Interface, Resets.
 
-With P1 in place, a far reset shorter than the skew could otherwise raise ready too early. The far die's first marker after the reset lands on an early module while its last marker before the reset is still on its way to a late one, and that older marker, which reports the far receiver aligned, raises ready before the far end has aligned (message model case ``model_messages_short_reset``). The 64 quiet slots take 128 cycles, more than any skew that the aligner accepts, so every older marker has landed before the first new one.
+With P1 in place, a far reset shorter than the skew could otherwise raise ready too early. The far die's first marker after the reset lands on an early module while its last marker before the reset is still on its way to a late one, and that older marker, which reports the far receiver aligned, raises ready before the far end has aligned (message model case ``model_messages_short_reset``). The quiet slots are longer than the skew between the modules of one receive mask, so every older marker has landed on those modules before the first new one. A module outside the mask can be later, and P1 takes no receive state from it.
 
-The rule replaces the fix of review finding R14, which made the first row after a reset a marker so that the far receiver need not wait a whole marker period to align. The first row after a reset is now the first of the 64 idle slots, and the marker follows them. R14's aim still holds, with the far receiver able to align 128 cycles later than under that fix.
+The rule replaces the fix of review finding R14, which made the first row after a reset a marker so that the far receiver need not wait a whole marker period to align. The first row after a reset is now the first quiet slot, and the marker follows them. R14's aim still holds, with the far receiver able to align 128 cycles later than under that fix.
 
 The row scheduler leaves reset at the marker slot of period 0 and holds its slot count there for 63 slots, in which it commands idle rows. The partitions send slot 0 from their reset state, which is now an idle row. The scheduler then commands the first marker, with sequence number 0, and runs as before. The rule costs a 6-bit count and a flag in the row scheduler and a new reset state of the framer, but no partition port. After every core reset the far receiver's first alignment comes 128 cycles later, and with it the first rise of ready at both ends.
 
 Age of a marker detect (P3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the aligner counts a module's detect for the next marker only if it comes less than 128 cycles, the buffer depth, before the reads reach that marker. The rule is implemented, and its cycles are given in Interface, Alignment.
+Rule: the aligner counts a module's detect for the next marker only within a span that ends shortly before the reads reach that marker and is shorter than the buffer depth. The rule is implemented, and its span is in Interface, Markers while running.
 
-Without the rule, the alignment model found two faults (case ``model_alignment_stale_detect``). A module outside the mask whose marker landed after the aligner had decided on that marker still had its detect recorded at the next marker, joined in step from the wrong marker and read beats not yet written. And a marker damaged on every module of the mask was replaced by the detects of the period before, so a period was merged under the old mask. The RTL before the rule counted every detect from the second half of the period, up to about 1,025 cycles before the reads reached the marker. An added module whose marker landed more than 124 cycles before the aligner decided on it then joined in step from a marker that its buffer had already overwritten, and its overrun report was ignored because it came while the module was outside the mask.
+Without the rule, the alignment model found two faults (case ``model_alignment_stale_detect``). A module outside the mask whose marker landed after the aligner had decided on that marker still had its detect recorded at the next marker, joined in step from the wrong marker and read beats not yet written. And a marker damaged on every module of the mask was replaced by the detects of the period before, so a period was merged under the old mask. The RTL before the rule counted every detect from the second half of the period, up to about half a marker period before the reads reached the marker. An added module whose marker landed more than a buffer depth before the reads reached it then joined in step from a marker that its buffer had already overwritten, and its overrun report was ignored because it came while the module was outside the mask.
 
-The aligner's read count tells how far the reads are from the next marker for every module at once, so no count per module is needed. Detects count from read beat 1,925 of the period to its last beat, 2,049, which is 127 to 3 cycles before the running partitions read the marker's beat 0. Before a start, the window of 120 cycles keeps every detect within 123 cycles of the reads. A partition therefore never starts from a marker that is more than 126 beats old, and its overrun check can no longer fire as it starts. The rule costs a new constant in an existing compare of the aligner and no partition port.
+The aligner's read count tells how far the reads are from the next marker for every module at once, so no count per module is needed. With the span and the alignment window in place, a partition never starts from a marker that its buffer has overwritten, and its overrun check does not fire as it starts. The rule costs a new constant in an existing compare of the aligner and no partition port.
 
 Sequence number in alignment and joins (P4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the aligner counts only markers that carry the sequence number of the first marker of the alignment, and a joining module's marker must carry the sequence number of the marker that the others read. The rule is implemented, and its cycles are given in Interface, Alignment.
+Rule: the aligner counts only markers that carry the sequence number of the first marker of the alignment, and a joining module's marker must carry the sequence number of the marker that the others read. An alignment opens only on the detect of a module that its own marker's mask includes. The rule is implemented, and its cycles are in Interface, Alignment.
 
-Without the rule, with one module late by most of a marker period and a marker damaged on another, the markers of two periods could fall inside one alignment window, and a merged row then held beats of two periods (alignment model case ``model_alignment_no_sequence_check``). In the design this needs about 1,930 cycles of skew, which a marked-out or faulty module can have.
+Without the rule, with one module late by most of a marker period and a marker damaged on another, the markers of two periods could fall inside one alignment window, and a merged row then held beats of two periods (alignment model case ``model_alignment_no_sequence_check``). In the design this needs about 1,930 cycles of skew, which a marked-out or faulty module can have. The rule as first built opened an alignment on the first detect of any module. A module outside the mask whose marker landed first, or whose beat 1 always failed, then set the alignment's mask and expected number and kept the receiver from ever aligning (Design review, Q2). Such a module is outside the mask that its own marker announces, so it now opens no alignment.
 
-Each partition reports the sequence number of every beat 1 that passes its checks on ``rx_align_seq``, with ``rx_align_own_valid`` 3 cycles after the detect. The port comes with those of P1 and P5 in the new partition netlist. The aligner delays each detect by 3 cycles, compares the sequence number in one comparator per module, and registers the results, which keeps the compares off the start path. The number expected is the first marker's, taken as the OR of the numbers of the modules that detected it in its cycle. Where those differ, one of them fails its compare. After each marker that the reads pass, the expected number goes up by one. A start is decided on the last detect, as before, and it stands unconfirmed while the last 4 cycles' detects are checked. A failed check clears the aligner register and, at the same edge, the distribution registers, so a withdrawn start stops one cycle sooner than the aligner register alone would stop it. The receive path is reported as aligned, and marker bit 160 set, only from the confirmation on.
+Each partition reports the sequence number of every beat 1 that passes its checks on ``rx_align_seq``, with ``rx_align_own_valid``. The port comes with those of P1 and P5 in the new partition netlist. The aligner delays each detect until its beat 1 has arrived, compares the sequence number in one comparator per module, and registers the results, which keeps the compares off the start path. The number expected is the first marker's, taken as the OR of the numbers of the modules of its mask that detected it in its cycle. Where those differ, one of them fails its compare. After each marker that the reads pass, the expected number goes up by one. The running modules' numbers are not compared, which leaves the limitation of Q7 (Interface, Markers while running). A start is decided on the last detect, as before, and it stands unconfirmed while the checks of the last detects come in. A failed check clears the aligner register and, at the same edge, the distribution registers, so a withdrawn start stops one cycle sooner than the aligner register alone would stop it. The receive path is reported as aligned, and marker bit 160 set, only from the confirmation on.
 
-The rule costs 8 comparators of 16 bits, a 16-bit register with its incrementer for the expected number, 24 flip-flops that delay the detects, 8 for the results, 8 for the modules of the first marker, 8 for the modules that a marker adds and 4 for the state of the checks, in all 68 flip-flops in the aligner, and a gate in front of each distribution register. A start reaches the partitions 3 cycles after the last detect as before, and it is confirmed 5 cycles after that detect. A marker whose beat 1 fails its CRC on one module of the mask costs that alignment, which is tried again at the next marker.
+The rule costs 8 comparators of 16 bits, a 16-bit register with its incrementer for the expected number, 24 flip-flops that delay the detects, 8 for the results, 8 for the modules of the first marker, 8 for the modules that a marker adds and 4 for the state of the checks, in all 68 flip-flops in the aligner, a gate in front of each distribution register and a gate per module that tells whether its marker announces it. A start reaches the partitions as before, and its confirmation follows the checks of its last detects. A marker whose beat 1 fails its CRC on one module of the mask costs that alignment, which is tried again at the next marker.
 
 Marker missed on every module (P5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: a marker that is missed on every module of the receive mask causes a realignment. The rule is implemented, and its cycles are given in Interface, Alignment.
+Rule: a marker that is missed on every module of the receive mask causes a realignment. The rule is implemented, and its cycles are in Interface, Markers while running.
 
 Without the rule, when the marker that puts a module back in was damaged on every module of the mask, the receiver kept the old mask and merged a period of rows under it while the transmitter striped them over the new mask (alignment model case ``model_alignment_all_missed_kept``).
 
-Each partition pulses ``rx_align_missed`` at a predicted marker that it did not detect, in the cycle in which the detect would have come. The aligner collects the pulses of the running modules over the span of P3 and realigns at its decision on the marker when every running module has reported it missed. The decision comes 3 cycles before the reads reach the marker, so the last row before the marker is dropped with the rest. The rule costs one partition output, 8 flip-flops and a compare in the aligner.
+Each partition pulses ``rx_align_missed`` at a predicted marker that it did not detect, in the cycle in which the detect would have come. The aligner collects the pulses of the running modules over the span of P3 and realigns at its decision on the marker when every running module has reported it missed. The decision comes before the reads reach the marker, so the last row before the marker is dropped with the rest. The rule costs one partition output, 8 flip-flops and a compare in the aligner.
 
 Error report during a row (P6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost. The rule is implemented, and its cycles are given in Interface, Alignment.
+Rule: the merge drops a row whose second beat is read in a cycle in which a module of the mask reports an error, and rows read after the aligner leaves its running state are dropped as lost. The rule is implemented, and its cycles are in Interface, Dropped rows.
 
 Without the rule, a write that overran unread data was flagged with that write, so the aligner saw it in the cycle of the next read, after the spoilt beat had been read. On every realignment the partitions also read the two beats that the aligner had already issued, and the merge delivered their rows (alignment model cases ``model_alignment_error_row_kept`` and ``model_alignment_no_overrun_check``).
 
-The aligner follows each second beat that it issues for the 2 cycles until the partitions read it, and in that cycle registers whether the row is kept. It is kept when the receive path is aligned and no module of the receive mask reports an error. The merge's select register takes that flag as one more term, so a dropped row selects no module, and its fabric valids, errors and flits stay zero. The flag is registered before the select register, so the merge path from the partition's output register to the fabric output register is unchanged, one cycle with no timing exception, and the 768-bit data path gains no gate. With P3 in place an overrun no longer reaches a partition that reads, and the rule mainly drops the rows still read after a realignment. The rule costs 3 flip-flops in the aligner and a gate in front of each of the 24 select flip-flops. The dropped rows are counted in ``LOST_ROWS`` as Interface, Alignment gives.
+The aligner follows each second beat that it issues until the partitions read it, and in that cycle registers whether the row is kept. It is kept when the receive path is aligned and no module of the receive mask reports an error. The merge's select register takes that flag as one more term, so a dropped row selects no module, and its fabric valids, errors and flits stay zero. The flag is registered before the select register, so the merge path from the partition's output register to the fabric output register is unchanged, one cycle with no timing exception, and the 768-bit data path gains no gate. With P3 in place an overrun no longer reaches a partition that reads, and the rule mainly drops the rows still read after a realignment. The rule costs 3 flip-flops in the aligner and a gate in front of each of the 24 select flip-flops. The dropped rows are counted in ``LOST_ROWS`` as Interface, Dropped rows gives.
