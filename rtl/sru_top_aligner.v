@@ -163,7 +163,7 @@ module sru_top_aligner #(
   assign collect_stop = (state == COLLECTING) && (wanted_error || check_fail || (!wanted_complete && window_over));
   assign withdraw = (state == RUNNING) && checking && check_fail;
   assign running_stop = (state == RUNNING) && (running_error || withdraw || (period_end && all_missed));
-  assign paused_stop = (state == PAUSED) && (wanted_error || check_fail || (window_over && !wanted_complete));
+  assign paused_stop = (state == PAUSED) && (wanted_error || check_fail || (window > WINDOW_END) || (window_over && !wanted_complete));
   assign stopping = collect_stop || running_stop || paused_stop;
   assign aligned = state[1] && !fresh;
   assign realigning = stopping && aligned;
@@ -228,7 +228,9 @@ module sru_top_aligner #(
           if (confirming) begin
             fresh <= 1'b0;
           end
-          if (detect_open && ((seen_now & run) != {NUM_MODULES{1'b0}}) && !window_over) begin
+          // the count runs past the window, so that a pause can tell how
+          // long ago the first running module's marker landed
+          if (detect_open && ((seen_now & run) != {NUM_MODULES{1'b0}}) && (window != 7'd127)) begin
             window <= window + 7'd1;
           end
           if (detect_open && running_detect && !pending_valid) begin
