@@ -20,27 +20,55 @@ proc worst {values} {
   tcl::mathfunc::min {*}$numbers
 }
 
-# The slack of a partition port is taken at the partition's own leaf pins on
-# the port's net, its loads for an input and its driver for an output,
-# because the timers keep no slack at a hierarchical pin.
-proc port_slack {instance pin side} {
-  set net [get_nets -quiet "[escaped $instance]/[get_name $pin]"]
+# The slack of a partition port is taken at leaf pins on the port's net,
+# because the timers keep no slack at a hierarchical pin. An input takes its
+# loads inside the partition. An output takes the loads outside it, which
+# may sit inside a neighbouring partition or be a port of the level, so that
+# a driver that also feeds the partition's own logic does not mask it.
+proc inner_loads {instance name} {
+  set net [get_nets -quiet "[escaped $instance]/$name"]
   if {$net eq ""} {
-    fail "no net inside $instance for its pin [get_name $pin]"
+    fail "no net inside $instance for its pin $name"
   }
-  set direction [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
-  set slacks {}
+  set loads {}
   foreach leaf [get_pins -quiet -of_objects $net] {
-    if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
-    lappend slacks [slack_text [get_property $leaf slack_$side]]
+    if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+      lappend loads $leaf
+    }
   }
-  worst $slacks
+  return $loads
+}
+
+proc outer_loads {pin} {
+  set loads [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] ne "input"} continue
+    if {![get_property $other is_hierarchical]} {
+      lappend loads $other
+      continue
+    }
+    set owner [get_full_name [get_cells -of_objects $other]]
+    lappend loads {*}[inner_loads $owner [get_name $other]]
+  }
+  return $loads
+}
+
+proc port_slack {instance pin side} {
+  if {[get_property $pin direction] eq "input"} {
+    set loads [inner_loads $instance [get_name $pin]]
+  } else {
+    set loads [outer_loads $pin]
+  }
+  worst [lmap load $loads {slack_text [get_property $load slack_$side]}]
 }
 
 # slack at the partition ports
-# Bits of one bus are joined under the bus's name with their worst slack.
+# Every bit has a row of its own in pins_MODE_CORNER.tsv. In the ports table
+# the bits of one bus are joined under the bus's name with their worst slack.
 # Clock pins are left out, since their paths start at the clock's source.
 set clock_pins [lmap clock [all_clocks] {get_name $clock}]
+set bits [open [file join $output pins_${mode}_$corner.tsv] w]
+puts $bits "instance\tpin\tdirection\tsetup_ps\thold_ps"
 set table [open [file join $output ports_${mode}_$corner.tsv] w]
 puts $table "instance\tport\tsetup_ps\thold_ps"
 report [format "%-24s %-20s %10s %10s" instance port "setup ps" "hold ps"]
@@ -52,8 +80,11 @@ foreach instance $partitions {
   foreach pin [get_pins -of_objects [dict get $partition_cells $instance]] {
     set port [regsub {\[\d+\]$} [get_name $pin] ""]
     if {$port in $clock_pins} continue
-    dict lappend setup $port [port_slack $instance $pin max]
-    dict lappend hold $port [port_slack $instance $pin min]
+    set pin_setup [port_slack $instance $pin max]
+    set pin_hold [port_slack $instance $pin min]
+    puts $bits [join [list $instance [get_name $pin] [get_property $pin direction] $pin_setup $pin_hold] \t]
+    dict lappend setup $port $pin_setup
+    dict lappend hold $port $pin_hold
   }
   if {[dict size $setup] == 0} {
     fail "$instance shows no ports"
@@ -68,6 +99,7 @@ foreach instance $partitions {
   }
 }
 close $table
+close $bits
 
 # worst port slack of each interface group
 # A group is named by the first two words of its ports, such as phy_rx or
