@@ -115,6 +115,13 @@ checks-flat-%:
 	  CHECK_PARTITION_SPEF="$(SPEF_sru_module_$(word 2,$(subst -, ,$*)))" \
 	  CHECK_SDC=constraints/sru_top/$(word 1,$(subst -, ,$*)).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
 
+# the partition alone, with the port delays of its own constraints
+checks-partition-%:
+	@$(call timer_check,$(FLAT_TIMER),partition_ports.tcl,$(CHECKS)/partition/$(subst -,/,$*), \
+	  CHECK_TOP=sru_module CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_NETLISTS="$(linked_sru_module)" CHECK_SPEF="$(SPEF_sru_module_$(word 2,$(subst -, ,$*)))" \
+	  CHECK_SDC=constraints/sru_module/$(word 1,$(subst -, ,$*)).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
+
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
