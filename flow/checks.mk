@@ -53,12 +53,29 @@ timer_check = rm -rf $(3) && mkdir -p $(3) && \
   tail -1 $(3)/report.txt 2>/dev/null | grep -qx 'PASS\|FAIL' || { echo "error: the run stopped early, see $(3)/log"; false; } \
   && [ $$status = 0 ] && [ "$$(tail -1 $(3)/report.txt)" = PASS ]
 
+# port budgets
+# The partition's sign-off includes one budget set, the one in force. Every
+# set in signoff/budgets can be checked against flat timing. The runs that
+# give the outside delays are prerequisites, so one make command times them
+# once for all sets; BUDGET_RUNS= reads the last runs' tables instead.
+BUDGET_SETS := $(patsubst signoff/budgets/sru_module_%.toml,%,$(wildcard signoff/budgets/sru_module_v*.toml))
+BUDGET_IN_FORCE := $(shell sed -n 's|.*signoff/budgets/sru_module_\(v[0-9]*\)\.toml.*|\1|p' signoff/sru_module.toml)
+BUDGET_RUNS ?= $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%) $(CORNERS:%=checks-partition-$(mode)-%))
+PORTS_sru_module ?= $(MODULE_LEF)
+
+# The second set takes flat timing's outside delays with 30 ps either way,
+# the bar that the clock balance check holds each partition's registers to
+# against the strip's (Specification, Cross-boundary paths).
+BUDGET_SETUP_MARGIN := 30
+BUDGET_HOLD_MARGIN := 30
+
 LEVELS := sru_module sru_top
 CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(foreach level,$(LEVELS),$(CORNERS:%=checks-clocks-$(level)-%)) \
   $(LEVELS:%=checks-scan-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
+  checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module \
   checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
@@ -122,10 +139,39 @@ checks-partition-%:
 	  CHECK_NETLISTS="$(linked_sru_module)" CHECK_SPEF="$(SPEF_sru_module_$(word 2,$(subst -, ,$*)))" \
 	  CHECK_SDC=constraints/sru_module/$(word 1,$(subst -, ,$*)).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
 
+# every pin of every instance against a budget set, setup at the slow corner
+# and hold at the fast one, in both modes
+checks-budgets-%: $(BUDGET_RUNS)
+	python3 scripts/port_budgets.py slack --budgets signoff/budgets/sru_module_$*.toml --name $* \
+	  --runs $(CHECKS) --output $(CHECKS)/budgets/$*
+
+# The constraints of the set in force stand in constraints/sru_module, and
+# those of every other set in a folder of the set's name.
+budget_sdc = $(if $(filter $(1),$(BUDGET_IN_FORCE)),constraints/sru_module/$(2).sdc,constraints/sru_module/$(1)/$(2).sdc)
+budget_sdc_command = python3 scripts/port_budgets.py sdc --budgets signoff/budgets/sru_module_$(1).toml \
+  --ports $(PORTS_sru_module) --template constraints/sru_module/$(2).sdc.in --mode $(2) --output $(call budget_sdc,$(1),$(2))
+
+# the committed constraints against their template and budget set
+checks-sdc-sru_module:
+	@status=0; $(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) --compare \
+	  || status=1;)) exit $$status
+
+.PHONY: budgets-derive budgets-sdc
+
+# the second set from flat timing, then the constraints of every set
+budgets-derive: $(BUDGET_RUNS)
+	python3 scripts/port_budgets.py derive --runs $(CHECKS) --base signoff/budgets/sru_module_v1.toml \
+	  --setup-margin $(BUDGET_SETUP_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) \
+	  --output signoff/budgets/sru_module_v2.toml
+
+budgets-sdc:
+	$(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) &&)) true
+
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state
+CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
+  port_budgets budget_sdc
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
 
@@ -176,3 +222,14 @@ checks-case-four_state:
 	  --clock clk=0.941 --clock ring_clk=5.0 --reset rst_n=clk --reset ring_rst_n=ring_clk \
 	  --observe phy_tx_valid ring_out_valid --output $(cases)/$@ --simulate "$(CHECK_SIMULATE)" > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^phy_tx_valid: .* miss$$')
+
+checks-case-port_budgets:
+	! python3 scripts/port_budgets.py slack --budgets tests/cases/port_budgets/budgets.toml --name case --modes func \
+	  --runs tests/cases/port_budgets/runs --output $(cases)/$@ > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^budget_case_func_phy_rx  setup -80.0 ps (partition_1).*  miss$$')
+
+checks-case-budget_sdc:
+	! python3 scripts/port_budgets.py sdc --budgets tests/cases/port_budgets/budgets.toml \
+	  --ports tests/cases/port_budgets/partition.v --top case_part --template tests/cases/port_budgets/func.sdc.in \
+	  --mode func --output tests/cases/port_budgets/stale_func.sdc --compare > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^tests/cases/port_budgets/stale_func.sdc  differs from .*  miss$$')

@@ -1,6 +1,7 @@
 # First port budgets of the partition, from the top floorplan's worst (end)
 # instance. Each delay counts from the mean clock arrival at the partition's
-# registers. The rebudgeted set from flat timing replaces this file's include.
+# registers. Ports are named by their interface group, so a port added to a
+# group takes the group's budget.
 
 [[timing.port]]
 name = ["*"]
@@ -25,9 +26,17 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["rx_align_run"]
+name = ["rx_align_*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rx_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -35,13 +44,6 @@ load_ff = 4.0
 name = ["rst_n", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["rx_out_*", "rx_align_marker", "rx_align_mask*", "rx_align_own*", "rx_align_error"]
-modes = ["func"]
-output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -54,7 +56,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["ring_rst_n", "ring_in_*", "ring_out_*", "scan_in[4]", "scan_out[4]"]
+name = ["ring_*", "scan_in[4]", "scan_out[4]"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
