@@ -199,26 +199,36 @@ The paths that set the floorplan each cross up to half the row in one cycle: the
 
 At eight modules, from the fabric registers to the far corner of an end partition's pin group is about 220 um across and 80 um down, or about 300 um (estimate from the size formula). A repeated wire on M4 takes about 60 ps per 100 um at the slow corner, and one on M6 about 48 ps, estimated from the kit's layer resistance and capacitance and the slow-corner Liberty of ``BUFx6f_ASAP7_75t_L`` with a repeater every 110 to 150 um. The half-row wire therefore takes about 180 ps before derates (estimate). The marker report also crosses the partition itself, from the detect register in the south band to the north pins, about 100 um more.
 
-The budgets give each path the following share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it. The first set was derived from the floorplan before layout. The second set was derived once more from the routed top, as described below.
+The budgets give each path a share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it. The first set was derived from the floorplan before layout and names ports by their interface group, so a port added to a group takes the group's budget. The second set is derived from flat timing of the routed top, and the partition's sign-off includes it. Both are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the partition's constraints of each set are generated from them.
 
-======================  ======  ============  ============  ============  ===================================================
-port group              dir     outside,      outside,      inside,       outside path
-                                first (ps)    second (ps)   second (ps)
-======================  ======  ============  ============  ============  ===================================================
-``tx_in_*``             in      560           560           351           fabric input register, slot select, half-row wire
-``tx_row_*``            in      400           400           511           row scheduler register, half-row wire
-``rx_align_run``        in      300           300           611           distribution register beside the partition
-``rst_n``               in      350           350           561           reset pipeline register beside the partition
-``rx_out_*``            out     560           560           351           half-row wire, merge select, fabric output register
-``rx_align_*``          out     560           560           351           half-row wire, aligner logic and register
-``phy_rx_*``            in      330           410           501           top's PHY port and its buffer, below the pin
-``phy_tx_*``            out     330           330           581           top's PHY port buffer and port, below the pin
-``ring_*``              both    2,500         2,500         2,470         neighbouring node's register across the channel
-======================  ======  ============  ============  ============  ===================================================
+The second set follows one rule for every port in both modes. At each pin of each of the eight instances, the outside delay is the port delay under which the partition alone would show the slack that flat timing shows at that pin, that is the delay of the partition's constraints plus the partition's own slack at the port less flat timing's slack at the pin. Setup is taken at the slow corner and hold at the fast one. A port's upper bound is its largest outside delay over its bits and the eight instances plus 30 ps, and its lower bound its smallest less 30 ps, both rounded outwards to 5 ps. The margin is the bar of the clock balance check, by which a layout that passes that check may still move a partition's registers against the strip's registers that launch and capture these paths. Bits of one bus on different clocks, as in the scan ports, are taken apart. A port with no timed path in flat timing keeps the first set's budget. These are ``scan_en`` and ``test_mode`` in both modes, and in ``shift`` also ``tx_in_flit`` and ``rx_out_*``, which reach only the data inputs of scan flip-flops there.
 
-The ring's inside share is on the 5 ns ring clock. In the first set the PHY and ring budgets equal the top's, because the PHY ports lie below the pins and the ring hops are short.
+The function mode's budgets of the two sets, with the latest outside delay that flat timing measured on the signed-off views (Runs, Port budgets of the partition), are:
 
-The second set follows the routed top at eight modules, with a buffer at each PHY port. The top's own timing of that layout with the committed constraints read -34.5 ps at the PHY inputs of partition 3, where the partition alone kept +38.6 ps under the first set. The port buffer and the top's clock tree, about twice as deep as the partition's, therefore take 73 ps of the partition's share there, and the second set gives the PHY inputs 410 ps outside the partition. Every other port kept 60 ps or more of setup slack in flat timing of the first routed top and keeps its budget. The partition meets the second set (Runs, Sign-off of the partition). Both sets are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the slack at every port of every instance under the second is in Runs, Flat timing of the top.
+======================  ======  ============  ============  ==============  ===================================================
+port group              dir     first (ps)    second (ps)   measured (ps)   outside path
+======================  ======  ============  ============  ==============  ===================================================
+``tx_in_flit``          in      0 to 560      30 to 625     592, m6         dispatch select register, slot select, two repeaters
+``tx_in_valid``         in      0 to 560      20 to 490     457, m7         dispatch register, half-row wire
+``tx_row_kind``         in      0 to 400      20 to 520     488, m5         row scheduler register, a weak driver on the wire
+other ``tx_row_*``      in      0 to 400      0 to 300      265, m6         row scheduler register, two repeaters
+``rx_align_run``        in      0 to 300      25 to 405     372, m7         distribution register, four repeaters
+``rst_n``               in      0 to 350      5 to 220      188, m2         reset pipeline register beside the partition
+``rx_out_*``            out     0 to 560      10 to 675     642, m2         three repeaters, merge select, fabric output register
+``rx_align_*``          out     0 to 560      10 to 685     651, m3         aligner logic, nine gates deep, and its register
+``phy_rx_*``            in      0 to 330      -40 to 460    427, m1         top's PHY port with its 330 ps, port buffer
+``phy_tx_*``            out     0 to 330      -20 to 425    391, m2         port buffer, top's PHY port with its 330 ps
+``ring_in_*``           in      0 to 2,500    25 to 270     238, m0         neighbouring node's register across the channel
+``ring_rst_n``          in      0 to 2,500    35 to 305     270, m3         ring reset pipeline register
+``ring_out_*``          out     0 to 2,500    -25 to 2,620  2,589, m7       top's ring port with its 2,500 ps, for the last partition
+``scan_in[3:0]``        in      0 to 400      -20 to 345    315, m0         top's scan ports with their 200 ps, for partition 0
+``scan_out[3:0]``       out     0 to 400      0 to 310      279, m4         next partition's first scan flip-flop
+``scan_*[4]``           both    0 to 2,500    -20 to 2,150  2,116, m0       top's ring scan ports with their 2,000 ps
+======================  ======  ============  ============  ==============  ===================================================
+
+``mN`` names partition ``N``, and a range over a group spans the bounds of its ports. Every group moved. The floorplan's estimates of the half-row paths were short by 30 to 90 ps at the worst bit, most on the receive side, where the merge select and the aligner's logic follow the wire, and on ``tx_row_kind``, whose bit 0 leaves its register through a weak driver. The read start rose because its distribution register drives the end partitions through four repeaters. The ports that meet the top's own ports (the PHY, the last ring output and the scan ends) take the top's budget there together with the top's port buffer and wire, so they rose above the first set, which had given them the top's budget alone. Ports between neighbouring partitions and from registers beside them fell to what their short hops take, most of all on the ring. The lower bounds lie between -40 ps at the PHY inputs, whose earliest data reaches partition 4 8.3 ps before the mean clock arrival, and +60 ps. In ``shift`` the ports that meet the top's own ports take 4,075 to 4,150 ps against the top's 4,000, and the others the function mode's figures within 10 ps.
+
+The bound of a bus follows its worst bit in its worst instance, so a bit whose inside path is longer than that bit's can lose slack. The partition's layout was closed against an earlier second set, which raised only the PHY inputs, to 410 ps, from the top's own timing. Under the present second set, the partition alone reads -2.9 ps of setup at ``tx_in_flit[143]`` and -17.9 ps of hold at ``phy_rx_data[4]`` (Runs, Port budgets of the partition), so the next partition layout must be closed against it. On the ring and the scan chains between neighbouring partitions, each end of a path takes the other end's measured delay, so the two budgets add up to less than the period. Those links are held by the top's timing and by flat timing, not by the budgets. The slack at every pin of every instance under both sets is in Runs, Port budgets of the partition.
 
 Clocks
 ------

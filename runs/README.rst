@@ -19,6 +19,7 @@ run                                    stage reached        WNS          TNS    
 `sru_top sign-off`_, second run        SIGNOFF FAIL         +7.8 ps      0         +10.6 ps     0                33,864     3,714 um2 of cells
 `sru_top sign-off`_, sixth run         SIGNOFF PASS         +40.5 ps     0         +9.7 ps      0                0          3,617 um2 of cells, 14,878 synth
 `sru_top flat timing`_                 flat, both levels    +33.9 ps     0         +10.7 ps     none             none       eight partitions as netlists
+`sru_module port budgets`_             second set, timing   -3.9 ps      -3.9 ps   -18.0 ps     none             not run    signed-off partition, new budgets
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -31,6 +32,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top route: sru_top_route.rst
 .. _sru_top sign-off: sru_top_signoff.rst
 .. _sru_top flat timing: sru_top_flat_timing.rst
+.. _sru_module port budgets: sru_module_budgets.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
@@ -38,4 +40,4 @@ The routed rows of the partition give sign-off's figures on its own extraction, 
 
 The top's trial placement used stand-in partition views made from the partition's port budgets, and its placement the partition's own abstract. Their overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.
 
-The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places.
+The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places. The port budgets row gives sign-off's timing of the signed-off partition under the second budget set from flat timing, against which that layout was not closed.

@@ -1,0 +1,98 @@
+Port budgets of the partition
+=============================
+
+The partition's ports were timed against both budget sets on the signed-off views, the final netlist and parasitics of the partition's third sign-off run (``sru_module_signoff.rst``) and of the top's sixth (``sru_top_signoff.rst``). Flat timing gave the slack at every pin of every instance, and the partition alone the slack at each port under its own constraints of the earlier second set, both in the stand-alone timer on two threads. The budget check then took the outside delay at each pin from the two, as Specification, Cross-boundary paths defines, and its slack against each set, and the second set was written from the same runs:
+
+::
+
+   make checks-flat-func-slow checks-flat-func-fast checks-flat-shift-slow checks-flat-shift-fast \
+     checks-partition-func-slow checks-partition-func-fast checks-partition-shift-slow checks-partition-shift-fast \
+     FLOW_CORES=2 NETLIST_sru_module=... SPEF_sru_module_slow=... (the signed-off views)
+   make budgets-derive budgets-sdc BUDGET_RUNS= MODULE_LEF=...
+   make checks-budgets-v1 checks-budgets-v2 checks-sdc-sru_module BUDGET_RUNS=
+
+Flat timing read the same figures as before (``sru_top_flat_timing.rst``), setup +33.9 ps and hold +10.7 ps at the worst corners in the function mode. The partition alone under the earlier second set read +62.1 ps of setup at the slow corner and +11.1 ps of hold at the fast one, against sign-off's +61.1 and +11.1 ps. The four flat runs took 17 minutes and the four partition runs 2.
+
+The runs were made once more by ``make handoff``, with the partition timed under the constraints of the new second set, and ``make budgets-derive`` gave the same file from them, so the outside delays do not depend on the delays that the partition is timed with.
+
+Result
+------
+
+The first set misses at seven of the twelve timed groups in the function mode. So does the earlier second set, which raised only the PHY inputs, by 80 ps, and still misses there by 17.1 ps. Four of the check's lines for the first set:
+
+::
+
+   budget_v1_func_phy_rx  setup -97.1 ps (partition[1].u_module), hold -8.3 ps (partition[4].u_module)  miss
+   budget_v1_func_phy_tx  setup -60.7 ps (partition[2].u_module), hold 11.5 ps (partition[2].u_module)  miss
+   budget_v1_func_ring_out  setup -89.1 ps (partition[7].u_module), hold 9.8 ps (partition[3].u_module)  miss
+   budget_v1_func_rx_align  setup -91.3 ps (partition[3].u_module), hold 44.2 ps (partition[3].u_module)  miss
+
+The top's sign-off and flat timing pass these paths, because the partition's inside paths have more slack than the budgets leave them, so the misses say that the budgets were not true, not that a path fails. The second set from flat timing keeps at least its 30 ps margin at every group in both modes, at the worst instance of each port.
+
+Worst slack against each set over the eight instances, in ps, function mode, setup at the slow corner and hold at the fast one:
+
+============  ==========  ========  ===============  ==========  ========
+group         first,      first,    earlier second,  second,     second,
+              setup       hold      setup            setup       hold
+============  ==========  ========  ===============  ==========  ========
+rst_n         +161.7      +38.5     +161.7           +31.7       +33.5
+scan_in       +85.2       +14.6     +85.2            +30.2       +34.6
+scan_out      +121.1      +29.2     +121.1           +30.7       +33.5
+tx_in         -31.8       +52.6     -31.8            +33.2       +32.6
+tx_row        -87.9       +34.8     -87.9            +31.0       +31.8
+rx_out        -82.4       +42.7     -82.4            +30.7       +31.3
+rx_align      -91.3       +44.2     -91.3            +30.3       +30.9
+phy_tx        -60.7       +11.5     -60.7            +32.6       +31.5
+phy_rx        -97.1       -8.3      -17.1            +32.9       +31.7
+ring_rst_n    +2,229.8    +68.6     +2,229.8         +34.8       +33.6
+ring_in       +2,261.6    +58.2     +2,261.6         +31.6       +30.8
+ring_out      -89.1       +9.8      -89.1            +30.6       +31.1
+============  ==========  ========  ===============  ==========  ========
+
+In ``shift`` the first set misses at the PHY ports, the last ring output and the scan ends, the ports that meet the top's own ports with its shift budget of 4,000 ps, by 61.2 to 115.8 ps.
+
+Second set on the signed-off layout
+-----------------------------------
+
+The bound of a bus follows its worst bit in its worst instance, so the partition's own paths are timed against more than some bits take. Sign-off's timing of the signed-off partition under the second set (``signoff run signoff/sru_module.toml --only sdc,slack,constrained,exceptions``) failed:
+
+::
+
+   fail setup/func/SS: -0.003877 ns (at least 0), tx_in_flit[143] to u_tx_staging.entry[2].data[143]$_DFF_P_/D; 1 of 6007 endpoints miss
+   fail hold/func/FF: -0.017978 ns (at least 0), phy_rx_data[4] to u_rx_deframer.beat_data[4]$_DFF_P_/D; 132 of 6005 endpoints miss, by 1.36 ns in all
+
+Its ``sdc``, ``constrained`` and ``exceptions`` checks passed (21, 19 and 3 items), so the generated constraints meet the budget file, and every port that they name exists.
+
+``tx_in_flit[143]`` takes at most 525.5 ps outside (partition 0), well below the bus's 592 ps, but its inside path is the bus's longest. At the PHY inputs the lower bound of -40 ps asks the partition to hold data that arrives 40 ps before its mean clock, while the layout was repaired against 0 ps. The partition alone in the stand-alone timer read -2.9 ps and -17.9 ps. The layout was closed against the earlier second set and is not changed here. The next partition layout, which the new partition ports need in any case, is to be closed against the second set, and the misses stand in ``signoff/pending`` until then.
+
+Per instance
+------------
+
+Worst slack against the second set, function mode, setup at the slow corner, in ps (``groups_v2.rst`` of the check, which also holds hold, ``shift`` and the same tables for the first set):
+
+==========  ======  ======  ======  ======  ======  ======  ======  =====
+group       m0      m1      m2      m3      m4      m5      m6      m7
+==========  ======  ======  ======  ======  ======  ======  ======  =====
+rst_n       96.9    94.3    31.7    80.3    96.0    47.8    60.1    50.3
+scan_in     30.2    110.5   126.2   113.1   108.3   106.4   115.0   122.2
+scan_out    55.0    50.9    62.0    41.8    31.1    51.4    61.0    30.7
+tx_in       44.8    44.7    116.4   74.7    72.8    51.6    33.2    33.5
+tx_row      108.4   32.2    31.0    84.3    67.8    32.1    34.7    31.6
+rx_out      30.7    60.0    32.1    40.5    43.8    70.1    71.4    67.0
+rx_align    30.6    39.7    30.3    33.7    40.0    50.7    53.4    32.8
+phy_tx      42.9    41.5    34.3    38.2    32.6    39.1    41.7    44.3
+phy_rx      33.9    32.9    62.0    37.1    68.5    63.3    59.0    37.5
+ring_rst_n  126.4   128.9   100.1   34.8    42.2    130.2   93.5    63.4
+ring_in     31.6    48.3    45.0    49.5    32.6    44.8    45.5    43.1
+ring_out    1942.4  1939.1  1943.6  1926.7  1938.9  1939.5  1937.1  30.6
+==========  ======  ======  ======  ======  ======  ======  ======  =====
+
+The ring outputs of partitions 0 to 6 keep 1.9 ns, because the bound follows partition 7, which drives the top's ring port. The check writes the outside delay and both slacks at every pin of every instance (``pins_v1.tsv``, ``pins_v2.tsv``) and the worst of each port (``ports_v1.tsv``, ``ports_v2.tsv``), and ``make handoff`` copies them.
+
+Not checked
+-----------
+
+- ``scan_en`` and ``test_mode`` have no timed path in either mode, nor ``tx_in_flit`` and ``rx_out_*`` in ``shift``, so the check has no figure for them, and the second set keeps the first set's budgets there.
+- The outside delay assumes that each partition's registers are clocked in flat timing as alone, later by one offset for each instance. The clock pin's real driver and the reconvergence credit of paths that start in the strip differ, and are counted into the outside delay.
+- The ring and the scan chains between neighbouring partitions get budgets that add up to less than the period at either end of one path, as Specification, Cross-boundary paths notes.
+- The typical corner was not timed.
