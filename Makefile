@@ -45,24 +45,59 @@ signoff-sru_top: sru_top-eco
 	signoff run signoff/sru_top.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top
 
 # hand-off views of both levels, from the signed-off layouts
-MODULE_RESULTS := $(BUILD)/sru_module/flow/results/asap7/sru_module/base
-TOP_RESULTS := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
+MODULE_RESULTS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
+TOP_RESULTS ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
+SPEF_sru_module_typical ?= $(BUILD)/signoff/sru_module/parasitics/TT.spef
+SPEF_sru_top_typical ?= $(BUILD)/signoff/sru_top/parasitics/TT.spef
+SIGNOFF_sru_module ?= $(BUILD)/signoff/sru_module
+SIGNOFF_sru_top ?= $(BUILD)/signoff/sru_top
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
 
-handoff:
+.PHONY: handoff-budgets integration-figures
+
+# the figures of the integration notes, from the views and the sign-off and
+# scan runs that made them
+integration-figures:
+	mkdir -p $(HANDOFF)
+	python3 scripts/integration_figures.py --top-def $(TOP_RESULTS)/6_final.def --partition-lef $(MODULE_LEF) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(MODULE_RESULTS)/sru_module_$(corner).lib) \
+	  --top-report $(SIGNOFF_sru_top)/report.json --partition-report $(SIGNOFF_sru_module)/report.json \
+	  --top-chains $(CHECKS)/scan/sru_top/trace/chains.tsv --partition-chains $(CHECKS)/scan/sru_module/trace/chains.tsv \
+	  > $(HANDOFF)/figures.rst.new && mv $(HANDOFF)/figures.rst.new $(HANDOFF)/figures.rst
+	cat $(HANDOFF)/figures.rst
+
+# Every budget set's slack goes into the hand-off. A set that is not in force
+# may miss, since it is kept for reference, but each must have run, and the
+# set in force must pass.
+handoff-budgets:
+	rm -rf $(CHECKS)/budgets
+	-$(MAKE) --no-print-directory -k $(BUDGET_SETS:%=checks-budgets-%)
+	@for set in $(BUDGET_SETS); do report=$(CHECKS)/budgets/$$set/report.txt; \
+	  tail -1 $$report 2>/dev/null | grep -qx 'PASS\|FAIL' && ! grep -q '^error:' $$report \
+	  || { echo "error: the budget check of $$set did not run to its end"; exit 1; }; done
+	@[ "$$(tail -1 $(CHECKS)/budgets/$(BUDGET_IN_FORCE)/report.txt)" = PASS ] \
+	  || { echo "error: the budget set in force, $(BUDGET_IN_FORCE), misses"; exit 1; }
+
+handoff: handoff-budgets
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sru_module $(HANDOFF)/sru_top
+	$(MAKE) --no-print-directory integration-figures
+	mkdir -p $(HANDOFF)/sru_module $(HANDOFF)/sru_top $(HANDOFF)/slack/flat
 	cp $(MODULE_RESULTS)/6_final.gds $(HANDOFF)/sru_module/sru_module.gds
-	cp $(MODULE_RESULTS)/sru_module.lef $(MODULE_RESULTS)/sru_module_*.lib $(HANDOFF)/sru_module/
-	cp $(BUILD)/signoff/sru_module/layout/final.v $(HANDOFF)/sru_module/sru_module.v
-	cp $(BUILD)/signoff/sru_module/parasitics/*.spef $(HANDOFF)/sru_module/
-	cp constraints/sru_module/*.sdc signoff/budgets/sru_module_*.toml $(HANDOFF)/sru_module/
+	cp $(MODULE_LEF) $(HANDOFF)/sru_module/sru_module.lef
+	cp $(HANDOFF_CORNERS:%=$(MODULE_RESULTS)/sru_module_%.lib) $(HANDOFF)/sru_module/
+	cp $(NETLIST_sru_module) $(HANDOFF)/sru_module/sru_module.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SPEF_sru_module_$(corner)) $(HANDOFF)/sru_module/sru_module_$(corner).spef &&) true
+	$(foreach set,$(BUDGET_SETS),mkdir -p $(HANDOFF)/sru_module/$(set) && cp signoff/budgets/sru_module_$(set).toml \
+	  $(MODES:%=$(call budget_sdc,$(set),%)) $(HANDOFF)/sru_module/$(set)/ &&) true
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/sru_top/sru_top.gds
-	cp $(BUILD)/signoff/sru_top/layout/final.v $(HANDOFF)/sru_top/sru_top.v
-	cp $(BUILD)/signoff/sru_top/parasitics/*.spef $(HANDOFF)/sru_top/
-	cp constraints/sru_top/*.sdc $(HANDOFF)/sru_top/
-	mkdir -p $(HANDOFF)/flat_timing
-	for report in $(CHECKS)/flat/*/*/ports_*.tsv; do cp $$report $(HANDOFF)/flat_timing/; done
+	cp $(NETLIST_sru_top) $(HANDOFF)/sru_top/sru_top.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SPEF_sru_top_$(corner)) $(HANDOFF)/sru_top/sru_top_$(corner).spef &&) true
+	cp $(MODES:%=constraints/sru_top/%.sdc) $(HANDOFF)/sru_top/
+	cp $(foreach set,$(BUDGET_SETS),$(foreach table,pins_$(set).tsv ports_$(set).tsv groups_$(set).rst, \
+	  $(CHECKS)/budgets/$(set)/$(table))) $(HANDOFF)/slack/
+	cp $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/flat/$(mode)/$(corner)/ports_$(mode)_$(corner).tsv)) \
+	  $(HANDOFF)/slack/flat/
 
 clean:
 	rm -rf $(BUILD)/*

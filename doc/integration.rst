@@ -1,23 +1,68 @@
 Integration notes
 =================
 
-``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. This page tells the chip team how to place the block, what it needs at its boundary, and which views it hands over. Its ports and their behaviour are specified in Interface. Its structure, floorplan and budgets are in Specification.
+``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
+
+The figures on this page come from the signed-off layouts, the top's sixth sign-off run and the partition's third (Runs, Sign-off of the top and Sign-off of the partition), from flat timing on the same views (Runs, Flat timing of the top across both levels, and Port budgets of the partition) and from the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
 
-The block stands at the die edge with its south edge against the PHY row. Its PHY ports lie straight below each partition's PHY pins, so the PHY modules abut the block with no routing between them. The fabric port is in the middle of the north edge, which faces the die's fabric. The control ring enters on the west edge of the block's upper strip and leaves on its east edge.
+The block is 444.744 by 197.640 um. It stands at the die edge with its south edge against the PHY row, in the orientation ``R0`` only, for which its views were made. Another orientation needs the PHY abutment and the supply checked again. Its PHY ports lie straight below each partition's PHY pins, so the PHY modules abut the block with no routing between them. The fabric port is in the middle of the north edge, which faces the die's fabric. The control ring enters on the west edge of the block's upper strip and leaves on its east edge.
 
-The block holds eight partitions. Its size follows from the partition's die and the strip's height through the formulas in Specification, Floorplan. The floorplan has so far been run at six modules only, where the die is 334.152 by 197.640 um. At eight modules the formula gives a width of 444.744 um (estimate), and the height waits for a floorplan run at that count, since the strip may grow. The size and the pin positions are final only once the LEF view has been built. The views are made for the ``R0`` orientation only. Another orientation of the whole block needs the PHY abutment and the supply checked again.
+The block holds eight partitions, ``sru_module``, of 50.760 by 101.520 um each. They stand in one row, all in ``R0`` (``N`` in the layout), with their origins at y = 8.640 um and at x = 3.456 + 55.296 m um for partition ``m``:
 
-The block routes signals on M1 to M7. M8 and M9 carry its supply mesh over its whole area, so the die cannot route signals over the block. All signal pins are on the block's edges.
+==============  ==============  ==============  ======================================
+item            figure          source          meaning
+==============  ==============  ==============  ======================================
+pitch           55.296 um       top's layout    partition origin to partition origin
+channel         4.536 um        top's layout    between neighbouring partitions, no cells
+margin          3.456 um        top's layout    west of partition 0 and east of partition 7
+row             8.640 um        top's layout    above the PHY band with the port buffers
+==============  ==============  ==============  ======================================
+
+The PHY module of partition ``m`` therefore lies under x = 3.456 + 55.296 m to 54.216 + 55.296 m um. The block routes signals on M1 to M7. M8 and M9 carry its supply mesh over its whole area, so the die cannot route signals over the block. All signal pins are on the block's edges.
+
+Pins
+----
+
+==============  =====  =====  ======  =====================  ==========================================
+ports           edge   pins   layers  span (um)              notes
+==============  =====  =====  ======  =====================  ==========================================
+``fab_tx_*``    north  774    M3 M5   158.409 to 286.353     centre of the edge, facing the fabric
+``fab_rx_*``    north  774    M3 M5   161.361 to 285.228     over the same span as ``fab_tx_*``
+``clk``         north  1      M5      222.396
+``rst_n``       north  1      M5      288.396
+``test_mode``   north  1      M3      288.441
+``scan_en``     north  1      M5      288.492
+``scan_in``     north  10     M3 M5   27.657 to 306.369
+``scan_out``    north  10     M3 M5   288.684 to 415.377
+``phy_tx_*``    south  1,032  M3      10.305 to 406.593      129 under each partition's west half
+``phy_rx_*``    south  1,032  M3      33.057 to 429.345      129 under each partition's east half
+``ring_in_*``   west   49     M4      101.100 to 127.884     y, beside ``ring_clk`` and ``ring_rst_n``
+``ring_rst_n``  west   1      M4      123.372                y
+``ring_clk``    west   1      M4      125.196                y
+``ring_out_*``  east   49     M4      94.188 to 98.796       y
+==============  =====  =====  ======  =====================  ==========================================
+
+Spans along the north and south edges are x, and along the west and east edges y, from the block's origin, as the top's layout places them.
 
 Supplies
 --------
 
-The block has one supply domain, VDD and VSS, with no power switches or level shifters. Supply enters through the die's bumps, which are taken as a 40 um checkerboard of VDD and VSS over the whole block, each modelled as a 16 um feed on M9. The block's static IR drop is checked against bumps at those positions, with the checkerboard centred on the block, so the die must keep that bump pattern over the block and place the block on the bump grid as the check assumed. A shift against the grid needs the top's IR check run again.
+The block has one supply domain, VDD and VSS, with no power switches or level shifters. Its supply pins are the top's mesh, on M7 to M9 (326 VDD and 328 VSS shapes in the layout). Supply enters through the die's bumps, which are taken as a 40 um checkerboard of VDD and VSS over the whole block, each modelled as a 16 um feed on M9. The mesh on M8 and M9 reaches the partitions' M6 supply pins and the strip's grid through M7 straps. The block's static IR drop was checked against bumps at those positions, with the checkerboard centred on the block, so the die must keep that bump pattern over the block and place the block on the bump grid as the check assumed. A shift against the grid needs the top's IR check run again.
 
-The drop inside the block is limited to 2.5% of the supply per rail, shared between its levels as Specification, Power derives. The package's drop and the die's drop outside the block are not part of it. The partition's sign-off puts one partition at 38.03 mW with the workload run's activity, of which 31.50 mW is its four SRAM macros (Runs, Sign-off of the partition). That figure is an estimate, since the macros have a typical view only. The top's own power has not been measured, so the block's total is pending.
+The drop inside the block is limited to 2.5% of the supply per rail, shared between its levels as Specification, Power derives. The package's drop and the die's drop outside the block are not part of it.
+
+=============  ========  ================  ==============  ============================
+level          limit     static IR drop    power           run
+=============  ========  ================  ==============  ============================
+top            2.0%      1.654%            318.06 mW       top's sign-off, sixth run
+partition      0.5%      0.479%            37.42 mW        partition's sign-off, third run
+block          2.5%      2.13%             318.06 mW       both
+=============  ========  ================  ==============  ============================
+
+Power is taken at the workload run's activity and counts the eight partitions (299.39 mW) in the top's figure. The SRAMs have a typical view only, and their 31.49 mW in each partition, the drop that the power causes and the block's total are estimates.
 
 Clocks
 ------
@@ -29,7 +74,20 @@ clock                   edge        function mode   shift mode
 ``ring_clk``            west        200 MHz         100 MHz, asynchronous to ``clk``
 ======================  ==========  ==============  =========================================
 
-The two clocks are asynchronous to each other in both modes. The block's views time every port from its clock pin, with the block's own clock insertion delay included. The die's clock tree must balance the fabric's registers against the block's registers by that delay, because the block's port budgets count from the mean clock arrival at its registers. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The two clocks are asynchronous to each other in both modes. The block's port budgets count from the mean clock arrival at its registers, so the die's clock tree must balance the fabric's registers against the block's registers by the block's insertion delay:
+
+========  ======  ===========  ===============  ==================
+clock     corner  block (ps)   partition (ps)   partition's view
+========  ======  ===========  ===============  ==================
+clk       SS      426.1        198.2            127.4 to 191.9 ps
+clk       TT      303.4        140.9            92.0 to 138.0 ps
+clk       FF      233.8        108.4            71.1 to 107.9 ps
+ring_clk  SS      352.3        87.1             59.8 to 67.3 ps
+ring_clk  TT      261.6        61.2             43.0 to 48.5 ps
+ring_clk  FF      208.3        46.5             33.7 to 38.2 ps
+========  ======  ===========  ===============  ==================
+
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 11.6 ps of it at the slow corner (Runs, Flat timing of the top across both levels). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -49,10 +107,14 @@ ports                                   mode      input delay (ns)   output dela
 ``fab_*``                               func      0 to 0.425         0 to 0.425
 ``phy_*``                               func      0 to 0.330         0 to 0.330
 ``ring_in_*``, ``ring_out_*``           func      0 to 2.5           0 to 2.5
+``scan_in``, ``scan_out``, core chains  func      0 to 0.2           0 to 0.2
+``scan_in[4]``, ``[9]``, ring chains    func      0 to 2.0           0 to 2.0
 all ports                               shift     0 to 4.0           0 to 4.0
 ======================================  ========  =================  ================
 
-The lower bounds of zero are the hold budgets. An input may change no earlier than the clock edge at the block's registers, and a register of the die that captures an output may need no hold beyond that edge. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output with a load of 4 fF.
+The lower bounds of zero are the hold budgets. An input may change no earlier than the clock edge at the block's registers, and a register of the die that captures an output may need no hold beyond that edge. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output with a load of 4 fF. ``rst_n`` and ``ring_rst_n`` are bounded to one period of their clock and have no hold check.
+
+Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +68.7 ps of setup and +15.9 ps of hold, both at the PHY inputs. Against the second set every port keeps at least +30.0 ps at either corner in both modes, and against the first set seven port groups miss in the function mode, by up to 97.1 ps (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
 
 What the integrator provides
 ----------------------------
@@ -81,37 +143,53 @@ The ring's node field is four bits wide, so one ring reaches 16 nodes. The block
 Scan
 ----
 
-The block has ten scan chains, each on one clock. Chains 5 to 9 pass through the partitions in series, entering partition 0 and leaving the last partition before they reach ``scan_out``.
+The block has ten scan chains, each on one clock. Chains 5 to 9 pass through the partitions in series, entering partition 0 and leaving partition 7 before they reach ``scan_out``. Chain ``5+c`` holds partition chain ``c`` of every partition in module order.
 
-=======  ==============  ================================================================
-chain    clock           contents
-=======  ==============  ================================================================
-0 to 3   ``clk``         the top's own flip-flops
-4        ``ring_clk``    the top's own flip-flops
-5 to 8   ``clk``         partition chains 0 to 3 of every partition, in module order
-9        ``ring_clk``    partition chain 4 of every partition, in module order
-=======  ==============  ================================================================
+=======  ==============  ============  ==============  ==================================================
+chain    clock           flip-flops    at scan_out     contents
+=======  ==============  ============  ==============  ==================================================
+0        ``clk``         658           as shifted in   the top's own flip-flops
+1        ``clk``         659           inverted        the top's own flip-flops
+2        ``clk``         658           as shifted in   the top's own flip-flops
+3        ``clk``         659           inverted        the top's own flip-flops
+4        ``ring_clk``    172           as shifted in   the top's own flip-flops
+5        ``clk``         5,376         as shifted in   partition chain 0 (672) of partitions 0 to 7
+6        ``clk``         5,384         as shifted in   partition chain 1 (673) of partitions 0 to 7
+7        ``clk``         5,376         as shifted in   partition chain 2 (672) of partitions 0 to 7
+8        ``clk``         5,384         as shifted in   partition chain 3 (673) of partitions 0 to 7
+9        ``ring_clk``    1,168         as shifted in   partition chain 4 (146) of partitions 0 to 7
+=======  ==============  ============  ==============  ==================================================
 
-Each partition has five chains, 0 to 3 on ``clk`` and 4 on ``ring_clk``. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
-
-In the RTL the scan outputs are driven low, and the chains exist only in the netlist after stitching. Chain lengths are given in the netlist view once the chains are stitched.
+The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 687 and 673 on chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the project's own checkout. The partition's GDS, LEF and Liberty views have been built for its sign-off (Runs, Sign-off of the partition). None of the block's own views has been built yet.
+``make handoff`` writes every view into ``build/handoff`` from the signed-off layouts, after ``make signoff``. It times the partition pins against every budget set first, and stops if the set in force misses or if any set's check did not run to its end.
 
-==========  ==============================================================================  =========
-view        content                                                                         state
-==========  ==============================================================================  =========
-GDS         ``sru_top`` with its partitions merged, and ``sru_module`` alone                partition built
-LEF         abstract of ``sru_top`` with pins, obstructions and supply pins                 pending
-Liberty     timing model of ``sru_top`` at SS 0.63 V 100 C and at FF 0.77 V 0 C             pending
-netlist     Verilog of both levels after routing, with the scan chains stitched             pending
-SPEF        parasitics of each level at each corner                                         pending
-SDC         constraints of ``sru_top`` for ``func`` and ``shift``, and both versions of     pending
-            the partition's constraint set
-slack       flat slack at each partition boundary, with the partition in every position     pending
-==========  ==============================================================================  =========
+==============  ==============================================================================  ==========================
+view            content                                                                         state
+==============  ==============================================================================  ==========================
+GDS             ``sru_top`` with its partitions merged, and ``sru_module`` alone                 built
+LEF             abstract of ``sru_module`` with pins, obstructions and supply pins              built
+Liberty         ``sru_module`` at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C              built, estimates
+netlist         Verilog of both levels after routing, with the scan chains stitched             built
+SPEF            parasitics of each level at SS, TT and FF                                       built
+SDC             ``sru_top`` for ``func`` and ``shift``, and ``sru_module`` under both budget    built
+                sets, each with its budget file
+slack           outside delay and slack at every partition pin of every instance under each     built
+                set, and flat timing's slack at every partition port
+figures         the tables of this page, from the views and runs that made them                 built
+==============  ==============================================================================  ==========================
 
-The SRAM macros have a typical timing view only, so the block's timing closure, and with it the Liberty views, rests on estimates for the macros. For simulation at die level, the block's RTL is used with the project's model of the SRAM macro.
+Each Liberty view of the partition is written in a session of its own with only that corner's libraries, from an SDC without driving cells. The SRAM macros have a typical timing view only, so the partition's timing closure and its Liberty views rest on estimates for the macros, and so do the block's power and IR drop. For simulation at die level, the block's RTL is used with the project's model of the SRAM macro.
+
+Open
+----
+
+- The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
+- The top's signed-off layout has two M7 to M8 via arrays at (1.296, 7.280) and (443.536, 7.280) um whose cuts lack the M7 enclosure of rule V7.M7.EN.1, outside the DRC windows of its sign-off (Runs, Sign-off of the top, seventh run).
+- The transmit FIFO's SRAM write clocks in each partition arrive 41.1 and 47.6 ps ahead of the registers that feed them, against the clock check's bar of 30 ps. Sign-off's timing passes those paths.
+- The partition gets new ports for the protocol model's rules (Specification, Open findings), and with them a new layout of both levels. The figures on this page then change.
+- The partition's signed-off layout was closed against an earlier budget set. Under the second set it misses 3.9 ps of setup and 18.0 ps of hold in sign-off's timing, which its next layout must close (Runs, Port budgets of the partition).
+- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends add up to less than the period, so those links rest on the top's timing and flat timing.

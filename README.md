@@ -6,7 +6,7 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Both levels are signed off: `signoff run` gave SIGNOFF PASS on the partition `sru_module` (27 checks, layout of commit 1c30765) and on the top `sru_top` (29 checks, layout of commit 0696b08, run at commit 6c13b36), in both modes and at every corner. The figures below come from those runs and from the project's own checks on the same views (`make checks`), and name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Both levels are signed off: `signoff run` gave SIGNOFF PASS on the partition `sru_module` (27 checks, layout of commit 1c30765) and on the top `sru_top` (29 checks, layout of commit 0696b08, run at commit 6c13b36), in both modes and at every corner. The partition's second port budget set has since been derived again from flat timing, and the signed-off partition layout, which was closed against the earlier second set, misses the new one (Open, below). The figures below come from those runs and from the project's own checks on the same views (`make checks`), and name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -15,6 +15,7 @@ Both levels are signed off: `signoff run` gave SIGNOFF PASS on the partition `sr
 | hold, FF, 8 ps uncertainty, partition | 0 ps | +11.1 ps | partition sign-off, third run |
 | hold, top | 0 ps | +9.7 ps | top sign-off, sixth run |
 | flat timing, one partition netlist in all eight places | 0 ps | setup +33.9 ps (SS), hold +10.7 ps (FF), both modes; worst partition port +68.7 ps setup, +15.9 ps hold | `make checks-flat-*` on the signed-off views (`runs/sru_top_flat_timing.rst`) |
+| partition pins against the port budgets, every instance | 0 ps | second set at least +30.0 ps setup and hold, both modes; the first set misses seven port groups by up to 97.1 ps | `make checks-budgets-v1 checks-budgets-v2` on the signed-off views (`runs/sru_module_budgets.rst`) |
 | SLVT share, partition and top | 35% | 2.0% and 6.0% | `make checks-slvt-sru_module checks-slvt-sru_top` on the final netlists |
 | static IR drop, partition and top | 0.5% and 2.0% (2.5% in all) | 0.479% and 1.654%, 2.13% in all | both sign-off runs (Design review, R10) |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.5%, 101.52 by 50.76 um | floorplan check in CI |
@@ -39,7 +40,7 @@ Closed:
 - The partition `sru_module` is signed off: SIGNOFF PASS with all 27 applicable checks on its layout with the second port budgets and the SRAM via fix (`runs/sru_module_signoff.rst`).
 - The top `sru_top` is signed off: SIGNOFF PASS with all 29 applicable checks, on the layout with buffered PHY ports and balanced partition clocks, in 101 minutes (`runs/sru_top_signoff.rst`). Its DRC ran on 180 of the die's 900 windows, the command's own draw, and a DRC marker outside them is open (below).
 - Flat timing across both levels with the partition's netlist and parasitics in all eight places passes in both modes at both corners, and the slack at every partition port of every instance is recorded (`runs/sru_top_flat_timing.rst`). This covers review finding R11.
-- The partition's port budgets have both versions: the first from the floorplan and the second from the routed top (`signoff/budgets/sru_module_v1.toml`, `sru_module_v2.toml`, Specification, Cross-boundary paths).
+- The partition's port budgets have both versions: the first from the floorplan and the second from flat timing of the signed-off views, each with the partition's constraints generated from it (`signoff/budgets/sru_module_v1.toml`, `sru_module_v2.toml`, Specification, Cross-boundary paths, `runs/sru_module_budgets.rst`).
 - The scan shift through every chain, the four-state reset check and the SLVT shares pass at both levels on the final netlists.
 - The testbench's eleven runs, coverage (lines and branches 98.7% and 97.6% at the top, 100% in the partition) and mutants pass at both levels, in CI.
 - Both Murphi models pass (`make model`, `doc/protocol_model.rst`), and the reference model derives the credit pool (27) and the staging depth (4) (`doc/credit_pool.rst`).
@@ -51,6 +52,8 @@ Open:
 - The protocol models found six rules that the RTL does not implement (P1 to P6 in `doc/specification.rst`, Open findings), among them a marker bit that reports the far receiver's alignment and a sequence check in alignment. Two of them need new partition ports.
 - The design totals about 125,000 placed cells at eight modules against the planned 130,000, and eight is the most that the architecture allows.
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
+- The signed-off partition layout was closed against the earlier second budget set. Under the second set from flat timing, sign-off's timing of it reads -3.9 ps of setup at `tx_in_flit[143]` and -18.0 ps of hold at the PHY inputs (`signoff/pending`, `runs/sru_module_budgets.rst`). The next partition layout, which the new partition ports need too, is to be closed against it.
+- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing and flat timing (Specification, Cross-boundary paths).
 
 ## Building and testing
 
@@ -62,8 +65,10 @@ Other targets:
 |---|---|
 | `make model` | the two Murphi models of the link protocol (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, both budget sets, flat slack per port) into `build/handoff` |
+| `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing, the partition pins against the budget set in force, the generated partition constraints) |
+| `make budgets-derive budgets-sdc` | the second port budget set from flat timing, and the partition's constraints of every set from its template and budget file |
+| `make integration-figures` | the tables of the integration notes, from the views and the runs that made them |
+| `make handoff` | the hand-off views of both levels (GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, the top's SDC and the partition's under both budget sets, the slack at every partition pin against each set, the integration figures) into `build/handoff` |
 
 `make signoff` builds both levels to GDS from the committed files, runs the sign-off command on each and then `make checks`. It was not run as one command from a clean checkout at this commit. The signed-off layouts were built by its targets in a working checkout, where each stage runs again when the content of its inputs changes, and the trial layout of the top's seventh sign-off run by the same steps from an empty build folder (`runs/sru_top_signoff.rst`). `make signoff` runs the sign-off command without `--record`, so its record check compares with `runs/signoff.csv`.
 
