@@ -201,7 +201,7 @@ At eight modules, from the fabric registers to the far corner of an end partitio
 
 The budgets give each path a share of the cycle less the 30 ps setup uncertainty (911 ps). A budget counts from the mean clock arrival at the partition's registers, so the partition's clock insertion delay is not part of it. The first set was derived from the floorplan before layout and names ports by their interface group, so a port added to a group takes the group's budget. The second set is derived from flat timing of the routed top, and the partition's sign-off includes it. Both are kept, in ``signoff/budgets/sru_module_v1.toml`` and ``sru_module_v2.toml``, and the partition's constraints of each set are generated from them.
 
-The second set follows one rule for every port in both modes. At each pin of each of the eight instances, the outside delay is the port delay under which the partition alone would show the slack that flat timing shows at that pin, that is the delay of the partition's constraints plus the partition's own slack at the port less flat timing's slack at the pin. Setup is taken at the slow corner and hold at the fast one. A port's upper bound is its largest outside delay over its bits and the eight instances plus 30 ps, and its lower bound its smallest less 30 ps, both rounded outwards to 5 ps. The margin is the bar of the clock balance check, by which a layout that passes that check may still move a partition's registers against the strip's registers that launch and capture these paths. Bits of one bus on different clocks, as in the scan ports, are taken apart. A port with no timed path in flat timing keeps the first set's budget. These are ``scan_en`` and ``test_mode`` in both modes, and in ``shift`` also ``tx_in_flit`` and ``rx_out_*``, which reach only the data inputs of scan flip-flops, whose scan inputs the held scan enable selects there.
+The second set follows one rule for every port in both modes. At each pin of each of the eight instances, the outside delay is the port delay under which the partition alone would show the slack that flat timing shows at that pin, that is the delay of the partition's constraints plus the partition's own slack at the port less flat timing's slack at the pin. Setup is taken at the slow corner and hold at the fast one. A port's upper bound is its largest outside delay over its bits and the eight instances plus 30 ps, and its lower bound its smallest less 30 ps, both rounded outwards to 5 ps. The margin is the bar of the clock balance check, by which a layout that passes that check may still move a partition's registers against the strip's registers that launch and capture these paths. Bits of one bus on different clocks, as in the scan ports, are taken apart. A port that flat timing has not seen, such as one added to the partition since, takes its group's budget in the first set, whose entries the second set's file carries after its own. A port with no timed path in flat timing keeps the first set's budget too. These are ``scan_en`` and ``test_mode`` in both modes, and in ``shift`` also ``tx_in_flit`` and ``rx_out_*``, which reach only the data inputs of scan flip-flops, whose scan inputs the held scan enable selects there.
 
 The function mode's budgets of the two sets, with the latest outside delay that flat timing measured on the signed-off views (Runs, Port budgets of the partition), are:
 

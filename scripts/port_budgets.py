@@ -303,9 +303,9 @@ def derive(args):
         "# measured over the partition's instances, at the slow corner for the upper",
         f"# bound, plus {ps(args.setup_margin)} ps, and at the fast corner for the lower bound, less "
         f"{ps(args.hold_margin)} ps,",
-        f"# each rounded outwards to {ps(args.step)} ps. A port that flat timing does not time keeps",
-        f"# its budget in {args.base}. Each delay counts from the mean clock",
-        "# arrival at the partition's registers.",
+        f"# each rounded outwards to {ps(args.step)} ps. A port that flat timing does not time or has",
+        f"# not seen keeps its budget in {args.base}. Each delay counts from",
+        "# the mean clock arrival at the partition's registers.",
     ]
     summary = []
     for mode in MODES:
@@ -358,11 +358,34 @@ def derive(args):
             lines.append(f"{direction}_ns = [{ns(low)}, {ns(high)}]")
             summary.append(f"{mode:5}  {group:12}  {direction:6}  {ps(low):>6} {ps(high):>6} ps  {source:4}  "
                            + " ".join(names))
+
+    # A port that flat timing has not seen, such as one added since, takes its
+    # group's budget in the base set, whose named entries follow the ports'
+    # own and whose '*' budgets join the last entries.
+    label = "# the base set's group budgets, for ports that flat timing has not seen"
+    for entry in base:
+        keys = [key for key in ("input_ns", "output_ns") if key in entry]
+        if "*" in entry["name"] or not keys:
+            continue
+        lines.append("")
+        if label:
+            lines.append(label)
+            label = None
+        lines.append("[[timing.port]]")
+        lines.append("name = [" + ", ".join(f'"{name}"' for name in entry["name"]) + "]")
+        lines.append("modes = [" + ", ".join(f'"{mode}"' for mode in entry.get("modes", MODES)) + "]")
+        for key in keys:
+            lines.append(f"{key} = [{ns(entry[key][0] * 1000)}, {ns(entry[key][1] * 1000)}]")
     for mode in MODES:
         lines.append("")
         lines.append("[[timing.port]]")
         lines.append('name = ["*"]')
         lines.append(f'modes = ["{mode}"]')
+        for key in ("input_ns", "output_ns"):
+            bounds = [entry[key] for entry in base
+                      if "*" in entry["name"] and key in entry and mode in entry.get("modes", MODES)]
+            if bounds:
+                lines.append(f"{key} = [{ns(bounds[0][0] * 1000)}, {ns(bounds[0][1] * 1000)}]")
         lines.append(f'driver = "{first_with(base, "driver")}"')
         lines.append(f"load_ff = {first_with(base, 'load_ff')}")
     Path(args.output).write_text("\n".join(lines) + "\n")
