@@ -9,11 +9,7 @@ set_propagated_clock [all_clocks]
 # the SRAMs and the partitions, which are balanced to the registers around
 # them.
 set bar [setting CHECK_CLOCK_BAR 30]
-
-# clock pins of the SRAM and the inputs that each of them clocks
-set sram_inputs {
-  fakeregfile_128x64 {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in* wmask_in*}}
-}
+source [file join [file dirname [info script]] sram_registers.tcl]
 
 # The arrival is taken midway between the early and the late edge, where the
 # SDC's early and late derates cancel.
@@ -52,14 +48,6 @@ proc pin_arrival {pin} {
   fail "no clock arrives at the driver of [get_full_name $pin]"
 }
 
-# register clock pins and input ports that feed the pins, in either timer
-proc sources_of {pins} {
-  if {[info commands get_fanin] ne ""} {
-    return [get_fanin -to $pins -flat -startpoints_only]
-  }
-  all_fanin -to $pins -flat -startpoints_only
-}
-
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -74,9 +62,12 @@ proc group_of {name} {
   return $top
 }
 
+# SRAMs, by their views
 set srams {}
 foreach cell [get_cells -hierarchical *] {
-  if {[dict exists $sram_inputs [get_property $cell ref_name]]} {
+  if {[get_property $cell is_hierarchical]} continue
+  set library_cell [get_property $cell liberty_cell]
+  if {$library_cell ne "" && [get_property $library_cell is_memory]} {
     lappend srams $cell
   }
 }
@@ -107,12 +98,14 @@ foreach clock [all_clocks] {
   # registers by level
   set arrivals [dict create]
   set groups [dict create]
+  set clock_pins [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[dict exists $sram_inputs [get_property $cell ref_name]]} continue
+    if {$cell in $srams} continue
     set pin_name [get_full_name $pin]
     set time [arrival $pin]
     dict set arrivals $pin_name $time
+    dict set clock_pins [get_full_name $cell] $pin
     dict lappend groups [group_of $pin_name] $time
     puts $table "$name\t$pin_name\t[format %.2f $time]"
   }
@@ -143,39 +136,31 @@ foreach clock [all_clocks] {
       $name $instance $pin_time $inside [expr {$inside - $pin_time}] $outside]
   }
 
-  # SRAMs against the registers that feed them
+  # SRAMs against the registers that exchange data with them: those that
+  # feed the inputs that a clock pin checks and those that capture the data
+  # that it launches
+  set sram_pins {}
   foreach cell $srams {
-    dict for {clock_pin inputs} [dict get $sram_inputs [get_property $cell ref_name]] {
-      set pin [pin_of $cell $clock_pin]
-      if {[get_name $clock] ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
-      set time [arrival $pin]
-      puts $table "$name\t[get_full_name $pin]\t[format %.2f $time]"
-      set feeding {}
-      set data {}
-      foreach data_pin [get_pins -of_objects $cell] {
-        foreach input $inputs {
-          if {[string match $input [get_name $data_pin]]} {
-            lappend data $data_pin
-          }
-        }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
+        lappend sram_pins $pin
       }
-      foreach source [sources_of $data] {
-        set source_name [get_full_name $source]
-        if {[dict exists $arrivals $source_name]} {
-          lappend feeding $source_name
-        }
-      }
-      set feeding [lsort -unique $feeding]
-      if {$feeding eq {}} {
-        incr judged
-        lappend misses "[get_full_name $pin] has no feeding register"
-        report "$name [get_full_name $pin]: no register of $name feeds it  miss"
-        continue
-      }
-      set feeding_time [mean [lmap source $feeding {dict get $arrivals $source}]]
-      judge [expr {$time - $feeding_time}] [format "%s %s: %.1f ps, %d feeding registers at %.1f" \
-        $name [get_full_name $pin] $time [llength $feeding] $feeding_time]
     }
+  }
+  foreach pin $sram_pins {
+    set time [arrival $pin]
+    puts $table "$name\t[get_full_name $pin]\t[format %.2f $time]"
+    lassign [sram_registers $pin $clock_pins] feeding capturing
+    set registers [lsort -unique [concat $feeding $capturing]]
+    if {$registers eq {}} {
+      incr judged
+      lappend misses "[get_full_name $pin] exchanges data with no register"
+      report "$name [get_full_name $pin]: no register of $name exchanges data with it  miss"
+      continue
+    }
+    set register_time [mean [lmap register $registers {dict get $arrivals [get_full_name $register]}]]
+    judge [expr {$time - $register_time}] [format "%s %s: %.1f ps, %d feeding and %d capturing registers at %.1f" \
+      $name [get_full_name $pin] $time [llength $feeding] [llength $capturing] $register_time]
   }
 }
 close $table
