@@ -2,6 +2,9 @@ sru_module_EQUIVALENCE_REMOVE = scan_out
 sru_module_EQUIVALENCE_HOLD = scan_en=0
 sru_module_early := $(BUILD)/signoff/sru_module.early
 
+# scripts that the clock tree hook sources
+$(sru_module_stamps)/cts.sum: flow/clock_buffer.tcl scripts/sram_registers.tcl tools/fanin_fanout.tcl
+
 # floorplan check
 # It runs on the open OpenROAD in the stock flow's environment, which gives it
 # the kit's views; CHECK_CONFIG names the flow settings that it holds.
