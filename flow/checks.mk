@@ -17,6 +17,10 @@ SPEF_sru_top_slow ?= $(BUILD)/signoff/sru_top/parasitics/SS.spef
 SPEF_sru_top_fast ?= $(BUILD)/signoff/sru_top/parasitics/FF.spef
 MODULE_LEF ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
+# routed DEF of the top, as sign-off reads it, and the kit's technology LEF
+DEF_FINAL_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco/6_final.def
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
 # synthesized netlists
 SYNTH_sru_module ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/1_2_yosys.v
 SYNTH_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v
@@ -59,6 +63,7 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(LEVELS:%=checks-scan-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
+  checks-via-enclosure-sru_top \
   checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
@@ -115,10 +120,14 @@ checks-flat-%:
 	  CHECK_PARTITION_SPEF="$(SPEF_sru_module_$(word 2,$(subst -, ,$*)))" \
 	  CHECK_SDC=constraints/sru_top/$(word 1,$(subst -, ,$*)).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE))
 
+# V7 cuts of the top's grid and wires against their M7 enclosure
+checks-via-enclosure-sru_top:
+	python3 scripts/check_via_enclosure.py $(DEF_FINAL_sru_top) --lef $(TECH_LEF)
+
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state
+CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state via_enclosure
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
 
@@ -169,3 +178,11 @@ checks-case-four_state:
 	  --clock clk=0.941 --clock ring_clk=5.0 --reset rst_n=clk --reset ring_rst_n=ring_clk \
 	  --observe phy_tx_valid ring_out_valid --output $(cases)/$@ --simulate "$(CHECK_SIMULATE)" > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^phy_tx_valid: .* miss$$')
+
+# Both vias whose cuts lack their enclosure must be listed.
+checks-case-via_enclosure:
+	! python3 scripts/check_via_enclosure.py tests/cases/via_enclosure/narrow_stripe.def --lef $(TECH_LEF) \
+	  > $(cases)/$@.log 2>&1
+	@while read -r line; do grep -qxF "$$line" $(cases)/$@.log || { echo "$@: missed $$line, see $(cases)/$@.log"; exit 1; }; \
+	done < tests/cases/via_enclosure/narrow_stripe.expected
+	@$(call expect_fail,$@,'^via_enclosure_narrow_stripe ')
