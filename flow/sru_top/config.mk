@@ -40,6 +40,13 @@ export SRU_BAND_HALO = 1.08
 export SRU_STRIP_HALO = 2.16
 export SRU_STRIP_HEIGHT = 84.24
 export SRU_CORE_MARGIN = 1.08
+# The tap cell step cuts the rows within MACRO_ROWS_HALO_Y of a partition,
+# and the band ends SRU_BAND_HALO below the row. At the platform's 2 um it
+# cut the band's top four rows into slivers in the channels and at the die's
+# edges, which the grid generator then reached with M7 stubs down to 32 nm
+# wide, under V7 arrays that such a stub cannot enclose (V7.M7.EN.1). A cut
+# inside the band's halo leaves the band's 24 rows whole.
+export MACRO_ROWS_HALO_Y = 1.0
 export PRE_FLOORPLAN_TCL = flow/sru_top/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = flow/sru_top/floorplan.tcl
 export IO_CONSTRAINTS = flow/sru_top/pins.tcl
