@@ -58,7 +58,10 @@ proc midway_arrival {pin clock corner} {
 }
 
 # The partition's registers, taken midway in its view's insertion, against
-# the strip's mean, the worse of the two corners.
+# the strip's mean, at the slow and the fast corner. The view's clock tree
+# paths end at the earliest and the latest sink inside, so the midpoint
+# stands for the registers' mean only while the partition's SRAMs are clocked
+# within the registers' spread.
 proc partition_offset {pin clock means} {
   set inst [get_cells -of_objects [get_pins $pin]]
   set master [get_property $inst ref_name]
@@ -87,31 +90,12 @@ proc worse {offsets} {
 
 source [file join [file dirname [info script]] phy_slack.tcl]
 
-# one buffer in front of a partition's clock pin, a copy of the net's driver
-proc add_clock_buffer {iterm index} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [driver_master $net] "partition_clock_buffer_$index"]
-  set buffered [odb::dbNet_create $block "partition_clock_$index"]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  $iterm disconnect
-  $iterm connect $buffered
-  set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  return $buffer
-}
+source [file join [file dirname [info script]] .. clock_buffer.tcl]
 
-proc remove_clock_buffer {iterm buffer} {
-  set buffered [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $buffered
-  estimate_parasitics -placement
+# where a partition's clock buffer stands: beside the pin, above the row
+proc beside {iterm} {
+  set box [$iterm getBBox]
+  list [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
 }
 
 # A partition's clock pin that shares its net with the strip's registers
@@ -119,7 +103,6 @@ proc remove_clock_buffer {iterm buffer} {
 # placed beside the pin, so that it reaches the pin at the same depth of the
 # tree and the ECO can trim it alone.
 proc own_leaf {iterm index} {
-  set block [ord::get_db_block]
   set net [$iterm getNet]
   if {[llength [$net getITerms]] <= 2} {
     return
@@ -132,23 +115,14 @@ proc own_leaf {iterm index} {
   if {![info exists driver] || [[$driver findITerm A] getNet] eq "NULL"} {
     return
   }
-  set leaf [odb::dbInst_create $block [$driver getMaster] "partition_clock_leaf_$index"]
-  set leaf_net [odb::dbNet_create $block "partition_clock_leaf_net_$index"]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [[$driver findITerm A] getNet]
-  [$leaf findITerm Y] connect $leaf_net
-  $iterm disconnect
-  $iterm connect $leaf_net
-  set box [$iterm getBBox]
-  $leaf setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]
-  $leaf setPlacementStatus PLACED
+  insert_clock_buffer $iterm [$driver getMaster] [[$driver findITerm A] getNet] partition_clock_leaf_$index {*}[beside $iterm]
   estimate_parasitics -placement
 }
 
 # partition clock pins
 # The tree builder meets a partition's clock pin by the latest insertion delay
-# of its view, which the partition's SRAMs set, so that its registers come
-# ahead of the strip's. A clk pin that shares its net with the strip's
+# of its view, so that its registers come ahead of the strip's. A clk pin
+# that shares its net with the strip's
 # registers first takes a leaf of its own. Each pin then takes copies of its
 # driver in front of it, one at a time, for as long as a copy brings the
 # partition's registers nearer the strip's mean at the worse corner. The
@@ -168,10 +142,13 @@ foreach clock {clk ring_clk} {
     set offsets [partition_offset $pin $clock $means]
     set added 0
     while {1} {
-      set buffer [add_clock_buffer $iterm $index]
+      set net [$iterm getNet]
+      set buffer [insert_clock_buffer $iterm [driver_master $net] $net partition_clock_$index {*}[beside $iterm]]
+      estimate_parasitics -placement
       set later [partition_offset $pin $clock $means]
       if {[worse $later] >= [worse $offsets]} {
         remove_clock_buffer $iterm $buffer
+        estimate_parasitics -placement
         break
       }
       set offsets $later
@@ -203,3 +180,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach clock {clk ring_clk} {
+  set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin "[$inst getName]/$clock"
+    utl::info FLW 945 [format "%s after repair: registers %+.1f ps at the slow corner and %+.1f at the fast against the strip's mean" \
+      $pin {*}[partition_offset $pin $clock $means]]
+  }
+}
