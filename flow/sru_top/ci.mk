@@ -2,8 +2,9 @@
 
 SRU_MODULE_LEF ?= build/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
-# procedures that the clock tree hook sources
-$(sru_top_stamps)/cts.sum: flow/clock_buffer.tcl
+# scripts that the clock tree and routing hooks source
+$(sru_top_stamps)/cts.sum: flow/clock_buffer.tcl flow/sru_top/layout_constraints.tcl
+$(sru_top_stamps)/route.sum: flow/sru_top/layout_constraints.tcl
 
 .PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check sru_top-port-buffers-test \
   sru_top-port-buffers sru_top-picture sru_top-routed-picture

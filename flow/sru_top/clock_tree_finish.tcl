@@ -1,22 +1,6 @@
 set block [ord::get_db_block]
 
-# port budgets after the tree
-# The constraints are read again with the tree built, so that the port delays
-# count from the registers' mean clock arrival. The scan enable stays free, so
-# that the shift paths along the chains get hold repair too.
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
-# reset pins
-# Shift mode times hold from the reset pins, which the tester drives with the
-# clocks, while function mode cuts it. The layout repairs it as shift mode
-# times it, from the registers' mean arrival.
-unset_path_exceptions -hold -from [get_ports rst_n]
-unset_path_exceptions -hold -from [get_ports ring_rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+source $::env(LAYOUT_CONSTRAINTS_TCL)
 estimate_parasitics -placement
 
 # the clock tree paths of a partition's clock pin in its view of a corner, to
