@@ -6,3 +6,8 @@ sru_top_ROUTER_SETTINGS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets 
 
 # repairs
 sru_top_ROUTER_SETTINGS += POST_PDN_TCL=$(CURDIR)/tools/sru_top_layout.tcl
+
+# routing
+# The router's repair of routed designs mends hold once more after detailed
+# routing, with the constraints that the design's settings name.
+sru_top_ROUTER_SETTINGS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/sru_top_detail_route.tcl
