@@ -40,6 +40,13 @@ export SRU_BAND_HALO = 1.08
 export SRU_STRIP_HALO = 2.16
 export SRU_STRIP_HEIGHT = 84.24
 export SRU_CORE_MARGIN = 1.08
+# The tap cell step cuts the rows within MACRO_ROWS_HALO_Y of a partition,
+# and the band ends SRU_BAND_HALO below the row. At the platform's 2 um it
+# cut the band's top four rows into slivers in the channels and at the die's
+# edges, which the grid generator then reached with M7 stubs down to 32 nm
+# wide, under V7 arrays that such a stub cannot enclose (V7.M7.EN.1). A cut
+# inside the band's halo leaves the band's 24 rows whole.
+export MACRO_ROWS_HALO_Y = 1.0
 export PRE_FLOORPLAN_TCL = flow/sru_top/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = flow/sru_top/floorplan.tcl
 export IO_CONSTRAINTS = flow/sru_top/pins.tcl
@@ -52,6 +59,12 @@ export PDN_TCL = flow/sru_top/pdn.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Hold is repaired once more on the extracted wires, to the margin of the
+# tree stage, with the constraints read again there, so that the port delays
+# count from the mean clock arrival of the routed registers as sign-off
+# counts them. With the reference register of the tree stage the repair read
+# +11.1 ps at the fabric inputs where sign-off read +3.5 ps.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # placement
 # The partition's stitch serves the top's own chains 0 to 4 unchanged. Chains
@@ -69,6 +82,7 @@ export PRE_CTS_TCL = flow/sru_top/clock_tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sru_top/clock_tree_finish.tcl
 export LAYOUT_SDC = $(SDC_FILE)
+export LAYOUT_CONSTRAINTS_TCL = flow/sru_top/layout_constraints.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # final report
