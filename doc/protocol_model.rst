@@ -22,7 +22,7 @@ credit pool                      27                    3
 rows opened ahead of the link    set by the pool       up to 2
 skew between modules             up to 120 cycles      0 or 1 row
 alignment window                 120 cycles            1 row slot
-quiet slots after a reset        none (64 proposed)    2
+quiet slots after a reset        64                    2
 ===============================  ====================  ===============
 
 With two positions on three modules, rows rotate over the modules as they do at 7 and 8 modules in the design. The period must stay longer than twice the skew plus the window, as it is in the design. A shorter period lets a marker of one period land on a late module while the marker of the next lands on an early one, which the design cannot see.
@@ -109,7 +109,7 @@ Each finding below was a counterexample of a model written to the specification 
 
 **A core reset of one die loses the other die's traffic without notice.** In the trace, die B's core is reset while die A sends. B's first marker after the reset reaches A, A's fabric keeps its credits and presents a flit, A releases it, and B's receiver, which has not aligned again, drops it. Nothing tells A that B cannot receive, so up to a marker period of A's flits is lost. Rule: bit 160 of a marker is set while the sender's receive path is aligned. ``fab_tx_ready`` falls when a far marker arrives with bit 160 clear, and rises again when one arrives with it set, once the reset conditions are met. The flits that A accepted before it could know are still lost. Case ``model_messages_far_reset_loss``.
 
-**A marker sent before a short core reset can land after the first one sent after it.** In the trace, die B is reset for less than the skew. Its first marker after the reset reaches die A on an early module while the last marker before the reset is still on the way to a late one, and that older marker, which reports B's receiver aligned, raises A's ready again before B has aligned. Rule: after a core reset the transmitter sends idle rows for 64 slots, longer than the alignment window, before its first marker. The model uses two slots. Case ``model_messages_short_reset``.
+**A marker sent before a short core reset can land after the first one sent after it.** In the trace, die B is reset for less than the skew. Its first marker after the reset reaches die A on an early module while the last marker before the reset is still on the way to a late one, and that older marker, which reports B's receiver aligned, raises A's ready again before B has aligned. Rule: after a core reset the transmitter sends idle rows for 64 slots before its first marker. This replaces the fix of review finding R14, under which the first row after a reset was a marker. The 64 slots take 128 cycles, more than the alignment window of 120 cycles and so more than any skew that aligns, and every marker sent before the reset has then landed on every module before the first one sent after it lands on any. The cost is 128 cycles more before the far receiver can align after each reset. The model counts the quiet slots from the end of the reset, as the row scheduler does, and uses two, one more than its skew and its window. Case ``model_messages_short_reset`` sets them to none, which is the rule of R14, and loses an accepted flit. With a single quiet slot the model still passed a run with one core reset and no writes (258,046 states), so the margin above the skew is not what the model checks.
 
 **A receiver leaving reset while a marker lands sees that marker on only some modules.** The first run of the message model waited forever for the markers that the other modules had dropped during the reset. The specification's restart after 120 cycles covers it, and the model keeps it.
 

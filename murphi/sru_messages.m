@@ -416,7 +416,6 @@ begin
   update_ready(d);
   die[d].tx.sampled := false;
   die[d].tx.slot := 0;
-  undefine die[d].tx.quiet;
 end;
 
 -- receive
@@ -701,12 +700,12 @@ end;
 procedure send_slot(d : die_t);
 var slot : slot_t;
 begin
-  if die[d].tx.in_reset | (!isundefined(die[d].tx.quiet) & die[d].tx.quiet < QUIET_SLOTS) then
+  if die[d].tx.in_reset | die[d].tx.quiet > 0 then
     for m : module_t do
       push(d, m, idle_item());
     end;
-    if die[d].tx.quiet < QUIET_SLOTS then
-      die[d].tx.quiet := die[d].tx.quiet + 1;
+    if die[d].tx.quiet > 0 then
+      die[d].tx.quiet := die[d].tx.quiet - 1;
     end;
   elsif die[d].tx.slot = ROWS then
     send_marker(d);
@@ -756,7 +755,7 @@ begin
     die[d].far_own := 0;
     die[d].far_aligned := false;
     die[d].tx.in_reset := true;
-    die[d].tx.quiet := QUIET_SLOTS;
+    die[d].tx.quiet := 0;
     die[d].tx.ready := false;
     die[d].tx.handshake := false;
     die[d].tx.credits := 0;
@@ -833,6 +832,7 @@ ruleset d : die_t do
   ==>
   begin
     die[d].tx.in_reset := false;
+    die[d].tx.quiet := QUIET_SLOTS;
     die[d].tx.slot := ROWS;
     die[d].tx.mask := FULL_MASK;
     die[d].tx.next_mask := FULL_MASK;
