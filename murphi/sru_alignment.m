@@ -6,15 +6,17 @@ const
   ROWS : 5;
   PERIOD : 2*(ROWS+1);
   TIME_SPAN : 2*PERIOD;
-  BUFFER : 8;
+  BUFFER : 9;
   WINDOW : 5;
   MAX_DELAY : 7;
   AGE_LIMIT : BUFFER+3;
   DAMAGE : 2;
+  SEQUENCE_DELAY : 4;
 
   -- rules as specified, 0 removes one
   OVERRUN_CHECK : 1;
   PAUSE_AT_JOIN : 1;
+  PAUSE_WINDOW_FROM_DETECT : 1;
 
   -- rules this model adds, 0 removes one
   SEQUENCE_CHECK : 1;
@@ -29,10 +31,17 @@ type
   row_t : 0..TIME_SPAN/2-1;
   align_t : enum { UNALIGNED, WAITING, RUNNING, PAUSED };
 
+  report_t : record
+    valid : boolean;
+    sequence : 0..1;
+  end;
+
   partition_t : record
     detect : boolean;
     detect_mask : mask_t;
     detect_sequence : 0..1;
+    reports : array [1..SEQUENCE_DELAY] of report_t;
+    missed_pulse : boolean;
     locked : boolean;
     missed : 0..1;
     age : age_t;
@@ -45,12 +54,15 @@ type
     state : align_t;
     mask : mask_t;
     sequence : 0..1;
-    timer : 0..WINDOW;
+    first : module_t;
+    timer : 0..WINDOW+1;
     seen : array [module_t] of boolean;
     seen_sequence : array [module_t] of 0..1;
+    pending : array [module_t] of 0..SEQUENCE_DELAY;
+    provisional : array [module_t] of boolean;
+    missed : array [module_t] of boolean;
     phase : phase_t;
     next_mask : mask_t;
-    next_sequence : 0..1;
     request : array [module_t] of boolean;
     distribute : array [module_t] of boolean;
   end;
@@ -64,6 +76,7 @@ var
   receive_mask : mask_t;
   last_row : row_t;
   damage_left : 0..DAMAGE;
+  withdrawn : 0..2;
 
 function has(mask : mask_t; m : module_t) : boolean;
 begin
@@ -101,6 +114,8 @@ begin
   for m : module_t do
     aligner.request[m] := false;
     aligner.distribute[m] := false;
+    aligner.pending[m] := 0;
+    aligner.provisional[m] := false;
   end;
   undefine receive_mask;
   undefine last_row;
@@ -145,6 +160,12 @@ begin
   if !second then
     return;
   end;
+  -- the marker row of a start whose beat 1 checks are still due is read
+  -- from each module's own last marker and may mix periods; it is never
+  -- delivered, and the data rows after it are checked
+  if marker_read & exists m : module_t do has(receive_mask, m) & aligner.provisional[m] end then
+    return;
+  end;
   first := true;
   for m : module_t do
     if has(receive_mask, m) & (part[m].run | !marker_read) then
@@ -161,6 +182,8 @@ begin
   end;
   if !marker_read then
     assert receive_mask = marker_mask(beat) "row merged under another mask than it was striped with";
+    assert forall m : module_t do !has(receive_mask, m) | !aligner.provisional[m] end
+      "row merged before the checks of its start";
   end;
   if !isundefined(last_row) then
     assert row = (last_row + 1) % (TIME_SPAN/2) "merged rows not consecutive";
@@ -171,31 +194,96 @@ begin
   end;
 end;
 
--- aligner, from the registered detects and errors of this cycle
+-- aligner, from the registered detects, reports and errors of this cycle
 
--- only the sequence number separates a marker from the one a period later
-function same_marker(m : module_t) : boolean;
+-- a detect of a module in the mask being collected; its beat 1 is checked
+-- SEQUENCE_DELAY cycles later
+procedure note_detects();
 begin
-  return part[m].detect & (SEQUENCE_CHECK = 0 | part[m].detect_sequence = aligner.sequence);
+  for m : module_t do
+    if part[m].detect & has(aligner.mask, m) then
+      aligner.seen[m] := true;
+      undefine aligner.seen_sequence[m];
+      if SEQUENCE_CHECK = 1 then
+        aligner.pending[m] := SEQUENCE_DELAY;
+      end;
+    end;
+  end;
 end;
 
 procedure start_reads();
 begin
   for m : module_t do
     aligner.request[m] := has(aligner.mask, m);
+    aligner.provisional[m] := has(aligner.mask, m) & aligner.pending[m] > 0;
+    aligner.seen[m] := false;
+    aligner.missed[m] := false;
   end;
   aligner.state := RUNNING;
   aligner.phase := PERIOD - 3;
   undefine aligner.timer;
-  undefine aligner.sequence;
+end;
+
+-- the sequence number and checks of a detect's beat 1 arrive after it, so
+-- a start or join decided on that detect is withdrawn if they fail, and
+-- while collecting the detect no longer counts
+procedure check_reports();
+var good : boolean;
+var withdraw : boolean;
+begin
+  withdraw := false;
   for m : module_t do
-    aligner.seen[m] := false;
+    if aligner.pending[m] > 0 & !withdraw then
+      aligner.pending[m] := aligner.pending[m] - 1;
+      if aligner.pending[m] = 0 then
+        alias report : part[m].reports[SEQUENCE_DELAY] do
+          good := report.valid;
+          if good then
+            aligner.seen_sequence[m] := report.sequence;
+          end;
+          -- the first marker of an alignment gives its number
+          if !isundefined(aligner.first) & aligner.first = m then
+            undefine aligner.first;
+            if good then
+              aligner.sequence := report.sequence;
+            else
+              withdraw := true;
+            end;
+          end;
+          -- a joining module's number is compared when the join is decided
+          if withdraw then
+            undefine aligner.seen_sequence[m];
+          elsif aligner.state = RUNNING & !aligner.provisional[m] then
+            if !good & !has(aligner.mask, m) then
+              aligner.seen[m] := false;
+            end;
+          else
+            if good then
+              good := aligner.seen_sequence[m] = aligner.sequence;
+            end;
+            -- a failed check abandons a collection or pause, and withdraws a start or join
+            withdraw := !good;
+            aligner.provisional[m] := false;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if withdraw then
+    if aligner.state = RUNNING & isundefined(last_row) then
+      withdrawn := 1;
+    elsif aligner.state = RUNNING then
+      withdrawn := 2;
+    end;
+    clear_aligner();
   end;
 end;
 
 procedure align_step();
 var late : boolean;
 var new : mask_t;
+var in_time : array [module_t] of boolean;
+var expected : 0..1;
 begin
   if aligner.state != UNALIGNED then
     if exists m : module_t do has(aligner.mask, m) & part[m].fault end then
@@ -204,13 +292,21 @@ begin
     end;
   end;
 
+  if SEQUENCE_CHECK = 1 then
+    check_reports();
+  end;
+
   switch aligner.state
   case UNALIGNED:
     for m : module_t do
       if part[m].detect & aligner.state = UNALIGNED then
         aligner.state := WAITING;
         aligner.mask := part[m].detect_mask;
-        aligner.sequence := part[m].detect_sequence;
+        undefine aligner.sequence;
+        if SEQUENCE_CHECK = 1 then
+          aligner.first := m;
+          aligner.pending[m] := SEQUENCE_DELAY;
+        end;
         aligner.timer := 0;
         for k : module_t do
           aligner.seen[k] := false;
@@ -218,49 +314,54 @@ begin
       end;
     end;
     if aligner.state = WAITING then
-      for m : module_t do
-        if same_marker(m) & has(aligner.mask, m) then
-          aligner.seen[m] := true;
-        end;
-      end;
+      note_detects();
       if forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
         start_reads();
       end;
     end;
 
   case WAITING, PAUSED:
-    for m : module_t do
-      if same_marker(m) & has(aligner.mask, m) then
-        aligner.seen[m] := true;
-      end;
+    note_detects();
+    if aligner.timer <= WINDOW then
+      aligner.timer := aligner.timer + 1;
     end;
-    aligner.timer := aligner.timer + 1;
-    if forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
+    if aligner.timer <= WINDOW & forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
       start_reads();
-    elsif aligner.timer = WINDOW then
+    elsif aligner.timer >= WINDOW then
       clear_aligner();
     end;
 
   case RUNNING:
     aligner.phase := (aligner.phase + 1) % PERIOD;
-    -- a detect older than the buffer depth before the marker's read belongs
+    -- a detect as old as the buffer depth before the marker's read belongs
     -- to the marker before it
-    if aligner.phase = PERIOD - BUFFER then
+    if aligner.phase = PERIOD - BUFFER + 1 then
       for m : module_t do
         aligner.seen[m] := false;
+        aligner.missed[m] := false;
         undefine aligner.seen_sequence[m];
       end;
       undefine aligner.next_mask;
-      undefine aligner.next_sequence;
+      undefine aligner.timer;
+    end;
+    if !isundefined(aligner.timer) & aligner.timer <= WINDOW then
+      aligner.timer := aligner.timer + 1;
     end;
     for m : module_t do
       if part[m].detect then
         aligner.seen[m] := true;
-        aligner.seen_sequence[m] := part[m].detect_sequence;
+        undefine aligner.seen_sequence[m];
         if has(aligner.mask, m) then
           aligner.next_mask := part[m].detect_mask;
-          aligner.next_sequence := part[m].detect_sequence;
+          if isundefined(aligner.timer) then
+            aligner.timer := 0;
+          end;
+        elsif SEQUENCE_CHECK = 1 then
+          aligner.pending[m] := SEQUENCE_DELAY;
         end;
+      end;
+      if part[m].missed_pulse then
+        aligner.missed[m] := true;
       end;
     end;
     -- three cycles before the reads reach the marker, the last module of
@@ -270,31 +371,45 @@ begin
       new := aligner.mask;
       if exists m : module_t do has(aligner.mask, m) & aligner.seen[m] end then
         new := aligner.next_mask;
-      elsif ALL_MISSED_REALIGN = 1 then
+      elsif ALL_MISSED_REALIGN = 1 & forall m : module_t do !has(aligner.mask, m) | aligner.missed[m] end then
         clear_aligner();
         return;
       end;
       for m : module_t do
-        if has(new, m) & !has(aligner.mask, m) then
-          if aligner.seen[m] & SEQUENCE_CHECK = 1 then
-            aligner.seen[m] := aligner.seen_sequence[m] = aligner.next_sequence;
+        in_time[m] := aligner.seen[m];
+      end;
+      if SEQUENCE_CHECK = 1 then
+        expected := (aligner.sequence + 1) % 2;
+        for m : module_t do
+          if has(new, m) & !has(aligner.mask, m) & aligner.pending[m] = 0 then
+            in_time[m] := aligner.seen[m] & !isundefined(aligner.seen_sequence[m]);
+            if in_time[m] then
+              in_time[m] := aligner.seen_sequence[m] = expected;
+            end;
           end;
         end;
+        aligner.sequence := expected;
       end;
-      late := exists m : module_t do has(new, m) & !has(aligner.mask, m) & !aligner.seen[m] end;
-      aligner.mask := new;
+      late := exists m : module_t do has(new, m) & !has(aligner.mask, m) & !in_time[m] end;
       if late & PAUSE_AT_JOIN = 1 then
         for m : module_t do
           aligner.request[m] := false;
-          aligner.seen[m] := aligner.seen[m] & has(new, m);
+          aligner.seen[m] := aligner.seen[m] & has(new, m) & (has(aligner.mask, m) | in_time[m]);
+          if !aligner.seen[m] then
+            aligner.pending[m] := 0;
+          end;
         end;
+        aligner.mask := new;
         aligner.state := PAUSED;
-        aligner.sequence := aligner.next_sequence;
-        aligner.timer := 0;
+        if PAUSE_WINDOW_FROM_DETECT = 0 then
+          aligner.timer := 0;
+        end;
       else
         for m : module_t do
           aligner.request[m] := has(new, m);
+          aligner.provisional[m] := has(new, m) & !has(aligner.mask, m) & aligner.pending[m] > 0;
         end;
+        aligner.mask := new;
       end;
     end;
   endswitch;
@@ -302,10 +417,12 @@ end;
 
 -- one clock edge
 
-ruleset hit : 0..MODULES; choice : 0..1 do
+-- hit damages beat 0 of a marker, so that its detect stays low, or beat 1,
+-- so that its checks fail
+ruleset hit : 0..MODULES; half : 0..1; choice : 0..1 do
   rule "clock edge"
-    (hit = MODULES
-     | (damage_left > 0 & port_beat(hit) % PERIOD = 0))
+    ((hit = MODULES & half = 0)
+     | (hit < MODULES & damage_left > 0 & port_beat(hit) % PERIOD = half))
     & (choice = 0 | (time + 1) % PERIOD = 0)
   ==>
   var request : array [module_t] of boolean;
@@ -326,16 +443,31 @@ ruleset hit : 0..MODULES; choice : 0..1 do
     merge_reads();
 
     -- aligner, distribution and start registers
+    withdrawn := 0;
     request := aligner.request;
     distribute := aligner.distribute;
     align_step();
-    aligner.distribute := request;
+    if withdrawn = 0 then
+      aligner.distribute := request;
+    end;
 
     -- partitions
     for m : module_t do
       alias pm : part[m] do
         beat := port_beat(m);
-        detect := beat % PERIOD = 0 & hit != m;
+        detect := beat % PERIOD = 0 & !(hit = m & half = 0);
+        for i : 1..SEQUENCE_DELAY do
+          if i < SEQUENCE_DELAY then
+            pm.reports[SEQUENCE_DELAY + 1 - i] := pm.reports[SEQUENCE_DELAY - i];
+          end;
+        end;
+        pm.reports[1].valid := pm.detect & !(hit = m & half = 1);
+        if pm.reports[1].valid then
+          pm.reports[1].sequence := pm.detect_sequence;
+        else
+          undefine pm.reports[1].sequence;
+        end;
+        pm.missed_pulse := beat % PERIOD = 0 & pm.locked & !detect;
         if OVERRUN_CHECK = 1 & pm.run & pm.lag > BUFFER + 1 then
           pm.fault := true;
         else
@@ -401,9 +533,14 @@ ruleset late1 : 0..MAX_DELAY; late2 : 0..MAX_DELAY do
       part[m].missed := 0;
       part[m].fault := false;
       part[m].run := false;
+      part[m].missed_pulse := false;
+      for i : 1..SEQUENCE_DELAY do
+        part[m].reports[i].valid := false;
+      end;
     end;
     clear_aligner();
     damage_left := DAMAGE;
+    withdrawn := 0;
   end;
 end;
 
@@ -430,5 +567,15 @@ cover "single missed marker tolerated"
 cover "two missed markers reported"
   exists m : module_t do part[m].fault & !part[m].run end;
 
-cover "overrun reported"
-  exists m : module_t do part[m].fault & part[m].run end;
+invariant "no read past the skew buffer"
+  forall m : module_t do !part[m].run | isundefined(part[m].lag) | part[m].lag <= BUFFER + 1 end;
+
+cover "start withdrawn on its beat 1"
+  SEQUENCE_CHECK = 0 | withdrawn = 1;
+
+cover "join withdrawn on its beat 1"
+  SEQUENCE_CHECK = 0 | withdrawn = 2;
+
+cover "marker missed on every module of the mask"
+  aligner.state = RUNNING & aligner.phase = PERIOD - 4
+  & forall m : module_t do !has(aligner.mask, m) | aligner.missed[m] end;

@@ -1,3 +1,3 @@
 # model: sru_alignment
-# expect: row delivered from an overwritten or unwritten beat
+# expect: no read past the skew buffer
 s/^  PAUSE_AT_JOIN : 1;/  PAUSE_AT_JOIN : 0;/
