@@ -20,7 +20,7 @@ const
 
   -- rules this model adds, 0 removes one
   ALIGNED_FLAG : 1;
-  QUIET_SLOTS : SKEW+1;
+  QUIET_SLOTS : SKEW;
 
   -- budgets of one run
   RESETS : 1;
