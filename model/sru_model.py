@@ -1,3 +1,4 @@
+import bisect
 import os
 import re
 from collections import deque
@@ -48,6 +49,7 @@ CRC_INIT = PARAMS["CRC_INIT"]
 
 # contract constants that the RTL does not read
 R_MAX = 4
+QUIET_SLOTS = 64
 MAX_ROW_WIDTH = 6
 FABRIC_SLOTS = 3
 CREDITS_PER_CYCLE = 3
@@ -61,6 +63,24 @@ EDGE_ROW_MIN = 4
 # receive pipeline, in cycles after the last module's second beat
 RX_LATENCY_LOW = 7
 RX_LATENCY_HIGH = 8
+
+# marker bit 160, loaded with the marker's command and taken by the far ready
+# logic some cycles after its beat 1 is on the far port
+ALIGNED_BIT = 160
+ALIGNED_LEAD = 3
+FAR_STATE_DELAY = 5
+
+# alignment, in cycles after beat 0 of the deciding marker on its module's
+# port: confirmed start, read of that beat, known beat 1 check, and error
+# report; the decision on the next marker comes 3 cycles before its read, and
+# an added module joins from a marker 4 to 128 cycles before that read
+ALIGNED_DELAY = 6
+READ_DELAY = 4
+CHECK_DELAY = 5
+ERROR_DELAY = 2
+DECISION_LEAD = 3
+JOIN_LEAD = 4
+BUFFER_DEPTH = 128
 
 BEAT_MASK = (1 << BEAT_BITS) - 1
 DATA_MASK = (1 << DATA_BITS) - 1
@@ -130,9 +150,10 @@ def data_flit(payload):
     return payload | (crc16(payload) << DATA_BITS)
 
 
-def marker_flit(mask, own, sequence):
+def marker_flit(mask, own, sequence, aligned=False):
     low = (mask & 0xFF) | ((~mask & 0xFF) << 8) | (MARKER_PATTERN << 16)
     high = (own & 0xFF) | ((~own & 0xFF) << 8) | ((sequence & 0xFFFF) << 16)
+    high |= int(bool(aligned)) << (ALIGNED_BIT - BEAT_BITS)
     payload = low | (high << BEAT_BITS)
     return payload | (crc16(payload) << DATA_BITS)
 
@@ -284,24 +305,68 @@ class Row:
         self.flits = []
 
 
+# ready logic of the mask control
+
+class ReadyControl:
+    def __init__(self, copy_cycle=0, use_far_state=True):
+        self.copy_cycle = copy_cycle
+        self.use_far_state = use_far_state
+        self.far_seen = None
+        self.far_cycles = []
+        self.far_states = []
+        self.armed = None
+
+    # beat 1 of a far marker passed its checks on the port in this cycle
+    def far_marker(self, cycle, aligned):
+        effective = cycle + FAR_STATE_DELAY
+        if self.far_seen is None:
+            self.far_seen = effective
+        if self.far_cycles and self.far_cycles[-1] == effective:
+            # a clear bit wins over a set one in the same cycle
+            self.far_states[-1] = self.far_states[-1] and aligned
+        else:
+            self.far_cycles.append(effective)
+            self.far_states.append(bool(aligned))
+
+    def sample_counts(self, cycle):
+        return cycle >= self.copy_cycle and self.far_seen is not None and self.far_seen <= cycle
+
+    def far_aligned(self, cycle):
+        index = bisect.bisect_right(self.far_cycles, cycle)
+        return index > 0 and self.far_states[index - 1]
+
+    def ready(self, cycle):
+        if self.armed is None or cycle < self.armed:
+            return False
+        return self.far_aligned(cycle) or not self.use_far_state
+
+
 class Transmitter:
     def __init__(self, pool, num_modules=6, own_mask=None, far_mask=None, first_edge=2,
-                 ready_cycle=None, bypass_hold=2, lookahead=False, credit_lag=0, record_beats=False):
+                 ready_cycle=None, bypass_hold=2, lookahead=False, credit_lag=0, record_beats=False,
+                 quiet_slots=QUIET_SLOTS, control=None, receive_aligned=None, beats=None, cycle=0):
         full = (1 << num_modules) - 1
         self.pool = pool
         self.num_modules = num_modules
         self.own_mask = full if own_mask is None else own_mask
         self.far_mask = full if far_mask is None else far_mask
         self.first_edge = first_edge
+        self.quiet_slots = quiet_slots
+        self.reset_exit = first_edge - 2 * quiet_slots
         self.ready_cycle = first_edge + 2 if ready_cycle is None else ready_cycle
+        self.control = control
+        self.receive_aligned = receive_aligned
+        self.options = (bypass_hold, lookahead, credit_lag, record_beats)
         self.record_beats = record_beats
-        self.cycle = 0
+        self.cycle = cycle
         self.period_mask = {0: self.own_mask & self.far_mask}
         self.marker_own = {}
+        self.marker_aligned = {}
         self.next_slot = 1
         self.open_row = None
         self.rows = {}
         self.pending = 0
+        self.was_ready = False
         self.credit_lag = credit_lag
         self.lagged = {}
         self.released = 0
@@ -314,8 +379,28 @@ class Transmitter:
         self.arrivals = {}
         self.staging = [Staging(bypass_hold, lookahead) for _ in range(num_modules)]
         self.credit_log = []
-        self.beats = [[] for _ in range(num_modules)]
+        self.ready_log = []
+        self.beats = [[] for _ in range(num_modules)] if beats is None else beats
         self.sent_rows = {}
+
+    # a core reset from this cycle on; flits not yet on the port are lost
+    def restart(self, exit_cycle, control=None):
+        if control is None and self.control is not None:
+            control = ReadyControl(exit_cycle, self.control.use_far_state)
+        bypass_hold, lookahead, credit_lag, record_beats = self.options
+        after = Transmitter(self.pool, self.num_modules, self.own_mask, self.far_mask,
+                            first_edge=exit_cycle + 2 * self.quiet_slots, ready_cycle=None,
+                            bypass_hold=bypass_hold, lookahead=lookahead, credit_lag=credit_lag,
+                            record_beats=record_beats, quiet_slots=self.quiet_slots,
+                            control=control,
+                            receive_aligned=self.receive_aligned, beats=self.beats, cycle=self.cycle)
+        after.reset_exit = exit_cycle
+        after.next_flit = self.next_flit
+        after.flit_payload = self.flit_payload
+        after.flit_cycle = self.flit_cycle
+        after.credit_log = self.credit_log
+        after.ready_log = self.ready_log
+        return after
 
     # slots and masks
 
@@ -337,11 +422,20 @@ class Transmitter:
             return
         period = slot // SLOTS_PER_PERIOD
         combined = self.own_mask & self.far_mask
-        if popcount(combined) < MIN_ACTIVE:
+        usable = popcount(combined) >= MIN_ACTIVE
+        if not usable:
             combined = self.period_mask[period]
         self.period_mask[period + 1] = combined
 
+        # ready may rise after the first marker that carries a combined mask
+        # sampled once the copy of TX_MASK and a far marker were in
+        control = self.control
+        if control is not None and control.armed is None and usable and control.sample_counts(self.cycle):
+            control.armed = self.slot_edge((period + 1) * SLOTS_PER_PERIOD) + 2
+
     def ready(self):
+        if self.control is not None:
+            return self.control.ready(self.cycle)
         return self.cycle >= self.ready_cycle
 
     # row scheduler
@@ -390,14 +484,19 @@ class Transmitter:
         released = len(row.flits) if row is not None else 0
         credit = 0
         if ready:
-            if cycle == self.ready_cycle:
-                self.pending = self.pool
-            self.lagged[cycle + self.credit_lag] = self.lagged.get(cycle + self.credit_lag, 0) + released
+            # from each rise the pool less the flits accepted and not yet released
+            if not self.was_ready:
+                self.pending = self.pool - (self.accepted - self.released - released)
+                self.lagged = {}
+            else:
+                self.lagged[cycle + self.credit_lag] = self.lagged.get(cycle + self.credit_lag, 0) + released
             self.pending += self.lagged.pop(cycle, 0)
             credit = min(CREDITS_PER_CYCLE, self.pending)
             self.pending -= credit
+        self.was_ready = ready
         self.released += released
         self.credit_log.append(credit)
+        self.ready_log.append(ready)
         fabric.credit(cycle, credit, ready)
 
         payloads = fabric.present(cycle, ready)
@@ -439,8 +538,11 @@ class Transmitter:
     def emit_beats(self, cycle):
         offset = cycle - self.first_edge
         if offset < 0:
+            # zero in reset, then idle rows keyed as if a marker had just gone
+            quiet = cycle - self.reset_exit
+            beat = beat_key(quiet) if quiet >= 0 else 0
             for module in range(self.num_modules):
-                self.beats[module].append((0, 0))
+                self.beats[module].append((0, beat))
             return
         slot = offset // 2
         half = offset % 2
@@ -448,7 +550,10 @@ class Transmitter:
         if position == 0:
             if half == 0:
                 self.marker_own[slot] = self.own_mask
-            flit = marker_flit(self.mask_for_slot(slot + 1), self.marker_own[slot], slot // SLOTS_PER_PERIOD)
+                aligned = self.receive_aligned
+                self.marker_aligned[slot] = bool(aligned(cycle - ALIGNED_LEAD)) if aligned else False
+            flit = marker_flit(self.mask_for_slot(slot + 1), self.marker_own[slot], slot // SLOTS_PER_PERIOD,
+                               self.marker_aligned[slot])
             beat = (flit >> (BEAT_BITS * half)) & BEAT_MASK
             for module in range(self.num_modules):
                 self.beats[module].append((0, beat))
@@ -520,7 +625,7 @@ class ModuleDecoder:
         if not own_ok:
             self.crc_errors += 1
         return {"beat": beat, "cycle": beat, "mask": low & 0xFF, "own": own, "own_ok": own_ok,
-                "sequence": (high >> 16) & 0xFFFF}
+                "sequence": (high >> 16) & 0xFFFF, "aligned": bool((high >> (ALIGNED_BIT - BEAT_BITS)) & 1)}
 
     def decode(self):
         stream = self.stream
@@ -586,89 +691,218 @@ class ModuleDecoder:
 
 
 class Receiver:
-    def __init__(self, streams, num_modules=6):
+    def __init__(self, streams, num_modules=6, first_cycle=0, last_cycle=None,
+                 sequence_check=True, all_missed_realign=True):
+        # a core reset ignores the beats outside [first_cycle, last_cycle)
+        if first_cycle or last_cycle is not None:
+            streams = [[(0, 0)] * first_cycle + list(stream[first_cycle:last_cycle]) for stream in streams]
         self.num_modules = num_modules
+        self.first_cycle = first_cycle
+        self.sequence_check = sequence_check
+        self.all_missed_realign = all_missed_realign
+        self.end = min(len(stream) for stream in streams)
         self.decoders = [ModuleDecoder(stream) for stream in streams]
         self.delivered = []
         self.realigns = 0
         self.lost_rows = 0
         self.aligned_at = None
         self.far_own = None
+        self.intervals = []
+        self.stops = []
         self.merge()
 
+    def aligned_in(self, cycle):
+        return any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.intervals)
+
     def merge(self):
-        decoders = self.decoders
-        markers = [dict((marker["beat"], marker) for marker in decoder.markers) for decoder in decoders]
-        order = [[marker["beat"] for marker in decoder.markers] for decoder in decoders]
-        cursor = [0] * self.num_modules
-        mask = None
-        reference = None
+        resume = self.first_cycle
+        lost_from = None
         while True:
-            if reference is None:
-                # the first marker to land gives the mask, and every module of it must land in the window
-                candidates = [(order[m][cursor[m]], m) for m in range(self.num_modules)
-                              if cursor[m] < len(order[m]) and markers[m][order[m][cursor[m]]].get("seen")]
-                if not candidates:
-                    return
-                first, module = min(candidates)
-                mask = markers[module][first]["mask"]
-                expected = active_modules(mask, self.num_modules)
-                period = self.find_period(order, markers, cursor, first, expected)
-                if not all(m in period and markers[m][period[m]].get("seen") for m in expected):
-                    cursor[module] += 1
-                    continue
-                if self.aligned_at is None:
-                    self.aligned_at = max(period.values())
-                else:
-                    self.realigns += 1
-                reference = first
-
-            # the marker of this period on every module, seen or predicted
-            period = self.find_period(order, markers, cursor, reference, range(self.num_modules))
-            members = [m for m in active_modules(mask, self.num_modules) if m in period]
-            seen = [markers[m][period[m]] for m in members if markers[m][period[m]].get("seen")]
-            if seen:
-                mask = seen[0]["mask"]
-                for marker in seen:
-                    if marker["own_ok"]:
-                        self.far_own = marker["own"]
-            members = active_modules(mask, self.num_modules)
-            if any(m not in period for m in members):
-                return
-            complete = all((period[m], ROWS_PER_PERIOD - 1) in decoders[m].rows for m in members)
-            broken = any(period[m] < error[1] <= period[m] + BEATS_PER_PERIOD
-                         for m in members for error in decoders[m].errors)
-            if broken:
-                self.lost_rows += ROWS_PER_PERIOD
-                for m in period:
-                    cursor[m] += 1
-                reference = None
+            found = self.align(resume)
+            if found is None:
+                break
+            if isinstance(found, int):
+                # abandoned or withdrawn, and never reported aligned
+                resume = found
                 continue
-            if not complete:
+            mask, sequence, beats = found
+            last = max(beats.values())
+            if self.aligned_at is None:
+                self.aligned_at = last
+            start = last + ALIGNED_DELAY
+            if lost_from is not None:
+                self.lost_rows += (start - lost_from) // 2
+            self.intervals.append((start, None))
+            stop = self.read_periods(mask, sequence, beats, last + READ_DELAY)
+            if stop is None:
                 return
+            self.intervals[-1] = (start, stop[0])
+            self.stops.append(stop)
+            self.realigns += 1
+            lost_from = stop[0]
+            resume = stop[0]
+        if lost_from is not None:
+            self.lost_rows += (self.end - lost_from) // 2
 
-            for index in range(ROWS_PER_PERIOD):
-                last_beat = max(decoders[m].rows[(period[m], index)][3] for m in members)
-                for position, module in enumerate(row_modules(mask, self.num_modules, index)):
-                    kind, payload, good, beat = decoders[module].rows[(period[module], index)]
-                    if kind != "data":
-                        continue
-                    latency = RX_LATENCY_LOW if position < FABRIC_SLOTS else RX_LATENCY_HIGH
-                    self.delivered.append({"payload": payload, "error": not good, "cycle": last_beat + latency,
-                                           "slot": position % FABRIC_SLOTS, "position": position,
-                                           "row_beat": last_beat})
-            for m in period:
-                cursor[m] += 1
-            reference += BEATS_PER_PERIOD
+    # a marker counts for an alignment or a join only with a checked beat 1
+    # that carries the expected sequence number
+    def check_good(self, marker, sequence):
+        if not self.sequence_check:
+            return True
+        return marker["own_ok"] and marker["sequence"] == sequence
 
-    def find_period(self, order, markers, cursor, reference, modules):
-        period = {}
-        for m in modules:
-            while cursor[m] < len(order[m]) and order[m][cursor[m]] < reference - ALIGN_WINDOW:
-                cursor[m] += 1
-            if cursor[m] < len(order[m]) and order[m][cursor[m]] <= reference + ALIGN_WINDOW:
-                period[m] = order[m][cursor[m]]
-        return period
+    # the first marker to land gives the mask and the sequence number, and the
+    # last of the mask must land within the window; a failed check abandons
+    # the alignment when it is known, 4 cycles after the detect
+    def align(self, resume):
+        lists = [decoder.markers for decoder in self.decoders]
+        first = None
+        for markers in lists:
+            for marker in markers:
+                if marker["seen"] and marker["beat"] >= resume:
+                    if first is None or marker["beat"] < first["beat"]:
+                        first = marker
+                    break
+        if first is None or first["beat"] + ALIGN_WINDOW + CHECK_DELAY >= self.end:
+            return None
+        mask = first["mask"]
+        sequence = first["sequence"] if first["own_ok"] else None
+        failures = []
+        if self.sequence_check and sequence is None:
+            failures.append(first["beat"] + CHECK_DELAY)
+        beats = {}
+        for module in active_modules(mask, self.num_modules):
+            for marker in lists[module]:
+                if marker["beat"] > first["beat"] + ALIGN_WINDOW:
+                    break
+                if marker["seen"] and marker["beat"] >= first["beat"]:
+                    beats[module] = marker["beat"]
+                    if not self.check_good(marker, sequence):
+                        failures.append(marker["beat"] + CHECK_DELAY)
+                    break
+        if mask and len(beats) == popcount(mask):
+            if not failures:
+                return mask, sequence, beats
+            return min(failures)
+        return min(failures + [first["beat"] + ALIGN_WINDOW + 1])
+
+    def marker_of(self, module, beat):
+        for marker in self.decoders[module].markers:
+            if marker["beat"] == beat:
+                return marker
+        return None
+
+    def read_periods(self, mask, sequence, beats, read):
+        decoders = self.decoders
+        current = dict(beats)
+        while True:
+            members = sorted(current)
+            following = {module: self.marker_of(module, current[module] + BEATS_PER_PERIOD) for module in members}
+            if any(marker is None for marker in following.values()):
+                self.deliver(mask, current, read, None)
+                return None
+            following_read = read + BEATS_PER_PERIOD
+            decision = following_read - DECISION_LEAD
+
+            # errors of the running modules, and a marker missed on all of them
+            stops = []
+            for module in members:
+                for kind, beat in decoders[module].errors:
+                    if current[module] < beat <= current[module] + BEATS_PER_PERIOD:
+                        stops.append((beat + ERROR_DELAY + 1, kind, beat + ERROR_DELAY))
+            seen = sorted((marker["beat"], module) for module, marker in following.items() if marker["seen"])
+            if not seen and self.all_missed_realign:
+                stops.append((decision + 1, "marker missed on every module", decision + 1))
+            stop = min(stops) if stops else None
+            if not self.deliver(mask, current, read, stop):
+                return None
+            if stop is not None:
+                return stop
+
+            # mask in use from the first detect of a running module
+            new_mask = following[seen[0][1]]["mask"] if seen else mask
+            for beat, module in seen:
+                if following[module]["own_ok"]:
+                    self.far_own = following[module]["own"]
+            if sequence is not None:
+                sequence = (sequence + 1) & 0xFFFF
+            read = following_read
+            joined = {module: following[module]["beat"] for module in members if (new_mask >> module) & 1}
+
+            # joins in step, withdrawn joins and pauses
+            late = []
+            withdrawals = []
+            for module in active_modules(new_mask, self.num_modules):
+                if module in joined:
+                    continue
+                marker = self.latest_marker(module, read - BUFFER_DEPTH, read - JOIN_LEAD)
+                if marker is not None and not self.check_good(marker, sequence):
+                    if marker["beat"] + CHECK_DELAY <= decision:
+                        marker = None
+                    else:
+                        withdrawals.append(marker["beat"] + CHECK_DELAY + 1)
+                if marker is None:
+                    late.append(module)
+                else:
+                    joined[module] = marker["beat"]
+            if withdrawals and not late:
+                cycle = min(withdrawals)
+                return (cycle, "join withdrawn", cycle)
+            if late:
+                window_end = seen[0][0] + ALIGN_WINDOW if seen else decision
+                for module in late:
+                    marker = self.first_marker(module, read - JOIN_LEAD + 1, window_end)
+                    if marker is None:
+                        if window_end + 2 >= self.end:
+                            return None
+                        return (window_end + 2, "pause window over", window_end + 2)
+                    if not self.check_good(marker, sequence):
+                        cycle = marker["beat"] + CHECK_DELAY + 1
+                        return (cycle, "restart withdrawn", cycle)
+                    joined[module] = marker["beat"]
+                read = max(joined[module] for module in late) + READ_DELAY
+            mask = new_mask
+            current = joined
+
+    def latest_marker(self, module, earliest, latest):
+        found = None
+        for marker in self.decoders[module].markers:
+            if marker["beat"] > latest:
+                break
+            if marker["seen"] and marker["beat"] >= earliest:
+                found = marker
+        return found
+
+    def first_marker(self, module, earliest, latest):
+        for marker in self.decoders[module].markers:
+            if marker["beat"] > latest:
+                break
+            if marker["seen"] and marker["beat"] >= earliest:
+                return marker
+        return None
+
+    # rows read before the stop; one read in an error's cycle counts as lost
+    def deliver(self, mask, current, read, stop):
+        decoders = self.decoders
+        members = sorted(current)
+        for index in range(ROWS_PER_PERIOD):
+            second_read = read + 3 + 2 * index
+            if stop is not None and second_read >= stop[2]:
+                if second_read < stop[0]:
+                    self.lost_rows += 1
+                break
+            if any((current[module], index) not in decoders[module].rows for module in members):
+                return False
+            last_beat = max(decoders[module].rows[(current[module], index)][3] for module in members)
+            for position, module in enumerate(row_modules(mask, self.num_modules, index)):
+                kind, payload, good, beat = decoders[module].rows[(current[module], index)]
+                if kind != "data":
+                    continue
+                latency = 3 if position < FABRIC_SLOTS else 4
+                self.delivered.append({"payload": payload, "error": not good, "cycle": second_read + latency,
+                                       "slot": position % FABRIC_SLOTS, "position": position,
+                                       "row_beat": last_beat})
+        return True
 
     def counters(self, module):
         decoder = self.decoders[module]
@@ -683,10 +917,11 @@ class Receiver:
 
 # two ends of one link
 
-class FarMaskWatch:
+class FarMarkerWatch:
     def __init__(self, num_modules):
         self.previous = [(1, 0)] * num_modules
 
+    # own mask and bit 160 of a marker whose beat 1 passes its checks
     def beat(self, module, valid, data):
         previous = self.previous[module]
         self.previous[module] = (valid, data)
@@ -695,40 +930,72 @@ class FarMaskWatch:
         own = data & 0xFF
         if ((data >> 8) & 0xFF) != (~own & 0xFF) or not crc_ok(previous[1] | (data << BEAT_BITS)):
             return None
-        return own
+        return own, bool((data >> (ALIGNED_BIT - BEAT_BITS)) & 1)
 
 
 class LinkPair:
-    def __init__(self, near, far, near_skews, far_skews):
-        self.ends = (near, far)
+    def __init__(self, near, far, near_skews, far_skews, ready_rule=False, use_far_state=True):
+        self.ends = [near, far]
         self.skews = (near_skews, far_skews)
-        self.watches = (FarMaskWatch(far.num_modules), FarMaskWatch(near.num_modules))
+        self.watches = [FarMarkerWatch(far.num_modules), FarMarkerWatch(near.num_modules)]
+        self.ready_rule = ready_rule
+        self.use_far_state = use_far_state
+        if ready_rule:
+            for index, end in enumerate(self.ends):
+                if end.control is None:
+                    end.control = ReadyControl(end.reset_exit, use_far_state)
+                end.receive_aligned = self.receive_state(index)
+
+    def source(self, index):
+        return self.ends[1 - index], self.skews[1 - index]
+
+    # end index's receive path in a cycle, from the beats that have reached it
+    def receive_state(self, index):
+        def aligned(cycle):
+            exit_cycle = self.ends[index].reset_exit
+            if cycle < max(exit_cycle, 0):
+                return False
+            return self.receiver(index, cycle + 1).aligned_in(cycle)
+        return aligned
+
+    def receiver(self, index, last_cycle=None):
+        source, skews = self.source(index)
+        end = self.ends[index]
+        streams = [apply_link(source.beats[module], skews[module]) for module in range(source.num_modules)]
+        return Receiver(streams, end.num_modules, max(end.reset_exit, 0), last_cycle)
+
+    # a core reset of one end from this cycle until exit_cycle
+    def reset(self, index, exit_cycle):
+        control = ReadyControl(exit_cycle, self.use_far_state) if self.ready_rule else None
+        self.ends[index] = self.ends[index].restart(exit_cycle, control)
+        if self.ready_rule:
+            self.ends[index].receive_aligned = self.receive_state(index)
+        self.watches[index] = FarMarkerWatch(self.source(index)[0].num_modules)
 
     def run(self, cycles, fabrics, events=None):
         for _ in range(cycles):
             cycle = self.ends[0].cycle
             if events and cycle in events:
-                events[cycle](*self.ends)
+                events[cycle](self)
             for end, fabric in zip(self.ends, fabrics):
                 end.step(fabric)
 
-            # each transmitter learns the far end's own mask from the markers it receives
-            for source, sink, skews, watch in ((0, 1, self.skews[0], self.watches[0]),
-                                               (1, 0, self.skews[1], self.watches[1])):
-                beats = self.ends[source].beats
+            # each end learns the far end's own mask and receive state from its checked markers
+            for sink in (0, 1):
+                source, skews = self.source(sink)
+                end = self.ends[sink]
+                if cycle < end.reset_exit:
+                    continue
                 for module, skew in enumerate(skews):
                     if cycle - skew >= 0:
-                        own = watch.beat(module, *beats[module][cycle - skew])
-                        if own is not None:
-                            self.ends[sink].far_mask = own
+                        report = self.watches[sink].beat(module, *source.beats[module][cycle - skew])
+                        if report is not None:
+                            end.far_mask = report[0]
+                            if end.control is not None:
+                                end.control.far_marker(cycle, report[1])
 
     def receivers(self):
-        near, far = self.ends
-        at_far = Receiver([apply_link(near.beats[m], self.skews[0][m]) for m in range(near.num_modules)],
-                          far.num_modules)
-        at_near = Receiver([apply_link(far.beats[m], self.skews[1][m]) for m in range(far.num_modules)],
-                           near.num_modules)
-        return at_far, at_near
+        return self.receiver(1), self.receiver(0)
 
 
 # exhaustive search of the transmit staging

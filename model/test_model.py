@@ -198,11 +198,11 @@ class Link(unittest.TestCase):
         fabrics = (model.Fabric(reaction=4, rng=random.Random(1), payloads=True),
                    model.Fabric(reaction=3, rng=random.Random(2), payloads=True))
 
-        def mark_out(near, far):
-            near.own_mask = FIVE
+        def mark_out(pair):
+            pair.ends[0].own_mask = FIVE
 
-        def mark_in(near, far):
-            near.own_mask = SIX
+        def mark_in(pair):
+            pair.ends[0].own_mask = SIX
 
         pair.run(6 * model.PERIOD_CYCLES, fabrics, {1000: mark_out, 3 * model.PERIOD_CYCLES + 500: mark_in})
         self.assertEqual([near.period_mask[period] for period in range(6)], [SIX, FIVE, FIVE, FIVE, SIX, SIX])
@@ -215,6 +215,229 @@ class Link(unittest.TestCase):
             self.assertGreaterEqual(len(received), complete)
             self.assertFalse(any(flit["error"] for flit in receiver.delivered))
             self.assertEqual(receiver.realigns, 0)
+
+
+def in_order(received, sent):
+    position = {payload: index for index, payload in enumerate(sent)}
+    indices = [position.get(payload, -1) for payload in received]
+    return -1 not in indices and indices == sorted(set(indices))
+
+
+def accepted_between(transmitter, first, last):
+    return [transmitter.flit_payload[flit] for flit in range(transmitter.next_flit)
+            if first <= transmitter.flit_cycle[flit] < last]
+
+
+def first_cycle(log, value, start=0):
+    return next(cycle for cycle in range(start, len(log)) if log[cycle] == value)
+
+
+class MarkerBits(unittest.TestCase):
+    def test_aligned_bit(self):
+        for aligned in (False, True):
+            flit = model.marker_flit(0x3F, 0x3F, 9, aligned)
+            self.assertEqual((flit >> model.ALIGNED_BIT) & 1, int(aligned))
+            self.assertEqual(flit & ((1 << 160) - 1), model.marker_flit(0x3F, 0x3F, 9) & ((1 << 160) - 1))
+            self.assertTrue(model.crc_ok(flit))
+            self.assertEqual(flit >> 161 & ((1 << 79) - 1), 0)
+
+    def test_aligned_bit_from_receive_state(self):
+        states = []
+        transmitter = model.Transmitter(POOL, record_beats=True,
+                                        receive_aligned=lambda cycle: states.append(cycle) or cycle > 2000)
+        transmitter.run(model.Fabric(total=0), 2 * model.PERIOD_CYCLES + 10)
+        second = model.PERIOD_CYCLES + 2
+        self.assertEqual(states, [2 - model.ALIGNED_LEAD, second - model.ALIGNED_LEAD,
+                                  second + model.PERIOD_CYCLES - model.ALIGNED_LEAD])
+        bits = [(transmitter.beats[0][cycle + 1][1] >> 32) & 1 for cycle in (2, second)]
+        self.assertEqual(bits, [0, 1])
+        decoder = model.ModuleDecoder(transmitter.beats[3])
+        self.assertEqual([marker["aligned"] for marker in decoder.markers], [False, True, True])
+
+
+class QuietSlots(unittest.TestCase):
+    def test_idle_slots_before_first_marker(self):
+        exit_cycle = 10
+        quiet = 2 * model.QUIET_SLOTS
+        transmitter = model.Transmitter(POOL, record_beats=True, first_edge=exit_cycle + quiet,
+                                        ready_cycle=10 ** 6)
+        transmitter.run(model.Fabric(total=0), exit_cycle + quiet + 4)
+        self.assertEqual(model.QUIET_SLOTS, 64)
+        for beats in transmitter.beats:
+            self.assertEqual(beats[:exit_cycle], [(0, 0)] * exit_cycle)
+            self.assertEqual(beats[exit_cycle:exit_cycle + quiet], [(0, model.beat_key(k)) for k in range(quiet)])
+            self.assertTrue(model.is_marker_beat(*beats[exit_cycle + quiet]))
+        decoder = model.ModuleDecoder(transmitter.beats[0])
+        self.assertEqual([marker["beat"] for marker in decoder.markers], [exit_cycle + quiet])
+        self.assertEqual(decoder.markers[0]["sequence"], 0)
+
+
+class ReadyRule(unittest.TestCase):
+    def test_far_state_delay_and_clear_first(self):
+        control = model.ReadyControl()
+        control.armed = 50
+        control.far_marker(100, True)
+        self.assertEqual([control.ready(cycle) for cycle in (104, 105)], [False, True])
+        control.far_marker(300, True)
+        control.far_marker(300, False)
+        self.assertEqual([control.ready(cycle) for cycle in (304, 305)], [True, False])
+        control.far_marker(400, True)
+        self.assertTrue(control.ready(405))
+        self.assertFalse(model.ReadyControl().ready(405))
+
+    def test_rise_after_marker_with_combined_mask_and_far_aligned(self):
+        quiet = 2 * model.QUIET_SLOTS
+        near = model.Transmitter(POOL, record_beats=True, first_edge=quiet)
+        far = model.Transmitter(POOL, record_beats=True, first_edge=quiet)
+        pair = model.LinkPair(near, far, [0, 3, 1, 7, 2, 5], [4, 0, 9, 1, 1, 2], ready_rule=True)
+        pair.run(quiet + model.PERIOD_CYCLES + 100, (model.Fabric(total=0), model.Fabric(total=0)))
+        second_marker = quiet + model.PERIOD_CYCLES
+        self.assertEqual(near.control.armed, second_marker + 2)
+        # far's second marker is the first to report it aligned
+        self.assertEqual(first_cycle(near.ready_log, True), second_marker + 1 + 0 + model.FAR_STATE_DELAY)
+        self.assertEqual(first_cycle(far.ready_log, True), second_marker + 1 + 0 + model.FAR_STATE_DELAY)
+
+
+class FarReset(unittest.TestCase):
+    def reset_far(self, quiet_slots, use_far_state=True):
+        quiet = 2 * quiet_slots
+        near = model.Transmitter(POOL, record_beats=True, first_edge=quiet, quiet_slots=quiet_slots)
+        far = model.Transmitter(POOL, record_beats=True, first_edge=quiet, quiet_slots=quiet_slots)
+        pair = model.LinkPair(near, far, [0] * 6, [0, 0, 0, 0, 0, 110], ready_rule=True,
+                              use_far_state=use_far_state)
+        reset = quiet + 2 * model.PERIOD_CYCLES + 2
+        fabrics = (model.Fabric(reaction=2, rng=random.Random(5), payloads=True), model.Fabric(total=0))
+        pair.run(reset + 2 * model.PERIOD_CYCLES + quiet + 400, fabrics,
+                 {reset: lambda pair: pair.reset(1, reset + 4)})
+        return pair, reset
+
+    # flits accepted after ready's first fall and well before the run's end
+    # that the far receiver did not deliver
+    def lost_after(self, pair, start):
+        near = pair.ends[0]
+        received = set(flit["payload"] for flit in pair.receiver(1).delivered)
+        later = accepted_between(near, start, near.cycle - 300)
+        return later, [payload for payload in later if payload not in received]
+
+    def test_ready_falls_and_no_flit_lost_after(self):
+        pair, reset = self.reset_far(model.QUIET_SLOTS)
+        near = pair.ends[0]
+        fall = first_cycle(near.ready_log, False, reset)
+        self.assertEqual(fall, reset + 4 + 2 * model.QUIET_SLOTS + 1 + model.FAR_STATE_DELAY)
+        self.assertGreater(first_cycle(near.ready_log, True, fall), pair.receiver(1).intervals[0][0])
+        later, lost = self.lost_after(pair, fall)
+        self.assertGreater(len(later), 1000)
+        self.assertEqual(lost, [])
+        received = [flit["payload"] for flit in pair.receiver(1).delivered]
+        self.assertTrue(in_order(received, sent_payloads(near)))
+
+    def test_far_state_ignored_loses_flits(self):
+        pair, reset = self.reset_far(model.QUIET_SLOTS, use_far_state=False)
+        self.assertTrue(all(pair.ends[0].ready_log[reset:]))
+        later, lost = self.lost_after(pair, reset + 400)
+        self.assertGreater(len(lost), 1000)
+
+    # the last marker before the reset lands on the late module after the
+    # first one after it, and raises ready until that one lands there too
+    def test_no_quiet_slots_raise_ready_early(self):
+        pair, reset = self.reset_far(0)
+        near = pair.ends[0]
+        fall = first_cycle(near.ready_log, False, reset)
+        self.assertEqual(fall, reset + 4 + 1 + model.FAR_STATE_DELAY)
+        rise = first_cycle(near.ready_log, True, fall)
+        self.assertEqual(rise, reset - 2 + 110 + 1 + model.FAR_STATE_DELAY)
+        self.assertLess(rise, pair.receiver(1).intervals[0][0])
+        later, lost = self.lost_after(pair, fall)
+        self.assertGreater(len(lost), 0)
+
+
+class AlignmentRules(unittest.TestCase):
+    def stream(self, cycles, mask=SIX, events=None):
+        transmitter = model.Transmitter(POOL, own_mask=mask, record_beats=True)
+        fabric = model.Fabric(reaction=2, rng=random.Random(7), payloads=True)
+        for cycle in range(cycles):
+            if events and cycle in events:
+                events[cycle](transmitter)
+            transmitter.step(fabric)
+        return transmitter
+
+    def streams(self, transmitter, skews, flips=()):
+        return [model.apply_link(transmitter.beats[module], skews[module],
+                                 [(cycle, bit) for target, cycle, bit in flips if target == module])
+                for module in range(6)]
+
+    def test_sequence_check_keeps_periods_apart(self):
+        late = model.BEATS_PER_PERIOD - 100
+        transmitter = self.stream(2 * model.PERIOD_CYCLES + late + 300)
+        streams = self.streams(transmitter, [0, 0, 0, 0, 0, late])
+        sent = sent_payloads(transmitter)
+        checked = model.Receiver(streams)
+        self.assertEqual((checked.delivered, checked.intervals), ([], []))
+        unchecked = model.Receiver(streams, sequence_check=False)
+        received = [flit["payload"] for flit in unchecked.delivered]
+        self.assertEqual(unchecked.aligned_at, 2 + model.BEATS_PER_PERIOD)
+        self.assertGreater(len(received), 1000)
+        self.assertFalse(in_order(received, sent))
+
+    def test_first_marker_beat1_failing_abandons(self):
+        transmitter = self.stream(2 * model.PERIOD_CYCLES + 300)
+        receiver = model.Receiver(self.streams(transmitter, [0, 2, 0, 5, 1, 0], [(0, 3, 12)]))
+        self.assertEqual(receiver.aligned_at, 2 + model.BEATS_PER_PERIOD + 5)
+        self.assertEqual(receiver.intervals[0][0], receiver.aligned_at + model.ALIGNED_DELAY)
+        self.assertEqual(receiver.realigns, 0)
+        self.assertTrue(in_order([flit["payload"] for flit in receiver.delivered], sent_payloads(transmitter)))
+
+    def test_marker_missed_on_every_module_realigns(self):
+        def mark_in(transmitter):
+            transmitter.own_mask = SIX
+        transmitter = self.stream(4 * model.PERIOD_CYCLES + 300, FIVE, {model.PERIOD_CYCLES + 100: mark_in})
+        self.assertEqual([transmitter.period_mask[period] for period in range(3)], [FIVE, FIVE, SIX])
+        marker = 2 + 2 * model.PERIOD_CYCLES
+        streams = self.streams(transmitter, [0] * 6, [(module, marker, 40) for module in (0, 1, 2, 4, 5)])
+        sent = sent_payloads(transmitter)
+        receiver = model.Receiver(streams)
+        received = [flit["payload"] for flit in receiver.delivered]
+        read = marker + model.READ_DELAY
+        self.assertEqual(receiver.stops, [(read - model.DECISION_LEAD + 1, "marker missed on every module",
+                                           read - model.DECISION_LEAD + 1)])
+        self.assertEqual(receiver.intervals[1][0], marker + model.BEATS_PER_PERIOD + model.ALIGNED_DELAY)
+        self.assertTrue(in_order(received, sent))
+
+        # kept under the old mask, module 3's flits of that period vanish without a realignment
+        kept = model.Receiver(streams, all_missed_realign=False)
+        delivered = set(flit["payload"] for flit in kept.delivered)
+        period = range(2 * model.SLOTS_PER_PERIOD, 3 * model.SLOTS_PER_PERIOD)
+        vanished = [flit for flit in range(transmitter.next_flit)
+                    if transmitter.flit_slot[flit] in period and sent[flit] not in delivered]
+        self.assertEqual((kept.stops, kept.realigns), ([], 0))
+        self.assertGreater(len(vanished), 1000)
+
+    def test_rows_dropped_from_an_error(self):
+        transmitter = self.stream(3 * model.PERIOD_CYCLES + 300)
+        streams = self.streams(transmitter, [0] * 6)
+        marker = 2 + model.PERIOD_CYCLES
+        misplaced = marker + 2 + 2 * 500
+        streams[2][misplaced] = streams[2][marker]
+        sent = sent_payloads(transmitter)
+        receiver = model.Receiver(streams)
+        error = misplaced + model.ERROR_DELAY
+        self.assertEqual(receiver.stops, [(error + 1, "misplaced marker", error)])
+        self.assertEqual(receiver.intervals[0][1], error + 1)
+        # rows whose second beat is read from the error's cycle on are dropped
+        read = marker + model.READ_DELAY
+        kept_rows = (error - read - 3 + 1) // 2
+        self.assertEqual(kept_rows, 499)
+        cutoff = model.SLOTS_PER_PERIOD + 1 + kept_rows
+        expected = [transmitter.flit_payload[flit] for flit in range(transmitter.next_flit)
+                    if transmitter.flit_slot[flit] < cutoff]
+        received = [flit["payload"] for flit in receiver.delivered]
+        self.assertEqual(received[:len(expected)], expected)
+        resumed = sent.index(received[len(expected)])
+        self.assertGreaterEqual(transmitter.flit_slot[resumed], 2 * model.SLOTS_PER_PERIOD)
+        self.assertTrue(in_order(received, sent))
+        self.assertEqual(receiver.realigns, 1)
+        next_start = receiver.intervals[1][0]
+        self.assertEqual(receiver.lost_rows, (next_start - error - 1) // 2)
 
 
 if __name__ == "__main__":
