@@ -10,6 +10,7 @@ const
   WINDOW : 5;
   MAX_DELAY : 7;
   AGE_LIMIT : BUFFER+3;
+  RUNNING_AGE : BUFFER;
   DAMAGE : 2;
   SEQUENCE_DELAY : 4;
 
@@ -17,6 +18,7 @@ const
   OVERRUN_CHECK : 1;
   PAUSE_AT_JOIN : 1;
   PAUSE_WINDOW_FROM_DETECT : 1;
+  FIRST_ANNOUNCED : 1;
 
   -- rules this model adds, 0 removes one
   SEQUENCE_CHECK : 1;
@@ -55,7 +57,7 @@ type
     mask : mask_t;
     sequence : 0..1;
     first : module_t;
-    timer : 0..WINDOW+1;
+    timer : 0..WINDOW;
     seen : array [module_t] of boolean;
     seen_sequence : array [module_t] of 0..1;
     pending : array [module_t] of 0..SEQUENCE_DELAY;
@@ -298,8 +300,9 @@ begin
 
   switch aligner.state
   case UNALIGNED:
+    -- only a module that its own marker announces opens an alignment
     for m : module_t do
-      if part[m].detect & aligner.state = UNALIGNED then
+      if part[m].detect & aligner.state = UNALIGNED & (FIRST_ANNOUNCED = 0 | has(part[m].detect_mask, m)) then
         aligner.state := WAITING;
         aligner.mask := part[m].detect_mask;
         undefine aligner.sequence;
@@ -320,31 +323,44 @@ begin
       end;
     end;
 
+  -- the window counts from the first detect and stops at its end while the
+  -- reads run, so the first cycle of a pause can always complete it
   case WAITING, PAUSED:
     note_detects();
-    if aligner.timer <= WINDOW then
+    if aligner.timer < WINDOW then
       aligner.timer := aligner.timer + 1;
     end;
-    if aligner.timer <= WINDOW & forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
+    if forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
       start_reads();
-    elsif aligner.timer >= WINDOW then
+    elsif aligner.timer = WINDOW then
       clear_aligner();
     end;
 
   case RUNNING:
     aligner.phase := (aligner.phase + 1) % PERIOD;
     -- a detect as old as the buffer depth before the marker's read belongs
-    -- to the marker before it
-    if aligner.phase = PERIOD - BUFFER + 1 then
+    -- to the marker before it, except on a running module that the first
+    -- cycle of a pause has left one cycle further behind
+    if aligner.phase = PERIOD - RUNNING_AGE then
       for m : module_t do
-        aligner.seen[m] := false;
-        aligner.missed[m] := false;
-        undefine aligner.seen_sequence[m];
+        if has(aligner.mask, m) then
+          aligner.seen[m] := false;
+          aligner.missed[m] := false;
+        end;
       end;
       undefine aligner.next_mask;
       undefine aligner.timer;
     end;
-    if !isundefined(aligner.timer) & aligner.timer <= WINDOW then
+    if aligner.phase = PERIOD - BUFFER + 1 then
+      for m : module_t do
+        if !has(aligner.mask, m) then
+          aligner.seen[m] := false;
+          aligner.missed[m] := false;
+          undefine aligner.seen_sequence[m];
+        end;
+      end;
+    end;
+    if !isundefined(aligner.timer) & aligner.timer < WINDOW then
       aligner.timer := aligner.timer + 1;
     end;
     for m : module_t do
