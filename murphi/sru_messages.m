@@ -431,10 +431,21 @@ begin
   end;
 end;
 
+-- the far receive state is clear while this receive path is not aligned
+procedure far_state_clear(r : die_t);
+begin
+  die[r].far_aligned := false;
+  if ALIGNED_FLAG = 1 & die[r].tx.ready then
+    die[r].tx.ready := false;
+    die[r].tx.credits := 0;
+  end;
+end;
+
 procedure align_lost(r : die_t);
 begin
   assert track[other(r)].far_reset "realignment without a reset of the far die";
   clear_buffers(r);
+  far_state_clear(r);
   die[r].rx.state := UNALIGNED;
   undefine die[r].rx.mask;
   undefine die[r].rx.row;
@@ -450,21 +461,21 @@ begin
   track[other(r)].unaware := false;
 end;
 
-procedure far_marker(r : die_t; item : item_t);
+-- the own field comes from any module, bit 160 only from the receive mask
+procedure far_marker(r : die_t; m : module_t; item : item_t);
 begin
   if FAR_OWN_FIELD = 1 then
     die[r].far_own := item.own;
   else
     die[r].far_own := item.mask;
   end;
-  die[r].far_aligned := item.aligned;
-  if !item.aligned then
-    if item.fresh then
-      track[r].unaware := false;
-    end;
-    if ALIGNED_FLAG = 1 & die[r].tx.ready then
-      die[r].tx.ready := false;
-      die[r].tx.credits := 0;
+  if die[r].rx.state = ALIGNED & has(die[r].rx.mask, m) then
+    die[r].far_aligned := item.aligned;
+    if !item.aligned then
+      if item.fresh then
+        track[r].unaware := false;
+      end;
+      far_state_clear(r);
     end;
   end;
   update_ready(r);
@@ -688,7 +699,7 @@ begin
           assert lane.arrived < BUFFER "skew buffer overrun";
           lane.arrived := lane.arrived + 1;
           if item.kind = MARKER then
-            far_marker(r, item);
+            far_marker(r, m, item);
           end;
         end;
       end;
