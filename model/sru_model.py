@@ -1,4 +1,5 @@
 import bisect
+import copy
 import os
 import re
 from collections import deque
@@ -308,37 +309,46 @@ class Row:
 # ready logic of the mask control
 
 class ReadyControl:
-    def __init__(self, copy_cycle=0, use_far_state=True):
+    def __init__(self, copy_cycle=0, use_far_state=True, receive=None, gated=True):
         self.copy_cycle = copy_cycle
         self.use_far_state = use_far_state
+        self.receive = receive if gated else None
         self.far_seen = None
-        self.far_cycles = []
-        self.far_states = []
+        self.reports = {}
+        self.receiving = False
+        self.evaluated = None
         self.armed = None
 
-    # beat 1 of a far marker passed its checks on the port in this cycle
-    def far_marker(self, cycle, aligned):
-        effective = cycle + FAR_STATE_DELAY
+    # beat 1 of a far marker passed its checks on this module's port in this
+    # cycle; the mask control sees it 3 cycles later
+    def far_marker(self, cycle, aligned, module=None):
         if self.far_seen is None:
-            self.far_seen = effective
-        if self.far_cycles and self.far_cycles[-1] == effective:
-            # a clear bit wins over a set one in the same cycle
-            self.far_states[-1] = self.far_states[-1] and aligned
-        else:
-            self.far_cycles.append(effective)
-            self.far_states.append(bool(aligned))
+            self.far_seen = cycle + 4
+        self.reports.setdefault(cycle + FAR_STATE_DELAY - 2, []).append((module, bool(aligned)))
 
     def sample_counts(self, cycle):
         return cycle >= self.copy_cycle and self.far_seen is not None and self.far_seen <= cycle
 
-    def far_aligned(self, cycle):
-        index = bisect.bisect_right(self.far_cycles, cycle)
-        return index > 0 and self.far_states[index - 1]
+    # far state register in a cycle, from the reports of the receive mask and
+    # clear while this receive path is not aligned; a clear report wins
+    def far_receiving(self, cycle):
+        first = cycle - 1 if self.evaluated is None else self.evaluated + 1
+        for evaluated in range(first, cycle):
+            aligned, mask = self.receive(evaluated) if self.receive else (True, None)
+            reports = [state for module, state in self.reports.pop(evaluated, ())
+                       if mask is None or module is None or (mask >> module) & 1]
+            if not aligned or not all(reports):
+                self.receiving = False
+            elif reports:
+                self.receiving = True
+            self.evaluated = evaluated
+        return self.receiving
 
     def ready(self, cycle):
-        if self.armed is None or cycle < self.armed:
+        if self.armed is None or cycle - 1 < self.armed:
             return False
-        return self.far_aligned(cycle) or not self.use_far_state
+        receiving = self.far_receiving(cycle - 1)
+        return receiving or not self.use_far_state
 
 
 class Transmitter:
@@ -385,8 +395,6 @@ class Transmitter:
 
     # a core reset from this cycle on; flits not yet on the port are lost
     def restart(self, exit_cycle, control=None):
-        if control is None and self.control is not None:
-            control = ReadyControl(exit_cycle, self.control.use_far_state)
         bypass_hold, lookahead, credit_lag, record_beats = self.options
         after = Transmitter(self.pool, self.num_modules, self.own_mask, self.far_mask,
                             first_edge=exit_cycle + 2 * self.quiet_slots, ready_cycle=None,
@@ -627,6 +635,11 @@ class ModuleDecoder:
         return {"beat": beat, "cycle": beat, "mask": low & 0xFF, "own": own, "own_ok": own_ok,
                 "sequence": (high >> 16) & 0xFFFF, "aligned": bool((high >> (ALIGNED_BIT - BEAT_BITS)) & 1)}
 
+    def take(self, marker):
+        self.markers_seen += 1
+        marker["seen"] = True
+        self.markers.append(marker)
+
     def decode(self):
         stream = self.stream
         beat = 0
@@ -638,9 +651,7 @@ class ModuleDecoder:
                 if marker is None:
                     beat += 1
                     continue
-                self.markers_seen += 1
-                marker["seen"] = True
-                self.markers.append(marker)
+                self.take(marker)
                 last = beat
                 missed = 0
                 beat += 2
@@ -649,14 +660,18 @@ class ModuleDecoder:
             # rows of the period after the last marker, seen or predicted
             start = last
             end = min(start + BEATS_PER_PERIOD, len(stream) - 1)
+            misplaced = None
             for first in range(start + 2, end, 2):
                 if first + 1 >= len(stream):
                     break
                 index = (first - start - 2) // 2
                 valid0, beat0 = stream[first]
                 valid1, beat1 = stream[first + 1]
-                if not valid0 and is_marker_beat(valid0, beat0):
-                    self.errors.append(("misplaced marker", first))
+                for place in (first, first + 1):
+                    if misplaced is None and place < end and is_marker_beat(*stream[place]):
+                        misplaced = place
+                if misplaced is not None:
+                    break
                 flit = (beat0 ^ beat_key(2 * index)) | ((beat1 ^ beat_key(2 * index + 1)) << BEAT_BITS)
                 if valid0:
                     good = crc_ok(flit)
@@ -665,6 +680,16 @@ class ModuleDecoder:
                     self.rows[(start, index)] = ("data", flit & DATA_MASK, good, first + 1)
                 else:
                     self.rows[(start, index)] = ("idle", 0, True, first + 1)
+
+            # a marker out of its predicted place is reported, and the
+            # prediction starts again from it
+            if misplaced is not None:
+                self.errors.append(("misplaced marker", misplaced))
+                self.take(self.marker_at(misplaced))
+                missed = 0
+                last = misplaced
+                beat = misplaced + 2
+                continue
             predicted = start + BEATS_PER_PERIOD
             if predicted + 1 >= len(stream):
                 break
@@ -682,9 +707,7 @@ class ModuleDecoder:
                     beat = predicted + 2
                     continue
             else:
-                self.markers_seen += 1
-                marker["seen"] = True
-                self.markers.append(marker)
+                self.take(marker)
                 missed = 0
             last = predicted
             beat = predicted + 2
@@ -709,10 +732,16 @@ class Receiver:
         self.far_own = None
         self.intervals = []
         self.stops = []
+        self.masks = []
         self.merge()
 
     def aligned_in(self, cycle):
         return any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.intervals)
+
+    # the aligner's receive mask in a cycle
+    def mask_in(self, cycle):
+        index = bisect.bisect_right([start for start, mask in self.masks], cycle)
+        return self.masks[index - 1][1] if index else 0
 
     def merge(self):
         resume = self.first_cycle
@@ -733,6 +762,7 @@ class Receiver:
             if lost_from is not None:
                 self.lost_rows += (start - lost_from) // 2
             self.intervals.append((start, None))
+            self.masks.append((last + 1, mask))
             stop = self.read_periods(mask, sequence, beats, last + READ_DELAY)
             if stop is None:
                 return
@@ -797,10 +827,6 @@ class Receiver:
         current = dict(beats)
         while True:
             members = sorted(current)
-            following = {module: self.marker_of(module, current[module] + BEATS_PER_PERIOD) for module in members}
-            if any(marker is None for marker in following.values()):
-                self.deliver(mask, current, read, None)
-                return None
             following_read = read + BEATS_PER_PERIOD
             decision = following_read - DECISION_LEAD
 
@@ -810,6 +836,15 @@ class Receiver:
                 for kind, beat in decoders[module].errors:
                     if current[module] < beat <= current[module] + BEATS_PER_PERIOD:
                         stops.append((beat + ERROR_DELAY + 1, kind, beat + ERROR_DELAY))
+            if stops:
+                stop = min(stops)
+                if not self.deliver(mask, current, read, stop):
+                    return None
+                return stop
+            following = {module: self.marker_of(module, current[module] + BEATS_PER_PERIOD) for module in members}
+            if any(marker is None for marker in following.values()):
+                self.deliver(mask, current, read, None)
+                return None
             seen = sorted((marker["beat"], module) for module, marker in following.items() if marker["seen"])
             if not seen and self.all_missed_realign:
                 stops.append((decision + 1, "marker missed on every module", decision + 1))
@@ -826,6 +861,7 @@ class Receiver:
                     self.far_own = following[module]["own"]
             if sequence is not None:
                 sequence = (sequence + 1) & 0xFFFF
+            self.masks.append((decision + 1, new_mask))
             read = following_read
             joined = {module: following[module]["beat"] for module in members if (new_mask >> module) & 1}
 
@@ -934,45 +970,68 @@ class FarMarkerWatch:
 
 
 class LinkPair:
-    def __init__(self, near, far, near_skews, far_skews, ready_rule=False, use_far_state=True):
+    def __init__(self, near, far, near_skews, far_skews, ready_rule=False, use_far_state=True, gated=True):
+        self.pristine = (copy.deepcopy(near), copy.deepcopy(far)) if ready_rule else None
         self.ends = [near, far]
         self.skews = (near_skews, far_skews)
         self.watches = [FarMarkerWatch(far.num_modules), FarMarkerWatch(near.num_modules)]
+        self.resets = [[], []]
+        self.exits = [max(near.reset_exit, 0), max(far.reset_exit, 0)]
         self.ready_rule = ready_rule
         self.use_far_state = use_far_state
-        if ready_rule:
-            for index, end in enumerate(self.ends):
-                if end.control is None:
-                    end.control = ReadyControl(end.reset_exit, use_far_state)
-                end.receive_aligned = self.receive_state(index)
+        self.gated = gated
+        self.timelines = None
 
     def source(self, index):
         return self.ends[1 - index], self.skews[1 - index]
 
-    # end index's receive path in a cycle, from the beats that have reached it
-    def receive_state(self, index):
-        def aligned(cycle):
-            exit_cycle = self.ends[index].reset_exit
-            if cycle < max(exit_cycle, 0):
-                return False
-            return self.receiver(index, cycle + 1).aligned_in(cycle)
-        return aligned
-
-    def receiver(self, index, last_cycle=None):
+    def receiver(self, index, first_cycle=None, last_cycle=None):
         source, skews = self.source(index)
         end = self.ends[index]
         streams = [apply_link(source.beats[module], skews[module]) for module in range(source.num_modules)]
-        return Receiver(streams, end.num_modules, max(end.reset_exit, 0), last_cycle)
+        first = max(end.reset_exit, 0) if first_cycle is None else first_cycle
+        return Receiver(streams, end.num_modules, first, last_cycle)
+
+    # each end's receivers between its core resets
+    def segments(self, index):
+        segments = []
+        first = self.exits[index]
+        for start, exit_cycle in self.resets[index]:
+            segments.append((first, start, self.receiver(index, first, start)))
+            first = exit_cycle
+        segments.append((first, None, self.receiver(index, first)))
+        return segments
+
+    # a receive path's state and mask in a cycle, from the rehearsal
+    def receive_state(self, index):
+        def state(cycle):
+            for first, last, receiver in self.timelines[index]:
+                if first <= cycle and (last is None or cycle < last):
+                    return receiver.aligned_in(cycle), receiver.mask_in(cycle)
+            return False, 0
+        return state
+
+    def attach(self, index, end):
+        end.control = ReadyControl(max(end.reset_exit, 0), self.use_far_state, self.receive_state(index), self.gated)
+        end.receive_aligned = lambda cycle: self.receive_state(index)(cycle)[0]
 
     # a core reset of one end from this cycle until exit_cycle
     def reset(self, index, exit_cycle):
-        control = ReadyControl(exit_cycle, self.use_far_state) if self.ready_rule else None
-        self.ends[index] = self.ends[index].restart(exit_cycle, control)
-        if self.ready_rule:
-            self.ends[index].receive_aligned = self.receive_state(index)
+        self.resets[index].append((self.ends[index].cycle, exit_cycle))
+        self.ends[index] = self.ends[index].restart(exit_cycle)
+        if self.ready_rule and self.timelines is not None:
+            self.attach(index, self.ends[index])
         self.watches[index] = FarMarkerWatch(self.source(index)[0].num_modules)
 
     def run(self, cycles, fabrics, events=None):
+        # the receive paths do not depend on the traffic, so a rehearsal
+        # without it gives their states for bit 160 and the ready rule
+        if self.ready_rule:
+            rehearsal = LinkPair(self.pristine[0], self.pristine[1], *self.skews)
+            rehearsal.run(cycles, (Fabric(total=0), Fabric(total=0)), events)
+            self.timelines = [rehearsal.segments(0), rehearsal.segments(1)]
+            for index, end in enumerate(self.ends):
+                self.attach(index, end)
         for _ in range(cycles):
             cycle = self.ends[0].cycle
             if events and cycle in events:
@@ -992,7 +1051,7 @@ class LinkPair:
                         if report is not None:
                             end.far_mask = report[0]
                             if end.control is not None:
-                                end.control.far_marker(cycle, report[1])
+                                end.control.far_marker(cycle, report[1], module)
 
     def receivers(self):
         return self.receiver(1), self.receiver(0)

@@ -285,6 +285,14 @@ class ReadyRule(unittest.TestCase):
         self.assertTrue(control.ready(405))
         self.assertFalse(model.ReadyControl().ready(405))
 
+    def test_far_state_from_receive_mask_while_aligned(self):
+        control = model.ReadyControl(receive=lambda cycle: (cycle < 500, 0b011))
+        control.armed = 0
+        control.far_marker(100, True, 2)
+        self.assertFalse(control.ready(110))
+        control.far_marker(200, True, 1)
+        self.assertEqual([control.ready(cycle) for cycle in (204, 205, 501, 502)], [False, True, True, False])
+
     def test_rise_after_marker_with_combined_mask_and_far_aligned(self):
         quiet = 2 * model.QUIET_SLOTS
         near = model.Transmitter(POOL, record_beats=True, first_edge=quiet)
@@ -299,15 +307,15 @@ class ReadyRule(unittest.TestCase):
 
 
 class FarReset(unittest.TestCase):
-    def reset_far(self, quiet_slots, use_far_state=True):
+    def reset_far(self, quiet_slots, use_far_state=True, gated=True):
         quiet = 2 * quiet_slots
         near = model.Transmitter(POOL, record_beats=True, first_edge=quiet, quiet_slots=quiet_slots)
         far = model.Transmitter(POOL, record_beats=True, first_edge=quiet, quiet_slots=quiet_slots)
         pair = model.LinkPair(near, far, [0] * 6, [0, 0, 0, 0, 0, 110], ready_rule=True,
-                              use_far_state=use_far_state)
+                              use_far_state=use_far_state, gated=gated)
         reset = quiet + 2 * model.PERIOD_CYCLES + 2
         fabrics = (model.Fabric(reaction=2, rng=random.Random(5), payloads=True), model.Fabric(total=0))
-        pair.run(reset + 2 * model.PERIOD_CYCLES + quiet + 400, fabrics,
+        pair.run(reset + 3 * model.PERIOD_CYCLES + quiet + 400, fabrics,
                  {reset: lambda pair: pair.reset(1, reset + 4)})
         return pair, reset
 
@@ -323,8 +331,15 @@ class FarReset(unittest.TestCase):
         pair, reset = self.reset_far(model.QUIET_SLOTS)
         near = pair.ends[0]
         fall = first_cycle(near.ready_log, False, reset)
-        self.assertEqual(fall, reset + 4 + 2 * model.QUIET_SLOTS + 1 + model.FAR_STATE_DELAY)
-        self.assertGreater(first_cycle(near.ready_log, True, fall), pair.receiver(1).intervals[0][0])
+        # the first new marker is out of place, and the receive path stops;
+        # ready returns with the first far marker after both paths align
+        first_marker = reset + 4 + 2 * model.QUIET_SLOTS
+        self.assertEqual(fall, first_marker + model.ERROR_DELAY + 3)
+        realigned = pair.receiver(0).intervals[1][0]
+        rise = first_cycle(near.ready_log, True, fall)
+        self.assertGreater(realigned, first_marker + model.PERIOD_CYCLES)
+        self.assertEqual(rise, first_marker + 2 * model.PERIOD_CYCLES + 1 + model.FAR_STATE_DELAY)
+        self.assertGreater(rise, pair.receiver(1).intervals[0][0])
         later, lost = self.lost_after(pair, fall)
         self.assertGreater(len(later), 1000)
         self.assertEqual(lost, [])
@@ -340,7 +355,7 @@ class FarReset(unittest.TestCase):
     # the last marker before the reset lands on the late module after the
     # first one after it, and raises ready until that one lands there too
     def test_no_quiet_slots_raise_ready_early(self):
-        pair, reset = self.reset_far(0)
+        pair, reset = self.reset_far(0, gated=False)
         near = pair.ends[0]
         fall = first_cycle(near.ready_log, False, reset)
         self.assertEqual(fall, reset + 4 + 1 + model.FAR_STATE_DELAY)
@@ -349,6 +364,17 @@ class FarReset(unittest.TestCase):
         self.assertLess(rise, pair.receiver(1).intervals[0][0])
         later, lost = self.lost_after(pair, fall)
         self.assertGreater(len(lost), 0)
+
+    # taken only while aligned, the stale report finds this receive path
+    # stopped by the out-of-place first marker
+    def test_receive_state_holds_ready_without_quiet_slots(self):
+        pair, reset = self.reset_far(0)
+        near = pair.ends[0]
+        fall = first_cycle(near.ready_log, False, reset)
+        self.assertEqual(fall, reset + 4 + model.ERROR_DELAY + 3)
+        self.assertGreater(first_cycle(near.ready_log, True, fall), pair.receiver(1).intervals[0][0])
+        later, lost = self.lost_after(pair, fall)
+        self.assertEqual(lost, [])
 
 
 class AlignmentRules(unittest.TestCase):
