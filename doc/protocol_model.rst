@@ -74,17 +74,17 @@ Alignment model
 
 The model (``murphi/sru_alignment.m``) is the receive side of one die with three modules, run one clock edge per step. A far transmitter sends rows and a marker in every period, and the marker of each period announces either every module or module 2 out. Each module sees the stream with its own fixed delay. Up to two markers may be damaged, in beat 0 so that the detect stays low, or in beat 1 so that its checks fail. Sequence numbers are kept modulo 2, which tells a marker from those of the periods on either side.
 
-=================================  ===================  ===========================
-item                               design               model
-=================================  ===================  ===========================
-marker period                      2,050 beats          12 beats (5 rows and a marker)
-skew buffer                        128 beats            9 beats
-alignment window                   120 cycles           5 cycles
-span in which a detect counts      125 cycles           6 cycles
-oldest detect of a running module  129 edges            9 cycles
-beat 1 check known after detect    4 cycles             4 cycles
-skew between modules               up to 120 cycles     0 to 7 beats
-=================================  ===================  ===========================
+=====================================  =========================  ==============================
+item                                   design                     model
+=====================================  =========================  ==============================
+marker period                          2,050 beats                12 beats (5 rows and a marker)
+skew buffer                            128 beats                  9 beats
+alignment window                       120 cycles                 5 cycles
+oldest detect that counts, before the  127 cycles                 8 cycles, 9 on a running module
+read of its marker
+beat 1 check known after the detect    4 cycles                   4 cycles
+skew between modules                   up to 120 cycles           0 to 7 beats
+=====================================  =========================  ==============================
 
 The pipeline is that of Interface, Alignment. Only the detect of a module that its own marker announces opens an alignment, and its beat 1 gives the alignment's sequence number. A marker's beat 0 on the port in cycle 0 is detected at edge 1, reaches the aligner register at edge 2 and the distribution register at edge 3, and sets the start register at edge 4. The partition reads the marker's beat 0 in cycle 4, starting at the last marker that it detected. Beat 1's checks and sequence number of a detect in cycle 1 are known to the aligner in cycle 5. A failed check abandons a collection or a pause. Once a start or a join has been decided on that detect, the failed check clears the aligner and distribution registers at the next edge and so withdraws it. A beat is written into the skew buffer two cycles after its port cycle, and its address is written again 9 beats later. The buffer contents are not held in the model, because every beat is written. The beat that a read returns follows from the module's delay and the read's lag behind the port, and a read of a beat not yet written or already overwritten (including in the cycle of the overwrite) returns a wrong beat.
 
@@ -99,16 +99,16 @@ The model leaves out a reset or restart of the far transmitter (the message mode
 Results
 -------
 
-The figures below come from one run of ``make model`` on this machine at two threads, at the commit that adds this table, which took MAKE_TIME with the cases.
+The figures below come from one run of ``make model`` on this machine at two threads, on the models as they stand here, which took 11 minutes and 56 seconds with the cases.
 
 =====================  ===========================================  ===========  ==========  ======
 run                    budgets                                      states       seconds     result
 =====================  ===========================================  ===========  ==========  ======
-``messages_resets``    2 core resets, no writes, 1 skew pattern     RESETS_STATES  RESETS_SECONDS  pass
-``messages_masks``     no resets, 2 writes, 3 skew patterns         MASKS_STATES  MASKS_SECONDS  pass
-``messages_mixed``     1 core reset, 1 write, 1 skew pattern        MIXED_STATES  MIXED_SECONDS  pass
-``messages_liveness``  1 core reset, 2 writes, no flits, liveness   LIVE_STATES  LIVE_SECONDS  pass
-``alignment``          skew 0 to 7 beats, 2 damaged markers         ALIGN_STATES  ALIGN_SECONDS  pass
+``messages_resets``    2 core resets, no writes, 1 skew pattern     973,060      39          pass
+``messages_masks``     no resets, 2 writes, 3 skew patterns         1,242,899    64          pass
+``messages_mixed``     1 core reset, 1 write, 1 skew pattern        2,010,186    91          pass
+``messages_liveness``  1 core reset, 2 writes, no flits, liveness   239,790      32          pass
+``alignment``          skew 0 to 7 beats, 2 damaged markers         215,354      2           pass
 =====================  ===========================================  ===========  ==========  ======
 
 Every case in ``tests/cases`` was refused with its expected error in the same run except two, which are misses. ``model_alignment_no_overrun_check`` and ``model_alignment_error_row_kept`` found no error, because no read passes the skew buffer under the rules above (Findings and rules), and ``make model`` fails on them.
