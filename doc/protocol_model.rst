@@ -99,7 +99,7 @@ The model leaves out a reset or restart of the far transmitter (the message mode
 Results
 -------
 
-The figures below come from one run of ``make model`` on this machine at two threads, on the models as they stand here, which took 11 minutes and 56 seconds with the cases.
+The figures below come from one run of ``make model`` on this machine at two threads, which took 11 minutes and 56 seconds with the cases, except the alignment model's, which come from a run of that model and its cases alone after its pause rule was changed for Design review, Q14.
 
 =====================  ===========================================  ===========  ==========  ======
 run                    budgets                                      states       seconds     result
@@ -108,17 +108,16 @@ run                    budgets                                      states      
 ``messages_masks``     no resets, 2 writes, 3 skew patterns         1,242,899    64          pass
 ``messages_mixed``     1 core reset, 1 write, 1 skew pattern        2,010,186    91          pass
 ``messages_liveness``  1 core reset, 2 writes, no flits, liveness   239,790      32          pass
-``alignment``          skew 0 to 7 beats, 2 damaged markers         215,354      2           pass
+``alignment``          skew 0 to 7 beats, 2 damaged markers         213,746      3           pass
 =====================  ===========================================  ===========  ==========  ======
 
-Every case in ``tests/cases`` was refused with its expected error in the same run except two, which are misses. ``model_alignment_no_overrun_check`` and ``model_alignment_error_row_kept`` found no error, because no read passes the skew buffer under the rules above (Findings and rules), and ``make model`` fails on them.
+Every case in ``tests/cases`` was refused with its expected error in the same run except two, which are misses. The alignment cases were run again with the changed pause rule, with the same result, and the new case ``model_alignment_pause_past_window`` was refused. ``model_alignment_no_overrun_check`` and ``model_alignment_error_row_kept`` found no error, because no read passes the skew buffer under the rules above (Findings and rules), and ``make model`` fails on them.
 
 The following variants of the alignment model were run by hand with the same verifier settings, to weigh choices named in Findings and rules.
 
 ===================================================  ===========  ==========  ======
 variant                                              states       seconds     result
 ===================================================  ===========  ==========  ======
-pause completes only within the window, 125 edges    213,746      3           pass
 any module opens an alignment with its own number    215,064      2           pass
 beat 1 check known 5 cycles after the detect         223,206      3           pass
 ===================================================  ===========  ==========  ======
@@ -152,7 +151,7 @@ The number arrives with beat 1 after the detect, and the start must still reach 
 
 With the window of a pause counted from the first detect of a running module, as Interface has it, no module of the receive mask can lag its port by more than its buffer, and the model's invariant holds. The overrun check and the drop of a row read with an error then never act in the model, and the two cases are no longer refused. They stay in as misses (Results), and the rule stays in the design against what the model leaves out, such as a lane whose skew changes. The model used to count the window of a pause from the pause, which lets a late module stretch the skew beyond the buffer. Case ``model_alignment_pause_window_from_pause`` does so and reads past the buffer.
 
-**A restart in the first cycle of a pause can leave a running module outside the span.** In the trace, modules 0 and 1 run with module 1 five beats later, and module 2, six beats later than module 0, is added. The pause's first cycle comes after the window of module 0's detect has run out, and it completes the restart on module 2's detect, which leaves module 0 a cycle older than the span before the reads (129 edges in the design). Its detects no longer count. The next marker, which changes the mask, is damaged on modules 1 and 2, so neither a mask nor a marker missed on every module is seen, and a period is merged under the old mask. Rule: a running module's detects and missed markers count from 129 edges before the read, one more than an added module's. Case ``model_alignment_running_span_125`` counts 125 edges on every module and fails. A pause that completes only within the window closes the gap as well, and the model passed with it and 125 edges (Results).
+**A restart in the first cycle of a pause can leave a running module outside the span.** In the trace, modules 0 and 1 run with module 1 five beats later, and module 2, six beats later than module 0, is added. The pause's first cycle comes after the window of module 0's detect has run out, and it completes the restart on module 2's detect, which leaves module 0 a cycle older than the span before the reads (129 edges in the design). Its detects no longer count. The next marker, which changes the mask, is damaged on modules 1 and 2, so neither a mask nor a marker missed on every module is seen, and a period is merged under the old mask. Rule: the window counts from the first detect of a running module also while the reads run, and a pause whose window has passed realigns, also in its first cycle (Design review, Q14). Every module's detects then count over the same span of 125 edges. Case ``model_alignment_pause_past_window`` lets the pause complete after its window and fails.
 
 **A late joining module needs a pause that is decided three cycles ahead.** The start pipeline is three registers long, so the aligner decides in the cycle in which the reads are three cycles before the marker's beat 0. A module added by that marker joins in step if its detect was seen by then, which is the margin of 4 edges that Interface (Alignment) states, and otherwise every read stops before the marker and starts again 3 cycles after the last detect. A module that leaves the mask stops reading at the marker row, which the merge does not deliver. Without the pause a late module's first beats are not yet written. Case ``model_alignment_no_pause``.
 
@@ -186,7 +185,7 @@ dropped rows (P6)            no row whose second beat is read from an error's cy
                              ``LOST_ROWS`` counts unaligned row slots and rows dropped while aligned
 ===========================  =======================================================================  ============================
 
-The receive paths' states and masks, which bit 160 and the far state need while the link runs, do not depend on the traffic, so a link pair takes them from a rehearsal of the same link without it. A module's prediction starts again at a marker out of place, as the partition's does. The model leaves out the overrun check, the extra cycle of a running module's span and the first cycle of a pause.
+The receive paths' states and masks, which bit 160 and the far state need while the link runs, do not depend on the traffic, so a link pair takes them from a rehearsal of the same link without it. A module's prediction starts again at a marker out of place, as the partition's does. The model leaves out the overrun check and the pause's window.
 
 In the far reset tests, a far core reset of 4 cycles with 64 quiet slots took ready low 5 cycles after the first new marker was on the port, and no flit accepted after that was lost. Ready came back with the far marker after the receive path had aligned again, a period after the realignment. The same reset without quiet slots lost flits when the far state took reports from every module at any time, and lost none with the rule of Interface.
 

@@ -10,7 +10,7 @@ const
   WINDOW : 5;
   MAX_DELAY : 7;
   AGE_LIMIT : BUFFER+3;
-  RUNNING_AGE : BUFFER;
+  RUNNING_AGE : BUFFER-1;
   DAMAGE : 2;
   SEQUENCE_DELAY : 4;
 
@@ -57,7 +57,7 @@ type
     mask : mask_t;
     sequence : 0..1;
     first : module_t;
-    timer : 0..WINDOW;
+    timer : 0..WINDOW+1;
     seen : array [module_t] of boolean;
     seen_sequence : array [module_t] of 0..1;
     pending : array [module_t] of 0..SEQUENCE_DELAY;
@@ -323,24 +323,23 @@ begin
       end;
     end;
 
-  -- the window counts from the first detect and stops at its end while the
-  -- reads run, so the first cycle of a pause can always complete it
+  -- the window counts from the first detect, also while the reads run, and a
+  -- pause whose window has passed realigns in its first cycle
   case WAITING, PAUSED:
     note_detects();
-    if aligner.timer < WINDOW then
+    if aligner.timer <= WINDOW then
       aligner.timer := aligner.timer + 1;
     end;
-    if forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
+    if aligner.timer <= WINDOW & forall m : module_t do !has(aligner.mask, m) | aligner.seen[m] end then
       start_reads();
-    elsif aligner.timer = WINDOW then
+    elsif aligner.timer >= WINDOW then
       clear_aligner();
     end;
 
   case RUNNING:
     aligner.phase := (aligner.phase + 1) % PERIOD;
     -- a detect as old as the buffer depth before the marker's read belongs
-    -- to the marker before it, except on a running module that the first
-    -- cycle of a pause has left one cycle further behind
+    -- to the marker before it
     if aligner.phase = PERIOD - RUNNING_AGE then
       for m : module_t do
         if has(aligner.mask, m) then
@@ -360,7 +359,7 @@ begin
         end;
       end;
     end;
-    if !isundefined(aligner.timer) & aligner.timer < WINDOW then
+    if !isundefined(aligner.timer) & aligner.timer <= WINDOW then
       aligner.timer := aligner.timer + 1;
     end;
     for m : module_t do
