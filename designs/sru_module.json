@@ -98,7 +98,7 @@
   "flow": {
     "config": "flow/sru_module/config.mk",
     "sdc": [
-      "constraints/sru_module/func.sdc"
+      "constraints/sru_module/layout.sdc"
     ]
   },
   "goal": null,

@@ -156,10 +156,17 @@ budget_sdc = $(if $(filter $(1),$(BUDGET_IN_FORCE)),constraints/sru_module/$(2).
 budget_sdc_command = python3 scripts/port_budgets.py sdc --budgets signoff/budgets/sru_module_$(1).toml \
   --ports $(PORTS_sru_module) --template constraints/sru_module/$(2).sdc.in --mode $(2) --output $(call budget_sdc,$(1),$(2))
 
+# The layout repairs hold in one mode, so its constraints take the function
+# mode's delays with the lowest early bound of both modes, and the shift
+# mode's hold then holds too.
+layout_sdc_command = python3 scripts/port_budgets.py sdc --budgets signoff/budgets/sru_module_$(BUDGET_IN_FORCE).toml \
+  --ports $(PORTS_sru_module) --template constraints/sru_module/func.sdc.in --mode func --hold-modes shift \
+  --output constraints/sru_module/layout.sdc
+
 # the committed constraints against their template and budget set
 checks-sdc-sru_module:
 	@status=0; $(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) --compare \
-	  || status=1;)) exit $$status
+	  || status=1;)) $(layout_sdc_command) --compare || status=1; exit $$status
 
 .PHONY: budgets-derive budgets-sdc
 
@@ -170,7 +177,7 @@ budgets-derive: $(BUDGET_RUNS)
 	  --output signoff/budgets/sru_module_v2.toml
 
 budgets-sdc:
-	$(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) &&)) true
+	$(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) &&)) $(layout_sdc_command)
 
 # V7 cuts of the top's grid and wires against their M7 enclosure
 checks-via-enclosure-sru_top:

@@ -4,7 +4,7 @@ export PLATFORM = asap7
 # sources and constraints
 export VERILOG_FILES = $(filter-out rtl/sru_top%,$(wildcard rtl/*.v))
 export VERILOG_INCLUDE_DIRS = rtl
-export SDC_FILE = constraints/sru_module/func.sdc
+export SDC_FILE = constraints/sru_module/layout.sdc
 
 # libraries
 export CORNER = WC
