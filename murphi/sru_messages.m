@@ -20,7 +20,7 @@ const
 
   -- rules this model adds, 0 removes one
   ALIGNED_FLAG : 1;
-  QUIET_SLOTS : SKEW+1;
+  QUIET_SLOTS : SKEW;
 
   -- budgets of one run
   RESETS : 1;
@@ -416,7 +416,6 @@ begin
   update_ready(d);
   die[d].tx.sampled := false;
   die[d].tx.slot := 0;
-  undefine die[d].tx.quiet;
 end;
 
 -- receive
@@ -432,10 +431,21 @@ begin
   end;
 end;
 
+-- the far receive state is clear while this receive path is not aligned
+procedure far_state_clear(r : die_t);
+begin
+  die[r].far_aligned := false;
+  if ALIGNED_FLAG = 1 & die[r].tx.ready then
+    die[r].tx.ready := false;
+    die[r].tx.credits := 0;
+  end;
+end;
+
 procedure align_lost(r : die_t);
 begin
   assert track[other(r)].far_reset "realignment without a reset of the far die";
   clear_buffers(r);
+  far_state_clear(r);
   die[r].rx.state := UNALIGNED;
   undefine die[r].rx.mask;
   undefine die[r].rx.row;
@@ -451,21 +461,21 @@ begin
   track[other(r)].unaware := false;
 end;
 
-procedure far_marker(r : die_t; item : item_t);
+-- the own field comes from any module, bit 160 only from the receive mask
+procedure far_marker(r : die_t; m : module_t; item : item_t);
 begin
   if FAR_OWN_FIELD = 1 then
     die[r].far_own := item.own;
   else
     die[r].far_own := item.mask;
   end;
-  die[r].far_aligned := item.aligned;
-  if !item.aligned then
-    if item.fresh then
-      track[r].unaware := false;
-    end;
-    if ALIGNED_FLAG = 1 & die[r].tx.ready then
-      die[r].tx.ready := false;
-      die[r].tx.credits := 0;
+  if die[r].rx.state = ALIGNED & has(die[r].rx.mask, m) then
+    die[r].far_aligned := item.aligned;
+    if !item.aligned then
+      if item.fresh then
+        track[r].unaware := false;
+      end;
+      far_state_clear(r);
     end;
   end;
   update_ready(r);
@@ -689,7 +699,7 @@ begin
           assert lane.arrived < BUFFER "skew buffer overrun";
           lane.arrived := lane.arrived + 1;
           if item.kind = MARKER then
-            far_marker(r, item);
+            far_marker(r, m, item);
           end;
         end;
       end;
@@ -701,12 +711,12 @@ end;
 procedure send_slot(d : die_t);
 var slot : slot_t;
 begin
-  if die[d].tx.in_reset | (!isundefined(die[d].tx.quiet) & die[d].tx.quiet < QUIET_SLOTS) then
+  if die[d].tx.in_reset | die[d].tx.quiet > 0 then
     for m : module_t do
       push(d, m, idle_item());
     end;
-    if die[d].tx.quiet < QUIET_SLOTS then
-      die[d].tx.quiet := die[d].tx.quiet + 1;
+    if die[d].tx.quiet > 0 then
+      die[d].tx.quiet := die[d].tx.quiet - 1;
     end;
   elsif die[d].tx.slot = ROWS then
     send_marker(d);
@@ -756,7 +766,7 @@ begin
     die[d].far_own := 0;
     die[d].far_aligned := false;
     die[d].tx.in_reset := true;
-    die[d].tx.quiet := QUIET_SLOTS;
+    die[d].tx.quiet := 0;
     die[d].tx.ready := false;
     die[d].tx.handshake := false;
     die[d].tx.credits := 0;
@@ -833,6 +843,7 @@ ruleset d : die_t do
   ==>
   begin
     die[d].tx.in_reset := false;
+    die[d].tx.quiet := QUIET_SLOTS;
     die[d].tx.slot := ROWS;
     die[d].tx.mask := FULL_MASK;
     die[d].tx.next_mask := FULL_MASK;
