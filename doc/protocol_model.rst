@@ -192,44 +192,62 @@ In the far reset tests, a far core reset of 4 cycles with 64 quiet slots took re
 Testbench runs
 --------------
 
-Each counterexample is a testbench run, named here by its test plusarg. The runs marked far end use the testbench's model of a second die (Specification, Verification), which is reset apart from the design. The others loop the design's PHY back on itself. A run is expected to fail on the RTL without the rules (commit 7d23624) where its case removes one of P1 to P6, and to pass on the RTL with them. The cases that remove a choice name runs that both versions of the RTL pass, apart from the checks of P1 and P2 that every run makes. The failing lines and the runs' other figures are in Runs, Far end in the testbench.
+Each counterexample is a testbench run, named here by its test plusarg. The runs marked far end use the testbench's model of a second die (Specification, Verification), which is reset apart from the design. The others loop the design's PHY back on itself. A run is expected to fail on the RTL without its rule, which is that of commit 7d23624 for P1 to P6, and to pass on the RTL with it (commit 6339a05). The cases that remove a choice name runs that both versions of the RTL pass, apart from the checks of P1 and P2 that every run makes. The failing lines and the runs' other figures are in Runs, Far end in the testbench.
 
-==========================================  ========================================================  ==========================  ====
-counterexample                              testbench run                                             RTL without the rules       with
-==========================================  ========================================================  ==========================  ====
-``model_messages_far_reset_loss``           ``far_reset``, far end: a far core reset of 20 cycles in  flits lost after that       pass
-                                            traffic both ways. No flit may be lost that was accepted  marker
-                                            after a far marker reporting the far receiver unaligned
-                                            reached the design, and ready must not rise again before
-                                            the far receiver has aligned.
-``model_messages_short_reset``              ``core_reset``, far end: a core reset of 2 cycles, 30     first marker in cycle 0,    pass
-                                            cycles after a marker, with one module of the far end's   no quiet slots
-                                            inputs 118 cycles late. The far end must not raise its
-                                            ready on a marker sent before the reset. ``far_reset``
-                                            makes the same short reset on the far end.
-``model_messages_far_mask_in_use``          ``mask``, far end: module 3 out in either die's register  pass                        pass
-                                            alone and back in, and out in both and back in from one.
-``model_messages_idle_rows_uncounted``      ``workload`` at 8 modules with an empty row slot between  pass                        pass
-                                            full rows in front of a marker.
-``model_messages_pool_without_unreleased``  ``core_reset``, far end, with the pool queued in staging  pass                        pass
-                                            at the reset, and every fall of ready without a reset in
-                                            ``far_reset`` and the realigning runs.
-``model_messages_sample_after_open``        ``mask`` at full and at light load, with rows queued      pass                        pass
-                                            across the marker.
-``model_alignment_stale_detect``            ``mask``: module 3 back in two cycles behind the reads,   the join 129 cycles ahead   pass
-                                            and then with its detect 129 cycles ahead of them.        is taken
-                                            ``dead_lane`` joins it 126 and 129 cycles ahead.
-``model_alignment_no_sequence_check``       ``skew``: module 1 a marker period less 100 cycles late   rows from two periods       pass
-                                            and module 4's marker damaged, no row delivered.
-``model_alignment_all_missed_kept``         ``errors``: a marker missed on every module, and the      no realignment, rows        pass
-                                            marker that adds module 3 missed on every module of the   merged under the old mask
-                                            mask.
-``model_alignment_error_row_kept``          ``dead_lane``: module 3 joins 304 cycles ahead of the     a row read from             pass
-                                            reads, beyond the buffer, and joins late while module     overwritten beats
-                                            0's buffer overruns in the pause.
-``model_alignment_no_overrun_check``        ``skew``: module 1 falls to 140 cycles late, beyond the   rows after the marker out   pass
-                                            buffer, and no row may reach ``fab_rx`` after its marker  of place
-                                            lands out of place.
-``model_alignment_no_pause``                ``dead_lane``: module 3's marker 25 cycles late at the    pass                        pass
-                                            marker that adds it, nothing lost.
-==========================================  ========================================================  ==========================  ====
+==============================================  ======================================================  ==========================  =======
+counterexample                                  testbench run                                           RTL without the rule        with
+==============================================  ======================================================  ==========================  =======
+``model_messages_far_reset_loss``               ``far_reset``, far end: a far core reset of 20 cycles   flits lost after that       pass
+                                                in traffic both ways. No flit may be lost that was      marker
+                                                accepted after a far marker reporting the far receiver
+                                                unaligned reached the design, and ready must not rise
+                                                again before the far receiver has aligned.
+``model_messages_short_reset``                  ``core_reset``, far end: a core reset of 2 cycles, 30   first marker in cycle 0,    pass
+                                                cycles after a marker, with one module of the far       no quiet slots
+                                                end's inputs 118 cycles late. The far end must not
+                                                raise its ready on a marker sent before the reset.
+                                                ``far_reset`` makes the same short reset on the far
+                                                end.
+``model_messages_far_mask_in_use``              ``mask``, far end: module 3 out in either die's         pass                        pass
+                                                register alone and back in, and out in both and back
+                                                in from one.
+``model_messages_idle_rows_uncounted``          ``workload`` at 8 modules with an empty row slot        pass                        pass
+                                                between full rows in front of a marker.
+``model_messages_pool_without_unreleased``      ``core_reset``, far end, with the pool queued in        pass                        pass
+                                                staging at the reset, and every fall of ready without
+                                                a reset in ``far_reset`` and the realigning runs.
+``model_messages_sample_after_open``            ``mask`` at full and at light load, with rows queued    pass                        pass
+                                                across the marker.
+``model_alignment_stale_detect``                ``mask``: module 3 back in two cycles behind the        the join 129 cycles ahead   pass
+                                                reads, and then with its detect 129 cycles ahead of     is taken
+                                                them. ``dead_lane`` joins it 126 and 129 cycles ahead.
+``model_alignment_no_sequence_check``           ``skew``: module 1 a marker period less 100 cycles      rows from two periods       pass
+                                                late and module 4's marker damaged, no row delivered.
+``model_alignment_start_kept``                  ``skew``, as above: the start on the last detect must   rows from two periods       pass
+                                                be withdrawn before a data row is read.
+``model_alignment_late_sequence``               ``skew``, as above.                                     rows from two periods       pass
+``model_alignment_first_outside_mask``          ``five``: module 3, outside the mask, lands 2 cycles    pass; the RTL of commit     pass
+                                                ahead of the mask's modules with its beat 1 failing at  61411ac never aligns again
+                                                every marker, and the path must align again after
+                                                module 1 loses two markers.
+``model_alignment_all_missed_kept``             ``errors``: a marker missed on every module, and the    no realignment, rows        pass
+                                                marker that adds module 3 missed on every module of     merged under the old mask
+                                                the mask. A marker missed on all but one module must
+                                                not realign.
+``model_alignment_error_row_kept``              ``dead_lane``: module 3 joins 304 cycles ahead of the   a row read from             pass
+                                                reads, beyond the buffer, and joins late at a marker    overwritten beats
+                                                that module 0 misses, whose buffer overwrites it
+                                                during the pause.
+``model_alignment_no_overrun_check``            ``skew``: module 1 falls to 140 cycles late, beyond     rows after the marker out   pass
+                                                the buffer, and no row may reach ``fab_rx`` after its   of place
+                                                marker lands out of place.
+``model_alignment_pause_window_from_pause``     ``skew``: module 1 joins 127 cycles after module 0 and  pass                        pass
+                                                the pause must realign. ``dead_lane`` joins module 3
+                                                129 cycles ahead, where the pause ends at module 3's
+                                                overrun.
+``model_alignment_pause_past_window``           none. A join landing in the first cycle of a pause      not run                     not run
+                                                after the window has passed needs a running module at
+                                                the end of the span, and no run sets that up.
+``model_alignment_no_pause``                    ``dead_lane``: module 3's marker 25 cycles late at the  pass                        pass
+                                                marker that adds it, nothing lost.
+==============================================  ======================================================  ==========================  =======
