@@ -315,7 +315,7 @@ Verification
 
 A Python reference model follows this specification and Interface, and derives the credit pool and the staging depth (Credit pool and staging). The testbench is written from the specification on its own and does not call the model. Two Murphi models check the ordering protocol ahead of the RTL of the row scheduler and aligner. The first covers rows, markers, mask changes and credits with skewed modules, and the second covers the alignment loop cycle by cycle. What they check, what they leave out and what they found is recorded in Protocol model.
 
-The self-checking top-level testbench drives the fabric and PHY ports of ``sru_top`` and its ring. Its PHY model gives every module a skew of its own in each direction and damages chosen beats. Behind the PHY model stands either the design's own transmit port, looped back, or a far end, which is a second die that the testbench models from Interface with its own fabric, transmitter, receiver, core reset and ``TX_MASK`` register. The far end is a model rather than a second ``sru_top``, because sign-off accepts only a bench in which the design stands once. The testbench checks every flit on ``fab_rx`` against the order in which the sending fabric accepted it, with the losses that Protocol model (Message model) allows after a core reset, and every flit that the far end loses against the same rule. It also checks every row and marker on ``phy_tx`` against Interface, Transmit, with the quiet slots after a core reset and marker bit 160, and it checks the credits, ``fab_tx_ready`` to the cycle, ``STATUS`` and the counters.
+The self-checking top-level testbench drives the fabric and PHY ports of ``sru_top`` and its ring. Its PHY model gives every module a skew of its own in each direction and damages chosen beats. Behind the PHY model stands either the design's own transmit port, looped back, or a far end, which is a second die that the testbench models from Interface with its own fabric, transmitter, receiver, core reset and ``TX_MASK`` register. The far end is a model rather than a second ``sru_top``, because sign-off accepts only a bench in which the design stands once. The testbench checks every flit on ``fab_rx`` against the order in which the sending fabric accepted it, with the losses that Protocol model (Message model) allows after a core reset, and every flit that the far end loses against the same rule. It also checks every row and marker on ``phy_tx`` against Interface, Transmit, with the quiet slots after a core reset and marker bit 160, and it checks the credits, ``fab_tx_ready`` by the rules of Interface, Resets, ``STATUS`` and the counters.
 
 The twelve runs are ``workload``, ``latency``, ``mask`` at full and at light load, ``five``, ``errors``, ``skew``, ``core_reset``, ``far_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. ``mask``, ``core_reset``, ``far_reset`` and ``ring_reset`` use the far end, and the others the loopback, which also tests the receive path on the rows that the design's own transmitter forms. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. It also gives the aligner's start, in cycles from the last module's marker detect to ``rx_align_run``, for every flit that comes back. The bench may not probe the partition pins, so it takes the start from the fabric port by the stages of Interface, Alignment: a flit in position 0 to 2 of row ``r`` is on ``fab_rx`` in cycle ``P+d+2r+7``, where the last module's marker beat 0 is on its PHY input in cycle ``P`` and the start comes ``d`` cycles after the detect. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Protocol model, Testbench runs and Design review list which run covers each finding.
 

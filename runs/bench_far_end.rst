@@ -1,7 +1,7 @@
 Far end in the testbench
 ========================
 
-The testbench gained a far end, the runs that the protocol models' counterexamples call for (Protocol model, Testbench runs) and the runs of the rules' edge cases. Every run was made on two versions of the RTL: that of commit 7d23624, before the rules P1 to P6, and that of commit f4920de on main, which implements them. The bench is that of commit 708b556. The runs were made with the bench built as sign-off builds it, one run a thread, and with ``signoff run signoff/sru_top.toml --only design,bench -j 3`` and ``signoff run signoff/sru_module.toml --only design,bench -j 3``, and their coverage and mutants with ``--only design,bench,coverage,mutants -j 3``, each into a folder of its own.
+The testbench gained a far end, the runs that the protocol models' counterexamples call for (Protocol model, Testbench runs) and the runs of the rules' edge cases. Every run was made on two versions of the RTL: that of commit 7d23624, before the rules P1 to P6, and that of main, at commit f4920de and again at commit 6339a05, which implement them. The bench is that of commit 0ccdd25. The runs were made with the bench built as sign-off builds it, one run a thread, and with ``signoff run signoff/sru_top.toml --only design,bench -j 3`` and ``signoff run signoff/sru_module.toml --only design,bench -j 3``, and their coverage and mutants with ``--only design,bench,coverage,mutants -j 3``, each into a folder of its own.
 
 Far end
 -------
@@ -54,23 +54,27 @@ The ``workload``, ``latency``, ``five``, ``ring`` and ``ring_reset`` runs pass w
 RTL with the rules
 ------------------
 
-All twelve runs pass on main at commit f4920de, at both levels.
+All twelve runs pass on main at commits f4920de and 6339a05, at both levels. The ``five`` run's realignment with module 3 outside the mask, ahead and failing its checks, was also run on the RTL of commit 61411ac, which still opened an alignment on any module's detect. It never aligned again:
+
+::
+
+    BENCH FAIL cycle 24888: traffic did not resume within five marker periods after module 1 lost two markers, with module 3 ahead and failing
 
 =================================  ===========================  ===================================================
-item                               before (bench of d3986c3)    after (bench of 708b556, RTL of f4920de)
+item                               before (bench of d3986c3)    after (bench of 0ccdd25, RTL of 6339a05)
 =================================  ===========================  ===================================================
 runs                               11, loopback only            12, 4 with the far end
-simulated, all runs                134 us                       356 us, the longest ``dead_lane`` at 76 us
-processor time, all runs           5.7 s                        18.2 s, ``dead_lane`` 3.8 s
-``--only design,bench``, top       42 s                         76 s (bench check 74 s)
-``--only design,bench``, module    not measured                 86 s (bench check 83 s)
+simulated, all runs                134 us                       362 us, the longest ``dead_lane`` at 76 us
+processor time, all runs           5.7 s                        18.6 s, ``dead_lane`` 3.4 s
+``--only design,bench``, top       42 s                         79 s (bench check 76 s)
+``--only design,bench``, module    not measured                 68 s (bench check 65 s)
 figures                            throughput 767.25 both ways  the same, latency 8 and 8, aligner start 3 and 3
 top mutants, all and control       26 and 19 of 30 and 20       27 and 18
 partition mutants                  29 and 16                    29 and 16, both marker age mutants caught
 top lines and branches             98.7% and 97.6%              99.8% and 98.2%
 =================================  ===========================  ===================================================
 
-The before column's mutant and coverage figures are CI's at commit d3986c3, on the old RTL. The after column's come from runs of ``--only design,bench,coverage,mutants -j 3``, which took 11 minutes 16 seconds at the top and 14 minutes 35 seconds at the partition. CI runs both levels at once with four threads each, and ``make ci`` was not run, so its time with this bench is not measured.
+The before column's mutant and coverage figures are CI's at commit d3986c3, on the old RTL. The after column's come from runs of ``--only design,bench,coverage,mutants -j 3``, which took 12 minutes 43 seconds at the top and 13 minutes 36 seconds at the partition. CI runs both levels at once with four threads each, and ``make ci`` was not run, so its time with this bench is not measured.
 
 The two mutants of the skew buffer's marker age survived the first runs on main, because no run let a module that was not read reach an age of 128 beats while the path could still act on it. A join 129 cycles ahead of the reads does so: the aligner refuses the detect, pauses, and module 3, now in the mask and not read, reports its overrun 128 beats after its marker. ``dead_lane`` compares the rows lost with that join and with joins 200 and 304 cycles ahead, where the report comes while module 3 is still out. On main they lost 2,049, 2,003 and 2,003 rows. The first top-level mutant run on main caught only 25 of 30, under the bar of 26. Its two new survivors in the aligner (a start whose detects all come in one cycle, and a marker missed on every module but one) are caught since ``ring_reset`` gives every module the same skew and ``errors`` damages a marker on seven modules.
 
@@ -79,8 +83,9 @@ Failed or unchecked
 
 * The far end is a model, not the design, so the design is never the far end of itself across a core reset. P2 is checked on the design's own quiet slots and on the model's ready.
 * The aligner's start is inferred at the fabric port, not measured at the partition pins.
-* Interface, Resets does not say that ready falls while this end's own receive path is not aligned, which the RTL of commit f4920de does. The bench lets ready fall without a far marker only where a run has opened a window for a realignment, or within three marker periods of a far core reset. ``errors``, ``skew``, ``dead_lane``, ``far_reset`` and ``mask`` use that allowance.
-* A far flit may be lost from a core reset of the design until the far end's ready falls, or until the design's receiver has aligned again; the bench does not know the latter, and allows losses up to the fall.
+* The bench takes the far receive state from every far beat 1 that passes its checks, where Interface, Resets counts only beats of modules in the receive mask that arrive while this end's receive path is aligned, and it does not know the cycles in which that path is not aligned, which take ready low 2 cycles later. It therefore lets ready fall without a far marker only where a run has opened a window for a realignment, or within three marker periods of a far core reset, and does not check the cycle of that fall. ``errors``, ``skew``, ``dead_lane``, ``far_reset`` and ``mask`` have such falls.
+* No run covers ``model_alignment_pause_past_window``: a join landing in the first cycle of a pause whose window has already passed, which needs a running module at the far end of the detect span.
+* A far flit may be lost from a core reset of the design until the far end's ready falls or the design's receiver has aligned again. The bench does not know the latter and allows losses up to the fall.
 * Gate-level simulation of the new runs was not run. Their simulated time is 2.7 times the old runs', and sign-off repeats them from four starts on two netlists.
 * The dispatch's hold register (``sru_top_dispatch.v``, lines 149 and 150) is not reached by any run, before or after.
-* Survivors at the top: the row scheduler's modulo subtraction, a bit of the counter snapshot's reset value, ``test_mode`` in the reset synchronizer, the FIFO's read enable and the paused state's stop. At the partition: the FIFO's read enable, the framer's command hold, the snapshot's load condition, the output register's clear and the reset of the received bit 160.
+* Survivors at the top: the row scheduler's modulo subtraction, a bit of the counter snapshot's reset value, ``test_mode`` in the reset synchronizer, the FIFO's read enable and the paused state's stop. At the partition: the FIFO's read enable, the framer's command hold, the snapshot's load condition, the output register's clear and the framer's load of bit 160 out of reset.
