@@ -135,8 +135,8 @@ def read_def_vias(entries):
     return vias
 
 
+# the values of '( x y [ext] )' at a position, and the position after it
 def points(words, position):
-    """Reads '( x y [ext] )' at position, with '*' for the previous value."""
     if words[position] != "(":
         return None, position
     end = words.index(")", position)
@@ -175,7 +175,6 @@ def read_wiring(words, special, widths, vias, metal, placements):
             position += 1
         layer = words[position]
         position += 1
-        width = None
         if special:
             width = int(words[position])
             position += 1
@@ -264,8 +263,8 @@ def read_nets(entries, special, widths, vias, metal):
     return placements
 
 
+# whether the union of the rectangles covers the box
 def covered(box, rects):
-    """Whether the union of the rectangles covers the box."""
     x1, y1, x2, y2 = box
     inside = [rect for rect in rects if rect[0] < x2 and rect[2] > x1 and rect[1] < y2 and rect[3] > y1]
     xs = sorted({x1, x2} | {min(max(value, x1), x2) for rect in inside for value in (rect[0], rect[2])})
