@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 
+# constraints after the tree
 source $::env(LAYOUT_CONSTRAINTS_TCL)
 estimate_parasitics -placement
 
@@ -73,7 +74,6 @@ proc worse {offsets} {
 }
 
 source [file join [file dirname [info script]] phy_slack.tcl]
-
 source [file join [file dirname [info script]] .. clock_buffer.tcl]
 
 # where a partition's clock buffer stands: beside the pin, above the row
@@ -105,13 +105,12 @@ proc own_leaf {iterm index} {
 
 # partition clock pins
 # The tree builder meets a partition's clock pin by the latest insertion delay
-# of its view, so that its registers come ahead of the strip's. A clk pin
-# that shares its net with the strip's
-# registers first takes a leaf of its own. Each pin then takes copies of its
-# driver in front of it, one at a time, for as long as a copy brings the
-# partition's registers nearer the strip's mean at the worse corner. The
-# hold at the PHY inputs that this takes is left to the repair below, which
-# pads them in the band.
+# of its view, so that its registers come ahead of the strip's. A clk pin that
+# shares its net with the strip's registers first takes a leaf of its own.
+# Each pin then takes copies of its driver in front of it, one at a time, for
+# as long as a copy brings the partition's registers nearer the strip's mean
+# at the worse corner. The hold at the PHY inputs that this takes is left to
+# the repair below, which pads them in the band.
 set index 0
 foreach clock {clk ring_clk} {
   set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
