@@ -11,16 +11,16 @@ The results in the tables come from the runs below.
 ================  ===================================================================  ==================================================================
 run               what was run                                                         result
 ================  ===================================================================  ==================================================================
-bench             ``signoff run signoff/sru_top.toml --only design,bench`` on the      15 of 15 items pass, all eleven testbench runs among them.
-                  RTL of commit f2186c5 with ``NUM_MODULES`` = 8                       Throughput 767.25 bits per cycle out and back, transmit and
-                                                                                       receive latency 8 cycles each
+bench             the testbench's twelve runs in the whole sign-off runs of both       16 of 16 items pass at each level, every run among them.
+                  levels at commit eda977b, with the RTL of the rules and the far end  Throughput 767.25 bits per cycle out and back, transmit and
+                                                                                       receive latency 8 cycles each, aligner start 3 cycles
 mutants           sign-off's mutant check at the partition and at the top              2 of 2 items pass at each level
-models            ``make model`` (Protocol model, Results)                             all five model runs pass, with the rules of P1 to P6 in the models,
-                                                                                       and every case is refused
+models            ``make model`` (Protocol model, Results)                             all five model runs pass with the rules as built. Every case is
+                                                                                       refused but two, which are listed misses
 reference model   ``python3 model/derive_sizes.py`` (Credit pool and staging)          full rate at five and six modules for reaction times up to
                                                                                        ``R_MAX``, ``C0`` = 27, ``STAGE_DEPTH`` = 4
-partition         the partition's sign-off (Runs, Sign-off of the partition)           SIGNOFF PASS, setup +56.7 ps, hold +9.3 ps, IR drop 0.428% of 0.5%
-                                                                                       (SRAM paths and power are estimates)
+partition         the partition's sign-off, fourth run (Runs, Sign-off of the          SIGNOFF PASS, setup +30.7 ps, hold +8.6 ps, IR drop 0.351% of 0.5%
+                  partition)                                                           (SRAM paths and power are estimates)
 top floorplan     ``make sru_top-ir`` at six modules on the partition's own abstract   worst static IR drop 1.01% (VSS) against 2.0%, on a planning
                   (Runs, Floorplan, grid and IR drop of the top)                       power density
 ================  ===================================================================  ==================================================================
@@ -45,7 +45,7 @@ First review
      - serious
      - A direction's mask belongs to its transmitter and travels in its markers. A receiver applies a received mask from the next row. S1 refines the transmitter's mask.
      - ``mask``, marking out on one end in traffic and checking both directions. ``messages`` with both directions.
-     - pass in bench (``mask``) and ``messages_masks``, on the RTL before P5, whose run is pending
+     - pass in bench (``mask``, ``errors``) and ``messages_masks``
    * - R2
      - Light load with nearly all credits at the fabric and a mask change pending. A credit stop withholds nothing, and flits striped under the old mask leave after the marker that announced the new one.
      - serious
@@ -57,7 +57,7 @@ First review
      - serious
      - ``fab_tx_ready`` is low in reset and until the pool is issued again. The fabric clears its count while ready is low.
      - ``core_reset`` in mid-traffic with a transfer in the first cycle after it, checking that traffic resumes at full rate.
-     - pass in bench (``core_reset``), on the RTL before P1, whose run is pending
+     - pass in bench (``core_reset``, ``far_reset``)
    * - R4
      - One flipped bit in a marker on module 2. The aligner waits a whole marker period while the skew buffers wrap, and about 6,000 flits are lost without a flag.
      - serious
@@ -117,13 +117,13 @@ First review
      - moderate
      - A write that would overrun unread data stops the reads, realigns and is counted.
      - ``skew`` beyond the buffer.
-     - pass in bench (``skew``), on the RTL before P6, whose run is pending
+     - pass in bench (``skew``)
    * - R14
      - After a core reset the far descrambler stays out of step until the first marker, 1,024 rows later.
      - moderate
      - The first fix made the transmitter's first row after a reset a marker. P2 replaces it with 64 quiet slots before the first marker, because a marker sent before a short reset must land on every module of the far receive mask before the first one sent after it. The far receiver can align on the first marker, 65 row slots after the reset, which is 128 cycles later than under the first fix.
-     - pending: ``core_reset``, the far receiver aligns on the first marker after the quiet slots
-     - pending. The earlier pass in bench (``core_reset``) was on the RTL with the first fix
+     - ``core_reset`` and ``far_reset``, the first marker in cycle 128 after the quiet slots, and the far receiver aligned on it
+     - pass in bench (``core_reset``, ``far_reset``)
    * - R15
      - The latency figures could be read from the loaded workload run, so a loaded latency would be judged against the limit.
      - moderate
@@ -161,7 +161,7 @@ Second review
      - serious
      - Markers go out on every module, and marker detection and skew-buffer writes stay clocked on a module that is out. An added module joins in step at its marker if that marker landed in time. Otherwise all reads pause at that marker and restart 3 cycles after its last detect.
      - ``mask`` back in with no row lost. ``dead_lane`` with the added module's marker late or missing. ``alignment``.
-     - fixed. Markers on every module, receive writes kept, join in step or pause, pass in bench (``mask``, ``dead_lane``) and ``alignment`` on the RTL before P3 and P4, whose runs are pending
+     - fixed. Markers on every module, receive writes kept, join in step or pause, pass in bench (``mask``, ``dead_lane``) and ``alignment``
    * - S4
      - With the row command at edge 4 and beat 0 at edge 5, a lone flit in the other slot phase waits one cycle more, and behind a marker its transmit latency is 9.
      - serious
@@ -178,7 +178,7 @@ Second review
 Protocol model findings
 -----------------------
 
-The testbench runs named here are those that Protocol model, Testbench runs proposes. The runs marked far end need a far end that is reset apart from the design. The six rules are built, and their bench runs are pending.
+The testbench runs named here are those that Protocol model, Testbench runs proposes. The runs marked far end need a far end that is reset apart from the design. The six rules are built, and their bench runs are in Testbench with a far end. The far end is a model of a second die written from Interface, since sign-off takes the design only once in a bench.
 
 .. list-table::
    :header-rows: 1
@@ -194,43 +194,43 @@ The testbench runs named here are those that Protocol model, Testbench runs prop
      - The far die's core is reset during traffic. Its first marker after the reset arrives, this die keeps sending, and the far receiver drops up to a marker period of flits without notice.
      - serious
      - Bit 160 of a marker carries the sender's receive alignment, and ``fab_tx_ready`` falls on a far marker with it clear. Built with new partition ports, and with the fixes of Q1 and Q4.
-     - ``model_messages_far_reset_loss``. Pending: ``core_reset``, far end, far core reset alone in mid-traffic and no flit accepted after the far end's first marker lost.
-     - model case refused. Bench pending
+     - ``model_messages_far_reset_loss``; ``far_reset``, far end, a far core reset alone in mid-traffic with a transfer in the first cycle after ready rises again
+     - model case refused; ``far_reset`` passes at both levels and fails on the RTL of commit 7d23624 with a flit lost after the far marker reporting the far receiver unaligned
    * - P2
      - The far die is reset for less than the skew. Its last marker before the reset lands on a late module after its first marker after the reset, and raises ready before the far end has aligned.
      - moderate
      - After a core reset 64 idle slots go out before the first marker. Built. It replaces the fix of R14.
-     - ``model_messages_short_reset``. Pending: ``core_reset``, far end, far core reset of 2 cycles with skew near 125 cycles in the mask, ready low until the far end has aligned.
-     - model case refused. Bench pending
+     - ``model_messages_short_reset``; ``core_reset`` and ``far_reset``, the design's quiet slots and first marker in cycle 128
+     - model case refused; both runs pass at both levels and fail on the RTL of commit 7d23624 at the first marker
    * - P3
      - A module outside the mask detects a marker after the aligner has decided on it. The stale detect counts at the next marker, and the module joins from the wrong marker and reads unwritten beats.
      - serious
      - The aligner counts a detect for the next marker only within a span shorter than the buffer depth before its read. Built.
-     - ``model_alignment_stale_detect``. Pending: ``mask`` back in with the added module 2 cycles late, no row lost or out of order.
-     - model case refused. Bench pending
+     - ``model_alignment_stale_detect``; ``mask`` and ``dead_lane`` with a module joining 129 cycles ahead of the reads
+     - model case refused; both runs pass and fail on the RTL of commit 7d23624 with no realignment
    * - P4
      - One module lags by most of a marker period and another's marker is damaged. Markers of two periods fall in one window, and a merged row holds beats of two periods.
      - moderate
      - An alignment and a join accept only markers of one sequence number. Built with a new partition port, and with the fix of Q2.
-     - ``model_alignment_no_sequence_check``. Pending: ``skew`` with one module a period less 100 cycles late, no row from two periods.
-     - model case refused. Bench pending
+     - ``model_alignment_no_sequence_check``, ``model_alignment_start_kept``; ``skew`` with one module a marker period less 100 cycles late
+     - model cases refused; ``skew`` passes and fails on the RTL of commit 7d23624 with a payload that was never sent
    * - P5
      - The marker that puts a module back in is damaged on every module of the mask. The receiver keeps the old mask and merges a period of rows under it.
      - serious
      - A marker missed on every module of the receive mask realigns. Built.
-     - ``model_alignment_all_missed_kept``. Pending: ``errors`` with that marker damaged on every module, a realignment and no row merged under the old mask.
-     - model case refused. Bench pending
+     - ``model_alignment_all_missed_kept``; ``errors`` with a marker missed on every module of the mask
+     - model case refused; ``errors`` passes and fails on the RTL of commit 7d23624 with rows merged under the old mask
    * - P6
      - An overrun is flagged with its write, so the aligner sees it only at the next read, and the row that it spoilt is delivered.
      - serious
      - The merge drops a row whose second beat meets an error report, and rows read after the aligner stops running. Built.
-     - ``model_alignment_error_row_kept``, ``model_alignment_no_overrun_check``. Pending: ``dead_lane`` and ``skew`` beyond the buffer, no row from an overrun.
-     - model cases refused. Bench pending
+     - ``dead_lane`` and ``skew`` beyond the buffer, no row from an overrun; the model cases ``model_alignment_error_row_kept`` and ``model_alignment_no_overrun_check``
+     - ``dead_lane`` and ``skew`` pass and fail on the RTL of commit 7d23624. The two model cases find no error, since no read passes the skew buffer under P3 and Q14, and are listed misses (Protocol model, Results)
 
 Review of the rules
 -------------------
 
-The review of the changed specification and interface ran while the RTL of the six rules was being written, and it worked its cases against the documents. Q1, Q2 and Q4 were faults of the rules, and the RTL was changed for them in commit f4920de. The others are gaps or conflicts in the documents, which now state what the RTL does. The covering runs are pending.
+The review of the changed specification and interface ran while the RTL of the six rules was being written, and it worked its cases against the documents. Q1, Q2 and Q4 were faults of the rules, and the RTL was changed for them in commit f4920de. The others are gaps or conflicts in the documents, which now state what the RTL does. Most of the runs proposed for them have not been written, and those rows stay open.
 
 .. list-table::
    :header-rows: 1
@@ -247,67 +247,67 @@ The review of the changed specification and interface ran while the RTL of the s
      - serious
      - The far receive state is taken only from checked beats 1 of modules in the receive mask, and it is clear while this receive path is not aligned (RTL changed). P2's guarantee is restated for the modules of the receive mask.
      - pending: ``core_reset``, far end, short far reset with a module outside the mask about 1,000 cycles late, ready low until the far end has aligned and no accepted flit lost
-     - pending
+     - open: no bench run. The bench takes the far state from every module with a passing beat 1, and the message model's lanes are at most one slot late, so neither can show the case. The reference model's unit tests take bit 160 from the receive mask only
    * - Q2
      - A module outside the mask whose marker lands first, or whose beat 1 always fails, sets the alignment's mask and expected sequence number, so every alignment fails its checks and the receiver never aligns.
      - serious
      - An alignment opens only on the detect of a module that its own marker's mask includes, and that marker sets the window and the expected number (RTL changed).
-     - pending: ``dead_lane`` with a marked-out module 2 cycles early whose beat 1 always fails, and ``skew`` with a marked-out module about 1,935 cycles late, the receiver aligns at the next marker
-     - pending
+     - ``five``, with module 3 outside the mask landing first and failing its beat 1 checks
+     - pass; the run fails on the RTL of commit 61411ac, which let that module open the alignment
    * - Q3
      - A running module that misses the marker at which the reads pause for a late added module would restart from its previous marker, a row behind the others with good CRCs, if the pause waited only for the added modules.
      - serious
      - No RTL change. The pause waits for a counted detect from every module of the new mask, so it ends in a realignment at the cost of about a marker period, and no module restarts from the wrong marker. Interface, Markers while running states what a pause waits for and where each module restarts.
      - pending: ``dead_lane`` with the added module's marker late and the same marker damaged on one running module, one realignment and no row out of order
-     - pending
+     - no run. The aligner realigns, which the documents now state
    * - Q4
      - A far core reset longer than a marker period sends no marker that clears the far receive state, so ready stays high and every flit sent in the reset is lost.
      - moderate
      - The far receive state is clear while this receive path is not aligned, and the missing far markers realign it (RTL changed, with Q1).
      - pending: ``core_reset``, far end, far reset longer than a marker period, ready low from the first missing marker's decision until the far end has aligned
-     - pending
+     - open: no bench run of a far reset longer than a marker period
    * - Q5
      - After a core reset the mask and own-mask field of the markers before the first usable combined mask, the far own-mask register's reset value and the reload of the core's copy of ``TX_MASK`` after a core reset alone are not given.
      - moderate
      - Interface, Masks and Resets state them. Markers announce every module until a sample is used, the own-mask field is zero until the copy loads, the far register resets to zero, and the repeating handshake reloads the copy within 64 ``ring_clk`` cycles.
      - pending: ``core_reset`` of each die alone and of both together, marker fields, ``STATUS`` and the first rise of ready as stated
-     - pending
+     - open: no run yet
    * - Q6
      - Interface's Marker lets a marker with a failed beat 1 count for alignment, while its Sequence check does not, so ``STATUS``, ``LOST_ROWS`` and bit 160 after such a marker are unknown.
      - minor
      - Marker limits the rule to the mask in use and the marker's place on running modules and refers to the sequence check for alignments and added modules.
      - pending: ``errors`` with beat 1 damaged on one running module, the reads go on, and on a module of a first marker, alignment at the next marker
-     - pending
+     - open: no run yet
    * - Q7
      - The running modules' sequence numbers are never compared, so after a far core reset whose first marker lands where one is predicted, the expected number is stale and the next join fails its check and realigns.
      - minor
      - No RTL change, because it needs a far reset exactly in phase and costs one realignment, not data. Interface, Markers while running states the limitation and its cost of about a marker period.
      - pending: ``core_reset``, far end, far reset timed so that its first marker lands where one is predicted, one realignment at the next join and no other row lost
-     - pending
+     - open: no run yet
    * - Q8
      - The cycle of the slot-992 sample and the delays to it from a far beat 1 and from a ``TX_MASK`` load are not given, so whether ready first rises after marker 1 or marker 2 cannot be predicted.
      - minor
      - Interface, Masks gives the sample cycle and both delays, and Resets asks for a far beat 1 that passed its checks.
      - pending: ``core_reset`` with the far beat 1 just before and just after the sample, ready after marker 1 and after marker 2
-     - pending
+     - open: no run yet
    * - Q9
      - The outcome of a flit cut by the sender's core reset between its beats, valid 1 then 0 with beat 1 all zero, is not stated.
      - minor
      - Interface, Flit kinds takes the kind from beat 0, so the flit is delivered with ``fab_rx_error`` set and counted in ``CRC_ERRORS``.
      - pending: ``core_reset``, far end, reset between the beats of a data flit, the flit delivered with its error bit
-     - pending
+     - open: no run yet
    * - Q10
      - ``LOST_ROWS`` depends on an unstated cycle parity, and the register table leaves out the rows that errors drop.
      - minor
      - Interface, Dropped rows gives the count for each run of unaligned cycles, rounded down, and the rows dropped by errors, and the table line is corrected.
      - pending: ``errors`` and ``skew``, ``LOST_ROWS`` equal to the stated count after each realignment
-     - pending
+     - open: no run yet
    * - Q11
      - The span, window and quiet-slot numbers stand in several places with different reference points and disagree by a cycle, and Interface, Resets argued from the 120-cycle window although joins admit 124 cycles of skew.
      - minor
      - The numbers stand once in Interface, in edges, and Specification refers to them. Resets argues from the skew bound of a receive mask, which a restart from a pause takes to 125 cycles.
      - pending: ``skew`` with detects 128 and 129 edges before the read, counted and ignored as stated
-     - pending
+     - open: no run yet
    * - Q12
      - Specification's Open findings called the six rules unstated, unbuilt and open while each rule said that it was implemented, and Specification, Resets cited them as open.
      - minor
@@ -319,10 +319,10 @@ The review of the changed specification and interface ran while the RTL of the s
      - minor
      - Interface, Resets gives the edges at which frames are dropped or served and when ``ring_out_valid`` is low.
      - pending: ``ring_reset`` with frames in each cycle around the release, dropped and served as stated
-     - pending
+     - open: no run yet
    * - Q14
      - A running module's detect 128 edges before the read and an added module's detect 3 edges before it complete a pause in its first cycle, 125 cycles after the first detect. The restart leaves the running module 129 edges behind, so its later detects fall outside the span, and a marker missed on every other module of the mask neither realigns nor changes the mask. Found while the documents were brought up to date, by an aligner run of its own.
      - serious
      - The pause's count of cycles since the first running detect runs past the window, and a pause realigns once it passes 120 cycles, also in its first cycle.
-     - pending: ``mask`` with a module added 128 edges and another 3 edges before the read, realigned and no row under the old mask
-     - pending
+     - ``model_alignment_pause_past_window``, and the aligner run of its own
+     - model case refused. No bench run has the two joins at 128 and 3 edges, so the bench result is open

@@ -99,6 +99,38 @@ power (estimate)       37.48 mW            37.42 mW
 
 The partition's repair met the tighter PHY budget by shortening the path from ``phy_rx_data`` into the deframer's beat counter, which keeps +66.3 ps at the slow corner in the flow's own timing at 410 ps. The DRC again drew 36 of the die's 66 windows. A run of the DRC alone with another draw, ``signoff run signoff/sru_module.toml --only drc --seed 2 --out build/signoff/sru_module.drc_seed2``, passed its 3 items in 611 s on the same layout.
 
+Fourth run, with the protocol rules
+-----------------------------------
+
+The RTL of the protocol rules gave the partition the ports ``tx_row_aligned``, ``rx_align_seq``, ``rx_align_far_aligned`` and ``rx_align_missed`` (Closure of both levels with the protocol rules). The partition was built again with the second budget set from flat timing (Partition port budgets), its hold repaired against the lower early bound of both modes (``constraints/sru_module/layout.sdc``), each SRAM clock pin on its own leaf copy and the testbench with its far end (Testbench with a far end). ``signoff run signoff/sru_module.toml -j 4 --out build/signoff/sru_module --record`` at commit eda977b gave SIGNOFF PASS in 38 minutes:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1440 s
+    PASS  drc          3 of 3 items passed, 1786 s
+    PASS  gatesim      24 of 24 items passed, 1860 s
+    PASS  mutants      2 of 2 items passed, 2298 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS sru_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ==================  ==================
+figure                     third run           fourth run
+=========================  ==================  ==================
+setup, SS                  +61.1 ps            +30.7 ps
+hold, FF                   +11.1 ps            +8.6 ps
+setup, TT and FF           not recorded        +114.6 and +140.3 ps
+static IR drop             0.479%              0.351% (estimate)
+cell area                  1,927.1 um2         1,927.0 um2
+synthesized cells          8,487               8,521
+placed cells               11,790              11,882
+wire                       87,921 um           89,164 um
+power (estimate)           37.42 mW            37.93 mW
+aligner start, bench       not measured        3 to 3 cycles
+die                        50.76 x 101.52 um   5,153.2 um2, goal 5,154
+=========================  ==================  ==================
+
+Setup lost 30 ps against the third run. The first build of the rule RTL, with the earlier budget set, already read +33.8 ps, on the CRC error counter's carry chain from the deframer's CRC flag (Closure of both levels with the protocol rules). In the fourth run the worst path comes from ``tx_in_flit[206]`` into the staging register, whose input budget the second set raised from 560 to 625 ps. Hold keeps 2.6 ps above the 6 ps beyond the uncertainty to which the partition is repaired (Specification, Targets). The DRC drew 36 of the die's 66 windows. The clock check and the SRAM pins against their registers are in Project checks below.
+
 Hand-off views
 --------------
 
