@@ -94,7 +94,7 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous to their clocks. The block synchronizes each once and releases its logic a fixed number of edges later (Interface, Resets). Every reset inside the block is synchronous, so a domain's clock must run while its reset is asserted. A reset must be low across at least two rising edges of its clock to be captured. Either reset can be asserted alone at any time.
 
-After a core reset the block sends markers and idle rows only, and ``fab_tx_ready`` rises after a marker from the far end has arrived (Interface, Resets). Transmit therefore waits for the far die's SRU to leave its core reset and send markers. When both ends are reset together, both send markers and both become ready. In this version a core reset of the far die alone, during traffic, loses up to a marker period of this die's flits without notice (Specification, Open findings, P1), so the chip's software should stop the fabric's traffic on both dies before it resets one core. ``test_mode`` must be low in function, because it bypasses the reset synchronizers.
+After a core reset the block sends 64 idle slots, then markers and idle rows only, and ``fab_tx_ready`` rises once a marker with the combined mask has gone out and the far end's markers report its receiver aligned (Interface, Resets). Transmit therefore waits for the far die's SRU to leave its core reset and align. When both ends are reset together, both send markers and both become ready. A core reset of the far die alone, during traffic, takes ready low when its first marker after the reset arrives, and the flits accepted before then are lost (Specification, Protocol rules, P1), so the chip's software should stop the fabric's traffic on both dies before it resets one core. ``test_mode`` must be low in function, because it bypasses the reset synchronizers.
 
 Boundary timing
 ---------------
@@ -190,6 +190,6 @@ Open
 - The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
 - The top's signed-off layout has two M7 to M8 via arrays at (1.296, 7.280) and (443.536, 7.280) um whose cuts lack the M7 enclosure of rule V7.M7.EN.1, outside the DRC windows of its sign-off (Runs, Sign-off of the top, seventh run).
 - The transmit FIFO's SRAM write clocks in each partition arrive 41.1 and 47.6 ps ahead of the registers that feed them, against the clock check's bar of 30 ps. Sign-off's timing passes those paths.
-- The partition gets new ports for the protocol model's rules (Specification, Open findings), and with them a new layout of both levels. The figures on this page then change.
+- The figures on this page come from the layouts before the protocol rules, whose partition ports (``tx_row_aligned``, ``rx_align_seq``, ``rx_align_far_aligned``, ``rx_align_missed``) are now in the design. ``make integration-figures`` gives them again on the current views.
 - The partition's signed-off layout was closed against an earlier budget set. Under the second set it misses 3.9 ps of setup and 18.0 ps of hold in sign-off's timing, which its next layout must close (Runs, Port budgets of the partition).
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends add up to less than the period, so those links rest on the top's timing and flat timing.

@@ -20,6 +20,13 @@ run                                    stage reached        WNS          TNS    
 `sru_top sign-off`_, sixth run         SIGNOFF PASS         +40.5 ps     0         +9.7 ps      0                0          3,617 um2 of cells, 14,878 synth
 `sru_top flat timing`_                 flat, both levels    +33.9 ps     0         +10.7 ps     none             none       eight partitions as netlists
 `sru_module port budgets`_             second set, timing   -3.9 ps      -3.9 ps   -18.0 ps     none             not run    signed-off partition, new budgets
+`sru_top closure`_                     ``--only`` runs      +56.1 ps     0         +13.3 ps     5,197 (reserve)  0          before the rules: V7, clock balance
+`rules closure`_, partition v2         ``--only`` slack     +13.0 ps     0         -15.2 ps     0                not run    shift-mode hold at ``tx_in_flit``
+`rules closure`_, partition v2b        ``--only`` slack     +30.7 ps     0         +8.6 ps      0                not run    hold repaired against both modes
+`sru_module sign-off`_, fourth run     SIGNOFF PASS         +30.7 ps     0         +8.6 ps      0                0          1,927 um2 of cells, 8,521 synth
+`sru_top sign-off`_, eighth run        SIGNOFF FAIL         +48.2 ps     0         +9.5 ps      not read         0          3,792 um2 of cells, 15,631 synth
+`sru_top flat timing`_, with rules     flat, both levels    +38.2 ps     0         +5.2 ps      none             none       eight partitions as netlists
+`sru_module port budgets`_, rules      both sets, timing    -67.3 ps     not read  -9.5 ps      none             none       first set -150.6 ps, second -67.3 ps
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -33,6 +40,8 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top sign-off: sru_top_signoff.rst
 .. _sru_top flat timing: sru_top_flat_timing.rst
 .. _sru_module port budgets: sru_module_budgets.rst
+.. _sru_top closure: sru_top_closure.rst
+.. _rules closure: rules_closure.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
@@ -41,3 +50,5 @@ The routed rows of the partition give sign-off's figures on its own extraction, 
 The top's trial placement used stand-in partition views made from the partition's port budgets, and its placement the partition's own abstract. Their overflow counts the tracks over the global router's 25% reserve, none over the tracks themselves.
 
 The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places. The port budgets row gives sign-off's timing of the signed-off partition under the second budget set from flat timing, against which that layout was not closed.
+
+The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``).

@@ -96,3 +96,25 @@ Not checked
 - The outside delay assumes that each partition's registers are clocked in flat timing as alone, later by one offset for each instance. The clock pin's real driver and the reconvergence credit of paths that start in the strip differ, and are counted into the outside delay.
 - The ring and the scan chains between neighbouring partitions get budgets that add up to less than the period at either end of one path, as Specification, Cross-boundary paths notes.
 - The typical corner was not timed.
+
+On the layouts with the protocol rules
+--------------------------------------
+
+The partition was closed against the second set (Sign-off of the partition, fourth run), and the top built on it (Sign-off of the top, eighth run). ``make checks`` timed every pin of every instance on those views against the second set, and ``make checks-budgets-v1 BUDGET_RUNS=`` against the first, from the same flat and partition runs. Flat timing itself passes in both modes at both corners (+38.2 ps setup at SS, +5.2 ps hold at FF, Flat timing of the top across both levels). Both sets miss in some port groups:
+
+==============  =====================================  =====================================
+group, func     first set, setup and hold, ps          second set, setup and hold, ps
+==============  =====================================  =====================================
+tx_in           -36.5 (m7), +74.4                      +28.5, +54.3
+tx_row          -58.6 (m7), +34.1                      -10.4 (m2), +29.1
+rst_n           +114.3, +52.1                          -15.7 (m1), +47.1
+rx_out          -89.8 (m2), +37.5                      +25.2, +11.7
+rx_align        -150.6 (m2), +28.2                     -67.3 (m2), +3.2
+phy_tx          -123.7 (m5), +2.2                      -41.1 (m5), +22.2
+phy_rx          -75.5 (m6), -9.5 (m4)                  +54.5, +30.5
+ring_in         +2206.0, +55.8                         -24.0 (m5), +30.8
+ring_out        -130.9 (m7), +9.7                      -10.9 (m7), +34.7
+scan_out        +64.4, +31.3                           -25.6 (m3), +31.3
+==============  =====================================  =====================================
+
+The second set came from flat timing of the layouts before the protocol rules. On the new layouts the outside delays of seven port groups in the function mode and six in shift came out later than its bounds, by up to 67.3 ps at the alignment report, whose strip side now holds the aligner's sequence check. The causes at the other groups were not traced. Deriving the set again from these runs (``make budgets-derive``) and closing the partition against it was not done, and the misses stand in ``signoff/pending``.

@@ -80,3 +80,19 @@ verdict                             FAIL, 16 of 80 items off       PASS, 80 item
 The partitions' registers are balanced with the strip's at both corners. The 16 misses are two SRAM pins of the partition, repeated in its eight instances: the write clocks of the transmit FIFO's two SRAMs (``u_tx_fifo.u_memory.u_high/wclk`` at -41.1 ps and ``u_low/wclk`` at -47.6 ps), which arrive ahead of the 539 staging registers that feed them. The partition's own clock check fails on the same two pins (2 of 8 items at the slow corner). The tree stage had moved one leaf copy for both clock pins of an SRAM to the mean of all the partition's registers, and the staging registers behind their clock gate are clocked some 40 ps after that mean. Sign-off's timing of the partition passes these paths, with +61.1 ps of setup at the slow corner, so the miss costs margin and not function. The miss stands in ``signoff/pending`` as ``clock_balance_sru_module`` and ``clock_balance_sru_top``.
 
 A trial partition that clocked each SRAM pin by a leaf copy of its own, moved to the mean late arrival of that pin's feeding registers, passed the partition's clock check at both corners. Its top left partitions 1 and 7 without a delaying copy, 37.5 and 32.2 ps ahead of the strip's mean at the slow corner, and its sign-off failed on a DRC marker, so it was not landed (``sru_top_signoff.rst``, seventh run).
+
+On the layouts with the protocol rules
+--------------------------------------
+
+``make checks`` ran on the views of the partition's fourth and the top's eighth sign-off runs (commit eda977b), with the partition's netlist and parasitics in all eight places:
+
+=========  ======  ===================  ==================  ==========================================================
+mode       corner  setup                hold                worst path
+=========  ======  ===================  ==================  ==========================================================
+func       slow    +38.2 ps             +21.7 ps            setup in partition 6, deframer marker flag to its marker counter
+func       fast    +241.5 ps            +5.2 ps             hold from ``scan_in[1]`` to a dispatch slot's scan input
+shift      slow    +5,226.6 ps          +24.0 ps            hold in partition 0, CRC error counter to its snapshot's scan input
+shift      fast    +5,597.0 ps          +8.9 ps
+=========  ======  ===================  ==================  ==========================================================
+
+The partition alone, timed with its own constraints, reads +30.1 ps setup at SS and +8.9 ps hold at FF. The clock check reads every partition's registers within 30 ps of the strip's at both corners, worst partition 6 at -27.0 ps at SS, whose ``clk`` pin is driven at 209.1 ps against 223 to 232 ps for the others, and every SRAM pin within 12.3 ps of the registers that exchange data with it. The worst flat hold, +5.2 ps at the fast corner in the function mode, lies on the scan input of a dispatch slot, which the function mode holds still. The per-pin tables against both budget sets are in Partition port budgets.

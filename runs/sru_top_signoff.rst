@@ -16,6 +16,8 @@ run    layout                                                           verdict
 5      same, without the frozen table                                   stopped after 15 minutes: electrical fails on ``ring_rst_n``
 6      every input buffered, commit 6c13b36                             SIGNOFF PASS in 101 minutes, 29 checks
 7      trial: each SRAM clock pin at its feeding registers              SIGNOFF FAIL: drc fails on one marker
+8      protocol rules, whole band rows, commit eda977b                  SIGNOFF FAIL in 104 minutes: levels fails, 28 checks pass
+9      same, commit 11d96fe                                             stopped after a minute, before any timing check
 =====  ===============================================================  =================================================================
 
 The lock check had nothing to compare in the checkout, which has no copy of the locked limits beside it. The committed limits file is the locked one.
@@ -110,3 +112,27 @@ The clock check on the sixth run's views found the transmit FIFO's SRAM write cl
 Its other checks passed, with setup +23.3 ps and hold +8.8 ps. On that top the tree stage left partitions 1 and 7 without a delaying copy, and the clock check read their registers 37.5 and 32.2 ps ahead of the strip's at the slow corner, 2 of its 80 items. The trial was not landed, so the signed-off layout stays the sixth run's.
 
 The DRC marker lies outside the windows that the sixth run drew, and the signed-off layout holds the same shapes. The grid holds five M7 stripes 32 nm wide at the top of the PHY band, beside the die's west and east edges and in the first channel, which came with the band's rails. Two of them carry M7 to M8 via arrays, at (1.296, 7.280) and (443.536, 7.280) um, whose cuts have no M7 enclosure at the stripes' sides, and the west stripe ends at the top cut. Where they come from in the grid generator was not traced. The sixth run's draw did not include either place, so its verdict stands for its windows only. The fix, taking the stubs and their via arrays off or ending the band's rails short of the die's edges, is open, with a top run of another draw to follow.
+
+Eighth run, with the protocol rules
+-----------------------------------
+
+The top was built again from the RTL of the protocol rules with the grid and clock changes of Closure of the top's grid and clock balance, on the partition of the partition's fourth run (Closure of both levels with the protocol rules). ``signoff run signoff/sru_top.toml -j 4 --out build/signoff/sru_top --record`` at commit eda977b, started a minute after the partition's fourth run, passed every check but one:
+
+::
+
+    PASS  slack        36 of 36 items passed, 1126 s
+    PASS  power        4 of 4 items passed, 1161 s
+            note: the power of sru_module is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 1717 s
+    PASS  clocks       16 of 16 items passed, 2364 s
+    PASS  gatesim      24 of 24 items passed, 2770 s
+    PASS  mutants      2 of 2 items passed, 5117 s
+    PASS  drc          3 of 3 items passed, 6156 s
+            note: the deck ran on 180 of the die's 900 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sru_module: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL sru_top (not signed off): 28 passed; failed: levels
+
+The testbench's last commits were merged (commit 04322f4) while both runs went on. The partition's run had read the earlier ``tb/sru_tb.sv``, so its inputs no longer matched the checkout when the top's run judged the levels at its end. The partition's run had also not finished when the top's power check ran, so the top took no power from the partitions: its 22.3 mW is the strip's alone, and its IR drop, which passed, leaves out the partitions' 37.9 mW each. That figure is not a sign-off figure of the top. The ninth run, started with a partition run at commit 11d96fe, was stopped after a minute for the same reason, and the partition's run was started again alone (Sign-off of the partition, fifth run).
+
+The eighth run's other figures stand for this layout: setup +48.2 ps at SS, hold +9.5 ps at FF in both modes, LVS and DRC pass on the 180 windows drawn, 15,631 synthesized cells of the top's own and a die of 87,899 um2 against the goal of 87,900. The grid holds no M7 piece narrower than its straps, and the project's via check passed on the routed DEF (``make checks-via-enclosure-sru_top``: every cut of 3,075 V7 vias enclosed by M7). The top is not signed off until a whole run follows a passing partition run on the same inputs.

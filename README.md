@@ -6,58 +6,64 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Both levels are signed off: `signoff run` gave SIGNOFF PASS on the partition `sru_module` (27 checks, layout of commit 1c30765) and on the top `sru_top` (29 checks, layout of commit 0696b08, run at commit 6c13b36), in both modes and at every corner. The partition's second port budget set has since been derived again from flat timing, and the signed-off partition layout, which was closed against the earlier second set, misses the new one (Open, below). The figures below come from those runs and from the project's own checks on the same views (`make checks`), and name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+The RTL of this commit adds the protocol rules P1 to P6 (Specification, Protocol rules) and is frozen at commit a4b8271. The partition `sru_module` built from it gives SIGNOFF PASS (`signoff run`, 28 checks, fourth run at commit eda977b, `runs/sru_module_signoff.rst`). The top `sru_top` built from it is not signed off: its whole run at the same commit passed 28 checks and failed `levels`, because the testbench changed during the runs, and that run took no power from the partitions, so its IR drop is not a sign-off figure (`runs/sru_top_signoff.rst`, eighth run). The figures below name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +61.1 ps | partition sign-off, third run (`runs/sru_module_signoff.rst`) |
-| setup, top | 0 ps | +40.5 ps | top sign-off, sixth run (`runs/sru_top_signoff.rst`) |
-| hold, FF, 8 ps uncertainty, partition | 0 ps | +11.1 ps | partition sign-off, third run |
-| hold, top | 0 ps | +9.7 ps | top sign-off, sixth run |
-| flat timing, one partition netlist in all eight places | 0 ps | setup +33.9 ps (SS), hold +10.7 ps (FF), both modes; worst partition port +68.7 ps setup, +15.9 ps hold | `make checks-flat-*` on the signed-off views (`runs/sru_top_flat_timing.rst`) |
-| partition pins against the port budgets, every instance | 0 ps | second set at least +30.0 ps setup and hold, both modes; the first set misses seven port groups by up to 97.1 ps | `make checks-budgets-v1 checks-budgets-v2` on the signed-off views (`runs/sru_module_budgets.rst`) |
-| SLVT share, partition and top | 35% | 2.0% and 6.0% | `make checks-slvt-sru_module checks-slvt-sru_top` on the final netlists |
-| static IR drop, partition and top | 0.5% and 2.0% (2.5% in all) | 0.479% and 1.654%, 2.13% in all | both sign-off runs (Design review, R10) |
-| partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.5%, 101.52 by 50.76 um | floorplan check in CI |
+| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +30.7 ps | partition sign-off, fourth run |
+| setup, top | 0 ps | +48.2 ps | top sign-off, eighth run (not signed off) |
+| hold, FF, 8 ps uncertainty, partition | 0 ps, repaired to +6 ps | +8.6 ps | partition sign-off, fourth run |
+| hold, top | 0 ps | +9.5 ps | top sign-off, eighth run |
+| flat timing, one partition netlist in all eight places | 0 ps | setup +38.2 ps (SS), hold +5.2 ps (FF), both modes | `make checks` on the views of both runs (`runs/sru_top_flat_timing.rst`) |
+| partition pins against the port budgets, every instance | 0 ps | second set misses in 13 port groups, worst -67.3 ps; first set worst -150.6 ps | `make checks-budgets-v2`, `checks-budgets-v1` (`runs/sru_module_budgets.rst`), pending |
+| die area, partition and top | 5,154 and 87,900 um2 | 5,153.2 and 87,899 um2 | both sign-off runs (goals) |
+| SLVT share, partition and top | 35% | 1.9% and 6.9% | `make checks-slvt-*` on the final netlists |
+| static IR drop, partition | 0.5% | 0.351% | partition sign-off, fourth run |
+| static IR drop, top, and both levels | 2.0%, 2.5% in all | not measured with the partitions' power on this layout | top sign-off, eighth run |
+| partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
-| transmit throughput | 767.25 bits/cycle | 767.25 | bench `workload`, both sign-off runs |
-| receive throughput | 767.25 bits/cycle | 767.25 | bench `workload` |
+| transmit and receive throughput | 767.25 bits/cycle | 767.25 each way | bench `workload`, both sign-off runs |
 | transmit latency, fabric to PHY | 8 cycles | 8 | bench `latency` |
 | receive latency, last PHY to fabric | 9 cycles | 8 | bench `latency` |
-| aligner start at every partition after the last marker detect | 3 cycles | 3, by an RTL assertion that never fired | gate-level runs of the partition sign-off, where the top runs as RTL |
+| aligner start after the last marker detect | 3 cycles, min and max | 3 and 3 | bench `workload` at both levels (goals), inferred at the fabric port |
 | merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | both sign-off runs and flat timing |
-| cells, all levels | about 130,000 | about 125,000 placed (8 x 11,790 in the partitions, 31,005 of the top) | final netlists of both levels, `make checks-slvt-*` |
-| scan shift through every chain | every chain | 5 partition chains and 10 top chains shift their lengths | `make checks-scan-sru_module checks-scan-sru_top` |
-| control outputs known after reset, four-state | none unknown | none unknown in 300 cycles at both levels | `make checks-four-state-*-final` |
-| clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 11.6 ps of the strip; two SRAM write clocks 41.1 and 47.6 ps early | `make checks-clocks-*`, pending |
+| cells, all levels | about 130,000 | 127,320 instances in flat timing (8 x 11,882 in the partitions) | `make checks` |
+| scan shift through every chain | every chain | 5 partition chains and 10 top chains shift their lengths | `make checks-scan-*` |
+| control outputs known after reset, four-state | none unknown | none unknown in 300 cycles at both levels | `make checks-four-state-*` |
+| clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 27.0 ps of the strip, SRAM pins within 12.3 ps | `make checks-clocks-*` |
+| V7 cuts enclosed by M7 in the top's routed layout | every cut | every cut of 3,075 vias | `make checks-via-enclosure-sru_top` |
 
 ## Status
 
-The RTL is frozen at commit f2186c5. After it, an RTL change needs a reason from a report, a review or a failing test. None was made.
+The RTL was reopened after the freeze at commit f2186c5, because testbench runs with a far end and the protocol models' counterexamples failed on it (`runs/bench_far_end.rst`, Protocol model, Findings and rules). The new freeze is commit a4b8271. Each RTL commit since f2186c5 names the run or review finding that calls for it.
 
 Closed:
 
-- The partition `sru_module` is signed off: SIGNOFF PASS with all 27 applicable checks on its layout with the second port budgets and the SRAM via fix (`runs/sru_module_signoff.rst`).
-- The top `sru_top` is signed off: SIGNOFF PASS with all 29 applicable checks, on the layout with buffered PHY ports and balanced partition clocks, in 101 minutes (`runs/sru_top_signoff.rst`). Its DRC ran on 180 of the die's 900 windows, the command's own draw, and a DRC marker outside them is open (below).
-- Flat timing across both levels with the partition's netlist and parasitics in all eight places passes in both modes at both corners, and the slack at every partition port of every instance is recorded (`runs/sru_top_flat_timing.rst`). This covers review finding R11.
-- The partition's port budgets have both versions: the first from the floorplan and the second from flat timing of the signed-off views, each with the partition's constraints generated from it (`signoff/budgets/sru_module_v1.toml`, `sru_module_v2.toml`, Specification, Cross-boundary paths, `runs/sru_module_budgets.rst`).
-- The scan shift through every chain, the four-state reset check and the SLVT shares pass at both levels on the final netlists.
-- The testbench's eleven runs, coverage (lines and branches 98.7% and 97.6% at the top, 100% in the partition) and mutants pass at both levels, in CI.
-- Both Murphi models pass (`make model`, `doc/protocol_model.rst`), and the reference model derives the credit pool (27) and the staging depth (4) (`doc/credit_pool.rst`).
+- The partition `sru_module` with the protocol rules is signed off: SIGNOFF PASS with 28 checks, its DRC on 36 of its 66 windows (`runs/sru_module_signoff.rst`, fourth run).
+- The protocol rules P1 to P6 are in the specification, the interface and the RTL, and the review of the changed documents (Q1 to Q14) is in Design review, with the RTL changed for Q1, Q2, Q4 and Q14.
+- The testbench has a far end, a model of a second die written from Interface, since sign-off takes the design only once in a bench. Its twelve runs pass at both levels and every one fails on the RTL of commit 7d23624 (`runs/bench_far_end.rst`). Mutants and coverage (lines and branches 99.8% and 98.2% at the top, 100% in the partition) pass at both levels.
+- Both Murphi models pass with the rules as built, and every rule's removal fails but two (`doc/protocol_model.rst`, Results).
+- The V7.M7.EN.1 defect of the PHY band is fixed at its cause (whole band rows, so the grid lays no narrow M7 stub) and the project's via check passes on the routed top (`runs/sru_top_closure.rst`).
+- The clock balance passes at both levels: each SRAM clock pin has its own leaf balanced with the registers that exchange data with it, and the top's tree takes each partition's insertion delay from its views at both corners (`runs/sru_top_closure.rst`, `runs/sru_top_flat_timing.rst`).
+- Flat timing with the partition's netlist and parasitics in all eight places passes in both modes at both corners on the final views.
+- Both budget sets are committed, the second derived from flat timing by a script, and the per-pin slack against each set at every instance is tabled and copied into the hand-off (`runs/sru_module_budgets.rst`).
+- CI (`make ci`) passed from a clean clone of commit 04322f4 with an empty HOME in 17 minutes.
 
 Open:
 
-- The signed-off layout has two M7 to M8 via arrays on 32 nm M7 stripes of the grid at the top of the PHY band, at (1.296, 7.280) and (443.536, 7.280) um, whose cuts lack the M7 enclosure of rule V7.M7.EN.1. The sign-off run's draw of DRC windows did not include them, and a trial layout's run with the same stripes found one marker (`runs/sru_top_signoff.rst`, seventh run, `signoff/pending`). The fix and a top run with another draw are open.
-- The clock balance check misses on the transmit FIFO's SRAM write clocks, which arrive 41.1 and 47.6 ps ahead of the staging registers that feed them at the slow corner, against the check's bar of 30 ps (`signoff/pending`). Sign-off's timing passes those paths. A trial that clocked each SRAM pin at its own feeding registers passed the partition's check but left two partitions 32 to 38 ps early at the top, and was not landed.
-- The protocol models found six rules that the RTL does not implement (P1 to P6 in `doc/specification.rst`, Open findings), among them a marker bit that reports the far receiver's alignment and a sequence check in alignment. Two of them need new partition ports.
-- The design totals about 125,000 placed cells at eight modules against the planned 130,000, and eight is the most that the architecture allows.
+- The top is not signed off on this layout (`runs/sru_top_signoff.rst`, eighth run). A whole top run after a passing partition run on the same inputs is next; `make signoff` from a clean checkout does both in order.
+- The second budget set, derived from flat timing of the layouts before the protocol rules, misses in 13 port groups on the final layouts, worst -67.3 ps at the alignment report (`signoff/pending`). Deriving it again from the final flat timing and closing the partition against it is open. Flat timing itself passes.
+- The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design. Its per-partition form rests on the aligner's RTL assertion, which sign-off's bench builds leave out.
+- Most rows Q3 and Q5 to Q14 of the rules review have no bench run yet, and Q1's case (a far module outside the mask far late) is shown by no run (Design review).
+- Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
+- The partition's hold keeps 2.6 ps over its repair target of 6 ps, and the top's flat hold is +5.2 ps at a dispatch slot's scan input.
+- `make signoff` was not run as one command from a clean checkout, and `signoff run --release` was not run.
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
-- The signed-off partition layout was closed against the earlier second budget set. Under the second set from flat timing, sign-off's timing of it reads -3.9 ps of setup at `tx_in_flit[143]` and -18.0 ps of hold at the PHY inputs (`signoff/pending`, `runs/sru_module_budgets.rst`). The next partition layout, which the new partition ports need too, is to be closed against it.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing and flat timing (Specification, Cross-boundary paths).
 
 ## Building and testing
 
-The test command is `make ci`. It runs, at both levels, the sign-off command's `lock`, `design`, `bench` and `mutants` checks, the reference model's unit tests, the partition's flow through placement with the equivalence check of its netlist against the RTL, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan checks with the bad inputs on which they must fail.
+The test command is `make ci`. It runs, at both levels, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the reference model's unit tests, the partition's flow through placement with the equivalence check of its netlist against the RTL, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan checks with the bad inputs on which they must fail.
 
 Other targets:
 
@@ -70,7 +76,7 @@ Other targets:
 | `make integration-figures` | the tables of the integration notes, from the views and the runs that made them |
 | `make handoff` | the hand-off views of both levels (GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, the top's SDC and the partition's under both budget sets, the slack at every partition pin against each set, the integration figures) into `build/handoff` |
 
-`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on each and then `make checks`. It was not run as one command from a clean checkout at this commit. The signed-off layouts were built by its targets in a working checkout, where each stage runs again when the content of its inputs changes, and the trial layout of the top's seventh sign-off run by the same steps from an empty build folder (`runs/sru_top_signoff.rst`). `make signoff` runs the sign-off command without `--record`, so its record check compares with `runs/signoff.csv`.
+`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on each, the partition first, and then `make checks`; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It was not run as one command from a clean checkout at this commit. The layouts of this commit were built by its targets in a working checkout, where each stage runs again when the content of its inputs changes, and judged by whole `signoff run` commands with `--record` (`runs/rules_closure.rst`).
 
 The project needs these installed tools: the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` holds every result and is not committed.
 
