@@ -25,7 +25,7 @@ top floorplan     ``make sru_top-ir`` at six modules on the partition's own abst
                   (Runs, Floorplan, grid and IR drop of the top)                       power density
 ================  ===================================================================  ==================================================================
 
-The partition's first sign-off run failed on three checks, an unread test input and the mutant and gate-level runs. Its second run, at commit 5795cba, passed every check (Runs, Sign-off of the partition). The bench results above come from the RTL of commit f2186c5, before the rules of P1 to P6 and the fixes of Q1, Q2 and Q4 were built, so they cover neither, and the runs that cover them are pending. The models take bit 160 from every module, as P1 was first written, so they do not cover the fix of Q1. No flat timing, top-level sign-off or gate-level run of the top has passed yet.
+The bench and mutant results above come from the whole sign-off runs of both levels on the RTL of the rules (Runs, Sign-off of the partition, fourth and fifth runs, and Sign-off of the top, eighth run). The partition gave SIGNOFF PASS. The top's run passed every check but ``levels``, so the top is not signed off, and flat timing across both levels passes on its views (Runs, Flat timing of the top across both levels). The models take bit 160 from the receive mask only, as the RTL does, but their lanes are at most one slot late, so they do not show the case of Q1.
 
 First review
 ------------

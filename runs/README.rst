@@ -24,6 +24,7 @@ run                                    stage reached        WNS          TNS    
 `rules closure`_, partition v2         ``--only`` slack     +13.0 ps     0         -15.2 ps     0                not run    shift-mode hold at ``tx_in_flit``
 `rules closure`_, partition v2b        ``--only`` slack     +30.7 ps     0         +8.6 ps      0                not run    hold repaired against both modes
 `sru_module sign-off`_, fourth run     SIGNOFF PASS         +30.7 ps     0         +8.6 ps      0                0          1,927 um2 of cells, 8,521 synth
+`sru_module sign-off`_, fifth run      SIGNOFF PASS         +30.7 ps     0         +8.6 ps      0                0          1,927 um2 of cells, 8,521 synth
 `sru_top sign-off`_, eighth run        SIGNOFF FAIL         +48.2 ps     0         +9.5 ps      not read         0          3,792 um2 of cells, 15,631 synth
 `sru_top flat timing`_, with rules     flat, both levels    +38.2 ps     0         +5.2 ps      none             none       eight partitions as netlists
 `sru_module port budgets`_, rules      both sets, timing    -67.3 ps     not read  -9.5 ps      none             none       first set -150.6 ps, second -67.3 ps

@@ -131,6 +131,11 @@ die                        50.76 x 101.52 um   5,153.2 um2, goal 5,154
 
 Setup lost 30 ps against the third run. The first build of the rule RTL, with the earlier budget set, already read +33.8 ps, on the CRC error counter's carry chain from the deframer's CRC flag (Closure of both levels with the protocol rules). In the fourth run the worst path comes from ``tx_in_flit[206]`` into the staging register, whose input budget the second set raised from 560 to 625 ps. Hold keeps 2.6 ps above the 6 ps beyond the uncertainty to which the partition is repaired (Specification, Targets). The DRC drew 36 of the die's 66 windows. The clock check and the SRAM pins against their registers are in Project checks below.
 
+Fifth run, on the final testbench
+---------------------------------
+
+The testbench's last commits were merged while the fourth run went on, so that run's inputs no longer matched the checkout that the top's run judged (Sign-off of the top, eighth run). The same command, run alone at commit 11d96fe on the same layout, gave SIGNOFF PASS with 28 checks in 32 minutes and the fourth run's figures to the last digit: setup +30.7 ps, hold +8.6 ps, power 37.93 mW (estimate), 8,521 synthesized cells. Its mutant check passed in 1,903 s.
+
 Hand-off views
 --------------
 

@@ -18,6 +18,7 @@ run    layout                                                           verdict
 7      trial: each SRAM clock pin at its feeding registers              SIGNOFF FAIL: drc fails on one marker
 8      protocol rules, whole band rows, commit eda977b                  SIGNOFF FAIL in 104 minutes: levels fails, 28 checks pass
 9      same, commit 11d96fe                                             stopped after a minute, before any timing check
+-      same, ``--only power,ir,levels`` after the partition's fifth run SIGNOFF PARTIAL: the three checks pass
 =====  ===============================================================  =================================================================
 
 The lock check had nothing to compare in the checkout, which has no copy of the locked limits beside it. The committed limits file is the locked one.
@@ -136,3 +137,5 @@ The top was built again from the RTL of the protocol rules with the grid and clo
 The testbench's last commits were merged (commit 04322f4) while both runs went on. The partition's run had read the earlier ``tb/sru_tb.sv``, so its inputs no longer matched the checkout when the top's run judged the levels at its end. The partition's run had also not finished when the top's power check ran, so the top took no power from the partitions: its 22.3 mW is the strip's alone, and its IR drop, which passed, leaves out the partitions' 37.9 mW each. That figure is not a sign-off figure of the top. The ninth run, started with a partition run at commit 11d96fe, was stopped after a minute for the same reason, and the partition's run was started again alone (Sign-off of the partition, fifth run).
 
 The eighth run's other figures stand for this layout: setup +48.2 ps at SS, hold +9.5 ps at FF in both modes, LVS and DRC pass on the 180 windows drawn, 15,631 synthesized cells of the top's own and a die of 87,899 um2 against the goal of 87,900. The grid holds no M7 piece narrower than its straps, and the project's via check passed on the routed DEF (``make checks-via-enclosure-sru_top``: every cut of 3,075 V7 vias enclosed by M7). The top is not signed off until a whole run follows a passing partition run on the same inputs.
+
+After the partition's fifth run, ``signoff run signoff/sru_top.toml --only power,ir,levels -j 8 --out build/signoff/sru_top.ir --record`` on the eighth run's layout passed the three checks in 15 minutes. Each partition now counts with the 37.93 mW of its own run, the top draws 325.8 mW in all and 22.3 mW of its own (estimates, since the SRAMs' power is their typical-only view), and the static drop is 1.680% against the top's share of 2.0%, 2.03% with the partition's 0.351% against 2.5%. ``levels`` passes, since the partition's run now matches the checkout. A whole run of the top has not followed, so the top is not signed off.

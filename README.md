@@ -6,11 +6,11 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-The RTL of this commit adds the protocol rules P1 to P6 (Specification, Protocol rules) and is frozen at commit a4b8271. The partition `sru_module` built from it gives SIGNOFF PASS (`signoff run`, 28 checks, fourth run at commit eda977b, `runs/sru_module_signoff.rst`). The top `sru_top` built from it is not signed off: its whole run at the same commit passed 28 checks and failed `levels`, because the testbench changed during the runs, and that run took no power from the partitions, so its IR drop is not a sign-off figure (`runs/sru_top_signoff.rst`, eighth run). The figures below name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+The RTL of this commit adds the protocol rules P1 to P6 (Specification, Protocol rules) and is frozen at commit a4b8271. The partition `sru_module` built from it gives SIGNOFF PASS (`signoff run`, 28 checks, fourth run at commit eda977b and fifth run at commit 11d96fe on the final testbench, `runs/sru_module_signoff.rst`). The top `sru_top` built from it is not signed off: its whole run at the same commit passed 28 checks and failed `levels`, because the testbench changed during the runs, and that run took no power from the partitions. After the partition's fifth run, a run of the top's `power`, `ir` and `levels` checks alone passed all three (`runs/sru_top_signoff.rst`, eighth run), but no whole run of the top has followed it. The figures below name the run that made them. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +30.7 ps | partition sign-off, fourth run |
+| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +30.7 ps | partition sign-off, fourth and fifth runs |
 | setup, top | 0 ps | +48.2 ps | top sign-off, eighth run (not signed off) |
 | hold, FF, 8 ps uncertainty, partition | 0 ps, repaired to +6 ps | +8.6 ps | partition sign-off, fourth run |
 | hold, top | 0 ps | +9.5 ps | top sign-off, eighth run |
@@ -19,7 +19,7 @@ The RTL of this commit adds the protocol rules P1 to P6 (Specification, Protocol
 | die area, partition and top | 5,154 and 87,900 um2 | 5,153.2 and 87,899 um2 | both sign-off runs (goals) |
 | SLVT share, partition and top | 35% | 1.9% and 6.9% | `make checks-slvt-*` on the final netlists |
 | static IR drop, partition | 0.5% | 0.351% | partition sign-off, fourth run |
-| static IR drop, top, and both levels | 2.0%, 2.5% in all | not measured with the partitions' power on this layout | top sign-off, eighth run |
+| static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.680% with each partition at the 37.93 mW of its run, 2.03% in all (estimate) | `signoff run --only power,ir,levels` on the eighth run's layout after the partition's fifth run |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
 | transmit and receive throughput | 767.25 bits/cycle | 767.25 each way | bench `workload`, both sign-off runs |
@@ -39,7 +39,7 @@ The RTL was reopened after the freeze at commit f2186c5, because testbench runs 
 
 Closed:
 
-- The partition `sru_module` with the protocol rules is signed off: SIGNOFF PASS with 28 checks, its DRC on 36 of its 66 windows (`runs/sru_module_signoff.rst`, fourth run).
+- The partition `sru_module` with the protocol rules is signed off: SIGNOFF PASS with 28 checks, its DRC on 36 of its 66 windows (`runs/sru_module_signoff.rst`, fourth and fifth runs).
 - The protocol rules P1 to P6 are in the specification, the interface and the RTL, and the review of the changed documents (Q1 to Q14) is in Design review, with the RTL changed for Q1, Q2, Q4 and Q14.
 - The testbench has a far end, a model of a second die written from Interface, since sign-off takes the design only once in a bench. Its twelve runs pass at both levels and every one fails on the RTL of commit 7d23624 (`runs/bench_far_end.rst`). Mutants and coverage (lines and branches 99.8% and 98.2% at the top, 100% in the partition) pass at both levels.
 - Both Murphi models pass with the rules as built, and every rule's removal fails but two (`doc/protocol_model.rst`, Results).
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- The top is not signed off on this layout (`runs/sru_top_signoff.rst`, eighth run). A whole top run after a passing partition run on the same inputs is next; `make signoff` from a clean checkout does both in order.
+- The top is not signed off on this layout (`runs/sru_top_signoff.rst`, eighth run): its whole run failed `levels`, which passes alone since the partition's fifth run, together with `power` and `ir`. A whole top run after a passing partition run on the same inputs is next; `make signoff` from a clean checkout does both in order.
 - The second budget set, derived from flat timing of the layouts before the protocol rules, misses in 13 port groups on the final layouts, worst -67.3 ps at the alignment report (`signoff/pending`). Deriving it again from the final flat timing and closing the partition against it is open. Flat timing itself passes.
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design. Its per-partition form rests on the aligner's RTL assertion, which sign-off's bench builds leave out.
 - Most rows Q3 and Q5 to Q14 of the rules review have no bench run yet, and Q1's case (a far module outside the mask far late) is shown by no run (Design review).
