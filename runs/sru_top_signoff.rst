@@ -18,7 +18,7 @@ run    layout                                                           verdict
 7      trial: each SRAM clock pin at its feeding registers              SIGNOFF FAIL: drc fails on one marker
 8      protocol rules, whole band rows, commit eda977b                  SIGNOFF FAIL in 104 minutes: levels fails, 28 checks pass
 9      same, commit 11d96fe                                             stopped after a minute, before any timing check
--      same, ``--only power,ir,levels`` after the partition's fifth run SIGNOFF PARTIAL: the three checks pass
+8a     layout of run 8, ``--only power,ir,levels``, commit 11d96fe      SIGNOFF PARTIAL: the three checks pass
 =====  ===============================================================  =================================================================
 
 The lock check had nothing to compare in the checkout, which has no copy of the locked limits beside it. The committed limits file is the locked one.
