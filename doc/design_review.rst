@@ -25,7 +25,7 @@ top floorplan     ``make sru_top-ir`` at six modules on the partition's own abst
                   (Runs, Floorplan, grid and IR drop of the top)                       power density
 ================  ===================================================================  ==================================================================
 
-The bench and mutant results above come from the whole sign-off runs of both levels on the RTL of the rules (Runs, Sign-off of the partition, fourth and fifth runs, and Sign-off of the top, eighth run). The partition gave SIGNOFF PASS. The top's run passed every check but ``levels``, so the top is not signed off, and flat timing across both levels passes on its views (Runs, Flat timing of the top across both levels). The models take bit 160 from the receive mask only, as the RTL does, but their lanes are at most one slot late, so they do not show the case of Q1.
+The bench and mutant results in this document come from the release run, ``make signoff`` from a clean checkout of commit 28b597d, in which both levels gave SIGNOFF PASS with the RTL of the rules and the bench of every Q row (Runs, Release run). Earlier results named in the rows came from the whole sign-off runs of both levels on the RTL of the rules (Runs, Sign-off of the partition, fourth and fifth runs, and Sign-off of the top, eighth run). The models take bit 160 from the receive mask only, as the RTL does, but their lanes are at most one slot late, so they do not show the case of Q1, which the bench shows.
 
 First review
 ------------
@@ -230,7 +230,7 @@ The testbench runs named here are those that Protocol model, Testbench runs prop
 Review of the rules
 -------------------
 
-The review of the changed specification and interface ran while the RTL of the six rules was being written, and it worked its cases against the documents. Q1, Q2 and Q4 were faults of the rules, and the RTL was changed for them in commit f4920de. The others are gaps or conflicts in the documents, which now state what the RTL does. Most of the runs proposed for them have not been written, and those rows stay open.
+The review of the changed specification and interface ran while the RTL of the six rules was being written, and it worked its cases against the documents. Q1, Q2 and Q4 were faults of the rules, and the RTL was changed for them in commit f4920de. The others are gaps or conflicts in the documents, which now state what the RTL does. Each row but Q12, a change of the documents alone, now has a bench run. The commits that added the phases each record two bench faults that failed the phase's checks when they were written (``tests/cases/bench_faults.txt``); those fault runs are not part of sign-off and were not repeated for the release run.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +246,8 @@ The review of the changed specification and interface ran while the RTL of the s
      - A module outside the mask whose lane is 1,000 cycles late delivers the far end's marker from before a short far core reset after the first marker after it, and its bit 160 raises ready for about 440 flits that the unaligned far end drops without a count.
      - serious
      - The far receive state is taken only from checked beats 1 of modules in the receive mask, and it is clear while this receive path is not aligned (RTL changed). P2's guarantee is restated for the modules of the receive mask.
-     - pending: ``core_reset``, far end, short far reset with a module outside the mask about 1,000 cycles late, ready low until the far end has aligned and no accepted flit lost
-     - open: no bench run. The bench takes the far state from every module with a passing beat 1, and the message model's lanes are at most one slot late, so neither can show the case. The reference model's unit tests take bit 160 from the receive mask only
+     - ``far_reset``, module 3 outside both masks and 3,075 cycles late while the far receiver is down for two of its markers; ready falls on the first and rises 5 cycles after the first far marker of the aligned far receiver
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run); the phase fails on the RTL of commit 61411ac with ready high in cycle 35453, where it must stay low from cycle 34429 to 37138
    * - Q2
      - A module outside the mask whose marker lands first, or whose beat 1 always fails, sets the alignment's mask and expected sequence number, so every alignment fails its checks and the receiver never aligns.
      - serious
@@ -258,56 +258,56 @@ The review of the changed specification and interface ran while the RTL of the s
      - A running module that misses the marker at which the reads pause for a late added module would restart from its previous marker, a row behind the others with good CRCs, if the pause waited only for the added modules.
      - serious
      - No RTL change. The pause waits for a counted detect from every module of the new mask, so it ends in a realignment at the cost of about a marker period, and no module restarts from the wrong marker. Interface, Markers while running states what a pause waits for and where each module restarts.
-     - pending: ``dead_lane`` with the added module's marker late and the same marker damaged on one running module, one realignment and no row out of order
-     - no run. The aligner realigns, which the documents now state
+     - ``dead_lane``, module 3 marked in 25 cycles behind its last join with the adding marker missed on module 0; one realignment, every row in order, ``LOST_ROWS`` as computed (994 rows)
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q4
      - A far core reset longer than a marker period sends no marker that clears the far receive state, so ready stays high and every flit sent in the reset is lost.
      - moderate
      - The far receive state is clear while this receive path is not aligned, and the missing far markers realign it (RTL changed, with Q1).
-     - pending: ``core_reset``, far end, far reset longer than a marker period, ready low from the first missing marker's decision until the far end has aligned
-     - open: no bench run of a far reset longer than a marker period
+     - ``far_reset``, a far reset of a marker period and 700 cycles; ready low two cycles after the decision on the missing marker until the far marker after the next alignment
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run); the phase fails on the RTL of commit 61411ac with ready high past the decision
    * - Q5
      - After a core reset the mask and own-mask field of the markers before the first usable combined mask, the far own-mask register's reset value and the reload of the core's copy of ``TX_MASK`` after a core reset alone are not given.
      - moderate
      - Interface, Masks and Resets state them. Markers announce every module until a sample is used, the own-mask field is zero until the copy loads, the far register resets to zero, and the repeating handshake reloads the copy within 64 ``ring_clk`` cycles.
-     - pending: ``core_reset`` of each die alone and of both together, marker fields, ``STATUS`` and the first rise of ready as stated
-     - open: no run yet
+     - ``core_reset``, each die's core alone and both together; ``STATUS``, both markers' mask fields and the first rise of ready as stated
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run). The own-mask field of marker 0 was the loaded register in every reset, so its zero value is allowed but not seen
    * - Q6
      - Interface's Marker lets a marker with a failed beat 1 count for alignment, while its Sequence check does not, so ``STATUS``, ``LOST_ROWS`` and bit 160 after such a marker are unknown.
      - minor
      - Marker limits the rule to the mask in use and the marker's place on running modules and refers to the sequence check for alignments and added modules.
-     - pending: ``errors`` with beat 1 damaged on one running module, the reads go on, and on a module of a first marker, alignment at the next marker
-     - open: no run yet
+     - ``errors``, a marker missed on every module and then beat 1 failed on module 0 and on module 5; one realignment, no row before the third marker, the whole run of unaligned cycles counted
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q7
      - The running modules' sequence numbers are never compared, so after a far core reset whose first marker lands where one is predicted, the expected number is stale and the next join fails its check and realigns.
      - minor
      - No RTL change, because it needs a far reset exactly in phase and costs one realignment, not data. Interface, Markers while running states the limitation and its cost of about a marker period.
-     - pending: ``core_reset``, far end, far reset timed so that its first marker lands where one is predicted, one realignment at the next join and no other row lost
-     - open: no run yet
+     - ``far_reset``, a far reset whose first marker lands where one is predicted, adding module 3; one realignment and ``LOST_ROWS`` within the cycles from the join's decision to the next far marker
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q8
      - The cycle of the slot-992 sample and the delays to it from a far beat 1 and from a ``TX_MASK`` load are not given, so whether ready first rises after marker 1 or marker 2 cannot be predicted.
      - minor
      - Interface, Masks gives the sample cycle and both delays, and Resets asks for a far beat 1 that passed its checks.
-     - pending: ``core_reset`` with the far beat 1 just before and just after the sample, ready after marker 1 and after marker 2
-     - open: no run yet
+     - ``core_reset``, the first passing far beat 1 placed 4 and 3 cycles before the sample; marker 1 with the combined mask at 4, ready only after marker 2 at 3
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q9
      - The outcome of a flit cut by the sender's core reset between its beats, valid 1 then 0 with beat 1 all zero, is not stated.
      - minor
      - Interface, Flit kinds takes the kind from beat 0, so the flit is delivered with ``fab_rx_error`` set and counted in ``CRC_ERRORS``.
-     - pending: ``core_reset``, far end, reset between the beats of a data flit, the flit delivered with its error bit
-     - open: no run yet
+     - ``far_reset``, a far row cut between its beats by the first far core reset; its flits come back with ``fab_rx_error`` and are counted in ``CRC_ERRORS``
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q10
      - ``LOST_ROWS`` depends on an unstated cycle parity, and the register table leaves out the rows that errors drop.
      - minor
      - Interface, Dropped rows gives the count for each run of unaligned cycles, rounded down, and the rows dropped by errors, and the table line is corrected.
-     - pending: ``errors`` and ``skew``, ``LOST_ROWS`` equal to the stated count after each realignment
-     - open: no run yet
+     - ``errors``, ``LOST_ROWS`` after each realignment equal to the count of Interface, Dropped rows (1,028, 1,027, 1,027 and 3,077 rows)
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q11
      - The span, window and quiet-slot numbers stand in several places with different reference points and disagree by a cycle, and Interface, Resets argued from the 120-cycle window although joins admit 124 cycles of skew.
      - minor
      - The numbers stand once in Interface, in edges, and Specification refers to them. Resets argues from the skew bound of a receive mask, which a restart from a pause takes to 125 cycles.
-     - pending: ``skew`` with detects 128 and 129 edges before the read, counted and ignored as stated
-     - open: no run yet
+     - ``dead_lane``, module 3 joining 128 edges ahead of the reads, in time with no realignment, beside the refused join at 129
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q12
      - Specification's Open findings called the six rules unstated, unbuilt and open while each rule said that it was implemented, and Specification, Resets cited them as open.
      - minor
@@ -318,11 +318,11 @@ The review of the changed specification and interface ran while the RTL of the s
      - A ring frame that arrives while the ring logic leaves reset has no stated outcome.
      - minor
      - Interface, Resets gives the edges at which frames are dropped or served and when ``ring_out_valid`` is low.
-     - pending: ``ring_reset`` with frames in each cycle around the release, dropped and served as stated
-     - open: no run yet
+     - ``ring_reset``, a frame in every ring cycle from the reset's assertion to 6 cycles after the release, dropped and served as stated
+     - pass in the whole sign-off runs at commit 28b597d (Runs, Release run)
    * - Q14
      - A running module's detect 128 edges before the read and an added module's detect 3 edges before it complete a pause in its first cycle, 125 cycles after the first detect. The restart leaves the running module 129 edges behind, so its later detects fall outside the span, and a marker missed on every other module of the mask neither realigns nor changes the mask. Found while the documents were brought up to date, by an aligner run of its own.
      - serious
      - The pause's count of cycles since the first running detect runs past the window, and a pause realigns once it passes 120 cycles, also in its first cycle.
-     - ``model_alignment_pause_past_window``, and the aligner run of its own
-     - model case refused. No bench run has the two joins at 128 and 3 edges, so the bench result is open
+     - ``model_alignment_pause_past_window``, the aligner run of its own, and ``dead_lane`` with module 5's detect 3 edges before the reads, 125 cycles after module 3's
+     - model case refused; pass in the whole sign-off runs at commit 28b597d (Runs, Release run); the phase fails on the RTL of commit f4920de with 2 realignments where 3 are expected

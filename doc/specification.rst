@@ -205,32 +205,31 @@ The budgets give each path a share of the cycle less the 30 ps setup uncertainty
 
 The second set follows one rule for every port in both modes. At each pin of each of the eight instances, the outside delay is the port delay under which the partition alone would show the slack that flat timing shows at that pin, that is the delay of the partition's constraints plus the partition's own slack at the port less flat timing's slack at the pin. Setup is taken at the slow corner and hold at the fast one. A port's upper bound is its largest outside delay over its bits and the eight instances plus 30 ps, and its lower bound its smallest less 30 ps, both rounded outwards to 5 ps. The margin is the bar of the clock balance check, by which a layout that passes that check may still move a partition's registers against the strip's registers that launch and capture these paths. Bits of one bus on different clocks, as in the scan ports, are taken apart. A port that flat timing has not seen, such as one added to the partition since, takes its group's budget in the first set, whose entries the second set's file carries after its own. A port with no timed path in flat timing keeps the first set's budget too. These are ``scan_en`` and ``test_mode`` in both modes, and in ``shift`` also ``tx_in_flit`` and ``rx_out_*``, which reach only the data inputs of scan flip-flops, whose scan inputs the held scan enable selects there.
 
-The function mode's budgets of the two sets, with the latest outside delay that flat timing measured on the signed-off views (Runs, Port budgets of the partition), are:
+The second set was derived once from flat timing of the layouts built from the RTL of the protocol rules, the partition's fifth sign-off run and the top's eighth (Runs, Port budgets of the partition). The function mode's budgets of the two sets, with the latest outside delay that those runs measured, are:
 
-======================  ======  ============  ============  ==============  ===================================================
-port group              dir     first (ps)    second (ps)   measured (ps)   outside path
-======================  ======  ============  ============  ==============  ===================================================
-``tx_in_flit``          in      0 to 560      30 to 625     592, m6         dispatch select register, slot select, two repeaters
-``tx_in_valid``         in      0 to 560      20 to 490     457, m7         dispatch register, half-row wire
-``tx_row_kind``         in      0 to 400      20 to 520     488, m5         row scheduler register, a weak driver on the wire
-other ``tx_row_*``      in      0 to 400      0 to 300      265, m6         row scheduler register, two repeaters
-``rx_align_run``        in      0 to 300      25 to 405     372, m7         distribution register, four repeaters
-``rst_n``               in      0 to 350      5 to 220      188, m2         reset pipeline register beside the partition
-``rx_out_*``            out     0 to 560      10 to 675     642, m2         three repeaters, merge select, fabric output register
-``rx_align_*``          out     0 to 560      10 to 685     651, m3         aligner logic, nine gates deep, and its register
-``phy_rx_*``            in      0 to 330      -40 to 460    427, m1         top's PHY port with its 330 ps, port buffer
-``phy_tx_*``            out     0 to 330      -20 to 425    391, m2         port buffer, top's PHY port with its 330 ps
-``ring_in_*``           in      0 to 2,500    25 to 270     238, m0         neighbouring node's register across the channel
-``ring_rst_n``          in      0 to 2,500    35 to 305     270, m3         ring reset pipeline register
-``ring_out_*``          out     0 to 2,500    -25 to 2,620  2,589, m7       top's ring port with its 2,500 ps, for the last partition
-``scan_in[3:0]``        in      0 to 400      -20 to 345    315, m0         top's scan ports with their 200 ps, for partition 0
-``scan_out[3:0]``       out     0 to 400      0 to 310      279, m4         next partition's first scan flip-flop
-``scan_*[4]``           both    0 to 2,500    -20 to 2,150  2,116, m0       top's ring scan ports with their 2,000 ps
-======================  ======  ============  ============  ==============  ===================================================
+======================  ======  ============  ============  ==============  =========================================================
+port group              dir     first (ps)    second (ps)   measured (ps)   outside path at the latest pin
+======================  ======  ============  ============  ==============  =========================================================
+``tx_in_flit``          in      0 to 560      50 to 630     597, m7         dispatch select register, slot select and repeaters, 7 cells
+``tx_in_valid``         in      0 to 560      40 to 435     405, m6         dispatch register and 3 cells to the staging clock gate
+``tx_row_kind``         in      0 to 400      20 to 490     459, m7         row scheduler register and 6 cells
+other ``tx_row_*``      in      0 to 400      0 to 320      285, m2         row scheduler register and one or two buffers
+``rx_align_run``        in      0 to 300      45 to 470     437, m2         distribution register and one buffer on the half-row wire
+``rst_n``               in      0 to 350      20 to 270     236, m1         reset pipeline register and an inverter
+``rx_out_*``            out     0 to 560      5 to 680      650, m2         6 to 8 cells through the merge select to its register
+``rx_align_*``          out     0 to 560      -5 to 745     711, m2         aligner's checks, up to 20 cells, to its register
+``phy_rx_*``            in      0 to 330      -40 to 440    406, m6         top's PHY port with its 330 ps, port buffer
+``phy_tx_*``            out     0 to 330      -30 to 485    454, m5         3 or 4 cells, top's PHY port with its 330 ps
+``ring_in_*``           in      0 to 2,500    25 to 325     294, m5         neighbouring node's register across the channel
+``ring_rst_n``          in      0 to 2,500    15 to 320     285, m4         ring reset pipeline register
+``ring_out_*``          out     0 to 2,500    -25 to 2,665  2,631, m7       top's ring port with its 2,500 ps, for the last partition
+``scan_in[3:0]``        in      0 to 400      -20 to 345    311, m0         top's scan ports with their 200 ps, for partition 0
+``scan_out[3:0]``       out     0 to 400      0 to 370      336, m3         next partition's first scan flip-flop
+``scan_*[4]``           both    0 to 2,500    -15 to 2,145  2,112, m0       top's ring scan ports with their 2,000 ps
+======================  ======  ============  ============  ==============  =========================================================
 
-``mN`` names partition ``N``, and a range over a group spans the bounds of its ports. Every group moved. The floorplan's estimates of the half-row paths were short by 30 to 90 ps at the worst bit, most on the receive side, where the merge select and the aligner's logic follow the wire, and on ``tx_row_kind``, whose bit 0 leaves its register through a weak driver. The read start rose because its distribution register drives the end partitions through four repeaters. The ports that meet the top's own ports (the PHY, the last ring output and the scan ends) take the top's budget there together with the top's port buffer and wire, so they rose above the first set, which had given them the top's budget alone. Ports between neighbouring partitions and from registers beside them fell to what their short hops take, most of all on the ring. The lower bounds lie between -40 ps at the PHY inputs, whose earliest data reaches partition 4 8.3 ps before the mean clock arrival, and +60 ps. In ``shift`` the ports that meet the top's own ports take 4,075 to 4,150 ps against the top's 4,000, and the others the function mode's figures within 10 ps.
-
-The bound of a bus follows its worst bit in its worst instance, so a bit whose inside path is longer than that bit's can lose slack. The partition's layout was closed against an earlier second set, which raised only the PHY inputs, to 410 ps, from the top's own timing. Under the present second set, the partition alone reads -2.9 ps of setup at ``tx_in_flit[143]`` and -17.9 ps of hold at ``phy_rx_data[4]`` (Runs, Port budgets of the partition), so the next partition layout must be closed against it. On the ring and the scan chains between neighbouring partitions, each end of a path takes the other end's measured delay, so the two budgets add up to less than the period. Those links are held by the top's timing and by flat timing, not by the budgets. The slack at every pin of every instance under both sets is in Runs, Port budgets of the partition.
+``mN`` names partition ``N``, and a range over a group spans the bounds of its ports. Every group moved against the first set. The strip's registers at the ends of the half-row paths (the dispatch, the row scheduler, the aligner's distribution and the merge) are clocked 60 to 100 ps after the partitions' registers at the slow corner, for example 514.8 ps at the dispatch's select register against 413.8 ps at the staging register of partition 7 that it feeds. The top's tree balances each partition against the mean of all the strip's registers, and these registers lie late in that spread. The inputs from the strip therefore arrive that much later than the floorplan assumed, and most of all ``tx_in_flit``, ``tx_row_kind`` and ``rx_align_run``, whose launch registers drive the end partitions through a slot select or a single buffer. The outputs to the strip gain the same time at their capture registers, but the logic behind the wire outweighs it. The merge select takes 6 to 8 cells, and the aligner's marker path takes up to 20 cells since the protocol rules added its sequence and window checks (Protocol rules, P3 and P4), so ``rx_align_*`` rose by 60 ps over the set derived before the rules. The ports that meet the top's own ports (the PHY, the last ring output and the scan ends) take the top's budget there together with the top's port buffer and wire, so they rose above the first set, which had given them the top's budget alone. Ports between neighbouring partitions and from registers beside them fell to what their short hops take, most of all on the ring. The lower bounds lie between -40 ps at the PHY inputs, whose earliest data reaches partition 4 9.5 ps before the mean clock arrival, and +65 ps. In ``shift`` the ports that meet the top's own ports take 4,105 to 4,165 ps against the top's 4,000, and the others the function mode's figures within 5 ps. The other moves against the set derived before the rules, such as ``tx_row_start`` falling by 85 ps and ``phy_tx_*`` rising by 60 ps, follow from the rebuilt top's placement and tree and were not traced path by path.
+The bound of a bus follows its worst bit in its worst instance, so a bit whose inside path is longer than that bit's can lose slack. Against this set the partition's fifth layout read +22.1 ps of setup and +8.9 ps of hold alone, and its sixth sign-off run was closed against it. The top was then rebuilt on that partition. Its own flow times each partition by the partition's timing views, which carry the real inside delays and not the budgets, so on ports whose flat slack is large it let the strip's side grow past its budget by up to 50 ps. On the rebuilt layouts the set misses in four port groups of the function mode and three of ``shift``, worst ``tx_row`` with -49.3 ps of setup at partition 7 (``tx_row_own[7]``, 329.3 ps outside against 280 ps) and ``rx_align`` with -13.4 ps of hold at partition 4, while flat timing passes with +26.8 ps of setup and +7.6 ps of hold (Runs, Port budgets of the partition). Holding the top's own flow to the budgets at the partition pins is open. On the ring and the scan chains between neighbouring partitions, each end of a path takes the other end's measured delay, so the two budgets add up to less than the period. Those links are held by the top's timing and by flat timing, not by the budgets. The slack at every pin of every instance under both sets is in Runs, Port budgets of the partition.
 
 Clocks
 ------

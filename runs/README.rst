@@ -28,6 +28,10 @@ run                                    stage reached        WNS          TNS    
 `sru_top sign-off`_, eighth run        SIGNOFF FAIL         +48.2 ps     0         +9.5 ps      not read         0          3,792 um2 of cells, 15,631 synth
 `sru_top flat timing`_, with rules     flat, both levels    +38.2 ps     0         +5.2 ps      none             none       eight partitions as netlists
 `sru_module port budgets`_, rules      both sets, timing    -67.3 ps     not read  -9.5 ps      none             none       first set -150.6 ps, second -67.3 ps
+`release run`_, partition              SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, 8,525 synth
+`release run`_, top                    SIGNOFF PASS         +13.5 ps     0         +14.7 ps     0                0          4,015 um2 of cells, 15,614 synth
+`release run`_, flat timing            flat, both levels    +26.8 ps     0         +7.6 ps      none             none       eight partitions as netlists
+`release run`_, port budgets           second set, timing   -49.3 ps     not read  -15.5 ps     none             none       7 of 24 groups miss
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -43,6 +47,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_module port budgets: sru_module_budgets.rst
 .. _sru_top closure: sru_top_closure.rst
 .. _rules closure: rules_closure.rst
+.. _release run: release.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
@@ -53,3 +58,5 @@ The top's trial placement used stand-in partition views made from the partition'
 The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places. The port budgets row gives sign-off's timing of the signed-off partition under the second budget set from flat timing, against which that layout was not closed.
 
 The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``).
+
+The release rows come from ``make signoff`` as one command in a clean clone of commit 28b597d (Release run). Both levels gave SIGNOFF PASS there, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin the last row gives.

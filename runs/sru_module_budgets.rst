@@ -118,3 +118,22 @@ scan_out        +64.4, +31.3                           -25.6 (m3), +31.3
 ==============  =====================================  =====================================
 
 The second set came from flat timing of the layouts before the protocol rules. On the new layouts the outside delays of seven port groups in the function mode and six in shift came out later than its bounds, by up to 67.3 ps at the alignment report, whose strip side now holds the aligner's sequence check. The causes at the other groups were not traced. Deriving the set again from these runs (``make budgets-derive``) and closing the partition against it was not done, and the misses stand in ``signoff/pending``.
+
+Second set derived again, and the rebuilt layouts
+-------------------------------------------------
+
+``make budgets-derive budgets-sdc`` derived the second set again, at commit 267ddd6, from flat timing of the partition's fifth and the top's eighth run, by the rule of Specification, Cross-boundary paths. Against the new set the fifth run's partition read +22.1 ps of setup and +8.9 ps of hold alone. Both levels were then rebuilt on it, and ``make signoff`` from a clean clone of commit 28b597d, whose layouts equal those of 267ddd6, gave SIGNOFF PASS at both levels (Release run). ``make checks`` timed every pin of every instance on those views against the second set. Flat timing passes (+26.8 ps setup at SS, +7.6 ps hold at FF), and the partition alone meets its constraints, but seven port groups miss the set:
+
+==================  =============================  =============================
+group               setup, SS, ps                  hold, FF, ps
+==================  =============================  =============================
+func tx_row         -49.3 (m7, ``tx_row_own[7]``)  +31.2
+func rx_align       -28.4 (m1)                     -13.4 (m4, ``rx_align_mask[6]``)
+func rx_out         -16.8 (m0, ``rx_out_error``)   +10.1
+func scan_out       -5.6 (m7)                      +24.2
+shift tx_row        -45.6 (m7)                     +33.4
+shift rx_align      -32.1 (m1)                     -15.5 (m4)
+shift scan_out      -53.6 (m7, ``scan_out[1]``)    +24.2
+==================  =============================  =============================
+
+At ``tx_row_own[7]`` of partition 7 the strip's side took 329.3 ps against its budget of 280 ps, where the set's derivation had measured at most 250 ps over all instances. The whole path still has slack in flat timing, so the top's repair, which times the partition through its views, had no reason to hold the strip's side. The same holds at the other misses: the partition's slack covers them in flat timing, and the top's side alone moved by more than the set's 30 ps margin between two builds of the top. Deriving the set once more would move the partition's constraints, rebuild both levels and move the top's side again, so the fix is in the top's flow: views of the partition for the top's layout whose checks at the pins stand for the budgets, so that its repair holds each port to them, while the top's sign-off keeps the real views. It was not built in this run, and the misses stand in ``signoff/pending``. ``make checks-budgets-v1`` and ``checks-budgets-v2`` write the per-pin tables of both sets under ``build/checks/budgets``. ``make handoff`` copies them, but stops at this check while the set in force misses, so no hand-off was written from the release run.
