@@ -50,7 +50,7 @@ Closed:
 - The clock balance passes at both levels and both corners (`runs/release.rst`).
 - Flat timing with the partition's netlist and parasitics in all eight places passes in both modes at both corners on the final views.
 - Both budget sets are committed, the second derived again from flat timing of the layouts of the rules by a script, and the per-pin slack against each set at every instance is tabled (`runs/sru_module_budgets.rst`).
-- CI (`make ci`) is run from a clean clone with an empty HOME; its sign-off checks (`lock`, `design`, `bench`, `coverage`, `mutants`) passed at both levels on commit 28b597d in 9 minutes.
+- CI (`make ci`) passed from a clean clone of commit 8489a03 with an empty HOME in 649 s.
 
 Open:
 
