@@ -179,6 +179,28 @@ budgets-derive: $(BUDGET_RUNS)
 budgets-sdc:
 	$(foreach set,$(BUDGET_SETS),$(foreach mode,$(MODES),$(call budget_sdc_command,$(set),$(mode)) &&)) $(layout_sdc_command)
 
+# Views of the partition for the top's layout flow, whose pins hold the top's
+# side of each port to the budget set in force: each pin moves by the
+# partition's own slack there (scripts/port_budgets.py, views). They are made
+# from the partition's sign-off views and its own runs, which the budget check
+# reads too, and the top's synthesis, sign-off and the checks read the real
+# views. A scan output drives the next partition's scan input of the same
+# chain, so that link is held once, at the output.
+SRU_MODULE_BUDGET_VIEWS := $(BUILD)/sru_top/budget_views
+SRU_MODULE_REAL_VIEWS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
+
+$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib: $(SRU_MODULE_REAL_VIEWS)/sru_module_%.lib $(NETLIST_sru_module) \
+  $(SPEF_sru_module_slow) $(SPEF_sru_module_fast) constraints/sru_module/func.sdc scripts/partition_ports.tcl \
+  scripts/port_budgets.py
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-partition-func-$*
+	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* --joined scan_out=scan_in --output $@
+
+$(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib)
+
+# The partition's sign-off run writes its final netlist and parasitics.
+$(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
+	@echo "error: no $@; the partition's sign-off run (make signoff-sru_module) writes it"; false
+
 # V7 cuts of the top's grid and wires against their M7 enclosure
 checks-via-enclosure-sru_top:
 	python3 scripts/check_via_enclosure.py $(DEF_FINAL_sru_top) --lef $(TECH_LEF)
@@ -187,7 +209,7 @@ checks-via-enclosure-sru_top:
 # the case was made for.
 cases := $(CHECKS)/cases
 CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
-  port_budgets budget_sdc via_enclosure
+  port_budgets budget_sdc budget_views via_enclosure
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
 
@@ -249,6 +271,11 @@ checks-case-budget_sdc:
 	  --ports tests/cases/port_budgets/partition.v --top case_part --template tests/cases/port_budgets/func.sdc.in \
 	  --mode func --output tests/cases/port_budgets/stale_func.sdc --compare > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^tests/cases/port_budgets/stale_func.sdc  differs from .*  miss$$')
+
+checks-case-budget_views:
+	! python3 scripts/port_budgets.py views --runs tests/cases/port_budgets/runs --corner slow \
+	  --view tests/cases/port_budgets/partition_slow.lib --output $(cases)/$@.lib > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^error: .*: rx_out_valid has no setup_rising or clock edge table to move$$')
 
 # Both vias whose cuts lack their enclosure must be listed.
 checks-case-via_enclosure:

@@ -557,6 +557,138 @@ def slack(args):
         sys.exit(1)
 
 
+# views: the partition's timing view with each pin held to its budget
+
+# The top's layout flow times the partitions by their views, so it holds the
+# strip's side of a port only to what the partition leaves of the period, and
+# lets it grow into the partition's slack. Flat timing at a pin minus the
+# partition's own slack there is the slack against the budget, so a view whose
+# check at each input pin, or whose clock-to-output delay at each output pin,
+# is moved by the partition's own slack at that pin gives the top the budget's
+# slack. The setup side moves in the slow view and the hold side in the fast
+# one, each by the function mode's slack alone at that corner, and never by
+# less than zero, so that the real check stands where the budget is looser.
+# Where an output bus of one partition drives the same bits of an input bus of
+# the next (--joined OUTPUT=INPUT), moving both ends would hold the link to
+# the sum of two slacks, while each pin's budget asks only for the larger. So
+# the output pin there moves by the larger of the two ends' slack and the
+# input pin stays. Ports on ring_clk are left as they are: the ring joins
+# neighbouring partitions through the strip's ring stops too, and its paths
+# keep most of the ring's 5 ns.
+VIEW_CORNERS = {"slow": ("setup_ps", "setup_rising", False), "fast": ("hold_ps", "hold_rising", True)}
+VIEW_TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"),
+               "hold_rising": ("rise_constraint", "fall_constraint"),
+               "rising_edge": ("cell_rise", "cell_fall")}
+
+
+def alone_slack(runs, corner):
+    column = VIEW_CORNERS[corner][0]
+    folder = Path(runs) / "partition" / "func" / corner
+    finished(folder)
+    ports = {}
+    for row in read_table(folder / f"ports_func_{corner}.tsv", PORT_COLUMNS):
+        ports[row["port"]] = (row["direction"], row["clock"], number(row[column], f"partition func {corner} table",
+                                                                          row["line"]))
+    return ports
+
+
+def shifted_values(line, shift, path, index):
+    def add(match):
+        value = float(match.group(0)) + shift
+        return f"{value:.2f}".rstrip("0").rstrip(".")
+    head, separator, tail = line.partition("(") if "values(" in line else ("", "", line)
+    if not re.fullmatch(r'\s*"[-0-9.,e]+"\s*(,\s*\\|\);)\s*', tail):
+        fail(f"{path}:{index}: unparsed table line {line.strip()[:80]!r}")
+    return head + separator + re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", add, tail)
+
+
+def views(args):
+    ports = alone_slack(args.runs, args.corner)
+    _, check_type, early = VIEW_CORNERS[args.corner]
+    for pair in args.joined or []:
+        driver, _, taker = pair.partition("=")
+        pins = [(name, f"{taker}{name[len(driver):]}") for name in ports if bus_of(name)[0] == driver]
+        if not pins:
+            fail(f"no output bus {driver} in the partition's own run")
+        for out_pin, in_pin in pins:
+            if in_pin not in ports or ports[out_pin][0] != "output" or ports[in_pin][0] != "input":
+                fail(f"{out_pin} and {in_pin} are no output and input of the partition's own run")
+            if ports[out_pin][1] != ports[in_pin][1]:
+                continue
+            values = [ports[pin][2] for pin in (out_pin, in_pin) if ports[pin][2] is not None]
+            ports[out_pin] = ports[out_pin][:2] + (max(values) if values else None,)
+            ports[in_pin] = ports[in_pin][:2] + (None,)
+    try:
+        lines = Path(args.view).read_text().splitlines()
+    except OSError as error:
+        fail(str(error))
+    moved = {}
+    pin = group_type = group_pin = table = None
+    conditional = False
+    shift = 0.0
+    out = []
+    for index, line in enumerate(lines, 1):
+        words = line.strip()
+        found = re.fullmatch(r'pin\("?([^")]+)"?\)\s*\{', words)
+        if found:
+            pin = found.group(1)
+        elif words == "timing() {":
+            group_type = group_pin = None
+            conditional = False
+        elif words.startswith("related_pin :"):
+            group_pin = words.split('"')[1] if '"' in words else words.split()[-1].rstrip(";")
+        elif words.startswith("timing_type :"):
+            group_type = words.split()[-1].rstrip(";")
+        elif words.startswith("sdf_cond :"):
+            conditional = True
+        elif table is None and group_type in VIEW_TABLES \
+                and re.match(r"(\w+)\(", words) and words.split("(")[0] in VIEW_TABLES[group_type]:
+            table = words.split("(")[0]
+            shift = 0.0
+            if pin not in ports:
+                fail(f"{args.view}:{index}: pin {pin} is no port of the partition's own run")
+            direction, clock, value = ports[pin]
+            wanted = check_type if direction == "input" else "rising_edge"
+            # a pin's checks against another clock, as the scan enable has, stay
+            if clock != "ring_clk" and value is not None and value > 0 and group_type == wanted and group_pin == clock \
+                    and (direction == "input" or conditional == early):
+                # an early output delay moves down by the hold slack, a late
+                # one up by the setup slack, and an input check up by either
+                shift = -value if direction == "output" and early else value
+                moved.setdefault(pin, set()).add(table)
+            out.append(line)
+            continue
+        if table is not None and "values" in line or table is not None and line.lstrip().startswith('"'):
+            if shift:
+                line = shifted_values(line, shift, args.view, index)
+                if table.startswith("cell_") and min(float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?",
+                                                                                          line.split("(")[-1])) < 0:
+                    fail(f"{args.view}:{index}: the clock-to-output delay of {pin} falls below zero")
+            if line.rstrip().endswith(");"):
+                table = None
+        elif table is not None and words == "}":
+            table = None
+        out.append(line)
+    missing = sorted(pin for pin, (_, clock, value) in ports.items()
+                     if clock != "ring_clk" and value is not None and value > 0 and pin not in moved)
+    if missing:
+        more = f" and {len(missing) - 1} more pins" if len(missing) > 1 else ""
+        fail(f"{args.view}: {missing[0]}{more} has no {check_type} or clock edge table to move")
+    short = sorted(pin for pin, tables in moved.items() if len(tables) != 2)
+    if short:
+        fail(f"{args.view}: {short[0]} has only {', '.join(sorted(moved[short[0]]))} moved")
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(f"/* generated-by: scripts/port_budgets.py views from {args.view} */\n"
+                                 + "\n".join(out) + "\n")
+    report = [f"{args.output}: {len(moved)} of {len(ports)} pins held to their budgets at the {args.corner} corner"]
+    groups = {}
+    for pin in moved:
+        groups.setdefault(group_of(pin), []).append(ports[pin][2])
+    for group, values in sorted(groups.items(), key=lambda item: group_rank(item[0])):
+        report.append(f"  {group}: {len(values)} pins by {min(values):.1f} to {max(values):.1f} ps")
+    print("\n".join(report))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -588,6 +720,15 @@ def main():
     command.add_argument("--modes", nargs="*", choices=MODES)
     command.add_argument("--output", required=True)
     command.set_defaults(run=slack)
+
+    command = commands.add_parser("views", help="write the partition's view of a corner with its pins held to the budgets")
+    command.add_argument("--runs", required=True, help="folder of the partition's own runs")
+    command.add_argument("--view", required=True, help="the partition's real view of the corner")
+    command.add_argument("--corner", required=True, choices=tuple(VIEW_CORNERS))
+    command.add_argument("--joined", nargs="*", metavar="OUTPUT=INPUT",
+                         help="an output bus that drives the same bits of an input bus of the next partition")
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=views)
 
     args = parser.parse_args()
     args.run(args)

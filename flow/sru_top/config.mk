@@ -21,10 +21,14 @@ else
 export ADDITIONAL_LEFS = $(SRU_MODULE_VIEWS)/sru_module.lef
 export ADDITIONAL_LIBS = $(SRU_MODULE_VIEWS)/sru_module_slow.lib
 # Layout repairs setup at the slow corner and hold at the fast one, each
-# with the partition's view of that corner.
+# with the partition's view of that corner. The layout reads views whose pins
+# stand for the partition's port budgets (flow/checks.mk), so that its repair
+# holds the strip's side of each port to its budget and not only to what the
+# partition leaves of the period; synthesis and sign-off read the real views.
+SRU_MODULE_BUDGET_VIEWS ?= build/sru_top/budget_views
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRU_MODULE_VIEWS)/sru_module_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRU_MODULE_VIEWS)/sru_module_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRU_MODULE_BUDGET_VIEWS)/sru_module_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRU_MODULE_BUDGET_VIEWS)/sru_module_fast.lib
 export ADDITIONAL_GDS = $(SRU_MODULE_VIEWS)/6_final.gds
 # the partition's SRAMs have no layout
 export GDS_ALLOW_EMPTY = fake.*
