@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the signed-off layouts, the top's sixth sign-off run and the partition's third (Runs, Sign-off of the top and Sign-off of the partition), from flat timing on the same views (Runs, Flat timing of the top across both levels, and Port budgets of the partition) and from the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of commit 8db3b64, ``make signoff`` from a clean checkout (Runs, Release run): the signed-off layouts of both levels, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -30,18 +30,18 @@ Pins
 ports           edge   pins   layers  span (um)              notes
 ==============  =====  =====  ======  =====================  ==========================================
 ``fab_tx_*``    north  774    M3 M5   158.409 to 286.353     centre of the edge, facing the fabric
-``fab_rx_*``    north  774    M3 M5   161.361 to 285.228     over the same span as ``fab_tx_*``
+``fab_rx_*``    north  774    M3 M5   160.281 to 284.844     over the same span as ``fab_tx_*``
 ``clk``         north  1      M5      222.396
 ``rst_n``       north  1      M5      288.396
 ``test_mode``   north  1      M3      288.441
 ``scan_en``     north  1      M5      288.492
 ``scan_in``     north  10     M3 M5   27.657 to 306.369
-``scan_out``    north  10     M3 M5   288.684 to 415.377
+``scan_out``    north  10     M3 M5   288.588 to 415.377
 ``phy_tx_*``    south  1,032  M3      10.305 to 406.593      129 under each partition's west half
-``phy_rx_*``    south  1,032  M3      33.057 to 429.345      129 under each partition's east half
-``ring_in_*``   west   49     M4      101.100 to 127.884     y, beside ``ring_clk`` and ``ring_rst_n``
-``ring_rst_n``  west   1      M4      123.372                y
-``ring_clk``    west   1      M4      125.196                y
+``phy_rx_*``    south  1,032  M5      31.788 to 431.148      129 under each partition's east half
+``ring_in_*``   west   49     M4      101.964 to 125.580     y, beside ``ring_clk`` and ``ring_rst_n``
+``ring_rst_n``  west   1      M4      130.572                y
+``ring_clk``    west   1      M4      125.676                y
 ``ring_out_*``  east   49     M4      94.188 to 98.796       y
 ==============  =====  =====  ======  =====================  ==========================================
 
@@ -57,12 +57,12 @@ The drop inside the block is limited to 2.5% of the supply per rail, shared betw
 =============  ========  ================  ==============  ============================
 level          limit     static IR drop    power           run
 =============  ========  ================  ==============  ============================
-top            2.0%      1.654%            318.06 mW       top's sign-off, sixth run
-partition      0.5%      0.479%            37.42 mW        partition's sign-off, third run
-block          2.5%      2.13%             318.06 mW       both
+top            2.0%      1.693%            329.32 mW       release run, top
+partition      0.5%      0.347%            38.16 mW        release run, partition
+block          2.5%      2.04%             329.32 mW       both
 =============  ========  ================  ==============  ============================
 
-Power is taken at the workload run's activity and counts the eight partitions (299.39 mW) in the top's figure. The SRAMs have a typical view only, and their 31.49 mW in each partition, the drop that the power causes and the block's total are estimates.
+Power is taken at the workload run's activity and counts the eight partitions (305.31 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
 
 Clocks
 ------
@@ -79,15 +79,15 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      426.1        198.2            127.4 to 191.9 ps
-clk       TT      303.4        140.9            92.0 to 138.0 ps
-clk       FF      233.8        108.4            71.1 to 107.9 ps
-ring_clk  SS      352.3        87.1             59.8 to 67.3 ps
-ring_clk  TT      261.6        61.2             43.0 to 48.5 ps
-ring_clk  FF      208.3        46.5             33.7 to 38.2 ps
+clk       SS      443.4        245.8            201.6 to 226.4 ps
+clk       TT      319.0        171.4            141.3 to 161.1 ps
+clk       FF      247.8        129.2            107.7 to 125.3 ps
+ring_clk  SS      412.3        100.6            75.1 to 81.7 ps
+ring_clk  TT      305.0        70.4             53.5 to 58.4 ps
+ring_clk  FF      241.8        52.9             41.0 to 45.1 ps
 ========  ======  ===========  ===============  ==================
 
-The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 11.6 ps of it at the slow corner (Runs, Flat timing of the top across both levels). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 24.8 ps of it at the slow corner and 11.6 ps at the fast corner (Runs, Release run). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -114,7 +114,7 @@ all ports                               shift     0 to 4.0           0 to 4.0
 
 The lower bounds of zero are the hold budgets. An input may change no earlier than the clock edge at the block's registers, and a register of the die that captures an output may need no hold beyond that edge. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output with a load of 4 fF. ``rst_n`` and ``ring_rst_n`` are bounded to one period of their clock and have no hold check.
 
-Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +68.7 ps of setup and +15.9 ps of hold, both at the PHY inputs. Against the second set every port keeps at least +30.0 ps at either corner in both modes, and against the first set seven port groups miss in the function mode, by up to 97.1 ps (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
+Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +69.1 ps of setup (``phy_rx_data[114]`` of partition 5) and +38.5 ps of hold (``scan_in[4]`` of partition 0). Against the second set every pin of every instance keeps at least +10.3 ps of setup and +12.9 ps of hold in both modes, since the top's layout was repaired against views of the partition that stand for that set (Specification, Cross-boundary paths). Against the first set ten port groups miss, by up to 169.8 ps of setup at ``rx_align`` (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
 
 What the integrator provides
 ----------------------------
@@ -148,19 +148,19 @@ The block has ten scan chains, each on one clock. Chains 5 to 9 pass through the
 =======  ==============  ============  ==============  ==================================================
 chain    clock           flip-flops    at scan_out     contents
 =======  ==============  ============  ==============  ==================================================
-0        ``clk``         658           as shifted in   the top's own flip-flops
-1        ``clk``         659           inverted        the top's own flip-flops
-2        ``clk``         658           as shifted in   the top's own flip-flops
-3        ``clk``         659           inverted        the top's own flip-flops
+0        ``clk``         684           as shifted in   the top's own flip-flops
+1        ``clk``         685           inverted        the top's own flip-flops
+2        ``clk``         684           as shifted in   the top's own flip-flops
+3        ``clk``         685           inverted        the top's own flip-flops
 4        ``ring_clk``    172           as shifted in   the top's own flip-flops
-5        ``clk``         5,376         as shifted in   partition chain 0 (672) of partitions 0 to 7
-6        ``clk``         5,384         as shifted in   partition chain 1 (673) of partitions 0 to 7
-7        ``clk``         5,376         as shifted in   partition chain 2 (672) of partitions 0 to 7
-8        ``clk``         5,384         as shifted in   partition chain 3 (673) of partitions 0 to 7
+5        ``clk``         5,416         as shifted in   partition chain 0 (677) of partitions 0 to 7
+6        ``clk``         5,416         as shifted in   partition chain 1 (677) of partitions 0 to 7
+7        ``clk``         5,416         as shifted in   partition chain 2 (677) of partitions 0 to 7
+8        ``clk``         5,424         as shifted in   partition chain 3 (678) of partitions 0 to 7
 9        ``ring_clk``    1,168         as shifted in   partition chain 4 (146) of partitions 0 to 7
 =======  ==============  ============  ==============  ==================================================
 
-The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 687 and 673 on chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
+The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 701 and 691 on chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
 
 Hand-off views
 --------------
@@ -188,8 +188,6 @@ Open
 ----
 
 - The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
-- The top's signed-off layout has two M7 to M8 via arrays at (1.296, 7.280) and (443.536, 7.280) um whose cuts lack the M7 enclosure of rule V7.M7.EN.1, outside the DRC windows of its sign-off (Runs, Sign-off of the top, seventh run).
-- The transmit FIFO's SRAM write clocks in each partition arrive 41.1 and 47.6 ps ahead of the registers that feed them, against the clock check's bar of 30 ps. Sign-off's timing passes those paths.
-- The figures on this page come from the layouts before the protocol rules, whose partition ports (``tx_row_aligned``, ``rx_align_seq``, ``rx_align_far_aligned``, ``rx_align_missed``) are now in the design. ``make integration-figures`` gives them again on the current views.
-- The partition's signed-off layout was closed against an earlier budget set. Under the second set it misses 3.9 ps of setup and 18.0 ps of hold in sign-off's timing, which its next layout must close (Runs, Port budgets of the partition).
-- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends add up to less than the period, so those links rest on the top's timing and flat timing.
+- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one link add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins.
+- The SRAM macros have a typical timing view only, so every path through them, the partition's Liberty views, and the block's power and IR drop are estimates.
+- The sign-off command's DRC drew 36 of the partition's 66 windows and 180 of the top's 900 in the release run, and found no violation in them.

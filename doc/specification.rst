@@ -229,7 +229,9 @@ other ``tx_row_*``      in      0 to 400      0 to 320      285, m2         row 
 ======================  ======  ============  ============  ==============  =========================================================
 
 ``mN`` names partition ``N``, and a range over a group spans the bounds of its ports. Every group moved against the first set. The strip's registers at the ends of the half-row paths (the dispatch, the row scheduler, the aligner's distribution and the merge) are clocked 60 to 100 ps after the partitions' registers at the slow corner, for example 514.8 ps at the dispatch's select register against 413.8 ps at the staging register of partition 7 that it feeds. The top's tree balances each partition against the mean of all the strip's registers, and these registers lie late in that spread. The inputs from the strip therefore arrive that much later than the floorplan assumed, and most of all ``tx_in_flit``, ``tx_row_kind`` and ``rx_align_run``, whose launch registers drive the end partitions through a slot select or a single buffer. The outputs to the strip gain the same time at their capture registers, but the logic behind the wire outweighs it. The merge select takes 6 to 8 cells, and the aligner's marker path takes up to 20 cells since the protocol rules added its sequence and window checks (Protocol rules, P3 and P4), so ``rx_align_*`` rose by 60 ps over the set derived before the rules. The ports that meet the top's own ports (the PHY, the last ring output and the scan ends) take the top's budget there together with the top's port buffer and wire, so they rose above the first set, which had given them the top's budget alone. Ports between neighbouring partitions and from registers beside them fell to what their short hops take, most of all on the ring. The lower bounds lie between -40 ps at the PHY inputs, whose earliest data reaches partition 4 9.5 ps before the mean clock arrival, and +65 ps. In ``shift`` the ports that meet the top's own ports take 4,105 to 4,165 ps against the top's 4,000, and the others the function mode's figures within 5 ps. The other moves against the set derived before the rules, such as ``tx_row_start`` falling by 85 ps and ``phy_tx_*`` rising by 60 ps, follow from the rebuilt top's placement and tree and were not traced path by path.
-The bound of a bus follows its worst bit in its worst instance, so a bit whose inside path is longer than that bit's can lose slack. Against this set the partition's fifth layout read +22.1 ps of setup and +8.9 ps of hold alone, and its sixth sign-off run was closed against it. The top was then rebuilt on that partition. Its own flow times each partition by the partition's timing views, which carry the real inside delays and not the budgets, so on ports whose flat slack is large it let the strip's side grow past its budget by up to 50 ps. On the rebuilt layouts the set misses in four port groups of the function mode and three of ``shift``, worst ``tx_row`` with -49.3 ps of setup at partition 7 (``tx_row_own[7]``, 329.3 ps outside against 280 ps) and ``rx_align`` with -13.4 ps of hold at partition 4, while flat timing passes with +26.8 ps of setup and +7.6 ps of hold (Runs, Port budgets of the partition). Holding the top's own flow to the budgets at the partition pins is open. On the ring and the scan chains between neighbouring partitions, each end of a path takes the other end's measured delay, so the two budgets add up to less than the period. Those links are held by the top's timing and by flat timing, not by the budgets. The slack at every pin of every instance under both sets is in Runs, Port budgets of the partition.
+The bound of a bus follows its worst bit in its worst instance, so a bit whose inside path is longer than that bit's can lose slack. Against this set the partition's fifth layout read +22.1 ps of setup and +8.9 ps of hold alone, and its sixth sign-off run was closed against it.
+
+The top's layout must then hold its side of every port to the set. Timed through the partition's real views, its repair sees the whole path and lets the strip's side grow into whatever slack the partition keeps: a rebuild of the top on those views took up to 50 ps past the budgets in seven port groups (``tx_row_own[7]`` of partition 7 with 329.3 ps outside against 280 ps), while flat timing passed. The top's layout flow therefore reads budget views of the partition, written from the real views by ``scripts/port_budgets.py views``. At each pin on ``clk`` the view moves the pin's timing by the partition's own slack there in the function mode, as the partition's constraints time it: an input's setup check in the slow view and its hold check in the fast view rise by the setup and the hold slack, an output's late clock-to-output delay in the slow view rises by the setup slack, and its early delay in the fast view falls by the hold slack. A negative slack moves nothing, so the real check still binds where it is the tighter. The top's slack at a pin in its own timing is then flat timing's slack less the partition's own, which is the slack against the budget by the rule above. Two kinds of link are held differently. A scan output drives the same chain's scan input of the next partition, and each of the two pins' budgets asks only that the link keep the larger of the two ends' slack, so the output moves by that larger slack and the input does not move. The ring's ports stay as they are: its paths between neighbouring partitions and the strip's ring stops keep most of the ring clock's 5 ns. The top's synthesis, its sign-off and the project's checks read the real views, and the budget views are built from the partition's sign-off netlist and parasitics, which the budget check reads too. On the ring and the scan links between neighbouring partitions each end's budget takes the other end's measured delay, so the two budgets of one link add up to less than the period, and the link is held by the top's timing and flat timing as well as by the budgets at its pins. The slack at every pin of every instance under both sets is in Runs, Port budgets of the partition.
 
 Clocks
 ------

@@ -28,10 +28,14 @@ run                                    stage reached        WNS          TNS    
 `sru_top sign-off`_, eighth run        SIGNOFF FAIL         +48.2 ps     0         +9.5 ps      not read         0          3,792 um2 of cells, 15,631 synth
 `sru_top flat timing`_, with rules     flat, both levels    +38.2 ps     0         +5.2 ps      none             none       eight partitions as netlists
 `sru_module port budgets`_, rules      both sets, timing    -67.3 ps     not read  -9.5 ps      none             none       first set -150.6 ps, second -67.3 ps
-`release run`_, partition              SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, 8,525 synth
-`release run`_, top                    SIGNOFF PASS         +13.5 ps     0         +14.7 ps     0                0          4,015 um2 of cells, 15,614 synth
-`release run`_, flat timing            flat, both levels    +26.8 ps     0         +7.6 ps      none             none       eight partitions as netlists
-`release run`_, port budgets           second set, timing   -49.3 ps     not read  -15.5 ps     none             none       7 of 24 groups miss
+`release run`_ 28b597d, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, 8,525 synth
+`release run`_ 28b597d, top            SIGNOFF PASS         +13.5 ps     0         +14.7 ps     0                0          4,015 um2 of cells, 15,614 synth
+`release run`_ 28b597d, flat           flat, both levels    +26.8 ps     0         +7.6 ps      none             none       eight partitions as netlists
+`release run`_ 28b597d, budgets        second set, timing   -49.3 ps     not read  -15.5 ps     none             none       7 of 24 groups miss
+`release run`_ 8db3b64, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, 8,525 synth
+`release run`_ 8db3b64, top            SIGNOFF PASS         +10.2 ps     0         +12.6 ps     0                0          4,143 um2 of cells, 15,614 synth
+`release run`_ 8db3b64, flat           flat, both levels    +18.8 ps     0         +6.6 ps      none             none       eight partitions as netlists
+`release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst

@@ -1,7 +1,7 @@
 Release run
 ===========
 
-``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 28b597d with an empty build folder, with eight sign-off jobs and the flow at its default of 4 threads, from 15:29 to 16:24 (3,291 s). It built both levels from the committed files to GDS and views, ran the sign-off command on each, the partition first, and then the project's own checks (``make checks``). Its exit status was 2, because one of the project's checks failed. ``runs/signoff.csv`` is the file that this run wrote. An earlier clean run of the same kind at commit 267ddd6, whose RTL, constraints and flow are those of 28b597d and whose bench lacked the later phases of the rules review, took 6,404 s on the machine before this one and gave the same layouts and slacks. A working build on this machine from the same committed files gave the same figures again, so the flow repeats across machines at its fixed thread count.
+``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 8db3b64 with an empty build folder, with eight sign-off jobs and the flow at its default of 4 threads, from 19:16 to 20:09 (3,197 s). It built both levels from the committed files to GDS and views, ran the sign-off command on each, the partition first, and then the project's own checks (``make checks``). Its exit status was 0. ``runs/signoff.csv`` is the file that this run wrote. Commit 8db3b64 differs from the earlier release run's commit 28b597d in the top's layout flow alone, which now reads the partition's budget views (Port budgets of the partition, The top held to the budgets), so the partition's layout and figures are those of that run and the top's layout is new. A working build of the same committed files on this machine gave the same figures before the clean run.
 
 Verdicts
 --------
@@ -11,10 +11,10 @@ run                         verdict
 ==========================  =============================================================================
 ``signoff run``, partition  SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (figures written)
 ``signoff run``, top        SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, faults, record (figures written)
-``make checks``             FAIL: ``checks-budgets-v2`` misses in 7 of 24 port groups; every other check passed
+``make checks``             PASS, every check
 ==========================  =============================================================================
 
-The checks that passed are the SLVT share at both levels, the clock balance at both levels and both corners, the scan chains' trace and shift, the four-state reset on the synthesized and final netlists, flat timing in both modes at both corners, the partition alone with its constraints, the generated partition constraints against their templates, the via enclosure of the routed top and the bad cases on which the project's own checks must fail.
+The checks are the SLVT share at both levels, the clock balance at both levels and both corners, the scan chains' trace and shift, the four-state reset on the synthesized and final netlists, flat timing in both modes at both corners, the partition alone with its constraints, the partition pins of every instance against the budget set in force, the generated partition constraints against their templates, the via enclosure of the routed top and the bad cases on which the project's own checks must fail.
 
 Figures
 -------
@@ -22,47 +22,41 @@ Figures
 =====================================  ==========================  ==========================
 figure                                 partition                   top
 =====================================  ==========================  ==========================
-setup slack, SS                        +27.8 ps                    +13.5 ps
-hold slack, FF                         +7.6 ps (repair target 6)   +14.7 ps
+setup slack, SS                        +27.8 ps                    +10.2 ps
+hold slack, FF                         +7.6 ps (repair target 6)   +12.6 ps
 static IR drop                         0.347% of 0.5%              1.693% of 2.0% (estimate)
-power, TT                              38.16 mW (estimate)         329.11 mW (estimate)
+power, TT                              38.16 mW (estimate)         329.32 mW (estimate)
 DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
 die area                               5,153.2 um2                 87,899 um2
+cell area                              1,921.7 um2                 4,143.4 um2
 cells                                  8,525 synthesized           15,614 synthesized, 83,704 all levels
-SLVT share                             2.9% of 11,661 cells        8.2% of 35,830 cells
+SLVT share                             2.9% of 11,661 cells        14.2% of 36,470 cells
 lines and branches covered             100% and 100%               99.76% and 98.20%
-mutants caught, all and control        96.7% and 80%               90% and 95%
+mutants caught, all and control        100% and 80%                90% and 95%
 throughput each way, latency           767.25 bits/cycle, 8 and 8  767.25 bits/cycle, 8 and 8
 aligner start, min and max             3 and 3 cycles              3 and 3 cycles
 =====================================  ==========================  ==========================
 
-The power and the IR drop of the top rest on the SRAM's typical-only view and on each partition's 38.16 mW, so they are estimates. The sign-off command's DRC draws a subset of windows, and the counts above are those of this run.
+The power and the IR drop of the top rest on the SRAM's typical-only view and on each partition's 38.16 mW, so they are estimates. The sign-off command's DRC draws a subset of windows, and the counts above are those of this run. Against the earlier release run the top's setup slack fell from +13.5 to +10.2 ps, its hold slack from +14.7 to +12.6 ps, its cell area rose by 3.2% and its SLVT share from 8.2% to 14.2%: the repair that now holds the strip's side of each port to its budget sized and swapped cells on those paths.
 
 Flat timing and clock balance
 -----------------------------
 
-``make checks`` timed the top with the partition's final netlist and sign-off parasitics in all eight places: function mode +26.8 ps of setup at SS (``u_row_scheduler.upcoming_width[1]`` to ``new_row[17]``) and +7.6 ps of hold at FF (a scan input in partition 4), shift mode +8.8 ps of hold at FF. The partitions' registers lie within 23.2 ps of the strip's mean at SS and 20.3 ps at FF, against 30 ps, and the partition's SRAM clock pins within 8.0 ps of their registers.
+``make checks`` timed the top with the partition's final netlist and sign-off parasitics in all eight places: function mode +18.8 ps of setup at SS (``fab_tx_valid[1]`` to ``u_row_scheduler.tail_steps[8]``) and +7.6 ps of hold at FF (a scan input in partition 5), shift mode +6.6 ps of hold at FF (``ring_rst_n`` to the ring reset pipeline). The partitions' registers lie within 24.8 ps of the strip's mean at SS and 11.6 ps at FF, against 30 ps, and the partition's SRAM clock pins within 8.0 ps of their registers.
 
 The budget check
 ----------------
 
-The partition was closed against the second budget set, but on these layouts seven port groups miss it, all at ports whose flat slack is positive (Port budgets of the partition):
+Every partition pin of every instance meets the second budget set, the set in force, in all 24 port groups of both modes. The least slack is +10.3 ps of setup in ``shift`` at ``scan_out`` of partition 7, and +11.5 ps of setup in ``shift`` at ``rx_align`` of partition 3; the least hold slack is +12.9 ps at ``ring_out`` of partition 2 (Port budgets of the partition). ``signoff/pending`` was empty at this commit.
 
-===================  =======================================  ==================================
-group                worst setup, SS                          worst hold, FF
-===================  =======================================  ==================================
-func ``tx_row``      -49.3 ps, partition 7, ``tx_row_own[7]``  +31.2 ps
-func ``rx_align``    -28.4 ps, partition 1                    -13.4 ps, partition 4
-func ``rx_out``      -16.8 ps, partition 0, ``rx_out_error``  +10.1 ps
-func ``scan_out``    -5.6 ps, partition 7                     +24.2 ps
-shift ``tx_row``     -45.6 ps, partition 7                    +33.4 ps
-shift ``rx_align``   -32.1 ps, partition 1                    -15.5 ps, partition 4
-shift ``scan_out``   -53.6 ps, partition 7, ``scan_out[1]``   +24.2 ps
-===================  =======================================  ==================================
+Release runs and hand-off
+-------------------------
 
-The top's flow times each partition through its timing views, which carry the partition's real inside delays rather than the budgets, so it repairs a path only where the whole path misses. At these ports the partition keeps slack of its own, and the rebuilt top let the strip's side grow past the budget by up to 50 ps. The fix, not yet built, is to give the top's flow views whose checks at the partition pins stand for the budgets, so that its repair holds the strip's side of each port to them. The misses stand in ``signoff/pending`` as ``budgets_v2_sru_module``.
+``signoff run --release`` ran at both levels on the build of this run, side by side, each with an ``--out`` folder of its own: the partition with 4 jobs gave SIGNOFF PASS, 29 checks passed, with its figures matching the record, in 1,274 s; the top with 8 jobs gave SIGNOFF PASS, 30 checks passed, in 1,658 s. ``signoff/pending`` was empty, so release 1.0 is declared at commit 8db3b64.
 
-Release runs
-------------
+``make handoff`` then ran in the same clone (651 s, exit status 0). Its budget step timed every set again: the second set passed, and the first, kept for reference, misses in five port groups of the function mode and five of ``shift``, by up to 169.8 ps of setup at ``rx_align`` of partition 3. It wrote both levels' GDS, netlists and SPEF at SS, TT and FF, the partition's LEF and Liberty at SS, TT and FF, the partition's constraints and budget files of both sets, the top's constraints, the per-pin and per-port slack against both sets, flat timing's slack at every partition pin, and the integration figures, which Integration notes carry.
 
-``signoff run --release`` ran at both levels on the build of this run, each with an ``--out`` folder of its own: the partition with 4 jobs gave SIGNOFF PASS, 29 checks passed (the figures matched the record), in 1,110 s; the top with 8 jobs gave SIGNOFF PASS, 30 checks passed, in 1,532 s. The pending list of commit 28b597d was empty. The budget check's misses were listed as pending after these runs, so release 1.0 is not declared while that row stands.
+Earlier release run, commit 28b597d
+-----------------------------------
+
+The same command in a clean clone of commit 28b597d took 3,291 s with exit status 2. Both levels gave SIGNOFF PASS (28 and 29 checks; the top at +13.5 ps of setup and +14.7 ps of hold), and ``signoff run --release`` gave SIGNOFF PASS at both (29 checks in 1,110 s, 30 in 1,532 s). The project's checks failed on the second budget set alone, which missed in 7 of 24 port groups, worst -49.3 ps of setup at ``tx_row_own[7]`` of partition 7 and -15.5 ps of hold at ``rx_align`` of partition 4 in ``shift``, while flat timing passed with +26.8 ps of setup and +7.6 ps of hold. Those misses stood in ``signoff/pending`` until commit 8db3b64 (Port budgets of the partition).

@@ -24,16 +24,16 @@ sru_top,bench_rx_bits_per_cycle,767.25
 sru_top,bench_rx_latency_cycles,8
 sru_top,bench_tx_bits_per_cycle,767.25
 sru_top,bench_tx_latency_cycles,8
-sru_top,cell_area_um2,4015.13
+sru_top,cell_area_um2,4143.39
 sru_top,core_area_um2,86516.3
 sru_top,die_area_um2,87899.2
 sru_top,excepted_endpoints,440
 sru_top,exceptions,16
-sru_top,hold_slack_ns,0.014686
+sru_top,hold_slack_ns,0.012585
 sru_top,max_delays_ns,15.941
 sru_top,period_ns,0.941
-sru_top,power_mw,329.11
-sru_top,setup_slack_ns,0.013522
+sru_top,power_mw,329.324
+sru_top,setup_slack_ns,0.010247
 sru_top,synth_cells,15614
 sru_top,timed_endpoints,22714
-sru_top,wire_length_um,893734
+sru_top,wire_length_um,879006

@@ -137,3 +137,41 @@ shift scan_out      -53.6 (m7, ``scan_out[1]``)    +24.2
 ==================  =============================  =============================
 
 At ``tx_row_own[7]`` of partition 7 the strip's side took 329.3 ps against its budget of 280 ps, where the set's derivation had measured at most 250 ps over all instances. The whole path still has slack in flat timing, so the top's repair, which times the partition through its views, had no reason to hold the strip's side. The same holds at the other misses: the partition's slack covers them in flat timing, and the top's side alone moved by more than the set's 30 ps margin between two builds of the top. Deriving the set once more would move the partition's constraints, rebuild both levels and move the top's side again, so the fix is in the top's flow: views of the partition for the top's layout whose checks at the pins stand for the budgets, so that its repair holds each port to them, while the top's sign-off keeps the real views. It was not built in this run, and the misses stand in ``signoff/pending``. ``make checks-budgets-v1`` and ``checks-budgets-v2`` write the per-pin tables of both sets under ``build/checks/budgets``. ``make handoff`` copies them, but stops at this check while the set in force misses, so no hand-off was written from the release run.
+
+The top held to the budgets
+---------------------------
+
+Commit 8db3b64 gives the top's layout flow budget views of the partition in place of its real views (Specification, Cross-boundary paths). ``scripts/port_budgets.py views`` writes them from the partition's slow and fast views and from the partition's own runs in the function mode (``checks-partition-func-slow`` and ``-fast``, on its sign-off netlist and parasitics). In the release run of that commit it moved 820 of the 927 pins at each corner; the other pins are on ``ring_clk``, the scan inputs, whose links are held at the scan outputs, and the pins with no timed path (``scan_en``, ``test_mode``):
+
+==============  =====  =========================  =========================
+group           pins   setup side, slow view, ps  hold side, fast view, ps
+==============  =====  =========================  =========================
+``rst_n``       1      112.5                      22.3
+``scan_out``    4      337.3 to 392.4             51.2 to 72.2
+``tx_in``       241    27.8 to 127.1              60.3 to 84.8
+``tx_row``      36     197.0 to 414.8             31.4 to 52.1
+``rx_out``      242    87.6 to 226.7              55.8 to 115.2
+``rx_align``    38     65.0 to 253.0              41.2 to 132.5
+``phy_tx``      129    178.0 to 242.5             36.7 to 61.0
+``phy_rx``      129    32.5 to 110.6              16.3 to 37.0
+==============  =====  =========================  =========================
+
+Before the top was rebuilt, the flow's timing of the earlier top layout through these views (a probe script that is not committed, reading the flow's own extraction) read -55.3 ps of setup at ``tx_row_own[7]`` of partition 7 and -7.4 ps of hold at ``rx_align_mask[6]`` of partition 4, where the budget check had read -49.3 and -13.4 ps on sign-off's extraction. So the views carry the budget check's misses into the top's own timing, with the early and late groups of the clock-to-output arcs each moved as intended. The flow's worst slack over the whole top read -74.0 ps of setup and -17.4 ps of hold there.
+
+The top rebuilt on the views from its synthesis (the partition unchanged) closed in the flow's own timing, and in the release run of commit 8db3b64 every port group meets the second set in both modes:
+
+==================  ==============================  ==============================
+group               setup, SS, ps                   hold, FF, ps
+==================  ==============================  ==============================
+func ``tx_row``     +50.5 (m5)                      +30.6 (m1)
+func ``rx_align``   +15.2 (m3)                      +35.9 (m4)
+func ``rx_out``     +32.0 (m4)                      +54.8 (m6)
+func ``scan_out``   +31.3 (m4)                      +30.2 (m7)
+func ``ring_in``    +20.0 (m3)                      +33.0 (m3)
+func ``ring_out``   +31.1 (m7)                      +12.9 (m2)
+shift ``tx_row``    +54.3 (m5)                      +32.8 (m1)
+shift ``rx_align``  +11.5 (m3)                      +38.1 (m4)
+shift ``scan_out``  +10.3 (m7)                      +30.2 (m7)
+==================  ==============================  ==============================
+
+The table gives the seven groups that missed before and the two ring groups, which the views leave as they are; every other group keeps at least +19.1 ps (``budgets/v2/report.txt`` of the run, and ``groups_v2.rst`` for every instance). The layout flow times only the function mode, and the ``shift`` budgets of the same ports follow, since both modes' bounds came from the same wires with the same margin; ``shift`` ``scan_out`` of partition 7, where the top's scan port takes its 4,000 ps, keeps the least. Flat timing still passes, with +18.8 ps of setup at SS against +26.8 ps before, now on a path inside the strip (``fab_tx_valid[1]`` to the row scheduler), whose loss of 8 ps was not traced, and with +7.6 ps of hold at FF in the function mode. The first set, kept for reference, misses in ten port groups, by up to 169.8 ps of setup at ``rx_align`` of partition 3 in the function mode, as the layouts were never closed against it.
