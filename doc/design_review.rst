@@ -25,7 +25,7 @@ top floorplan     ``make sru_top-ir`` at six modules on the partition's own abst
                   (Runs, Floorplan, grid and IR drop of the top)                       power density
 ================  ===================================================================  ==================================================================
 
-The bench and mutant results in this document come from the release run, ``make signoff`` from a clean checkout of commit 28b597d, in which both levels gave SIGNOFF PASS with the RTL of the rules and the bench of every Q row (Runs, Release run). Earlier results named in the rows came from the whole sign-off runs of both levels on the RTL of the rules (Runs, Sign-off of the partition, fourth and fifth runs, and Sign-off of the top, eighth run). The models take bit 160 from the receive mask only, as the RTL does, but their lanes are at most one slot late, so they do not show the case of Q1, which the bench shows.
+The bench and mutant results in this document come from the release run, ``make signoff`` from a clean checkout of commit 28b597d, in which both levels gave SIGNOFF PASS with the RTL of the rules and the bench of every Q row (Runs, Release run, Earlier release run). The release run of commit 8db3b64, whose RTL and bench are the same, passed the bench, coverage and mutant checks at both levels again (Runs, Release run). Earlier results named in the rows came from the whole sign-off runs of both levels on the RTL of the rules (Runs, Sign-off of the partition, fourth and fifth runs, and Sign-off of the top, eighth run). The models take bit 160 from the receive mask only, as the RTL does, but their lanes are at most one slot late, so they do not show the case of Q1, which the bench shows.
 
 First review
 ------------

@@ -63,4 +63,4 @@ The top's route row gives the flow's own timing after the ECO, with the partitio
 
 The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``).
 
-The release rows come from ``make signoff`` as one command in a clean clone of commit 28b597d (Release run). Both levels gave SIGNOFF PASS there, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin the last row gives.
+The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance.

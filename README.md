@@ -51,6 +51,7 @@ Closed:
 - Flat timing with the partition's netlist and parasitics in all eight places passes in both modes at both corners on the final views.
 - Both budget sets are committed, the second derived again from flat timing of the layouts of the rules by a script, and the per-pin slack against each set at every instance is tabled (`runs/sru_module_budgets.rst`). Every pin of every instance meets the second set, the set in force: the top's layout flow reads views of the partition whose pins stand for the budgets (Specification, Cross-boundary paths).
 - `make handoff` wrote every hand-off view from the release run's build, and the integration notes carry that run's figures (`doc/integration.rst`).
+- CI (`make ci`) passed from a clean clone of commit e68d086 with an empty HOME in 723 s.
 
 Open:
 
