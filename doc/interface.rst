@@ -185,6 +185,18 @@ The far own-mask register takes bits 135 to 128 of every far beat 1 that passes 
 
 After a core reset no sample has been used yet, so the first marker and every marker up to the first used sample announce every module (bits ``NUM_MODULES-1`` to 0 set). A transmitter therefore never announces fewer than ``MIN_ACTIVE`` modules. The own-mask field of a marker (bits 135 to 128) is the core's copy of ``TX_MASK`` when the marker's command is loaded, which is zero until the copy has loaded after a core reset (Resets). A far marker sent before the far core's copy loaded therefore leaves a combined mask of no module, which is not used.
 
+From release 1.1 ``STATUS`` reports refused masks. Bit 2 is set when the transmitter refused the last combined mask that it sampled, and bit 3 is set when the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample. A sample reports when the core's copy has loaded since the core reset and a far beat 1 has passed its checks since then, the same two conditions that the first condition for ``fab_tx_ready`` (Resets) puts on it. Such a sample writes both bits, each set or clear, into ``STATUS`` from the cycle after the sample, cycle 2,115 of the period in the timeline of Rows and slots. Every other sample leaves both bits as they are. Bit 2 set with bit 3 clear therefore means that the far die's own mask, or the two masks together, left fewer than ``MIN_ACTIVE`` modules.
+
+=================================================  =========  =========
+state at a reporting sample                        bit 2      bit 3
+=================================================  =========  =========
+combined mask holds ``MIN_ACTIVE`` modules or more  0          0
+combined mask short, core's copy not short          1          0
+core's copy short                                   1          1
+=================================================  =========  =========
+
+Both bits are zero after a core reset and stay zero until the first reporting sample. While the far own-mask register is still zero because no far beat 1 has passed its checks since the core reset, no sample reports. A far beat 1 that passed with an own-mask field of zero, from a far core whose copy had not loaded, leaves a combined mask of no module, so the next reporting sample sets bit 2 and leaves bit 3 as the core's copy gives it. A ring reset alone leaves both bits in the core as they are, though ``STATUS`` reads zero until the next snapshot (Control ring). It returns ``TX_MASK`` to every module, and the core's copy takes that within 64 ``ring_clk`` cycles, so the first reporting sample after the load clears bit 3 and sets bit 2 only if the far die's own mask is short.
+
 Receive
 -------
 
@@ -301,7 +313,7 @@ index    name               access  reset           meaning
 =======  =================  ======  ==============  ======================================================
 0        ``ID``             RO      ``0x53520008``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
 1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
-2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
+2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bit 2 mask refused, bit 3 own mask short (Masks, release 1.1), bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
 3        ``REALIGNS``       RO      0               times the receive path stopped being aligned (Dropped rows)
 4        ``LOST_ROWS``      RO      0               row slots not aligned since the first alignment, and rows dropped by an error while aligned (Dropped rows)
 =======  =================  ======  ==============  ======================================================

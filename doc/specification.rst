@@ -87,7 +87,7 @@ Each partition assembles a row's two beats into its output register, which holds
 Masks and module changes
 ------------------------
 
-Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used.
+Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used. From release 1.1 ``STATUS`` bit 2 shows that the last such sample was refused, and bit 3 that the core's own copy of ``TX_MASK`` alone was too short, so that software can tell its own fault from the far die's (Interface, Masks). The change is an ECO on the routed 1.0 top (ECO on the released top).
 
 Because a row's mask is fixed by its slot when the row is opened, no row striped under the old mask leaves after the marker that changes it, and no credit stop is needed.
 
