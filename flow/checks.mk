@@ -17,10 +17,6 @@ SPEF_sru_top_slow ?= $(BUILD)/signoff/sru_top/parasitics/SS.spef
 SPEF_sru_top_fast ?= $(BUILD)/signoff/sru_top/parasitics/FF.spef
 MODULE_LEF ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
-# routed DEF of the top, as sign-off reads it, and the kit's technology LEF
-DEF_FINAL_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco/6_final.def
-TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-
 # synthesized netlists
 SYNTH_sru_module ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base/1_2_yosys.v
 SYNTH_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v
@@ -80,7 +76,6 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
   checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module \
-  checks-via-enclosure-sru_top \
   checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
@@ -201,15 +196,11 @@ $(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_modu
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 	@echo "error: no $@; the partition's sign-off run (make signoff-sru_module) writes it"; false
 
-# V7 cuts of the top's grid and wires against their M7 enclosure
-checks-via-enclosure-sru_top:
-	python3 scripts/check_via_enclosure.py $(DEF_FINAL_sru_top) --lef $(TECH_LEF)
-
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
 CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
-  port_budgets budget_sdc budget_views via_enclosure
+  port_budgets budget_sdc budget_views
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
 
@@ -276,11 +267,3 @@ checks-case-budget_views:
 	! python3 scripts/port_budgets.py views --runs tests/cases/port_budgets/runs --corner slow \
 	  --view tests/cases/port_budgets/partition_slow.lib --output $(cases)/$@.lib > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^error: .*: rx_out_valid has no setup_rising or clock edge table to move$$')
-
-# Both vias whose cuts lack their enclosure must be listed.
-checks-case-via_enclosure:
-	! python3 scripts/check_via_enclosure.py tests/cases/via_enclosure/narrow_stripe.def --lef $(TECH_LEF) \
-	  > $(cases)/$@.log 2>&1
-	@while read -r line; do grep -qxF "$$line" $(cases)/$@.log || { echo "$@: missed $$line, see $(cases)/$@.log"; exit 1; }; \
-	done < tests/cases/via_enclosure/narrow_stripe.expected
-	@$(call expect_fail,$@,'^via_enclosure_narrow_stripe ')

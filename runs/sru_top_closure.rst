@@ -1,7 +1,7 @@
 Closure of the top's grid and clock balance
 ===========================================
 
-These runs mend two misses that ``signoff/pending`` lists for the signed-off layouts: the V7 via arrays of the top's grid on M7 stubs too narrow for them, and the clock balance of the SRAMs in the partition and of the partitions at the top. Both levels were built from an empty build folder with ``make sru_module-final`` and ``make sru_top-eco`` on four threads, from the RTL, constraints and first port budgets of commit 7d23624 and the layout scripts of commit a44ff20, and judged by ``signoff run`` with ``--only clocks,slack,electrical``, ``--only power,ir`` and ``--only drc``, each with ``-j 4`` and a folder of its own, and by the project's checks on those runs' views (``make checks-clocks-*``, ``make checks-via-enclosure-sru_top``). No whole sign-off was run.
+These runs mend two misses that ``signoff/pending`` lists for the signed-off layouts: the V7 via arrays of the top's grid on M7 stubs too narrow for them, and the clock balance of the SRAMs in the partition and of the partitions at the top. Both levels were built from an empty build folder with ``make sru_module-final`` and ``make sru_top-eco`` on four threads, from the RTL, constraints and first port budgets of commit 7d23624 and the layout scripts of commit a44ff20, and judged by ``signoff run`` with ``--only clocks,slack,electrical``, ``--only power,ir`` and ``--only drc``, each with ``-j 4`` and a folder of its own, and by the project's checks on those runs' views (``make checks-clocks-*``, and the V7 enclosure script described below). No whole sign-off was run.
 
 V7 enclosure at the top of the PHY band
 ---------------------------------------
@@ -15,9 +15,9 @@ The tap cell step cuts the rows within ``MACRO_ROWS_HALO_Y`` of a macro, 2 um on
 
 The two 32 nm VSS stubs at x = 1.296 and 443.536 um cross the M8 strap at y = 7.28 um and took a via array of 21 cuts in one column (``via7_8_32_1600_21_1``), whose M7 enclosure is nil at the sides. The stub ends at 8.080 um and the array's top cut at 8.076 um, 4 nm short of the 11 nm that V7.M7.EN.1 asks on two opposite sides. That is the marker at (1.30, 8.06) that the DRC of the trial layout found (Sign-off of the top, Seventh run).
 
-The top's settings now keep the cut inside the band's halo (``MACRO_ROWS_HALO_Y = 1.0``, commit 8503c4e), so the band keeps 24 whole rows under the channels and the partitions. The grid reports no unreached channel and removes no sliver, and the routed grid holds only the 0.544 um M7 straps. The grid script itself was left as it is: it did what it is meant to for the rows it was given.
+The defect was therefore fixed at its cause, the cut of the band's rows, and not in the grid script, which did what it is meant to for the rows that it was given: the top's floorplan settings now keep the cut inside the band's halo (``MACRO_ROWS_HALO_Y = 1.0``, commit 8503c4e), so the band keeps 24 whole rows under the channels and the partitions. The grid reports no unreached channel and removes no sliver, and the routed grid holds only the 0.544 um M7 straps.
 
-``make checks-via-enclosure-sru_top`` (``scripts/check_via_enclosure.py``) reads the routed DEF and judges every cut of every V7 via, on special and signal nets, against the M7 of the wires and vias around it. It fails on its bad case (``tests/cases/via_enclosure``), on the signed-off layout and passes on the new one:
+A script of the project's own (``scripts/check_via_enclosure.py``, run as ``make checks-via-enclosure-sru_top``) judged every cut of every V7 via in the routed DEF against the M7 around it. In these runs it failed on its bad case and on the signed-off layout, and passed on the new one:
 
 ::
 
@@ -26,6 +26,8 @@ The top's settings now keep the cut inside the band's halo (``MACRO_ROWS_HALO_Y 
     via_enclosure_sru_top  2 of 3082 V7 vias with cuts not enclosed by M7
 
     via_enclosure_sru_top  every cut of 3075 V7 vias enclosed by M7
+
+These figures are those runs'. The script was withdrawn in release 1.1, with its bad case and its row in the targets, because V7.M7.EN.1 is a rule of the kit's DRC deck and the sign-off command's drc check makes that check.
 
 SRAM clocks in the partition
 ----------------------------

@@ -33,7 +33,6 @@ The RTL adds the protocol rules P1 to P6 (Specification, Protocol rules) and is 
 | scan shift through every chain | every chain | every chain shifts its length | release run, `make checks-scan-*` |
 | control outputs known after reset, four-state | none unknown | none unknown at both levels | release run, `make checks-four-state-*` |
 | clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 24.8 ps of the strip, SRAM pins within 8.0 ps | release run, `make checks-clocks-*` |
-| V7 cuts enclosed by M7 in the top's routed layout | every cut | every cut | release run, `make checks-via-enclosure-sru_top` |
 | line and branch coverage, mutants | 90%, 85% | 100%/100%, 100% (partition); 99.76%/98.20%, 90% (top) | release run |
 
 ## Status
