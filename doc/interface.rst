@@ -185,17 +185,21 @@ The far own-mask register takes bits 135 to 128 of every far beat 1 that passes 
 
 After a core reset no sample has been used yet, so the first marker and every marker up to the first used sample announce every module (bits ``NUM_MODULES-1`` to 0 set). A transmitter therefore never announces fewer than ``MIN_ACTIVE`` modules. The own-mask field of a marker (bits 135 to 128) is the core's copy of ``TX_MASK`` when the marker's command is loaded, which is zero until the copy has loaded after a core reset (Resets). A far marker sent before the far core's copy loaded therefore leaves a combined mask of no module, which is not used.
 
-From release 1.1 ``STATUS`` reports refused masks. Bit 2 is set when the transmitter refused the last combined mask that it sampled, and bit 3 is set when the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample. A sample reports when the core's copy has loaded since the core reset and a far beat 1 has passed its checks since then, the same two conditions that the first condition for ``fab_tx_ready`` (Resets) puts on it. Such a sample writes both bits, each set or clear, into ``STATUS`` from the cycle after the sample, cycle 2,115 of the period in the timeline of Rows and slots. Every other sample leaves both bits as they are. Bit 2 set with bit 3 clear therefore means that the far die's own mask, or the two masks together, left fewer than ``MIN_ACTIVE`` modules.
+From release 1.1 ``STATUS`` reports refused masks. Bit 2 shows whether the last reporting sample found fewer than ``MIN_ACTIVE`` modules in the combined mask, so that the transmitter refused it, and bit 3 whether the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample. A sample reports when, in the cycle of the sample, the core's copy has loaded since the last core reset and the far own-mask register has taken a far beat 1 since that reset, in either order. A load at edge ``t`` counts from cycle ``t``, and a far beat 1 on ``phy_rx_data`` in cycle ``f`` counts from cycle ``f+4``. A reporting sample writes both bits, each set or clear, into ``STATUS`` from the cycle after the sample, which is cycle 2,115 for period 0 and 2,050 cycles later in each later period. Every other sample leaves both bits as they are. Every module count of a mask is taken over bits ``NUM_MODULES-1`` to 0.
 
-=================================================  =========  =========
-state at a reporting sample                        bit 2      bit 3
-=================================================  =========  =========
-combined mask holds ``MIN_ACTIVE`` modules or more  0          0
-combined mask short, core's copy not short          1          0
-core's copy short                                   1          1
-=================================================  =========  =========
+===================================================  =========  =========
+state at a reporting sample                          bit 2      bit 3
+===================================================  =========  =========
+combined mask holds ``MIN_ACTIVE`` modules or more   0          0
+combined mask short, core's copy not short           1          0
+core's copy short                                    1          1
+===================================================  =========  =========
 
-Both bits are zero after a core reset and stay zero until the first reporting sample. While the far own-mask register is still zero because no far beat 1 has passed its checks since the core reset, no sample reports. A far beat 1 that passed with an own-mask field of zero, from a far core whose copy had not loaded, leaves a combined mask of no module, so the next reporting sample sets bit 2 and leaves bit 3 as the core's copy gives it. A ring reset alone leaves both bits in the core as they are, though ``STATUS`` reads zero until the next snapshot (Control ring). It returns ``TX_MASK`` to every module, and the core's copy takes that within 64 ``ring_clk`` cycles, so the first reporting sample after the load clears bit 3 and sets bit 2 only if the far die's own mask is short.
+Bit 2 set with bit 3 clear therefore means that the far own-mask register at the sample, alone or with the core's copy, left fewer than ``MIN_ACTIVE`` modules. That register holds the field of the last far beat 1 that passed on any module, which can be an older marker's from a module outside the receive mask. Bit 2 clear at a reporting sample means that the sampled mask is used from the next marker on, so bits 15 to 8 still show the old mask until then.
+
+Both bits are zero after a core reset and stay zero until the first reporting sample, so both bits clear also mean that no sample has reported since the core reset, which ``STATUS`` does not show. A far core reset sends markers whose own-mask field is zero until the far core's copy loads. A reporting sample that finds the far own-mask register zero sets bit 2 and leaves bit 3 as the core's copy gives it. A ring reset alone leaves both bits in the core as they are, though ``STATUS`` reads zero until the next snapshot (Control ring). The core's copy keeps its value while the ring logic is in reset and takes every module within 64 ``ring_clk`` cycles of the ring logic leaving reset, so the first reporting sample after that load clears bit 3, and sets bit 2 only if the far own-mask register at that sample holds fewer than ``MIN_ACTIVE`` modules.
+
+A ``STATUS`` read served at least 520 ``ring_clk`` cycles after a ``TX_MASK`` write was served shows a reporting sample that used the written value, provided the reporting conditions hold. The bound is 64 cycles for the handshake, 386 for a marker period and 64 for the snapshot. The value of ``ID`` is the same in releases 1.0 and 1.1, where bits 7 to 2 of ``STATUS`` read zero, so software can't tell from the SRU's registers whether the bits are reported.
 
 Receive
 -------
@@ -277,12 +281,12 @@ The handshake that carries ``TX_MASK`` into the core repeats without a write. Af
 
 ``fab_tx_ready`` is high in a cycle when both of the following hold, and low otherwise.
 
-* Since the reset a marker has gone out whose mask was sampled (Masks) with the core's copy of ``TX_MASK`` loaded, after a far beat 1 had passed its checks on any module, and with at least ``MIN_ACTIVE`` modules in the combined mask. Its beat 1 was on the PHY port in an earlier cycle.
+* Since the reset a marker has gone out whose mask was sampled (Masks) with the core's copy of ``TX_MASK`` loaded, with the far own-mask register loaded since the reset (Masks), and with at least ``MIN_ACTIVE`` modules in the combined mask. Its beat 1 was on the PHY port in an earlier cycle.
 * The far receive state is set. A far beat 1 on ``phy_rx_data`` in cycle ``f`` that passes its checks counts only if its module is in the receive mask and this die's receive path is aligned in cycle ``f+3``. It then sets the state with bit 160 set and clears it with bit 160 clear, for cycle ``f+5`` on. When beats with the bit set and clear count on different modules in the same cycle, the clear one wins. The state is clear after a core reset and whenever this die's receive path is not aligned: a cycle ``c`` in which it is not aligned takes ready low in cycle ``c+2``.
 
 Ready therefore rises in the cycle after beat 1 of the marker that meets the first condition, or 5 cycles after beat 1 of a counted far marker with bit 160 set if that comes later. It falls 5 cycles after beat 1 of a counted far marker with bit 160 clear, or 2 cycles after this receive path stops being aligned. The far marker on which this receive path aligns arrives before the path counts as aligned (Sequence check), so it cannot set the state, and the first far marker that can is the next one. After any realignment of this receive path, and after a core reset at either end, ready therefore stays low at least until the far marker that follows the one on which this receive path aligned, about a marker period later. While the far end sends no markers, for example during a far core reset longer than a marker period, this receive path realigns (Alignment, Markers while running) and ready stays low. The first credits come in the cycle in which ready rises. When ready falls, the credits that the fabric holds lapse (Fabric transmit) and the flits already accepted are still sent, so from the next rise the SRU returns the pool less the flits accepted and not yet released.
 
-A ring reset alone returns the ring's registers to their reset values and leaves the core running. The ring logic is in reset at every ``ring_clk`` edge from the third after ``ring_rst_n`` is first sampled low to the second after it is first sampled high. A frame on ``ring_in_*`` in a cycle that ends at one of those edges is dropped, and so are the frames in the ring's pipeline. A frame in the cycle that ends at the third edge after ``ring_rst_n`` is sampled high, or later, is served. ``ring_out_valid`` is low from the first of those edges until the first frame taken after the reset has passed every node. A mask change that the reset causes takes effect at the next marker as any other does.
+A ring reset alone returns the ring's registers to their reset values and leaves the core running. The ring logic is in reset at every ``ring_clk`` edge from the third after ``ring_rst_n`` is first sampled low to the second after it is first sampled high. A frame on ``ring_in_*`` in a cycle that ends at one of those edges is dropped, and so are the frames in the ring's pipeline. A frame in the cycle that ends at the third edge after ``ring_rst_n`` is sampled high, or later, is served. ``ring_out_valid`` is low from the first of those edges until the first frame taken after the reset has passed every node. A mask change that the reset causes is sampled and takes effect as any other does (Masks). A ``TX_MASK`` write whose handshake has not completed when the ring logic enters reset either reaches the core's copy before the reset value or not at all, and the copy never takes any other value.
 
 Control ring
 ------------
@@ -313,7 +317,7 @@ index    name               access  reset           meaning
 =======  =================  ======  ==============  ======================================================
 0        ``ID``             RO      ``0x53520008``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
 1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
-2        ``STATUS``         RO      0               bit 0 receive aligned, bit 1 ``fab_tx_ready``, bit 2 mask refused, bit 3 own mask short (Masks, release 1.1), bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
+2        ``STATUS``         RO      0, see text     bit 0 receive aligned, bit 1 ``fab_tx_ready``, bit 2 mask refused, bit 3 own mask short (Masks, release 1.1), bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
 3        ``REALIGNS``       RO      0               times the receive path stopped being aligned (Dropped rows)
 4        ``LOST_ROWS``      RO      0               row slots not aligned since the first alignment, and rows dropped by an error while aligned (Dropped rows)
 =======  =================  ======  ==============  ======================================================
@@ -329,7 +333,7 @@ index    name                 access  reset   meaning
 2        ``MARKERS_MISSED``   RO      0       predicted markers that were not detected
 =======  ===================  ======  ======  ==============================================
 
-Counters are 32 bits, wrap, live in the core domain and are cleared by a core reset. The ring holds a snapshot of each, and of ``STATUS``, that is at most 64 ``ring_clk`` cycles old. A ring reset clears the snapshots, so every read-only register except ``ID`` reads zero until the next snapshot arrives. After a core reset ``STATUS`` holds every module in bits 15 to 8 and zero in the other bits. ``TX_MASK`` reaches the core within 64 ``ring_clk`` cycles of its write through a request and acknowledge handshake whose data is held stable. A ``TX_MASK`` write that reaches the core after the sample slot of a period takes effect at the following marker.
+Counters are 32 bits, wrap, live in the core domain and are cleared by a core reset. The ring holds a snapshot of each, and of ``STATUS``, that is at most 64 ``ring_clk`` cycles old. A ring reset clears the snapshots, so every read-only register except ``ID`` reads zero until the next snapshot arrives. After a core reset ``STATUS`` holds every module in bits 15 to 8 and zero in the other bits. ``TX_MASK`` reaches the core within 64 ``ring_clk`` cycles of its write through a request and acknowledge handshake whose data is held stable. A load of the core's copy counts for a sample as Masks gives. While the core is in reset the snapshots are not refreshed and keep their last values until at most 64 ``ring_clk`` cycles after the core leaves reset. Bits 31 to ``NUM_MODULES`` of ``TX_MASK`` read zero and writes to them are ignored.
 
 Partition ports
 ---------------

@@ -87,7 +87,7 @@ Each partition assembles a row's two beats into its output register, which holds
 Masks and module changes
 ------------------------
 
-Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used. From release 1.1 ``STATUS`` bit 2 shows that the last such sample was refused, and bit 3 that the core's own copy of ``TX_MASK`` alone was too short, so that software can tell its own fault from the far die's (Interface, Masks). The change is an ECO on the routed 1.0 top (ECO on the released top).
+Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used. From release 1.1 ``STATUS`` bit 2 shows that the last reporting sample of the combined mask was refused, and bit 3 that the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample, so that software can tell its own fault from the far die's (Interface, Masks). The change is a functional ECO on the routed top of release 1.0 (Functional ECO).
 
 Because a row's mask is fixed by its slot when the row is opened, no row striped under the old mask leaves after the marker that changes it, and no credit stop is needed.
 
@@ -98,7 +98,7 @@ Resets
 
 Each of ``rst_n`` and ``ring_rst_n`` is synchronized once at the top by ``sru_reset_sync`` and then reaches each partition and the rest of the top through pipelines of equal depth, so that all of them leave reset in the same cycle. The last register of each pipeline sits beside its partition. In test mode the reset synchronizers are bypassed and the resets come straight from the ports. All resets in the logic are synchronous, because the kit's scan flip-flops have no reset. The release delays are in Interface, Resets.
 
-Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends the quiet slots of P2 and then markers and idle rows only. ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded again, a far marker has arrived, a marker that carries the combined mask has gone out, and a far marker that arrives while this die's receive path is aligned reports the far receiver aligned. No data row is therefore sent under a mask that is not yet known or to a far receiver that reports itself unaligned, and a marker sent before a reset cannot land after the first one sent after it on a module from which the far receiver takes its receive state (Protocol rules, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes takes effect at the next marker like any other. The full rules are in Interface, Resets.
+Each clock domain can be reset alone. A core reset empties both paths, drops the alignment, clears the counters and the core's copy of the configuration, and keeps the ring's registers. After it the transmitter sends the quiet slots of P2 and then markers and idle rows only. ``fab_tx_ready`` stays low until the core's copy of ``TX_MASK`` has loaded again, a far marker has arrived, a marker that carries the combined mask has gone out, and a far marker that arrives while this die's receive path is aligned reports the far receiver aligned. No data row is therefore sent under a mask that is not yet known or to a far receiver that reports itself unaligned, and a marker sent before a reset cannot land after the first one sent after it on a module from which the far receiver takes its receive state (Protocol rules, P1 and P2). A ring reset returns the ring's registers to their reset values and leaves the core running. A mask change that it causes is sampled and takes effect like any other. The full rules are in Interface, Resets.
 
 Control ring
 ------------
@@ -248,6 +248,15 @@ Power
 Supply enters through bumps on a 40 um checkerboard of VDD and VSS over the whole die, so each rail has one bump per 3,200 um2. Each bump is modelled as a 16 um feed on M9. The top's mesh on M8 and M9 reaches the partitions' M6 pins and the strip's grid through M7 straps. There is one supply domain.
 
 The static IR drop is limited to 2.5% of the supply per rail. A partition draws its current through the top's mesh, so the two drops add, and the limit is shared out as 2.0% for the top and 0.5% for a partition. The split follows the first review's estimate (Design review, R10), which found most of the drop in the top's thin M9 and little inside a block. The top's drop is checked with the real bump sources on the floorplan's grid before placement, and the floorplan run placed 16 bumps of each rail over the six-module die. That check loads the grid with a planning density of 1.8 W/mm2 until the partitions' and the top's own power replace it. The partition's sign-off takes 2 mW per SRAM macro (estimate) and the logic power from the workload run's activity. The results of both checks are in Design review, R10.
+
+Functional ECO
+--------------
+
+Release 1.1 adds ``STATUS`` bits 2 and 3 (Interface, Masks) as a functional ECO on the routed top of release 1.0. The 1.0 RTL, constraints and layout scripts are left as they are, so that the build still makes the 1.0 database, and the change's RTL and testbench edits are patches in ``eco/`` that the build applies to a copy of ``rtl/`` and ``tb/``. The partition is not touched.
+
+The changed RTL is synthesized by the same script as the released top. A register is changed when it is new, or when its inputs see other registers, ports or partition pins through logic than in the 1.0 netlist and differ from the 1.0 function over random patterns of those inputs. The fan-in cones of the changed registers, back to existing registers, ports and partition pins, are then built into the routed database as new cells. The change gives two new registers in the mask control and new inputs to bits 2 and 3 of the snapshot's source register, 49 cells in all. Each new cell is placed at the mean of the cells that it connects to and legalized with every existing cell locked, after the filler cells within 1 um of it have been taken out. Each new register takes its clock from the leaf net of the nearest register of its clock in its cone. The nets whose pins changed lose their wires and are routed again, incrementally by the global router and then by the detailed router, and the gaps are filled again. The old logic of the two snapshot bits stays in place, unloaded, because no cell of the released layout may be removed.
+
+The ECO has its own sign-off configuration with the top's limits, a frozen table that keeps the ports, placement, pins, pin order, outline and clock tree of the released layout except the two new registers, and goals on the cells added, moved, removed and resized and on the nets routed again.
 
 Derived figures
 ---------------
