@@ -288,19 +288,20 @@ Module count
 
 ``NUM_MODULES`` was set once from the first synthesis, to the value from 6 to 8 whose total came nearest the planned 130,000 cells. That synthesis gave 11,315 cells a partition and 12,239 of the top's own, so six modules came to about 80,000 cells and eight to about 103,000, and ``NUM_MODULES`` is 8. The planned figures, 19,000 cells a partition and 16,000 of the top's own, were estimates made before any synthesis and are not used.
 
-The design is smaller than planned at every stage so far. The partition has since shrunk with its staging depth, and the top's own counts come from runs at six modules, before the count was raised:
+The final counts of the release run of commit 8db3b64, as the sign-off command gives them, meet the plan's figure as placed:
 
 ===========================  ===========  ===========================================================
 count                        cells        run
 ===========================  ===========  ===========================================================
-partition, synthesis         8,475        layout netlist of Sign-off of the partition
-partition, placement         9,994        detailed placement in Sign-off of the partition
-partition, final             11,587       placed cells in Sign-off of the partition
-top's own, synthesis         12,305       rerun at six modules in Placement of the top
-top's own, placement         20,381       same rerun, taps aside
+partition, synthesis         8,525        release run, partition sign-off
+partition, placed            11,661       release run, partition sign-off
+top's own, synthesis         15,614       release run, top sign-off
+top's own, placed            36,470       release run, top sign-off, clock tree, repair and taps included
+all levels, synthesis        83,704       release run, top sign-off (``levels``)
+all levels, placed           129,758      eight partitions and the top's own, placed
 ===========================  ===========  ===========================================================
 
-Eight partitions at their final count and the top's own at its placement at six modules give about 113,000 cells, which still falls short of 130,000. No cell is added to close the gap. The top's own count at eight modules is known only once the top is synthesized and placed at that count. The floorplan scales with the count through the formulas above, and the half-row wire and the partition's port budgets are derived again for the new end instances.
+No cell was added to reach the count. The functional ECO of release 1.1 adds 49 cells to the top's own (Functional ECO).
 
 Targets
 -------

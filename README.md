@@ -29,7 +29,7 @@ The RTL adds the protocol rules P1 to P6 (Specification, Protocol rules) and is 
 | receive latency, last PHY to fabric | 9 cycles | 8 | bench `latency`, release run |
 | aligner start after the last marker detect | 3 cycles, min and max | 3 and 3 | bench `workload` at both levels (goals), inferred at the fabric port |
 | merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | release run, both sign-off runs and flat timing |
-| cells, all levels | about 130,000 | 83,704 by the sign-off command's count of all levels (8,525 synthesized in each partition, 11,661 placed) | release run, top sign-off `levels` |
+| cells, all levels | about 130,000 | 129,758 placed by the sign-off command's count (eight partitions of 11,661 and the top's 36,470), 83,704 synthesized | release run, sign-off `placement` and `levels` |
 | scan shift through every chain | every chain | every chain shifts its length | release run, `make checks-scan-*` |
 | control outputs known after reset, four-state | none unknown | none unknown at both levels | release run, `make checks-four-state-*` |
 | clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 24.8 ps of the strip, SRAM pins within 8.0 ps | release run, `make checks-clocks-*` |
@@ -57,7 +57,6 @@ Open:
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design. Its per-partition form rests on the aligner's RTL assertion, which sign-off's bench builds leave out.
 - Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
 - The partition's hold keeps 1.6 ps over its repair target of 6 ps.
-- The sign-off command counts 83,704 cells at all levels, below the plan's about 130,000, which an earlier flat timing count with the tree and repair buffers (127,320 instances) came near; the plan's figure was not revised.
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins (Specification, Cross-boundary paths). The budget views leave the ring's pins as they are.
 - The top's repair against the budget views raised its SLVT share from 8.2% to 14.2% and its cell area by 3.2%, and flat timing's setup slack fell from +26.8 to +18.8 ps on a path inside the strip, whose cause was not traced.
