@@ -51,7 +51,7 @@ set process [dict get {slow SS fast FF} $corner]
 # request. The stand-alone timer reads no LEF and keeps the netlist's
 # hierarchy as it is.
 set layout_timer [expr {[info commands read_lef] ne ""}]
-if {$layout_timer} {
+if {$layout_timer && ![given CHECK_DATABASE]} {
   read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
   foreach flavour {R L SL} {
     read_lef [readable $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
@@ -69,9 +69,21 @@ foreach flavour {RVT LVT SLVT} {
 # SDC's larger derate.
 read_liberty [readable $platform/lib/NLDM/fakeregfile_128x64.lib]
 
+# views of hardened blocks that the level holds as cells
+if {[given CHECK_VIEWS]} {
+  foreach view $::env(CHECK_VIEWS) {
+    read_liberty [readable $view]
+  }
+}
+
 # design
 set top [setting CHECK_TOP]
-if {[given CHECK_DEF]} {
+if {[given CHECK_DATABASE]} {
+  if {!$layout_timer} {
+    fail "a database needs the layout's timer"
+  }
+  read_db [readable $::env(CHECK_DATABASE)]
+} elseif {[given CHECK_DEF]} {
   if {!$layout_timer} {
     fail "a DEF needs the layout's timer"
   }
@@ -128,7 +140,7 @@ proc read_parasitics {} {
   global partitions platform
   if {[given CHECK_SPEF]} {
     read_spef [readable $::env(CHECK_SPEF)]
-  } elseif {[given CHECK_DEF]} {
+  } elseif {[given CHECK_DEF] || [given CHECK_DATABASE]} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
   }
@@ -141,7 +153,7 @@ proc read_parasitics {} {
 
 if {[given CHECK_SPEF]} {
   set parasitics "from $::env(CHECK_SPEF)"
-} elseif {[given CHECK_DEF]} {
+} elseif {[given CHECK_DEF] || [given CHECK_DATABASE]} {
   set parasitics "estimated from placement"
 } else {
   set parasitics "none, wire delays left out"

@@ -1,0 +1,67 @@
+# trace of the top's layout flow
+# TRACE_BUILD is the build to trace, which may be another clone's, and its
+# tables go to build/trace/TRACE_NAME. The budget views are those of this
+# build, since a build from before them has none.
+TRACE_BUILD ?= $(BUILD)
+TRACE_NAME ?= $(notdir $(abspath $(TRACE_BUILD)))
+TRACE := $(BUILD)/trace/$(TRACE_NAME)
+TRACE_BUDGET_VIEW ?= $(BUILD)/sru_top/budget_views/sru_module_slow.lib
+trace_results = $(TRACE_BUILD)/sru_top/flow/results/asap7/sru_top
+trace_view_real = $(TRACE_BUILD)/sru_module/flow/results/asap7/sru_module/base/sru_module_slow.lib
+trace_view_budget = $(TRACE_BUDGET_VIEW)
+TRACE_STAGES := base/2_floorplan base/3_3_place_gp base/3_4_place_resized base/3_5_place_dp base/4_1_cts \
+  base/5_1_grt base/5_2_route base/6_final eco/6_final
+TRACE_FROM ?= fab_tx_valid[1]
+TRACE_TO ?= u_row_scheduler.tail_steps[8]$$_DFF_P_/D
+
+.PHONY: trace trace-stages trace-summary
+
+trace: trace-stages trace-final-real trace-final-budget trace-tree-real trace-tree-budget trace-flat
+
+# every stage's cells, from its database
+trace-stages:
+	rm -rf $(TRACE)/stages && mkdir -p $(TRACE)/stages
+	@index=0; for stage in $(TRACE_STAGES); do \
+	  index=$$((index + 1)); table=$(TRACE)/stages/$$(printf %02d $$index)_$$(echo $$stage | sed 's|^base/||; s|/|_|'); \
+	  TRACE_DATABASE=$(trace_results)/$$stage.odb TRACE_TABLE=$$table.tsv $(CHECK_TIMER) scripts/stage_cells.tcl \
+	    > $$table.log 2>&1 && [ -s $$table.tsv ] || { echo "error: no table of $$stage, see $$table.log"; exit 1; }; \
+	done
+
+# the final top with the partition's real or budget view, as the flow and
+# sign-off time it, with sign-off's extraction at the slow corner
+trace-final-%:
+	rm -rf $(TRACE)/final-$* && mkdir -p $(TRACE)/final-$*
+	env CHECK_OUTPUT=$(TRACE)/final-$* CHECK_TOP=sru_top CHECK_CORNER=slow CHECK_CLOCK_TREE=1 \
+	  CHECK_NETLISTS=$(TRACE_BUILD)/signoff/sru_top/layout/final.v CHECK_VIEWS=$(trace_view_$*) \
+	  CHECK_SPEF=$(TRACE_BUILD)/signoff/sru_top/parasitics/SS.spef CHECK_SDC=constraints/sru_top/func.sdc \
+	  TRACE_CELLS=1 TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
+	  $(FLAT_TIMER) scripts/repair_trace.tcl > $(TRACE)/final-$*/log 2>&1; \
+	  status=$$?; cat $(TRACE)/final-$*/report.txt; [ $$status = 0 ] && [ "$$(tail -1 $(TRACE)/final-$*/report.txt)" = PASS ]
+
+# the tree stage's database after its repair, with the constraints that the
+# stage wrote and wires estimated from placement
+trace-tree-%:
+	rm -rf $(TRACE)/tree-$* && mkdir -p $(TRACE)/tree-$*
+	env CHECK_OUTPUT=$(TRACE)/tree-$* CHECK_TOP=sru_top CHECK_CORNER=slow CHECK_CLOCK_TREE=1 \
+	  CHECK_DATABASE=$(trace_results)/base/4_1_cts.odb CHECK_VIEWS=$(trace_view_$*) \
+	  CHECK_SDC=$(trace_results)/base/4_cts.sdc \
+	  $(CHECK_TIMER) scripts/repair_trace.tcl > $(TRACE)/tree-$*/log 2>&1; \
+	  status=$$?; cat $(TRACE)/tree-$*/report.txt; [ $$status = 0 ] && [ "$$(tail -1 $(TRACE)/tree-$*/report.txt)" = PASS ]
+
+# flat timing of one path, the partition's netlist in every instance
+trace-flat:
+	rm -rf $(TRACE)/flat && mkdir -p $(TRACE)/flat
+	env CHECK_OUTPUT=$(TRACE)/flat CHECK_TOP=sru_top CHECK_CORNER=slow CHECK_CLOCK_TREE=1 CHECK_PARTITION=sru_module \
+	  CHECK_NETLISTS="$(TRACE_BUILD)/signoff/sru_top/layout/final.v $(TRACE_BUILD)/signoff/sru_module/layout/final.v" \
+	  CHECK_SPEF=$(TRACE_BUILD)/signoff/sru_top/parasitics/SS.spef \
+	  CHECK_PARTITION_SPEF=$(TRACE_BUILD)/signoff/sru_module/parasitics/SS.spef CHECK_SDC=constraints/sru_top/func.sdc \
+	  TRACE_ENDPOINTS=0 TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
+	  $(FLAT_TIMER) scripts/repair_trace.tcl > $(TRACE)/flat/log 2>&1; \
+	  status=$$?; cat $(TRACE)/flat/report.txt; [ $$status = 0 ] && [ "$$(tail -1 $(TRACE)/flat/report.txt)" = PASS ]
+
+# two traces side by side, TRACE_BEFORE and TRACE_AFTER as names under build/trace
+trace-summary:
+	python3 scripts/repair_trace.py stages $(BUILD)/trace/$(TRACE_BEFORE) $(BUILD)/trace/$(TRACE_AFTER)
+	python3 scripts/repair_trace.py classes --before $(BUILD)/trace/$(TRACE_BEFORE) --after $(BUILD)/trace/$(TRACE_AFTER)
+	python3 scripts/repair_trace.py endpoints $(foreach name,$(TRACE_BEFORE) $(TRACE_AFTER),$(foreach view,real budget, \
+	  $(BUILD)/trace/$(name)/tree-$(view)/endpoints.tsv $(BUILD)/trace/$(name)/final-$(view)/endpoints.tsv))
