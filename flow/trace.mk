@@ -27,16 +27,28 @@ trace-stages:
 	    > $$table.log 2>&1 && [ -s $$table.tsv ] || { echo "error: no table of $$stage, see $$table.log"; exit 1; }; \
 	done
 
-# the final top with the partition's real or budget view, as the flow and
-# sign-off time it, with sign-off's extraction at the slow corner
+# the final top with the partition's real or budget view ($(2)), as the flow
+# and sign-off time it, with sign-off's extraction at the slow corner
+trace_final = rm -rf $(TRACE)/$(1) && mkdir -p $(TRACE)/$(1) && \
+  env CHECK_OUTPUT=$(TRACE)/$(1) CHECK_TOP=sru_top CHECK_CORNER=slow CHECK_CLOCK_TREE=1 \
+  CHECK_NETLISTS=$(TRACE_BUILD)/signoff/sru_top/layout/final.v CHECK_VIEWS=$(trace_view_$(2)) \
+  CHECK_SPEF=$(TRACE_BUILD)/signoff/sru_top/parasitics/SS.spef CHECK_SDC=constraints/sru_top/func.sdc \
+  TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' $(3) \
+  $(FLAT_TIMER) scripts/repair_trace.tcl > $(TRACE)/$(1)/log 2>&1; \
+  status=$$?; cat $(TRACE)/$(1)/report.txt; [ $$status = 0 ] && [ "$$(tail -1 $(TRACE)/$(1)/report.txt)" = PASS ]
+
 trace-final-%:
-	rm -rf $(TRACE)/final-$* && mkdir -p $(TRACE)/final-$*
-	env CHECK_OUTPUT=$(TRACE)/final-$* CHECK_TOP=sru_top CHECK_CORNER=slow CHECK_CLOCK_TREE=1 \
-	  CHECK_NETLISTS=$(TRACE_BUILD)/signoff/sru_top/layout/final.v CHECK_VIEWS=$(trace_view_$*) \
-	  CHECK_SPEF=$(TRACE_BUILD)/signoff/sru_top/parasitics/SS.spef CHECK_SDC=constraints/sru_top/func.sdc \
-	  TRACE_CELLS=1 TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
-	  $(FLAT_TIMER) scripts/repair_trace.tcl > $(TRACE)/final-$*/log 2>&1; \
-	  status=$$?; cat $(TRACE)/final-$*/report.txt; [ $$status = 0 ] && [ "$$(tail -1 $(TRACE)/final-$*/report.txt)" = PASS ]
+	$(call trace_final,final-$*,$*,TRACE_CELLS=1)
+
+# the same with the SLVT cells of the partition paths taken to LVT
+TRACE_LVT_PATHS := "to partition tx_in" "from partition rx_out" "from partition rx_align" "to partition tx_row" \
+  "from partition phy_tx" "to partition rx_align" "from partition scan_out"
+
+$(TRACE)/partition_slvt.txt: $(TRACE)/final-budget/cells.tsv
+	python3 scripts/repair_trace.py lvt-list $(TRACE) --paths $(TRACE_LVT_PATHS) --output $@
+
+trace-lvt-%: $(TRACE)/partition_slvt.txt
+	$(call trace_final,lvt-$*,$*,TRACE_LVT=$<)
 
 # the tree stage's database after its repair, with the constraints that the
 # stage wrote and wires estimated from placement

@@ -137,6 +137,15 @@ def classes(args):
                 print(f"{group:<26}" + "".join(f"{count[name]:>13}" for name in names))
 
 
+def lvt_list(args):
+    cells = slvt_cells(args.trace, "budget")
+    names = sorted(cell for cell, (group, _) in cells.items() if group in args.paths)
+    if not names:
+        fail(f"no SLVT cell on the paths {', '.join(args.paths)}")
+    Path(args.output).write_text("\n".join(names) + "\n")
+    print(f"{args.output}: {len(names)} SLVT cells on {', '.join(args.paths)}")
+
+
 def endpoints(args):
     for path in args.tables:
         worst = {}
@@ -166,6 +175,11 @@ def main():
     command.add_argument("--before", required=True)
     command.add_argument("--after", required=True)
     command.set_defaults(run=classes)
+    command = commands.add_parser("lvt-list", help="the SLVT cells of some path classes, to be timed as LVT")
+    command.add_argument("trace")
+    command.add_argument("--paths", nargs="+", required=True)
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=lvt_list)
     command = commands.add_parser("endpoints", help="worst endpoint slack by where the endpoint lies")
     command.add_argument("tables", nargs="+")
     command.add_argument("--below", type=float, default=20)

@@ -1,5 +1,23 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
+# Cells listed in TRACE_LVT take the LVT cell of their own footprint before
+# timing, to show what their SLVT flavour still buys.
+if {[given TRACE_LVT]} {
+  set channel [open [readable $::env(TRACE_LVT)]]
+  set swapped 0
+  foreach name [split [string trim [read $channel]] \n] {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      fail "no cell $name to take LVT"
+    }
+    set lvt [regsub {_SL$} [get_property $cell ref_name] _L]
+    replace_cell $cell [lindex [get_lib_cells */$lvt] 0]
+    incr swapped
+  }
+  close $channel
+  report "$swapped cells taken from SLVT to LVT"
+}
+
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     set comma [string first , $key]
