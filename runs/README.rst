@@ -36,6 +36,7 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 8db3b64, top            SIGNOFF PASS         +10.2 ps     0         +12.6 ps     0                0          4,143 um2 of cells, 15,614 synth
 `release run`_ 8db3b64, flat           flat, both levels    +18.8 ps     0         +6.6 ps      none             none       eight partitions as netlists
 `release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
+`sru_top budget repair`_               trace of both tops   +18.8 ps     0         not read     none             none       SLVT 8.2% to 14.2%, +128.3 um2
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -52,6 +53,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top closure: sru_top_closure.rst
 .. _rules closure: rules_closure.rst
 .. _release run: release.rst
+.. _sru_top budget repair: sru_top_budget_repair.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
@@ -63,4 +65,4 @@ The top's route row gives the flow's own timing after the ECO, with the partitio
 
 The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``).
 
-The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance.
+The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance. The budget repair row traces, stage by stage, what the budget views cost the top against the 28b597d run, with flat timing's worst setup slack of 8db3b64.

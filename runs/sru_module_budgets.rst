@@ -174,4 +174,4 @@ shift ``rx_align``  +11.5 (m3)                      +38.1 (m4)
 shift ``scan_out``  +10.3 (m7)                      +30.2 (m7)
 ==================  ==============================  ==============================
 
-The table gives the seven groups that missed before and the two ring groups, which the views leave as they are; every other group keeps at least +19.1 ps (``budgets/v2/report.txt`` of the run, and ``groups_v2.rst`` for every instance). The layout flow times only the function mode, and the ``shift`` budgets of the same ports follow, since both modes' bounds came from the same wires with the same margin; ``shift`` ``scan_out`` of partition 7, where the top's scan port takes its 4,000 ps, keeps the least. Flat timing still passes, with +18.8 ps of setup at SS against +26.8 ps before, now on a path inside the strip (``fab_tx_valid[1]`` to the row scheduler), whose loss of 8 ps was not traced, and with +7.6 ps of hold at FF in the function mode. The first set, kept for reference, misses in ten port groups, by up to 169.8 ps of setup at ``rx_align`` of partition 3 in the function mode, as the layouts were never closed against it.
+The table gives the seven groups that missed before and the two ring groups, which the views leave as they are; every other group keeps at least +19.1 ps (``budgets/v2/report.txt`` of the run, and ``groups_v2.rst`` for every instance). The layout flow times only the function mode, and the ``shift`` budgets of the same ports follow, since both modes' bounds came from the same wires with the same margin; ``shift`` ``scan_out`` of partition 7, where the top's scan port takes its 4,000 ps, keeps the least. Flat timing still passes, with +18.8 ps of setup at SS against +26.8 ps before, now on a path inside the strip (``fab_tx_valid[1]`` to the row scheduler), whose loss is traced in Repair of the top against the budget views, and with +7.6 ps of hold at FF in the function mode. The first set, kept for reference, misses in ten port groups, by up to 169.8 ps of setup at ``rx_align`` of partition 3 in the function mode, as the layouts were never closed against it.
