@@ -17,6 +17,7 @@ ECO_CONES := $(BUILD)/sru_top_eco/eco_cones.tcl
 -include flow/sru_top/ci.mk
 -include murphi/model.mk
 -include flow/checks.mk
+-include flow/trace.mk
 
 lock:
 	signoff lock
