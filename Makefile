@@ -11,6 +11,7 @@ all: ci
 -include flow/sru_top/ci.mk
 -include murphi/model.mk
 -include flow/checks.mk
+-include eco/bench.mk
 
 lock:
 	signoff lock
