@@ -49,7 +49,7 @@ diff -ruN a/tb/sru_tb.sv b/tb/sru_tb.sv
 diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 --- a/tb/sru_tb_refusal.svh
 +++ b/tb/sru_tb_refusal.svh
-@@ -0,0 +1,271 @@
+@@ -0,0 +1,274 @@
 +  // STATUS bits 3:2 as the core may hold them. From cycle refusal_from[i] on, bit v of
 +  // refusal_values[i] is set where the two bits may read v.
 +  int refusal_from [$];
@@ -254,10 +254,13 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +    at = far_marker_beat0[far_markers - 1];
 +    while (first_beat1(at + 2 * PERIOD, 8'(ALL_MODULES)) + lead - 2 * QUIET_SLOTS - SAMPLE_OFFSET < cycle + 100) at += PERIOD;
 +    exit_at = first_beat1(at + 2 * PERIOD, 8'(ALL_MODULES)) + lead - 2 * QUIET_SLOTS - SAMPLE_OFFSET;
++    // faults for the bench's own test
++    if (bench_fault == "refusal_lead" && lead == 3) exit_at++;
 +    sample = exit_at + 2 * QUIET_SLOTS + SAMPLE_OFFSET;
 +    note($sformatf("%s: core leaves reset in cycle %0d, far beat 1 %0d cycles before the sample of cycle %0d",
 +                   label, exit_at, lead, sample));
-+    for (int m = 0; m < MODULES; m++) damage(m, HIT_MARKER_BEAT1, at + PERIOD - 20);
++    if (!(bench_fault == "refusal_undamaged" && lead == 3))
++      for (int m = 0; m < MODULES; m++) damage(m, HIT_MARKER_BEAT1, at + PERIOD - 20);
 +    ring_wait();
 +    first_edge = ring_edge_after(clk_edge_at(exit_at));
 +    second_edge = ring_edge_after(clk_edge_at(exit_at) + 64 * RING_PERIOD_NS);
