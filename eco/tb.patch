@@ -49,7 +49,7 @@ diff -ruN a/tb/sru_tb.sv b/tb/sru_tb.sv
 diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 --- a/tb/sru_tb_refusal.svh
 +++ b/tb/sru_tb_refusal.svh
-@@ -0,0 +1,274 @@
+@@ -0,0 +1,297 @@
 +  // STATUS bits 3:2 as the core may hold them. From cycle refusal_from[i] on, bit v of
 +  // refusal_values[i] is set where the two bits may read v.
 +  int refusal_from [$];
@@ -58,6 +58,7 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +  int refusal_reset;
 +  int ring_low_last;
 +  real clk_edge_time;
++  real clk_period_seen;
 +  real ring_edge_time;
 +
 +  localparam real RING_PERIOD_NS = 5.0;
@@ -68,7 +69,11 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +    ring_low_last = 0;
 +  end
 +
-+  always @(posedge clk) clk_edge_time = $realtime;
++  // the period as simulated, which the time precision rounds
++  always @(posedge clk) begin
++    clk_period_seen = $realtime - clk_edge_time;
++    clk_edge_time = $realtime;
++  end
 +  always @(posedge ring_clk) ring_edge_time = $realtime;
 +
 +  function automatic bit [3:0] refusal_now();
@@ -152,11 +157,11 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +
 +  // clk and ring_clk edges in time
 +  function automatic real clk_edge_at(input int number);
-+    return clk_edge_time + (number - cycle) * clk_period_ns;
++    return clk_edge_time + (number - cycle) * clk_period_seen;
 +  endfunction
 +
 +  function automatic int clk_cycle_at(input real at);
-+    return cycle + int'($floor((at - clk_edge_time) / clk_period_ns));
++    return cycle + int'($floor((at - clk_edge_time) / clk_period_seen));
 +  endfunction
 +
 +  function automatic real ring_edge_at(input int number);
@@ -208,6 +213,19 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +    at = marker_beat0[tx_markers - 1] + SAMPLE_OFFSET;
 +    while (at < cycle + lead) at += PERIOD;
 +    return at;
++  endfunction
++
++  // A sample whose last ring edge before edge s+1 falls in cycle s, where the read before it comes
++  // one cycle ahead of the result. That edge moves by about a cycle a marker period, and comes
++  // back to cycle s within 10 periods.
++  function automatic int aligned_sample(input int lead);
++    int at;
++    at = next_sample(lead);
++    for (int i = 0; i < 12; i++) begin
++      if (clk_cycle_at(ring_edge_at(ring_edge_after(clk_edge_at(at + 1)) - 1)) == at) return at;
++      at += PERIOD;
++    end
++    return -1;
 +  endfunction
 +
 +  // the far end's own mask, up to the first sample of this die that takes it
@@ -279,15 +297,20 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +    int first_cycle;
 +    int first;
 +    int second;
-+    watchdog_cycles = cycle + 30 * PERIOD;
++    watchdog_cycles = cycle + 50 * PERIOD;
 +
-+    // own mask short, then usable
++    // own mask short, then usable, each at a sample with a read in its own cycle
 +    note("refusal phase 1: TX_MASK below MIN_ACTIVE on this die");
-+    sample = next_sample(600);
++    sample = aligned_sample(600);
++    if (sample < 0) fail("bench: no sample with a ring edge in its own cycle");
++    wait_until(sample - 600);
 +    ring_write(0, 1, 32'(FOUR));
 +    expect_sample(sample, 2'b00, 2'b11, "own mask of four");
++    sample = aligned_sample(600);
++    if (sample < 0) fail("bench: no sample with a ring edge in its own cycle");
++    wait_until(sample - 600);
 +    ring_write(0, 1, 32'(ALL));
-+    expect_sample(sample + PERIOD, 2'b11, 2'b00, "own mask of all modules");
++    expect_sample(sample, 2'b11, 2'b00, "own mask of all modules");
 +
 +    // far own mask short, then usable
 +    note("refusal phase 2: the far end's own mask below MIN_ACTIVE");
