@@ -185,7 +185,7 @@ diff -ruN a/tb/sru_tb_refusal.svh b/tb/sru_tb_refusal.svh
 +    value = ring_answer[tag % 1024];
 +    served = clk_cycle_at(ring_edge_at(served_edge));
 +    note($sformatf("%s: STATUS %h served in cycle %0d", label, value, served));
-+    check_refusal(value, served, served + 1, label);
++    check_refusal(value, served, served, label);
 +    if (value[3:2] !== bits)
 +      fail($sformatf("%s: STATUS %h served in cycle %0d has bits 3:2 at %b, expected %b", label, value, served, value[3:2], bits));
 +  endtask
