@@ -24,7 +24,7 @@ phase  stimulus                                                               re
 
 In phase 3 the far marker before the one that lands near the sample is damaged on every module, so no far beat 1 passes before it. Two faults of the bench's own (``tests/cases/eco_status_bench_faults.txt``) move that landing to 4 cycles (``refusal_lead``) or leave the earlier marker intact (``refusal_undamaged``). Both fail the patched RTL in the read after the sample of period 0::
 
-    BENCH FAIL cycle 46678: first sample after the core reset, far register still zero, after the sample of cycle 46289: STATUS 0fffff05 served in cycle 46632 has bits 3:2 at 01, expected 00
+    BENCH FAIL cycle 71280: first sample after the core reset, far register still zero, after the sample of cycle 70889: STATUS 0fffff05 served in cycle 71234 has bits 3:2 at 01, expected 00
 
 Runs
 ----
