@@ -18,6 +18,7 @@ ECO_CONES := $(BUILD)/sru_top_eco/eco_cones.tcl
 -include murphi/model.mk
 -include flow/checks.mk
 -include flow/trace.mk
+-include eco/bench.mk
 
 lock:
 	signoff lock
