@@ -69,7 +69,8 @@
       "build/eco/src/tb/sru_tb.sv"
     ],
     "inc": [
-      "build/eco/src/rtl"
+      "build/eco/src/rtl",
+      "build/eco/src/tb"
     ],
     "data": [],
     "seconds": 40,
