@@ -1,7 +1,7 @@
 Design review
 =============
 
-The SRU's design was reviewed before any design work, by reviewers who had no part in it and worked concrete cases through it step by step. Findings R1 to R15 come from that first review. The design was then changed, and the changes were reviewed in the same way, which gave cases S1 to S5. The protocol models later found six rules that the specification had left out, listed as P1 to P6. The specification and interface were changed for them, and a review of the changed documents in the same way gave cases Q1 to Q13. That review ran while the RTL of the six rules was being written, and the RTL was then changed for Q1, Q2 and Q4. Q14 was found later, while the documents were brought up to date, and the RTL was changed for it too. The specification carries every fix, and the six rules stand in Specification, Protocol rules. Each row names the testbench run, model or check that covers it and the result of that run. Testbench runs are named by their test plusarg, and the Murphi models by their runs in Protocol model, Results. A result is pending until its run has passed, and open where no fix is in the design.
+The SRU's design was reviewed before any design work, by reviewers who had no part in it and worked concrete cases through it step by step. Findings R1 to R15 come from that first review. The design was then changed, and the changes were reviewed in the same way, which gave cases S1 to S5. The protocol models later found six rules that the specification had left out, listed as P1 to P6. The specification and interface were changed for them, and a review of the changed documents in the same way gave cases Q1 to Q13. That review ran while the RTL of the six rules was being written, and the RTL was then changed for Q1, Q2 and Q4. Q14 was found later, while the documents were brought up to date, and the RTL was changed for it too. The refused-mask bits of release 1.1 were reviewed in the same way, which gave cases M1 to M16. The specification carries every fix, and the six rules stand in Specification, Protocol rules. Each row names the testbench run, model or check that covers it and the result of that run. Testbench runs are named by their test plusarg, and the Murphi models by their runs in Protocol model, Results. A result is pending until its run has passed, and open where no fix is in the design.
 
 Results
 -------
@@ -326,3 +326,115 @@ The review of the changed specification and interface ran while the RTL of the s
      - The pause's count of cycles since the first running detect runs past the window, and a pause realigns once it passes 120 cycles, also in its first cycle.
      - ``model_alignment_pause_past_window``, the aligner run of its own, and ``dead_lane`` with module 5's detect 3 edges before the reads, 125 cycles after module 3's
      - model case refused; pass in the whole sign-off runs at commit 28b597d (Runs, Release run); the phase fails on the RTL of commit f4920de with 2 realignments where 3 are expected
+
+Review of the refused-mask bits
+-------------------------------
+
+Release 1.1 adds ``STATUS`` bits 2 and 3 as a functional ECO (Specification, Functional ECO). The changed specification and interface went to a reviewer who had no part in the change, with the requirements, and the reviewer worked the bits through core and ring resets, mask changes near the sample, the far die's mask and the snapshot, and reported sixteen faults. Only the documents were changed for them, apart from M1, for which the RTL patch already reported from the far own-mask register. The bench phases of the bits run at the end of the ``ring_reset`` run (Runs, Bench of STATUS bits 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 17 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - M1
+     - A first far beat 1 on the port in cycle 2,111 reaches the far own-mask register only in cycle 2,115, after the sample in 2,114. The text said a sample reports once a far beat 1 "has passed its checks", which reads as reporting a combined mask of no module, so bit 2 would show a far fault that is only pipeline latency.
+     - serious
+     - A sample reports when the far own-mask register has taken a far beat 1 since the core reset, counted from cycle ``f+4`` (Interface, Masks). The RTL reports from the same register, and ready's first condition is worded the same way.
+     - ``ring_reset`` phase 3, the far beat 1 landing 4 and 3 cycles before the sample of period 0
+     - pass on the patched RTL, fails on the 1.0 RTL (Runs, Bench of STATUS bits 2 and 3)
+   * - M2
+     - "Since then" could count the far beat 1 from the core reset or from the copy's load, which differ when a far beat passes before the load.
+     - minor
+     - Both conditions count from the last core reset, in either order.
+     - none; the phases put every far beat after the load, so they do not tell the two readings apart
+     - document change only; listed in the bench record's Not checked
+   * - M3
+     - Bit 2 was defined as the refusal of the last sampled mask, while samples that do not report leave it as it is, so a sample during a far core reset gave two answers.
+     - minor
+     - Bit 2 is defined on the last reporting sample only.
+     - ``ring_reset`` phase 3
+     - pass on the patched RTL
+   * - M4
+     - A module outside the receive mask that lags by 1,500 cycles delivers a far own-mask field from an older marker, so bit 2 need not follow the far die's present mask.
+     - minor
+     - The bits are stated against the far own-mask register at the sample, which can hold an older marker's field from such a module.
+     - none; a document change
+     - done
+   * - M5
+     - Cycle 2,115 holds for period 0 only.
+     - minor
+     - The cycle is given for period 0 and 2,050 cycles later in each later period.
+     - ``ring_reset`` phase 1, reads in the sample's own cycle
+     - pass on the patched RTL
+   * - M6
+     - A ring reset's mask change "takes effect at the next marker" and a late write "at the following marker" disagree with the sample rule of Masks for a load between the sample and the marker.
+     - minor
+     - Both sentences now refer to Masks, whose sample rule decides.
+     - ``ring_reset`` phase 4
+     - pass on the patched RTL
+   * - M7
+     - The 64 ``ring_clk`` cycles in which the core's copy takes every module after a ring reset had no starting point, so a long ring reset left bit 3 undecided.
+     - minor
+     - The copy keeps its value while the ring logic is in reset and takes every module within 64 cycles of the ring logic leaving reset.
+     - ``ring_reset`` phase 4, a ring reset of 8 cycles with a short ``TX_MASK``
+     - pass on the patched RTL
+   * - M8
+     - A ``TX_MASK`` write whose handshake is in flight when the ring logic enters reset had no stated outcome.
+     - minor
+     - The write reaches the copy before the reset value or not at all, and the copy takes no other value. The source side holds its data and request through each handshake, and the destination takes the data within four ``clk`` cycles of the request (3.8 ns), less than one ``ring_clk`` cycle.
+     - none; not run
+     - open: no bench phase puts a write in flight at a ring reset
+   * - M9
+     - What ``STATUS`` reads during a long core reset was not given.
+     - minor
+     - The snapshots are not refreshed while the core is in reset and keep their last values until at most 64 ``ring_clk`` cycles after it.
+     - ``ring_reset`` phase 3, the read in the first ring cycle after the core reset, which returned the snapshot from before it
+     - pass on the patched RTL
+   * - M10
+     - At six modules the bits of ``TX_MASK`` above ``NUM_MODULES-1`` decide whether bit 3 is set.
+     - minor
+     - Those bits read zero and writes to them are ignored, and every count of a mask is taken over bits ``NUM_MODULES-1`` to 0, as the RTL holds them.
+     - none; the bench runs at eight modules
+     - document change only
+   * - M11
+     - Software had no bound on when a read shows its own write.
+     - minor
+     - A read served 520 ``ring_clk`` cycles after the write shows a reporting sample of it, when the conditions hold.
+     - ``ring_reset`` phase 1, reads 64 ``ring_clk`` cycles after each sample
+     - pass on the patched RTL
+   * - M12
+     - ``ID`` is the same in releases 1.0 and 1.1, so a driver can't tell whether the bits are reported.
+     - minor
+     - No change, because the release adds only the two bits asked for. The interface says so, and that bits 7 to 2 read zero in 1.0.
+     - none
+     - open, by choice
+   * - M13
+     - The new table was malformed reStructuredText, one column too narrow.
+     - minor
+     - The table is widened and the documents build without a warning.
+     - docutils on both documents
+     - done
+   * - M14
+     - The specification cited a section that did not exist.
+     - minor
+     - Specification, Functional ECO was added.
+     - none; a document change
+     - done
+   * - M15
+     - The reset column of ``STATUS`` read 0, while a core reset leaves every module in bits 15 to 8.
+     - minor
+     - The column points to the text.
+     - none; a document change
+     - done
+   * - M16
+     - Both bits clear mean either an accepted mask or no reporting sample yet, and bit 3 waits for the far die although it does not depend on it.
+     - minor
+     - The interface states the two meanings of both bits clear. Bit 3 stays tied to the reporting samples, so that both bits always come from the same sample.
+     - ``ring_reset`` phase 3, bits 00 until the first reporting sample after a core reset
+     - pass on the patched RTL
