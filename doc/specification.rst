@@ -320,6 +320,33 @@ The self-checking top-level testbench drives the fabric and PHY ports of ``sru_t
 
 The twelve runs are ``workload``, ``latency``, ``mask`` at full and at light load, ``five``, ``errors``, ``skew``, ``core_reset``, ``far_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. ``mask``, ``core_reset``, ``far_reset`` and ``ring_reset`` use the far end, and the others the loopback, which also tests the receive path on the rows that the design's own transmitter forms. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. It also gives the aligner's start, in cycles from the last module's marker detect to ``rx_align_run``, for every flit that comes back. The bench may not probe the partition pins, so it takes the start from the fabric port by the stages of Interface, Alignment: a flit in position 0 to 2 of row ``r`` is on ``fab_rx`` in cycle ``P+d+2r+7``, where the last module's marker beat 0 is on its PHY input in cycle ``P`` and the start comes ``d`` cycles after the detect. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Protocol model, Testbench runs and Design review list which run covers each finding.
 
+The ``ring`` run also reads every partition's ``MARKERS`` while a core reset lasts, which must return the snapshot taken before the reset, and then resets the core through the pins with ``test_mode`` high, where the core leaves reset 2 edges after ``rst_n`` is sampled high. The ``five`` run ends with 64 marker periods in which the modules outside its mask land each marker one cycle after its predicted place, so that their ``MARKERS_MISSED`` reaches bit 6.
+
+Sign-off's mutant check draws its mutants at both levels, and the partition's mutants are simulated inside the top. The mutants below change nothing that a port of the top can show, so no run can catch them. This rests on a reading of the RTL, not on a proof.
+
+======================================  ==============  ======================================================================
+mutant                                  level           why no top port shows it
+======================================  ==============  ======================================================================
+transmit FIFO read enable held high     partition, top  ``!fifo_empty`` or ``move_done`` stuck at 1 adds reads while the FIFO
+                                                        is empty, and the framer takes ``fifo_word`` only with
+                                                        ``read_advance`` or in the cycle after it, which both need a flit in
+                                                        the FIFO
+framer's marker fields always loaded    partition       with ``row_start || !rst_n`` stuck at 1, or ``!rst_n`` inverted, the
+                                                        fields still hold the same values when a marker goes out, because
+                                                        the row scheduler changes ``tx_row_mask``, ``tx_row_own``,
+                                                        ``tx_row_seq`` and ``tx_row_aligned`` only at an edge that also
+                                                        raises ``tx_row_start``, or in a reset that the partition shares,
+                                                        and the first marker after a reset follows 64 quiet slots
+``align_far_aligned`` not reset         partition       the top takes ``rx_align_far_aligned`` only with
+                                                        ``rx_align_own_valid``, which is reset and loads at the same edge
+skew buffer output not cleared          partition       with ``row_loaded`` stuck at 1 the output register holds its last
+                                                        row, but the merge selects a module only in the two cycles after it
+                                                        loads a row and stops at the same edge as the reads
+row scheduler ``new_row_plus`` bit 2    top             bit 2 of ``offset + 1 - count`` is never set, because the offset has
+                                                        3 bits and the count is never below ``MIN_ACTIVE`` = 5, which the
+                                                        mask control enforces
+======================================  ==============  ======================================================================
+
 Protocol rules
 --------------
 

@@ -61,6 +61,6 @@ The top's trial placement used stand-in partition views made from the partition'
 
 The top's route row gives the flow's own timing after the ECO, with the partitions timed by their views, and its overflow counts the gcell edges over the global router's reserve, two of them over the tracks themselves. The sign-off rows of the top count the top's own cells, and their DRC the markers in rules that stock blocks keep. The flat timing row has the partitions' netlists and parasitics in all eight places. The port budgets row gives sign-off's timing of the signed-off partition under the second budget set from flat timing, against which that layout was not closed.
 
-The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``).
+The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``). The mutant check's survivors at release 1.0, the tests that catch them and the partition score that differed between release runs are recorded in Mutant check (``mutants.rst``).
 
 The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance.
