@@ -23,7 +23,7 @@ number  level      draw     mutant                                              
 91      top        control  partition 7's FIFO read enable, ``move_done`` stuck at 1             survives, no top port shows it
 ======  =========  =======  ===================================================================  ===============================
 
-Numbers are those of the release runs of commit 8db3b64, except 93, which only the other runs drew. The partition's control draw was not the same in every run. The runs of commit 8db3b64 drew the deframer's ``align_far_aligned`` reset (109), and the run of commit 28b597d and the run on this branch drew the framer's ``command_aligned`` condition (93) in its place, so the skew buffer's mutant and the snapshot's stand as 103 and 100 there. The inputs that each report lists (RTL, bench, design file) have the same hashes in all of them, and the cause of the different draw was not found.
+Numbers are those of the release runs of commit 8db3b64, except 93, which only the other runs drew. The partition's control draw was not the same in every run. The runs of commit 8db3b64 drew the deframer's ``align_far_aligned`` reset (109), and the run of commit 28b597d and the run on this branch drew the framer's ``command_aligned`` condition (93) in its place, so the skew buffer's mutant and the snapshot's stand as 103 and 100 there. The inputs that each report lists (RTL, bench, design file) have the same hashes in all of them. The draw follows the output folder as the sign-off command takes it. The runs that drew 93 wrote into a build folder reached through a link, and the command printed that folder as an absolute path. The release runs of commit 8db3b64 ran in a clone with a build folder of its own and printed ``build/signoff/...``. A copy of this branch with a build folder of its own, run with ``--only mutants -j 4 --out build/signoff/sru_module``, drew the same 50 mutants as those release runs, numbers included, and caught 30 of 30 and 17 of 20, with 92, 102 and 109 surviving (444 s).
 
 New tests
 ---------
@@ -57,6 +57,7 @@ The partition's score for all modules read 100% in the ``make signoff`` runs of 
     8db3b64, make signoff:     Property proved.  Time =    28.93 sec
     8db3b64, --release:        (empty log; the next step for the mutant started 39 s later)
     this branch, --only:       Property proved.  Time =    28.86 sec
+    release draw, copy:        Property proved.  Time =    31.01 sec
 
 The proof needs 76% to 82% of its limit. In the release run it did not finish, the mutant stayed a survivor and the score fell to 29 of 30. That run shared the machine with the top's release run, started in the same minute with 8 jobs beside the partition's 4, which is the likely reason that the same proof ran out of time. Seeds, the bench and the draw play no part, since the bench never caught the mutant and its number and text are the same in every run. The mutant is equivalent at the ports: the extra reads come while the FIFO is empty, and the framer takes the FIFO's data only when a flit is in it. No test can catch it, so the partition's score for all modules will read 96.7% again whenever this proof runs out of time. The top's mutant 91 makes the same change, which the top's check does not try to prove.
 
@@ -70,6 +71,7 @@ run                                   partition all  partition control    top al
 8db3b64, ``make signoff``             30 of 30       16 of 20             27 of 30       19 of 20
 8db3b64, ``signoff run --release``    29 of 30       16 of 20             27 of 30       19 of 20
 this branch, ``--only mutants``       30 of 30       17 of 20             29 of 30       19 of 20
+this branch, release draw             30 of 30       17 of 20             not run        not run
 ====================================  =============  ===================  =============  ===============
 
 On this branch that is 100% and 85% at the partition and 96.7% and 95% at the top, against bars of 26 of 30 and 14 of 20. On this branch the partition's check took 426 s and the top's 400 s with 4 jobs each.
@@ -77,4 +79,4 @@ On this branch that is 100% and 85% at the partition and 96.7% and 95% at the to
 Not done
 --------
 
-Gate-level simulation was not run with the longer ``five`` run. Its gate-level runs at the top took about 1.8 s before, about 6 times its RTL run, so about 15 s a start is expected, which was not measured. Coverage and the other sign-off checks were not run on this branch. The equivalence of the survivors above rests on a reading of the RTL. Only the FIFO read enable at the partition was proved by the sign-off command. Mutant 109, which the run on this branch did not draw, was applied by hand to a copy of the RTL, and all twelve runs of the new bench passed on it.
+Gate-level simulation was not run with the longer ``five`` run. Its gate-level runs at the top took about 1.8 s before, about 6 times its RTL run, so about 15 s a start is expected, which was not measured. Coverage and the other sign-off checks were not run on this branch. The equivalence of the survivors above rests on a reading of the RTL. Only the FIFO read enable at the partition was proved by the sign-off command. Mutant 109 was also applied by hand to a copy of the RTL, and all twelve runs of the new bench passed on it.
