@@ -40,9 +40,9 @@ Each phase was first run on a copy of the RTL with the mutant applied by hand, a
 
 ::
 
-    99 (100 here), ring: BENCH FAIL cycle 5250: MARKERS of partition 0 reads 0 during a core reset, expected 3 to 3 from before it
-    22, ring:            BENCH FAIL cycle 7562: module 0: beat 00000000000000000000000000000000 in quiet cycle 0 after a core reset is not a scrambled idle beat
-    19, five:            BENCH FAIL cycle 151025: ring read of partition 7 register 2 gave 0, expected 64 to 64 from the events injected
+    99 (100 on this branch), ring: BENCH FAIL cycle 5250: MARKERS of partition 0 reads 0 during a core reset, expected 3 to 3 from before it
+    22, ring:                      BENCH FAIL cycle 7562: module 0: beat 00000000000000000000000000000000 in quiet cycle 0 after a core reset is not a scrambled idle beat
+    19, five:                      BENCH FAIL cycle 151025: ring read of partition 7 register 2 gave 0, expected 64 to 64 from the events injected
 
 ``--only bench`` passed at both levels on the RTL of commit 8db3b64, 16 of 16 items each, with the release run's figures (767.25 bits per cycle each way, latency 8 and 8 cycles, aligner start 3 cycles). The twelve runs took 14.1 s of CPU together at the top, against 9.9 s in the release run of commit 8db3b64, and ``rst_n`` is now low for up to 3.16% of a run.
 
@@ -59,7 +59,7 @@ The partition's score for all modules read 100% in the ``make signoff`` runs of 
     this branch, --only:       Property proved.  Time =    28.86 sec
     release draw, copy:        Property proved.  Time =    31.01 sec
 
-The proof needs 76% to 82% of its limit. In the release run it did not finish, the mutant stayed a survivor and the score fell to 29 of 30. That run shared the machine with the top's release run, started in the same minute with 8 jobs beside the partition's 4, which is the likely reason that the same proof ran out of time. Seeds, the bench and the draw play no part, since the bench never caught the mutant and its number and text are the same in every run. The mutant is equivalent at the ports: the extra reads come while the FIFO is empty, and the framer takes the FIFO's data only when a flit is in it. No test can catch it, so the partition's score for all modules will read 96.7% again whenever this proof runs out of time. The top's mutant 91 makes the same change, which the top's check does not try to prove.
+The proof needs 76% to 82% of its limit. In the release run it did not finish, the mutant stayed a survivor and the score fell to 29 of 30. That run shared the machine with the top's release run, started in the same minute with 8 jobs beside the partition's 4, which is the likely reason that the same proof ran out of time. Seeds, the bench and the draw play no part, since the bench never caught the mutant and its number and text are the same in every run. The mutant is equivalent at the ports, because the extra reads come while the FIFO is empty and the framer takes the FIFO's data only when a flit is in it. No test can catch it, so the partition's score for all modules will read 96.7% again whenever this proof runs out of time. The top's mutant 91 makes the same change, which the top's check does not try to prove.
 
 Scores
 ------
