@@ -79,4 +79,4 @@ On this branch that is 100% and 85% at the partition and 96.7% and 95% at the to
 Not done
 --------
 
-Gate-level simulation was not run with the longer ``five`` run. Its gate-level runs at the top took about 1.8 s before, about 6 times its RTL run, so about 15 s a start is expected, which was not measured. Coverage and the other sign-off checks were not run on this branch. The equivalence of the survivors above rests on a reading of the RTL. Only the FIFO read enable at the partition was proved by the sign-off command. Mutant 109 was also applied by hand to a copy of the RTL, and all twelve runs of the new bench passed on it.
+Gate-level simulation ran with ``--only gatesim -j 4`` at both levels, on copies of the release build's netlists and layouts of commit 8db3b64, whose RTL is that of this branch. Both passed 24 of 24 items, the top in 204 s and the partition in 454 s. The ``five`` run now takes 17 to 20 s a start on the top's final netlist, against about 1.8 s before, and 61 to 63 s on the final netlist of the partition check, the longest of its runs (``dead_lane`` took 52 s there). ``--only coverage -j 4`` gave the release run's coverage at both levels, lines and branches 100% and 100% at the partition and 99.76% and 98.20% at the top. The other sign-off checks were not run on this branch. The equivalence of the survivors above rests on a reading of the RTL. Only the FIFO read enable at the partition was proved by the sign-off command. Mutant 109 was also applied by hand to a copy of the RTL, and all twelve runs of the new bench passed on it.
