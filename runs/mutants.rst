@@ -3,7 +3,7 @@ Mutant check
 
 Sign-off's mutant check passed at both levels of release 1.0, but left survivors that the testbench should catch, and the partition's score differed between runs on the same RTL and bench. The testbench gained three phases, the RTL stayed that of commit 8db3b64, and the mutants that no port of the top can show are listed in Specification, Verification.
 
-The release runs are ``make signoff`` in a clean clone of commit 28b597d (Release run, Earlier release run), ``make signoff`` in a clean clone of commit 8db3b64 and ``signoff run --release`` at both levels on that clone's build (Release run). The runs on this branch are ``signoff run signoff/sru_module.toml --only mutants -j 4`` and ``signoff run signoff/sru_top.toml --only mutants -j 4``, one after the other, each with an ``--out`` folder of its own, and the same with ``--only bench``.
+The release runs are ``make signoff`` of commit 28b597d (Release run, Earlier release run), ``make signoff`` in a clean clone of commit 8db3b64 and ``signoff run --release`` at both levels on that clone's build (Release run). The runs on this branch are ``signoff run signoff/sru_module.toml --only mutants -j 4`` and ``signoff run signoff/sru_top.toml --only mutants -j 4``, one after the other, each with an ``--out`` folder of its own, and the same with ``--only bench``, ``--only gatesim`` and ``--only coverage``.
 
 Survivors
 ---------
@@ -76,7 +76,7 @@ this branch, release draw             30 of 30       17 of 20             not ru
 
 On this branch that is 100% and 85% at the partition and 96.7% and 95% at the top, against bars of 26 of 30 and 14 of 20. On this branch the partition's check took 426 s and the top's 400 s with 4 jobs each.
 
-Not done
---------
+Other checks and limits
+-----------------------
 
 Gate-level simulation ran with ``--only gatesim -j 4`` at both levels, on copies of the release build's netlists and layouts of commit 8db3b64, whose RTL is that of this branch. Both passed 24 of 24 items, the top in 204 s and the partition in 454 s. The ``five`` run now takes 17 to 20 s a start on the top's final netlist, against about 1.8 s before, and 61 to 63 s on the final netlist of the partition check, the longest of its runs (``dead_lane`` took 52 s there). ``--only coverage -j 4`` gave the release run's coverage at both levels, lines and branches 100% and 100% at the partition and 99.76% and 98.20% at the top. The other sign-off checks were not run on this branch. The equivalence of the survivors above rests on a reading of the RTL. Only the FIFO read enable at the partition was proved by the sign-off command. Mutant 109 was also applied by hand to a copy of the RTL, and all twelve runs of the new bench passed on it.
