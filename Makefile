@@ -25,13 +25,15 @@ lock:
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function-sru_module function-sru_top
+.PHONY: function-sru_module function-sru_top function-sru_top_eco
 
-# both levels at once, since each mutant run is mostly simulation
+# every configuration at once, since each mutant run is mostly simulation
 function:
-	$(MAKE) --no-print-directory -j 2 function-sru_module function-sru_top
+	$(MAKE) --no-print-directory -j 3 function-sru_module function-sru_top function-sru_top_eco
 
-function-sru_module function-sru_top: function-%:
+function-sru_top_eco: eco-sources
+
+function-sru_module function-sru_top function-sru_top_eco: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/$*.function
 
 model-test:

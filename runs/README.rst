@@ -37,6 +37,7 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 8db3b64, flat           flat, both levels    +18.8 ps     0         +6.6 ps      none             none       eight partitions as netlists
 `release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
 `sru_top budget repair`_               trace of both tops   +18.8 ps     0         not read     none             none       SLVT 8.2% to 14.2%, +128.3 um2
+`sru_top eco`_ 65570be                SIGNOFF FAIL         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -54,6 +55,7 @@ run                                    stage reached        WNS          TNS    
 .. _rules closure: rules_closure.rst
 .. _release run: release.rst
 .. _sru_top budget repair: sru_top_budget_repair.rst
+.. _sru_top eco: sru_top_eco.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
@@ -66,3 +68,5 @@ The top's route row gives the flow's own timing after the ECO, with the partitio
 The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``). The bench of release 1.1 for ``STATUS`` bits 2 and 3 is recorded in Bench of STATUS bits 2 and 3 (``eco_status_bench.rst``), on the RTL of release 1.0 and with the ECO's RTL patch. The mutant check's survivors at release 1.0, the tests that catch them and the partition score that differed between release runs are recorded in Mutant check (``mutants.rst``).
 
 The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance. The budget repair row traces, stage by stage, what the budget views cost the top against the 28b597d run, with flat timing's worst setup slack of 8db3b64.
+
+The ECO row is the functional ECO's own sign-off configuration before its row in ``runs/signoff.csv`` existed: every check passed but the record check, which asks for that row. Its overflow is the incremental global route's first pass, which its reroute cleared.
