@@ -102,5 +102,26 @@ handoff: handoff-budgets
 	cp $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/flat/$(mode)/$(corner)/ports_$(mode)_$(corner).tsv)) \
 	  $(HANDOFF)/slack/flat/
 
+# The DRC check draws a share of the die's windows. These runs draw others on
+# the built layouts, one run at a time, and drc-windows lists which windows
+# each draw reached, counting the whole sign-off run's draw first.
+DRC_SEEDS_sru_module ?= 1 2 3 4 5 6
+DRC_SEEDS_sru_top ?= 1 2 3 4
+DRC_FIRST_sru_module ?= $(SIGNOFF_sru_module)
+DRC_FIRST_sru_top ?= $(SIGNOFF_sru_top)
+
+.PHONY: drc-seeds-sru_module drc-seeds-sru_top drc-windows
+
+drc-seeds-sru_module drc-seeds-sru_top: drc-seeds-%:
+	$(foreach seed,$(DRC_SEEDS_$*),signoff run signoff/$*.toml --only drc --seed $(seed) -j $(JOBS) -v --out $(BUILD)/drc/$*-seed$(seed) &&) true
+
+drc-windows:
+	python3 scripts/drc_windows.py --def $(MODULE_RESULTS)/6_final.def \
+	  $(DRC_FIRST_sru_module) $(DRC_SEEDS_sru_module:%=$(BUILD)/drc/sru_module-seed%) > runs/drc_windows_sru_module.txt.new
+	python3 scripts/drc_windows.py --def $(TOP_RESULTS)/6_final.def --block sru_module $(MODULE_RESULTS)/6_final.def \
+	  $(DRC_FIRST_sru_top) $(DRC_SEEDS_sru_top:%=$(BUILD)/drc/sru_top-seed%) > runs/drc_windows_sru_top.txt.new
+	mv runs/drc_windows_sru_module.txt.new runs/drc_windows_sru_module.txt
+	mv runs/drc_windows_sru_top.txt.new runs/drc_windows_sru_top.txt
+
 clean:
 	rm -rf $(BUILD)/*
