@@ -1,0 +1,51 @@
+DRC windows of the release layouts
+==================================
+
+The sign-off command's DRC check runs the deck on a draw of the die's 10 um windows, 36 of them or a fifth, whichever is more. The release run of commit 8db3b64 drew 36 of the partition's 66 windows and 180 of the top's 900, and ``--seed`` gives other draws. These runs repeat the check alone with further seeds on the layouts of that release, to reach windows that its draw left out. No layout, flow script or setting was changed, and no check of the project's own was written or run on the layouts.
+
+The layouts are those of the release build. The build folder of this checkout links ``sru_module`` and ``sru_top`` to the release build's folders, so the sign-off configurations read the same files, and the checksums that each run's report gives for the synthesized netlists, DEFs and GDS files equal those of the release report. The release build was not written to. Each run had a folder of its own and four jobs, one run at a time, beside other engineers' layout jobs (load average 11 to 13 during the top's runs):
+
+::
+
+    signoff run signoff/sru_module.toml --only drc --seed N -j 4 -v --out build/drc/sru_module-seedN
+    signoff run signoff/sru_top.toml --only drc --seed N -j 4 -v --out build/drc/sru_top-seedN
+
+``make drc-seeds-sru_module`` and ``make drc-seeds-sru_top`` run the same commands for the seeds in ``DRC_SEEDS_sru_module`` and ``DRC_SEEDS_sru_top``. The release run gave no ``--seed`` (``make signoff``), and its two runs at each level, the sign-off and the ``--release`` run, drew the same windows, so the default draw is fixed.
+
+Placing the drawn windows
+-------------------------
+
+The report gives only the number of windows drawn. Each drawn window is written as ``drc/windowK.gds`` in the run's folder, holding the shapes of the window and a margin of about 0.8 um around it. The windows are taken here as the die split evenly into ceil(width / 10 um) columns and ceil(height / 10 um) rows: 6 by 11 windows of 8.46 by 9.23 um for the partition and 45 by 20 windows of 9.88 by 9.88 um for the top. ``scripts/drc_windows.py`` places each window GDS on that grid by where its shapes smaller than 1 um lie. In every run between 59% and 86% of them fall in one window, and no two window files of a run fall in the same window, which supports the grid. The grid itself is inferred from the counts and the shapes, since the check's help does not give it. ``make drc-windows`` writes the window lists of every run, in rows from the top edge down with their columns, to ``drc_windows_sru_module.txt`` and ``drc_windows_sru_top.txt`` beside this record. Its release runs were given as ``DRC_FIRST_sru_module`` and ``DRC_FIRST_sru_top``, the release build's ``signoff/sru_module`` and ``signoff/sru_top`` folders.
+
+Partition
+---------
+
+=======  =======  ====  =======  ===============  =============  ==========  ==========  ===========
+seed     drawn    new   covered  judged markers   stock markers  check time  wall time   peak memory
+=======  =======  ====  =======  ===============  =============  ==========  ==========  ===========
+default  36       36    36 / 66  0                24,224         348 s       not timed   not measured
+1        36       13    49 / 66  0                23,420         273 s       4 min 34 s  not sampled
+2        36       3     52 / 66  0                23,884         247 s       4 min 7 s   2.13 GB
+3        36       0     52 / 66  0                24,118         247 s       4 min 8 s   2.13 GB
+4        36       0     52 / 66  0                23,490         242 s       4 min 2 s   2.13 GB
+5        36       0     52 / 66  0                23,369         233 s       3 min 53 s  2.12 GB
+6        36       0     52 / 66  0                22,830         220 s       3 min 40 s  2.13 GB
+=======  =======  ====  =======  ===============  =============  ==========  ==========  ===========
+
+Every run passed its three items (the GDS against the database and the deck). The stock markers lie in 10 to 12 of the rules that stock blocks also break, and the check does not judge them. The default row is the release run's, with the check's own time. Peak memory is the sum of the resident sizes of the command and its children, sampled every 5 s, so shared pages count more than once. The largest single process held 0.50 GB.
+
+The draws reached 52 of the 66 windows after seed 2, and the four seeds after it reached none more. The 14 windows left are columns 0 and 5 of rows 2 to 8, which lie wholly over the four SRAMs (``u_tx_fifo`` at x = 1.08 um and ``u_skew_buffer`` at x = 41.31 um, from y = 17.28 to 84.48 um). They are exactly the 14 windows in which no cell of the routed DEF has its origin. Had each run drawn 36 of all 66 windows alike, a given window would have stayed out of seven draws with a chance of (30/66)^7, or 0.4%, so further seeds are not expected to reach them. The check's help does not say that windows without cells are left out of the draw, and this is an inference from the runs.
+
+Those windows are not empty. The SRAMs are black boxes taken as their LEF pins, and over them lie the partition grid's straps and 845 of the 1,056 M4 to M5 vias onto the SRAMs' supply bars (``sram_via4_5_216_72``, written by ``flow/sru_module/pdn_sram_vias.tcl``), with the signal wires that cross the SRAMs. These vias are the shapes that once broke M4.W.3 at the top while the partition's own draw missed them (Sign-off of the top). The partition's DRC has not checked them in any of these draws.
+
+Top
+---
+
+=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
+seed     drawn    new   covered   judged markers   stock markers  check time  wall time   peak memory
+=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
+default  180      180   180 / 900 0                246,665        1,494 s     not timed   not measured
+1        180      79    259 / 900 0                252,004        1,983 s     33 min 4 s  3.94 GB
+=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
+
+The top's runs go on, and their results follow here as they end.
