@@ -116,7 +116,7 @@ drc-seeds-sru_module drc-seeds-sru_top: drc-seeds-%:
 	$(foreach seed,$(DRC_SEEDS_$*),signoff run signoff/$*.toml --only drc --seed $(seed) -j $(JOBS) -v --out $(BUILD)/drc/$*-seed$(seed) &&) true
 
 drc-windows:
-	python3 scripts/drc_windows.py --def $(MODULE_RESULTS)/6_final.def \
+	python3 scripts/drc_windows.py --def $(MODULE_RESULTS)/6_final.def --macro fakeregfile_128x64 --via sram_via4_5_216_72 \
 	  $(DRC_FIRST_sru_module) $(DRC_SEEDS_sru_module:%=$(BUILD)/drc/sru_module-seed%) > runs/drc_windows_sru_module.txt.new
 	python3 scripts/drc_windows.py --def $(TOP_RESULTS)/6_final.def --block sru_module $(MODULE_RESULTS)/6_final.def \
 	  $(DRC_FIRST_sru_top) $(DRC_SEEDS_sru_top:%=$(BUILD)/drc/sru_top-seed%) > runs/drc_windows_sru_top.txt.new

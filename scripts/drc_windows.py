@@ -14,10 +14,11 @@ SMALL_SHAPE_UM = 1.0
 MIN_SHARE = 0.5
 
 
-def read_def(path, cell=None):
+def read_def(path):
     units = None
     die = None
-    origins = []
+    places = []
+    in_components = False
     with open(path) as layout:
         for line in layout:
             words = line.split()
@@ -27,18 +28,34 @@ def read_def(path, cell=None):
                 die = (float(words[6]), float(words[7]))
                 if words[2:4] != ["0", "0"]:
                     sys.exit("error: the die of %s does not start at the origin" % path)
-            elif cell and words[:1] == ["-"] and len(words) > 2 and words[2] == cell:
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components and words[:1] == ["-"]:
                 match = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
                 if not match:
                     sys.exit("error: cannot read the place of %s in %s" % (words[1], path))
-                if match.group(4) != "N":
-                    sys.exit("error: %s stands in orientation %s, and only N is mapped" % (words[1], match.group(4)))
-                origins.append((int(match.group(2)), int(match.group(3))))
-            elif words[:1] == ["NETS"]:
-                break
-    if units is None or die is None:
-        sys.exit("error: no UNITS or DIEAREA in %s" % path)
-    return (die[0] / units, die[1] / units), [(x / units, y / units) for x, y in origins]
+                places.append((words[1], words[2], int(match.group(2)), int(match.group(3)), match.group(4)))
+    if units is None or die is None or not places:
+        sys.exit("error: no UNITS, DIEAREA or placed COMPONENTS in %s" % path)
+    places = [(name, cell, x / units, y / units, orientation) for name, cell, x, y, orientation in places]
+    return (die[0] / units, die[1] / units), places
+
+
+def via_places(path, via):
+    units = None
+    places = []
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            for x, y in re.findall(r"\( (-?\d+) (-?\d+) \) %s\b" % re.escape(via), line):
+                places.append((int(x) / units, int(y) / units))
+    if not places:
+        sys.exit("error: no via %s in %s" % (via, path))
+    return places
 
 
 def tile_of(path, columns, rows, pitch_x, pitch_y):
@@ -123,13 +140,18 @@ def block_coverage(covered, pitch_x, pitch_y, block, origins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF that was checked")
+    parser.add_argument("--macro", action="append", default=[], help="a macro cell, left out when windows are judged by their cells")
+    parser.add_argument("--via", action="append", default=[], help="a via whose places in windows not drawn are counted")
     parser.add_argument("--block", nargs=2, metavar=("CELL", "DEF"), help="a block placed in the die, and its own DEF")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, in the order they count")
     args = parser.parse_args()
 
-    (width, height), _ = read_def(args.layout)
+    (width, height), places = read_def(args.layout)
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     pitch_x, pitch_y = width / columns, height / rows
+    macros = set(args.macro) | ({args.block[0]} if args.block else set())
+    with_cells = {(min(int(x / pitch_x), columns - 1), min(int(y / pitch_y), rows - 1))
+                  for _, cell, x, y, _ in places if cell not in macros}
     print("# written by scripts/drc_windows.py; windows are column c, row r of a %d by %d split of the %.3f by %.3f um die"
           % (columns, rows, width, height))
 
@@ -140,15 +162,30 @@ def main():
         new = set(tiles) - covered
         covered |= new
         lowest_share = min([lowest_share] + [share for _, share in tiles.values()])
-        print("run %s: %d drawn, %d new, %d of %d covered" % (folder.rstrip("/"), len(tiles), len(new), len(covered), columns * rows))
+        print("run %s: %d drawn, %d new, %d of %d covered; %d drawn where a cell has its origin"
+              % (folder.rstrip("/"), len(tiles), len(new), len(covered), columns * rows, len(set(tiles) & with_cells)))
         print("  drawn: %s" % compact(tiles))
         print("  new: %s" % (compact(new) if new else "none"))
 
     missing = {(c, r) for c in range(columns) for r in range(rows)} - covered
     print("not drawn: %s" % (compact(missing) if missing else "none"))
+    empty = {(c, r) for c in range(columns) for r in range(rows)} - with_cells
+    print("windows where no cell has its origin: %d, %d of them drawn: %s"
+          % (len(empty), len(empty & covered), compact(empty) if empty else "none"))
+    print("windows where a cell has its origin: %d, %d of them drawn" % (len(with_cells), len(with_cells & covered)))
+    for via in args.via:
+        places = via_places(args.layout, via)
+        outside = sum(1 for x, y in places if (min(int(x / pitch_x), columns - 1), min(int(y / pitch_y), rows - 1)) in missing)
+        print("via %s: %d of %d in windows not drawn" % (via, outside, len(places)))
     if args.block:
         block, _ = read_def(args.block[1])
-        _, origins = read_def(args.layout, args.block[0])
+        origins = []
+        for name, cell, x, y, orientation in places:
+            if cell != args.block[0]:
+                continue
+            if orientation != "N":
+                sys.exit("error: %s stands in orientation %s, and only N is mapped" % (name, orientation))
+            origins.append((x, y))
         if not origins:
             sys.exit("error: no instance of %s in %s" % (args.block[0], args.layout))
         shares = block_coverage(covered, pitch_x, pitch_y, block, origins)
