@@ -36,6 +36,8 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 8db3b64, top            SIGNOFF PASS         +10.2 ps     0         +12.6 ps     0                0          4,143 um2 of cells, 15,614 synth
 `release run`_ 8db3b64, flat           flat, both levels    +18.8 ps     0         +6.6 ps      none             none       eight partitions as netlists
 `release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
+`DRC windows`_, partition              DRC alone, 7 draws   not timed    none      not timed    none             0          52 of 66 windows, release layout
+`DRC windows`_, top                    DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows, release layout
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -52,6 +54,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top closure: sru_top_closure.rst
 .. _rules closure: rules_closure.rst
 .. _release run: release.rst
+.. _DRC windows: drc_windows.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 

@@ -1,7 +1,7 @@
 DRC windows of the release layouts
 ==================================
 
-The sign-off command's DRC check runs the deck on a draw of the die's 10 um windows, 36 of them or a fifth, whichever is more. The release run of commit 8db3b64 drew 36 of the partition's 66 windows and 180 of the top's 900, and ``--seed`` gives other draws. These runs repeat the check alone with further seeds on the layouts of that release, to reach windows that its draw left out. No layout, flow script or setting was changed, and no check of the project's own was written or run on the layouts.
+The sign-off command's DRC check runs the deck on a draw of the die's 10 um windows, 36 of them or a fifth, whichever is more. The release run of commit 8db3b64 drew 36 of the partition's 66 windows and 180 of the top's 900, and ``--seed`` gives other draws. These runs repeat the check alone with further seeds on the layouts of that release, to reach windows that its draw left out. No layout, flow script or setting was changed. The project wrote no DRC check of its own, and only the sign-off command's check was run.
 
 The layouts are those of the release build. The build folder of this checkout links ``sru_module`` and ``sru_top`` to the release build's folders, so the sign-off configurations read the same files, and the checksums that each run's report gives for the synthesized netlists, DEFs and GDS files equal those of the release report. The release build was not written to. Each run had a folder of its own and four jobs, one run at a time, beside other engineers' layout jobs (load average 11 to 13 during the top's runs):
 
@@ -15,7 +15,7 @@ The layouts are those of the release build. The build folder of this checkout li
 Placing the drawn windows
 -------------------------
 
-The report gives only the number of windows drawn. Each drawn window is written as ``drc/windowK.gds`` in the run's folder, holding the shapes of the window and a margin of about 0.8 um around it. The windows are taken here as the die split evenly into ceil(width / 10 um) columns and ceil(height / 10 um) rows: 6 by 11 windows of 8.46 by 9.23 um for the partition and 45 by 20 windows of 9.88 by 9.88 um for the top. ``scripts/drc_windows.py`` places each window GDS on that grid by where its shapes smaller than 1 um lie. In every run between 59% and 86% of them fall in one window, and no two window files of a run fall in the same window, which supports the grid. The grid itself is inferred from the counts and the shapes, since the check's help does not give it. ``make drc-windows`` writes the window lists of every run, in rows from the top edge down with their columns, to ``drc_windows_sru_module.txt`` and ``drc_windows_sru_top.txt`` beside this record. Its release runs were given as ``DRC_FIRST_sru_module`` and ``DRC_FIRST_sru_top``, the release build's ``signoff/sru_module`` and ``signoff/sru_top`` folders.
+The report gives only the number of windows drawn. Each drawn window is written as ``drc/windowK.gds`` in the run's folder, holding the shapes of the window and a margin of about 0.8 um around it. The windows are taken here as the die split evenly into ceil(width / 10 um) columns and ceil(height / 10 um) rows: 6 by 11 windows of 8.46 by 9.23 um for the partition and 45 by 20 windows of 9.88 by 9.88 um for the top. ``scripts/drc_windows.py`` places each window GDS on that grid by where its shapes smaller than 1 um lie. In every window file of every run at least 59% of them fall in one window (75% on the partition), and no two window files of a run fall in the same window, which supports the grid. The grid itself is inferred from the counts and the shapes, since the check's help does not give it. ``make drc-windows`` writes the window lists of every run, in rows from the top edge down with their columns, to ``drc_windows_sru_module.txt`` and ``drc_windows_sru_top.txt`` beside this record. Its release runs were given as ``DRC_FIRST_sru_module`` and ``DRC_FIRST_sru_top``, the release build's ``signoff/sru_module`` and ``signoff/sru_top`` folders.
 
 Partition
 ---------
@@ -41,11 +41,30 @@ Those windows are not empty. The SRAMs are black boxes taken as their LEF pins, 
 Top
 ---
 
-=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
-seed     drawn    new   covered   judged markers   stock markers  check time  wall time   peak memory
-=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
-default  180      180   180 / 900 0                246,665        1,494 s     not timed   not measured
-1        180      79    259 / 900 0                252,004        1,983 s     33 min 4 s  3.94 GB
-=======  =======  ====  ========  ===============  =============  ==========  ==========  ===========
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
+seed     drawn    new   covered    judged markers   stock markers  check time  wall time    peak memory
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
+default  180      180   180 / 900  0                246,665        1,494 s     not timed    not measured
+1        180      79    259 / 900  0                252,004        1,983 s     33 min 4 s   3.94 GB
+2        180      56    315 / 900  0                245,316        1,995 s     33 min 17 s  3.95 GB
+3        180      44    359 / 900  0                249,467        2,084 s     34 min 46 s  3.92 GB
+4        180      32    391 / 900  0                248,885        1,866 s     31 min 7 s   3.92 GB
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
 
-The top's runs go on, and their results follow here as they end.
+Every run passed its three items, with the stock markers in 15 or 16 rules. One run of the top's DRC takes 31 to 35 minutes with four jobs on this machine as it was loaded, and up to 3.95 GB, of which 3.52 GB in one process. The release run's check took 1,494 s. A run on the top's next ECO layout can be planned at about 35 minutes and 4 GB for each seed.
+
+The five draws covered 391 of the 900 windows, and each seed added fewer. The draw favours the top's own logic. Of the 180 windows of each draw, 156 to 163 lay among the 450 windows in which a cell of the top's own has its origin, and of those 297 are covered. The other 450 windows, rows 1 to 10, lie over the partitions and the channels between them, and 94 of them are covered.
+
+The top's windows also check the partition's layout in the top's context, in whichever instance they fall on. Over the eight instances the five draws reach 24 of the partition's 66 windows whole and every one of them in part. Of the 14 windows that the partition's own draws leave out, over the SRAMs, they reach between 59% and 100% each, and 4 whole (``drc_windows_sru_top.txt``). Those parts of the SRAM supply vias and of the wires over the SRAMs were checked with no judged marker.
+
+Markers
+-------
+
+No run found a judged marker, so there is no violation to trace to a flow script. The stock markers were not read one by one, since the check counts them apart and does not judge them.
+
+Not covered
+-----------
+
+- The partition's 14 windows over the SRAMs, at the partition's own level. No seed is expected to draw them, as above. Parts of them are covered only through the top's windows.
+- 509 of the top's 900 windows, of which 356 lie over the partitions and their channels. More seeds each add fewer windows (32 with the fourth), so a whole cover by draws would take many more runs of about 35 minutes.
+- The window placement is this record's inference from the window files. The check was not asked for the windows it drew, because its report does not list them.
