@@ -38,6 +38,8 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
 `sru_top budget repair`_               trace of both tops   +18.8 ps     0         not read     none             none       SLVT 8.2% to 14.2%, +128.3 um2
 `sru_top eco`_ 65570be                SIGNOFF FAIL         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
+`DRC windows`_, partition              DRC alone, 7 draws   not timed    none      not timed    none             0          52 of 66 windows, release layout
+`DRC windows`_, top                    DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows, release layout
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -56,6 +58,7 @@ run                                    stage reached        WNS          TNS    
 .. _release run: release.rst
 .. _sru_top budget repair: sru_top_budget_repair.rst
 .. _sru_top eco: sru_top_eco.rst
+.. _DRC windows: drc_windows.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 
