@@ -37,7 +37,7 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 8db3b64, flat           flat, both levels    +18.8 ps     0         +6.6 ps      none             none       eight partitions as netlists
 `release run`_ 8db3b64, budgets        second set, timing   +10.3 ps     0         +12.9 ps     none             none       24 of 24 groups met, budget views
 `sru_top budget repair`_               trace of both tops   +18.8 ps     0         not read     none             none       SLVT 8.2% to 14.2%, +128.3 um2
-`sru_top eco`_ 65570be                SIGNOFF FAIL         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
+`sru_top eco`_ 65570be                 SIGNOFF FAIL         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
 `DRC windows`_, partition              DRC alone, 7 draws   not timed    none      not timed    none             0          52 of 66 windows, release layout
 `DRC windows`_, top                    DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows, release layout
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================

@@ -34,20 +34,20 @@ The new cells went to the mean of the cells on their nets and were legalized wit
 Results
 -------
 
-===================================  =====================  =====================
-figure                               release 1.0            release 1.1 ECO
-===================================  =====================  =====================
-cells added, moved, removed, resized                        49, 0, 0, 0
-nets rerouted (frozen check)                                212
-setup, sign-off (SS, both modes)     +10.2 ps               +10.2 ps
-hold, sign-off (FF, both modes)      +12.6 ps               +12.6 ps
-top cell area                        4,143.4 um2            4,148.4 um2
-top placed cells                     36,470                 36,519
-top SLVT share                       14.2%                  14.1%
-power, TT (estimate)                 329.32 mW              329.34 mW
-flat timing, setup and hold          +18.8 and +6.6 ps      +18.9 and +6.8 ps
-partition pins, second budget set    all 24 groups met      all 24 groups met, worst setup +10.3 ps (shift ``scan_out``, partition 7)
-===================================  =====================  =====================
+====================================  =====================  =========================================================================
+figure                                release 1.0            release 1.1 ECO
+====================================  =====================  =========================================================================
+cells added, moved, removed, resized  none                   49, 0, 0, 0
+nets rerouted (frozen check)          none                   212
+setup, sign-off (SS, both modes)      +10.2 ps               +10.2 ps
+hold, sign-off (FF, both modes)       +12.6 ps               +12.6 ps
+top cell area                         4,143.4 um2            4,148.4 um2
+top placed cells                      36,470                 36,519
+top SLVT share                        14.2%                  14.1%
+power, TT (estimate)                  329.32 mW              329.34 mW
+flat timing, setup and hold           +18.8 and +6.6 ps      +18.9 and +6.8 ps
+partition pins, second budget set     all 24 groups met      all 24 groups met, worst setup +10.3 ps (shift ``scan_out``, partition 7)
+====================================  =====================  =========================================================================
 
 The frozen check kept the ports, placement, pins, pin order, outline and clock tree of the released layout, the two new registers excepted as new sinks of the tree, and the goals on the frozen figures held. The router moved 129 nets besides the 83 touched ones to clear its violations. Equivalence with the changed netlist, the RTL check against the patched RTL and the bench with the patched bench passed.
 
