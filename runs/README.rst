@@ -40,6 +40,12 @@ run                                    stage reached        WNS          TNS    
 `sru_top eco`_ 65570be                 SIGNOFF FAIL         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
 `DRC windows`_, partition              DRC alone, 7 draws   not timed    none      not timed    none             0          52 of 66 windows, release layout
 `DRC windows`_, top                    DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows, release layout
+`release run`_ e333632, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, 8,525 synth
+`release run`_ e333632, 1.0 top        SIGNOFF PASS         +10.2 ps     0         +12.6 ps     0                0          4,143 um2 of cells, DEF as 8db3b64
+`release run`_ e333632, ECO'd top      SIGNOFF PASS         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
+`release run`_ e333632, flat, ECO      flat, both levels    +18.9 ps     0         +6.8 ps      none             none       eight partitions as netlists
+`release run`_ e333632, budgets, ECO   second set, timing   +10.3 ps     0         +12.9 ps     none             none       every port group met
+`DRC windows`_, ECO'd top              DRC alone, 3 draws   not timed    none      not timed    none             0          315 of 900 windows
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst

@@ -1,10 +1,52 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit e333632 with an empty build folder and an empty HOME, with eight sign-off jobs and the flow at its default of 4 threads, from 00:28 to 02:15 (6,444 s), on a machine shared with the other runs below. It built the partition and the top of release 1.0 from the committed files, then the functional ECO on the released top (Functional ECO of release 1.1), ran the sign-off command on the partition, the 1.0 top and the ECO'd top, and then ``make checks`` and ``make checks-eco``. Exit status 0.
+
+The rebuilt final DEFs of the partition and of the 1.0 top are byte for byte those of the release run of commit 8db3b64 below, so the build still makes the 1.0 database.
+
+==============================  =============================================================================
+run                             verdict
+==============================  =============================================================================
+``signoff run``, partition      SIGNOFF PASS, 28 checks passed (figures written)
+``signoff run``, 1.0 top        SIGNOFF PASS, 29 checks passed (figures written)
+``signoff run``, ECO'd top      SIGNOFF PASS, 30 checks passed, among them ``frozen`` and ``goals`` (figures written)
+``make checks``                 PASS, every check
+``make checks-eco``             PASS, every check of the top on the ECO'd top's views
+==============================  =============================================================================
+
+=====================================  ==========================  ==========================  ==========================
+figure                                 partition                   1.0 top                     ECO'd top
+=====================================  ==========================  ==========================  ==========================
+setup slack, SS                        +27.8 ps                    +10.2 ps                    +10.2 ps
+hold slack, FF                         +7.6 ps                     +12.6 ps                    +12.6 ps
+power, TT (estimate)                   38.16 mW                    329.32 mW                   329.34 mW
+static IR drop                         0.347%                      1.693% (estimate)           1.693% (estimate)
+cell area                              1,921.7 um2                 4,143.4 um2                 4,148.4 um2
+placed cells                           11,661                      36,470                      36,519
+SLVT share                             2.9%                        14.2%                       14.1%
+flat timing, setup and hold                                        +18.8 and +6.6 ps           +18.9 and +6.8 ps
+budget check, worst setup and hold                                 +10.3 and +12.9 ps          +10.3 and +12.9 ps
+lines and branches covered             100% and 100%               99.76% and 98.20%           99.76% and 98.21%
+mutants caught, all and control        96.7% and 85%               96.7% and 95%               96.7% and 95%
+DRC windows drawn                      36 of 66, none failing      180 of 900, none failing    180 of 900, none failing
+ECO: cells added, moved, removed       none                        none                        49, 0, 0, 212 nets rerouted
+=====================================  ==========================  ==========================  ==========================
+
+The partition's mutant score read 96.7% here, where the ECO's own runs and the runs of the mutant record read 100%: the sign-off command's proof that the transmit FIFO's read enable mutant is equivalent ran out of its time on the loaded machine, as the mutant record explains (Mutant check). The budget check's worst figures are at ``scan_out`` of partition 7 in ``shift`` and at ``ring_out`` of partition 2, as in release 1.0.
+
+``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, beside each other and beside the DRC seed runs: the partition gave SIGNOFF PASS, 29 checks passed, in 1,256 s; the 1.0 top SIGNOFF PASS, 30 checks passed, in 3,314 s; the ECO'd top RELEASE_ECO. The sign-off command's DRC ran on the ECO'd top with seeds 1 and 2, each with its own ``--out`` (``signoff run signoff/sru_top_eco.toml --only drc --seed N -j 4 -v``, 36 minutes each), and passed, which brings its windows drawn to 315 of 900 (DRC windows). ``make handoff`` in the same clone HANDOFF_LINE
+
+Release 1.0
+-----------
+
 ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 8db3b64 with an empty build folder, with eight sign-off jobs and the flow at its default of 4 threads, from 19:16 to 20:09 (3,197 s). It built both levels from the committed files to GDS and views, ran the sign-off command on each, the partition first, and then the project's own checks (``make checks``). Its exit status was 0. ``runs/signoff.csv`` is the file that this run wrote. Commit 8db3b64 differs from the earlier release run's commit 28b597d in the top's layout flow alone, which now reads the partition's budget views (Port budgets of the partition, The top held to the budgets), so the partition's layout and figures are those of that run and the top's layout is new. A working build of the same committed files on this machine gave the same figures before the clean run.
 
 Verdicts
---------
+~~~~~~~~
 
 ==========================  =============================================================================
 run                         verdict
@@ -17,7 +59,7 @@ run                         verdict
 The checks are the SLVT share at both levels, the clock balance at both levels and both corners, the scan chains' trace and shift, the four-state reset on the synthesized and final netlists, flat timing in both modes at both corners, the partition alone with its constraints, the partition pins of every instance against the budget set in force, the generated partition constraints against their templates, the via enclosure of the routed top and the bad cases on which the project's own checks must fail.
 
 Figures
--------
+~~~~~~~
 
 =====================================  ==========================  ==========================
 figure                                 partition                   top
@@ -40,17 +82,17 @@ aligner start, min and max             3 and 3 cycles              3 and 3 cycle
 The power and the IR drop of the top rest on the SRAM's typical-only view and on each partition's 38.16 mW, so they are estimates. The sign-off command's DRC draws a subset of windows, and the counts above are those of this run. Against the earlier release run the top's setup slack fell from +13.5 to +10.2 ps, its hold slack from +14.7 to +12.6 ps, its cell area rose by 3.2% and its SLVT share from 8.2% to 14.2%: the repair that now holds the strip's side of each port to its budget sized and swapped cells on those paths.
 
 Flat timing and clock balance
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks`` timed the top with the partition's final netlist and sign-off parasitics in all eight places: function mode +18.8 ps of setup at SS (``fab_tx_valid[1]`` to ``u_row_scheduler.tail_steps[8]``) and +7.6 ps of hold at FF (a scan input in partition 5), shift mode +6.6 ps of hold at FF (``ring_rst_n`` to the ring reset pipeline). The partitions' registers lie within 24.8 ps of the strip's mean at SS and 11.6 ps at FF, against 30 ps, and the partition's SRAM clock pins within 8.0 ps of their registers.
 
 The budget check
-----------------
+~~~~~~~~~~~~~~~~
 
 Every partition pin of every instance meets the second budget set, the set in force, in all 24 port groups of both modes. The least slack is +10.3 ps of setup in ``shift`` at ``scan_out`` of partition 7, and +11.5 ps of setup in ``shift`` at ``rx_align`` of partition 3; the least hold slack is +12.9 ps at ``ring_out`` of partition 2 (Port budgets of the partition). ``signoff/pending`` was empty at this commit.
 
 Release runs and hand-off
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` ran at both levels on the build of this run, side by side, each with an ``--out`` folder of its own: the partition with 4 jobs gave SIGNOFF PASS, 29 checks passed, with its figures matching the record, in 1,274 s; the top with 8 jobs gave SIGNOFF PASS, 30 checks passed, in 1,658 s. ``signoff/pending`` was empty, so release 1.0 is declared at commit 8db3b64.
 

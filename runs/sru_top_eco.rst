@@ -1,7 +1,7 @@
 Functional ECO of release 1.1
 =============================
 
-The ECO adds ``STATUS`` bits 2 and 3 (Interface, Masks) to the routed top of release 1.0 (Specification, Functional ECO). It starts from the final database of the top's timing ECO in the release run's build of commit 8db3b64, and its scripts are ``scripts/eco_cones.py`` and ``flow/sru_top/eco_function.tcl``, run by ``make sru_top-eco-status``. The figures below come from that make target and from ``make signoff-sru_top_eco`` (``signoff run signoff/sru_top_eco.toml -j 6``) on the build of commit 65570be, and from ``make checks-eco`` on the views of an earlier sign-off run of the same layout with ``--only`` its layout and timing checks. The RTL patch and the layout were the same in both runs, and the bench of the first was that of commit 65570be, without the mutant phases that came later.
+The ECO adds ``STATUS`` bits 2 and 3 (Interface, Masks) to the routed top of release 1.0 (Specification, Functional ECO). It starts from the final database of the top's timing ECO in the release run's build of commit 8db3b64, and its scripts are ``scripts/eco_cones.py`` and ``flow/sru_top/eco_function.tcl``, run by ``make sru_top-eco-status``. The figures below come from the release run of release 1.1, ``make signoff`` in a clean clone of commit e333632 (Release run, Release 1.1), whose ECO stage gave the same layout, cell for cell and wire for wire length, as the first runs of the stage on the build of commit 65570be. The stage took about a minute.
 
 Cones
 -----
@@ -29,7 +29,7 @@ Layout
     [INFO FLW-0963] 83 nets to route again
     [INFO DPL-0001] Placed 886 filler instances.
 
-The new cells went to the mean of the cells on their nets and were legalized with every other cell locked, into the room of the 851 filler cells within 1 um of them. One leaf of the core clock's tree changed: ``clknet_leaf_34_clk`` took the two new registers as sinks. No tree cell was added, moved or resized. The 83 nets whose pins changed lost their wires. The global router routed them incrementally with an overflow of 5 on the first pass, which its reroute cleared, and the detailed router went from 131 violations to none in six iterations. The stage took about a minute on eight threads.
+The new cells went to the mean of the cells on their nets and were legalized with every other cell locked, into the room of the 851 filler cells within 1 um of them. One leaf of the core clock's tree changed: ``clknet_leaf_34_clk`` took the two new registers as sinks. No tree cell was added, moved or resized. The 83 nets whose pins changed lost their wires. The global router routed them incrementally with an overflow of 5 on the first pass, which its reroute cleared, and the detailed router went from 131 violations to none in six iterations.
 
 Results
 -------
