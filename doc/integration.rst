@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the release run of commit 8db3b64, ``make signoff`` from a clean checkout (Runs, Release run): the signed-off layouts of both levels, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of release 1.1, ``make signoff`` from a clean checkout of commit e333632 (Runs, Release run): the signed-off layouts of the partition and of the ECO'd top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -57,9 +57,9 @@ The drop inside the block is limited to 2.5% of the supply per rail, shared betw
 =============  ========  ================  ==============  ============================
 level          limit     static IR drop    power           run
 =============  ========  ================  ==============  ============================
-top            2.0%      1.693%            329.32 mW       release run, top
+top            2.0%      1.693%            329.34 mW       release run, ECO'd top
 partition      0.5%      0.347%            38.16 mW        release run, partition
-block          2.5%      2.04%             329.32 mW       both
+block          2.5%      2.04%             329.34 mW       both
 =============  ========  ================  ==============  ============================
 
 Power is taken at the workload run's activity and counts the eight partitions (305.31 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
@@ -79,11 +79,11 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      443.4        245.8            201.6 to 226.4 ps
+clk       SS      443.5        245.8            201.6 to 226.4 ps
 clk       TT      319.0        171.4            141.3 to 161.1 ps
-clk       FF      247.8        129.2            107.7 to 125.3 ps
-ring_clk  SS      412.3        100.6            75.1 to 81.7 ps
-ring_clk  TT      305.0        70.4             53.5 to 58.4 ps
+clk       FF      247.9        129.2            107.7 to 125.3 ps
+ring_clk  SS      412.2        100.6            75.1 to 81.7 ps
+ring_clk  TT      304.9        70.4             53.5 to 58.4 ps
 ring_clk  FF      241.8        52.9             41.0 to 45.1 ps
 ========  ======  ===========  ===============  ==================
 
@@ -197,4 +197,4 @@ Open
 - The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one link add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins.
 - The SRAM macros have a typical timing view only, so every path through them, the partition's Liberty views, and the block's power and IR drop are estimates.
-- The sign-off command's DRC drew 36 of the partition's 66 windows and 180 of the top's 900 in the release run, and found no violation in them.
+- The sign-off command's DRC draws a subset of windows. Over the release runs and further seeds it drew 52 of the partition's 66 windows, never the 14 wholly over the SRAMs, 391 of the 1.0 top's 900 and 315 of the ECO'd top's 900, and found no violation in them (Runs, DRC windows).

@@ -57,6 +57,19 @@ The five draws covered 391 of the 900 windows, and each seed added fewer. The dr
 
 The top's windows also check the partition's layout in the top's context, in whichever instance they fall on. Over the eight instances the five draws reach 24 of the partition's 66 windows whole and every one of them in part. Of the 14 windows that the partition's own draws leave out, over the SRAMs, they reach between 59% and 100% each, and 4 whole (``drc_windows_sru_top.txt``). Those parts of the SRAM supply vias and of the wires over the SRAMs were checked with no judged marker.
 
+ECO'd top
+---------
+
+The ECO'd top of release 1.1 (Functional ECO of release 1.1) was checked on the build of its release run, commit e333632, with the same command on ``signoff/sru_top_eco.toml``. Its cells have their origins where the 1.0 top's have them, but for the 49 new ones, and each seed drew the same windows as on the 1.0 top.
+
+=======  =======  ====  =========  ===============  =============  ===========
+seed     drawn    new   covered    judged markers   stock markers  wall time
+=======  =======  ====  =========  ===============  =============  ===========
+default  180      180   180 / 900  0                246,818        in the sign-off run
+1        180      79    259 / 900  0                252,699        36 min 3 s
+2        180      56    315 / 900  0                245,462        35 min 43 s
+=======  =======  ====  =========  ===============  =============  ===========
+
 Markers
 -------
 
