@@ -197,4 +197,4 @@ Open
 - The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one link add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins.
 - The SRAM macros have a typical timing view only, so every path through them, the partition's Liberty views, and the block's power and IR drop are estimates.
-- The sign-off command's DRC draws a subset of windows. Over the release runs and further seeds it drew 52 of the partition's 66 windows, never the 14 wholly over the SRAMs, 391 of the 1.0 top's 900 and 315 of the ECO'd top's 900, and found no violation in them (Runs, DRC windows).
+- The sign-off command's DRC draws a subset of windows. Over the release runs and further seeds it drew 52 of the partition's 66 windows, never the 14 wholly over the SRAMs, 391 of the 900 windows of the 1.0 top and of the ECO'd top, and found no violation in them (Runs, DRC windows).

@@ -45,7 +45,7 @@ run                                    stage reached        WNS          TNS    
 `release run`_ e333632, ECO'd top      SIGNOFF PASS         +10.2 ps     0         +12.6 ps     5 (incremental)  0          4,148 um2 of cells, 49 cells added
 `release run`_ e333632, flat, ECO      flat, both levels    +18.9 ps     0         +6.8 ps      none             none       eight partitions as netlists
 `release run`_ e333632, budgets, ECO   second set, timing   +10.3 ps     0         +12.9 ps     none             none       every port group met
-`DRC windows`_, ECO'd top              DRC alone, 3 draws   not timed    none      not timed    none             0          315 of 900 windows
+`DRC windows`_, ECO'd top              DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst

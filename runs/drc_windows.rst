@@ -60,7 +60,7 @@ The top's windows also check the partition's layout in the top's context, in whi
 ECO'd top
 ---------
 
-The ECO'd top of release 1.1 (Functional ECO of release 1.1) was checked on the build of its release run, commit e333632, with the same command on ``signoff/sru_top_eco.toml``. Its cells have their origins where the 1.0 top's have them, but for the 49 new ones, and each seed drew the same windows as on the 1.0 top.
+The ECO'd top of release 1.1 (Functional ECO of release 1.1) was checked on the build of its release run, commit e333632, with the same command on ``signoff/sru_top_eco.toml``. Its cells have their origins where the 1.0 top's have them, but for the 49 new ones, and each seed drew the same windows as on the 1.0 top, so the five draws reached 391 of its 900 windows with no judged marker. Seeds 3 and 4 ran side by side, and seeds 1 and 2 likewise, beside the release runs.
 
 =======  =======  ====  =========  ===============  =============  ===========
 seed     drawn    new   covered    judged markers   stock markers  wall time
@@ -68,6 +68,8 @@ seed     drawn    new   covered    judged markers   stock markers  wall time
 default  180      180   180 / 900  0                246,818        in the sign-off run
 1        180      79    259 / 900  0                252,699        36 min 3 s
 2        180      56    315 / 900  0                245,462        35 min 43 s
+3        180      44    359 / 900  0                249,624        35 min 35 s
+4        180      32    391 / 900  0                249,040        35 min 36 s
 =======  =======  ====  =========  ===============  =============  ===========
 
 Markers

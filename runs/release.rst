@@ -38,7 +38,7 @@ ECO: cells added, moved, removed       none                        none         
 
 The partition's mutant score read 96.7% here, where the ECO's own runs and the runs of the mutant record read 100%: the sign-off command's proof that the transmit FIFO's read enable mutant is equivalent ran out of its time on the loaded machine, as the mutant record explains (Mutant check). The budget check's worst figures are at ``scan_out`` of partition 7 in ``shift`` and at ``ring_out`` of partition 2, as in release 1.0.
 
-``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, beside each other and beside the DRC seed runs: the partition gave SIGNOFF PASS, 29 checks passed, in 1,256 s; the 1.0 top SIGNOFF PASS, 30 checks passed, in 3,314 s; the ECO'd top RELEASE_ECO. The sign-off command's DRC ran on the ECO'd top with seeds 1 and 2, each with its own ``--out`` (``signoff run signoff/sru_top_eco.toml --only drc --seed N -j 4 -v``, 36 minutes each), and passed, which brings its windows drawn to 315 of 900 (DRC windows). ``make handoff`` in the same clone (616 s, exit status 0) wrote the ECO'd top's GDS, netlist, SPEF and constraints as the top of the hand-off, with the partition's views of this build. Its budget step timed both sets again on the ECO'd top: the second set passed, and the first, kept for reference, misses in ten port groups as in release 1.0, by up to 169.8 ps of setup at ``rx_align``. Against release 1.0 the integration figures differ only in the ECO'd top's power, 329.34 mW, and by 0.1 ps in four of the block's clock arrivals.
+``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, beside each other and beside the DRC seed runs: the partition gave SIGNOFF PASS, 29 checks passed, in 1,256 s; the 1.0 top SIGNOFF PASS, 30 checks passed, in 3,314 s; the ECO'd top SIGNOFF PASS, 31 checks passed, among them the record of its new row, in 3,433 s. The sign-off command's DRC ran on the ECO'd top with seeds 1 to 4, each with its own ``--out`` (``signoff run signoff/sru_top_eco.toml --only drc --seed N -j 4 -v``, 36 minutes each, two at a time), and passed, which brings its windows drawn to 391 of 900 (DRC windows). ``make handoff`` in the same clone (616 s, exit status 0) wrote the ECO'd top's GDS, netlist, SPEF and constraints as the top of the hand-off, with the partition's views of this build. Its budget step timed both sets again on the ECO'd top: the second set passed, and the first, kept for reference, misses in ten port groups as in release 1.0, by up to 169.8 ps of setup at ``rx_align``. Against release 1.0 the integration figures differ only in the ECO'd top's power, 329.34 mW, and by 0.1 ps in four of the block's clock arrivals.
 
 Release 1.0
 -----------

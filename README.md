@@ -24,7 +24,7 @@ Release 1.1 is commit e333632. It is release 1.0 (commit 8db3b64) with one funct
 | static IR drop, partition | 0.5% | 0.347% | release run, partition sign-off |
 | static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.693% with each partition at its 38.16 mW, 2.04% in all (estimate) | release run, top sign-offs |
 | power, TT | none | 38.16 mW partition, 329.32 mW top, 329.34 mW ECO'd top (estimates) | release run |
-| DRC | no violation | none on 52 of the partition's 66 windows and on 391 of the top's 900, over seven and five draws of the release layouts; none on 315 of the ECO'd top's 900 over three draws | release runs and seed runs (`runs/drc_windows.rst`) |
+| DRC | no violation | none on 52 of the partition's 66 windows and on 391 of the top's 900, over seven and five draws of the release layouts; none on 391 of the ECO'd top's 900 over five draws | release runs and seed runs (`runs/drc_windows.rst`) |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
 | transmit and receive throughput | 767.25 bits/cycle | 767.25 each way | bench `workload`, release run at every level |
@@ -54,7 +54,7 @@ Closed:
 - Both Murphi models pass with the rules as built, and every rule's removal fails but two (`doc/protocol_model.rst`, Results).
 - Flat timing with the partition's netlist and parasitics in all eight places passes in both modes at both corners on the 1.0 top and on the ECO'd top, and every partition pin of every instance meets the second budget set.
 - `make handoff` writes the ECO'd top's views as the top of the hand-off (`doc/integration.rst`, Release 1.1).
-- CI (`make ci`) CI_LINE
+- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit 53cf8ac with an empty HOME in 920 s, with the function checks of the ECO'd top beside those of both levels.
 
 Open:
 
