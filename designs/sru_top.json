@@ -69,7 +69,8 @@
       "tb/sru_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "data": [],
     "seconds": 40,

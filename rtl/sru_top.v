@@ -81,6 +81,8 @@ module sru_top #(
   wire [31:0]                 realigns;
   wire [31:0]                 lost_rows;
   wire [31:0]                 status;
+  wire                        mask_refused;
+  wire                        own_mask_short;
   wire [3*NUM_MODULES-1:0]    merge_select;
 
   wire [NUM_MODULES:0]        ring_valid;
@@ -103,7 +105,7 @@ module sru_top #(
   );
 
   // ring head and the top's registers
-  assign status = {far_mask, receive_mask, mask_in_use, 6'd0, ready, aligned};
+  assign status = {far_mask, receive_mask, mask_in_use, 4'd0, own_mask_short, mask_refused, ready, aligned};
 
   sru_top_ring #(
     .NUM_MODULES (NUM_MODULES)
@@ -142,7 +144,9 @@ module sru_top #(
     .far_mask       (far_mask),
     .marker_seq     (marker_seq),
     .ready_next     (ready_next),
-    .ready          (ready)
+    .ready          (ready),
+    .mask_refused   (mask_refused),
+    .own_mask_short (own_mask_short)
   );
 
   sru_top_row_scheduler #(
