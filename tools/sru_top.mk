@@ -5,7 +5,7 @@ sru_top_ir := $(BUILD)/sru_top/ir
 .PHONY: sru_top-box sru_top-ir sru_top-bumps
 
 # hooks and scripts that the shared targets do not find by their variable
-$(sru_top_stamps)/floorplan.sum: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl
+$(sru_top_stamps)/floorplan.sum: flow/sru_top/pins.tcl flow/sru_top/scan_swap.tcl flow/sru_top/pins_released.tcl
 $(sru_top_stamps)/place_gp.sum: flow/sru_module/scan_stitch.tcl
 
 # synthesis with the partition as a black box, for the early check

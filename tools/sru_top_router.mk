@@ -11,3 +11,10 @@ sru_top_ROUTER_SETTINGS += POST_PDN_TCL=$(CURDIR)/tools/sru_top_layout.tcl
 # The router's repair of routed designs mends hold once more after detailed
 # routing, with the constraints that the design's settings name.
 sru_top_ROUTER_SETTINGS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/sru_top_detail_route.tcl
+
+# The top repairs on the global routes in its own hook, with the stock
+# repair of the stage left out.
+sru_top_ROUTER_SETTINGS += SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/sru_top_global_route.tcl
+
+# wire estimates
+sru_top_ROUTER_SETTINGS += LAYER_PARASITICS_FILE=$(CURDIR)/tools/sru_top_parasitics.tcl
