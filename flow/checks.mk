@@ -196,6 +196,13 @@ budgets-sdc:
 # reads too, and the top's synthesis, sign-off and the checks read the real
 # views. A scan output drives the next partition's scan input of the same
 # chain, so that link is held once, at the output.
+#
+# The fast view moves the inputs' hold checks alone, and holds the scan link
+# at the next partition's input. Moving the outputs' early clock-to-output
+# down to the budget's lower bound put the repair's 10 ps and the clock's
+# 8 ps of uncertainty on top of the 30 ps that the bound already keeps: in
+# release 1.1, 3,860 hold buffers stood behind partition outputs, where
+# neither sign-off nor the budget check needed one (runs/sru_top_recovery.rst).
 SRU_MODULE_BUDGET_VIEWS := $(BUILD)/sru_top/budget_views
 SRU_MODULE_REAL_VIEWS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
 
@@ -203,7 +210,8 @@ $(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib: $(SRU_MODULE_REAL_VIEWS)/sru_module
   $(SPEF_sru_module_slow) $(SPEF_sru_module_fast) constraints/sru_module/func.sdc scripts/partition_ports.tcl \
   scripts/port_budgets.py
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-partition-func-$*
-	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* --joined scan_out=scan_in --output $@
+	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* --joined scan_out=scan_in \
+	  $(if $(filter fast,$*),--inputs-only) --output $@
 
 $(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib)
 

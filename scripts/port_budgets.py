@@ -616,8 +616,9 @@ def views(args):
             if ports[out_pin][1] != ports[in_pin][1]:
                 continue
             values = [ports[pin][2] for pin in (out_pin, in_pin) if ports[pin][2] is not None]
-            ports[out_pin] = ports[out_pin][:2] + (max(values) if values else None,)
-            ports[in_pin] = ports[in_pin][:2] + (None,)
+            held, free = (in_pin, out_pin) if args.inputs_only else (out_pin, in_pin)
+            ports[held] = ports[held][:2] + (max(values) if values else None,)
+            ports[free] = ports[free][:2] + (None,)
     try:
         lines = Path(args.view).read_text().splitlines()
     except OSError as error:
@@ -651,7 +652,7 @@ def views(args):
             wanted = check_type if direction == "input" else "rising_edge"
             # a pin's checks against another clock, as the scan enable has, stay
             if clock != "ring_clk" and value is not None and value > 0 and group_type == wanted and group_pin == clock \
-                    and (direction == "input" or conditional == early):
+                    and (direction == "input" or conditional == early and not args.inputs_only):
                 # an early output delay moves down by the hold slack, a late
                 # one up by the setup slack, and an input check up by either
                 shift = -value if direction == "output" and early else value
@@ -669,8 +670,9 @@ def views(args):
         elif table is not None and words == "}":
             table = None
         out.append(line)
-    missing = sorted(pin for pin, (_, clock, value) in ports.items()
-                     if clock != "ring_clk" and value is not None and value > 0 and pin not in moved)
+    missing = sorted(pin for pin, (direction, clock, value) in ports.items()
+                     if clock != "ring_clk" and value is not None and value > 0 and pin not in moved
+                     and (direction == "input" or not args.inputs_only))
     if missing:
         more = f" and {len(missing) - 1} more pins" if len(missing) > 1 else ""
         fail(f"{args.view}: {missing[0]}{more} has no {check_type} or clock edge table to move")
@@ -727,6 +729,8 @@ def main():
     command.add_argument("--corner", required=True, choices=tuple(VIEW_CORNERS))
     command.add_argument("--joined", nargs="*", metavar="OUTPUT=INPUT",
                          help="an output bus that drives the same bits of an input bus of the next partition")
+    command.add_argument("--inputs-only", action="store_true",
+                         help="move the inputs' checks alone; the outputs keep the real clock-to-output")
     command.add_argument("--output", required=True)
     command.set_defaults(run=views)
 

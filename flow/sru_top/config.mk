@@ -82,7 +82,6 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # of the partition's view, so that the partition's registers are clocked with
 # the strip's. Timing repair waits for the constraints to be read again after
 # the tree.
-export PRE_CTS_TCL = flow/sru_top/clock_tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sru_top/clock_tree_finish.tcl
 export LAYOUT_SDC = $(SDC_FILE)
@@ -95,3 +94,9 @@ export HOLD_SLACK_MARGIN = 10
 # M8 and M9, which the platform leaves without resistance.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# power recovery
+# After the timing ECO, cells on paths with more setup slack than this (ps)
+# go from SLVT to LVT. The margin stays in hand for sign-off's extraction and
+# its reference register.
+export RECOVERY_MARGIN = 10

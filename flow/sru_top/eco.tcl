@@ -25,6 +25,72 @@ set_propagated_clock [all_clocks]
 # which keep every cell's footprint, with 5 ps kept in hand.
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
+proc worst_pin_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# logic cells of a flavour, fill and taps left out
+proc flavour_cells {suffix} {
+  lmap cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$suffix"] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [get_property $cell ref_name]]} continue
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+    set cell
+  }
+}
+
+proc flavour_count {suffix} {
+  llength [flavour_cells $suffix]
+}
+
+# power recovery
+# Each SLVT cell whose paths keep more than the margin takes the LVT cell of
+# its own footprint, which keeps its pins and wires, and goes back where a
+# path through it falls under the margin. The cells with most slack go
+# first, and each pass is timed again before the next.
+set margin $::env(RECOVERY_MARGIN)
+set start [worst_slack -max]
+utl::info FLW 970 [format "before recovery: %d SLVT, %d LVT cells, worst setup %.1f ps, worst hold %.1f ps" \
+  [flavour_count SL] [flavour_count L] [worst_slack -max] [worst_slack -min]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set candidates {}
+  foreach cell [flavour_cells SL] {
+    set slack [worst_pin_slack $cell]
+    if {$slack > $margin} {
+      lappend candidates [list $cell $slack]
+    }
+  }
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set cell [lindex $entry 0]
+    set master [get_property $cell ref_name]
+    set slower [get_lib_cells -quiet */[regsub {_SL$} $master _L]]
+    if {$slower eq ""} continue
+    replace_cell $cell [lindex $slower 0]
+    if {[worst_pin_slack $cell] < $margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
+    }
+  }
+  utl::info FLW 971 [format "pass %d: %d of %d SLVT cells to LVT, worst setup %.1f ps" \
+    $pass $kept [llength $candidates] [worst_slack -max]]
+  if {$kept == 0} break
+}
+
+# The swaps also load the cells ahead of them. Paths that fell under the
+# margin, or under the worst slack before recovery where that was less, are
+# mended by threshold swaps alone.
+repair_timing -setup -sequence vt_swap -setup_margin [expr {min($margin, max(0.0, $start))}]
+utl::info FLW 972 [format "after recovery: %d SLVT, %d LVT cells, worst setup %.1f ps, worst hold %.1f ps" \
+  [flavour_count SL] [flavour_count L] [worst_slack -max] [worst_slack -min]]
+
 # results
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
