@@ -75,7 +75,7 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(LEVELS:%=checks-scan-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
-  checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module \
+  checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module checks-pins-sru_top \
   checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
@@ -103,6 +103,12 @@ checks-eco:
 # SLVT share of each level's own cells
 checks-slvt-%:
 	python3 scripts/slvt_share.py $(NETLIST_$*) --top $* $(CHECK_LEFS:%=--lef %) $(slvt_blocks_$*)
+
+# the top's pins at their places in release 1.1
+PINS_DEF_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco/6_final.def
+
+checks-pins-sru_top:
+	python3 scripts/pin_places.py $(PINS_DEF_sru_top) --source sru_top --output flow/sru_top/pins_released.tcl --compare
 
 # clock arrivals at registers, SRAMs and partitions
 checks-clocks-sru_module-%:
@@ -222,7 +228,7 @@ $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
+CASES := slvt_share pin_places slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
   port_budgets budget_sdc budget_views
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
@@ -237,6 +243,11 @@ $(cases):
 checks-case-slvt_share:
 	! python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.v $(CHECK_LEFS:%=--lef %) > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^slvt_share_slvt_heavy  50.0% against 35%')
+
+checks-case-pin_places:
+	! python3 scripts/pin_places.py tests/cases/pin_places/moved.def --source moved \
+	  --output tests/cases/pin_places/pins.tcl --compare > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^pins_moved  1 of 2 pins differ from tests/cases/pin_places/pins.tcl')
 
 checks-case-slvt_share_unknown:
 	! python3 scripts/slvt_share.py tests/cases/slvt_share/unknown_cell.v $(CHECK_LEFS:%=--lef %) > $(cases)/$@.log 2>&1

@@ -54,3 +54,12 @@ sru_top-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 sru_top-routed-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/6_final.def
 	$(sru_top_picture) RUN_LOG_NAME_STEM=routed_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_WIRES=1 \
 	  PICTURE_FILE=$(CURDIR)/runs/sru_top_routed.png run
+
+# the top's pins as a released layout places them, for the floorplan
+RELEASED_PINS_DEF ?=
+RELEASED_PINS_SOURCE ?= the top's final DEF of release 1.1 (commit e333632)
+
+.PHONY: sru_top-released-pins
+sru_top-released-pins:
+	@[ -n "$(RELEASED_PINS_DEF)" ] || { echo "error: give RELEASED_PINS_DEF, the released top's final DEF"; exit 1; }
+	python3 scripts/pin_places.py $(RELEASED_PINS_DEF) --source "$(RELEASED_PINS_SOURCE)" --output flow/sru_top/pins_released.tcl

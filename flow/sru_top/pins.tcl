@@ -42,3 +42,23 @@ set_io_pin_constraint -pin_names [get_ports {scan_out[5] scan_out[6] scan_out[7]
 set strip_south [expr {[tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]] / $microns}]
 set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in_*}] -region left:$strip_south-$north
 set_io_pin_constraint -pin_names [get_ports ring_out_*] -region right:$strip_south-$north
+
+# released places
+# Every pin keeps the shape that it has in release 1.1, which the constraints
+# above made, so that integration sees the same pins. The shapes are drawn as
+# they were, since some are a unit longer on one side of their centre.
+proc released_pin {name layer x_low y_low x_high y_high} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 923 "no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set corners [lmap value [list $x_low $y_low $x_high $y_high] {ord::microns_to_dbu $value}]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$corners
+  $bpin setPlacementStatus FIRM
+}
+
+source [file join [file dirname [info script]] pins_released.tcl]
