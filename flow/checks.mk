@@ -101,8 +101,14 @@ checks-eco:
 	  && echo "checks-eco: PASS" || { echo "checks-eco: FAIL"; exit 1; }
 
 # SLVT share of each level's own cells
+# The top of release 1.2 keeps at most the 2,953 SLVT cells that it had before
+# its layout was timed through the budget views, and at most 4,043 hold
+# buffers: release 1.1's 7,903 less the 3,860 behind partition outputs that
+# neither sign-off nor the budget check needed (runs/sru_top_recovery.rst).
+slvt_bars_sru_top = --max-slvt 2953 --max-hold 4043
+
 checks-slvt-%:
-	python3 scripts/slvt_share.py $(NETLIST_$*) --top $* $(CHECK_LEFS:%=--lef %) $(slvt_blocks_$*)
+	python3 scripts/slvt_share.py $(NETLIST_$*) --top $* $(CHECK_LEFS:%=--lef %) $(slvt_blocks_$*) $(slvt_bars_$*)
 
 # the top's pins at their places in release 1.1
 PINS_DEF_sru_top ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco/6_final.def
@@ -228,7 +234,7 @@ $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share pin_places slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
+CASES := slvt_share slvt_cells hold_buffers pin_places slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
   port_budgets budget_sdc budget_views
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
@@ -243,6 +249,16 @@ $(cases):
 checks-case-slvt_share:
 	! python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.v $(CHECK_LEFS:%=--lef %) > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'^slvt_share_slvt_heavy  50.0% against 35%')
+
+checks-case-slvt_cells:
+	! python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.v $(CHECK_LEFS:%=--lef %) --limit 60 --max-slvt 1 \
+	  > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^slvt_cells_slvt_heavy  2 against at most 1$$')
+
+checks-case-hold_buffers:
+	! python3 scripts/slvt_share.py tests/cases/slvt_share/hold_heavy.v $(CHECK_LEFS:%=--lef %) --max-hold 1 \
+	  > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^hold_buffers_hold_heavy  2 against at most 1$$')
 
 checks-case-pin_places:
 	! python3 scripts/pin_places.py tests/cases/pin_places/moved.def --source moved \

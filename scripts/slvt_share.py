@@ -47,7 +47,7 @@ def def_instances(text):
     if len(entries) != int(section.group(1)):
         fail(f"COMPONENTS says {section.group(1)}, {len(entries)} read")
     design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
-    return (design.group(1) if design else None), [words[2] for words in entries]
+    return (design.group(1) if design else None), [(words[2], words[1]) for words in entries]
 
 
 # Escaped names may hold any character but white space, so they are replaced
@@ -75,7 +75,7 @@ def verilog_instances(text, top, known):
             if not words or words[0] in ("input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"):
                 continue
             if words[0] in known:
-                masters.append(words[0])
+                masters.append((words[0], words[1] if len(words) > 1 else ""))
             elif words[0] in modules:
                 masters.extend(expand(words[0]))
             else:
@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--top", help="the level's module, where the netlist holds several")
     parser.add_argument("--limit", type=float, default=35.0)
+    parser.add_argument("--max-slvt", type=int, help="most SLVT cells")
+    parser.add_argument("--max-hold", type=int, help="most hold buffers, the cells that hold repair names hold*")
     args = parser.parse_args()
 
     try:
@@ -109,12 +111,14 @@ def main():
 
     counted = Counter()
     left_out = Counter()
-    for master in masters:
+    hold = 0
+    for master, instance in masters:
         if master not in classes:
             fail(f"{master} is in no LEF given")
         kind = classes[master]
         if kind[0] == "CORE" and (len(kind) == 1 or kind[1] in ("TIEHIGH", "TIELOW")):
             counted[master.endswith("_SL")] += 1
+            hold += instance.startswith("hold")
         elif kind[0] == "CORE" and kind[1] in LEFT_OUT:
             left_out[LEFT_OUT[kind[1]]] += 1
         elif kind[0] in ("BLOCK", "PAD", "RING", "COVER"):
@@ -130,10 +134,16 @@ def main():
     print(f"counted: {total} standard cells of {name} (logic, registers, buffers, clock gates and tie cells); "
           f"left out: {others}")
     print(f"slvt_share_{name}  {share:.1f}% against {args.limit:g}% ({counted[True]} SLVT cells of {total})")
-    if share > args.limit:
-        print("FAIL")
+    failed = share > args.limit
+    if args.max_slvt is not None:
+        print(f"slvt_cells_{name}  {counted[True]} against at most {args.max_slvt}")
+        failed |= counted[True] > args.max_slvt
+    if args.max_hold is not None:
+        print(f"hold_buffers_{name}  {hold} against at most {args.max_hold}")
+        failed |= hold > args.max_hold
+    print("FAIL" if failed else "PASS")
+    if failed:
         sys.exit(1)
-    print("PASS")
 
 
 if __name__ == "__main__":
