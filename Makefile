@@ -6,34 +6,25 @@ JOBS ?= 4
 
 all: ci
 
-# sources, netlist and cones of the functional ECO
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-SYNTH_sru_top_eco := $(BUILD)/sru_top_eco/flow/results/asap7/sru_top/base/1_2_yosys.v
-ECO_CONES := $(BUILD)/sru_top_eco/eco_cones.tcl
-
 -include tools/flow.mk
 -include flow/sru_module/ci.mk
 -include flow/sru_top/ci.mk
 -include murphi/model.mk
 -include flow/checks.mk
 -include flow/trace.mk
--include eco/bench.mk
 
 lock:
 	signoff lock
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function-sru_module function-sru_top function-sru_top_eco
+.PHONY: function-sru_module function-sru_top
 
-# every configuration at once, since each mutant run is mostly simulation
+# both configurations at once, since each mutant run is mostly simulation
 function:
-	$(MAKE) --no-print-directory -j 3 function-sru_module function-sru_top function-sru_top_eco
+	$(MAKE) --no-print-directory -j 2 function-sru_module function-sru_top
 
-function-sru_top_eco: eco-sources
-
-function-sru_module function-sru_top function-sru_top_eco: function-%:
+function-sru_module function-sru_top: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/$*.function
 
 model-test:
@@ -49,7 +40,7 @@ ci: lock model-test function
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-sru_module signoff-sru_top signoff-sru_top_eco checks checks-eco
+	$(MAKE) --no-print-directory -k signoff-sru_module signoff-sru_top checks
 
 signoff-sru_module: sru_module-final
 	signoff run signoff/sru_module.toml -j $(JOBS) --out $(BUILD)/signoff/sru_module $(SIGNOFF_ARGS)
@@ -57,37 +48,7 @@ signoff-sru_module: sru_module-final
 signoff-sru_top: sru_top-eco
 	signoff run signoff/sru_top.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top $(SIGNOFF_ARGS)
 
-signoff-sru_top_eco: sru_top-eco-status eco-sources
-	signoff run signoff/sru_top_eco.toml -j $(JOBS) --out $(BUILD)/signoff/sru_top_eco $(SIGNOFF_ARGS)
-
-# functional ECO of release 1.1
-# The RTL and bench of the change are patches in eco/, applied to a copy of
-# rtl/ and tb/, so that the released sources and their database stay as
-# they are.
-.PHONY: eco-sources sru_top-eco-status signoff-sru_top_eco
-eco-sources: $(ECO_SOURCES)/rtl/sru_top.v
-
-$(BUILD)/eco/sources.sum: FORCE $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*) $(ECO_PATCHES)
-	$(call flow_stamp)
-
-$(ECO_SOURCES)/rtl/sru_top.v: $(BUILD)/eco/sources.sum
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
-	cd $(ECO_SOURCES) && for patch in $(ECO_PATCHES:%=$(CURDIR)/%); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-
-# the changed registers and the cells of their fan-in cones
-ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MODULE_LEF)
-ECO_LIBERTY := $(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_*.lib.gz))
-
-$(ECO_CONES): $(SYNTH_sru_top) $(SYNTH_sru_top_eco) scripts/eco_cones.py
-	mkdir -p $(@D)
-	python3 scripts/eco_cones.py --start $(SYNTH_sru_top) --changed $(SYNTH_sru_top_eco) --lef $(ECO_LEFS) \
-	  --liberty $(ECO_LIBERTY) --out $@.new > $(@D)/eco_cones.log && mv $@.new $@
-	cat $(@D)/eco_cones.log
-
 # hand-off views of both levels, from the signed-off layouts
-# The top of the hand-off is the functional ECO's, with the project's checks
-# of its own views; `make handoff-views` alone gives release 1.0's.
 MODULE_RESULTS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
 TOP_RESULTS ?= $(BUILD)/sru_top/flow/results/asap7/sru_top/eco
 SPEF_sru_module_typical ?= $(BUILD)/signoff/sru_module/parasitics/TT.spef
@@ -95,12 +56,10 @@ SPEF_sru_top_typical ?= $(BUILD)/signoff/sru_top/parasitics/TT.spef
 SIGNOFF_sru_module ?= $(BUILD)/signoff/sru_module
 SIGNOFF_sru_top ?= $(BUILD)/signoff/sru_top
 PARTITION_CHECKS := $(BUILD)/checks
-ECO_HANDOFF_VIEWS := $(ECO_VIEWS) TOP_RESULTS=$(BUILD)/sru_top/flow/results/asap7/sru_top/eco_status \
-  SPEF_sru_top_typical=$(BUILD)/signoff/sru_top_eco/parasitics/TT.spef SIGNOFF_sru_top=$(BUILD)/signoff/sru_top_eco
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff-budgets handoff-views integration-figures
+.PHONY: handoff-budgets integration-figures
 
 # the figures of the integration notes, from the views and the sign-off and
 # scan runs that made them
@@ -125,10 +84,7 @@ handoff-budgets:
 	@[ "$$(tail -1 $(CHECKS)/budgets/$(BUDGET_IN_FORCE)/report.txt)" = PASS ] \
 	  || { echo "error: the budget set in force, $(BUDGET_IN_FORCE), misses"; exit 1; }
 
-handoff:
-	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VIEWS)
-
-handoff-views: handoff-budgets
+handoff: handoff-budgets
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory integration-figures
 	mkdir -p $(HANDOFF)/sru_module $(HANDOFF)/sru_top $(HANDOFF)/slack/flat

@@ -167,7 +167,7 @@ Release 1.1
 
 Release 1.1 changes the top by a functional ECO on the routed top of release 1.0 (Specification, Functional ECO), so that ``STATUS`` bits 2 and 3 report a refused combined mask and an own mask with fewer than ``MIN_ACTIVE`` modules (Interface, Masks). Software reads them to tell whether its ``TX_MASK`` write was taken, and whether this die's mask or the far die's refused it. ``ID`` is unchanged, so software can't tell the releases apart from the block's registers.
 
-Nothing changes at the block's pins. The outline, the pins and their order, the port constraints, the partition and all of its views are those of release 1.0, and the ECO's sign-off found no change of ports, pins, pin order, outline, placement or clock tree cells in its frozen check. The top's GDS, netlist and SPEF are new: 49 cells in the strip, 212 nets routed again, and the two new registers on one leaf of the core clock's tree. Setup, hold, power and the partition pins' slack against the second budget set are as the release run gives them (Runs, Release run). The hand-off's top is the ECO's, and ``make handoff-views`` alone gives release 1.0's.
+Nothing changes at the block's pins. The outline, the pins and their order, the port constraints, the partition and all of its views are those of release 1.0, and the ECO's sign-off found no change of ports, pins, pin order, outline, placement or clock tree cells in its frozen check. The top's GDS, netlist and SPEF are new: 49 cells in the strip, 212 nets routed again, and the two new registers on one leaf of the core clock's tree. Setup, hold, power and the partition pins' slack against the second budget set are as the release run gives them (Runs, Release run). The hand-off's top is the ECO's, as ``make handoff`` writes it at commit e333632.
 
 Hand-off views
 --------------

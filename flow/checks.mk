@@ -85,21 +85,6 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(CHECK_TARGETS) && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
 
-# The top's checks run again on the functional ECO's final views, into a
-# folder of their own. The partition and its runs are those of release 1.0.
-ECO_CHECKS := $(BUILD)/checks/sru_top_eco
-ECO_VIEWS := CHECKS=$(ECO_CHECKS) NETLIST_sru_top=$(BUILD)/signoff/sru_top_eco/layout/final.v \
-  SPEF_sru_top_slow=$(BUILD)/signoff/sru_top_eco/parasitics/SS.spef \
-  SPEF_sru_top_fast=$(BUILD)/signoff/sru_top_eco/parasitics/FF.spef SYNTH_sru_top=$(SYNTH_sru_top_eco)
-ECO_CHECK_TARGETS := checks-slvt-sru_top $(CORNERS:%=checks-clocks-sru_top-%) checks-scan-sru_top \
-  checks-four-state-sru_top-synth checks-four-state-sru_top-final \
-  $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) checks-budgets-$(BUDGET_IN_FORCE)
-
-.PHONY: checks-eco
-checks-eco:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(ECO_VIEWS) $(ECO_CHECK_TARGETS) \
-	  && echo "checks-eco: PASS" || { echo "checks-eco: FAIL"; exit 1; }
-
 # SLVT share of each level's own cells
 checks-slvt-%:
 	python3 scripts/slvt_share.py $(NETLIST_$*) --top $* $(CHECK_LEFS:%=--lef %) $(slvt_blocks_$*)

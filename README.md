@@ -87,17 +87,14 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`. It runs, for the partition, the 1.0 top and the ECO'd top, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the reference model's unit tests, the partition's flow through placement with the equivalence check of its netlist against the RTL, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan checks with the bad inputs on which they must fail.
+The test command is `make ci`. It runs, for the partition and the top, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the reference model's unit tests, the partition's flow through placement with the equivalence check of its netlist against the RTL, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan checks with the bad inputs on which they must fail.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the two Murphi models of the link protocol (needs the Debian package `rumur`; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, release 1.0 and then the functional ECO, the sign-off command on each, and the project's own checks |
-| `make sru_top-eco-status` | the functional ECO of release 1.1 on the released top's routed database |
-| `make checks-eco` | the top's checks again on the ECO'd top's views |
-| `make eco-bench-1.0 eco-bench-1.1` | the release 1.1 bench on the 1.0 RTL, where its new phases fail, and on the patched RTL |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make drc-seeds-sru_module drc-seeds-sru_top` | the sign-off command's DRC on further window draws, each seed in a folder of its own |
 | `make trace` | the trace of the top's repair against the budget views (`runs/sru_top_budget_repair.rst`) |
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing, the partition pins against the budget set in force, the generated partition constraints) |
@@ -105,7 +102,7 @@ Other targets:
 | `make integration-figures` | the tables of the integration notes, from the views and the runs that made them |
 | `make handoff` | the hand-off views of both levels (GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, the top's SDC and the partition's under both budget sets, the slack at every partition pin against each set, the integration figures) into `build/handoff` |
 
-`make signoff` builds both levels to GDS from the committed files, then the functional ECO, runs the sign-off command on the partition, the 1.0 top and the ECO'd top, and then `make checks` and `make checks-eco`; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It was run as one command from a clean clone of commit e333632 (`runs/release.rst`). In a working checkout each stage runs again only when the content of its inputs changes.
+`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on the partition and the top, and then `make checks`; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It was run as one command from a clean clone of commit e333632 (`runs/release.rst`). In a working checkout each stage runs again only when the content of its inputs changes.
 
 The project needs these installed tools: the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` holds every result and is not committed.
 
@@ -116,13 +113,12 @@ The project needs these installed tools: the `signoff` command (the sign-off, co
 | `doc/` | specification, interface, credit pool derivation, protocol models, design review table, integration notes |
 | `rtl/` | the RTL, one module per file, with the SRAM's model in `rtl/models/` |
 | `tb/` | the self-checking top-level testbench, used at both levels |
-| `eco/` | the RTL and bench patches of the functional ECO, and the bench's runner for both RTLs |
 | `model/` | the Python reference model and the derivation of the credit pool and staging depth |
 | `murphi/` | the protocol models |
 | `constraints/` | the SDC of each level by mode |
 | `flow/` | the flow settings and hooks of each level, and the checks' make include |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | the project's own checks, the ECO's cone script and the repair trace |
+| `scripts/` | the project's own checks and the repair trace |
 | `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
 | `tests/cases/` | bad inputs on which the project's checks must fail |
