@@ -76,36 +76,3 @@ $(sru_top_eco)/6_final.gds: $(sru_top_stamps)/eco.sum
 	$(sru_top_orfs) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup \
 	  ECO_PARASITICS=$(if $(word 2,$(sru_top_eco_spef)),$(CURDIR)/$(SRU_TOP_ECO_PARASITICS)) run
 	$(sru_top_orfs) FLOW_VARIANT=eco do-6_report do-gds
-
-# functional ECO of release 1.1
-# The changed RTL is synthesized by the released top's script. The ECO then
-# starts from the released top's final database in a flow variant of its own,
-# and the stock flow writes the final views, parasitics and GDS from it.
-sru_top_eco_synth := $(BUILD)/sru_top_eco/flow
-sru_top_eco_synth_log := $(sru_top_eco_synth)/logs/asap7/sru_top/base/1_2_yosys.log
-
-$(BUILD)/sru_top_eco/synth.sum: FORCE $(BUILD)/eco/sources.sum $(sru_top_settings) tools/synth.tcl
-	$(call flow_stamp,$(call sru_top_setting,ADDITIONAL_LIBS))
-
-$(SYNTH_sru_top_eco): $(BUILD)/sru_top_eco/synth.sum $(ECO_SOURCES)/rtl/sru_top.v
-	mkdir -p $(foreach folder,results logs reports,$(sru_top_eco_synth)/$(folder)/asap7/sru_top/base)
-	TMPDIR=/tmp $(sru_top_orfs) WORK_HOME=$(CURDIR)/$(sru_top_eco_synth) \
-	  VERILOG_FILES="$(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(call sru_top_setting,VERILOG_FILES))" \
-	  VERILOG_INCLUDE_DIRS=$(ECO_SOURCES)/rtl RUN_YOSYS_ARGS=$(CURDIR)/tools/synth.tcl run-yosys \
-	  > $(sru_top_eco_synth_log) 2>&1 || { tail -20 $(sru_top_eco_synth_log); exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(sru_top_eco_synth_log)
-
-sru_top_eco_status := $(BUILD)/sru_top/flow/results/asap7/sru_top/eco_status
-sru_top-eco-status: $(sru_top_eco_status)/6_final.gds
-
-$(sru_top_stamps)/eco_status.sum: FORCE $(sru_top_eco)/6_final.gds $(ECO_CONES) flow/sru_top/eco_function.tcl \
-  $(sru_top_settings)
-	$(call flow_stamp,$(sru_top_eco)/6_final.odb $(sru_top_eco)/6_final.sdc)
-
-$(sru_top_eco_status)/6_final.gds: $(sru_top_stamps)/eco_status.sum
-	rm -rf $(sru_top_eco_status) && mkdir -p $(sru_top_eco_status)
-	cp $(sru_top_eco)/6_final.odb $(sru_top_eco_status)/eco_start.odb
-	cp $(sru_top_eco)/6_final.sdc $(sru_top_eco_status)/eco_start.sdc
-	$(sru_top_orfs) FLOW_VARIANT=eco_status RUN_SCRIPT=$(CURDIR)/flow/sru_top/eco_function.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_function ECO_CONES=$(CURDIR)/$(ECO_CONES) run
-	$(sru_top_orfs) FLOW_VARIANT=eco_status do-6_report do-gds
