@@ -76,7 +76,7 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
   checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module \
-  checks-cases
+  checks-bench-old-rtl checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
 .PHONY: checks checks-cases
@@ -195,6 +195,28 @@ $(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_modu
 # The partition's sign-off run writes its final netlist and parasitics.
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 	@echo "error: no $@; the partition's sign-off run (make signoff-sru_module) writes it"; false
+
+# The bench's phases of STATUS bits 2 and 3 must catch the RTL of release 1.0
+# (BENCH_OLD_RTL, a commit) in the runs of BENCH_OLD_FAILS, and every run must
+# pass on rtl/. Both go through the simulator and through Verilator.
+BENCH_OLD_RTL ?= 8db3b64
+BENCH_OLD_FAILS := test=ring_reset test=ring
+bench_levels := $(CHECKS)/bench_levels
+
+.PHONY: checks-bench-old-rtl
+checks-bench-old-rtl:
+	rm -rf $(bench_levels) && mkdir -p $(bench_levels)/old $(bench_levels)/new
+	git archive $(BENCH_OLD_RTL) rtl | tar -x -C $(bench_levels)/old
+	cp -r tb $(bench_levels)/old/
+	cp -r rtl tb $(bench_levels)/new/
+	@status=0; for kind in simulator verilator; do \
+	  echo "old RTL ($(BENCH_OLD_RTL)), $$kind:"; \
+	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) BENCH_FAIL_REASON='bits 3:2' \
+	    scripts/run_bench.sh $(bench_levels)/old $$kind $(BENCH_OLD_FAILS) || status=1; \
+	  echo "rtl/, $$kind:"; \
+	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) scripts/run_bench.sh $(bench_levels)/new $$kind || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "checks-bench-old-rtl: PASS" || { echo "checks-bench-old-rtl: FAIL"; exit 1; }
 
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.

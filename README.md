@@ -95,6 +95,7 @@ Other targets:
 |---|---|
 | `make model` | the two Murphi models of the link protocol (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make checks-bench-old-rtl` | the bench on the RTL of release 1.0, where the runs with the phases of `STATUS` bits 2 and 3 must fail, and on `rtl/`, where every run must pass (part of `make checks`) |
 | `make drc-seeds-sru_module drc-seeds-sru_top` | the sign-off command's DRC on further window draws, each seed in a folder of its own |
 | `make trace` | the trace of the top's repair against the budget views (`runs/sru_top_budget_repair.rst`) |
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing, the partition pins against the budget set in force, the generated partition constraints) |
@@ -118,7 +119,7 @@ The project needs these installed tools: the `signoff` command (the sign-off, co
 | `constraints/` | the SDC of each level by mode |
 | `flow/` | the flow settings and hooks of each level, and the checks' make include |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | the project's own checks and the repair trace |
+| `scripts/` | the project's own checks, the bench's runner and the repair trace |
 | `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
 | `tests/cases/` | bad inputs on which the project's checks must fail |
