@@ -196,6 +196,27 @@ $(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_modu
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 	@echo "error: no $@; the partition's sign-off run (make signoff-sru_module) writes it"; false
 
+# The top's final netlist against that of the previous release
+# (PREVIOUS_NETLIST_sru_top), in function mode: scan_en and test_mode are held
+# at 0, and the scan outputs are taken off both netlists because the layout
+# orders the chains anew. Every register is paired by name, and the partitions
+# are compared at their pins.
+PREVIOUS_NETLIST_sru_top ?=
+RELEASE_NETLIST_sru_top ?= $(NETLIST_sru_top)
+release_equivalence := $(CHECKS)/release_equivalence
+
+.PHONY: checks-release-equivalence
+checks-release-equivalence:
+	@[ -n "$(PREVIOUS_NETLIST_sru_top)" ] \
+	  || { echo "error: give the previous release's final netlist of the top as PREVIOUS_NETLIST_sru_top"; exit 1; }
+	rm -rf $(release_equivalence) && mkdir -p $(release_equivalence)/inputs
+	python3 scripts/netlist_without_ports.py $(PREVIOUS_NETLIST_sru_top) --top sru_top --port scan_out \
+	  --output $(release_equivalence)/inputs/golden.v
+	python3 scripts/netlist_without_ports.py $(RELEASE_NETLIST_sru_top) --top sru_top --port scan_out \
+	  --output $(release_equivalence)/inputs/candidate.v
+	@$(call equivalence_netlists,$$(realpath $(release_equivalence)),sru_top,$(call sru_top_setting,LIB_FILES), \
+	  clk ring_clk,scan_en=0 test_mode=0)
+
 # The bench's phases of STATUS bits 2 and 3 must catch the RTL of release 1.0
 # (BENCH_OLD_RTL, a commit) in the runs of BENCH_OLD_FAILS, and every run must
 # pass on rtl/. Both go through the simulator and through Verilator.

@@ -96,6 +96,7 @@ Other targets:
 | `make model` | the two Murphi models of the link protocol (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make checks-bench-old-rtl` | the bench on the RTL of release 1.0, where the runs with the phases of `STATUS` bits 2 and 3 must fail, and on `rtl/`, where every run must pass (part of `make checks`) |
+| `make checks-release-equivalence PREVIOUS_NETLIST_sru_top=FILE` | the equivalence of the top's final netlist with the previous release's, in function mode (`runs/sru_top_equivalence.rst`) |
 | `make drc-seeds-sru_module drc-seeds-sru_top` | the sign-off command's DRC on further window draws, each seed in a folder of its own |
 | `make trace` | the trace of the top's repair against the budget views (`runs/sru_top_budget_repair.rst`) |
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing, the partition pins against the budget set in force, the generated partition constraints) |
