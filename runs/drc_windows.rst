@@ -60,7 +60,7 @@ The top's windows also check the partition's layout in the top's context, in whi
 ECO'd top
 ---------
 
-The ECO'd top of release 1.1 (Functional ECO of release 1.1) was checked on the build of its release run, commit e333632, with the same command on ``signoff/sru_top_eco.toml``. Its cells have their origins where the 1.0 top's have them, but for the 49 new ones, and each seed drew the same windows as on the 1.0 top, so the five draws reached 391 of its 900 windows with no judged marker. Seeds 3 and 4 ran side by side, and seeds 1 and 2 likewise, beside the release runs.
+The ECO'd top of release 1.1 (Functional ECO of release 1.1) was checked on the build of its release run, commit e333632, with the same command on ``signoff/sru_top_eco.toml``. That command runs at commit e333632. Its cells have their origins where the 1.0 top's have them, but for the 49 new ones, and each seed drew the same windows as on the 1.0 top, so the five draws reached 391 of its 900 windows with no judged marker. Seeds 3 and 4 ran side by side, and seeds 1 and 2 likewise, beside the release runs.
 
 =======  =======  ====  =========  ===============  =============  ===========
 seed     drawn    new   covered    judged markers   stock markers  wall time

@@ -35,7 +35,7 @@ The runs were made at commit 2325e45 with the ECO's RTL patch as it was handed o
     make eco-bench-1.0
     build/eco/bench/1.0/verilator/obj/bench +test=ring_reset +max_errors=100 +period_ns=0.941
 
-Each target copies ``rtl/`` and ``tb/`` to ``build/eco/bench/<level>``, applies ``eco/tb.patch`` and for 1.1 the RTL patch with ``patch -p1``, and runs the twelve runs of ``designs/sru_top.json`` with the simulator (``CHECK_SIMULATE``, see ``tools/``) and with Verilator built as sign-off builds it (``eco/run_bench.sh``). A run passes on a ``BENCH PASS`` line without a ``BENCH FAIL``. The release column is the unpatched bench on the 1.0 RTL through the same script. Times are wall seconds on the shared machine, one run at a time, and the simulator's times include its build.
+Each target copies ``rtl/`` and ``tb/`` to ``build/eco/bench/<level>``, applies ``eco/tb.patch`` and for 1.1 the RTL patch with ``patch -p1``, and runs the twelve runs of ``designs/sru_top.json`` with the simulator (``CHECK_SIMULATE``, see ``tools/``) and with Verilator built as sign-off builds it (``eco/run_bench.sh``). A run passes on a ``BENCH PASS`` line without a ``BENCH FAIL``. The release column is the unpatched bench on the 1.0 RTL through the same script. These targets and ``eco/`` run at commit e333632. Times are wall seconds on the shared machine, one run at a time, and the simulator's times include its build.
 
 =====================  ====================  ====================  ====================  ====================  ====================
 run                    release, Verilator    1.0 RTL, simulator    1.0 RTL, Verilator    1.1 RTL, simulator    1.1 RTL, Verilator

@@ -6,6 +6,8 @@ Release 1.1
 
 ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit e333632 with an empty build folder and an empty HOME, with eight sign-off jobs and the flow at its default of 4 threads, from 00:28 to 02:15 (6,444 s), on a machine shared with the other runs below. It built the partition and the top of release 1.0 from the committed files, then the functional ECO on the released top (Functional ECO of release 1.1), ran the sign-off command on the partition, the 1.0 top and the ECO'd top, and then ``make checks`` and ``make checks-eco``. Exit status 0.
 
+The ECO's stage, its sign-off configuration and ``make checks-eco`` run at commit e333632.
+
 The rebuilt final DEFs of the partition and of the 1.0 top are byte for byte those of the release run of commit 8db3b64 below, so the build still makes the 1.0 database.
 
 ==============================  =============================================================================

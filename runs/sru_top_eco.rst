@@ -1,7 +1,7 @@
 Functional ECO of release 1.1
 =============================
 
-The ECO adds ``STATUS`` bits 2 and 3 (Interface, Masks) to the routed top of release 1.0 (Specification, Functional ECO). It starts from the final database of the top's timing ECO in the release run's build of commit 8db3b64, and its scripts are ``scripts/eco_cones.py`` and ``flow/sru_top/eco_function.tcl``, run by ``make sru_top-eco-status``. The figures below come from the release run of release 1.1, ``make signoff`` in a clean clone of commit e333632 (Release run, Release 1.1), whose ECO stage gave the same layout, cell for cell and wire for wire length, as the first runs of the stage on the build of commit 65570be. The stage took about a minute.
+The ECO adds ``STATUS`` bits 2 and 3 (Interface, Masks) to the routed top of release 1.0 (Specification, Functional ECO). It starts from the final database of the top's timing ECO in the release run's build of commit 8db3b64, and its scripts are ``scripts/eco_cones.py`` and ``flow/sru_top/eco_function.tcl``, run by ``make sru_top-eco-status``. That target runs at commit e333632. The figures below come from the release run of release 1.1, ``make signoff`` in a clean clone of commit e333632 (Release run, Release 1.1), whose ECO stage gave the same layout, cell for cell and wire for wire length, as the first runs of the stage on the build of commit 65570be. The stage took about a minute.
 
 Cones
 -----
