@@ -1,5 +1,6 @@
 include = ["signoff/sru_module.limits.toml", "signoff/budgets/sru_module_v2.toml"]
 design = "designs/sru_module.json"
+patience = 3  # the FIFO read-enable mutant's equivalence proof takes about 30 s and ran out of time on a loaded machine
 
 [files]
 synth = "build/sru_module/flow/results/asap7/sru_module/base/1_2_yosys.v"
