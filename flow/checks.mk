@@ -242,7 +242,7 @@ checks-bench-old-rtl:
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
+CASES := slvt_share slvt_share_unknown clock_arrival flat_timing scan_chains scan_plain scan_shift four_state \
   port_budgets budget_sdc budget_views
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
@@ -279,6 +279,12 @@ checks-case-scan_chains:
 	  CHECK_NETLISTS=tests/cases/scan_chains/mixed_clocks.v CHECK_SDC=tests/cases/scan_chains/mixed_clocks.sdc \
 	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'holds flip-flops of .* and .*  miss$$')
+
+checks-case-scan_plain:
+	! env CHECK_TOP=plain_register CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
+	  CHECK_NETLISTS=tests/cases/scan_chains/plain_register.v CHECK_SDC=tests/cases/scan_chains/plain_register.sdc \
+	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^1 flip-flops without a scan input lie outside the synchronizers. first u_mask_control.mask_refused  miss$$')
 
 # The chain is whole in the netlist, so the trace passes and only the shift fails.
 checks-case-scan_shift:

@@ -84,19 +84,26 @@ foreach cell [get_cells -hierarchical *] {
 }
 report "[dict size $on_chain] of $scan_flops scan flip-flops lie on the chains"
 
-# Flip-flops without a scan input should be synchronizer stages alone; they
-# are counted but not judged here.
+# Only the two stages of each synchronizer may stay without a scan input.
 set plain 0
+set strays {}
 foreach cell [all_registers -edge_triggered -cells] {
-  if {[get_property $cell is_macro] || [get_pins -quiet [get_full_name $cell]/SI] ne ""} continue
+  if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_memory]
+      || [get_pins -quiet [get_full_name $cell]/SI] ne ""} continue
   incr plain
+  if {![regexp {_sync\.stage_[12]} [get_full_name $cell]]} {
+    lappend strays [get_full_name $cell]
+  }
 }
-report "$plain flip-flops have no scan input"
+report "$plain flip-flops have no scan input, [llength $strays] of them outside the synchronizers"
 if {$missing ne {}} {
   report "[llength $missing] scan flip-flops lie on no chain, first [lindex $missing 0]  miss"
 }
-if {$broken || $missing ne {}} {
-  report "scan_chains_$top  $broken of [llength [get_ports scan_out*]] chains broken or of mixed clocks, [llength $missing] scan flip-flops on no chain"
+if {$strays ne {}} {
+  report "[llength $strays] flip-flops without a scan input lie outside the synchronizers, first [lindex $strays 0]  miss"
+}
+if {$broken || $missing ne {} || $strays ne {}} {
+  report "scan_chains_$top  $broken of [llength [get_ports scan_out*]] chains broken or of mixed clocks, [llength $missing] scan flip-flops on no chain, [llength $strays] flip-flops outside the chains and the synchronizers"
   report FAIL
   exit 1
 }
