@@ -79,3 +79,5 @@ The closure rows of the top's grid and clocks come from ``--only`` runs on the l
 The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance. The budget repair row traces, stage by stage, what the budget views cost the top against the 28b597d run, with flat timing's worst setup slack of 8db3b64.
 
 The ECO row is the functional ECO's own sign-off configuration before its row in ``runs/signoff.csv`` existed: every check passed but the record check, which asks for that row. Its overflow is the incremental global route's first pass, which its reroute cleared.
+
+The equivalence of the top with release 1.1, on the netlists that exist before the new top layout, is recorded in Equivalence of the top with release 1.1 (``sru_top_equivalence.rst``), and the partition's mutant run with three times the time-outs in Time of the partition's mutant proof (``mutants_patience.rst``).
