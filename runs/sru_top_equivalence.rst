@@ -11,12 +11,12 @@ item                               treatment
 =================================  ==========================================================================================
 ``scan_en``, ``test_mode``         held at 0, the function mode
 ``scan_out``                       taken off both netlists by ``scripts/netlist_without_ports.py``, since the new layout orders the chains anew
-``scan_in``                        kept as inputs; with ``scan_en`` at 0 they reach no register, but they still reach the partitions' scan pins
+``scan_in``                        kept as inputs, which reach no register with ``scan_en`` at 0 but still reach the partitions' scan pins
 partitions (``sru_module``)        eight black boxes from the partition's Liberty view, compared at their 467 input pins each, with their outputs free
 registers                          every register paired with its partner by name, and a register without one ends the run with no answer
 clock gates                        paired as registers by name, so a clock gate that the layout clones has no partner and fails the run
-clocks                             ``clk`` and ``ring_clk``; glitches on clocks and resets are not looked for, and crossings are left to sign-off
-shift mode and test mode           not proved; the scan shift check covers the chains
+clocks                             ``clk`` and ``ring_clk``, with no search for glitches on clocks and resets, and crossings left to sign-off
+shift mode and test mode           not proved, and left to the scan shift check
 =================================  ==========================================================================================
 
 Only exit status 0 passes. Registers are compared from the first cycle, state by state, so no reset sequence is assumed.
@@ -31,20 +31,20 @@ The top's final netlist of release 1.2 does not exist yet, because its layout ha
 * 1.2 synthesized: ``make sru_top-synth`` in this build, at commit e40849c. It is byte for byte the 1.1 synthesized netlist, because the RTL and the synthesis script are the same.
 * 1.0 final and 1.0 synthesized: ``build/signoff/sru_top/layout/final.v`` and the synthesized netlist of the release run of commit 8db3b64, which lack ``STATUS`` bits 2 and 3.
 
-=========================  =========================  ==================  =========  ==========  ===========  =======
-previous (golden)          candidate                  verdict             registers  outputs     box pins     seconds
-=========================  =========================  ==================  =========  ==========  ===========  =======
-1.1 final                  1.2 synthesized            equivalent          2,931      1,858       3,736        3.8
-1.1 synthesized            1.2 synthesized            equivalent          2,931      1,858       3,736        2.5
-1.1 synthesized            1.1 final                  equivalent          2,931      1,858       3,736        3.2
-1.1 final                  1.1 final                  equivalent          2,931      1,858       3,736        2.7
-1.0 final                  1.0 final                  equivalent          2,929      1,858       3,736        2.8
-1.0 final                  1.2 synthesized            no answer (exit 2)  2 unpaired                          13.2
-1.0 synthesized            1.2 synthesized            no answer (exit 2)  2 unpaired                          14.9
-1.1 final                  1.0 final                  no answer (exit 2)  2 unpaired                          16.5
-1.1 final                  1.2 synthesized, altered   not equivalent      2 differ                            3.0
-(none)                     build's final netlist      error                                                   0.7
-=========================  =========================  ==================  =========  ==========  ===========  =======
+==================  =========================  ===================  ===========  =========  =========  =========
+previous (golden)   candidate                  verdict              registers    outputs    box pins   seconds
+==================  =========================  ===================  ===========  =========  =========  =========
+1.1 final           1.2 synthesized            equivalent           2,931        1,858      3,736      3.8
+1.1 synthesized     1.2 synthesized            equivalent           2,931        1,858      3,736      2.5
+1.1 synthesized     1.1 final                  equivalent           2,931        1,858      3,736      3.2
+1.1 final           1.1 final                  equivalent           2,931        1,858      3,736      2.7
+1.0 final           1.0 final                  equivalent           2,929        1,858      3,736      2.8
+1.0 final           1.2 synthesized            no answer (exit 2)   2 unpaired                         13.2
+1.0 synthesized     1.2 synthesized            no answer (exit 2)   2 unpaired                         14.9
+1.1 final           1.0 final                  no answer (exit 2)   2 unpaired                         16.5
+1.1 final           1.2 synthesized, altered   not equivalent       2 differ                           3.0
+(none)              build's final netlist      error                                                   0.7
+==================  =========================  ===================  ===========  =========  =========  =========
 
 The seconds are the target's wall time, the netlist copies included. The registers count the 2,910 scan flip-flops, 14 plain flip-flops and 7 clock gates of the 1.1 top, and 2 fewer plain flip-flops in the 1.0 top. The outputs are every output port but the ten ``scan_out`` bits.
 
