@@ -76,7 +76,7 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
   $(foreach level,$(LEVELS),checks-four-state-$(level)-synth checks-four-state-$(level)-final) \
   $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) \
   checks-budgets-$(BUDGET_IN_FORCE) checks-sdc-sru_module checks-pins-sru_top \
-  checks-cases
+  checks-bench-old-rtl checks-cases
 
 # The check targets are patterns, which make never applies to phony targets.
 .PHONY: checks checks-cases
@@ -84,21 +84,6 @@ CHECK_TARGETS := $(LEVELS:%=checks-slvt-%) \
 # Every check runs, whatever the others give.
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(CHECK_TARGETS) && echo "checks: PASS" || { echo "checks: FAIL"; exit 1; }
-
-# The top's checks run again on the functional ECO's final views, into a
-# folder of their own. The partition and its runs are those of release 1.0.
-ECO_CHECKS := $(BUILD)/checks/sru_top_eco
-ECO_VIEWS := CHECKS=$(ECO_CHECKS) NETLIST_sru_top=$(BUILD)/signoff/sru_top_eco/layout/final.v \
-  SPEF_sru_top_slow=$(BUILD)/signoff/sru_top_eco/parasitics/SS.spef \
-  SPEF_sru_top_fast=$(BUILD)/signoff/sru_top_eco/parasitics/FF.spef SYNTH_sru_top=$(SYNTH_sru_top_eco)
-ECO_CHECK_TARGETS := checks-slvt-sru_top $(CORNERS:%=checks-clocks-sru_top-%) checks-scan-sru_top \
-  checks-four-state-sru_top-synth checks-four-state-sru_top-final \
-  $(foreach mode,$(MODES),$(CORNERS:%=checks-flat-$(mode)-%)) checks-budgets-$(BUDGET_IN_FORCE)
-
-.PHONY: checks-eco
-checks-eco:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(ECO_VIEWS) $(ECO_CHECK_TARGETS) \
-	  && echo "checks-eco: PASS" || { echo "checks-eco: FAIL"; exit 1; }
 
 # SLVT share of each level's own cells
 # The top of release 1.2 keeps at most the 2,953 SLVT cells that it had before
@@ -231,10 +216,54 @@ $(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_modu
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
 	@echo "error: no $@; the partition's sign-off run (make signoff-sru_module) writes it"; false
 
+# The top's final netlist against that of the previous release
+# (PREVIOUS_NETLIST_sru_top), in function mode: scan_en and test_mode are held
+# at 0, and the scan outputs are taken off both netlists because the layout
+# orders the chains anew. Every register is paired by name, and the partitions
+# are compared at their pins.
+PREVIOUS_NETLIST_sru_top ?=
+RELEASE_NETLIST_sru_top ?= $(NETLIST_sru_top)
+release_equivalence := $(CHECKS)/release_equivalence
+
+.PHONY: checks-release-equivalence
+checks-release-equivalence:
+	@[ -n "$(PREVIOUS_NETLIST_sru_top)" ] \
+	  || { echo "error: give the previous release's final netlist of the top as PREVIOUS_NETLIST_sru_top"; exit 1; }
+	rm -rf $(release_equivalence) && mkdir -p $(release_equivalence)/inputs
+	python3 scripts/netlist_without_ports.py $(PREVIOUS_NETLIST_sru_top) --top sru_top --port scan_out \
+	  --output $(release_equivalence)/inputs/golden.v
+	python3 scripts/netlist_without_ports.py $(RELEASE_NETLIST_sru_top) --top sru_top --port scan_out \
+	  --output $(release_equivalence)/inputs/candidate.v
+	@$(call equivalence_netlists,$$(realpath $(release_equivalence)),sru_top,$(call sru_top_setting,LIB_FILES), \
+	  clk ring_clk,scan_en=0 test_mode=0)
+
+# The bench's phases of STATUS bits 2 and 3 must catch the RTL of release 1.0
+# (BENCH_OLD_RTL, a commit) in the runs of BENCH_OLD_FAILS, and every run must
+# pass on rtl/. Both go through the simulator and through Verilator.
+BENCH_OLD_RTL ?= 8db3b64
+BENCH_OLD_FAILS := test=ring_reset test=ring
+bench_levels := $(CHECKS)/bench_levels
+
+.PHONY: checks-bench-old-rtl
+checks-bench-old-rtl:
+	rm -rf $(bench_levels) && mkdir -p $(bench_levels)/old $(bench_levels)/new
+	git archive $(BENCH_OLD_RTL) rtl | tar -x -C $(bench_levels)/old
+	cp -r tb $(bench_levels)/old/
+	cp -r rtl tb $(bench_levels)/new/
+	@status=0; for kind in simulator verilator; do \
+	  echo "old RTL ($(BENCH_OLD_RTL)), $$kind:"; \
+	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) BENCH_FAIL_REASON='bits 3:2' \
+	    scripts/run_bench.sh $(bench_levels)/old $$kind $(BENCH_OLD_FAILS) || status=1; \
+	  echo "rtl/, $$kind:"; \
+	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) scripts/run_bench.sh $(bench_levels)/new $$kind || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "checks-bench-old-rtl: PASS" || { echo "checks-bench-old-rtl: FAIL"; exit 1; }
+
 # Each check must fail on its bad case in tests/cases, and for the reason that
 # the case was made for.
 cases := $(CHECKS)/cases
-CASES := slvt_share slvt_cells hold_buffers pin_places slvt_share_unknown clock_arrival flat_timing scan_chains scan_shift four_state \
+CASES := slvt_share slvt_cells hold_buffers pin_places slvt_share_unknown clock_arrival flat_timing scan_chains scan_plain \
+  scan_shift four_state \
   port_budgets budget_sdc budget_views
 expect_fail = tail -1 $(cases)/$(1).log | grep -qx FAIL && grep -q -e $(2) $(cases)/$(1).log \
   && echo "$(1): fails on its bad case" || { echo "$(1): not the expected failure, see $(cases)/$(1).log"; false; }
@@ -286,6 +315,12 @@ checks-case-scan_chains:
 	  CHECK_NETLISTS=tests/cases/scan_chains/mixed_clocks.v CHECK_SDC=tests/cases/scan_chains/mixed_clocks.sdc \
 	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@.log 2>&1
 	@$(call expect_fail,$@,'holds flip-flops of .* and .*  miss$$')
+
+checks-case-scan_plain:
+	! env CHECK_TOP=plain_register CHECK_CORNER=slow CHECK_CLOCK_TREE=0 CHECK_OUTPUT=$(cases)/$@ \
+	  CHECK_NETLISTS=tests/cases/scan_chains/plain_register.v CHECK_SDC=tests/cases/scan_chains/plain_register.sdc \
+	  $(CHECK_TIMER) scripts/scan_chains.tcl > $(cases)/$@.log 2>&1
+	@$(call expect_fail,$@,'^1 flip-flops without a scan input lie outside the synchronizers. first u_mask_control.mask_refused  miss$$')
 
 # The chain is whole in the netlist, so the trace passes and only the shift fails.
 checks-case-scan_shift:

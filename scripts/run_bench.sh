@@ -1,11 +1,15 @@
 #!/bin/bash
-# usage: eco/run_bench.sh COPY simulator|verilator
+# usage: scripts/run_bench.sh COPY simulator|verilator [RUN...]
 # Runs every run of the top's bench on COPY, a folder that holds rtl/ and tb/, from the project's
 # root. The simulator's command comes from CHECK_SIMULATE; Verilator builds as sign-off does.
+# The runs named after KIND must fail, each with a BENCH FAIL line that holds BENCH_FAIL_REASON,
+# and the others must pass.
 set -uo pipefail
 
 copy=$(realpath "$1")
 kind=$2
+shift 2
+expected=" $* "
 out=$copy/$kind
 rm -rf "$out"
 mkdir -p "$out"
@@ -27,7 +31,7 @@ open(f"{out}/runs", "w").write("".join(f"{args} +period_ns={period}\n" for args 
 PY
 
 if [ "$kind" = verilator ]; then
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module sru_tb \
+  verilator --binary --timing -j "${FLOW_CORES:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module sru_tb \
     -f "$out/files.f" -Mdir "$out/obj" -o bench > "$out/build.log" 2>&1 \
     || { echo "error: the Verilator build failed, see $out/build.log"; exit 1; }
 elif [ "$kind" != simulator ] || [ -z "${CHECK_SIMULATE:-}" ]; then
@@ -36,6 +40,7 @@ elif [ "$kind" != simulator ] || [ -z "${CHECK_SIMULATE:-}" ]; then
 fi
 
 failed=0
+failures=0
 while read -r args; do
   name=$(echo "$args" | sed -E 's/ \+period_ns=.*//; s/\+//g; s/ /,/g')
   start=$(date +%s.%N)
@@ -50,8 +55,22 @@ while read -r args; do
     result=pass
   else
     result=FAIL
+    failures=$((failures + 1))
+  fi
+  if [[ $expected == *" $name "* ]]; then
+    if [ $result = FAIL ] && grep -q "^BENCH FAIL.*${BENCH_FAIL_REASON:-}" "$out/$name.log"; then
+      result="FAIL, as expected"
+    else
+      result="$result, expected to fail"
+      failed=1
+    fi
+  elif [ $result = FAIL ]; then
     failed=1
   fi
-  printf '%-24s %-5s %6.1f s\n' "$name" "$result" "$seconds" | tee -a "$out/summary.txt"
+  printf '%-24s %-24s %6.1f s\n' "$name" "$result" "$seconds" | tee -a "$out/summary.txt"
 done < "$out/runs"
+
+if [ "$expected" != "  " ] && [ $failures = 0 ]; then
+  echo "error: no run of the bench failed on $copy"
+fi
 exit $failed
