@@ -63,11 +63,11 @@ export PDN_TCL = flow/sru_top/pdn.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Hold is repaired once more on the extracted wires, to the margin of the
-# tree stage, with the constraints read again there, so that the port delays
-# count from the mean clock arrival of the routed registers as sign-off
-# counts them. With the reference register of the tree stage the repair read
-# +11.1 ps at the fabric inputs where sign-off read +3.5 ps.
+# Hold is repaired once more on the extracted wires, with the constraints
+# read again there, so that the port delays count from the mean clock arrival
+# of the routed registers as sign-off counts them. With the reference register
+# of the tree stage the repair read +11.1 ps at the fabric inputs where
+# sign-off read +3.5 ps.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # placement
@@ -86,7 +86,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sru_top/clock_tree_finish.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 export LAYOUT_CONSTRAINTS_TCL = flow/sru_top/layout_constraints.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 10 ps of margin as uncertainty, on top of the constraints' 8 ps
+# (flow/sru_top/layout_constraints.tcl), and every repair aims just under
+# zero slack against it.
+export LAYOUT_HOLD_UNCERTAINTY = 18
+export HOLD_SLACK_MARGIN = -0.1
 
 # final report
 # Sign-off and the floorplan's own check solve the drop from the bumps. The

@@ -15,3 +15,11 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 unset_path_exceptions -hold -from [get_ports ring_rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+
+# hold margin
+# The layout keeps its hold margin as clock uncertainty on top of the
+# constraints' own, and its repairs aim just under zero slack. With a margin
+# of zero or more the router also pads ends that it reads as narrow for
+# coupling, which sign-off does not time: that took 1,800 more hold buffers,
+# 540 of them behind PHY outputs with 40 ps of hold slack or more.
+set_clock_uncertainty -hold $::env(LAYOUT_HOLD_UNCERTAINTY) [all_clocks]
