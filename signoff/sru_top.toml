@@ -6,10 +6,22 @@ synth = "build/sru_top/flow/results/asap7/sru_top/base/1_2_yosys.v"
 def = "build/sru_top/flow/results/asap7/sru_top/eco/6_final.def"
 gds = "build/sru_top/flow/results/asap7/sru_top/eco/6_final.gds"
 
-# The ECO on the routed top may only swap the threshold flavour of a
-# partition's clock leaf or of a cell on a setup path, which moves nothing
-# and changes no wire. It has no [frozen] table: on this layout it changed no
-# cell, and sign-off refuses a frozen start that equals the final layout.
+# The ECO on the routed top swaps threshold flavours alone: a partition's
+# clock leaf or a cell on a setup path to a faster one, and cells on paths
+# with slack to a slower one. It moves nothing and changes no wire.
+
+# targets of release 1.2
+# The top's own cells keep within their area before the layout was timed
+# through the budget views (4,015.1 um2, release run of commit 28b597d), and
+# its power at TT stays under release 1.1's 329.34 mW. Power rests on the
+# SRAMs' typical-only model, so it is an estimate.
+[[goal]]
+figure = "cell_area_um2"
+max = 4015.1
+
+[[goal]]
+figure = "power_mw"
+max = 329.33
 
 [[macro]]
 name = "sru_module"
