@@ -87,7 +87,7 @@ Each partition assembles a row's two beats into its output register, which holds
 Masks and module changes
 ------------------------
 
-Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used. From release 1.1 ``STATUS`` bit 2 shows that the last reporting sample of the combined mask was refused, and bit 3 that the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample, so that software can tell its own fault from the far die's (Interface, Masks). The change is a functional ECO on the routed top of release 1.0 (Functional ECO).
+Each direction's mask belongs to its transmitter and travels in its markers. A receiver applies the mask in use of each marker from the next row on. A transmitter combines its own mask register with the far end's own mask register, which the far end carries in beat 1 of each marker. The combined mask is sampled at a fixed slot late in each marker period and sent in the next marker (Interface, Masks). Marking a module out on either die therefore removes it from both directions. The module returns once both ends' own registers hold it again, because the combination uses the two registers and not the masks in use (Design review, S1). A combined mask with fewer than ``MIN_ACTIVE`` modules is not used. From release 1.1 ``STATUS`` bit 2 shows that the last reporting sample of the combined mask was refused, and bit 3 that the core's copy of ``TX_MASK`` alone held fewer than ``MIN_ACTIVE`` modules at that sample, so that software can tell its own fault from the far die's (Interface, Masks). Release 1.1 made the change as a functional ECO on the routed top, and release 1.2 has it in the RTL (Functional ECO).
 
 Because a row's mask is fixed by its slot when the row is opened, no row striped under the old mask leaves after the marker that changes it, and no credit stop is needed.
 
@@ -252,11 +252,9 @@ The static IR drop is limited to 2.5% of the supply per rail. A partition draws 
 Functional ECO
 --------------
 
-Release 1.1 adds ``STATUS`` bits 2 and 3 (Interface, Masks) as a functional ECO on the routed top of release 1.0. The 1.0 RTL, constraints and layout scripts are left as they are, so that the build still makes the 1.0 database, and the change's RTL and testbench edits are patches in ``eco/`` that the build applies to a copy of ``rtl/`` and ``tb/``. The partition is not touched.
+Release 1.1 added ``STATUS`` bits 2 and 3 (Interface, Masks) as a functional ECO on the routed top of release 1.0, with the 1.0 RTL, constraints and layout scripts left as they were. The changed RTL was synthesized by the released script, and the fan-in cones of the changed registers, two new registers in the mask control and bits 2 and 3 of the snapshot's source register, 49 cells in all, were built into the routed database beside the logic that they join, with every existing cell locked and the touched nets routed again. Its own sign-off configuration kept the released layout frozen. The patches, scripts and configuration of that ECO are those of commit e333632, which builds release 1.1.
 
-The changed RTL is synthesized by the same script as the released top. A register is changed when it is new, or when its inputs see other registers, ports or partition pins through logic than in the 1.0 netlist and differ from the 1.0 function over random patterns of those inputs. The fan-in cones of the changed registers, back to existing registers, ports and partition pins, are then built into the routed database as new cells. The change gives two new registers in the mask control and new inputs to bits 2 and 3 of the snapshot's source register, 49 cells in all. Each new cell is placed at the mean of the cells that it connects to and legalized with every existing cell locked, after the filler cells within 1 um of it have been taken out. Each new register takes its clock from the leaf net of the nearest register of its clock in its cone. The nets whose pins changed lose their wires and are routed again, incrementally by the global router and then by the detailed router, and the gaps are filled again. The old logic of the two snapshot bits stays in place, unloaded, because no cell of the released layout may be removed.
-
-The ECO has its own sign-off configuration with the top's limits, a frozen table that keeps the ports, placement, pins, pin order, outline and clock tree of the released layout except the two new registers, and goals on the cells added, moved, removed and resized and on the nets routed again.
+Release 1.2 takes the same RTL change into ``rtl/`` and lays the top out again from it, so that the two new registers join the scan chains and the old logic of the two snapshot bits goes. The partition is the same as in releases 1.0 and 1.1.
 
 Derived figures
 ---------------
