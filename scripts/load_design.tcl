@@ -42,10 +42,10 @@ set report_file [open [file join $output report.txt] w]
 # libraries
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set corner [setting CHECK_CORNER]
-if {![dict exists {slow SS fast FF} $corner]} {
-  fail "corner $corner is neither slow nor fast"
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  fail "corner $corner is not slow, typical or fast"
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 # The layout's timer keeps a database of LEF cells and links a hierarchy on
 # request. The stand-alone timer reads no LEF and keeps the netlist's
@@ -59,13 +59,30 @@ if {$layout_timer && ![given CHECK_DATABASE]} {
   read_lef [readable $platform/lef/fakeregfile_128x64.lef]
 }
 
+# A library in the folder CHECK_LIBERTY stands in for the platform's of the
+# same name. Sign-off keeps such copies of the register libraries, without
+# the conditions on the clock gates' arcs, which would leave the gated
+# registers unclocked with the scan enable held on.
+set replaced 0
 foreach flavour {RVT LVT SLVT} {
   foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $process]]
+    set library asap7sc7p5t_[format $family $flavour $process]
+    if {[given CHECK_LIBERTY] && [file readable [file join $::env(CHECK_LIBERTY) $library]]} {
+      read_liberty [file join $::env(CHECK_LIBERTY) $library]
+      incr replaced
+    } else {
+      read_liberty [readable $platform/lib/NLDM/$library]
+    }
   }
 }
-# The SRAM has a typical view only, which serves at both corners with the
+if {[given CHECK_LIBERTY]} {
+  if {!$replaced} {
+    fail "no library of the $corner corner in $::env(CHECK_LIBERTY)"
+  }
+  report "libraries: $replaced from $::env(CHECK_LIBERTY)"
+}
+# The SRAM has a typical view only, which serves at every corner with the
 # SDC's larger derate.
 read_liberty [readable $platform/lib/NLDM/fakeregfile_128x64.lib]
 
@@ -183,3 +200,18 @@ read_parasitics
 report "design: $top at the $corner corner, [llength [get_cells -hierarchical *]] instances"
 report "parasitics: $parasitics"
 report "clock tree: [expr {$::clock_tree_built ? "built, clocks propagated, port delays at the mean arrival" : "not built, clocks ideal, port delays at the clock edge"}]"
+
+# the registers whose arrival the port delays count from, and the worst slack
+proc report_worst {side check} {
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      set comma [string first , $key]
+      report "port delays of [string range $key 0 $comma-1] at the arrival of [string range $key $comma+1 end]"
+    }
+  }
+  set worst [worst_slack $side]
+  if {![string is double -strict $worst]} {
+    fail "no worst $check slack, the design has no timed $check check"
+  }
+  report [format "worst %s slack %.1f ps" $check $worst]
+}

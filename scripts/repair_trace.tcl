@@ -18,17 +18,7 @@ if {[given TRACE_LVT]} {
   report "$swapped cells taken from SLVT to LVT"
 }
 
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    set comma [string first , $key]
-    report "port delays of [string range $key 0 $comma-1] at the arrival of [string range $key $comma+1 end]"
-  }
-}
-set worst [worst_slack -max]
-if {![string is double -strict $worst]} {
-  fail "no worst slack, the design has no timed path"
-}
-report [format "worst setup slack %.1f ps" $worst]
+report_worst -max setup
 
 # The startpoint or endpoint of a path is named by where it lies: a port of
 # the level, a partition pin or a register of the strip.
