@@ -18,14 +18,16 @@ TRACE_TO ?= u_row_scheduler.tail_steps[8]$$_DFF_P_/D
 
 trace: trace-stages trace-final-real trace-final-budget trace-tree-real trace-tree-budget trace-flat
 
-# every stage's cells, from its database
+# every stage's cells, from its database, into folder $(1)
+stage_tables = rm -rf $(1) && mkdir -p $(1) && \
+  index=0; for stage in $(2); do \
+    index=$$((index + 1)); table=$(1)/$$(printf %02d $$index)_$$(echo $$stage | sed 's|^base/||; s|/|_|'); \
+    TRACE_DATABASE=$(trace_results)/$$stage.odb TRACE_TABLE=$$table.tsv $(CHECK_TIMER) scripts/stage_cells.tcl \
+      > $$table.log 2>&1 && [ -s $$table.tsv ] || { echo "error: no table of $$stage, see $$table.log"; exit 1; }; \
+  done
+
 trace-stages:
-	rm -rf $(TRACE)/stages && mkdir -p $(TRACE)/stages
-	@index=0; for stage in $(TRACE_STAGES); do \
-	  index=$$((index + 1)); table=$(TRACE)/stages/$$(printf %02d $$index)_$$(echo $$stage | sed 's|^base/||; s|/|_|'); \
-	  TRACE_DATABASE=$(trace_results)/$$stage.odb TRACE_TABLE=$$table.tsv $(CHECK_TIMER) scripts/stage_cells.tcl \
-	    > $$table.log 2>&1 && [ -s $$table.tsv ] || { echo "error: no table of $$stage, see $$table.log"; exit 1; }; \
-	done
+	@$(call stage_tables,$(TRACE)/stages,$(TRACE_STAGES))
 
 # the final top with the partition's real or budget view ($(2)), as the flow
 # and sign-off time it, with sign-off's extraction at the slow corner
@@ -77,3 +79,50 @@ trace-summary:
 	python3 scripts/repair_trace.py classes --before $(BUILD)/trace/$(TRACE_BEFORE) --after $(BUILD)/trace/$(TRACE_AFTER)
 	python3 scripts/repair_trace.py endpoints $(foreach name,$(TRACE_BEFORE) $(TRACE_AFTER),$(foreach view,real budget, \
 	  $(BUILD)/trace/$(name)/tree-$(view)/endpoints.tsv $(BUILD)/trace/$(name)/final-$(view)/endpoints.tsv))
+
+# hold cells of the final top
+# Each reading times the final top at one corner, with the partition's real
+# or budget view and with sign-off's constraints (func, shift) or the
+# layout's (layout), and finds the worst hold path through every hold cell.
+# Sign-off's own copies of the register libraries are read, as sign-off
+# reads them. The stage tables tell which repair inserted each cell. A
+# reading runs on one thread, so make -j3 takes three at once.
+TRACE_SIGNOFF ?= $(TRACE_BUILD)/signoff/sru_top
+TRACE_FINAL ?= base/6_final
+TRACE_PARTITION_VIEWS ?= $(TRACE_BUILD)/sru_module/flow/results/asap7/sru_module/base
+TRACE_BUDGET_VIEWS ?= $(dir $(TRACE_BUDGET_VIEW))
+TRACE_LIBERTY ?= $(TRACE_SIGNOFF)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+HOLD_TRACE := $(TRACE)/hold
+HOLD_TIMER ?= sta -threads 1 -no_init -exit
+HOLD_STAGES := base/3_5_place_dp base/4_1_cts base/5_1_grt base/5_2_route $(TRACE_FINAL)
+HOLD_READINGS := real-func-fast real-shift-fast budget-func-fast budget-shift-fast real-layout-fast budget-layout-slow \
+  budget-layout-fast real-func-typical real-shift-typical real-func-slow real-shift-slow
+hold_part = $(word $(1),$(subst -, ,$(2)))
+hold_spef = $(TRACE_SIGNOFF)/parasitics/$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))).spef
+hold_views_real = $(TRACE_PARTITION_VIEWS)
+hold_views_budget = $(TRACE_BUDGET_VIEWS)
+hold_sdc_func = constraints/sru_top/func.sdc
+hold_sdc_shift = constraints/sru_top/shift.sdc
+hold_sdc_layout = flow/sru_top/layout_constraints.tcl
+
+.PHONY: trace-hold trace-hold-stages
+
+trace-hold: $(HOLD_READINGS:%=$(HOLD_TRACE)/%/hold.tsv) trace-hold-stages
+	python3 scripts/hold_trace.py $(HOLD_TRACE) --output $(HOLD_TRACE)/tables.txt --signoff-report $(TRACE_SIGNOFF)/report.json
+
+trace-hold-stages:
+	@$(call stage_tables,$(HOLD_TRACE)/stages,$(HOLD_STAGES))
+
+$(HOLD_TRACE)/%/hold.tsv: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@env CHECK_OUTPUT=$(@D) CHECK_TOP=sru_top CHECK_CORNER=$(call hold_part,3,$*) CHECK_CLOCK_TREE=1 \
+	  CHECK_LIBERTY=$(TRACE_LIBERTY) \
+	  CHECK_NETLISTS=$(TRACE_SIGNOFF)/layout/final.v \
+	  CHECK_VIEWS=$(hold_views_$(call hold_part,1,$*))/sru_module_$(call hold_part,3,$*).lib \
+	  CHECK_SPEF=$(call hold_spef,$(call hold_part,3,$*)) CHECK_SDC=$(hold_sdc_$(call hold_part,2,$*)) \
+	  LAYOUT_SDC=$(hold_sdc_func) \
+	  $(HOLD_TIMER) scripts/hold_trace.tcl > $(@D)/log 2>&1; \
+	  status=$$?; sed 's|^|$*: |' $(@D)/report.txt 2>/dev/null; \
+	  [ $$status = 0 ] && [ "$$(tail -1 $(@D)/report.txt)" = PASS ] && [ -s $@ ] || { echo "$*: failed, see $(@D)/log"; exit 1; }
+
+FORCE:
