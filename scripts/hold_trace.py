@@ -113,7 +113,7 @@ SIGNOFF = [f"real-{mode}-{corner}" for mode in ("func", "shift") for corner in (
 BUDGET = ["budget-func-fast", "budget-shift-fast"]
 LAYOUT = ["real-layout-fast"]
 FLOW = ["budget-layout-fast", "budget-layout-slow"]
-SCAN = ["scan, strip neighbours", "scan, across partitions", "scan ports"]
+LINKS = ["scan, strip neighbours", "scan, across partitions", "scan ports", "ring", "fabric ports", "reset ports"]
 CORNERS = {"fast": "FF", "typical": "TT", "slow": "SS"}
 
 
@@ -147,7 +147,7 @@ def stage_check(trace, cells, pattern, out):
     for cell in named:
         origin[cell] = next(name for name, stage in found if cell in stage)
     out("Cells that each stage added, by name with the digits taken out (the first stage is before any repair):")
-    out(f"  {'stage':<16}{'name':<24}{'cells':>7}{'area um2':>10}{'in final':>10}")
+    out(f"  {'stage':<20}{'name':<24}{'cells':>7}{'area um2':>10}{'in final':>10}")
     for (name, before), (after_name, after) in zip(found, found[1:]):
         added = Counter()
         area = Counter()
@@ -158,7 +158,7 @@ def stage_check(trace, cells, pattern, out):
             area[label] += after[cell][2]
             kept[label] += cell in final
         for label, count in added.most_common(8):
-            out(f"  {after_name:<16}{label[:23]:<24}{count:>7}{area[label]:>10.1f}{kept[label]:>10}")
+            out(f"  {after_name:<20}{label[:23]:<24}{count:>7}{area[label]:>10.1f}{kept[label]:>10}")
     delay_cells = [cell for cell, (master, _, _) in final.items() if master.startswith("HB") and cell not in named]
     out(f"Delay cells (HB*) of the final stage not named as hold cells: {len(delay_cells)}")
     return names, origin, final
@@ -283,16 +283,17 @@ def tables(args):
                 f"{text(worst(row['slack_ps'] for row in timed)):>7} with, "
                 f"{text(worst(row['slack_without_ps'] for row in timed)):>7} without")
 
-    # scan links: each distinct path once, in the sign-off reading where it
-    # is worst without its hold cells
+    # links: each distinct path once, in the sign-off reading where it is
+    # worst without its hold cells
     out()
-    out("Scan links that sign-off needs hold cells on, each path once in its worst sign-off reading (ps):")
+    out("Links that sign-off needs hold cells on, from registers and ports, each path once in its worst")
+    out("sign-off reading (ps):")
     out(f"  {'class':<26}{'cause':<20}{'links':>6}{'cells':>6}{'area':>7}{'same':>6}{'skew':>18}"
         f"{'nominal skew':>18}{'bare path':>18}{'check':>16}")
     links = {}
     for cell in cells:
         label = classes[cell][0]
-        if label not in SCAN or needs[cell] != "sign-off":
+        if label not in LINKS or needs[cell] != "sign-off":
             continue
         name = min((name for name in SIGNOFF if found[name][cell]["slack_without_ps"] is not None),
                    key=lambda name: found[name][cell]["slack_without_ps"])
@@ -316,7 +317,8 @@ def tables(args):
             f"{same:>6}{spread(1):>18}{spread(2):>18}{spread(3):>18}{spread(4):>16}")
     out("  (min/median/max; skew is the capture clock less the launch clock as the check takes them, nominal skew")
     out("  the same midway between early and late, bare path the launch clock to the data pin without hold cells,")
-    out("  check the required time less the capture clock; same leaf counts links whose two clock pins share a driver)")
+    out("  check the required time less the capture clock; same leaf counts links whose two clock pins share a driver;")
+    out("  a port launches at its input delay after the clock of the register that the port delays count from)")
 
     table = Path(args.trace, "cells.tsv")
     with table.open("w") as handle:
