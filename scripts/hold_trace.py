@@ -268,6 +268,16 @@ def tables(args):
     out(f"  {'total':<26}{row}")
 
     out()
+    out("The same by the stage whose repair inserted the cells, count and area um2:")
+    out(f"  {'stage':<26}" + "".join(f"{'(' + str(index) + ')':>19}" for index in range(1, len(NEEDS) + 1)))
+    for name in stages:
+        row = ""
+        for need in NEEDS:
+            chosen = [cell for cell in cells if origin[cell] == name and needs[cell] == need]
+            row += f"{len(chosen):>8} {sum(area[c] for c in chosen):>9.1f} "
+        out(f"  {name:<26}{row}")
+
+    out()
     out("Hold checks that each class's cells serve: cells whose path goes below zero without its hold cells,")
     out("and the worst slack with and without them (ps), by reading:")
     for label in order:
