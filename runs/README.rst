@@ -46,6 +46,7 @@ run                                    stage reached        WNS          TNS    
 `release run`_ e333632, flat, ECO      flat, both levels    +18.9 ps     0         +6.8 ps      none             none       eight partitions as netlists
 `release run`_ e333632, budgets, ECO   second set, timing   +10.3 ps     0         +12.9 ps     none             none       every port group met
 `DRC windows`_, ECO'd top              DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows
+`sru_top hold trace`_                  trace of ECO'd top   not read     none      +11.8 ps     none             none       2,693 of 7,903 hold cells needed
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -65,6 +66,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top budget repair: sru_top_budget_repair.rst
 .. _sru_top eco: sru_top_eco.rst
 .. _DRC windows: drc_windows.rst
+.. _sru_top hold trace: sru_top_hold_trace.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 

@@ -65,6 +65,8 @@ Open:
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins (Specification, Cross-boundary paths).
 - The top's repair against the budget views costs SLVT cells and area that the real views do not need (`runs/sru_top_budget_repair.rst`); its recovery is the next job.
+- Of the ECO'd top's 7,903 hold cells (579.6 um2), sign-off needs 2,693 (202.1 um2). No reading of the hold trace needs 4,357 (321.6 um2), among them all 2,722 on the `phy_tx` paths, 2,476 of which the global route stage's repair inserted, and the scan links that do need them need them for the derated skew between clock leaves (`runs/sru_top_hold_trace.rst`).
+- Flat timing in `shift` reads the platform's register libraries, with which the registers behind clock gates get no rising clock edge while `scan_en` is held on, as the hold trace's first `shift` reading showed. Whether that hides paths from flat timing's `shift` figures was not examined. The hold trace reads sign-off's copies of those libraries.
 - The ECO's two new registers are on no scan chain, and `ID` does not tell release 1.1 from 1.0 (Design review, M12).
 - M8 of the review, a `TX_MASK` write in flight at a ring reset, has no bench phase.
 
@@ -100,6 +102,7 @@ Other targets:
 | `make eco-bench-1.0 eco-bench-1.1` | the release 1.1 bench on the 1.0 RTL, where its new phases fail, and on the patched RTL |
 | `make drc-seeds-sru_module drc-seeds-sru_top` | the sign-off command's DRC on further window draws, each seed in a folder of its own |
 | `make trace` | the trace of the top's repair against the budget views (`runs/sru_top_budget_repair.rst`) |
+| `make -j3 FLOW_CORES=1 trace-hold` | the trace of the top's hold cells to the paths and checks they serve, for any build of the top (`runs/sru_top_hold_trace.rst`) |
 | `make checks` | the project's own checks on the final views (SLVT share, clock balance, scan shift, four-state reset, flat timing, the partition pins against the budget set in force, the generated partition constraints) |
 | `make budgets-derive budgets-sdc` | the second port budget set from flat timing, and the partition's constraints of every set from its template and budget file |
 | `make integration-figures` | the tables of the integration notes, from the views and the runs that made them |
