@@ -210,7 +210,10 @@ $(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib: $(SRU_MODULE_REAL_VIEWS)/sru_module
 	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* --joined scan_out=scan_in \
 	  $(if $(filter fast,$*),--inputs-only) --output $@
 
-$(sru_top_stamps)/floorplan.sum: $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib)
+# Every stage of the top times through the views, so each stage's stamp
+# holds them.
+$(foreach stage,floorplan place_gp place cts grt route finish eco,$(sru_top_stamps)/$(stage).sum): \
+  $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib)
 
 # The partition's sign-off run writes its final netlist and parasitics.
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):
