@@ -192,14 +192,14 @@ budgets-sdc:
 # from the partition's sign-off views and its own runs, which the budget check
 # reads too, and the top's synthesis, sign-off and the checks read the real
 # views. A scan output drives the next partition's scan input of the same
-# chain, so that link is held once, at the output.
-#
-# The fast view moves the inputs' hold checks alone, and holds the scan link
-# at the next partition's input. Moving the outputs' early clock-to-output
-# down to the budget's lower bound put the repair's 10 ps and the clock's
-# 8 ps of uncertainty on top of the 30 ps that the bound already keeps: in
-# release 1.1, 3,860 hold buffers stood behind partition outputs, where
-# neither sign-off nor the budget check needed one (runs/sru_top_recovery.rst).
+# chain, so that link is held once, at the output, and so is each ring link
+# between neighbouring partitions in the fast view. The slow view leaves the
+# ring's pins as they are (scripts/port_budgets.py). The PHY outputs keep
+# their real early clock-to-output in the fast view: they drive the top's PHY
+# ports directly, whose own hold the budget's lower bound of -30 ps asks
+# nothing of, and moving them to that bound took 1,300 hold buffers that
+# neither sign-off nor the budget check needed (runs/sru_top_recovery.rst).
+
 SRU_MODULE_BUDGET_VIEWS := $(BUILD)/sru_top/budget_views
 SRU_MODULE_REAL_VIEWS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
 
@@ -207,8 +207,9 @@ $(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib: $(SRU_MODULE_REAL_VIEWS)/sru_module
   $(SPEF_sru_module_slow) $(SPEF_sru_module_fast) constraints/sru_module/func.sdc scripts/partition_ports.tcl \
   scripts/port_budgets.py
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-partition-func-$*
-	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* --joined scan_out=scan_in \
-	  $(if $(filter fast,$*),--inputs-only) --output $@
+	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* \
+	  --joined scan_out=scan_in $(if $(filter fast,$*),ring_out_data=ring_in_data ring_out_valid=ring_in_valid --keep-early phy_tx) \
+	  --output $@
 
 # Every stage of the top times through the views, so each stage's stamp
 # holds them.

@@ -572,9 +572,10 @@ def slack(args):
 # the next (--joined OUTPUT=INPUT), moving both ends would hold the link to
 # the sum of two slacks, while each pin's budget asks only for the larger. So
 # the output pin there moves by the larger of the two ends' slack and the
-# input pin stays. Ports on ring_clk are left as they are: the ring joins
-# neighbouring partitions through the strip's ring stops too, and its paths
-# keep most of the ring's 5 ns.
+# input pin stays. Ports on ring_clk move in the fast view alone. Their setup
+# side would hold a ring link between neighbouring partitions to the sum of
+# both ends' slack, past the ring's 5 ns, while their hold side only asks for
+# padding, without which a top missed the ring's hold budgets by up to 23 ps.
 VIEW_CORNERS = {"slow": ("setup_ps", "setup_rising", False), "fast": ("hold_ps", "hold_rising", True)}
 VIEW_TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"),
                "hold_rising": ("rise_constraint", "fall_constraint"),
@@ -616,13 +617,15 @@ def views(args):
             if ports[out_pin][1] != ports[in_pin][1]:
                 continue
             values = [ports[pin][2] for pin in (out_pin, in_pin) if ports[pin][2] is not None]
-            held, free = (in_pin, out_pin) if args.inputs_only else (out_pin, in_pin)
-            ports[held] = ports[held][:2] + (max(values) if values else None,)
-            ports[free] = ports[free][:2] + (None,)
+            ports[out_pin] = ports[out_pin][:2] + (max(values) if values else None,)
+            ports[in_pin] = ports[in_pin][:2] + (None,)
     try:
         lines = Path(args.view).read_text().splitlines()
     except OSError as error:
         fail(str(error))
+    def kept(name, direction):
+        return direction == "output" and early and group_of(name) in (args.keep_early or [])
+
     moved = {}
     pin = group_type = group_pin = table = None
     conditional = False
@@ -651,8 +654,9 @@ def views(args):
             direction, clock, value = ports[pin]
             wanted = check_type if direction == "input" else "rising_edge"
             # a pin's checks against another clock, as the scan enable has, stay
-            if clock != "ring_clk" and value is not None and value > 0 and group_type == wanted and group_pin == clock \
-                    and (direction == "input" or conditional == early and not args.inputs_only):
+            if (clock != "ring_clk" or early) and value is not None and value > 0 and group_type == wanted \
+                    and group_pin == clock and not kept(pin, direction) \
+                    and (direction == "input" or conditional == early):
                 # an early output delay moves down by the hold slack, a late
                 # one up by the setup slack, and an input check up by either
                 shift = -value if direction == "output" and early else value
@@ -671,8 +675,8 @@ def views(args):
             table = None
         out.append(line)
     missing = sorted(pin for pin, (direction, clock, value) in ports.items()
-                     if clock != "ring_clk" and value is not None and value > 0 and pin not in moved
-                     and (direction == "input" or not args.inputs_only))
+                     if (clock != "ring_clk" or early) and value is not None and value > 0 and pin not in moved
+                     and not kept(pin, direction))
     if missing:
         more = f" and {len(missing) - 1} more pins" if len(missing) > 1 else ""
         fail(f"{args.view}: {missing[0]}{more} has no {check_type} or clock edge table to move")
@@ -729,8 +733,8 @@ def main():
     command.add_argument("--corner", required=True, choices=tuple(VIEW_CORNERS))
     command.add_argument("--joined", nargs="*", metavar="OUTPUT=INPUT",
                          help="an output bus that drives the same bits of an input bus of the next partition")
-    command.add_argument("--inputs-only", action="store_true",
-                         help="move the inputs' checks alone; the outputs keep the real clock-to-output")
+    command.add_argument("--keep-early", nargs="*", metavar="GROUP",
+                         help="output groups whose early clock-to-output stays real in the fast view")
     command.add_argument("--output", required=True)
     command.set_defaults(run=views)
 

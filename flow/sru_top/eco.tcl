@@ -36,11 +36,21 @@ proc worst_pin_slack {cell} {
   return $worst
 }
 
-# logic cells of a flavour, fill and taps left out
+# The slow view holds a scan link between partitions at the scan output alone,
+# so the first partition's scan inputs keep their real timing, and it leaves
+# the ring's pins at theirs. The cells ahead of the partitions' scan and ring
+# inputs therefore keep their flavour.
+set scan_cone [dict create]
+foreach cell [get_fanin -to [get_pins {*/scan_in* */ring_in* */ring_rst_n}] -only_cells] {
+  dict set scan_cone [get_full_name $cell] 1
+}
+
+# logic cells of a flavour, fill, taps and the scan inputs' cones left out
 proc flavour_cells {suffix} {
   lmap cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$suffix"] {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [get_property $cell ref_name]]} continue
     if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+    if {[dict exists $::scan_cone [get_full_name $cell]]} continue
     set cell
   }
 }

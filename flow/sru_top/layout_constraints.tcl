@@ -23,3 +23,11 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
 # coupling, which sign-off does not time: that took 1,800 more hold buffers,
 # 540 of them behind PHY outputs with 40 ps of hold slack or more.
 set_clock_uncertainty -hold $::env(LAYOUT_HOLD_UNCERTAINTY) [all_clocks]
+
+# ring outputs
+# The fast view holds each ring link between partitions at its ring output,
+# and so lowers the early clock-to-output there by up to 81.7 ps. At the
+# ring output ports, which only the last partition drives and whose hold the
+# budget asks nothing of, sign-off times the real clock-to-output, so the
+# layout gives them that much more outside delay for hold.
+set_output_delay {*}[at_mean_arrival ring_clk] -min 85 [get_ports {ring_out_valid ring_out_data[*]}]
