@@ -24,7 +24,16 @@ Only exit status 0 passes. Registers are compared from the first cycle, state by
 Runs
 ----
 
-The top's final netlist of release 1.2 does not exist yet, because its layout has not been run. The target was therefore run with ``RELEASE_NETLIST_sru_top`` set to other netlists, at three threads, each from the inputs named below:
+The release run of release 1.2 gave the top's final netlist, and the target proved it equal to release 1.1's:
+
+::
+
+   make checks-release-equivalence PREVIOUS_NETLIST_sru_top=.../e333632/build/signoff/sru_top_eco/layout/final.v \
+     RELEASE_NETLIST_sru_top=.../release-1.2/build/signoff/sru_top/layout/final.v
+
+Verdict: equivalent (exit 0), 17,283 compare points, all compared, in 4.4 s at two threads. The 1.2 netlist holds 2,912 scan flip-flops, 12 plain flip-flops (the synchronizer stages) and 7 clock gates, against 2,910, 14 and 7 in release 1.1: the two new registers of the mask control are scan flip-flops now, paired by name with their plain partners of release 1.1, and the top, synthesized again from the RTL, no longer carries the snapshot bits' old logic that the ECO left unloaded.
+
+Before the layout existed, the target was run with ``RELEASE_NETLIST_sru_top`` set to other netlists, at three threads, each from the inputs named below:
 
 * 1.1 final: ``build/signoff/sru_top_eco/layout/final.v`` of the release run of commit e333632.
 * 1.1 synthesized: ``build/sru_top_eco/flow/results/asap7/sru_top/base/1_2_yosys.v`` of the same build.
