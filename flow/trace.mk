@@ -104,6 +104,9 @@ hold_views_budget = $(TRACE_BUDGET_VIEWS)
 hold_sdc_func = constraints/sru_top/func.sdc
 hold_sdc_shift = constraints/sru_top/shift.sdc
 hold_sdc_layout = flow/sru_top/layout_constraints.tcl
+# the layout's hold uncertainty, margin included; release 1.1's layout kept
+# the constraints' 8 ps and repaired to a margin instead
+TRACE_HOLD_UNCERTAINTY ?= $(shell sed -n 's/^export LAYOUT_HOLD_UNCERTAINTY *= *//p' flow/sru_top/config.mk)
 
 .PHONY: trace-hold trace-hold-stages
 
@@ -120,7 +123,7 @@ $(HOLD_TRACE)/%/hold.tsv: FORCE
 	  CHECK_NETLISTS=$(TRACE_SIGNOFF)/layout/final.v \
 	  CHECK_VIEWS=$(hold_views_$(call hold_part,1,$*))/sru_module_$(call hold_part,3,$*).lib \
 	  CHECK_SPEF=$(call hold_spef,$(call hold_part,3,$*)) CHECK_SDC=$(hold_sdc_$(call hold_part,2,$*)) \
-	  LAYOUT_SDC=$(hold_sdc_func) \
+	  LAYOUT_SDC=$(hold_sdc_func) LAYOUT_HOLD_UNCERTAINTY=$(TRACE_HOLD_UNCERTAINTY) \
 	  $(HOLD_TIMER) scripts/hold_trace.tcl > $(@D)/log 2>&1; \
 	  status=$$?; sed 's|^|$*: |' $(@D)/report.txt 2>/dev/null; \
 	  [ $$status = 0 ] && [ "$$(tail -1 $(@D)/report.txt)" = PASS ] && [ -s $@ ] || { echo "$*: failed, see $(@D)/log"; exit 1; }
