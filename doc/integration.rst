@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the release run of release 1.1, ``make signoff`` from a clean checkout of commit e333632 (Runs, Release run): the signed-off layouts of the partition and of the ECO'd top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of release 1.2, ``make signoff`` from a clean checkout of commit 4f38554 (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -57,9 +57,9 @@ The drop inside the block is limited to 2.5% of the supply per rail, shared betw
 =============  ========  ================  ==============  ============================
 level          limit     static IR drop    power           run
 =============  ========  ================  ==============  ============================
-top            2.0%      1.693%            329.34 mW       release run, ECO'd top
-partition      0.5%      0.347%            38.16 mW        release run, partition
-block          2.5%      2.04%             329.34 mW       both
+top            2.0%      1.689%            326.28 mW       release run of release 1.2
+partition      0.5%      0.347%            38.16 mW        release run of release 1.2
+block          2.5%      2.04%             326.28 mW       both
 =============  ========  ================  ==============  ============================
 
 Power is taken at the workload run's activity and counts the eight partitions (305.31 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
@@ -79,15 +79,15 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      443.5        245.8            201.6 to 226.4 ps
-clk       TT      319.0        171.4            141.3 to 161.1 ps
-clk       FF      247.9        129.2            107.7 to 125.3 ps
-ring_clk  SS      412.2        100.6            75.1 to 81.7 ps
-ring_clk  TT      304.9        70.4             53.5 to 58.4 ps
-ring_clk  FF      241.8        52.9             41.0 to 45.1 ps
+clk       SS      425.9        245.8            201.6 to 226.4 ps
+clk       TT      307.9        171.4            141.3 to 161.1 ps
+clk       FF      240.0        129.2            107.7 to 125.3 ps
+ring_clk  SS      430.5        100.6            75.1 to 81.7 ps
+ring_clk  TT      311.6        70.4             53.5 to 58.4 ps
+ring_clk  FF      243.9        52.9             41.0 to 45.1 ps
 ========  ======  ===========  ===============  ==================
 
-The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 24.8 ps of it at the slow corner and 11.6 ps at the fast corner (Runs, Release run). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 21.8 ps of it at the slow corner and 15.1 ps at the fast corner (Runs, Release run), but for partition 4's ``ring_clk`` registers, which lag by 65.9 and 54.1 ps in release 1.2 and miss the 30 ps of the clock balance check. The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -148,9 +148,9 @@ The block has ten scan chains, each on one clock. Chains 5 to 9 pass through the
 =======  ==============  ============  ==============  ==================================================
 chain    clock           flip-flops    at scan_out     contents
 =======  ==============  ============  ==============  ==================================================
-0        ``clk``         684           as shifted in   the top's own flip-flops
+0        ``clk``         685           inverted        the top's own flip-flops
 1        ``clk``         685           inverted        the top's own flip-flops
-2        ``clk``         684           as shifted in   the top's own flip-flops
+2        ``clk``         685           inverted        the top's own flip-flops
 3        ``clk``         685           inverted        the top's own flip-flops
 4        ``ring_clk``    172           as shifted in   the top's own flip-flops
 5        ``clk``         5,416         as shifted in   partition chain 0 (677) of partitions 0 to 7
@@ -160,7 +160,12 @@ chain    clock           flip-flops    at scan_out     contents
 9        ``ring_clk``    1,168         as shifted in   partition chain 4 (146) of partitions 0 to 7
 =======  ==============  ============  ==============  ==================================================
 
-The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 701 and 691 on chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
+The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 697, 695, 687 and 695 on chains 0 to 3 of release 1.2, where release 1.1 inverted only chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
+
+Release 1.2
+-----------
+
+Release 1.2 has the change of release 1.1 in its RTL and lays the top out again from it. Nothing changes at the block's pins: the outline, the partitions' places, the pins with their shapes and order (checked by ``make checks-pins-sru_top``), the port constraints and the partition with all of its views are those of releases 1.0 and 1.1. The top's GDS, netlist and SPEF are new. The two registers of ``STATUS`` bits 2 and 3 are now on the top's own scan chains, which hold 685 flip-flops each where chains 0 and 2 held 684, and all four now return their data inverted (Scan), and the top is equivalent to release 1.1's in function mode (``runs/sru_top_equivalence.rst``). The top's setup, hold and power figures of this page are those of the release run of release 1.2, and its clock arrivals moved by up to 18.4 ps (``ring_clk`` at SS, later) and 17.5 ps (``clk`` at SS, earlier), so the die's tree must balance against the new figures under Clocks. Partition 4's ``ring_clk`` registers lag the block's by 65.9 ps at SS, which the clock balance check does not accept, and the ring's budgets at ``ring_in`` miss by 95.9 ps at partition 4: both are open, and the layout is not ready for integration until they are closed. ``ID`` is unchanged, so software can't tell releases 1.1 and 1.2 apart from the block's registers.
 
 Release 1.1
 -----------

@@ -47,6 +47,12 @@ run                                    stage reached        WNS          TNS    
 `release run`_ e333632, budgets, ECO   second set, timing   +10.3 ps     0         +12.9 ps     none             none       every port group met
 `DRC windows`_, ECO'd top              DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows
 `sru_top hold trace`_                  trace of ECO'd top   not read     none      +11.8 ps     none             none       2,693 of 7,903 hold cells needed
+`sru_top recovery`_                    15 layouts of 1.2    +12.6 ps     0         +9.3 ps      not read         not run    run 13, as released; ``--only`` slack
+`release run`_ 4f38554, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, as release 1.1
+`release run`_ 4f38554, top            SIGNOFF PASS         +12.6 ps     0         +9.3 ps      0                0          3,610 um2 of cells, 15,510 synth
+`release run`_ 4f38554, flat           flat, both levels    +20.8 ps     0         +7.6 ps      none             none       eight partitions as netlists
+`release run`_ 4f38554, budgets        second set, timing   -95.9 ps     -95.9 ps  +13.1 ps     none             none       23 of 24 groups met, ``ring_in``
+`DRC windows`_, 1.2 top                DRC alone, 5 draws   not timed    none      not timed    none             0          397 of 900 windows
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -67,6 +73,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top eco: sru_top_eco.rst
 .. _DRC windows: drc_windows.rst
 .. _sru_top hold trace: sru_top_hold_trace.rst
+.. _sru_top recovery: sru_top_recovery.rst
 
 The synthesis slack is the synthesis tool's estimate of the layout. The hold figure of the trial placement is at the slow corner with ideal clocks, so it says nothing yet about hold at sign-off.
 

@@ -55,7 +55,7 @@ Every run passed its three items, with the stock markers in 15 or 16 rules. One 
 
 The five draws covered 391 of the 900 windows, and each seed added fewer. The draw favours the top's own logic. Of the 180 windows of each draw, 156 to 163 lay among the 450 windows in which a cell of the top's own has its origin, and of those 297 are covered. The other 450 windows, rows 1 to 10, lie over the partitions and the channels between them, and 94 of them are covered.
 
-The top's windows also check the partition's layout in the top's context, in whichever instance they fall on. Over the eight instances the five draws reach 24 of the partition's 66 windows whole and every one of them in part. Of the 14 windows that the partition's own draws leave out, over the SRAMs, they reach between 59% and 100% each, and 4 whole (``drc_windows_sru_top.txt``). Those parts of the SRAM supply vias and of the wires over the SRAMs were checked with no judged marker.
+The top's windows also check the partition's layout in the top's context, in whichever instance they fall on. Over the eight instances the five draws reach 24 of the partition's 66 windows whole and every one of them in part. Of the 14 windows that the partition's own draws leave out, over the SRAMs, they reach between 59% and 100% each, and 4 whole (``drc_windows_sru_top.txt`` as of commit 05ed640). Those parts of the SRAM supply vias and of the wires over the SRAMs were checked with no judged marker.
 
 ECO'd top
 ---------
@@ -72,6 +72,27 @@ default  180      180   180 / 900  0                246,818        in the sign-o
 4        180      32    391 / 900  0                249,040        35 min 36 s
 =======  =======  ====  =========  ===============  =============  ===========
 
+Release 1.2 top
+---------------
+
+The top of release 1.2 is laid out again, and its partition is that of release 1.1. It was checked on the build of the release run of commit 4f38554, with the same command on ``signoff/sru_top.toml``. The build folder linked ``sru_module`` and ``sru_top`` to that build's folders, and every seed run's report gives the checksums of the top's DEF and GDS and of the partition's GDS that the release report gives. The partition's DEF and LEF equal release 1.1's byte for byte, and its GDS differs only in the date stamps of its library and structure records, so the partition was not checked again. Seeds 1 and 2 ran side by side as soon as the top's GDS was written, beside the release run's two sign-off runs of the top, and seeds 3 and 4 after them (load average up to 34).
+
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
+seed     drawn    new   covered    judged markers   stock markers  check time  wall time    peak memory
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
+default  180      180   180 / 900  0                255,962        3,546 s     not timed    not measured
+1        180      83    263 / 900  0                262,279        2,162 s     36 min 3 s   4.04 GB
+2        180      56    319 / 900  0                258,916        2,200 s     36 min 41 s  4.06 GB
+3        180      47    366 / 900  0                258,336        1,872 s     31 min 14 s  4.07 GB
+4        180      31    397 / 900  0                259,032        1,905 s     31 min 46 s  4.04 GB
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
+
+Every run passed its three items, with the stock markers in 15 or 16 rules. The default row is the release run's sign-off, whose check took 3,546 s beside the seed runs. The largest single process held 3.30 GB.
+
+The five draws covered 397 of the 900 windows, six more than on the 1.0 layout, whose cells stood elsewhere and drew other windows. Of each draw, 153 to 162 windows lay among the 450 where a cell of the top's own has its origin, and of those 297 are covered, and 100 of the 450 over the partitions and their channels. Over the eight partition instances the draws reach 25 of the partition's 66 windows whole. Of its 14 windows over the SRAMs they reach between 59% and 100% each, and 5 whole. ``drc_windows_sru_top.txt`` holds the lists of these runs, and the lists of the 1.0 top are in its history.
+
+``make drc-windows`` was run with ``DRC_FIRST_sru_top`` set to the release build's ``signoff/sru_top`` and ``DRC_FIRST_sru_module`` as before. It stopped at the partition, because the partition's seed runs of release 1.0 are no longer on disk. It was run again with ``DRC_SEEDS_sru_module`` empty, the partition's default draw came out as the committed list gives it, and the committed list of the seven draws was kept.
+
 Markers
 -------
 
@@ -81,5 +102,6 @@ Not covered
 -----------
 
 - The partition's 14 windows over the SRAMs, at the partition's own level. No seed is expected to draw them, as above. Parts of them are covered only through the top's windows.
-- 509 of the top's 900 windows, of which 356 lie over the partitions and their channels. More seeds each add fewer windows (32 with the fourth), so a whole cover by draws would take many more runs of about 35 minutes.
+- 509 of the 1.0 top's 900 windows, of which 356 lie over the partitions and their channels. More seeds each add fewer windows (32 with the fourth), so a whole cover by draws would take many more runs of about 35 minutes.
+- 503 of the 1.2 top's 900 windows, of which 350 lie over the partitions and their channels. The fourth seed added 31.
 - The window placement is this record's inference from the window files. The check was not asked for the windows it drew, because its report does not list them.

@@ -1,6 +1,48 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 4f38554 with an empty build folder and an empty HOME, with eight sign-off jobs and the flow at its default of 4 threads, from 07:14 to 08:51 (5,821 s), on a machine shared with the other runs below. It built the partition and the top from the committed files, ran the sign-off command on both and then ``make checks``. Its exit status was 2: both sign-off runs passed, and ``make checks`` failed in the top's clock balance check at both corners and in the budget check, while every other check passed. An earlier start of the same command with ``SIGNOFF_ARGS="--release --record"`` was refused by the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and stopped, and the run above began in a new clone.
+
+The partition is that of releases 1.0 and 1.1. Its synthesized and final netlists, DEF, database, LEF and Liberty views are byte for byte those of the release run of release 1.1, and its GDS and SPEF differ only in their date fields. The top is new.
+
+==============================  =============================================================================
+run                             verdict
+==============================  =============================================================================
+``signoff run``, partition      SIGNOFF PASS, 28 checks passed (figures written)
+``signoff run``, top            SIGNOFF PASS, 29 checks passed, among them ``goals`` (figures written)
+``make checks``                 FAIL: ``checks-clocks-sru_top-slow``, ``checks-clocks-sru_top-fast`` and
+                                ``checks-budgets-v2``; every other check and every bad case passed
+==============================  =============================================================================
+
+=====================================  ==========================  ==========================
+figure                                 partition                   top
+=====================================  ==========================  ==========================
+setup slack, SS                        +27.8 ps                    +12.6 ps
+hold slack, FF                         +7.6 ps                     +9.3 ps (``shift``)
+power, TT (estimate)                   38.16 mW                    326.28 mW
+static IR drop                         0.347%                      1.689% (estimate)
+cell area                              1,921.7 um2                 3,609.5 um2
+placed cells                           11,661                      32,331
+SLVT cells                             336 (2.9%)                  234 (0.7%)
+hold buffers                                                       3,238
+flat timing, setup and hold                                        +20.8 and +7.6 ps
+budget check                                                       ``ring_in`` setup -95.9 ps at partition 4, every
+                                                                   other group met
+clock balance                          within 8.0 ps               partition 4's ``ring_clk`` +65.9 ps (SS) and
+                                                                   +54.1 ps (FF) against 30 ps, the rest within
+                                                                   21.8 ps
+lines and branches covered             100% and 100%               99.76% and 98.21%
+mutants caught, all and control        96.7% and 85%               96.7% and 95%
+DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
+=====================================  ==========================  ==========================
+
+The partition's mutant score read 96.7% again, with the FIFO read-enable mutant among the survivors, although its sign-off now gives every check three times its time-out. The chain lengths that the scan trace found are 685 flip-flops on each of the top's chains 0 to 3 and 172 on chain 4, with every chain shifting its length.
+
+``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, beside the release run and the DRC seed runs (load average up to 34): the partition gave SIGNOFF PASS, 29 checks passed, in 3,323 s; the top gave SIGNOFF PASS, 30 checks passed, in 4,883 s. The sign-off command's DRC ran on the top with seeds 1 to 4, which brings its windows drawn to 397 of 900 with no violation (DRC windows). ``make checks-release-equivalence`` proved the top's final netlist equal to release 1.1's in function mode (Equivalence of the top with release 1.1). ``make handoff`` was not run: it stops when the budget set in force misses, as it does at ``ring_in``.
+
 Release 1.1
 -----------
 

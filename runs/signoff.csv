@@ -24,35 +24,16 @@ sru_top,bench_rx_bits_per_cycle,767.25
 sru_top,bench_rx_latency_cycles,8
 sru_top,bench_tx_bits_per_cycle,767.25
 sru_top,bench_tx_latency_cycles,8
-sru_top,cell_area_um2,4143.39
+sru_top,cell_area_um2,3609.53
 sru_top,core_area_um2,86516.3
 sru_top,die_area_um2,87899.2
 sru_top,excepted_endpoints,440
 sru_top,exceptions,16
-sru_top,hold_slack_ns,0.012585
+sru_top,hold_slack_ns,0.009346
 sru_top,max_delays_ns,15.941
 sru_top,period_ns,0.941
-sru_top,power_mw,329.324
-sru_top,setup_slack_ns,0.010247
-sru_top,synth_cells,15614
-sru_top,timed_endpoints,22714
-sru_top,wire_length_um,879006
-sru_top_eco,bench_align_start_max_cycles,3
-sru_top_eco,bench_align_start_min_cycles,3
-sru_top_eco,bench_rx_bits_per_cycle,767.25
-sru_top_eco,bench_rx_latency_cycles,8
-sru_top_eco,bench_tx_bits_per_cycle,767.25
-sru_top_eco,bench_tx_latency_cycles,8
-sru_top_eco,cell_area_um2,4148.37
-sru_top_eco,core_area_um2,86516.3
-sru_top_eco,die_area_um2,87899.2
-sru_top_eco,excepted_endpoints,440
-sru_top_eco,exceptions,16
-sru_top_eco,hold_slack_ns,0.012588
-sru_top_eco,max_delays_ns,15.941
-sru_top_eco,period_ns,0.941
-sru_top_eco,power_mw,329.338
-sru_top_eco,setup_slack_ns,0.010221
-sru_top_eco,synth_cells,15510
-sru_top_eco,timed_endpoints,22718
-sru_top_eco,wire_length_um,880575
+sru_top,power_mw,326.281
+sru_top,setup_slack_ns,0.012609
+sru_top,synth_cells,15510
+sru_top,timed_endpoints,22722
+sru_top,wire_length_um,869554

@@ -165,6 +165,35 @@ The defaults suit a build of the top without the functional ECO: ``TRACE_SIGNOFF
 
 The script stopped with an error on two bad inputs: a budget view folder that does not exist (``error: cannot read .../sru_module_fast.lib``), and a reading whose table lost a column on one line (``unparsed line``) or a reading left out (``lacks the readings budget-layout-slow``).
 
+Release 1.2
+-----------
+
+The same trace ran on the top of the release run of release 1.2 (commit 4f38554), whose layout keeps its 10 ps of hold margin as clock uncertainty, so its layout readings time hold with 18 ps of uncertainty where sign-off's have 8:
+
+::
+
+   make -j3 FLOW_CORES=1 trace-hold TRACE_BUILD=.../build TRACE_NAME=release-1.2 TRACE_FINAL=eco/6_final \
+     TRACE_BUDGET_VIEW=.../build/sru_top/budget_views/sru_module_slow.lib
+
+It took 11 minutes 24 seconds. Its worst slack in each sign-off reading equals sign-off's at FF, TT and SS in ``func`` and is 0.3 to 0.7 ps worse in ``shift``.
+
+======================================  =====  ========  ======  ============  ==================  ==================
+class                                   cells  area um2  tree    global route  sign-off needs      no reading needs
+======================================  =====  ========  ======  ============  ==================  ==================
+scan shift between strip registers      1,062  64.4      958     104           83, 5.9 um2         6, 0.3 um2
+scan ports                              8      0.6       4       4             4, 0.3 um2          4, 0.3 um2
+to partition pins                       66     4.3       30      36                                34, 2.2 um2
+from partition ``rx_align``             145    9.9       70      75                                72, 4.5 um2
+from partition ``rx_out``               199    12.0      146     53                                172, 10.2 um2
+ring (ports and ring clock)             57     4.5       51      6             49, 4.0 um2
+fabric ports                            1,688  130.6     1,460   228           1,462, 117.4 um2    223, 13.0 um2
+reset ports                             3      0.3       3       0             3, 0.3 um2
+other                                   10     0.6       7       3                                 10, 0.6 um2
+total                                   3,238  227.2     2,729   509           1,601, 128.0 um2    521, 31.1 um2
+======================================  =====  ========  ======  ============  ==================  ==================
+
+No hold cell stands behind a PHY output, and the routed stage inserted none. Of the 1,637 cells that sign-off does not need, 600 serve the layout's 18 ps of uncertainty alone (all on scan links between strip registers), 444 the layout's margin over it, 72 the budget view (53 alone, 19 with the layout's constraints) and 521 no reading. The ``rx_out`` and ``rx_align`` cells that no reading needs stand where the fast view moves the partition outputs, which the budget check needs in part (Recovery of the top's power and area).
+
 Not checked
 -----------
 
