@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- `make checks` fails in two checks, so `make signoff` ended with an error although both sign-offs passed. The budget check misses `ring_in` setup by 95.9 ps at partition 4: the views cannot hold a ring link between neighbouring partitions at both ends, and three ways of holding it each left a ring budget missed (`runs/sru_top_recovery.rst`, runs 8, 11 to 14). The clock balance check misses partition 4's `ring_clk` by +65.9 ps (SS) and +54.1 ps (FF) against 30 ps: one leaf of the ring clock drives the `ring_clk` pins of partitions 3 and 4, 55 um apart, and the routed wire's slow edge at partition 4 lengthens the partition's own insertion from 95 to 157 ps, where the tree stage's estimate read +2.0 ps. Both are the next job, before the layout is handed off for integration.
+- `make checks` fails in two checks, so `make signoff` ended with an error although both sign-offs passed. The budget check misses `ring_in` setup by 95.9 ps at partition 4: the views cannot hold a ring link between neighbouring partitions at both ends, and three ways of holding it each left a ring budget missed (`runs/sru_top_recovery.rst`, runs 8, 11 to 14). The clock balance check misses partition 4's `ring_clk` by +65.9 ps (SS) and +54.1 ps (FF) against 30 ps: one leaf of the ring clock drives the `ring_clk` pins of partitions 3 and 4, 55 um apart, and the routed wire's slow edge at partition 4 lengthens the partition's own insertion from 95 to 157 ps, where the tree stage's estimate read +2.0 ps. Both are listed in `signoff/pending` and are the next job, before the layout is handed off for integration; `make handoff` stops on the budget miss, so no 1.2 hand-off was written.
 - Sign-off's worst hold fell from +12.6 to +9.3 ps, in `shift`; the layout's own timing reads its reset and port paths a few picoseconds better than sign-off.
 - The partition's mutant score read 96.7% again in the loaded release run: the three-fold `patience` of the partition's sign-off did not lift the CPU limit under which the proof of the FIFO read-enable mutant runs (`runs/mutants_patience.rst`).
 - The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed, and 503 of the 1.2 top's 900 windows were not drawn in five draws (`runs/drc_windows.rst`).
