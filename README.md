@@ -6,7 +6,7 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Release 1.2 is commit 4f38554. It has the refused-mask change of release 1.1 (`STATUS` bits 2 and 3, Interface, Masks) in its RTL, whose freeze it is, and a top laid out again from that RTL by a flow whose repair was set right at its causes (`runs/sru_top_recovery.rst`). The partition, the top's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from its release run: `make signoff` as one command in a clean clone of commit 4f38554 with an empty build folder and HOME, and `signoff run --release` on the same build (`runs/release.rst`). Commits after 4f38554 add records and documents, which the build does not use. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Release 1.2 is commit 4f38554. It has the refused-mask change of release 1.1 (`STATUS` bits 2 and 3, Interface, Masks) in its RTL, whose freeze it is, and a top laid out again from that RTL by a flow whose repair was set right at its causes (`runs/sru_top_recovery.rst`). The partition, the top's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from its release run: `make signoff` as one command in a clean clone of commit 4f38554 with an empty build folder and HOME, and `signoff run --release` on the same build (`runs/release.rst`). Commits after 4f38554 add records, documents, the pending list and a setting of the hold trace, none of which the build uses. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
