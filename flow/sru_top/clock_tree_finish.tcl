@@ -105,8 +105,11 @@ proc own_leaf {iterm index} {
 
 # partition clock pins
 # The tree builder meets a partition's clock pin by the latest insertion delay
-# of its view, so that its registers come ahead of the strip's. A clk pin that
-# shares its net with the strip's registers first takes a leaf of its own.
+# of its view, so that its registers come ahead of the strip's. A clock pin
+# that shares its net with the strip's registers or with another partition's
+# pin first takes a leaf of its own: a ring_clk leaf that drove two partitions
+# 55 um apart gave the farther one a slow edge on its routed wire, and its
+# registers came 66 ps after the strip's at SS (runs/sru_top_recovery.rst).
 # Each pin then takes copies of its driver in front of it, one at a time, for
 # as long as a copy brings the partition's registers nearer the strip's mean
 # at the worse corner. The hold at the PHY inputs that this takes is left to
@@ -117,10 +120,8 @@ foreach clock {clk ring_clk} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $clock]
-    if {$clock eq "clk"} {
-      own_leaf $iterm $index
-      incr index
-    }
+    own_leaf $iterm $index
+    incr index
     set pin "[$inst getName]/$clock"
     set offsets [partition_offset $pin $clock $means]
     set added 0
