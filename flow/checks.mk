@@ -203,18 +203,22 @@ budgets-sdc:
 SRU_MODULE_BUDGET_VIEWS := $(BUILD)/sru_top/budget_views
 SRU_MODULE_REAL_VIEWS ?= $(BUILD)/sru_module/flow/results/asap7/sru_module/base
 
-$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib: $(SRU_MODULE_REAL_VIEWS)/sru_module_%.lib $(NETLIST_sru_module) \
+$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib $(SRU_MODULE_BUDGET_VIEWS)/sru_module_%_moves.tcl: \
+  $(SRU_MODULE_REAL_VIEWS)/sru_module_%.lib $(NETLIST_sru_module) \
   $(SPEF_sru_module_slow) $(SPEF_sru_module_fast) constraints/sru_module/func.sdc scripts/partition_ports.tcl \
   scripts/port_budgets.py
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-partition-func-$*
 	python3 scripts/port_budgets.py views --runs $(CHECKS) --view $< --corner $* \
 	  --joined scan_out=scan_in $(if $(filter fast,$*),ring_out_data=ring_in_data ring_out_valid=ring_in_valid --keep-early phy_tx) \
-	  --output $@
+	  --output $(SRU_MODULE_BUDGET_VIEWS)/sru_module_$*.lib --moves $(SRU_MODULE_BUDGET_VIEWS)/sru_module_$*_moves.tcl
 
 # Every stage of the top times through the views, so each stage's stamp
-# holds them.
+# holds them. The stages that read the layout's constraints hold the fast
+# view's moves of the outputs too, which those give back at the level's
+# output ports.
 $(foreach stage,floorplan place_gp place cts grt route finish eco,$(sru_top_stamps)/$(stage).sum): \
   $(CORNERS:%=$(SRU_MODULE_BUDGET_VIEWS)/sru_module_%.lib)
+$(foreach stage,cts route,$(sru_top_stamps)/$(stage).sum): $(SRU_MODULE_BUDGET_VIEWS)/sru_module_fast_moves.tcl
 
 # The partition's sign-off run writes its final netlist and parasitics.
 $(NETLIST_sru_module) $(SPEF_sru_module_slow) $(SPEF_sru_module_fast):

@@ -124,6 +124,7 @@ $(HOLD_TRACE)/%/hold.tsv: FORCE
 	  CHECK_VIEWS=$(hold_views_$(call hold_part,1,$*))/sru_module_$(call hold_part,3,$*).lib \
 	  CHECK_SPEF=$(call hold_spef,$(call hold_part,3,$*)) CHECK_SDC=$(hold_sdc_$(call hold_part,2,$*)) \
 	  LAYOUT_SDC=$(hold_sdc_func) LAYOUT_HOLD_UNCERTAINTY=$(TRACE_HOLD_UNCERTAINTY) \
+	  BUDGET_VIEW_MOVES=$(TRACE_BUDGET_VIEWS)/sru_module_fast_moves.tcl \
 	  $(HOLD_TIMER) scripts/hold_trace.tcl > $(@D)/log 2>&1; \
 	  status=$$?; sed 's|^|$*: |' $(@D)/report.txt 2>/dev/null; \
 	  [ $$status = 0 ] && [ "$$(tail -1 $(@D)/report.txt)" = PASS ] && [ -s $@ ] || { echo "$*: failed, see $(@D)/log"; exit 1; }

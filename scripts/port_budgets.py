@@ -627,6 +627,7 @@ def views(args):
         return direction == "output" and early and group_of(name) in (args.keep_early or [])
 
     moved = {}
+    lowered = {}
     pin = group_type = group_pin = table = None
     conditional = False
     shift = 0.0
@@ -661,6 +662,8 @@ def views(args):
                 # one up by the setup slack, and an input check up by either
                 shift = -value if direction == "output" and early else value
                 moved.setdefault(pin, set()).add(table)
+                if direction == "output" and early:
+                    lowered[pin] = (clock, value)
             out.append(line)
             continue
         if table is not None and "values" in line or table is not None and line.lstrip().startswith('"'):
@@ -686,6 +689,15 @@ def views(args):
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(f"/* generated-by: scripts/port_budgets.py views from {args.view} */\n"
                                  + "\n".join(out) + "\n")
+    if args.moves:
+        # The layout gives an output port of the level that such a pin drives
+        # the move back as outside delay for hold (flow/sru_top/layout_constraints.tcl).
+        lines = [f"# generated-by: scripts/port_budgets.py views from {args.view}",
+                 "# the outputs whose early clock-to-output this view lowers: clock and ps",
+                 "set ::budget_view_moves [dict create]"]
+        lines += [f"dict set ::budget_view_moves {{{pin}}} {{{clock} {value:g}}}"
+                  for pin, (clock, value) in sorted(lowered.items())]
+        Path(args.moves).write_text("\n".join(lines) + "\n")
     report = [f"{args.output}: {len(moved)} of {len(ports)} pins held to their budgets at the {args.corner} corner"]
     groups = {}
     for pin in moved:
@@ -736,6 +748,7 @@ def main():
     command.add_argument("--keep-early", nargs="*", metavar="GROUP",
                          help="output groups whose early clock-to-output stays real in the fast view")
     command.add_argument("--output", required=True)
+    command.add_argument("--moves", help="Tcl file of the outputs whose early clock-to-output the view lowers")
     command.set_defaults(run=views)
 
     args = parser.parse_args()

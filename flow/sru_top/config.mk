@@ -29,6 +29,8 @@ SRU_MODULE_BUDGET_VIEWS ?= build/sru_top/budget_views
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRU_MODULE_BUDGET_VIEWS)/sru_module_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRU_MODULE_BUDGET_VIEWS)/sru_module_fast.lib
+# the partition outputs whose early clock-to-output the fast view lowers
+export BUDGET_VIEW_MOVES = $(SRU_MODULE_BUDGET_VIEWS)/sru_module_fast_moves.tcl
 export ADDITIONAL_GDS = $(SRU_MODULE_VIEWS)/6_final.gds
 # the partition's SRAMs have no layout
 export GDS_ALLOW_EMPTY = fake.*
