@@ -1,3 +1,25 @@
+# The layout's constraints (flow/sru_top/layout_constraints.tcl) find the net
+# of an output port with get_nets -of_objects, which the layout's timer takes
+# for a port and the stand-alone timer refuses ("unsupported object type
+# Port"). In a netlist the net of a port bears the port's name, so here a port
+# given to get_nets -of_objects is looked up by that name. Any other error
+# stands.
+rename get_nets timer_get_nets
+proc get_nets {args} {
+  if {![catch [linsert $args 0 timer_get_nets] nets]} {
+    return $nets
+  }
+  set at [lsearch -exact $args -of_objects]
+  if {$at < 0 || ![string match "*unsupported object type Port*" $nets]} {
+    error $nets
+  }
+  set names {}
+  foreach port [lindex $args [expr {$at + 1}]] {
+    lappend names [get_full_name $port]
+  }
+  return [eval [linsert [lreplace $args $at [expr {$at + 1}]] 0 timer_get_nets] [list $names]]
+}
+
 source [file join [file dirname [info script]] load_design.tcl]
 
 report_worst -min hold
