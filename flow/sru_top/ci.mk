@@ -51,7 +51,8 @@ sru_top_picture = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FL
 sru_top-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/3_place.def
 	$(sru_top_picture) RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/runs/sru_top_placed.png run
 
-sru_top-routed-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/base/6_final.def
+# the released layout is the timing ECO's, after the flow's own route
+sru_top-routed-picture: $(BUILD)/sru_top/flow/results/asap7/sru_top/eco/6_final.def
 	$(sru_top_picture) RUN_LOG_NAME_STEM=routed_picture PICTURE_DEF=$(CURDIR)/$< PICTURE_WIRES=1 \
 	  PICTURE_FILE=$(CURDIR)/runs/sru_top_routed.png run
 
