@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the release run of release 1.2, ``make signoff`` from a clean checkout of commit 4f38554 (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of release 1.2, ``make signoff`` from a clean checkout of commit 60ab4e1 (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -79,15 +79,15 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      425.9        245.8            201.6 to 226.4 ps
-clk       TT      307.9        171.4            141.3 to 161.1 ps
-clk       FF      240.0        129.2            107.7 to 125.3 ps
-ring_clk  SS      430.5        100.6            75.1 to 81.7 ps
-ring_clk  TT      311.6        70.4             53.5 to 58.4 ps
-ring_clk  FF      243.9        52.9             41.0 to 45.1 ps
+clk       SS      426.6        245.8            201.6 to 226.4 ps
+clk       TT      307.7        171.4            141.3 to 161.1 ps
+clk       FF      239.5        129.2            107.7 to 125.3 ps
+ring_clk  SS      446.0        100.6            75.1 to 81.7 ps
+ring_clk  TT      323.5        70.4             53.5 to 58.4 ps
+ring_clk  FF      253.8        52.9             41.0 to 45.1 ps
 ========  ======  ===========  ===============  ==================
 
-The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers stand within 21.8 ps of it at the slow corner and 15.1 ps at the fast corner (Runs, Release run), but for partition 4's ``ring_clk`` registers, which lag by 65.9 and 54.1 ps in release 1.2 and miss the 30 ps of the clock balance check. The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers of both clocks stand within 26.0 ps of it at the slow corner and 16.8 ps at the fast corner (Runs, Release run). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -114,7 +114,7 @@ all ports                               shift     0 to 4.0           0 to 4.0
 
 The lower bounds of zero are the hold budgets. An input may change no earlier than the clock edge at the block's registers, and a register of the die that captures an output may need no hold beyond that edge. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output with a load of 4 fF. ``rst_n`` and ``ring_rst_n`` are bounded to one period of their clock and have no hold check.
 
-Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +69.1 ps of setup (``phy_rx_data[114]`` of partition 5) and +38.5 ps of hold (``scan_in[4]`` of partition 0). Against the second set every pin of every instance keeps at least +10.3 ps of setup and +12.9 ps of hold in both modes, since the top's layout was repaired against views of the partition that stand for that set (Specification, Cross-boundary paths). Against the first set ten port groups miss, by up to 169.8 ps of setup at ``rx_align`` (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
+Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +63.7 ps of setup (``tx_in_flit`` of partition 6) and +29.3 ps of hold (``scan_in`` of partition 0). Against the second set every pin of every instance keeps at least +17.0 ps of setup and +14.4 ps of hold in both modes, since the top's layout was repaired against views of the partition that stand for that set (Specification, Cross-boundary paths). Against the first set nine port groups miss, by up to 164.3 ps of setup at ``rx_align`` (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
 
 What the integrator provides
 ----------------------------
@@ -160,12 +160,16 @@ chain    clock           flip-flops    at scan_out     contents
 9        ``ring_clk``    1,168         as shifted in   partition chain 4 (146) of partitions 0 to 7
 =======  ==============  ============  ==============  ==================================================
 
-The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 697, 695, 687 and 695 on chains 0 to 3 of release 1.2, where release 1.1 inverted only chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
+The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 697, 693, 687 and 695 on chains 0 to 3 of release 1.2, where release 1.1 inverted only chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
 
 Release 1.2
 -----------
 
-Release 1.2 has the change of release 1.1 in its RTL and lays the top out again from it. Nothing changes at the block's pins: the outline, the partitions' places, the pins with their shapes and order (checked by ``make checks-pins-sru_top``), the port constraints and the partition with all of its views are those of releases 1.0 and 1.1. The top's GDS, netlist and SPEF are new. The two registers of ``STATUS`` bits 2 and 3 are now on the top's own scan chains, which hold 685 flip-flops each where chains 0 and 2 held 684, and all four now return their data inverted (Scan), and the top is equivalent to release 1.1's in function mode (``runs/sru_top_equivalence.rst``). The top's setup, hold and power figures of this page are those of the release run of release 1.2, and its clock arrivals moved by up to 18.4 ps (``ring_clk`` at SS, later) and 17.5 ps (``clk`` at SS, earlier), so the die's tree must balance against the new figures under Clocks. Partition 4's ``ring_clk`` registers lag the block's by 65.9 ps at SS, which the clock balance check does not accept, and the ring's budgets at ``ring_in`` miss by 95.9 ps at partition 4: both are open, and the layout is not ready for integration until they are closed. ``ID`` is unchanged, so software can't tell releases 1.1 and 1.2 apart from the block's registers.
+Release 1.2 has the change of release 1.1 in its RTL and lays the top out again from it. Nothing changes at the block's pins: the outline, the partitions' places, the pins with their shapes and order (checked by ``make checks-pins-sru_top``, 0 of 3,736 differ), the port constraints and the partition with all of its views are those of releases 1.0 and 1.1. The top's GDS, netlist and SPEF are new, and the hand-off's top is the layout of commit 60ab4e1 as ``make handoff`` writes it. The two registers of ``STATUS`` bits 2 and 3 are now on the top's own scan chains, which hold 685 flip-flops each where chains 0 and 2 held 684, and all four now return their data inverted (Scan), and the top is equivalent to release 1.1's in function mode (``runs/sru_top_equivalence.rst``). Setup, hold, power and the partition pins' slack against both budget sets are those of the release run of release 1.2 (Runs, Release run).
+
+The block's clock arrivals moved, so the die's tree must balance against the new figures under Clocks. Against release 1.1, ``clk`` arrives 16.8 ps earlier at SS, 11.3 ps at TT and 8.3 ps at FF, and ``ring_clk`` 33.7 ps later at SS, 18.5 ps at TT and 12.0 ps at FF. The ring clock's tree now gives each partition's ``ring_clk`` pin a leaf of its own, which puts every partition's ring registers within 23.0 ps of the block's at SS. ``ID`` is unchanged, so software can't tell releases 1.1 and 1.2 apart from the block's registers.
+
+A first candidate of this release, commit 4f38554, was not handed off: partition 4's ``ring_clk`` registers lagged the block's by 65.9 ps and a ring budget missed.
 
 Release 1.1
 -----------
@@ -202,4 +206,4 @@ Open
 - The block has no LEF abstract and no Liberty view of its own. The die can place it from its GDS and time it flat from its netlist, SPEF and SDC.
 - On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one link add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins.
 - The SRAM macros have a typical timing view only, so every path through them, the partition's Liberty views, and the block's power and IR drop are estimates.
-- The sign-off command's DRC draws a subset of windows. Over the release runs and further seeds it drew 52 of the partition's 66 windows, never the 14 wholly over the SRAMs, 391 of the 900 windows of the 1.0 top and of the ECO'd top, and found no violation in them (Runs, DRC windows).
+- The sign-off command's DRC draws a subset of windows. Over the release runs and further seeds it drew 52 of the partition's 66 windows, never the 14 wholly over the SRAMs, 391 of the 900 windows of the 1.0 top and of the ECO'd top, 396 of the 1.2 top's, and found no violation in them (Runs, DRC windows).

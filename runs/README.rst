@@ -47,12 +47,18 @@ run                                    stage reached        WNS          TNS    
 `release run`_ e333632, budgets, ECO   second set, timing   +10.3 ps     0         +12.9 ps     none             none       every port group met
 `DRC windows`_, ECO'd top              DRC alone, 5 draws   not timed    none      not timed    none             0          391 of 900 windows
 `sru_top hold trace`_                  trace of ECO'd top   not read     none      +11.8 ps     none             none       2,693 of 7,903 hold cells needed
-`sru_top recovery`_                    15 layouts of 1.2    +12.6 ps     0         +9.3 ps      not read         not run    run 13, as released; ``--only`` slack
+`sru_top recovery`_                    17 layouts of 1.2    +11.5 ps     0         +5.3 ps      not read         not run    run 16, as released; ``--only`` slack
 `release run`_ 4f38554, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, as release 1.1
 `release run`_ 4f38554, top            SIGNOFF PASS         +12.6 ps     0         +9.3 ps      0                0          3,610 um2 of cells, 15,510 synth
 `release run`_ 4f38554, flat           flat, both levels    +20.8 ps     0         +7.6 ps      none             none       eight partitions as netlists
 `release run`_ 4f38554, budgets        second set, timing   -95.9 ps     -95.9 ps  +13.1 ps     none             none       23 of 24 groups met, ``ring_in``
-`DRC windows`_, 1.2 top                DRC alone, 5 draws   not timed    none      not timed    none             0          397 of 900 windows
+`DRC windows`_, 1.2 candidate top      DRC alone, 5 draws   not timed    none      not timed    none             0          397 of 900 windows
+`release run`_ 60ab4e1, partition      SIGNOFF PASS         +27.8 ps     0         +7.6 ps      0                0          1,922 um2 of cells, as release 1.1
+`release run`_ 60ab4e1, top            SIGNOFF PASS         +11.5 ps     0         +5.3 ps      0                0          3,630 um2 of cells, 15,510 synth
+`release run`_ 60ab4e1, flat           flat, both levels    +19.4 ps     0         +3.8 ps      none             none       eight partitions as netlists
+`release run`_ 60ab4e1, budgets        second set, timing   +17.0 ps     0         +14.4 ps     none             none       24 of 24 groups met
+`sru_top hold trace`_, 1.2             trace of 1.2 top     not read     none      +5.2 ps      none             none       1,604 of 3,427 hold cells needed
+`DRC windows`_, 1.2 top                DRC alone, 5 draws   not timed    none      not timed    none             0          396 of 900 windows
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -85,7 +91,7 @@ The top's route row gives the flow's own timing after the ECO, with the partitio
 
 The closure rows of the top's grid and clocks come from ``--only`` runs on the layouts before the protocol rules. The rules rows judge the layouts built from the RTL of the rules, the eighth top run's failure is its levels check (Sign-off of the top), and its overflow was not read. The port budgets row with the rules gives the worst pin against each set, setup and hold apart. The testbench's runs on the RTL before and after the rules are recorded in Testbench with a far end (``bench_far_end.rst``). The bench of release 1.1 for ``STATUS`` bits 2 and 3 is recorded in Bench of STATUS bits 2 and 3 (``eco_status_bench.rst``), on the RTL of release 1.0 and with the ECO's RTL patch. The mutant check's survivors at release 1.0, the tests that catch them and the partition score that differed between release runs are recorded in Mutant check (``mutants.rst``).
 
-The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance. The budget repair row traces, stage by stage, what the budget views cost the top against the 28b597d run, with flat timing's worst setup slack of 8db3b64.
+The release rows come from ``make signoff`` as one command in a clean clone of the commit that each names (Release run). At 28b597d both levels gave SIGNOFF PASS, and the project's checks failed only on the second budget set, whose worst setup and hold at a partition pin its budgets row gives. At 8db3b64, whose top layout flow reads the partition's budget views, both levels gave SIGNOFF PASS and every project check passed; its budgets row gives the least setup and hold slack against the second set over every pin of every instance. The budget repair row traces, stage by stage, what the budget views cost the top against the 28b597d run, with flat timing's worst setup slack of 8db3b64. At 4f38554, the first candidate of release 1.2, both levels gave SIGNOFF PASS and the project's checks failed in the budget check and the clock balance check; at 60ab4e1, release 1.2, both levels gave SIGNOFF PASS and every project check passed. The hold trace row of 1.2 gives the trace's worst hold slack over its readings of sign-off's constraints, in ``shift`` at FF.
 
 The ECO row is the functional ECO's own sign-off configuration before its row in ``runs/signoff.csv`` existed: every check passed but the record check, which asks for that row. Its overflow is the incremental global route's first pass, which its reroute cleared.
 

@@ -75,7 +75,26 @@ default  180      180   180 / 900  0                246,818        in the sign-o
 Release 1.2 top
 ---------------
 
-The top of release 1.2 is laid out again, and its partition is that of release 1.1. It was checked on the build of the release run of commit 4f38554, with the same command on ``signoff/sru_top.toml``. The build folder linked ``sru_module`` and ``sru_top`` to that build's folders, and every seed run's report gives the checksums of the top's DEF and GDS and of the partition's GDS that the release report gives. The partition's DEF and LEF equal release 1.1's byte for byte, and its GDS differs only in the date stamps of its library and structure records, so the partition was not checked again. Seeds 1 and 2 ran side by side as soon as the top's GDS was written, beside the release run's two sign-off runs of the top, and seeds 3 and 4 after them (load average up to 34).
+The top of release 1.2, commit 60ab4e1, was checked on the build of its release run with the same command on ``signoff/sru_top.toml``, in the release clone itself, with ``make drc-seeds-sru_top`` run twice side by side, once with ``DRC_SEEDS_sru_top="1 2"`` and once with ``"3 4"``, beside the top's ``--release`` run, the hand-off, the hold trace and CI (load average 7 to 17). The partition is that of release 1.1, and its final DEF equals the one that commit e333632 builds byte for byte, so the partition was not checked again.
+
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ============
+seed     drawn    new   covered    judged markers   stock markers  check time  wall time    peak memory
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ============
+default  180      180   180 / 900  0                259,149        4,060 s     not timed    not measured
+1        180      83    263 / 900  0                264,568        3,857 s     64 min 20 s  not sampled
+2        180      56    319 / 900  0                262,049        3,939 s     65 min 41 s  not sampled
+3        180      46    365 / 900  0                261,046        3,706 s     61 min 47 s  not sampled
+4        180      31    396 / 900  0                261,816        4,004 s     66 min 47 s  not sampled
+=======  =======  ====  =========  ===============  =============  ==========  ===========  ============
+
+Every run passed its three items, with the stock markers in 15 or 16 rules. The default row is the release run's sign-off. The wall times are from each run's start to its report, about twice those of the first candidate's seeds; the cause was not examined.
+
+The five draws covered 396 of the 900 windows, one fewer than on the first candidate, whose cells stand in nearly the same places. Of each draw, 154 to 162 windows lay among the 450 where a cell of the top's own has its origin, and of those 297 are covered, and 99 of the 450 over the partitions and their channels. Over the eight partition instances the draws reach 25 of the partition's 66 windows whole, and of its 14 windows over the SRAMs between 59% and 100% each, and 5 whole. ``drc_windows_sru_top.txt`` holds the lists of these runs, and the lists of the first candidate and of the 1.0 top are in its history. ``make drc-windows`` was run with ``DRC_SEEDS_sru_module`` empty, since the partition's seed runs are not on this machine, and the committed partition list was kept.
+
+Release 1.2, first candidate top
+--------------------------------
+
+The top of the first candidate, commit 4f38554, is laid out again, and its partition is that of release 1.1. It was checked on the build of the release run of commit 4f38554, with the same command on ``signoff/sru_top.toml``. The build folder linked ``sru_module`` and ``sru_top`` to that build's folders, and every seed run's report gives the checksums of the top's DEF and GDS and of the partition's GDS that the release report gives. The partition's DEF and LEF equal release 1.1's byte for byte, and its GDS differs only in the date stamps of its library and structure records, so the partition was not checked again. Seeds 1 and 2 ran side by side as soon as the top's GDS was written, beside the release run's two sign-off runs of the top, and seeds 3 and 4 after them (load average up to 34).
 
 =======  =======  ====  =========  ===============  =============  ==========  ===========  ===========
 seed     drawn    new   covered    judged markers   stock markers  check time  wall time    peak memory
@@ -103,5 +122,5 @@ Not covered
 
 - The partition's 14 windows over the SRAMs, at the partition's own level. No seed is expected to draw them, as above. Parts of them are covered only through the top's windows.
 - 509 of the 1.0 top's 900 windows, of which 356 lie over the partitions and their channels. More seeds each add fewer windows (32 with the fourth), so a whole cover by draws would take many more runs of about 35 minutes.
-- 503 of the 1.2 top's 900 windows, of which 350 lie over the partitions and their channels. The fourth seed added 31.
+- 504 of the 1.2 top's 900 windows, of which 351 lie over the partitions and their channels. The fourth seed added 31. On the first candidate 503 were left, 350 of them over the partitions and their channels.
 - The window placement is this record's inference from the window files. The check was not asked for the windows it drew, because its report does not list them.

@@ -30,3 +30,8 @@ Not settled
 -----------
 
 Both proofs still run under ``prlimit --cpu=38`` in their command lines, as they did without the setting, so the setting does not widen that CPU limit. The proofs took 78% and 83% of it here, as they took 76% to 82% before. The log of the proof that failed in the release run of commit 8db3b64 was empty, which does not tell whether the CPU limit or a wall-clock time-out ended it. If it was the CPU limit, the score can still read 96.7% on a machine loaded enough to slow the proof's CPU time by a fifth. One run with the setting does not show that the change removes the variation.
+
+Release 1.2
+-----------
+
+The partition's mutant check ran twice in the release run of commit 60ab4e1, in ``make signoff`` with eight jobs and in ``signoff run --release`` with four, each beside other runs (load average 8 to 17). Both read 96.7%, with mutant 14 among the survivors. Its two proofs ran under ``prlimit --cpu=20`` (``proofs/proof14``) and ``prlimit --cpu=38`` (``proofs/spread14``), with ``patience = 3`` in the configuration, and both logs are empty; the other proofs of the run also ran under limits of 20 or 38 s. So the sign-off command's CPU limits on these proofs do not follow ``patience``, and the project's configuration cannot give the proof the time it needs on a loaded machine. The bar of the check (85%) is met either way. This stays open as a limit of the sign-off command, and the design is not changed to remove the mutant.

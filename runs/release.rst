@@ -4,6 +4,47 @@ Release run
 Release 1.2
 -----------
 
+``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 60ab4e1 with an empty build folder and an empty HOME, with eight sign-off jobs and the flow at its default of 4 threads, from 11:35 to 14:07 (9,110 s), on a machine shared with a build of release 1.1 for the equivalence proof below. It built the partition and the top from the committed files, ran the sign-off command on both and then ``make checks``. Its exit status was 0. ``runs/signoff.csv`` is the file that this run wrote. The clone stood where the sign-off command finds no locked files beside the project, so its ``lock`` check had nothing to compare and gave N/A in both runs; the ``--release`` runs below found them and passed it.
+
+Commit 60ab4e1 differs from the first candidate, commit 4f38554 below, in two settings of the top's layout, which answer the candidate's two misses (Recovery of the top's power and area, runs 15 and 16): each partition's ``ring_clk`` pin has a leaf of the ring clock's tree of its own, and each output port that a partition pin drives gets that pin's move in the fast budget view as its hold output delay. The partition is that of releases 1.0 and 1.1: its final DEF is byte for byte the one that the build of commit e333632 made on the same machine.
+
+==============================  =============================================================================
+run                             verdict
+==============================  =============================================================================
+``signoff run``, partition      SIGNOFF PASS, 27 checks passed, ``lock`` N/A (figures written)
+``signoff run``, top            SIGNOFF PASS, 28 checks passed, among them ``goals``, ``lock`` N/A (figures
+                                written)
+``make checks``                 PASS, every check and every bad case
+==============================  =============================================================================
+
+=====================================  ==========================  ==========================
+figure                                 partition                   top
+=====================================  ==========================  ==========================
+setup slack, SS                        +27.8 ps                    +11.5 ps
+hold slack, FF                         +7.6 ps                     +5.3 ps (``shift``), +13.6 ps (``func``)
+power, TT (estimate)                   38.16 mW                    326.33 mW
+static IR drop                         0.347%                      1.689% (estimate)
+cell area                              1,921.7 um2                 3,629.8 um2
+placed cells                           11,661                      32,422
+SLVT cells                             336 (2.9%)                  250 (0.8%)
+hold buffers                                                       3,427
+flat timing, setup and hold                                        +19.4 ps (SS), +3.8 ps (FF, ``shift``)
+budget check, worst setup and hold                                 +17.0 and +14.4 ps, every group met
+clock balance                          within 8.0 ps               within 26.0 ps (SS) and 16.8 ps (FF)
+lines and branches covered             100% and 100%               99.76% and 98.21%
+mutants caught, all and control        96.7% and 85%               96.7% and 95%
+DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
+=====================================  ==========================  ==========================
+
+The top's worst hold at sign-off and in flat timing is the same path, from ``rst_n`` to ``u_reset.core_centre_n`` in ``shift`` at FF, where ``test_mode`` bypasses the reset synchronizer. The worst budget slacks are setup at ``rx_align`` of partition 7 in ``shift`` and hold at ``ring_out`` of partition 3. The clock balance check's worst item is partition 4's ``clk`` registers, 26.0 ps before the strip's at SS, and every partition's ``ring_clk`` registers stand within 23.0 ps (SS) and 16.8 ps (FF) of the strip's. The scan trace found 685 flip-flops on each of the top's chains 0 to 3 and 172 on chain 4, with every chain shifting its length.
+
+The partition's mutant score read 96.7% in both of its runs here. Its mutant 14, the FIFO read enable held high, was tried by two proofs, which ran under ``prlimit --cpu=20`` and ``prlimit --cpu=38`` with the configuration's ``patience = 3``, and both logs are empty, as in the release run of 4f38554 (Time of the partition's mutant proof).
+
+``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, in the same clone, which now found the locked files beside it: the partition gave SIGNOFF PASS, 29 checks passed, among them ``lock`` and ``record``, in 2,907 s, beside the end of the release run; the top gave SIGNOFF PASS, 30 checks passed, among them ``lock`` and ``record``, in 5,671 s, beside the DRC seed runs and the hold trace (load average 8 to 17). The sign-off command's DRC ran on the top with seeds 1 to 4, two at a time, which brings its windows drawn to 396 of 900 with no violation (DRC windows). ``make checks-release-equivalence`` proved the top's final netlist equal to release 1.1's in function mode (Equivalence of the top with release 1.1). ``make handoff`` in the same clone (909 s, exit status 0) wrote the 1.2 views; its budget step timed both sets again, the second set passed in every group, and the first, kept for reference, misses in nine port groups, by up to 164.3 ps of setup at ``rx_align``.
+
+Release 1.2, first candidate
+----------------------------
+
 ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran as one command in a clean clone of commit 4f38554 with an empty build folder and an empty HOME, with eight sign-off jobs and the flow at its default of 4 threads, from 07:14 to 08:51 (5,821 s), on a machine shared with the other runs below. It built the partition and the top from the committed files, ran the sign-off command on both and then ``make checks``. Its exit status was 2: both sign-off runs passed, and ``make checks`` failed in the top's clock balance check at both corners and in the budget check, while every other check passed. An earlier start of the same command with ``SIGNOFF_ARGS="--release --record"`` was refused by the sign-off command ("CI and releases compare figures with the record; write it in a run of your own") and stopped, and the run above began in a new clone.
 
 The partition is that of releases 1.0 and 1.1. Its synthesized and final netlists, DEF, database, LEF and Liberty views are byte for byte those of the release run of release 1.1, and its GDS and SPEF differ only in their date fields. The top is new.

@@ -24,16 +24,16 @@ sru_top,bench_rx_bits_per_cycle,767.25
 sru_top,bench_rx_latency_cycles,8
 sru_top,bench_tx_bits_per_cycle,767.25
 sru_top,bench_tx_latency_cycles,8
-sru_top,cell_area_um2,3609.53
+sru_top,cell_area_um2,3629.79
 sru_top,core_area_um2,86516.3
 sru_top,die_area_um2,87899.2
 sru_top,excepted_endpoints,440
 sru_top,exceptions,16
-sru_top,hold_slack_ns,0.009346
+sru_top,hold_slack_ns,0.005281
 sru_top,max_delays_ns,15.941
 sru_top,period_ns,0.941
-sru_top,power_mw,326.281
-sru_top,setup_slack_ns,0.012609
+sru_top,power_mw,326.325
+sru_top,setup_slack_ns,0.011467
 sru_top,synth_cells,15510
 sru_top,timed_endpoints,22722
-sru_top,wire_length_um,869554
+sru_top,wire_length_um,865434

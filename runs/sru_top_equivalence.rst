@@ -24,14 +24,16 @@ Only exit status 0 passes. Registers are compared from the first cycle, state by
 Runs
 ----
 
-The release run of release 1.2 gave the top's final netlist, and the target proved it equal to release 1.1's:
+The release run of commit 60ab4e1, release 1.2, gave the top's final netlist, and the target proved it equal to release 1.1's. The 1.1 netlist was made again on the same machine: in a clean clone of commit e333632, ``make sru_top-eco-status eco-sources`` built the partition, the 1.0 top and the ECO, with the partition's sign-off netlist and parasitics taken from the 1.2 release build, since the partition is the same and that commit's top flow reads them from the partition's sign-off run, and ``signoff run signoff/sru_top_eco.toml --only parasitics`` exported the ECO'd layout's netlist. The partition's final DEF of that build equals the 1.2 release build's byte for byte. The 1.1 release run's own netlist is no longer on disk, so the rebuilt one was not compared with it; its register and clock gate counts are those that the record of that run gives.
 
 ::
 
    make checks-release-equivalence PREVIOUS_NETLIST_sru_top=.../e333632/build/signoff/sru_top_eco/layout/final.v \
-     RELEASE_NETLIST_sru_top=.../release-1.2/build/signoff/sru_top/layout/final.v
+     RELEASE_NETLIST_sru_top=build/signoff/sru_top/layout/final.v
 
-Verdict: equivalent (exit 0), 17,283 compare points, all compared, in 4.4 s at two threads. The 1.2 netlist holds 2,912 scan flip-flops, 12 plain flip-flops (the synchronizer stages) and 7 clock gates, against 2,910, 14 and 7 in release 1.1: the two new registers of the mask control are scan flip-flops now, paired by name with their plain partners of release 1.1, and the top, synthesized again from the RTL, no longer carries the snapshot bits' old logic that the ECO left unloaded.
+Verdict: equivalent (exit 0), 17,283 compare points, all compared, 2,931 registers paired by name with no clone or rename, 1,858 outputs and 3,736 partition pins compared, in 5 s of wall time (3.5 s in the tool at four threads). The 1.2 netlist holds 2,912 scan flip-flops, 12 plain flip-flops and 7 clock gates, against 2,910, 14 and 7 in the 1.1 netlist.
+
+The first candidate, commit 4f38554, was proved equal to the 1.1 netlist of that commit's release build in the same way: equivalent, 17,283 compare points, in 4.4 s at two threads. Its netlist also held 2,912 scan flip-flops, 12 plain flip-flops and 7 clock gates: the two new registers of the mask control are scan flip-flops now, paired by name with their plain partners of release 1.1, and the top, synthesized again from the RTL, no longer carries the snapshot bits' old logic that the ECO left unloaded.
 
 Before the layout existed, the target was run with ``RELEASE_NETLIST_sru_top`` set to other netlists, at three threads, each from the inputs named below:
 
@@ -70,4 +72,4 @@ The altered candidate is the 1.2 synthesized netlist with the data inputs of tho
 Not run
 -------
 
-The proof of release 1.2's own final netlist waits for the top's layout and sign-off run. A cloned clock gate or a register renamed by the new layout would end that run with no answer. The mode with the scan ports free, and a proof that the partitions are the same, were not run; the partition's netlist is that of release 1.1, unchanged.
+The mode with the scan ports free, and a proof that the partitions are the same, were not run; the partition's netlist is that of release 1.1, unchanged.

@@ -194,6 +194,35 @@ total                                   3,238  227.2     2,729   509           1
 
 No hold cell stands behind a PHY output, and the routed stage inserted none. Of the 1,637 cells that sign-off does not need, 600 serve the layout's 18 ps of uncertainty alone (all on scan links between strip registers), 444 the layout's margin over it, 72 the budget view (53 alone, 19 with the layout's constraints) and 521 no reading. The ``rx_out`` and ``rx_align`` cells that no reading needs stand where the fast view moves the partition outputs, which the budget check needs in part (Recovery of the top's power and area).
 
+Release 1.2, commit 60ab4e1
+---------------------------
+
+The same trace ran on the top of the release run of commit 60ab4e1, with three jobs, in 23 minutes 19 seconds beside the release's DRC seed runs:
+
+::
+
+   make -j3 FLOW_CORES=1 trace-hold TRACE_BUILD=.../build TRACE_NAME=release-1.2 TRACE_FINAL=eco/6_final \
+     TRACE_BUDGET_VIEW=.../build/sru_top/budget_views/sru_module_slow.lib
+
+Its first start stopped in the two layout readings at the fast corner and the one at the slow corner: the layout's constraints of this commit find the net of each output port with ``get_nets -of_objects``, which the layout's timer takes for a port and the stand-alone timer refuses ("unsupported object type Port"). ``scripts/hold_trace.tcl`` now looks such a port's net up by the port's name in the stand-alone timer and lets every other error stand, which a call with a bad filter showed. The layout readings then gave the 54 ports their pins' moves, as the layout did. The worst slack of each sign-off reading equals sign-off's but in ``shift`` at FF, where it is 0.1 ps worse (+5.2 against +5.3 ps).
+
+======================================  =====  ========  ======  ============  ==================  ==================
+class                                   cells  area um2  tree    global route  sign-off needs      no reading needs
+======================================  =====  ========  ======  ============  ==================  ==================
+scan shift between strip registers      1,084  65.7      952     132           89, 6.3 um2         18, 1.0 um2
+scan ports                              4      0.3       3       1             3, 0.2 um2
+to partition pins                       32     1.9       31      1                                 20, 1.2 um2
+from partition ``rx_align``             166    11.7      69      97                                79, 5.3 um2
+from partition ``rx_out``               164    10.0      127     37                                137, 8.1 um2
+ring (ports and ring clock)             53     4.4       51      2             44, 3.9 um2         1, 0.1 um2
+fabric ports                            1,908  143.6     1,467   441           1,465, 117.7 um2    435, 25.4 um2
+reset ports                             3      0.3       3       0             3, 0.3 um2
+other                                   13     0.8       2       11                                13, 0.8 um2
+total                                   3,427  238.7     2,705   722           1,604, 128.4 um2    703, 41.9 um2
+======================================  =====  ========  ======  ============  ==================  ==================
+
+Of the 1,823 cells that sign-off does not need, 584 serve the layout's 18 ps of uncertainty alone (582 on scan links between strip registers), 454 the layout's margin over it, 82 the budget view (63 alone, 19 with the layout's constraints) and 703 no reading. Against the first candidate the top holds 189 more hold cells: 220 more on the fabric ports, 21 more from ``rx_align`` and 22 more on scan links between strip registers, and 35 fewer from ``rx_out`` and 34 fewer to partition pins. The global route stage inserted 722 cells, and 533 of them serve no reading; the fabric ports hold 441 of that stage's cells and 435 cells that serve no reading. The stage repairs hold on the global routes' estimate, and once the wires are extracted most of its cells are needed by no reading, as in the first candidate, whose global route stage inserted 509. Recovering them, by a repair at that stage on misses alone or by removing padding that the routed database does not need, is left to the next layout.
+
 Not checked
 -----------
 

@@ -79,6 +79,11 @@ run   change                                                cells   area     SLV
       constraints (after a run with the sign turned)                                                          ``ring_in`` setup -95.9 ps
 14    slow view holds each ring link once, at its ring      none                                              setup -2,574 ps at the timing ECO
       input
+15    a ``ring_clk`` leaf of its own for each partition     32,102           2,147 and 237           3,120    sign-off +9.9 and +13.3 ps; clock balance
+      pin (run 13 otherwise)                                                                                  met; budget check: ``scan_out`` setup
+                                                                                                              -5.6 ps at partition 7
+16    output ports driven by a partition get the fast       32,422  3,629.8  2,161 and 250           3,427    sign-off +11.5 and +5.3 ps; clock balance
+      view's move of their pin back for hold                                                                  and budget check met
 ====  ====================================================  ======  =======  ======================  =======  ==========================================
 
 
@@ -99,57 +104,64 @@ Run 7 missed the second budget set in five groups, which release 1.1 met: hold a
 
 Run 8 held the ring's pins in both views, which holds each ring link between neighbouring partitions to the sum of both ends' slack and left setup 2,281 ps short at the tree stage. Run 9 moved the outputs in the fast view again, moved the ring's pins in the fast view alone, and kept the recovery away from the cones of the partitions' scan and ring inputs. Every group but ``ring_in`` then met its budgets, and ``ring_in`` missed setup by 246.9 ps with or without the recovery, since the ring links carried 364 hold buffers for the sum of both ends' hold slack. Run 10 kept the PHY outputs' real early clock-to-output, because they drive the top's PHY ports directly and the budget's lower bound of -30 ps asks nothing of them (their budget hold read +23.4 ps in run 7 without padding): 3,106 hold buffers.
 
+Run 15 started again from the tree stage of run 13's build with each partition's ``ring_clk`` pin on a clock leaf of its own, as its ``clk`` pin is (``flow/sru_top/clock_tree_finish.tcl``). Every partition's ring registers then came within 23.4 ps of the strip's at SS and 17.1 ps at FF, and the ring links into partitions 3 to 5, whose hold padding had answered partition 4's late ring clock, met their ``ring_in`` budgets (+11.1 ps). The budget check then missed setup at partition 7's ``scan_out[4]`` by 5.6 ps: the pin drives the level's ``scan_out[9]`` port, and a delay cell of 63 ps sat between them for a hold check that sign-off reads with the real clock-to-output. The fast view lowers the early clock-to-output of each scan output by 51 to 72 ps, since it holds the scan link between neighbouring partitions once, at the output; the last partition's scan outputs drive ports instead, and nothing gave their ports that move back, where the ring output ports had a fixed 85 ps for theirs. Run 16 writes each pin's move beside the fast view, and the layout's constraints give every output port that a moved pin drives, alone or through buffers, its pin's move as hold output delay: 54 ports, the 49 ring outputs with 46.4 to 81.7 ps and the five scan outputs with 51.2 to 72.2 ps. Run 16 laid the top out from synthesis, since the settings changed, and met every budget group, the clock balance, the SLVT and hold-buffer bars and the pins. It took 189 more hold buffers than run 13, as the ring output ports now get their pins' own moves rather than 85 ps.
+
 Release run
 -----------
 
-The release run of commit 4f38554 laid the top out as run 13 did, and its stage tables equal run 13's. Release 1.1 against release 1.2, both from their release runs (sign-off figures from each run's top sign-off, the ECO'd top for release 1.1, and the project's checks):
+The release run of commit 60ab4e1 laid the top out as run 16 did, and its stage tables equal run 16's. The first candidate, the release run of commit 4f38554, laid it out as run 13 did and missed the budget check and the clock balance check (Release run). Release 1.1 against both, each from its release run (sign-off figures from each run's top sign-off, the ECO'd top for release 1.1, and the project's checks):
 
-=====================================  ==============================  ==============================
-figure                                 release 1.1                     release 1.2
-=====================================  ==============================  ==============================
-SLVT cells of the top                  5,163 (14.1%)                   234 (0.7%), 2,608 before recovery
-cell area of the top                   4,148.4 um2                     3,609.5 um2
-top's own cells, placed                36,519                          32,331
-hold buffers                           7,903, 579.6 um2                3,238, 227.2 um2
-repair buffers (``rebuffer``)          7,953, 637.2 um2                8,720, 530.0 um2
-slew buffers (``load_slew``)           1,332, 143.4 um2                1,192, 91.0 um2
-power at TT, all                       329.34 mW                       326.28 mW
-top's own switching power              14.23 mW                        13.41 mW
-top's own internal power               9.73 mW                         7.54 mW
-top's own leakage power                0.071 mW                        0.013 mW
-top's clock power                      1.93 mW                         1.87 mW
-sign-off setup, SS                     +10.2 ps                        +12.6 ps
-sign-off hold, FF                      +12.6 ps (``shift``)            +9.3 ps (``shift``), +14.0 ps (``func``)
-flat setup, SS                         +18.9 ps                        +20.8 ps
-flat hold, FF                          +6.8 ps                         +7.6 ps
-wire length                            880,575 um                      869,554 um
-=====================================  ==============================  ==============================
+=====================================  ====================  ==============================  ==============================
+figure                                 release 1.1           first candidate, 4f38554        release 1.2, 60ab4e1
+=====================================  ====================  ==============================  ==============================
+SLVT cells of the top                  5,163 (14.1%)         234 (0.7%), 2,608 before        250 (0.8%), 2,161 before
+                                                             recovery                        recovery
+cell area of the top                   4,148.4 um2           3,609.5 um2                     3,629.8 um2
+top's own cells, placed                36,519                32,331                          32,422
+hold buffers                           7,903, 579.6 um2      3,238, 227.2 um2                3,427, 238.7 um2
+repair buffers (``rebuffer``)          7,953, 637.2 um2      8,720, 530.0 um2                8,669, 537.9 um2
+slew buffers (``load_slew``)           1,332, 143.4 um2      1,192, 91.0 um2                 1,153, 89.9 um2
+power at TT, all                       329.34 mW             326.28 mW                       326.33 mW
+top's own switching power              14.23 mW              13.41 mW                        13.43 mW
+top's own internal power               9.73 mW               7.54 mW                         7.57 mW
+top's own leakage power                0.071 mW              0.013 mW                        0.012 mW
+top's clock power                      1.93 mW               1.87 mW                         1.88 mW
+sign-off setup, SS                     +10.2 ps              +12.6 ps                        +11.5 ps
+sign-off hold, FF                      +12.6 ps (``shift``)  +9.3 ps (``shift``), +14.0 ps   +5.3 ps (``shift``), +13.6 ps
+                                                             (``func``)                      (``func``)
+flat setup, SS                         +18.9 ps              +20.8 ps                        +19.4 ps
+flat hold, FF                          +6.8 ps               +7.6 ps                         +3.8 ps (``shift``), +7.6 ps
+                                                                                             (``func``)
+wire length                            880,575 um            869,554 um                      865,434 um
+=====================================  ====================  ==============================  ==============================
 
-Power is an estimate, since it rests on the SRAMs' typical-only model, and the partitions' 305.31 mW are the same in both. The worst budget slack of each port group against the second budget set, setup and hold, in either mode:
+Power is an estimate, since it rests on the SRAMs' typical-only model, and the partitions' 305.31 mW are the same in all three. The worst budget slack of each port group against the second budget set, setup and hold, in either mode:
 
-=============  ==============================  ==============================
-group          release 1.1                     release 1.2
-=============  ==============================  ==============================
-phy_rx         +30.2, +28.5 ps                 +34.8, +24.3 ps
-phy_tx         +55.4, +51.1 ps                 +102.0, +20.9 ps
-ring_in        +20.0, +33.0 ps                 -95.9 (partition 4), +20.1 ps
-ring_out       +31.1, +12.9 ps                 +34.1, +13.1 ps
-ring_rst_n     +50.6, +55.0 ps                 +39.3, +39.3 ps
-rst_n          +64.8, +25.7 ps                 +32.6, +24.6 ps
-rx_align       +11.5, +35.9 ps                 +19.4, +42.2 ps
-rx_out         +32.0, +54.8 ps                 +31.3, +33.0 ps
-scan_in        +19.1, +26.5 ps                 +27.3, +27.6 ps
-scan_out       +10.3, +30.2 ps                 +12.7, +20.4 ps
-tx_in          +71.3, +26.5 ps                 +17.5, +37.6 ps
-tx_row         +50.5, +30.6 ps                 +41.0, +28.8 ps
-=============  ==============================  ==============================
+=============  ====================  ==============================  ==============================
+group          release 1.1           first candidate, 4f38554        release 1.2, 60ab4e1
+=============  ====================  ==============================  ==============================
+phy_rx         +30.2, +28.5 ps       +34.8, +24.3 ps                 +35.2, +24.3 ps
+phy_tx         +55.4, +51.1 ps       +102.0, +20.9 ps                +100.0, +17.0 ps
+ring_in        +20.0, +33.0 ps       -95.9 (partition 4), +20.1 ps   +17.8, +24.1 ps
+ring_out       +31.1, +12.9 ps       +34.1, +13.1 ps                 +32.0, +14.4 ps
+ring_rst_n     +50.6, +55.0 ps       +39.3, +39.3 ps                 +78.7, +39.0 ps
+rst_n          +64.8, +25.7 ps       +32.6, +24.6 ps                 +26.6, +25.3 ps
+rx_align       +11.5, +35.9 ps       +19.4, +42.2 ps                 +17.0, +30.5 ps
+rx_out         +32.0, +54.8 ps       +31.3, +33.0 ps                 +27.9, +32.2 ps
+scan_in        +19.1, +26.5 ps       +27.3, +27.6 ps                 +33.9, +17.3 ps
+scan_out       +10.3, +30.2 ps       +12.7, +20.4 ps                 +33.9, +27.9 ps
+tx_in          +71.3, +26.5 ps       +17.5, +37.6 ps                 +24.7, +37.0 ps
+tx_row         +50.5, +30.6 ps       +41.0, +28.8 ps                 +41.5, +29.2 ps
+=============  ====================  ==============================  ==============================
 
-Every recovery target is met: SLVT cells, cell area, power and hold buffers, with sign-off setup and hold positive and flat timing met. The budget check misses the second set at ``ring_in`` of partition 4 by 95.9 ps of setup, the link from partition 3's ring output, which carries hold buffers for its ring output's hold budget and which the slow view does not hold, so ``make checks`` fails there. The clock balance check also fails: partition 4's ``ring_clk`` registers lag the strip's by 65.9 ps at SS and 54.1 ps at FF, against 30 ps. One leaf of the ring clock drives the ``ring_clk`` pins of partitions 3 and 4, 55 um apart, and the routed wire gives partition 4's pin a slow edge that lengthens the partition's own insertion from about 95 to 157 ps, where the tree stage's estimate read the partition at +2.0 ps. No attempt read the clock balance check before the release run. Both misses stay open for the next layout, which should give each partition's ``ring_clk`` pin a leaf of its own, as the ``clk`` pins have, and bound each ring link between both ends' budgets by a constraint of the layout.
+Every recovery target is met in the release run of 60ab4e1: 250 SLVT cells (at most 2,953), 3,629.8 um2 of cells (at most 4,015.1), 326.33 mW (under 329.34) and 3,427 hold buffers (at most 4,043), with sign-off setup and hold positive at both corners, flat timing met in both modes at SS and FF, and every port group of every instance met against the second budget set. The clock balance check passed at both corners: every partition's registers of both clocks stand within 26.0 ps of the strip's at SS and 16.8 ps at FF, where partition 4's ``ring_clk`` registers stood 65.9 ps late in the first candidate.
+
+Against the first candidate the top holds 189 more hold buffers and 20.3 um2 more cell area, and its sign-off hold fell from +9.3 to +5.3 ps and its flat hold from +7.6 to +3.8 ps, both on the reset bypass path from ``rst_n`` in ``shift``, which the layout's own timing reads a few picoseconds better than sign-off (run 7). The ring output ports now get their pins' own moves in place of a fixed 85 ps, and the ring links into partitions 3 to 5 meet their ``ring_in`` budgets, as partition 4's ring clock is no longer late.
 
 Not checked
 -----------
 
 - The attempts' sign-off figures come from ``--only`` runs of the timing checks, and only the release run ran every check.
 - The hold trace's first count of buffers that no reading needs took the budget check's lower bounds as met by the layout alone; for ``rx_align``, ``rx_out`` and the ring they are met only through the fast view's move, which the trace did not read as a check.
-- The ring links between neighbouring partitions were held by the views in three ways (both ends, the fast view alone, one end in the slow view), and each left a ring budget missed. A constraint of the layout that bounds each link between both ends' budgets was not written.
+- The ring links between neighbouring partitions were held by the views in three ways (both ends, the fast view alone, one end in the slow view), and each left a ring budget missed while partition 4's ring clock was late. With the ring clock's leaves set right (runs 15 and 16) the fast view's way meets every ring budget, but a constraint of the layout that bounds each link between both ends' budgets was not written, so the ring links' budgets rest on the clock tree as well as on the views.
 - The router's padding for coupling was read from its messages and its effect on the count. Coupling was not timed.

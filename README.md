@@ -6,26 +6,26 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Release 1.2 is commit 4f38554. It has the refused-mask change of release 1.1 (`STATUS` bits 2 and 3, Interface, Masks) in its RTL, whose freeze it is, and a top laid out again from that RTL by a flow whose repair was set right at its causes (`runs/sru_top_recovery.rst`). The partition, the top's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from its release run: `make signoff` as one command in a clean clone of commit 4f38554 with an empty build folder and HOME, and `signoff run --release` on the same build (`runs/release.rst`). Commits after 4f38554 add records, documents, the pending list and a setting of the hold trace, none of which the build uses. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Release 1.2 is commit 60ab4e1. It has the refused-mask change of release 1.1 (`STATUS` bits 2 and 3, Interface, Masks) in its RTL, whose freeze is commit e40849c, and a top laid out again from that RTL by a flow whose repair was set right at its causes (`runs/sru_top_recovery.rst`). The partition, the top's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from its release run: `make signoff` as one command in a clean clone of commit 60ab4e1 with an empty build folder and HOME, and `signoff run --release` on the same build (`runs/release.rst`). A first candidate, commit 4f38554, passed both sign-offs but missed the budget check and the clock balance check; commit 60ab4e1 answers both in the top's layout settings. Commits after 60ab4e1 add records, documents, a fix of the hold trace's reading of the layout's constraints and the routed picture's source, none of which the build uses. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +27.8 ps | release run, partition sign-off |
-| setup, top | 0 ps | +12.6 ps (+10.2 in release 1.1) | release run, top sign-off |
+| setup, top | 0 ps | +11.5 ps (+10.2 in release 1.1) | release run, top sign-off |
 | hold, FF, 8 ps uncertainty, partition | 0 ps, repaired to +6 ps | +7.6 ps | release run, partition sign-off |
-| hold, top | 0 ps | +9.3 ps (`shift`; +12.6 in release 1.1) | release run, top sign-off |
-| flat timing, one partition netlist in all eight places | 0 ps | setup +20.8 ps (SS), hold +7.6 ps (FF), both modes (+18.9 and +6.8 ps in release 1.1) | release run, `make checks` |
-| partition pins against the second budget set, every instance | 0 ps | every port group met but `ring_in` setup, -95.9 ps at partition 4: missed; worst of the others setup +12.7 ps (`scan_out`, partition 7, shift) and hold +13.1 ps (`ring_out`, partition 3) | release run, `make checks` |
-| top's SLVT cells | at most 2,953 (8.2%), its count before the budget views | 234 (0.7%), 5,163 in release 1.1 | release run, `make checks-slvt-sru_top` |
-| top's cell area | at most 4,015.1 um2 (goal), its area before the budget views | 3,609.5 um2 (4,148.4 in release 1.1) | release run, top sign-off |
-| power, TT | under 329.34 mW (goal), release 1.1 | 326.28 mW (estimate) | release run, top sign-off |
-| top's hold buffers | at most 4,043, set from the hold trace (7,903 in release 1.1) | 3,238 (227.2 um2) | release run, `make checks-slvt-sru_top` |
+| hold, top | 0 ps | +5.3 ps (`shift`), +13.6 ps (`func`); +12.6 in release 1.1 | release run, top sign-off |
+| flat timing, one partition netlist in all eight places | 0 ps | setup +19.4 ps (SS), hold +3.8 ps (FF, `shift`) and +7.6 ps (FF, `func`) (+18.9 and +6.8 ps in release 1.1) | release run, `make checks` |
+| partition pins against the second budget set, every instance | 0 ps | every port group met, worst setup +17.0 ps (`rx_align`, partition 7, `shift`) and hold +14.4 ps (`ring_out`, partition 3) | release run, `make checks` |
+| top's SLVT cells | at most 2,953 (8.2%), its count before the budget views | 250 (0.8%), 5,163 in release 1.1 | release run, `make checks-slvt-sru_top` |
+| top's cell area | at most 4,015.1 um2 (goal), its area before the budget views | 3,629.8 um2 (4,148.4 in release 1.1) | release run, top sign-off |
+| power, TT | under 329.34 mW (goal), release 1.1 | 326.33 mW (estimate) | release run, top sign-off |
+| top's hold buffers | at most 4,043, set from the hold trace (7,903 in release 1.1) | 3,427 (238.7 um2) | release run, `make checks-slvt-sru_top` |
 | top's pins | as in release 1.1 | all 3,736 signal pins unchanged | release run, `make checks-pins-sru_top` |
 | equivalence with release 1.1, function mode | equivalent | equivalent, 17,283 compare points | `make checks-release-equivalence` on the release run's netlist |
 | die area, partition and top | 5,154 and 87,900 um2 | 5,153.2 and 87,899 um2 | release run (goals) |
 | static IR drop, partition | 0.5% | 0.347% | release run, partition sign-off |
 | static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.689% with each partition at its 38.16 mW, 2.04% in all (estimate) | release run, top sign-off |
-| DRC | no violation | none on 52 of the partition's 66 windows over seven draws of its release layout, and on 397 of the 1.2 top's 900 windows over five draws | release run and seed runs (`runs/drc_windows.rst`) |
+| DRC | no violation | none on 52 of the partition's 66 windows over seven draws of its release layout, and on 396 of the 1.2 top's 900 windows over five draws | release run and seed runs (`runs/drc_windows.rst`) |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 53.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
 | transmit and receive throughput | 767.25 bits/cycle | 767.25 each way | bench `workload`, release run at every level |
@@ -33,10 +33,10 @@ Release 1.2 is commit 4f38554. It has the refused-mask change of release 1.1 (`S
 | receive latency, last PHY to fabric | 9 cycles | 8 | bench `latency`, release run |
 | aligner start after the last marker detect | 3 cycles, min and max | 3 and 3 | bench `workload` (goals), inferred at the fabric port |
 | merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | release run, sign-off runs and flat timing |
-| cells, all levels | about 130,000 | 125,619 placed by the sign-off command's count (eight partitions of 11,661 and the top's 32,331), 83,600 synthesized | release run, sign-off `placement` and `levels` |
+| cells, all levels | about 130,000 | 125,710 placed by the sign-off command's count (eight partitions of 11,661 and the top's 32,422), 83,600 synthesized | release run, sign-off `placement` and `levels` |
 | scan shift through every chain | every chain | every chain shifts its length, the two new registers of release 1.1 on chains 0 to 3 | release run, `make checks-scan-*` |
 | control outputs known after reset, four-state | none unknown | none unknown at every level | release run, `make checks-four-state-*` |
-| clock balance, partitions and SRAMs against their registers | 30 ps | partitions within 21.8 ps of the strip but partition 4's `ring_clk`, +65.9 ps (SS) and +54.1 ps (FF): missed; SRAM pins within 8.0 ps | release run, `make checks-clocks-*` |
+| clock balance, partitions and SRAMs against their registers | 30 ps | partitions' registers of both clocks within 26.0 ps (SS) and 16.8 ps (FF) of the strip's; SRAM pins within 8.0 ps | release run, `make checks-clocks-*` |
 | line and branch coverage, mutants | 90%, 85% | 100%/100%, 96.7% (partition); 99.76%/98.21%, 96.7% (top) | release run |
 
 ## Status
@@ -45,37 +45,40 @@ The RTL is frozen at commit e40849c, which took the change of release 1.1 (`eco/
 
 Closed:
 
-- Both levels are signed off: `make signoff` from a clean checkout of commit 4f38554 gave SIGNOFF PASS for the partition (28 checks) and the top (29), and `signoff run --release` gave SIGNOFF PASS for both (29 and 30) on the same build (`runs/release.rst`).
+- Both levels are signed off: `make signoff` from a clean checkout of commit 60ab4e1 gave SIGNOFF PASS for the partition (27 checks) and the top (28), with `make checks` passing and exit status 0, and `signoff run --release` gave SIGNOFF PASS for both (29 and 30 checks) on the same build, with the locked files compared (`runs/release.rst`). The clean clone stood where the sign-off command finds no locked files, so `make signoff`'s own `lock` check gave N/A; the `--release` runs and CI compare them.
 - The locked bench of release 1.1 passes the `lock`, `design` and `bench` checks at both levels on the new RTL, and `make checks-bench-old-rtl` shows its new phases failing on the RTL of release 1.0.
-- The top's recovery targets are met in the release run: 234 SLVT cells (at most 2,953), 3,609.5 um2 of cells (at most 4,015.1), 326.28 mW (under 329.34), 3,238 hold buffers (at most 4,043), with sign-off setup and hold positive at both corners (`runs/sru_top_recovery.rst`).
-- The partition is that of release 1.1: its netlists, DEF, database, LEF and Liberty views are byte for byte the same, and its GDS and SPEF differ only in their date fields.
-- The top's pins keep their release 1.1 shapes, the outline and the partitions' places are unchanged, and the top is equivalent to release 1.1's in function mode (`runs/sru_top_equivalence.rst`).
+- The top's recovery targets are met in the release run: 250 SLVT cells (at most 2,953), 3,629.8 um2 of cells (at most 4,015.1), 326.33 mW (under 329.34), 3,427 hold buffers (at most 4,043), with sign-off setup and hold positive at both corners, flat timing met in both modes at SS and FF, and every port group of every instance met against the second budget set (`runs/sru_top_recovery.rst`).
+- The two misses of the first candidate, commit 4f38554, are closed at their causes. Partition 4's `ring_clk` registers lagged because one clock leaf drove the `ring_clk` pins of partitions 3 and 4; each partition's `ring_clk` pin now has a leaf of its own, and with partition 4's ring clock on time the `ring_in` budgets met as well. The `scan_out` budget that this layout then missed by 5.6 ps, behind a hold buffer at a scan output port, was met by giving each output port that a partition pin drives that pin's fast-view move as its hold output delay (runs 15 and 16 of the recovery record).
+- `make handoff` wrote the 1.2 views (`doc/integration.rst`, Release 1.2).
+- The partition is that of release 1.1: its final DEF is byte for byte the one that commit e333632 builds on the same machine.
+- The top's pins keep their release 1.1 shapes (0 of 3,736 differ), the outline and the partitions' places are unchanged, and the top is equivalent to release 1.1's in function mode (`runs/sru_top_equivalence.rst`).
 - The two registers of `STATUS` bits 2 and 3 are on scan chains, and every chain shifts its length.
 - The hold buffers of release 1.1 were traced by path class and check (`runs/sru_top_hold_trace.rst`), and their causes were recovered in the flow: the global routes' clock estimate, plain buffers for hold, the router's padding for coupling and the PHY outputs' budget move.
 - The functional ECO's machinery left the build, and commit e333632 still builds release 1.1.
-- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit c18b804 with an empty HOME in 2,032 s.
+- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit 60ab4e1 with an empty HOME in 1,042 s.
 
 Open:
 
-- `make checks` fails in two checks, so `make signoff` ended with an error although both sign-offs passed. The budget check misses `ring_in` setup by 95.9 ps at partition 4: the views cannot hold a ring link between neighbouring partitions at both ends, and three ways of holding it each left a ring budget missed (`runs/sru_top_recovery.rst`, runs 8, 11 to 14). The clock balance check misses partition 4's `ring_clk` by +65.9 ps (SS) and +54.1 ps (FF) against 30 ps: one leaf of the ring clock drives the `ring_clk` pins of partitions 3 and 4, 55 um apart, and the routed wire's slow edge at partition 4 lengthens the partition's own insertion from 95 to 157 ps, where the tree stage's estimate read +2.0 ps. Both are listed in `signoff/pending` and are the next job, before the layout is handed off for integration; `make handoff` stops on the budget miss, so no 1.2 hand-off was written.
-- Sign-off's worst hold fell from +12.6 to +9.3 ps, in `shift`; the layout's own timing reads its reset and port paths a few picoseconds better than sign-off.
-- The partition's mutant score read 96.7% again in the loaded release run: the three-fold `patience` of the partition's sign-off did not lift the CPU limit under which the proof of the FIFO read-enable mutant runs (`runs/mutants_patience.rst`).
-- The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed, and 503 of the 1.2 top's 900 windows were not drawn in five draws (`runs/drc_windows.rst`).
+- tool: the partition's mutant score reads 96.7% in every run of this release, where the run of the patience record, on a lighter load, read 100%. The sign-off command's two proofs that mutant 14 (the FIFO read enable held high) changes no output run under fixed CPU limits of 20 and 38 s (`prlimit`), which the configuration's `patience = 3` does not widen, and on a loaded machine both ran out with empty logs. The score's bar (85%) is met either way; the project cannot give the proof more time, and the design is not changed to remove the mutant (`runs/mutants_patience.rst`).
+- Sign-off's worst hold fell to +5.3 ps, and flat timing's to +3.8 ps, on the reset bypass path from `rst_n` to `u_reset.core_centre_n` in `shift`, which the layout's own timing reads a few picoseconds better than sign-off. The hold buffers rose by 189 over the first candidate, as the ring output ports now take their pins' own moves in place of a fixed 85 ps.
+- The hold trace of the release layout (`runs/sru_top_hold_trace.rst`) finds 703 of its 3,427 hold cells needed by no reading, 533 of them inserted by the repair on the global routes, against the routes' estimate; they are the next recovery, left to the next layout.
+- The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed, and 504 of the 1.2 top's 900 windows were not drawn in five draws (`runs/drc_windows.rst`).
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design.
 - Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
 - The partition's hold keeps 1.6 ps over its repair target of 6 ps.
 - The layout's timer refuses the partition's parasitics on bracketed instance names, so flat timing runs in the stand-alone timer. Flat timing in `shift` reads the platform's register libraries, with which the registers behind clock gates get no rising clock edge while `scan_en` is held on; whether that hides paths from its `shift` figures was not examined.
-- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing and flat timing as well as on the budgets at their pins (Specification, Cross-boundary paths).
+- On the ring and the scan chains between neighbouring partitions, the second set's budgets of the two ends of one path add up to less than the period, so those links rest on the top's timing, its clock tree and flat timing as well as on the budgets at their pins (Specification, Cross-boundary paths).
 - `ID` does not tell the releases apart (Design review, M12), and M8 of the review, a `TX_MASK` write in flight at a ring reset, has no bench phase.
 
 ## Release notes
 
-### 1.2, commit 4f38554
+### 1.2, commit 60ab4e1
 
 - `rtl/` holds the refused-mask change of release 1.1, and the top is laid out again from it. `ID` is unchanged (Design review, M12). The two new registers of the mask control are on scan chains 0 to 3.
 - The top's layout flow: every stage estimates its wires from the extraction rules; the repair on the global routes is the top's own, on failing paths alone, and hold repair takes the RVT delay cells at every stage; hold keeps its 10 ps of margin as clock uncertainty, with every repair just under zero, so that the router's padding for coupling is left out; the fast budget view moves the partition outputs but the PHY outputs, and the ring links once at their outputs; the timing ECO ends with a power recovery from SLVT to LVT (`runs/sru_top_recovery.rst`).
 - The top's pins are drawn with their shapes of release 1.1 (`flow/sru_top/pins_released.tcl`), and `make checks-pins-sru_top` compares them. `make checks-slvt-sru_top` bars the top's SLVT cells and hold buffers, and the top's sign-off has goals on its cell area and power.
 - The functional ECO of release 1.1 left the build: `eco/`, its sign-off configuration, its design file, its scripts and make targets. The partition's sign-off gives its checks three times their time-outs (`patience`).
+- Each partition's `ring_clk` pin has a leaf of the ring clock's tree of its own, as its `clk` pin has, and each output port of the top that a partition pin drives, alone or through buffers, takes that pin's move in the fast budget view as its hold output delay in the layout's constraints (`flow/sru_top/clock_tree_finish.tcl`, `flow/sru_top/layout_constraints.tcl`). These two settings are what commit 60ab4e1 adds to the first candidate, commit 4f38554, which missed the budget check at `ring_in` and the clock balance check at partition 4's `ring_clk`.
 - Hand-off: the top's views are new, the partition's are those of releases 1.0 and 1.1 (`doc/integration.rst`, Release 1.2).
 
 ### 1.1, commit e333632
@@ -114,7 +117,7 @@ Other targets:
 | `make integration-figures` | the tables of the integration notes, from the views and the runs that made them |
 | `make handoff` | the hand-off views of both levels (GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, the top's SDC and the partition's under both budget sets, the slack at every partition pin against each set, the integration figures) into `build/handoff` |
 
-`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on the partition and the top, and then `make checks`; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It was run as one command from a clean clone of commit 4f38554 (`runs/release.rst`). In a working checkout each stage runs again only when the content of its inputs changes.
+`make signoff` builds both levels to GDS from the committed files, runs the sign-off command on the partition and the top, and then `make checks`; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It was run as one command from a clean clone of commit 60ab4e1 (`runs/release.rst`). In a working checkout each stage runs again only when the content of its inputs changes.
 
 The project needs these installed tools: the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` holds every result and is not committed.
 
