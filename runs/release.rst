@@ -36,9 +36,9 @@ mutants caught, all and control        96.7% and 85%               96.7% and 95%
 DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
 =====================================  ==========================  ==========================
 
-The top's worst hold at sign-off and in flat timing is the same path, from ``rst_n`` to ``u_reset.core_centre_n`` in ``shift`` at FF, where ``test_mode`` bypasses the reset synchronizer. The worst budget slacks are setup at ``rx_align`` of partition 7 in ``shift`` and hold at ``ring_out`` of partition 3. The clock balance check's worst item is partition 4's ``clk`` registers, 26.0 ps before the strip's at SS, and every partition's ``ring_clk`` registers stand within 23.0 ps (SS) and 16.8 ps (FF) of the strip's. The scan trace found 685 flip-flops on each of the top's chains 0 to 3 and 172 on chain 4, with every chain shifting its length.
+The top's worst hold at sign-off and in flat timing is the same path, from ``rst_n`` to ``u_reset.core_centre_n`` in ``shift`` at FF. The worst budget slacks are setup at ``rx_align`` of partition 7 in ``shift`` and hold at ``ring_out`` of partition 3. The clock balance check's worst item is partition 4's ``clk`` registers, 26.0 ps before the strip's at SS, and every partition's ``ring_clk`` registers stand within 23.0 ps (SS) and 16.8 ps (FF) of the strip's. The scan trace found 685 flip-flops on each of the top's chains 0 to 3 and 172 on chain 4, with every chain shifting its length.
 
-The partition's mutant score read 96.7% in both of its runs here. Its mutant 14, the FIFO read enable held high, was tried by two proofs, which ran under ``prlimit --cpu=20`` and ``prlimit --cpu=38`` with the configuration's ``patience = 3``, and both logs are empty, as in the release run of 4f38554 (Time of the partition's mutant proof).
+The partition's mutant score read 96.7% in both of its runs here. Its mutant 14, the FIFO read enable held high, was tried by two proofs, which ran under ``prlimit --cpu=20`` and ``prlimit --cpu=38`` with the configuration's ``patience = 3``, and both logs are empty (Time of the partition's mutant proof).
 
 ``signoff run --release`` then ran on each configuration of this build, each with an ``--out`` folder of its own and 4 jobs, in the same clone, which now found the locked files beside it: the partition gave SIGNOFF PASS, 29 checks passed, among them ``lock`` and ``record``, in 2,907 s, beside the end of the release run; the top gave SIGNOFF PASS, 30 checks passed, among them ``lock`` and ``record``, in 5,671 s, beside the DRC seed runs and the hold trace (load average 8 to 17). The sign-off command's DRC ran on the top with seeds 1 to 4, two at a time, which brings its windows drawn to 396 of 900 with no violation (DRC windows). ``make checks-release-equivalence`` proved the top's final netlist equal to release 1.1's in function mode (Equivalence of the top with release 1.1). ``make handoff`` in the same clone (909 s, exit status 0) wrote the 1.2 views; its budget step timed both sets again, the second set passed in every group, and the first, kept for reference, misses in nine port groups, by up to 164.3 ps of setup at ``rx_align``.
 
