@@ -41,12 +41,11 @@ module sru_module (
   output wire [47:0]  ring_out_data
 );
 
-  wire         stage_head_full;
-  wire         stage_spare_full;
-  wire [127:0] stage_word;
-  wire         stage_release;
-  wire         stage_half;
-  wire         move_half;
+  wire         stage_send_full;
+  wire         stage_move_full;
+  wire [127:0] stage_send_word;
+  wire [127:0] stage_move_word;
+  wire         move_high;
   wire         move_done;
   wire         fifo_empty;
   wire [127:0] fifo_word;
@@ -63,29 +62,29 @@ module sru_module (
   assign scan_out = 5'd0;
 
   // transmit
-  assign stage_release = move_done || bypass_second;
-  assign stage_half = bypass_second || (!bypass_first && move_half);
-
   sru_tx_staging u_tx_staging (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .load_valid   (tx_in_valid),
-    .load_flit    (tx_in_flit),
-    .release_head (stage_release),
-    .head_half    (stage_half),
-    .head_full    (stage_head_full),
-    .spare_full   (stage_spare_full),
-    .head_word    (stage_word)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load_valid    (tx_in_valid),
+    .load_flit     (tx_in_flit),
+    .bypass_first  (bypass_first),
+    .bypass_second (bypass_second),
+    .move_high     (move_high),
+    .move_done     (move_done),
+    .send_full     (stage_send_full),
+    .move_full     (stage_move_full),
+    .send_word     (stage_send_word),
+    .move_word     (stage_move_word)
   );
 
   sru_tx_fifo u_tx_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
-    .stage_full   (stage_head_full),
-    .move_blocked (bypass_first || bypass_second),
-    .stage_word   (stage_word),
-    .move_half    (move_half),
+    .move_full    (stage_move_full),
+    .move_restart (bypass_first),
+    .move_word    (stage_move_word),
+    .move_high    (move_high),
     .move_done    (move_done),
     .read_advance (read_advance),
     .fifo_empty   (fifo_empty),
@@ -103,9 +102,8 @@ module sru_module (
     .row_aligned      (tx_row_aligned),
     .fifo_empty       (fifo_empty),
     .fifo_word        (fifo_word),
-    .stage_head_full  (stage_head_full),
-    .stage_spare_full (stage_spare_full),
-    .stage_word       (stage_word),
+    .stage_send_full  (stage_send_full),
+    .stage_word       (stage_send_word),
     .read_advance     (read_advance),
     .bypass_first     (bypass_first),
     .bypass_second    (bypass_second),

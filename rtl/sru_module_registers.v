@@ -12,6 +12,8 @@ module sru_module_registers (
   output wire [47:0] ring_out_data
 );
 
+  `include "sru_params.vh"
+
   reg  [31:0] crc_errors;
   reg  [31:0] markers;
   reg  [31:0] markers_missed;
@@ -37,7 +39,8 @@ module sru_module_registers (
 
   // snapshots into the ring domain
   sru_cdc_word #(
-    .WIDTH (96)
+    .WIDTH         (96),
+    .SETTLE_CYCLES (SNAPSHOT_SETTLE_CYCLES)
   ) u_snapshot (
     .source_clk          (clk),
     .source_reset_n      (rst_n),

@@ -7,6 +7,8 @@ localparam SEQ_BITS = 16;
 localparam CREDIT_POOL = 27;
 localparam STAGE_DEPTH = 4;
 localparam MIN_ACTIVE = 5;
+// a new snapshot waits this many clk cycles after a core reset, three ring_clk periods and more
+localparam SNAPSHOT_SETTLE_CYCLES = 32;
 localparam ROWS_PER_PERIOD = 1024;
 localparam MASK_SAMPLE_SLOT = 992;
 localparam BEATS_PER_PERIOD = 2050;

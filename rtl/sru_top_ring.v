@@ -16,6 +16,8 @@ module sru_top_ring #(
   output wire        tx_mask_loaded
 );
 
+  `include "sru_params.vh"
+
   localparam [31:0] IDENTITY = 32'h53520000 + NUM_MODULES;
   localparam [7:0] INDEX_ID = 8'd0;
   localparam [7:0] INDEX_TX_MASK = 8'd1;
@@ -88,7 +90,8 @@ module sru_top_ring #(
 
   // status and counter snapshots out of the core
   sru_cdc_word #(
-    .WIDTH (96)
+    .WIDTH         (96),
+    .SETTLE_CYCLES (SNAPSHOT_SETTLE_CYCLES)
   ) u_snapshot_crossing (
     .source_clk          (clk),
     .source_reset_n      (core_reset_n),

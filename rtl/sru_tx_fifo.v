@@ -1,10 +1,10 @@
 module sru_tx_fifo (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         stage_full,
-  input  wire         move_blocked,
-  input  wire [127:0] stage_word,
-  output reg          move_half,
+  input  wire         move_full,
+  input  wire         move_restart,
+  input  wire [127:0] move_word,
+  output wire         move_high,
   output wire         move_done,
   input  wire         read_advance,
   output wire         fifo_empty,
@@ -13,6 +13,7 @@ module sru_tx_fifo (
 
   reg  [6:0] tail;
   reg  [6:0] head;
+  reg        move_half;
   wire       move_write;
   wire       fifo_full;
 
@@ -20,9 +21,12 @@ module sru_tx_fifo (
   assign fifo_empty = tail == head;
   assign fifo_full = (tail[5:0] == head[5:0]) && (tail[6] != head[6]);
 
-  // mover, one word per cycle from the staging head
-  assign move_write = stage_full && !move_blocked;
-  assign move_done = move_write && move_half;
+  // mover, one word per cycle, oldest staged flit first
+  // A bypass takes the flit that the mover is on and drops its first word, and the mover starts
+  // on the next staged flit in the same cycle.
+  assign move_write = move_full;
+  assign move_high = move_half && !move_restart;
+  assign move_done = move_write && move_high;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -37,11 +41,10 @@ module sru_tx_fifo (
         head <= head + 7'd1;
       end
 
-      // a bypass of the staging head drops a half written copy
-      if (move_blocked) begin
+      if (move_write) begin
+        move_half <= !move_high;
+      end else if (move_restart) begin
         move_half <= 1'b0;
-      end else if (move_write) begin
-        move_half <= !move_half;
       end
     end
   end
@@ -55,8 +58,8 @@ module sru_tx_fifo (
     .read_address  ({head[5:0], read_advance}),
     .read_data     (read_data),
     .write_enable  (move_write),
-    .write_address ({tail[5:0], move_half}),
-    .write_data    (stage_word)
+    .write_address ({tail[5:0], move_high}),
+    .write_data    (move_word)
   );
 
   wire check_enabled;

@@ -9,8 +9,7 @@ module sru_tx_framer (
   input  wire         row_aligned,
   input  wire         fifo_empty,
   input  wire [127:0] fifo_word,
-  input  wire         stage_head_full,
-  input  wire         stage_spare_full,
+  input  wire         stage_send_full,
   input  wire [127:0] stage_word,
   output wire         read_advance,
   output wire         bypass_first,
@@ -127,7 +126,7 @@ module sru_tx_framer (
   end
 
   // a data command needs a queued flit that no earlier row has taken
-  assign queue_ready = !fifo_empty || (bypass_second ? stage_spare_full : stage_head_full);
+  assign queue_ready = !fifo_empty || stage_send_full;
 
   wire check_enabled;
 

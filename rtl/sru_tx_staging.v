@@ -4,17 +4,23 @@ module sru_tx_staging (
   input  wire         scan_en,
   input  wire         load_valid,
   input  wire [239:0] load_flit,
-  input  wire         release_head,
-  input  wire         head_half,
-  output wire         head_full,
-  output wire         spare_full,
-  output wire [127:0] head_word
+  input  wire         bypass_first,
+  input  wire         bypass_second,
+  input  wire         move_high,
+  input  wire         move_done,
+  output wire         send_full,
+  output wire         move_full,
+  output wire [127:0] send_word,
+  output wire [127:0] move_word
 );
 
   `include "sru_params.vh"
 
   reg  [STAGE_DEPTH-1:0] write_select;
-  reg  [STAGE_DEPTH-1:0] head_select;
+  reg  [STAGE_DEPTH-1:0] send_select;
+  reg  [STAGE_DEPTH-1:0] bypass_select;
+  wire [STAGE_DEPTH-1:0] next_select;
+  wire [STAGE_DEPTH-1:0] move_select;
   reg  [STAGE_DEPTH-1:0] entry_full;
   reg  [STAGE_DEPTH-1:0] crc_select;
   reg                    crc_pending;
@@ -22,27 +28,40 @@ module sru_tx_staging (
   wire [15:0]            newest_crc;
   wire                   newest_clk;
   wire [FLIT_BITS-1:0]   entry_flit [0:STAGE_DEPTH-1];
-  reg  [FLIT_BITS-1:0]   head_flit;
+  reg  [FLIT_BITS-1:0]   send_flit;
+  reg  [FLIT_BITS-1:0]   move_flit;
+  wire [STAGE_DEPTH-1:0] send_read_select;
   wire [STAGE_DEPTH-1:0] load_select;
   wire [STAGE_DEPTH-1:0] release_select;
   integer                entry_index;
 
+  // The oldest flit that no command has taken is at send_select. A bypass takes it there in
+  // its first cycle and then reads its second word at bypass_select, so the mover goes on with
+  // the next flit in both cycles of the bypass.
+  assign next_select = {send_select[STAGE_DEPTH-2:0], send_select[STAGE_DEPTH-1]};
+  assign move_select = bypass_first ? next_select : send_select;
+  assign send_read_select = bypass_second ? bypass_select : send_select;
   assign load_select = load_valid ? write_select : {STAGE_DEPTH{1'b0}};
-  assign release_select = release_head ? head_select : {STAGE_DEPTH{1'b0}};
+  assign release_select = (bypass_second ? bypass_select : {STAGE_DEPTH{1'b0}})
+                        | (move_done ? send_select : {STAGE_DEPTH{1'b0}});
 
   // ring pointers and occupancy
   always @(posedge clk) begin
     if (!rst_n) begin
       write_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
-      head_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
+      send_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
+      bypass_select <= {{(STAGE_DEPTH-1){1'b0}}, 1'b1};
       entry_full <= {STAGE_DEPTH{1'b0}};
       crc_pending <= 1'b0;
     end else begin
       if (load_valid) begin
         write_select <= {write_select[STAGE_DEPTH-2:0], write_select[STAGE_DEPTH-1]};
       end
-      if (release_head) begin
-        head_select <= {head_select[STAGE_DEPTH-2:0], head_select[STAGE_DEPTH-1]};
+      if (bypass_first || move_done) begin
+        send_select <= next_select;
+      end
+      if (bypass_first) begin
+        bypass_select <= send_select;
       end
       entry_full <= (entry_full | load_select) & ~release_select;
       crc_pending <= load_valid;
@@ -106,17 +125,20 @@ module sru_tx_staging (
     end
   endgenerate
 
-  // head select
+  // read ports of the bypass and the mover
   always @* begin
-    head_flit = {FLIT_BITS{1'b0}};
+    send_flit = {FLIT_BITS{1'b0}};
+    move_flit = {FLIT_BITS{1'b0}};
     for (entry_index = 0; entry_index < STAGE_DEPTH; entry_index = entry_index + 1) begin
-      head_flit = head_flit | ({FLIT_BITS{head_select[entry_index]}} & entry_flit[entry_index]);
+      send_flit = send_flit | ({FLIT_BITS{send_read_select[entry_index]}} & entry_flit[entry_index]);
+      move_flit = move_flit | ({FLIT_BITS{move_select[entry_index]}} & entry_flit[entry_index]);
     end
   end
 
-  assign head_word = head_half ? head_flit[255:128] : head_flit[127:0];
-  assign head_full = |(entry_full & head_select);
-  assign spare_full = |(entry_full & ~head_select);
+  assign send_word = bypass_second ? send_flit[255:128] : send_flit[127:0];
+  assign move_word = move_high ? move_flit[255:128] : move_flit[127:0];
+  assign send_full = |(entry_full & send_select);
+  assign move_full = |(entry_full & move_select);
 
   // a load into a full entry loses a flit
   wire check_enabled;
@@ -130,6 +152,7 @@ module sru_tx_staging (
   always @(posedge clk) begin
     if (check_enabled) begin
       assert (!(|(load_select & entry_full)));
+      assert (!(bypass_first && move_done));
     end
   end
 

@@ -83,7 +83,7 @@ if {[given CHECK_LIBERTY]} {
   report "libraries: $replaced from $::env(CHECK_LIBERTY)"
 }
 # The SRAM has a typical view only, which serves at every corner with the
-# SDC's larger derate.
+# larger derate set below.
 read_liberty [readable $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 # views of hardened blocks that the level holds as cells
@@ -192,6 +192,13 @@ set ::clock_tree_built [setting CHECK_CLOCK_TREE 1]
 foreach sdc [setting CHECK_SDC] {
   read_sdc [readable $sdc]
 }
+
+# The partition's constraints give the SRAM twice the cells' derate, and the
+# top's, which hold no SRAM, give none, so every level is timed with it here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

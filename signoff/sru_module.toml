@@ -45,4 +45,4 @@ reason = "request and acknowledge of the counter snapshot's handshake, each thro
 scheme = "qualified"
 from = ["u_registers.u_snapshot.held_data"]
 to = ["u_registers.u_snapshot.destination_data"]
-reason = "the snapshot word is held while the request is high, and the ring side loads it only on the synchronized request"
+reason = "the snapshot word changes only as a new request rises, and a core reset withdraws the request but keeps the word for 32 clk cycles more, so it is stable whenever the ring side can load it on the synchronized request"

@@ -68,7 +68,7 @@ reason = "request and acknowledge of the ring's held-data handshakes, each throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_tx_mask_crossing.held_data", "u_ring.u_snapshot_crossing.held_data"]
-reason = "held data, taken on the synchronized request while the source holds it"
+reason = "held data changes only as a new request rises, and a reset of its source withdraws the request but keeps the data for at least three cycles of the receiving clock, so it is stable whenever the receiving side takes it on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
