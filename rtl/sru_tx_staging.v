@@ -10,8 +10,8 @@ module sru_tx_staging (
   input  wire         move_done,
   output wire         send_full,
   output wire         move_full,
-  output wire [127:0] send_word,
-  output wire [127:0] move_word
+  output reg  [127:0] send_word,
+  output reg  [127:0] move_word
 );
 
   `include "sru_params.vh"
@@ -28,9 +28,10 @@ module sru_tx_staging (
   wire [15:0]            newest_crc;
   wire                   newest_clk;
   wire [FLIT_BITS-1:0]   entry_flit [0:STAGE_DEPTH-1];
-  reg  [FLIT_BITS-1:0]   send_flit;
-  reg  [FLIT_BITS-1:0]   move_flit;
-  wire [STAGE_DEPTH-1:0] send_read_select;
+  wire [STAGE_DEPTH-1:0] send_low;
+  wire [STAGE_DEPTH-1:0] send_high;
+  wire [STAGE_DEPTH-1:0] move_low;
+  wire [STAGE_DEPTH-1:0] move_high_select;
   wire [STAGE_DEPTH-1:0] load_select;
   wire [STAGE_DEPTH-1:0] release_select;
   integer                entry_index;
@@ -40,7 +41,6 @@ module sru_tx_staging (
   // the next flit in both cycles of the bypass.
   assign next_select = {send_select[STAGE_DEPTH-2:0], send_select[STAGE_DEPTH-1]};
   assign move_select = bypass_first ? next_select : send_select;
-  assign send_read_select = bypass_second ? bypass_select : send_select;
   assign load_select = load_valid ? write_select : {STAGE_DEPTH{1'b0}};
   assign release_select = (bypass_second ? bypass_select : {STAGE_DEPTH{1'b0}})
                         | (move_done ? send_select : {STAGE_DEPTH{1'b0}});
@@ -125,18 +125,23 @@ module sru_tx_staging (
     end
   endgenerate
 
-  // read ports of the bypass and the mover
+  // read ports of the bypass and the mover, one word of one entry each
+  assign send_low = bypass_second ? {STAGE_DEPTH{1'b0}} : send_select;
+  assign send_high = bypass_second ? bypass_select : {STAGE_DEPTH{1'b0}};
+  assign move_low = move_high ? {STAGE_DEPTH{1'b0}} : move_select;
+  assign move_high_select = move_high ? move_select : {STAGE_DEPTH{1'b0}};
+
   always @* begin
-    send_flit = {FLIT_BITS{1'b0}};
-    move_flit = {FLIT_BITS{1'b0}};
+    send_word = {BEAT_BITS{1'b0}};
+    move_word = {BEAT_BITS{1'b0}};
     for (entry_index = 0; entry_index < STAGE_DEPTH; entry_index = entry_index + 1) begin
-      send_flit = send_flit | ({FLIT_BITS{send_read_select[entry_index]}} & entry_flit[entry_index]);
-      move_flit = move_flit | ({FLIT_BITS{move_select[entry_index]}} & entry_flit[entry_index]);
+      send_word = send_word | ({BEAT_BITS{send_low[entry_index]}} & entry_flit[entry_index][127:0])
+                            | ({BEAT_BITS{send_high[entry_index]}} & entry_flit[entry_index][255:128]);
+      move_word = move_word | ({BEAT_BITS{move_low[entry_index]}} & entry_flit[entry_index][127:0])
+                            | ({BEAT_BITS{move_high_select[entry_index]}} & entry_flit[entry_index][255:128]);
     end
   end
 
-  assign send_word = bypass_second ? send_flit[255:128] : send_flit[127:0];
-  assign move_word = move_high ? move_flit[255:128] : move_flit[127:0];
   assign send_full = |(entry_full & send_select);
   assign move_full = |(entry_full & move_select);
 
