@@ -125,7 +125,7 @@ idle    0, 0            all zero, scrambled
 marker  0, 0            below, not scrambled
 ======  ==============  ====================================================================
 
-The receiver takes a flit's kind from its beat 0 alone. A flit whose beat 0 has ``phy_rx_valid`` high is a data flit whatever its beat 1 carries, and its CRC is checked as for any data flit. A flit whose beat 0 has it low is never delivered. A data flit cut by the sender's core reset after its beat 0 reaches the receiver with beat 1 all zero and ``phy_rx_valid`` low. Its descrambled beat 1 then holds the receiver's key bits, so its CRC check fails unless those bits happen to match, and it is delivered with ``fab_rx_error`` set and counted in ``CRC_ERRORS`` if its row is kept (Dropped rows).
+The receiver takes a flit's kind from its beat 0 alone. A flit whose beat 0 has ``phy_rx_valid`` high is a data flit whatever its beat 1 carries, and its CRC is checked as for any data flit. A flit whose beat 0 has it low is never delivered. A data flit cut by the sender's core reset after its beat 0 reaches the receiver with beat 1 all zero and ``phy_rx_valid`` low. Its descrambled beat 1 then holds the receiver's key bits, so its CRC check fails unless those bits happen to match, and it is delivered with ``fab_rx_error`` set and counted in ``CRC_ERRORS``.
 
 Marker
 ~~~~~~
@@ -204,7 +204,7 @@ A ``STATUS`` read served at least 520 ``ring_clk`` cycles after a ``TX_MASK`` wr
 Receive
 -------
 
-Each module registers every beat, detects markers on the port bits, descrambles, checks the CRC over both halves, and writes every beat, data or control, into its skew buffer, the kind of flit and its CRC result in place of the CRC field. Each module predicts its next marker 2,050 beats after its last. The descrambler restarts at every predicted marker, even where the marker is not seen.
+Each module registers every beat, detects markers on the port bits, descrambles, checks the CRC over both halves, and writes every beat, data or control, into its skew buffer, the kind of flit and its CRC result in place of the CRC field. Each module predicts its next marker 2,050 beats after its last, and after two predicted markers missed in a row it predicts none until its next detect. The descrambler restarts at every predicted marker, even where the marker is not seen.
 
 Each module reports to the aligner every marker detect with its mask in use, the fields of that marker's beat 1 three cycles later if the beat passes its checks, every predicted marker that it did not detect, and its errors. The cycles of these reports are given in Partition ports.
 
@@ -229,7 +229,7 @@ edge      level       stage, after the last module's first marker beat in cycle 
 
 Receive latency is the cycle in which the flit is on ``fab_rx_*`` less the cycle in which the last module's second beat of its row is on the PHY port. It is 7 for positions 0 to 2 and 8 for positions 3 to 5.
 
-The last marker of the mask may be detected at most 120 cycles after the first. Otherwise alignment starts again with the next detect that can open one.
+The last marker of the mask may be detected at most 120 cycles after the first, or alignment starts again with the next detect that can open one. An error report of a module of the alignment's mask before the start is confirmed abandons the alignment, and alignment starts again in the same way.
 
 When ``rx_align_run`` rises, a partition starts its reads at the last marker that it detected. A predicted marker that it did not detect does not move that start. The aligner therefore raises ``rx_align_run`` on a module, at a start, a restart or a join, only after that module's detect of the marker has counted.
 
@@ -255,13 +255,13 @@ The sequence numbers of the running modules' markers are not compared. The expec
 
 When a marker adds modules to the receive mask, the added modules start at that marker. An added module's marker is in time when its detect counts for the marker by the span above, and its check has not failed by the decision. The sequence number expected from an added module is that of the marker that the running modules reach, which is the first marker's sequence number plus the markers read since. Added modules in time start in step with the others and nothing is lost or delayed. The running modules keep reading, so a running module that missed that marker is not restarted and stays in step. The check of an added module's detect in the last 4 cycles before the decision comes after it, and if it fails, the aligner realigns in the same way as it withdraws a start. The distribution registers clear at the next edge, and the running modules stop after the first beat of the marker's row 0 at the latest.
 
-Otherwise the reads of every module pause before that marker's beat 0. The pause waits for a counted detect of that marker from every module of the new mask, running modules and added modules alike, since each restarts at the last marker that it detected. Detects in the span before the decision count, and so do detects during the pause. The restart reaches every partition 3 cycles after the last of these detects, and every module of the new mask then reads from that marker's row on. A pause ends in a realignment when these detects are not complete by the 120th cycle after the first detect of a running module, also when that cycle passed before the pause began, when an added module's check fails, or when a module of the new mask reports an error.
+Otherwise the reads of every module pause before that marker's beat 0. The pause waits for a counted detect of that marker from every module of the new mask, running modules and added modules alike, since each restarts at the last marker that it detected. Detects in the span before the decision count, and so do detects during the pause. The restart reaches every partition 3 cycles after the last of these detects, and every module of the new mask then reads from that marker's row on. An added module whose detect falls in the span is still not in time when its check has already failed at the decision. Its detect then does not count for the pause, which ends in a realignment. A pause ends in a realignment when these detects are not complete by the 120th cycle after the first detect of a running module, also when that cycle passed before the pause began, when an added module's check fails, or when a module of the new mask reports an error.
 
 A running module that missed the marker at which a pause is decided therefore ends the pause in a realignment. The reads then resume at the next alignment, from a later marker, so the rows of about a marker period are lost for a single missed marker.
 
 The receive path stays aligned (``STATUS`` bit 0 and marker bit 160) through a pause and its restart. Only the checks of the added modules apply to a restart. A failed check of a detect of the last 4 cycles before the restart comes after it and withdraws the restart in the same way as a start, and the aligner realigns.
 
-A module outside the receive mask is not read, so it reports an overrun about 128 cycles after each of its markers. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, and alignment starts again from the next marker.
+A module outside the receive mask is not read, so it reports an overrun, and ``rx_align_error`` rises 130 cycles after ``rx_align_marker`` reports the module's last detected marker. The aligner ignores ``rx_align_error`` from modules outside the receive mask. It realigns when any module in the mask reports two missed markers in a row, a marker out of its predicted place, or a write that would overrun the unread part of its skew buffer. Reads then stop, and alignment starts again from the next marker.
 
 Dropped rows
 ^^^^^^^^^^^^
@@ -273,7 +273,7 @@ A row is delivered only if the receive path is aligned and no module of the rece
 Resets
 ------
 
-``rst_n`` must be low for at least 2 ``clk`` edges and ``ring_rst_n`` for at least 2 ``ring_clk`` edges, with the clock running. ``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high.
+``rst_n`` must be low for at least 2 ``clk`` edges and ``ring_rst_n`` for at least 2 ``ring_clk`` edges, with the clock running. ``rst_n`` and ``ring_rst_n`` are synchronized once at the top and reach every partition and the top's own logic through equal pipelines, so that all leave reset in the same cycle. The core logic leaves reset 4 ``clk`` edges after the first edge at which ``rst_n`` is sampled high, and the ring logic 3 ``ring_clk`` edges after ``ring_rst_n`` is sampled high. The core logic is in reset at every ``clk`` edge from the fourth after ``rst_n`` is first sampled low to the third after it is first sampled high, and in test mode from the second to the first.
 
 A core reset alone empties both paths, drops the alignment, clears the core's counters and its copy of the configuration, and keeps the ring's registers. While it lasts, and afterwards until the conditions below hold, ``fab_tx_ready`` is low and the link carries markers and idle rows only, beginning with the 64 quiet slots of Rows and slots. The PHY outputs are zero during the reset and the quiet slots take 128 cycles, so the last marker sent before the reset and the first sent after it are more than 128 cycles apart on the port. One marker's beats 0 reach the modules of a receive mask at most 124 cycles apart (Alignment, Markers while running), so at the far receiver every marker sent before the reset lands on every module of its receive mask before the first marker sent after it lands on any of them. Modules outside that mask can be later, and the far receiver takes no receive state from them.
 
@@ -307,7 +307,7 @@ bits       field       meaning
 47 to 46   reserved    passed on unchanged
 =========  ==========  =========================================================
 
-A node serves a valid frame whose ``done`` is 0 and whose ``node`` is 0. It sets ``done``, performs a write or puts the register's value into ``data`` for a read, and passes the rest unchanged. Reads of an unused index return zero and writes to it, or to a read-only register, are ignored, and both are still marked done. A frame that no node serves leaves with ``done`` at 0. Ring frames that meet a node on the same cycle as a core event are served with the snapshot that the node holds, so the order between a counter update and a read is free within the snapshot delay of 64 ``ring_clk`` cycles.
+A node serves a valid frame whose ``done`` is 0 and whose ``node`` is 0. It sets ``done``, decrements ``node`` as every node does, performs a write or puts the register's value into ``data`` for a read, and passes the other fields unchanged. Reads of an unused index return zero and writes to it, or to a read-only register, are ignored, and both are still marked done. A frame that no node serves leaves with ``done`` at 0. Ring frames that meet a node on the same cycle as a core event are served with the snapshot that the node holds, so the order between a counter update and a read is free within the snapshot delay of 64 ``ring_clk`` cycles.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +317,7 @@ index    name               access  reset           meaning
 =======  =================  ======  ==============  ======================================================
 0        ``ID``             RO      ``0x53520008``  ``0x5352`` and ``NUM_MODULES`` in bits 7 to 0
 1        ``TX_MASK``        RW      all modules     own mask register, bits ``NUM_MODULES-1`` to 0
-2        ``STATUS``         RO      0, see text     bit 0 receive aligned, bit 1 ``fab_tx_ready``, bit 2 mask refused, bit 3 own mask short (Masks, release 1.1), bits 15:8 transmit mask in use, 23:16 receive mask in use, 31:24 far own-mask register
+2        ``STATUS``         RO      0, see text     bit 0 receive aligned, bit 1 ``fab_tx_ready``, bit 2 mask refused, bit 3 own mask short (Masks, release 1.1), bits 15:8 transmit mask in use, 23:16 receive mask in use (zero while not aligned), 31:24 far own-mask register
 3        ``REALIGNS``       RO      0               times the receive path stopped being aligned (Dropped rows)
 4        ``LOST_ROWS``      RO      0               row slots not aligned since the first alignment, and rows dropped by an error while aligned (Dropped rows)
 =======  =================  ======  ==============  ======================================================
@@ -328,7 +328,7 @@ Partition registers (node ``1+m``)
 =======  ===================  ======  ======  ==============================================
 index    name                 access  reset   meaning
 =======  ===================  ======  ======  ==============================================
-0        ``CRC_ERRORS``       RO      0       data flits and markers that failed the CRC
+0        ``CRC_ERRORS``       RO      0       data flits and markers that failed the CRC, from a marker detect until two markers are missed in a row, whether or not their rows are kept
 1        ``MARKERS``          RO      0       markers detected
 2        ``MARKERS_MISSED``   RO      0       predicted markers that were not detected
 =======  ===================  ======  ======  ==============================================
