@@ -154,6 +154,25 @@ proc worst_path {side} {
   return "from $start to $end"
 }
 
+# paths out of and into the SRAMs, which time with their own derate
+set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_128x64"]
+if {$srams eq {}} {
+  fail "no SRAM in the linked design"
+}
+set sram_pins [dict create \
+  read [list -through [get_pins -of_objects $srams -filter "direction == output"]] \
+  write [list -to [get_pins -of_objects $srams -filter "direction == input"]]]
+foreach {kind side} {setup max hold min} {
+  dict for {access selection} $sram_pins {
+    set path [lindex [find_timing_paths -path_delay $side {*}$selection -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail "no $kind path at the SRAMs' ${access} pins"
+    }
+    report [format "sram_%s_%s  %.1f ps over %d SRAMs, to %s" $access $kind [get_property $path slack] \
+      [llength $srams] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 set failed 0
 foreach {kind side value} [list setup max $setup_slack hold min $hold_slack] {
   set verdict met
