@@ -20,7 +20,7 @@ staging search                                                  every reachable 
 
 A flit presented in cycle ``t`` is in the fabric input register at edge ``t+1`` and in its partition's staging at edge ``t+2``. The row command for the slot whose beat 0 is registered at edge ``S`` is registered at every partition at edge ``S-1``. The flit is released in cycle ``S-1``. The top returns ``min(3, C0-H)`` credits in every cycle with ready high, and a released flit no longer counts in ``H``, so its credit can leave in the release cycle. A fabric with reaction time ``R`` uses a credit of cycle ``c`` in cycle ``c+1+R``.
 
-The mover writes staged flits into the FIFO one 128-bit word per cycle, oldest first, and may start on a flit that the next row command will bypass. A row command sends the module's oldest queued flit. The flit comes from the FIFO if both of its words were written by the command's edge, and from staging otherwise, in which case the mover's partial copy is dropped. A bypassed flit stays in staging until its beat 1 is registered at edge ``S+1``, and from the command's edge the mover works on the next staged flit, so that a module's staging can lose two flits in one slot, one by the bypass and one by the mover.
+The mover writes staged flits into the FIFO one 128-bit word per cycle, oldest first, and may start on a flit that the next row command will bypass. A row command sends the module's oldest queued flit. The flit comes from the FIFO if both of its words were written by the command's edge, and from staging otherwise, in which case the mover's partial copy is dropped. A bypassed flit stays in staging until its beat 1 is registered at edge ``S+1``, and from the command's edge the mover works on the next staged flit, so that a module's staging can lose two flits in one slot, one by the bypass and one by the mover. An entry that a flit leaves at an edge can take a new flit at the same edge, so the staging figures below count the flits held after each edge.
 
 Credit loop
 -----------

@@ -63,7 +63,7 @@ module sru_tx_staging (
       if (bypass_first) begin
         bypass_select <= send_select;
       end
-      entry_full <= (entry_full | load_select) & ~release_select;
+      entry_full <= (entry_full & ~release_select) | load_select;
       crc_pending <= load_valid;
     end
   end
@@ -145,7 +145,7 @@ module sru_tx_staging (
   assign send_full = |(entry_full & send_select);
   assign move_full = |(entry_full & move_select);
 
-  // a load into a full entry loses a flit
+  // a load into a full entry loses a flit, unless the entry leaves at the same edge
   wire check_enabled;
 
   sru_check_enable u_check_enable (
@@ -156,7 +156,7 @@ module sru_tx_staging (
 
   always @(posedge clk) begin
     if (check_enabled) begin
-      assert (!(|(load_select & entry_full)));
+      assert (!(|(load_select & entry_full & ~release_select)));
       assert (!(bypass_first && move_done));
     end
   end
