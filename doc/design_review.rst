@@ -74,7 +74,7 @@ First review
      - A lone flit in the second cycle of one window and another in the first cycle of the next both go to module 0, and the second overwrites the first in a one-flit staging register.
      - serious
      - Staging is deeper than one flit at every count and sized for the five-module burst. The dispatch record holds the waits.
-     - ``workload`` and ``five`` with flits to one module in consecutive cycles (valids 001 then 111, lone flits across slot edges), with an assertion on staging overflow.
+     - ``workload`` and ``five`` with flits to one module in consecutive cycles (valids 001 then 111, lone flits across slot edges), and ``five`` with full bursts on modules 0 to 4 from ready's rise at reaction times 0 and 1 and drawn per credit, with an assertion on staging overflow.
      - pass in bench (``workload``, ``five``), with the one-flit assertion
    * - R7
      - Seven modules with an empty window between two rows. The transmitter counts only data rows and the receiver counts the idle row too, so they map the second row onto different modules and a flit is lost.
@@ -387,15 +387,15 @@ Release 1.1 adds ``STATUS`` bits 2 and 3 as a functional ECO (Specification, Fun
    * - M8
      - A ``TX_MASK`` write whose handshake is in flight when the ring logic enters reset had no stated outcome.
      - minor
-     - The write reaches the copy before the reset value or not at all, and the copy takes no other value. The source side holds its data and request through each handshake, and the destination takes the data within four ``clk`` cycles of the request (3.8 ns), less than one ``ring_clk`` cycle.
+     - The write reaches the copy before the reset value or not at all, and the copy takes no other value. A ring reset withdraws the request but keeps the data, and no new word is loaded for 2 ``ring_clk`` cycles after it, while the destination takes the data within four ``clk`` cycles of the request (3.8 ns).
      - none; not run
      - open: no bench phase puts a write in flight at a ring reset
    * - M9
      - What ``STATUS`` reads during a long core reset was not given.
      - minor
-     - The snapshots are not refreshed while the core is in reset and keep their last values until at most 64 ``ring_clk`` cycles after it.
-     - ``ring_reset`` phase 3, the read in the first ring cycle after the core reset, which returned the snapshot from before it
-     - pass on the patched RTL
+     - The snapshots are not refreshed while the core is in reset and keep their last values until at most 64 ``ring_clk`` cycles after it. A core reset withdraws the snapshot's request but keeps its data, so the ring side never takes a cleared word.
+     - ``ring_reset`` phase 3, the read in the first ring cycle after the core reset, which returned the snapshot from before it, and ``ring``, with ``STATUS`` and a partition's ``MARKERS`` read in turn in every ring cycle across core resets of 2 to 7 edges at three phases of the ring clock
+     - pass in bench (``ring_reset``, ``ring``)
    * - M10
      - At six modules the bits of ``TX_MASK`` above ``NUM_MODULES-1`` decide whether bit 3 is set.
      - minor

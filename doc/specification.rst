@@ -53,7 +53,7 @@ The dispatch therefore holds the later of the two flits in a hold register for o
 Staging, FIFO and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition computes the CRC from staging and writes each flit into its FIFO as two 128-bit words in two cycles, one flit after another in arrival order. A partition can receive flits in consecutive cycles at any module count, because the last position of one row and the first of the next can fall on the same module. With five active modules a burst does so repeatedly. The staging register is therefore more than one flit deep at any count. It holds ``STAGE_DEPTH`` = 4 flits, the backlog that the credit pool allows with five modules.
+The partition computes the CRC from staging and writes each flit into its FIFO as two 128-bit words in two cycles, one flit after another in arrival order. Staging has two read ports, one for the FIFO's writes and one for the bypass below, so that the FIFO's writes go on with the next flit while the bypass sends one. A partition can receive flits in consecutive cycles at any module count, because the last position of one row and the first of the next can fall on the same module. With five active modules a burst does so repeatedly. The staging register is therefore more than one flit deep at any count. It holds ``STAGE_DEPTH`` = 4 flits, the backlog that the credit pool allows with five modules.
 
 A flit whose FIFO is empty when its row command arrives leaves from staging through the bypass. The bypass is timed so that the row command is registered at edge 3 and beat 0 reaches the PHY output register at edge 4 (Interface, Rows and slots). A flit presented in cycle ``t`` can then take a slot that starts at edge ``t+4``, which keeps the transmit latency within its limit in both slot phases (Design review, S4).
 
@@ -105,7 +105,7 @@ Control ring
 
 The ring is a 48-bit bus on ``ring_clk``. A frame enters at ``ring_in_*`` on the west edge of the strip, passes the top's node and then the partitions from module 0 to the last, west to east through the channels, and leaves at ``ring_out_*`` on the east edge. Each node passes a frame on in one ring cycle. A frame carries a node count that each node decrements, and a node serves a frame whose count has reached zero. No node number is wired into a partition, so one partition netlist serves every position.
 
-Configuration crosses into the core through a request and acknowledge handshake whose data is held stable, and counters cross back as snapshots in the same way. The top holds ``TX_MASK`` and the alignment status. Each partition counts CRC errors, markers and missed markers. The frame format and register map are in Interface, Control ring.
+Configuration crosses into the core through a request and acknowledge handshake whose data is held stable, and counters cross back as snapshots in the same way. The data changes only as a new request rises. A reset of the sending side withdraws the request but keeps the data, and its next word waits until three cycles of the receiving clock have passed (``SNAPSHOT_SETTLE_CYCLES`` = 32 ``clk`` cycles for the snapshots, 2 ``ring_clk`` cycles for ``TX_MASK``), so the data is stable whenever the receiving side can still take it. In reset the receiving side acknowledges without taking the data, so that its acknowledge falls only once it has seen the request fall. The top holds ``TX_MASK`` and the alignment status. Each partition counts CRC errors, markers and missed markers. The frame format and register map are in Interface, Control ring.
 
 Test and clock gating
 ---------------------
@@ -328,7 +328,7 @@ The self-checking top-level testbench drives the fabric and PHY ports of ``sru_t
 
 The twelve runs are ``workload``, ``latency``, ``mask`` at full and at light load, ``five``, ``errors``, ``skew``, ``core_reset``, ``far_reset``, ``ring_reset``, ``ring`` and ``dead_lane``. ``mask``, ``core_reset``, ``far_reset`` and ``ring_reset`` use the far end, and the others the loopback, which also tests the receive path on the rows that the design's own transmitter forms. The ``workload`` run measures throughput over whole marker periods and gives the activity for power. It also gives the aligner's start, in cycles from the last module's marker detect to ``rx_align_run``, for every flit that comes back. The bench may not probe the partition pins, so it takes the start from the fabric port by the stages of Interface, Alignment: a flit in position 0 to 2 of row ``r`` is on ``fab_rx`` in cycle ``P+d+2r+7``, where the last module's marker beat 0 is on its PHY input in cycle ``P`` and the start comes ``d`` cycles after the detect. Only the ``latency`` run, without contention, reports the latency figures. Flat timing with extracted parasitics across both levels checks one partition netlist in all positions. Protocol model, Testbench runs and Design review list which run covers each finding.
 
-The ``ring`` run also reads every partition's ``MARKERS`` while a core reset lasts, which must return the snapshot taken before the reset, and then resets the core through the pins with ``test_mode`` high, where the core leaves reset 2 edges after ``rst_n`` is sampled high. The ``five`` run ends with 64 marker periods in which the modules outside its mask land each marker one cycle after its predicted place, so that their ``MARKERS_MISSED`` reaches bit 6.
+The ``ring`` run also reads every partition's ``MARKERS`` while a core reset lasts, which must return the snapshot taken before the reset, and then resets the core through the pins with ``test_mode`` high, where the core leaves reset 2 edges after ``rst_n`` is sampled high. It ends with core resets of 2 to 7 edges at three phases of the ring clock, across which it reads ``STATUS`` in every other ring cycle and a partition's ``MARKERS`` in the cycles between. A read served before the core leaves reset must return the value from before the reset, and one served 64 ``ring_clk`` cycles or more after it a value from after it (Interface, Partition registers). The ``five`` run begins on modules 0 to 4 with full bursts from ready's rise, by a fabric that reacts in 0 cycles, in 1 cycle and in a time drawn per credit from 0 to ``R_MAX``, each from a core reset of its own and each at the link rate over the second marker period. It ends with 64 marker periods in which the modules outside its mask land each marker one cycle after its predicted place, so that their ``MARKERS_MISSED`` reaches bit 6.
 
 Sign-off's mutant check draws its mutants at both levels, and the partition's mutants are simulated inside the top. The mutants below change nothing that a port of the top can show, so no run can catch them. This rests on a reading of the RTL, not on a proof.
 

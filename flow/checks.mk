@@ -245,25 +245,34 @@ checks-release-equivalence:
 	@$(call equivalence_netlists,$$(realpath $(release_equivalence)),sru_top,$(call sru_top_setting,LIB_FILES), \
 	  clk ring_clk,scan_en=0 test_mode=0)
 
-# The bench's phases of STATUS bits 2 and 3 must catch the RTL of release 1.0
-# (BENCH_OLD_RTL, a commit) in the runs of BENCH_OLD_FAILS, and every run must
-# pass on rtl/. Both go through the simulator and through Verilator.
+# The bench must catch the RTL of two earlier commits, each in the runs of its
+# list and each run for the reason after its name, and every run must pass on
+# rtl/. Release 1.0 (BENCH_OLD_RTL) fails the phases of STATUS bits 2 and 3 and
+# the bursts on modules 0 to 4, and release 1.2 (BENCH_RELEASE_RTL) those bursts
+# and the snapshot reads across short core resets. Every copy goes through the
+# simulator and through Verilator.
 BENCH_OLD_RTL ?= 8db3b64
-BENCH_OLD_FAILS := test=ring_reset test=ring
+BENCH_OLD_FAILS := 'test=ring_reset:bits 3:2' 'test=ring:bits 3:2' 'test=five:(R6)'
+BENCH_RELEASE_RTL ?= 60ab4e1
+BENCH_RELEASE_FAILS := 'test=five:(R6)' 'test=ring:(M9)'
 bench_levels := $(CHECKS)/bench_levels
+bench_run = CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) scripts/run_bench.sh
 
 .PHONY: checks-bench-old-rtl
 checks-bench-old-rtl:
-	rm -rf $(bench_levels) && mkdir -p $(bench_levels)/old $(bench_levels)/new
+	rm -rf $(bench_levels) && mkdir -p $(bench_levels)/old $(bench_levels)/release $(bench_levels)/new
 	git archive $(BENCH_OLD_RTL) rtl | tar -x -C $(bench_levels)/old
+	git archive $(BENCH_RELEASE_RTL) rtl | tar -x -C $(bench_levels)/release
 	cp -r tb $(bench_levels)/old/
+	cp -r tb $(bench_levels)/release/
 	cp -r rtl tb $(bench_levels)/new/
 	@status=0; for kind in simulator verilator; do \
 	  echo "old RTL ($(BENCH_OLD_RTL)), $$kind:"; \
-	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) BENCH_FAIL_REASON='bits 3:2' \
-	    scripts/run_bench.sh $(bench_levels)/old $$kind $(BENCH_OLD_FAILS) || status=1; \
+	  $(bench_run) $(bench_levels)/old $$kind $(BENCH_OLD_FAILS) || status=1; \
+	  echo "release RTL ($(BENCH_RELEASE_RTL)), $$kind:"; \
+	  $(bench_run) $(bench_levels)/release $$kind $(BENCH_RELEASE_FAILS) || status=1; \
 	  echo "rtl/, $$kind:"; \
-	  CHECK_SIMULATE='$(CHECK_SIMULATE)' FLOW_CORES=$(FLOW_CORES) scripts/run_bench.sh $(bench_levels)/new $$kind || status=1; \
+	  $(bench_run) $(bench_levels)/new $$kind || status=1; \
 	done; \
 	[ $$status = 0 ] && echo "checks-bench-old-rtl: PASS" || { echo "checks-bench-old-rtl: FAIL"; exit 1; }
 

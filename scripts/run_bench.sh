@@ -1,15 +1,18 @@
 #!/bin/bash
-# usage: scripts/run_bench.sh COPY simulator|verilator [RUN...]
+# usage: scripts/run_bench.sh COPY simulator|verilator [RUN[:REASON]...]
 # Runs every run of the top's bench on COPY, a folder that holds rtl/ and tb/, from the project's
 # root. The simulator's command comes from CHECK_SIMULATE; Verilator builds as sign-off does.
-# The runs named after KIND must fail, each with a BENCH FAIL line that holds BENCH_FAIL_REASON,
-# and the others must pass.
+# The runs named after KIND must fail, each with a BENCH FAIL line that holds its REASON, or
+# BENCH_FAIL_REASON where none is given, and the others must pass.
 set -uo pipefail
 
 copy=$(realpath "$1")
 kind=$2
 shift 2
-expected=" $* "
+declare -A reasons=()
+for run in "$@"; do
+  if [[ $run == *:* ]]; then reasons[${run%%:*}]=${run#*:}; else reasons[$run]=${BENCH_FAIL_REASON:-}; fi
+done
 out=$copy/$kind
 rm -rf "$out"
 mkdir -p "$out"
@@ -43,9 +46,16 @@ failed=0
 failures=0
 while read -r args; do
   name=$(echo "$args" | sed -E 's/ \+period_ns=.*//; s/\+//g; s/ /,/g')
+  echo "$name" >> "$out/names"
+  must_fail=0
+  [ -n "${reasons[$name]+set}" ] && must_fail=1
   start=$(date +%s.%N)
   if [ "$kind" = verilator ]; then
-    "$out/obj/bench" $args > "$out/$name.log" 2>&1
+    # An RTL assertion stops Verilator before the bench reports, so a run that must fail runs
+    # without them, and the bench's own checks must find the fault.
+    extra=
+    [ $must_fail = 1 ] && extra=+verilator+noassert
+    "$out/obj/bench" $args $extra > "$out/$name.log" 2>&1
   else
     command=${CHECK_SIMULATE//\{files\}/$out/files.f}
     ${command//\{top\}/sru_tb} $args > "$out/$name.log" 2>&1
@@ -57,8 +67,8 @@ while read -r args; do
     result=FAIL
     failures=$((failures + 1))
   fi
-  if [[ $expected == *" $name "* ]]; then
-    if [ $result = FAIL ] && grep -q "^BENCH FAIL.*${BENCH_FAIL_REASON:-}" "$out/$name.log"; then
+  if [ $must_fail = 1 ]; then
+    if [ $result = FAIL ] && grep '^BENCH FAIL' "$out/$name.log" | grep -qF -- "${reasons[$name]}"; then
       result="FAIL, as expected"
     else
       result="$result, expected to fail"
@@ -70,7 +80,10 @@ while read -r args; do
   printf '%-24s %-24s %6.1f s\n' "$name" "$result" "$seconds" | tee -a "$out/summary.txt"
 done < "$out/runs"
 
-if [ "$expected" != "  " ] && [ $failures = 0 ]; then
+for name in "${!reasons[@]}"; do
+  grep -qx -- "$name" "$out/names" || { echo "error: no run $name in the bench"; failed=1; }
+done
+if [ ${#reasons[@]} -gt 0 ] && [ $failures = 0 ]; then
   echo "error: no run of the bench failed on $copy"
 fi
 exit $failed
