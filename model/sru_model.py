@@ -25,7 +25,7 @@ def read_params(path=PARAMS_FILE):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
-            if not text:
+            if not text or text.startswith("//"):
                 continue
             match = pattern.fullmatch(text)
             if not match:
