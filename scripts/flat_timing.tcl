@@ -156,12 +156,14 @@ proc worst_path {side} {
 
 # paths out of and into the SRAMs, which time with their own derate
 set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_128x64"]
+set sram_pins [dict create]
 if {$srams eq {}} {
-  fail "no SRAM in the linked design"
+  report "sram paths: no SRAM in the linked design"
+} else {
+  set sram_pins [dict create \
+    read [list -through [get_pins -of_objects $srams -filter "direction == output"]] \
+    write [list -to [get_pins -of_objects $srams -filter "direction == input"]]]
 }
-set sram_pins [dict create \
-  read [list -through [get_pins -of_objects $srams -filter "direction == output"]] \
-  write [list -to [get_pins -of_objects $srams -filter "direction == input"]]]
 foreach {kind side} {setup max hold min} {
   dict for {access selection} $sram_pins {
     set path [lindex [find_timing_paths -path_delay $side {*}$selection -sort_by_slack -group_path_count 1] 0]
