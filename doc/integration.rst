@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the release run of release 1.2, ``make signoff`` from a clean checkout of commit 60ab4e1 (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of release 1.3, ``make signoff`` from a clean checkout of commit 825dc9c (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -57,12 +57,12 @@ The drop inside the block is limited to 2.5% of the supply per rail, shared betw
 =============  ========  ================  ==============  ============================
 level          limit     static IR drop    power           run
 =============  ========  ================  ==============  ============================
-top            2.0%      1.689%            326.28 mW       release run of release 1.2
-partition      0.5%      0.347%            38.16 mW        release run of release 1.2
-block          2.5%      2.04%             326.28 mW       both
+top            2.0%      1.698%            328.05 mW       release run of release 1.3
+partition      0.5%      0.445%            38.35 mW        release run of release 1.3
+block          2.5%      2.14%             328.05 mW       both
 =============  ========  ================  ==============  ============================
 
-Power is taken at the workload run's activity and counts the eight partitions (305.31 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
+Power is taken at the workload run's activity and counts the eight partitions (306.78 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
 
 Clocks
 ------
@@ -79,15 +79,15 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      426.6        245.8            201.6 to 226.4 ps
-clk       TT      307.7        171.4            141.3 to 161.1 ps
-clk       FF      239.5        129.2            107.7 to 125.3 ps
-ring_clk  SS      446.0        100.6            75.1 to 81.7 ps
-ring_clk  TT      323.5        70.4             53.5 to 58.4 ps
-ring_clk  FF      253.8        52.9             41.0 to 45.1 ps
+clk       SS      461.3        248.9            203.8 to 267.4 ps
+clk       TT      336.0        173.5            142.6 to 186.2 ps
+clk       FF      263.6        130.5            108.0 to 140.4 ps
+ring_clk  SS      373.6        94.1             70.8 to 77.8 ps
+ring_clk  TT      281.2        65.6             50.1 to 55.1 ps
+ring_clk  FF      226.1        49.3             38.4 to 42.4 ps
 ========  ======  ===========  ===============  ==================
 
-The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers of both clocks stand within 26.0 ps of it at the slow corner and 16.8 ps at the fast corner (Runs, Release run). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers of both clocks stand within 28.4 ps of it at the fast corner, while at the slow corner the partitions' ``clk`` registers stand 30.4 to 48.2 ps before it, beyond the 30 ps that the budgets allow (Runs, Release run). Flat timing and the budget check pass on this layout all the same. The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -148,19 +148,24 @@ The block has ten scan chains, each on one clock. Chains 5 to 9 pass through the
 =======  ==============  ============  ==============  ==================================================
 chain    clock           flip-flops    at scan_out     contents
 =======  ==============  ============  ==============  ==================================================
-0        ``clk``         685           inverted        the top's own flip-flops
-1        ``clk``         685           inverted        the top's own flip-flops
-2        ``clk``         685           inverted        the top's own flip-flops
-3        ``clk``         685           inverted        the top's own flip-flops
-4        ``ring_clk``    172           as shifted in   the top's own flip-flops
-5        ``clk``         5,416         as shifted in   partition chain 0 (677) of partitions 0 to 7
-6        ``clk``         5,416         as shifted in   partition chain 1 (677) of partitions 0 to 7
-7        ``clk``         5,416         as shifted in   partition chain 2 (677) of partitions 0 to 7
-8        ``clk``         5,424         as shifted in   partition chain 3 (678) of partitions 0 to 7
+0        ``clk``         686           as shifted in   the top's own flip-flops
+1        ``clk``         687           inverted        the top's own flip-flops
+2        ``clk``         686           as shifted in   the top's own flip-flops
+3        ``clk``         687           inverted        the top's own flip-flops
+4        ``ring_clk``    174           as shifted in   the top's own flip-flops
+5        ``clk``         5,432         as shifted in   partition chain 0 (679) of partitions 0 to 7
+6        ``clk``         5,440         as shifted in   partition chain 1 (680) of partitions 0 to 7
+7        ``clk``         5,440         as shifted in   partition chain 2 (680) of partitions 0 to 7
+8        ``clk``         5,440         as shifted in   partition chain 3 (680) of partitions 0 to 7
 9        ``ring_clk``    1,168         as shifted in   partition chain 4 (146) of partitions 0 to 7
 =======  ==============  ============  ==============  ==================================================
 
 The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 697, 693, 687 and 695 on chains 0 to 3 of release 1.2, where release 1.1 inverted only chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
+
+Release 1.3
+-----------
+
+Release 1.3 mends the transmit staging at five active modules and the request and acknowledge crossings across a reset of their source (Runs, Transmit staging and the crossing words), and lays out both levels again. Nothing changes at the block's pins: the outline, the partitions' places and the pins with their shapes and order are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ). The netlists, parasitics, GDS and the partition's LEF and Liberty views are new, and the die's tree must balance against the new figures under Clocks: against release 1.2, ``clk`` arrives 34.7 ps later at SS, 28.3 ps at TT and 24.1 ps at FF, and ``ring_clk`` 72.4 ps earlier at SS, 42.3 ps at TT and 27.7 ps at FF. The clock balance of the partitions against the block at the slow corner misses, as Clocks says.
 
 Release 1.2
 -----------

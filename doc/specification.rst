@@ -135,7 +135,7 @@ The partition is a rectangle twice as tall as it is wide, sized for about 54% ut
    W      = sqrt(A_core / 2)
    H      = 2 * W
 
-``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the partition's synthesis. The die width is rounded to a multiple of 0.54 um and the core keeps a margin of 1.08 um all round, so that both the site width and the row height divide the core. The first synthesis, with a staging depth of 12, gave a die of 57.24 by 114.48 um (Runs, First synthesis of the partition). After the staging depth fell to 4, the 8,475-cell netlist gave the partition's present die of 50.76 by 101.52 um at 53.5% start utilization (Runs, Sign-off of the partition). Its core is 48.6 by 99.36 um.
+``A_sram`` is 8.36 um by 33.6 um, or 280.9 um2, from the macro's abstract. ``A_cells`` is the standard-cell area of the partition's synthesis. The die width is rounded to a multiple of 0.54 um and the core keeps a margin of 1.08 um all round, so that both the site width and the row height divide the core. The first synthesis, with a staging depth of 12, gave a die of 57.24 by 114.48 um (Runs, First synthesis of the partition). After the staging depth fell to 4, the 8,475-cell netlist gave the partition's present die of 50.76 by 101.52 um at 53.5% start utilization (Runs, Sign-off of the partition). Its core is 48.6 by 99.36 um. The RTL of release 1.3 starts at 54.8% in the same die.
 
 Data enters at the north and leaves at the south, so the logic runs in three bands:
 
@@ -299,7 +299,7 @@ all levels, synthesis        83,704       release run, top sign-off (``levels``)
 all levels, placed           129,758      eight partitions and the top's own, placed
 ===========================  ===========  ===========================================================
 
-No cell was added to reach the count. The functional ECO of release 1.1 adds 49 cells to the top's own (Functional ECO).
+No cell was added to reach the count. The functional ECO of release 1.1 adds 49 cells to the top's own (Functional ECO). The RTL of release 1.3, with the staging's second read port, synthesizes to 8,833 cells a partition and 15,625 of the top's own, and places 12,710 and 32,448 by the SLVT check's count, 134,128 in all (Runs, Release run).
 
 Targets
 -------

@@ -59,6 +59,12 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 60ab4e1, budgets        second set, timing   +17.0 ps     0         +14.4 ps     none             none       24 of 24 groups met
 `sru_top hold trace`_, 1.2             trace of 1.2 top     not read     none      +5.2 ps      none             none       1,604 of 3,427 hold cells needed
 `DRC windows`_, 1.2 top                DRC alone, 5 draws   not timed    none      not timed    none             0          396 of 900 windows
+`release run`_ fce10df, top            ``--only`` timing    +11.8 ps     0         +8.4 ps      not read         not run    mend before the freed-entry fix
+`staging and crossings`_               bench, 1.2 and 1.3   not timed    none      not timed    none             none       both new phases fail on 1.2 RTL, pass
+`release run`_ 825dc9c, partition      SIGNOFF PASS         +12.1 ps     0         +9.4 ps      0                0          2,024 um2 of cells, 8,833 synth
+`release run`_ 825dc9c, top            SIGNOFF PASS         +17.4 ps     0         +12.5 ps     0                0          3,633 um2 of cells, 15,625 synth
+`release run`_ 825dc9c, flat           flat, both levels    +12.2 ps     0         +2.4 ps      none             none       SRAMs derated, clock balance missed
+`release run`_ 825dc9c, budgets        second set, timing   +14.2 ps     0         +13.9 ps     none             none       24 of 24 groups met
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
@@ -78,6 +84,7 @@ run                                    stage reached        WNS          TNS    
 .. _sru_top budget repair: sru_top_budget_repair.rst
 .. _sru_top eco: sru_top_eco.rst
 .. _DRC windows: drc_windows.rst
+.. _staging and crossings: staging_and_crossings.rst
 .. _sru_top hold trace: sru_top_hold_trace.rst
 .. _sru_top recovery: sru_top_recovery.rst
 

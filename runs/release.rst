@@ -1,6 +1,58 @@
 Release run
 ===========
 
+Release 1.3
+-----------
+
+Commit 825dc9c holds the RTL of release 1.3 (commit 770e79c) with the bench's new phases. It was built in a clean clone with an empty build folder and HOME, with the flow at its default of 4 threads: the partition and its sign-off timing first, as the top's layout reads the partition's signed-off netlist and parasitics, then the top, from 05:08 to 05:30. ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` then ran in the same clone from 05:33, found every flow stage up to date and ran the sign-off command on the partition and on the top. Once the top's run had written its netlist and parasitics, the ``make`` processes were stopped, so that the project's checks would not run one after another behind it, and ``make -j6 checks`` ran them on the same build from 06:48 beside the top's sign-off run, which went on alone and ended at 07:02. The clone stood beside the locked files, so both runs compared them. ``runs/signoff.csv`` is the file that these runs wrote.
+
+==============================  =============================================================================
+run                             verdict
+==============================  =============================================================================
+``signoff run``, partition      SIGNOFF PASS, 28 checks passed, among them ``lock`` (figures written)
+``signoff run``, top            SIGNOFF PASS, 29 checks passed, among them ``lock`` and ``goals`` (figures
+                                written)
+``make -j6 checks``             FAIL: ``checks-clocks-sru_module-slow`` and ``checks-clocks-sru_top-slow``
+                                miss, and ``checks-case-flat_timing`` failed for another reason than its
+                                own; every other check and bad case passed
+==============================  =============================================================================
+
+=====================================  ==========================  ==========================
+figure                                 partition                   top
+=====================================  ==========================  ==========================
+setup slack, SS                        +12.1 ps                    +17.4 ps
+hold slack, FF                         +9.4 ps                     +12.5 ps
+power, TT (estimate)                   38.35 mW                    328.05 mW
+static IR drop                         0.445%                      1.698% (estimate)
+cell area                              2,023.8 um2                 3,633.3 um2
+synthesized cells                      8,833                       15,625
+placed cells, SLVT check's count       12,710                      32,448
+SLVT cells                             947 (7.5%)                  212 (0.7%)
+hold buffers                                                       3,081
+flat timing, setup and hold                                        +12.2 ps (SS), +2.4 ps (FF, ``func``)
+flat timing at the SRAMs, derated                                  setup +60.8 ps, hold +15.2 ps
+budget check, worst setup and hold                                 +14.2 and +13.9 ps, every group met
+clock balance, SS                      31.7 ps, missed             48.2 ps, missed
+clock balance, FF                      within 14.7 ps              within 28.4 ps
+lines and branches covered             100% and 100%               99.77% and 98.28%
+mutants caught, all and control        96.7% and 80%               93.3% and 95%
+DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
+=====================================  ==========================  ==========================
+
+The flat timing bad case failed because the new report of the SRAM paths stopped on a design without SRAMs before the verdict that the case looks for. Commit b0d7ac2 lets it go on, and ``make checks-case-flat_timing`` then failed for its own reason on the same build. Both clock balance misses are in the README (Open) and in ``signoff/pending``. The worst flat hold, +2.4 ps, runs from ``fab_tx_valid[0]`` to the dispatch's select register, whose port delay counts from the mean of all registers, the partitions' among them, and the partitions' registers stand early.
+
+Before this build, the same flow ran twice on earlier commits of the mend, with ``signoff run --only timing`` and flat timing alone:
+
+===============================================  ===================================================================
+commit                                           result
+===============================================  ===================================================================
+968fddd, second read port, one select per half   partition start utilization 55.0%, over the floorplan check's bound;
+                                                 partition setup +23.7 ps, hold +9.1 ps; the top's flow was stopped
+fce10df, one select of entry and half            partition 54.9%, setup +23.0 ps, hold +10.2 ps; top setup +11.8 ps,
+                                                 hold +8.4 ps; flat setup +18.5 ps, flat hold +8.5 ps, SRAM writes
+                                                 +59.3 ps; the bench's new burst at reaction time 0 then lost a flit
+===============================================  ===================================================================
+
 Release 1.2
 -----------
 
