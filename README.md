@@ -6,7 +6,7 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Release 1.3 is the RTL of commit 770e79c, which mends the transmit staging at five modules and the crossing words across a reset of their source, laid out again at both levels by the flow of release 1.2. The partition's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from the build of commit 825dc9c, which differs from 770e79c in the bench, documents and flat timing's report of the SRAM paths (`runs/release.rst`, Release 1.3): `make signoff` in a clean clone with an empty build folder and HOME, whose project checks were then run by `make -j6 checks` on the same build. Commits after 825dc9c change the reference model's reader of the RTL constants and let flat timing's bad case fail for its own reason, and add records. Both levels pass the sign-off command, and the clock balance check misses at the slow corner at both levels (Status). Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Release 1.3 is the RTL of commit 770e79c, which mends the transmit staging at five modules and the crossing words across a reset of their source, laid out again at both levels by the flow of release 1.2. The partition's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from the build of commit 825dc9c, which differs from 770e79c in the bench and documents (`runs/release.rst`, Release 1.3): `make signoff` in a clean clone with an empty build folder and HOME, whose project checks were then run by `make -j6 checks` on the same build. Commits after 825dc9c change the reference model's reader of the RTL constants and let flat timing's bad case fail for its own reason, and add records. Both levels pass the sign-off command, and the clock balance check misses at the slow corner at both levels (Status). Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
