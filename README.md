@@ -50,7 +50,7 @@ Closed:
 - Flat timing gives the SRAMs the partition's derate on delays and checks, in both modes at both corners, and passes on the new layout, as does the budget check in every port group.
 - The top's targets of release 1.2 hold on the new layout: 212 SLVT cells, 3,633.3 um2, 328.05 mW, 3,081 hold buffers, and its pins unchanged.
 - Interface states the eight rules that it left open or stated wrongly (Flit kinds, Frames, Alignment, Receive, Markers while running, Top registers, Resets).
-- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit 773d54d with an empty HOME in 1,477 s.
+- CI (`make ci`, through `.ci/run`) passed from clean clones of commits 773d54d (1,477 s) and 6754400 (1,457 s) with an empty HOME.
 
 Open:
 
