@@ -41,6 +41,8 @@ DRC windows drawn                      36 of 66, none failing      180 of 900, n
 
 The flat timing bad case failed because the new report of the SRAM paths stopped on a design without SRAMs before the verdict that the case looks for. Commit b0d7ac2 lets it go on, and ``make checks-case-flat_timing`` then failed for its own reason on the same build. Both clock balance misses are in the README (Open) and in ``signoff/pending``. The late SRAM pin is the upper skew-buffer SRAM's read clock, driven by ``memory_clock_0_buffer`` (``BUFx16f_ASAP7_75t_L``) from ``clknet_5_0__f_clk``, the input net of its nearest leaf. The tree stage balanced it on the placement's wire estimate to 273.3 ps against 275.0 ps for its 322 registers, and the routed layout gives 279.2 and 247.5 ps: the registers' leaves became 27.5 ps faster once routed, while the copy, a strong buffer with one load, hardly moved. The transmit FIFO's copies moved with their registers and stay within 6.0 ps. The worst flat hold, +2.4 ps, runs from ``fab_tx_valid[0]`` to the dispatch's select register, whose port delay counts from the mean of all registers, the partitions' among them, and the partitions' registers stand early.
 
+``make handoff BUDGET_RUNS=`` then ran in the same clone, after the checks: it read the flat and partition timing tables that ``make -j6 checks`` had written, in place of timing them again, and wrote the hand-off views of release 1.3 with the integration figures, whose printout the integration notes' tables and their section Release 1.3 carry.
+
 Before this build, the same flow ran twice on earlier commits of the mend, with ``signoff run --only timing`` and flat timing alone:
 
 ===============================================  ===================================================================

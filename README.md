@@ -59,7 +59,7 @@ Open:
 - The top's mutant score fell to 93.3%: its survivor 16 holds `settled` at 1 in a partition's snapshot crossing, which lets the source load a new word right after its reset. In a zero-delay simulation the destination then takes the new word in place of the old one, both of which Interface allows, so the bench cannot see the hazard that the settle count guards against. The partition's survivor 102, a snapshot load on every ring cycle, differs only in when the ring side takes a word.
 - tool: the partition's mutant score read 96.7% again. The sign-off command runs the proofs of its FIFO read-enable mutant under fixed CPU limits of 20 and 38 s (`prlimit`), which `patience = 3` does not widen, and on a loaded machine they run out (`runs/mutants_patience.rst`). The bar (85%) is met either way.
 - The bench runs at eight modules only, so the staging fault was not run at six modules.
-- `make handoff` was not run for release 1.3, so `doc/integration.rst` gives the views and figures of release 1.2; no DRC seed run or hold trace was made of the new layout.
+- `make handoff BUDGET_RUNS=` ran on the build of release 1.3 after its checks, reading their flat and partition timing tables, and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.3 (`runs/release.rst`, Release 1.3). No DRC seed run or hold trace was made of the new layout.
 - The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed (`runs/drc_windows.rst`).
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design.
 - Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
