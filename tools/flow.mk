@@ -44,7 +44,7 @@ $(1)_orfs := $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   $$($(1)_ROUTER_SETTINGS)
 # a setting of the stock flow for this design, read when a stamp needs it
 $(1)_setting = $$(shell $$($(1)_orfs) print-$$(1) | sed -n 's/^$$(1): //p')
-$(1)_settings := flow/$(1)/config.mk $$(wildcard constraints/$(1)/*.sdc tools/$(1)_router.mk tools/$(1)_parasitics.tcl)
+$(1)_settings := flow/$(1)/config.mk $$(wildcard constraints/$(1)/*.sdc tools/$(1)_router.mk tools/layer_parasitics.tcl)
 $(1)_floorplan_hooks := $$(call flow_hooks,$(1),FOOTPRINT_TCL|MACRO_PLACEMENT_TCL|PDN_TCL|TAPCELL_TCL|[A-Z]+_(FLOORPLAN|MACRO_PLACE|TAPCELL|PDN)_TCL)
 $(1)_global_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(GLOBAL_PLACE_SKIP_IO|IO_PLACEMENT|GLOBAL_PLACE)_TCL)
 $(1)_detail_place_hooks := $$(call flow_hooks,$(1),[A-Z]+_(RESIZE|DETAIL_PLACE)_TCL)

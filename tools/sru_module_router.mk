@@ -9,3 +9,6 @@ sru_module_ROUTER_SETTINGS := CTS_ARGS="-sink_clustering_enable -repair_clock_ne
 # the router's repair of routed designs mends it once more after detailed
 # routing, to the margin of the clock tree stage.
 sru_module_ROUTER_SETTINGS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/sru_module_detail_route.tcl
+
+# wire estimates
+sru_module_ROUTER_SETTINGS += LAYER_PARASITICS_FILE=$(CURDIR)/tools/layer_parasitics.tcl

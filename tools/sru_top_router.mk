@@ -17,4 +17,4 @@ sru_top_ROUTER_SETTINGS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/sru_top_detail_
 sru_top_ROUTER_SETTINGS += SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/sru_top_global_route.tcl
 
 # wire estimates
-sru_top_ROUTER_SETTINGS += LAYER_PARASITICS_FILE=$(CURDIR)/tools/sru_top_parasitics.tcl
+sru_top_ROUTER_SETTINGS += LAYER_PARASITICS_FILE=$(CURDIR)/tools/layer_parasitics.tcl
