@@ -5,6 +5,9 @@ sru_module_early := $(BUILD)/signoff/sru_module.early
 # scripts that the clock tree hook sources
 $(sru_module_stamps)/cts.sum: flow/clock_buffer.tcl scripts/sram_registers.tcl tools/fanin_fanout.tcl
 
+# the registers' mean clock arrivals, which the abstract's sessions write
+$(foreach corner,slow fast,$(sru_module_results)/sru_module_$(corner)_clock_means.tcl): $(sru_module_results)/sru_module.lef ;
+
 # floorplan check
 # It runs on the open OpenROAD in the stock flow's environment, which gives it
 # the kit's views; CHECK_CONFIG names the flow settings that it holds.

@@ -13,8 +13,3 @@ foreach inst [$block getInsts] {
   incr memories
 }
 utl::info FLW 931 "clock pins of $memories SRAMs taken off the clock net"
-
-# clock wires
-# Clock wires are estimated as M5, near the layers that they are routed on;
-# the platform's default has nearly three times its resistance.
-set_wire_rc -clock -layer M5

@@ -20,7 +20,6 @@ if {[file exists $spef]} {
 } elseif {$stage_number >= 5} {
   estimate_parasitics -global_routing
 } else {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

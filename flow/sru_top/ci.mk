@@ -3,7 +3,8 @@
 SRU_MODULE_LEF ?= build/sru_module/flow/results/asap7/sru_module/base/sru_module.lef
 
 # scripts that the clock tree and routing hooks source
-$(sru_top_stamps)/cts.sum: flow/clock_buffer.tcl flow/sru_top/layout_constraints.tcl
+$(sru_top_stamps)/cts.sum: flow/clock_buffer.tcl flow/sru_top/layout_constraints.tcl flow/sru_top/partition_clock.tcl \
+  $(foreach corner,slow fast,$(dir $(SRU_MODULE_LEF))sru_module_$(corner)_clock_means.tcl)
 $(sru_top_stamps)/route.sum: flow/sru_top/layout_constraints.tcl
 
 .PHONY: sru_top-early sru_top-floorplan-test sru_top-floorplan-check sru_top-port-buffers-test \

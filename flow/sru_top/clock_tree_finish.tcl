@@ -4,60 +4,7 @@ set block [ord::get_db_block]
 source $::env(LAYOUT_CONSTRAINTS_TCL)
 estimate_parasitics -placement
 
-# the clock tree paths of a partition's clock pin in its view of a corner, to
-# the earliest and the latest register inside, at an input slew
-proc view_insertion {master pin corner slew} {
-  set path [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) "*/${master}_*.lib"]
-  if {$path eq ""} {
-    utl::error FLW 941 "no $corner view of $master"
-  }
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  set body [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {$start < 0 || ![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]+)\"" $body -> template values]
-        || ![regexp "lu_table_template\\($template\\) .\[^\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index]} {
-      utl::error FLW 942 "no $type for $master/$pin in $path"
-    }
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set last [expr {[llength $slews] - 2}]
-    for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
-    lassign [lrange $slews $i [expr {$i + 1}]] low high
-    lassign [lrange $delays $i [expr {$i + 1}]] early late
-    lappend times [expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}]
-  }
-  return $times
-}
-
-# midway arrival of a clock's rising edge at a pin, at a corner
-proc midway_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    utl::error FLW 943 "no rising $clock arrival at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# The partition's registers, taken midway in its view's insertion, against
-# the strip's mean, at the slow and the fast corner. The view's clock tree
-# paths end at the earliest and the latest sink inside, so the midpoint
-# stands for the registers' mean only while the partition's SRAMs are clocked
-# within the registers' spread.
-proc partition_offset {pin clock means} {
-  set inst [get_cells -of_objects [get_pins $pin]]
-  set master [get_property $inst ref_name]
-  set offsets {}
-  foreach corner {slow fast} side {max min} {
-    set slew [get_property [get_pins $pin] slew_${side}_rise]
-    set inside [tcl::mathop::+ {*}[view_insertion $master [get_name [get_pins $pin]] $corner $slew]]
-    lappend offsets [expr {[midway_arrival $pin $clock $corner] + $inside / 2.0 - [dict get $means $corner]}]
-  }
-  return $offsets
-}
+source [file join [file dirname [info script]] partition_clock.tcl]
 
 # the tree's own buffer on a net, or a plain one where the port drives it
 proc driver_master {net} {

@@ -32,6 +32,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRU_MODULE_BUDGET_VIEWS)/sru_modu
 # the partition outputs whose early clock-to-output the fast view lowers
 export BUDGET_VIEW_MOVES = $(SRU_MODULE_BUDGET_VIEWS)/sru_module_fast_moves.tcl
 export ADDITIONAL_GDS = $(SRU_MODULE_VIEWS)/6_final.gds
+# the partition's registers' mean clock arrival at each corner, which the
+# clock tree balances against the strip's registers
+export PARTITION_CLOCK_MEANS = $(foreach corner,slow fast,$(SRU_MODULE_VIEWS)/sru_module_$(corner)_clock_means.tcl)
 # the partition's SRAMs have no layout
 export GDS_ALLOW_EMPTY = fake.*
 endif

@@ -45,11 +45,24 @@ foreach cell [get_fanin -to [get_pins {*/scan_in* */ring_in* */ring_rst_n}] -onl
   dict set scan_cone [get_full_name $cell] 1
 }
 
-# logic cells of a flavour, fill, taps and the scan inputs' cones left out
+# a cell that drives a net of the clock tree
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# logic cells of a flavour, fill, taps, the clock tree and the scan inputs'
+# cones left out. The clock tree keeps the flavours that the tree stage and
+# the leaves' ECO gave it, on which the clock balance rests.
 proc flavour_cells {suffix} {
   lmap cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$suffix"] {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [get_property $cell ref_name]]} continue
-    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [drives_clock $inst]} continue
     if {[dict exists $::scan_cone [get_full_name $cell]]} continue
     set cell
   }
