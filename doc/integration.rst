@@ -3,7 +3,7 @@ Integration notes
 
 ``sru_top`` is delivered as one hard block for one die-to-die port of the I/O die. The die holds four of them, one for each compute die, and all four are the same block with the same views. The block joins the die's fabric on its north edge to the PHY modules that abut its south edge, and it is configured over a 48-bit control ring. Its ports and their behaviour are specified in Interface, and its structure, floorplan and budgets in Specification.
 
-The figures on this page come from the release run of release 1.3, ``make signoff`` from a clean checkout of commit 825dc9c (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The figures on this page come from the release run of release 1.4, the build of commit 02f5056 from a clean checkout (Runs, Release run): the signed-off layouts of the partition and of the top, flat timing and the budget check on the same views (Runs, Port budgets of the partition) and the scan trace of the project's checks on the same netlists. ``make integration-figures`` prints the placement, pin, clock, power and scan tables again from those views and runs, and ``make handoff`` keeps the printout with the views, so the tables can be renewed when the layouts are. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Placement in the die
 --------------------
@@ -57,12 +57,12 @@ The drop inside the block is limited to 2.5% of the supply per rail, shared betw
 =============  ========  ================  ==============  ============================
 level          limit     static IR drop    power           run
 =============  ========  ================  ==============  ============================
-top            2.0%      1.698%            328.05 mW       release run of release 1.3
-partition      0.5%      0.445%            38.35 mW        release run of release 1.3
-block          2.5%      2.14%             328.05 mW       both
+top            2.0%      1.684%            325.69 mW       release run of release 1.4
+partition      0.5%      0.304%            38.05 mW        release run of release 1.4
+block          2.5%      1.99%             325.69 mW       both
 =============  ========  ================  ==============  ============================
 
-Power is taken at the workload run's activity and counts the eight partitions (306.78 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
+Power is taken at the workload run's activity and counts the eight partitions (304.41 mW) in the top's figure. The SRAMs have a typical view only, and their 31.52 mW in each partition, the drop that the power causes and the block's total are estimates.
 
 Clocks
 ------
@@ -79,15 +79,15 @@ The two clocks are asynchronous to each other in both modes. The block's port bu
 ========  ======  ===========  ===============  ==================
 clock     corner  block (ps)   partition (ps)   partition's view
 ========  ======  ===========  ===============  ==================
-clk       SS      461.3        248.9            203.8 to 267.4 ps
-clk       TT      336.0        173.5            142.6 to 186.2 ps
-clk       FF      263.6        130.5            108.0 to 140.4 ps
-ring_clk  SS      373.6        94.1             70.8 to 77.8 ps
-ring_clk  TT      281.2        65.6             50.1 to 55.1 ps
-ring_clk  FF      226.1        49.3             38.4 to 42.4 ps
+clk       SS      274.8        159.7            125.1 to 145.7 ps
+clk       TT      207.5        116.8            93.2 to 109.0 ps
+clk       FF      170.6        92.7             74.9 to 88.7 ps
+ring_clk  SS      263.3        66.5             45.6 to 51.2 ps
+ring_clk  TT      203.6        49.2             35.0 to 39.1 ps
+ring_clk  FF      172.1        39.4             29.3 to 32.7 ps
 ========  ======  ===========  ===============  ==================
 
-The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers of both clocks stand within 28.4 ps of it at the fast corner, while at the slow corner the partitions' ``clk`` registers stand 30.4 to 48.2 ps before it, beyond the 30 ps that the budgets allow (Runs, Release run). Flat timing and the budget check pass on this layout all the same. The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
+The block's figure is the mean arrival at the top's own registers from its clock pin, in the top's sign-off, and the partitions' registers of both clocks stand within 11.7 ps of it at the slow corner and 10.8 ps at the fast corner, inside the 30 ps that the budgets allow (Runs, Clock balance at the slow corner). The partition's figure is the mean arrival from its own pin when driven alone, in its sign-off, and its view's figures are the earliest and latest register in its Liberty view at the view's least input slew. The block is timed with 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks, and the die's jitter and residual skew at the pins must fit within them.
 
 Resets
 ------
@@ -114,7 +114,7 @@ all ports                               shift     0 to 4.0           0 to 4.0
 
 The lower bounds of zero are the hold budgets. An input may change no earlier than the clock edge at the block's registers, and a register of the die that captures an output may need no hold beyond that edge. Each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output with a load of 4 fF. ``rst_n`` and ``ring_rst_n`` are bounded to one period of their clock and have no hold check.
 
-Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +63.7 ps of setup (``tx_in_flit`` of partition 6) and +29.3 ps of hold (``scan_in`` of partition 0). Against the second set every pin of every instance keeps at least +17.0 ps of setup and +14.4 ps of hold in both modes, since the top's layout was repaired against views of the partition that stand for that set (Specification, Cross-boundary paths). Against the first set nine port groups miss, by up to 164.3 ps of setup at ``rx_align`` (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
+Inside the block the partition has two budget sets, both in the hand-off with their constraints. The first was derived from the floorplan, and the second, which the partition's sign-off includes, from flat timing as Specification, Cross-boundary paths gives. Flat timing with the partition's netlist and parasitics in all eight places leaves every partition pin at least +75.4 ps of setup (``phy_rx_data`` of partition 3) and +49.4 ps of hold (``scan_in`` of partition 0). Against the second set every pin of every instance keeps at least +12.5 ps of setup and +21.7 ps of hold in both modes, since the top's layout was repaired against views of the partition that stand for that set (Specification, Cross-boundary paths). Against the first set 12 port groups miss, by up to 165.8 ps of setup at ``rx_align`` (Runs, Port budgets of the partition). The slack at every pin of every instance, against each set, is in the hand-off.
 
 What the integrator provides
 ----------------------------
@@ -162,10 +162,15 @@ chain    clock           flip-flops    at scan_out     contents
 
 The lengths are those that the scan trace found in the signed-off netlists, and the scan shift simulation shifted each chain through its length (``make checks-scan-sru_top checks-scan-sru_module``). The kit's scan flip-flop has only an inverted output, so a chain returns its data inverted where it holds an odd number of inversions, 697, 693, 687 and 695 on chains 0 to 3 of release 1.2, where release 1.1 inverted only chains 1 and 3. The stages of the synchronizers and the reset synchronizers are on no chain. ``test_mode`` bypasses the reset synchronizers, so that the tester controls the resets from the pins. ``scan_en`` selects shift and also enables the clock gates. In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, asynchronous to each other.
 
+Release 1.4
+-----------
+
+Release 1.4 has the RTL of release 1.3 and lays out both levels again, so that the partitions' registers and the SRAMs' clock pins are balanced at both corners (Runs, Clock balance at the slow corner). Nothing changes at the block's pins: the outline, the partitions' places and the pins with their shapes and order are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ). The netlists, parasitics, GDS and the partition's LEF and Liberty views are new. The die's tree must balance against the new figures under Clocks: against release 1.3, ``clk`` arrives 186.5 ps earlier at SS, 128.5 ps at TT and 93.0 ps at FF, and ``ring_clk`` 110.3 ps earlier at SS, 77.6 ps at TT and 54.0 ps at FF. The block's power at TT is 325.69 mW (estimate), 2.36 mW less.
+
 Release 1.3
 -----------
 
-Release 1.3 mends the transmit staging at five active modules and the request and acknowledge crossings across a reset of their source (Runs, Transmit staging and the crossing words), and lays out both levels again. Nothing changes at the block's pins: the outline, the partitions' places and the pins with their shapes and order are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ). The netlists, parasitics, GDS and the partition's LEF and Liberty views are new, and the die's tree must balance against the new figures under Clocks: against release 1.2, ``clk`` arrives 34.7 ps later at SS, 28.3 ps at TT and 24.1 ps at FF, and ``ring_clk`` 72.4 ps earlier at SS, 42.3 ps at TT and 27.7 ps at FF. The clock balance of the partitions against the block at the slow corner misses, as Clocks says.
+Release 1.3 mends the transmit staging at five active modules and the request and acknowledge crossings across a reset of their source (Runs, Transmit staging and the crossing words), and lays out both levels again. Nothing changes at the block's pins: the outline, the partitions' places and the pins with their shapes and order are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ). The netlists, parasitics, GDS and the partition's LEF and Liberty views are new, and the die's tree must balance against the new figures under Clocks: against release 1.2, ``clk`` arrives 34.7 ps later at SS, 28.3 ps at TT and 24.1 ps at FF, and ``ring_clk`` 72.4 ps earlier at SS, 42.3 ps at TT and 27.7 ps at FF. The clock balance of the partitions against the block at the slow corner missed.
 
 Release 1.2
 -----------

@@ -236,9 +236,9 @@ The top's layout must then hold its side of every port to the set. Timed through
 Clocks
 ------
 
-``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. In the partition's sign-off the clock reaches its registers about 240 ps after the pin at the slow corner (Runs, Sign-off of the partition). The tree builder meets each partition's pin by the latest insertion delay of the partition's view, which leaves the partition's registers ahead of the strip's. Each ``clk`` pin therefore gets a leaf buffer of its own, and the tree stage then adds copies of that leaf in front of the pin for as long as they bring the partition's registers nearer the mean of the strip's, so that the budgets above hold in every position. The clock balance check takes a partition's registers as balanced within 30 ps of the strip's mean at both corners.
+``clk`` enters at the middle of the top's north edge. The top's tree drives the strip's registers and each partition's ``clk`` pin, which lies at the middle of the partition's north edge. All instances have the same netlist and layout, so the partition's insertion delay, from its pin to its registers, is the same in each position. In the partition's sign-off the clock reaches its registers about 160 ps after the pin at the slow corner, with the port's driving cell (Runs, Clock balance at the slow corner). The tree builder meets each partition's pin by the latest insertion delay of the partition's view, which leaves the partition's registers ahead of the strip's. Each ``clk`` pin therefore gets a leaf buffer of its own, and the tree stage then adds copies of that leaf in front of the pin for as long as they bring the partition's registers nearer the mean of the strip's, so that the budgets above hold in every position. The partition's registers are taken at their mean arrival, which the partition writes beside each corner's view, since the view's clock tree paths give only its earliest and latest sink. The power recovery after the top's timing ECO leaves the clock tree's cells in the flavours on which the tree stage balanced them. The clock balance check takes a partition's registers as balanced within 30 ps of the strip's mean at both corners.
 
-Inside the partition, the SRAM clock pins are balanced with the registers that feed them, rather than placed on a separate macro tree, because the macros' inputs need 50 ps of hold in their typical view (estimate). The port registers are kept near the mean clock arrival of the partition, since the budgets count from it.
+Inside the partition, the SRAM clock pins are balanced with the registers that feed them, rather than placed on a separate macro tree, because the macros' inputs need 50 ps of hold in their typical view (estimate). Each is driven by a copy of its nearest leaf buffer, which the tree stage moves to the registers' mean arrival on wires estimated from the extraction rules, as at every stage of both levels, so that the routed layout keeps the balance. The port registers are kept near the mean clock arrival of the partition, since the budgets count from it.
 
 ``ring_clk`` has its own small tree, from the west edge to the top's ring node and to each partition's west ``ring_clk`` pin. Its taps to the partitions are balanced, so that the hop from one partition's ring output register to the next partition's input holds in each position. In ``shift`` both trees carry the 100 MHz shift clocks.
 
@@ -299,7 +299,7 @@ all levels, synthesis        83,704       release run, top sign-off (``levels``)
 all levels, placed           129,758      eight partitions and the top's own, placed
 ===========================  ===========  ===========================================================
 
-No cell was added to reach the count. The functional ECO of release 1.1 adds 49 cells to the top's own (Functional ECO). The RTL of release 1.3, with the staging's second read port, synthesizes to 8,833 cells a partition and 15,625 of the top's own, and places 12,710 and 32,448 by the SLVT check's count, 134,128 in all (Runs, Release run).
+No cell was added to reach the count. The functional ECO of release 1.1 adds 49 cells to the top's own (Functional ECO). The RTL of release 1.3, with the staging's second read port, synthesizes to 8,833 cells a partition and 15,601 of the top's own, and the layout of release 1.4 places 11,577 and 31,314 by the SLVT check's count, 123,930 in all (Runs, Release run).
 
 Targets
 -------

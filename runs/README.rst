@@ -65,8 +65,15 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 825dc9c, top            SIGNOFF PASS         +17.4 ps     0         +12.5 ps     0                0          3,633 um2 of cells, 15,625 synth
 `release run`_ 825dc9c, flat           flat, both levels    +12.2 ps     0         +2.4 ps      none             none       SRAMs derated, clock balance missed
 `release run`_ 825dc9c, budgets        second set, timing   +14.2 ps     0         +13.9 ps     none             none       24 of 24 groups met
+`clock balance`_ f96f8ae, 1.3 layout    ``--only`` timing    +17.4 ps     0         +12.5 ps     not read         not run    clock checks fail at SS, both levels
+`clock balance`_, trial 2              ``--only`` timing    +11.1 ps     0         +11.7 ps     not read         not run    all four clock checks pass
+`release run`_ 02f5056, partition      SIGNOFF PASS         +21.2 ps     0         +8.4 ps      0                0          1,932 um2 of cells, 8,833 synth
+`release run`_ 02f5056, top            SIGNOFF PASS         +11.1 ps     0         +11.7 ps     0                0          3,535 um2 of cells, 15,601 synth
+`release run`_ 02f5056, flat           flat, both levels    +14.9 ps     0         +8.4 ps      none             none       SRAMs derated, clock balance met
+`release run`_ 02f5056, budgets        second set, timing   +12.5 ps     0         +21.7 ps     none             none       23 of 23 groups met
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
+.. _clock balance: clock_balance.rst
 .. _sru_module first synthesis: sru_module_first_synthesis.rst
 .. _sru_module trial placement: sru_module_trial_placement.rst
 .. _sru_module first route: sru_module_first_route.rst

@@ -1,6 +1,48 @@
 Release run
 ===========
 
+Release 1.4
+-----------
+
+Commit 02f5056 holds the RTL and bench of release 1.3 (commit 770e79c) with the layout flow that balances the clock on the wires that routing gives (Clock balance at the slow corner). It was built in a clean clone with an empty build folder and HOME, beside the locked files, so every run compared them. ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` ran from 18:32 with the flow at its default of 4 threads: it built the partition and ran the sign-off command on it (ended 18:44), then built the top and started the top's sign-off run. The ``make`` processes were stopped at 19:01, once that run had written the top's netlist and parasitics, so that the project's checks would not wait behind it; stopping them ended the top's sign-off run as well. ``make -j6 checks`` then ran on the same build from 19:01 to 19:12, and the same sign-off command as ``make signoff`` gives, ``signoff run signoff/sru_top.toml -j 6 --out build/signoff/sru_top.release --record``, ran again on the same layout from 19:01 to 19:30. Its netlist is the same file as the stopped run's, and its parasitics differ only in the date line of their headers, so the checks read the same views. ``runs/signoff.csv`` is the file that the two complete sign-off runs wrote. ``make handoff BUDGET_RUNS=`` then ran in the same clone with the top's sign-off folder named (``SIGNOFF_sru_top``, ``NETLIST_sru_top`` and ``SPEF_sru_top_*``), reading the flat and partition timing tables of the checks; it wrote the hand-off views of release 1.4 and the integration figures that the integration notes carry, and its budget step gave every group of the second set met and the first set, kept for reference, missed as in earlier releases.
+
+==============================  =============================================================================
+run                             verdict
+==============================  =============================================================================
+``signoff run``, partition      SIGNOFF PASS, 28 checks passed, among them ``lock`` (figures written)
+``signoff run``, top            SIGNOFF PASS, 29 checks passed, among them ``lock`` and ``goals`` (figures
+                                written)
+``make -j6 checks``             PASS: every check and bad case, the four clock balance checks among them
+``make handoff BUDGET_RUNS=``   exit status 0, views of release 1.4 written
+==============================  =============================================================================
+
+=====================================  ==========================  ==========================
+figure                                 partition                   top
+=====================================  ==========================  ==========================
+setup slack, SS                        +21.2 ps                    +11.1 ps
+hold slack, FF                         +8.4 ps                     +13.5 ps (``func``), +11.7 ps
+                                                                   (``shift``)
+power, TT (estimate)                   38.05 mW                    325.69 mW
+static IR drop                         0.304%                      1.684% (estimate)
+cell area                              1,931.6 um2                 3,535.4 um2
+synthesized cells                      8,833                       15,601
+placed cells, SLVT check's count       11,577                      31,314
+SLVT cells                             355 (3.1%)                  358 (1.1%)
+hold buffers                                                       1,533
+flat timing, setup and hold                                        +14.9 ps (SS), +8.4 ps (FF, both modes)
+flat timing at the SRAMs, derated                                  setup +58.0 ps, hold +17.6 ps
+budget check, worst setup and hold                                 +12.5 and +21.7 ps, every group met
+clock balance, SS                      within 5.3 ps               within 11.7 ps
+clock balance, FF                      within 5.0 ps               within 10.8 ps
+mean clock arrival, SS                 159.7 ps (``clk``)          274.8 ps (``clk``), 263.3 ps
+                                                                   (``ring_clk``)
+lines and branches covered             100% and 100%               99.77% and 98.28%
+mutants caught, all and control        100% and 85%                93.3% and 95%
+DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
+=====================================  ==========================  ==========================
+
+No DRC seed run, hold trace, ``signoff run --release`` or release equivalence check was made of this layout. The top's pins are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ).
+
 Release 1.3
 -----------
 

@@ -6,24 +6,24 @@ The striping and reassembly unit (SRU) joins the fabric of an I/O die to one die
 
 ## Targets and results
 
-Release 1.3 is the RTL of commit 770e79c, which mends the transmit staging at five modules and the crossing words across a reset of their source, laid out again at both levels by the flow of release 1.2. The partition's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from the build of commit 825dc9c, which differs from 770e79c in the bench and documents (`runs/release.rst`, Release 1.3): `make signoff` in a clean clone with an empty build folder and HOME, whose project checks were then run by `make -j6 checks` on the same build. Commits after 825dc9c change the reference model's reader of the RTL constants and let flat timing's bad case fail for its own reason, and add records. Both levels pass the sign-off command, and the clock balance check misses at the slow corner at both levels (Status). Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
+Release 1.4 is the RTL of commit 770e79c, unchanged from release 1.3, laid out again at both levels by the flow of commit 02f5056, which balances the clock on the wires that routing gives (`runs/clock_balance.rst`). The partition's outline, the partitions' places and the top's pins are those of release 1.1. The figures below come from the build of commit 02f5056 in a clean clone with an empty build folder and HOME (`runs/release.rst`, Release 1.4): `make signoff` built both levels and gave the partition's sign-off; the top's sign-off ran again by the same command with a folder of its own, beside `make -j6 checks` on the same build. Commits after 02f5056 change records and documents alone. Both levels pass the sign-off command and every check of the project's own passes. Paths through the SRAMs and the SRAMs' power rest on the macro's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +12.1 ps (+27.8 in release 1.2) | release run, partition sign-off |
-| setup, top | 0 ps | +17.4 ps (+11.5 in release 1.2) | release run, top sign-off |
-| hold, FF, 8 ps uncertainty, partition | 0 ps, repaired to +6 ps | +9.4 ps | release run, partition sign-off |
-| hold, top | 0 ps | +12.5 ps in both modes (+5.3 in release 1.2) | release run, top sign-off |
-| flat timing, one partition netlist in all eight places, SRAMs derated | 0 ps | setup +12.2 ps (SS), hold +2.4 ps (FF, `func`) and +5.1 ps (FF, `shift`); at the SRAMs, setup +60.8 ps (writes) and +202.7 ps (reads), hold +15.2 ps | release run, `make checks` |
-| partition pins against the second budget set, every instance | 0 ps | every port group met, worst setup +14.2 ps (`rx_align`, partition 6, `shift`) and hold +13.9 ps (`rx_align`, partition 3, `shift`) | release run, `make checks` |
-| top's SLVT cells | at most 2,953 (8.2%), its count before the budget views | 212 (0.7%) | release run, `make checks-slvt-sru_top` |
-| top's cell area | at most 4,015.1 um2 (goal), its area before the budget views | 3,633.3 um2 | release run, top sign-off |
-| power, TT | under 329.34 mW (goal), release 1.1 | 328.05 mW (estimate) | release run, top sign-off |
-| top's hold buffers | at most 4,043, set from the hold trace | 3,081 | release run, `make checks-slvt-sru_top` |
+| setup, SS 0.63 V 100 C, 30 ps uncertainty, partition | 0 ps | +21.2 ps (+12.1 in release 1.3) | release run, partition sign-off |
+| setup, top | 0 ps | +11.1 ps (+17.4 in release 1.3) | release run, top sign-off |
+| hold, FF, 8 ps uncertainty, partition | 0 ps, repaired to +6 ps | +8.4 ps | release run, partition sign-off |
+| hold, top | 0 ps | +13.5 ps (`func`) and +11.7 ps (`shift`) | release run, top sign-off |
+| flat timing, one partition netlist in all eight places, SRAMs derated | 0 ps | setup +14.9 ps (SS), hold +8.4 ps (FF, both modes); at the SRAMs, setup +58.0 ps (writes) and +309.2 ps (reads), hold +17.6 ps | release run, `make checks` |
+| partition pins against the second budget set, every instance | 0 ps | every port group met, worst setup +12.5 ps (`rx_align`, partition 5, `shift`) and hold +21.7 ps (`rst_n`, partition 0, `func`) | release run, `make checks` |
+| top's SLVT cells | at most 2,953 (8.2%), its count before the budget views | 358 (1.1%) | release run, `make checks-slvt-sru_top` |
+| top's cell area | at most 4,015.1 um2 (goal), its area before the budget views | 3,535.4 um2 | release run, top sign-off |
+| power, TT | under 329.34 mW (goal), release 1.1 | 325.69 mW (estimate) | release run, top sign-off |
+| top's hold buffers | at most 4,043, set from the hold trace | 1,533 | release run, `make checks-slvt-sru_top` |
 | top's pins | as in release 1.1 | all 3,736 signal pins unchanged | release run, `make checks-pins-sru_top` |
 | die area, partition and top | 5,154 and 87,900 um2 | 5,153.2 and 87,899 um2 | release run (goals) |
-| static IR drop, partition | 0.5% | 0.445% | release run, partition sign-off |
-| static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.698% with each partition at its 38.35 mW, 2.14% in all (estimate) | release run, top sign-off |
+| static IR drop, partition | 0.5% | 0.304% | release run, partition sign-off |
+| static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.684% with each partition at its 38.05 mW, 1.99% in all (estimate) | release run, top sign-off |
 | DRC | no violation | none on the 36 of the partition's 66 windows and the 180 of the top's 900 windows that the release run drew | release run |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 54.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
@@ -32,34 +32,35 @@ Release 1.3 is the RTL of commit 770e79c, which mends the transmit staging at fi
 | receive latency, last PHY to fabric | 9 cycles | 8 | bench `latency`, release run |
 | aligner start after the last marker detect | 3 cycles, min and max | 3 and 3 | bench `workload` (goals), inferred at the fabric port |
 | merge path, partition output register to fabric output register | one cycle, no exception | one cycle, timed without exception | release run, sign-off runs and flat timing |
-| cells, all levels | about 130,000 | 134,128 placed (eight partitions of 12,710 and the top's 32,448, by the SLVT check's count), 86,289 synthesized | release run |
+| cells, all levels | about 130,000 | 123,930 placed (eight partitions of 11,577 and the top's 31,314, by the SLVT check's count), 86,155 synthesized | release run |
 | scan shift through every chain | every chain | every chain shifts its length | release run, `make checks-scan-*` |
 | control outputs known after reset, four-state | none unknown | none unknown at every level | release run, `make checks-four-state-*` |
-| clock balance, partitions and SRAMs against their registers | 30 ps | missed at SS: partitions' `clk` registers up to 48.2 ps before the strip's (15 of 80 items), and the skew buffer's upper SRAM read clock 31.7 ps after its registers; met at FF (28.4 ps and 14.7 ps) | release run, `make checks-clocks-*` |
-| line and branch coverage, mutants | 90%, 85% | 100%/100%, 96.7% (partition); 99.77%/98.28%, 93.3% (top) | release run |
+| clock balance, partitions and SRAMs against their registers | 30 ps | partitions' registers within 11.7 ps of the strip's mean at SS and 10.8 ps at FF; SRAM clock pins within 5.3 ps of their registers at SS and 5.0 ps at FF | release run, `make checks-clocks-*` |
+| line and branch coverage, mutants | 90%, 85% | 100%/100%, 100% (partition); 99.77%/98.28%, 93.3% (top) | release run |
 
 ## Status
 
-The RTL of release 1.3 is that of commit 770e79c: the RTL of release 1.2 (freeze e40849c) with the transmit mover, the staging's read ports and its reuse of a freed entry, and the crossing words mended (`runs/staging_and_crossings.rst`). The bench in `tb/` adds a phase to `five` and one to `ring`, which fail on the RTL of release 1.2 and pass on `rtl/` (`make checks-bench-old-rtl`).
+The RTL of release 1.4 is that of release 1.3, commit 770e79c: the RTL of release 1.2 (freeze e40849c) with the transmit mover, the staging's read ports and its reuse of a freed entry, and the crossing words mended (`runs/staging_and_crossings.rst`). The bench in `tb/` adds a phase to `five` and one to `ring`, which fail on the RTL of release 1.2 and pass on `rtl/` (`make checks-bench-old-rtl`).
 
 Closed:
 
-- Both levels pass the sign-off command on the new layout: `make signoff` from a clean clone of commit 825dc9c gave SIGNOFF PASS for the partition (28 checks) and the top (29 checks, among them `goals` and `lock`), with the locked files compared (`runs/release.rst`).
+- Both levels pass the sign-off command on the layout of release 1.4: the build of commit 02f5056 gave SIGNOFF PASS for the partition (28 checks) and the top (29 checks, among them `goals` and `lock`), with the locked files compared, and `make -j6 checks` passed on the same build (`runs/release.rst`, Release 1.4).
+- Clock balance at both corners at both levels. The partition's stages estimate their wires from the extraction rules, as the top's do, so the tree stage balances the SRAM clock copies on the estimate that the routed layout keeps; the top's tree stage balances each partition by its registers' mean arrival, which the partition writes beside each corner's view; and the top's power recovery leaves the clock tree's cells alone. On the layout of release 1.3 rebuilt by the flow of commit f96f8ae, `make checks-clocks-sru_module-slow` fails at +31.7 ps and `make checks-clocks-sru_top-slow` at -48.2 ps (15 of 80 items); on the layout of release 1.4 all four clock checks pass (`runs/clock_balance.rst`).
 - Staging at five modules: full bursts on modules 0 to 4 from ready's rise at reaction times 0 and 1 and drawn per credit carry 639.38 bits per cycle with no flit lost, where the RTL of release 1.2 lost a flit. Credit pool and staging describes the mover that the RTL has.
 - Snapshots across short core resets: every `STATUS` and `MARKERS` read across 18 core resets of 2 to 7 edges returns the value from before the reset or one from after it, where the RTL of release 1.2 read `STATUS` as zero. The sign-off configurations' reasons for the qualified crossings describe the mended crossing.
 - Flat timing gives the SRAMs the partition's derate on delays and checks, in both modes at both corners, and passes on the new layout, as does the budget check in every port group.
-- The top's targets of release 1.2 hold on the new layout: 212 SLVT cells, 3,633.3 um2, 328.05 mW, 3,081 hold buffers, and its pins unchanged.
+- The top's targets of release 1.2 hold on the new layout: 358 SLVT cells, 3,535.4 um2, 325.69 mW, 1,533 hold buffers, and its pins unchanged.
+- `make handoff BUDGET_RUNS=` ran on the build of release 1.4 after its checks and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.4.
 - Interface states the eight rules that it left open or stated wrongly (Flit kinds, Frames, Alignment, Receive, Markers while running, Top registers, Resets).
-- CI (`make ci`, through `.ci/run`) passed from clean clones of commits 773d54d (1,477 s) and 6754400 (1,457 s) with an empty HOME.
+- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit 722f58d with an empty HOME (1,300 s).
 
 Open:
 
-- Clock balance at the slow corner (pending): the upper SRAM of the partition's skew buffer is clocked 31.7 ps after the registers that it exchanges data with, against 30 ps. Its clock copy was balanced at the tree stage on the placement's wire estimate, which put those registers at 275.0 ps and the pin at 273.3 ps, against 247.5 and 279.2 ps in the routed layout. At the top, the tree stage, which balances each partition by the midpoint of the view's insertion delay, reported every partition's registers within 16.1 ps of the strip's mean, and the check on the routed layout finds them 30.4 to 48.2 ps before it at SS (within 28.4 ps at FF). The view spans the partition's earliest and latest registers (203.8 to 267.4 ps at its least input slew), and its midpoint lies about 13 ps after the registers' mean as the top's check finds it (about 223 ps after the pin), and the rest of the gap arises between the tree stage's estimate and the routed layout, which was not traced further. Sign-off, flat timing and the budget check pass, and flat hold is +2.4 ps on a path from `fab_tx_valid`, whose port delay counts from the mean of all registers. A balance of the SRAM clock copies on the routed wires, and a top that balances to the partition's register mean, are left to the next layout; neither was run.
-- The partition's setup slack fell from +27.8 to +12.1 ps and its SLVT cells rose from 336 to 947 (7.5%). Its worst path, the receive deframer's marker detect into the CRC check, is not in the changed logic, and the cause was not traced.
-- The top's mutant score fell to 93.3%: its survivor 16 holds `settled` at 1 in a partition's snapshot crossing, which lets the source load a new word right after its reset. In a zero-delay simulation the destination then takes the new word in place of the old one, both of which Interface allows, so the bench cannot see the hazard that the settle count guards against. The partition's survivor 102, a snapshot load on every ring cycle, differs only in when the ring side takes a word.
-- tool: the partition's mutant score read 96.7% again. The sign-off command runs the proofs of its FIFO read-enable mutant under fixed CPU limits of 20 and 38 s (`prlimit`), which `patience = 3` does not widen, and on a loaded machine they run out (`runs/mutants_patience.rst`). The bar (85%) is met either way.
+- The partition's setup slack, +21.2 ps, stays below release 1.2's +27.8 ps. Its worst path now runs from `phy_rx_data[26]` into the receive deframer's `beat_locked` register, under the input budget of the PHY port; the cause of the drop was not traced.
+- The top's mutant score is 93.3%: its survivor 16 holds `settled` at 1 in a partition's snapshot crossing, which lets the source load a new word right after its reset. In a zero-delay simulation the destination then takes the new word in place of the old one, both of which Interface allows, so the bench cannot see the hazard that the settle count guards against. The partition's control survivors are 92, 101 and 104 (85%, the bar).
+- tool: the partition's mutant score read 100% in this release run and 96.7% in earlier ones. The sign-off command runs the proofs of its FIFO read-enable mutant under fixed CPU limits of 20 and 38 s (`prlimit`), which `patience = 3` does not widen, and on a loaded machine they run out (`runs/mutants_patience.rst`). The bar (85%) is met either way.
 - The bench runs at eight modules only, so the staging fault was not run at six modules.
-- `make handoff BUDGET_RUNS=` ran on the build of release 1.3 after its checks, reading their flat and partition timing tables, and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.3 (`runs/release.rst`, Release 1.3). No DRC seed run or hold trace was made of the new layout.
+- No DRC seed run or hold trace was made of the layout of release 1.4, and no `signoff run --release`.
 - The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed (`runs/drc_windows.rst`).
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design.
 - Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
@@ -68,6 +69,13 @@ Open:
 - `ID` does not tell the releases apart (Design review, M12), and M8 of the review, a `TX_MASK` write in flight at a ring reset, has no bench phase.
 
 ## Release notes
+
+### 1.4, RTL of commit 770e79c, built from commit 02f5056
+
+- The RTL, the bench, the constraints and the top's pins are those of release 1.3. Both levels are laid out again so that the clock balance check passes at both corners (`runs/clock_balance.rst`).
+- The partition's stages estimate their wires from the extraction rules (`tools/layer_parasitics.tcl`, the top's since release 1.2), and its tree stage sets no clock wire value of its own. Its clock reaches the registers about 160 ps after the pin at SS, against about 250 ps in release 1.3.
+- Each corner's view session of the partition writes the registers' mean clock arrival beside the view, and the top's tree stage balances each partition by that mean, in place of the midpoint of the view's clock tree paths (`flow/sru_top/partition_clock.tcl`). The top's power recovery leaves cells that drive clock nets in their flavour.
+- Hand-off: every view of both levels is new, and the block's clock insertion is shorter (`doc/integration.rst`, Release 1.4).
 
 ### 1.3, RTL of commit 770e79c, built from commit 825dc9c
 
@@ -98,7 +106,7 @@ Open:
 
 ### Rebuilding earlier releases
 
-Each release builds from its own commit: `git checkout 8db3b64 && make signoff` builds and signs off release 1.0, `git checkout e333632 && make signoff` builds release 1.0 again and then the functional ECO of release 1.1 on it, with the sign-off of all three configurations, and `git checkout 60ab4e1 && make signoff` builds release 1.2 (`runs/release.rst`). Each needs an empty build folder and the tools named below. The ECO scripts and patches of release 1.1 are in the tree of commit e333632 only, and no ECO or metal change of an earlier layout applies to this one.
+Each release builds from its own commit: `git checkout 8db3b64 && make signoff` builds and signs off release 1.0, `git checkout e333632 && make signoff` builds release 1.0 again and then the functional ECO of release 1.1 on it, with the sign-off of all three configurations, `git checkout 60ab4e1 && make signoff` builds release 1.2, and `git checkout 825dc9c && make signoff` builds release 1.3 (`runs/release.rst`). Each needs an empty build folder and the tools named below. The ECO scripts and patches of release 1.1 are in the tree of commit e333632 only, and no ECO or metal change of an earlier layout applies to this one.
 
 ## Building and testing
 
