@@ -52,7 +52,7 @@ Closed:
 - The top's targets of release 1.2 hold on the new layout: 358 SLVT cells, 3,535.4 um2, 325.69 mW, 1,533 hold buffers, and its pins unchanged.
 - `make handoff BUDGET_RUNS=` ran on the build of release 1.4 after its checks and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.4.
 - Interface states the eight rules that it left open or stated wrongly (Flit kinds, Frames, Alignment, Receive, Markers while running, Top registers, Resets).
-- CI (`make ci`, through `.ci/run`) passed from a clean clone of commit 722f58d with an empty HOME (1,300 s).
+- CI (`make ci`, through `.ci/run`) passed from a clean clone of the records commit 38580c3 with an empty HOME (566 s).
 
 Open:
 
