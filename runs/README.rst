@@ -71,6 +71,10 @@ run                                    stage reached        WNS          TNS    
 `release run`_ 02f5056, top            SIGNOFF PASS         +11.1 ps     0         +11.7 ps     0                0          3,535 um2 of cells, 15,601 synth
 `release run`_ 02f5056, flat           flat, both levels    +14.9 ps     0         +8.4 ps      none             none       SRAMs derated, clock balance met
 `release run`_ 02f5056, budgets        second set, timing   +12.5 ps     0         +21.7 ps     none             none       23 of 23 groups met
+`release run`_ 08c669a, release runs   SIGNOFF PASS, both   +21.2/+11.1  0         +8.4/+11.7   0                 0          same build, 29 and 30 checks
+`sru_top hold trace`_, 1.4             trace of 1.4 top     not read     none      +11.7 ps     none             none       793 of 1,533 hold cells needed
+`DRC windows`_, 1.4 partition          DRC alone, 7 draws   not timed    none      not timed    none             0          52 of 66 windows
+`DRC windows`_, 1.4 top                DRC alone, 5 draws   not timed    none      not timed    none             0          398 of 900 windows
 =====================================  ===================  ===========  ========  ===========  ===============  =========  ==================================
 
 .. _clock balance: clock_balance.rst

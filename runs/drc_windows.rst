@@ -112,6 +112,30 @@ The five draws covered 397 of the 900 windows, six more than on the 1.0 layout, 
 
 ``make drc-windows`` was run with ``DRC_FIRST_sru_top`` set to the release build's ``signoff/sru_top`` and ``DRC_FIRST_sru_module`` as before. It stopped at the partition, because the partition's seed runs of release 1.0 are no longer on disk. It was run again with ``DRC_SEEDS_sru_module`` empty, the partition's default draw came out as the committed list gives it, and the committed list of the seven draws was kept.
 
+Release 1.4
+-----------
+
+Both levels of release 1.4 were laid out again (Release run, Release 1.4) and checked on the build of that release run, in the release clone itself, after its ``--release`` runs: ``make drc-seeds-sru_module`` once, and ``make drc-seeds-sru_top`` twice side by side, once with ``DRC_SEEDS_sru_top="1 2"`` and once with ``"3 4"``, all three with 4 jobs, from 20:53 to 21:53. ``make drc-windows`` then ran with ``DRC_FIRST_sru_top`` set to the release build's ``signoff/sru_top.release``, the folder of the top's complete sign-off run, and wrote both window lists beside this record; the lists of earlier layouts are in their history.
+
+=========  =======  ====  =========  ===============  =============  ==========
+run        drawn    new   covered    judged markers   stock markers  check time
+=========  =======  ====  =========  ===============  =============  ==========
+partition  36       36    36 / 66    0                24,799         369 s
+seed 1     36       12    48 / 66    0                24,263         203 s
+seed 2     36       3     51 / 66    0                24,813         204 s
+seed 3     36       1     52 / 66    0                25,016         204 s
+seed 4     36       0     52 / 66    0                24,647         208 s
+seed 5     36       0     52 / 66    0                24,430         204 s
+seed 6     36       0     52 / 66    0                23,662         197 s
+top        180      180   180 / 900  0                258,773        1,695 s
+seed 1     180      84    264 / 900  0                264,801        1,654 s
+seed 2     180      56    320 / 900  0                261,909        1,743 s
+seed 3     180      47    367 / 900  0                259,429        1,617 s
+seed 4     180      31    398 / 900  0                260,157        1,692 s
+=========  =======  ====  =========  ===============  =============  ==========
+
+Every run passed its three items. The first row of each level is the release run's sign-off. The partition's draws again leave out its 14 windows over the SRAMs, columns 0 and 5 of rows 2 to 8. The top's five draws cover 398 of its 900 windows, 298 of the 450 where a cell of the top's own has its origin and 100 of the 450 over the partitions and their channels. Over the eight partition instances they reach 28 of the partition's 66 windows whole, and of its 14 windows over the SRAMs between 59% and 100% each, and 5 whole.
+
 Markers
 -------
 
@@ -122,5 +146,6 @@ Not covered
 
 - The partition's 14 windows over the SRAMs, at the partition's own level. No seed is expected to draw them, as above. Parts of them are covered only through the top's windows.
 - 509 of the 1.0 top's 900 windows, of which 356 lie over the partitions and their channels. More seeds each add fewer windows (32 with the fourth), so a whole cover by draws would take many more runs of about 35 minutes.
+- 502 of the 1.4 top's 900 windows, 350 of them over the partitions and their channels.
 - 504 of the 1.2 top's 900 windows, of which 351 lie over the partitions and their channels. The fourth seed added 31. On the first candidate 503 were left, 350 of them over the partitions and their channels.
 - The window placement is this record's inference from the window files. The check was not asked for the windows it drew, because its report does not list them.

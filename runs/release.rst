@@ -41,7 +41,9 @@ mutants caught, all and control        100% and 85%                93.3% and 95%
 DRC windows drawn                      36 of 66, none failing      180 of 900, none failing
 =====================================  ==========================  ==========================
 
-No DRC seed run, hold trace, ``signoff run --release`` or release equivalence check was made of this layout. The top's pins are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ).
+The top's pins are those of release 1.1 (``make checks-pins-sru_top``, 0 of 3,736 differ).
+
+After the records of this build were committed (commit 08c669a), the clone was brought to that commit, which changes documents, records and the emptied ``signoff/pending`` alone, and the following ran on the same build. ``signoff run --release`` ran on each configuration, each with an ``--out`` folder of its own, side by side from 20:21: the partition gave SIGNOFF PASS, 29 checks passed, among them ``lock`` and ``record`` (4 jobs, ended 20:42), and the top SIGNOFF PASS, 30 checks passed, among them ``lock`` and ``record`` (6 jobs, ended 20:50). The hold trace ran beside them (Hold cells of the top, Release 1.4), and the sign-off command's DRC ran afterwards with seeds 1 to 6 on the partition and 1 to 4 on the top, which brings its windows drawn to 52 of 66 and 398 of 900 with no violation (DRC windows of the release layouts, Release 1.4). ``make checks-release-equivalence`` proved the top's final netlist equal in function mode to that of the layout of release 1.3 as rebuilt by the flow of commit f96f8ae (Clock balance at the slow corner), registers paired by name and the partitions compared at their pins.
 
 Release 1.3
 -----------

@@ -223,6 +223,33 @@ total                                   3,427  238.7     2,705   722           1
 
 Of the 1,823 cells that sign-off does not need, 584 serve the layout's 18 ps of uncertainty alone (582 on scan links between strip registers), 454 the layout's margin over it, 82 the budget view (63 alone, 19 with the layout's constraints) and 703 no reading. Against the first candidate the top holds 189 more hold cells: 220 more on the fabric ports, 21 more from ``rx_align`` and 22 more on scan links between strip registers, and 35 fewer from ``rx_out`` and 34 fewer to partition pins. The global route stage inserted 722 cells, and 533 of them serve no reading; the fabric ports hold 441 of that stage's cells and 435 cells that serve no reading. The stage repairs hold on the global routes' estimate, and once the wires are extracted most of its cells are needed by no reading, as in the first candidate, whose global route stage inserted 509. Recovering them, by a repair at that stage on misses alone or by removing padding that the routed database does not need, is left to the next layout.
 
+Release 1.4, commit 02f5056
+---------------------------
+
+The same trace ran on the top of the release run of commit 02f5056 (Release run, Release 1.4), with three jobs, beside that build's ``signoff run --release`` runs:
+
+::
+
+   make -j3 FLOW_CORES=1 trace-hold TRACE_SIGNOFF=build/signoff/sru_top.release
+
+It read the flow's final database before the timing ECO (``base/6_final``), which adds no hold cell. The top holds 1,533 hold cells, all inserted by the tree stage's repair; the repairs on the global routes and after detailed routing added none.
+
+======================================  =====  ========  ==================  ==================
+class                                   cells  area um2  sign-off needs      no reading needs
+======================================  =====  ========  ==================  ==================
+scan shift between strip registers      687    40.3      7, 0.4 um2
+scan ports                              1      0.1       1, 0.1 um2
+from partition ``rx_align``             52     3.7                           20, 1.3 um2
+from partition ``rx_out``               5      0.3                           4, 0.2 um2
+ring (ports and ring clock)             45     3.4       43, 3.3 um2         1, 0.1 um2
+fabric ports                            740    72.9      740, 72.9 um2
+reset ports                             2      0.2       2, 0.2 um2
+other                                   1      0.1                           1, 0.1 um2
+total                                   1,533  120.9     793, 76.9 um2       26, 1.7 um2
+======================================  =====  ========  ==================  ==================
+
+Of the 740 cells that sign-off does not need, 269 serve the layout's constraints alone (268 on scan links between strip registers), 428 the layout's margin (412 on those links), 4 the budget view alone, 13 the budget view with the layout's constraints, and 26 no reading. Against release 1.2, the cells that sign-off needs at the fabric ports fell from 1,465 to 740; the skew of their links, the capture clock less the launch clock, is 22.2 to 46.5 ps in the worst sign-off reading. The cause of the fall was not traced.
+
 Not checked
 -----------
 

@@ -24,7 +24,7 @@ Release 1.4 is the RTL of commit 770e79c, unchanged from release 1.3, laid out a
 | die area, partition and top | 5,154 and 87,900 um2 | 5,153.2 and 87,899 um2 | release run (goals) |
 | static IR drop, partition | 0.5% | 0.304% | release run, partition sign-off |
 | static IR drop, top, and both levels | 2.0%, 2.5% in all | 1.684% with each partition at its 38.05 mW, 1.99% in all (estimate) | release run, top sign-off |
-| DRC | no violation | none on the 36 of the partition's 66 windows and the 180 of the top's 900 windows that the release run drew | release run |
+| DRC | no violation | none on the 36 of the partition's 66 windows and the 180 of the top's 900 windows that the release run drew, nor on the 52 and 398 windows that seven and five draws reached | release run, DRC seed runs |
 | partition utilization at the start of placement, aspect ratio | 54%, 2:1 | 54.8%, 101.52 by 50.76 um | floorplan check in CI |
 | channels between partitions | 12 um | 4.536 um | top floorplan check |
 | transmit and receive throughput | 767.25 bits/cycle | 767.25 each way; 639.38 at five modules from ready's rise at reaction times 0 and 1 and drawn per credit | bench `workload` and `five`, release run at every level |
@@ -51,6 +51,7 @@ Closed:
 - Flat timing gives the SRAMs the partition's derate on delays and checks, in both modes at both corners, and passes on the new layout, as does the budget check in every port group.
 - The top's targets of release 1.2 hold on the new layout: 358 SLVT cells, 3,535.4 um2, 325.69 mW, 1,533 hold buffers, and its pins unchanged.
 - `make handoff BUDGET_RUNS=` ran on the build of release 1.4 after its checks and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.4.
+- On the same build, `signoff run --release` gave SIGNOFF PASS for the partition (29 checks) and the top (30 checks, `record` among them); the sign-off command's DRC drew 52 of the partition's 66 windows and 398 of the top's 900 over seven and five draws, with no violation (`runs/drc_windows.rst`); the hold trace finds 793 of the top's 1,533 hold cells needed by sign-off (`runs/sru_top_hold_trace.rst`); and the top's final netlist is equivalent in function mode to that of the rebuilt layout of release 1.3 (`make checks-release-equivalence`).
 - Interface states the eight rules that it left open or stated wrongly (Flit kinds, Frames, Alignment, Receive, Markers while running, Top registers, Resets).
 - CI (`make ci`, through `.ci/run`) passed from a clean clone of the records commit 38580c3 with an empty HOME (566 s).
 
@@ -60,7 +61,6 @@ Open:
 - The top's mutant score is 93.3%: its survivor 16 holds `settled` at 1 in a partition's snapshot crossing, which lets the source load a new word right after its reset. In a zero-delay simulation the destination then takes the new word in place of the old one, both of which Interface allows, so the bench cannot see the hazard that the settle count guards against. The partition's control survivors are 92, 101 and 104 (85%, the bar).
 - tool: the partition's mutant score read 100% in this release run and 96.7% in earlier ones. The sign-off command runs the proofs of its FIFO read-enable mutant under fixed CPU limits of 20 and 38 s (`prlimit`), which `patience = 3` does not widen, and on a loaded machine they run out (`runs/mutants_patience.rst`). The bar (85%) is met either way.
 - The bench runs at eight modules only, so the staging fault was not run at six modules.
-- No DRC seed run or hold trace was made of the layout of release 1.4, and no `signoff run --release`.
 - The sign-off command's DRC never draws the 14 partition windows that lie wholly over the SRAMs, whatever the seed (`runs/drc_windows.rst`).
 - The aligner's start is measured by the bench at the fabric port, inferred from the Interface stages, since sign-off refuses a bench that probes inside the design.
 - Two model cases, for the overrun check and the dropped error row, find no error because no read passes the skew buffer under the rules; they stay as listed misses.
