@@ -53,7 +53,7 @@ Closed:
 - `make handoff BUDGET_RUNS=` ran on the build of release 1.4 after its checks and wrote its hand-off views, so `doc/integration.rst` gives the views and figures of release 1.4.
 - On the same build, `signoff run --release` gave SIGNOFF PASS for the partition (29 checks) and the top (30 checks, `record` among them); the sign-off command's DRC drew 52 of the partition's 66 windows and 398 of the top's 900 over seven and five draws, with no violation (`runs/drc_windows.rst`); the hold trace finds 793 of the top's 1,533 hold cells needed by sign-off (`runs/sru_top_hold_trace.rst`); and the top's final netlist is equivalent in function mode to that of the rebuilt layout of release 1.3 (`make checks-release-equivalence`).
 - Interface states the eight rules that it left open or stated wrongly (Flit kinds, Frames, Alignment, Receive, Markers while running, Top registers, Resets).
-- CI (`make ci`, through `.ci/run`) passed from a clean clone of the records commit 38580c3 with an empty HOME (566 s).
+- CI (`make ci`, through `.ci/run`) passed from clean clones of the records commits 38580c3 (566 s) and 30c9445 (714 s) with an empty HOME.
 
 Open:
 
